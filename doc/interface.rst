@@ -1,0 +1,443 @@
+Winkle-DL interface
+===================
+
+This note gives everything that can be seen at the ports and registers of
+``winkle_dl``. A testbench written from it alone must be able to check the
+block. All times are in cycles of the clock named with the port. "Edge"
+means a rising edge.
+
+Ports
+-----
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+=============  ===  =====  ============================================================
+port           dir  width  function
+=============  ===  =====  ============================================================
+``dl_clk``     in   1      link clock, 1.125 GHz (888.889 ps)
+``cfg_clk``    in   1      configuration clock, 562.5 MHz, from the same source as
+                           ``dl_clk``. Its rising edge is within 50 ps of every second
+                           rising edge of ``dl_clk`` at the pins.
+``fab_clk``    in   1      pass-through clock, 1.0 GHz, asynchronous to the other two
+``dl_rst_n``   in   1      link reset, active low
+``cfg_rst_n``  in   1      configuration reset, active low
+``fab_rst_n``  in   1      pass-through reset, active low
+=============  ===  =====  ============================================================
+
+Each reset is asynchronous at the port and passes through a two-flop
+synchronizer in its own domain. Assertion and release both take effect at the
+second edge of the domain's clock after the port changes, and the clock must
+run while the reset is asserted. A reset acts on its own domain only (see
+`Resets`_).
+
+PHY adapter (``dl_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  ===  =====  ========================================================
+port               dir  width  function
+=================  ===  =====  ========================================================
+``pa_tx_valid``    out  1      symbols on ``pa_tx_symbols`` are valid; low only while
+                               the link domain is in reset
+``pa_tx_symbols``  out  136    eight 17-bit symbols, lane 0 in bits 16:0 and sent first
+``pa_rx_valid``    in   1      symbols on ``pa_rx_symbols`` are valid this cycle
+``pa_rx_symbols``  in   136    eight 17-bit symbols, lane 0 in bits 16:0 and received first
+=================  ===  =====  ========================================================
+
+The PHY adapter takes eight symbols in every cycle in which ``pa_tx_valid``
+is high. There is no back-pressure. A receive cycle with ``pa_rx_valid`` low
+carries no symbols, and the symbol stream continues in the next valid cycle.
+Lane ``i`` occupies bits ``17*i+16`` down to ``17*i``.
+
+Network layer, transmit stream (``dl_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  ===  =====  ========================================================
+port               dir  width  function
+=================  ===  =====  ========================================================
+``nl_tx_valid``    in   1      a beat is offered
+``nl_tx_ready``    out  1      the beat is taken at the edge where both are high
+``nl_tx_data``     in   128    eight payload symbols, symbol 0 in bits 15:0 and first
+``nl_tx_sof``      in   1      first beat of a frame
+``nl_tx_eof``      in   1      last beat of a frame (may be the first beat too)
+``nl_tx_class``    in   1      traffic class of the frame, 1 for TC1; read with ``sof``
+``nl_tx_last``     in   3      index of the last valid symbol of the ``eof`` beat
+=================  ===  =====  ========================================================
+
+A frame is 1 to 18 beats and carries 1 to 144 payload symbols. Beats of one
+frame are contiguous on the stream. Beats that arrive before the first
+``nl_tx_sof`` after a reset, or between an ``eof`` beat and the next ``sof``
+beat, are taken and dropped. A ``sof`` beat inside a frame drops the open
+frame and starts a new one. A frame longer than 18 beats is dropped whole
+(``TX_DROPPED`` event). A frame is sent on the link only once its ``eof``
+beat has been taken (store and forward), and frames of one class are sent in
+the order taken.
+
+``nl_tx_ready`` is low while the link domain is in reset, and low on a
+``sof`` beat of a class whose replay buffer has no free slot. Inside a frame
+it is high. A slot becomes free when the peer acknowledges the frame in it.
+
+Network layer, receive stream (``dl_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  ===  =====  ========================================================
+port               dir  width  function
+=================  ===  =====  ========================================================
+``nl_rx_valid``    out  1      a beat is offered
+``nl_rx_ready``    in   1      the beat is taken at the edge where both are high
+``nl_rx_data``     out  128    eight payload symbols, symbol 0 in bits 15:0 and first
+``nl_rx_sof``      out  1      first beat of a frame
+``nl_rx_eof``      out  1      last beat of a frame
+``nl_rx_class``    out  1      traffic class, held for every beat of the frame
+``nl_rx_last``     out  3      index of the last valid symbol of the ``eof`` beat
+``nl_rx_bad``      out  1      with ``eof``: the frame failed the buffer integrity check
+=================  ===  =====  ========================================================
+
+Only frames received with a good CRC and the expected sequence number are
+delivered, each exactly once, in sequence order within a class. A TC1 frame
+that is complete in the receive buffer is delivered before a waiting TC0
+frame, but a frame that has started on the stream is finished first. Symbols
+after ``nl_rx_last`` in the ``eof`` beat are zero. The outputs hold while
+``nl_rx_valid`` is high and ``nl_rx_ready`` is low. ``nl_rx_valid`` is low
+while the link domain is in reset.
+
+``nl_rx_bad`` is held low in the base revision, which has no buffer integrity
+check. The port is kept so that both revisions have the same pins.
+
+AXI4-Lite (``cfg_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration port is an AXI4-Lite slave with 12-bit addresses and 32-bit
+data: ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*`` and ``axi_r*`` as in
+the AXI4-Lite protocol. ``axi_awprot`` and ``axi_arprot`` are ignored.
+``axi_wstrb`` selects the bytes written. A mapped address answers OKAY, and
+any other address answers SLVERR, reads 0 and writes nothing.
+
+* One write and one read are outstanding at most. Address and data of a write
+  may come in either order, and the write is done when both have been taken.
+* When a complete write and a read are offered in the same cycle, the write
+  is taken first and the read in a later cycle, so a read of the register
+  just written returns the new value.
+* Every ready is low while the configuration domain is in reset, and
+  ``axi_bvalid`` and ``axi_rvalid`` are low.
+
+Interrupts (``cfg_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  ===  ==============================================================
+port            dir  function
+==============  ===  ==============================================================
+``irq_event``   out  high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` is set
+``irq_fatal``   out  high while ``IRQ_STATUS.FATAL`` or ``IRQ_STATUS.INTEGRITY`` is set
+==============  ===  ==============================================================
+
+Both are registered outputs and follow the registers by one ``cfg_clk`` cycle.
+
+Pass-through bus (``fab_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================  ===  =====  ================================
+port              dir  width  function
+================  ===  =====  ================================
+``pt_in_valid``   in   1      word valid
+``pt_in_data``    in   256    flash array read data
+``pt_in_side``    in   32     sideband
+``pt_out_valid``  out  1      ``pt_in_valid`` two cycles later
+``pt_out_data``   out  256    ``pt_in_data`` two cycles later
+``pt_out_side``   out  32     ``pt_in_side`` two cycles later
+================  ===  =====  ================================
+
+The bus is registered twice, so every output equals its input exactly two
+``fab_clk`` edges earlier. There is no flow control. While the pass-through
+domain is in reset ``pt_out_valid`` is low and ``pt_in_valid`` is ignored.
+Data bits are not reset.
+
+Scan
+~~~~
+
+==============  ===  =====  ===========================================================
+port            dir  width  function
+==============  ===  =====  ===========================================================
+``scan_en``     in   1      shift enable; 0 in functional mode
+``scan_mode``   in   1      test mode; 0 in functional mode. Bypasses the reset
+                            synchronizers so that the reset ports act directly.
+``scan_in``     in   24     chain inputs: 0 to 19 on ``dl_clk``, 20 and 21 on
+                            ``cfg_clk``, 22 and 23 on ``fab_clk``
+``scan_out``    out  24     chain outputs, in the same order
+==============  ===  =====  ===========================================================
+
+The chains are stitched in the layout. Each chain holds flops of one clock
+only and has at most 600 flops. ``scan_out`` is low in the RTL. ASAP7 scan
+flops have an inverting output, so a chain may invert the shifted data
+(the scan report of each revision gives the polarity of every chain).
+
+Symbols and frames
+------------------
+
+Symbols
+~~~~~~~
+
+A symbol has 17 bits. Bit 16 is the control flag. A data symbol (bit 16
+clear) carries 16 bits of payload, a credit value or a CRC. A control symbol
+(bit 16 set) has its kind in bits 15:12:
+
+======  ========  ==============================================================
+kind    name      fields
+======  ========  ==============================================================
+0       IDLE      none
+1       SOF       bit 11: traffic class
+2       EOF       bit 11: traffic class; bits 4:0: sequence number of the frame
+3       AFC       bit 11: traffic class; bits 4:0: last sequence number received
+                  in order
+4       NAC       none
+5       INIT      bit 0: an INIT from the peer has been received
+6 - 15  reserved
+======  ========  ==============================================================
+
+Fields not listed are sent as zero and ignored on receipt. A reserved kind is
+a framing error.
+
+Frames
+~~~~~~
+
+=============  ===============================================  =======
+frame          symbols in order                                 length
+=============  ===============================================  =======
+data           SOF, 1 to 144 payload symbols, EOF, CRC          4 - 147
+AFC            AFC, credit, CRC                                 3
+NAC            NAC, CRC                                         2
+=============  ===============================================  =======
+
+The credit symbol holds the receiver's cumulative credit of the class in bits
+7:0 (see `Credits`_), with bits 15:8 zero.
+
+The CRC is CRC-16 with the polynomial x^16 + x^15 + x^2 + 1 (0x8005), an
+initial value of 0xFFFF, no reflection and no final inversion. It covers
+bits 15:0 of every symbol of the frame from its first symbol to the symbol
+before the CRC, most significant bit first. IDLE symbols inside a data frame
+and the symbols of a TC1 frame that preempts it are not covered.
+
+Framing rules:
+
+* Symbols are packed. A frame may start in any lane, and the next frame may
+  start in the lane after a CRC symbol.
+* IDLE symbols may stand between frames and inside a data frame. The symbols
+  of an AFC or NAC frame are always sent in consecutive symbol positions,
+  which may span two cycles.
+* AFC and NAC frames are sent only while no data frame is open.
+* A TC1 data frame may preempt an open TC0 data frame: the TC1 frame is sent
+  whole between two symbols of the TC0 frame (before its EOF), and the TC0
+  frame then continues. A TC1 frame is never preempted.
+* INIT symbols are sent only while the link is down and fill every lane.
+
+Each of these is a framing error at the receiver: a data symbol outside a
+frame, an EOF with no open frame of its class, a SOF of TC0 while a frame is
+open, a SOF of TC1 while a TC1 frame is open, an AFC or NAC while a data
+frame is open, a data frame with no payload or more than 144 payload symbols,
+a control symbol in the place of a CRC or credit symbol, and a reserved kind.
+After a framing error the receiver closes every open frame and looks for the
+next SOF, AFC or NAC.
+
+Link protocol
+-------------
+
+Link start-up
+~~~~~~~~~~~~~
+
+After the link domain leaves reset, or while ``CONTROL.LINK_ENABLE`` is 0,
+the link is down. A link that is down sends INIT symbols in every lane, with
+bit 0 set once an INIT has been received from the peer since the link went
+down. While ``LINK_ENABLE`` is 0, bit 0 stays clear and the link stays down.
+Otherwise it goes up at the end of the first cycle in which it receives an INIT
+with bit 0 set, provided it has already sent at least one cycle of INIT with
+bit 0 set. From that cycle on it sends frames and IDLE symbols. A link that
+is up ignores INIT symbols with bit 0 set, and goes down when it receives an
+INIT with bit 0 clear (the peer has restarted).
+
+When the link goes up, both directions start again: sequence numbers of both
+classes start at 0 on both sides, the transmitter's credit of both classes is
+0, and the receiver sends an AFC for each class at once (TC1 first), with
+sequence number 31 and its full credit, as its first frames. When the link
+goes down after being up, every frame held in the replay buffers is dropped
+(``LINK_DOWN`` event); frames already in the receive buffer are still
+delivered. Frames taken from the network layer while the link is down wait
+in the replay buffer and are sent once the link is up.
+
+Sequence numbers and acknowledgement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each class numbers its data frames from 0, modulo 32, in the order of their
+first transmission. The receiver keeps the next expected number of each
+class. A data frame with a good CRC is:
+
+* accepted, if its number is the expected one and the receive buffer of the
+  class has a free slot. The expected number then increments.
+* a duplicate, if its number is 1 to 16 below the expected one (modulo 32).
+  It is discarded, and an AFC of its class is sent soon.
+* a sequence error otherwise. A frame with the expected number and no free
+  slot is also a sequence error, since the peer has overrun its credit.
+
+An AFC with number ``n`` acknowledges every frame of its class up to and
+including ``n``. The transmitter frees their replay slots. An AFC whose
+number acknowledges no frame in flight changes no slot, but its credit is
+still applied.
+
+The receiver sends an AFC for a class when at least ``AFC_THRESHOLD`` frames
+have been accepted since the last AFC of the class, when a duplicate has been
+received, or when the credit timer of the class expires with an
+acknowledgement or credit not yet reported. The AFC carries the last
+sequence number accepted (the expected number minus 1) and the current
+credit.
+
+Credits
+~~~~~~~
+
+Credit is counted in frames. Each class has 14 receive slots. The receiver's
+cumulative credit of a class is 14 plus the number of frames of the class
+delivered to the network layer since the link went up, modulo 256. The
+transmitter keeps the credit last received in an AFC and the number of new
+frames sent in the class since the link went up, modulo 256. It may start
+the first transmission of a frame only while the difference is above 0.
+Replays use no credit. An AFC whose credit is more than 128 behind the
+credit already held is stale and its credit is ignored.
+
+Errors and NAC
+~~~~~~~~~~~~~~
+
+A CRC error, a sequence error or a framing error makes the receiver send one
+NAC, and then discard every open frame and every frame that ends with a bad
+CRC, without another NAC, until it receives a data frame with a good CRC
+(accepted or duplicate). While discarding, AFC and NAC frames with a good CRC
+are still applied, and those with a bad CRC are dropped.
+
+A received NAC with a good CRC starts a replay. So does the expiry of a
+replay timer. A class's replay timer runs while the class has frames sent
+and not acknowledged, restarts whenever an AFC of the class acknowledges a
+frame, and expires after ``REPLAY_TIMEOUT`` cycles.
+
+A replay sends every frame not yet acknowledged again, oldest first, all of
+TC1 before any of TC0, and then continues with new frames. If a data frame
+is open on the transmit side when the replay starts, it is closed first with
+its EOF and the inverse of its CRC, so that the peer discards it. If a TC1
+frame preempts an open TC0 frame, both are closed, TC1 first. An AFC or NAC
+being sent is always finished. When an AFC and a NAC are received in the
+same cycle, the AFC is applied first, and the replay starts from the first
+frame still unacknowledged.
+
+Each replay that starts while no frame has been acknowledged since the
+previous replay counts as a retry. When the retry count reaches
+``REPLAY_LIMIT``, ``IRQ_STATUS.FATAL`` is set. The link stays up and keeps
+replaying. The retry count clears when a frame is acknowledged.
+
+Transmit priority
+~~~~~~~~~~~~~~~~~
+
+At each frame boundary the transmitter chooses, in this order: the closure of
+a frame cut by a replay, a NAC, an AFC (TC1 first), the replay of TC1 frames,
+the replay of TC0 frames, a new TC1 frame, a new TC0 frame. A new TC1 frame
+or a TC1 replay also preempts an open TC0 frame. Where nothing can be sent,
+IDLE symbols fill the lanes.
+
+Latency
+-------
+
+Latency is counted in ``dl_clk`` cycles from cycle 0, the cycle in which the
+last symbol of a received control frame is on ``pa_rx_symbols`` with
+``pa_rx_valid`` high.
+
+=========================================================  =====  =====
+figure                                                     value  limit
+=========================================================  =====  =====
+NAC in cycle 0 to the first replayed SOF on ``pa_tx``      11     12
+AFC in cycle 0 to its credit being usable                  6      6
+frame choice to its SOF on ``pa_tx``                       5
+=========================================================  =====  =====
+
+Credit is usable in cycle 6 when a frame chosen in cycle 6 can use it. With
+the transmitter idle and a frame waiting for credit, that frame's SOF is on
+``pa_tx_symbols`` in cycle 11, so the testbench measures the credit latency
+as the SOF cycle minus 5. An AFC of each class in the same cycle makes both
+credits usable in cycle 6. A NAC that arrives while a data frame is being
+sent gives the same 11 cycles, because the closure of that frame overlaps
+the replay read.
+
+Resets
+------
+
+=============  ============================================================================
+reset          effect
+=============  ============================================================================
+``dl_rst_n``   Takes the link down and clears the replay and receive buffers, sequence
+               numbers, credits, timers and counters. ``pa_tx_valid``, ``nl_tx_ready`` and
+               ``nl_rx_valid`` are low and ``pa_rx_valid`` is ignored. After release the
+               link restarts (`Link start-up`_). Registers keep their values.
+``cfg_rst_n``  Returns every register to its default and clears ``irq_event`` and
+               ``irq_fatal``. The link runs on with the default settings.
+``fab_rst_n``  Clears the valid bits of both pass-through stages.
+=============  ============================================================================
+
+Frames taken from the network layer before a ``dl_rst_n`` are lost, and the
+network layer must send again the frame it was in, from its ``sof`` beat.
+
+Registers
+---------
+
+Every register is 32 bits wide. Unlisted bits read 0 and ignore writes.
+
+=======  ====================  ======  =============  ==========================================
+offset   name                  access  reset          fields
+=======  ====================  ======  =============  ==========================================
+0x000    ``ID``                RO      0x574B_0100    bit 0 is 1 in the integrity revision
+0x004    ``CONTROL``           RW      0x0000_0001    0: ``LINK_ENABLE``
+0x008    ``STATUS``            RO      0              0: link up, 1: replay active,
+                                                      2: receiver discarding after a NAC
+0x00C    ``IRQ_STATUS``        W1C     0              event bits, see below
+0x010    ``IRQ_ENABLE``        RW      0              one enable for each event bit
+0x014    ``REPLAY_TIMEOUT``    RW      0x0000_0400    15:0: replay timer in ``dl_clk`` cycles
+0x018    ``CREDIT_TIMEOUT``    RW      0x0000_0040    15:0: credit timer in ``dl_clk`` cycles
+0x01C    ``AFC_THRESHOLD``     RW      0x0000_0002    3:0: frames accepted before an AFC, 1 - 15
+0x020    ``REPLAY_LIMIT``      RW      0x0000_0004    3:0: retries before ``FATAL``
+0x040    ``TX_FRAMES_TC0``     RO      0              first transmissions, TC0
+0x044    ``TX_FRAMES_TC1``     RO      0              first transmissions, TC1
+0x048    ``RX_FRAMES_TC0``     RO      0              frames accepted, TC0
+0x04C    ``RX_FRAMES_TC1``     RO      0              frames accepted, TC1
+0x050    ``NAC_RECEIVED``      RO      0              NAC frames received with a good CRC
+0x054    ``NAC_SENT``          RO      0              NAC frames sent
+0x058    ``CRC_ERRORS``        RO      0              frames received with a bad CRC
+0x05C    ``REPLAYS``           RO      0              replays started
+=======  ====================  ======  =============  ==========================================
+
+``IRQ_STATUS`` bits, each set by its event and cleared by writing 1:
+
+===  ==================  ====================================================
+bit  name                event
+===  ==================  ====================================================
+0    ``LINK_UP``         the link went up
+1    ``LINK_DOWN``       the link went down after being up
+2    ``NAC_RECEIVED``    a NAC with a good CRC was received
+3    ``NAC_SENT``        a NAC was sent
+4    ``REPLAY_TIMEOUT``  a replay timer expired
+5    ``CRC_ERROR``       a frame with a bad CRC was received
+6    ``SEQUENCE_ERROR``  a sequence error was received
+7    ``FRAMING_ERROR``   a framing error was received
+8    ``FATAL``           the retry count reached ``REPLAY_LIMIT``
+9    ``INTEGRITY``       a buffer integrity check failed (integrity revision)
+10   ``TX_DROPPED``      a frame from the network layer was dropped as too long
+===  ==================  ====================================================
+
+The counters and ``STATUS`` are kept in the link domain and are cleared by
+``dl_rst_n`` alone. The counters wrap at 2^32. Events reach ``IRQ_STATUS``
+within four ``dl_clk`` cycles.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+* A write of 1 to an ``IRQ_STATUS`` bit in the same cycle as a new event of
+  that bit leaves the bit set.
+* A read of a counter returns its value at some cycle between the read
+  address being taken and the read data being given. Which one is free.
+* A write of ``REPLAY_TIMEOUT`` or ``CREDIT_TIMEOUT`` applies to the next
+  start of the timer. A write of ``AFC_THRESHOLD`` applies to the next
+  accepted frame. A write of 0 to ``AFC_THRESHOLD`` acts as 1.
+* A write of 0 to ``CONTROL.LINK_ENABLE`` takes the link down at once,
+  with the effects of a link going down.

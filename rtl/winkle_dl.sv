@@ -1,0 +1,158 @@
+// UniPro data link layer between the PHY adapter and the network layer.
+module winkle_dl
+  import dl_pkg::*;
+#(
+  parameter int REPLAY_FRAMES = 12
+) (
+  // CLOCKS AND RESETS
+  input  logic                   dl_clk,
+  input  logic                   cfg_clk,
+  input  logic                   fab_clk,
+  input  logic                   dl_rst_n,
+  input  logic                   cfg_rst_n,
+  input  logic                   fab_rst_n,
+
+  // PHY ADAPTER
+  output logic                   pa_tx_valid,
+  output logic [LINK_BITS-1:0]   pa_tx_symbols,
+  input  logic                   pa_rx_valid,
+  input  logic [LINK_BITS-1:0]   pa_rx_symbols,
+
+  // NETWORK LAYER, TRANSMIT STREAM
+  input  logic                   nl_tx_valid,
+  output logic                   nl_tx_ready,
+  input  logic [WORD_BITS-1:0]   nl_tx_data,
+  input  logic                   nl_tx_sof,
+  input  logic                   nl_tx_eof,
+  input  logic                   nl_tx_class,
+  input  logic [2:0]             nl_tx_last,
+
+  // NETWORK LAYER, RECEIVE STREAM
+  output logic                   nl_rx_valid,
+  input  logic                   nl_rx_ready,
+  output logic [WORD_BITS-1:0]   nl_rx_data,
+  output logic                   nl_rx_sof,
+  output logic                   nl_rx_eof,
+  output logic                   nl_rx_class,
+  output logic [2:0]             nl_rx_last,
+  output logic                   nl_rx_bad,
+
+  // AXI4-LITE
+  input  logic                   axi_awvalid,
+  output logic                   axi_awready,
+  input  logic [11:0]            axi_awaddr,
+  input  logic [2:0]             axi_awprot,
+  input  logic                   axi_wvalid,
+  output logic                   axi_wready,
+  input  logic [31:0]            axi_wdata,
+  input  logic [3:0]             axi_wstrb,
+  output logic                   axi_bvalid,
+  input  logic                   axi_bready,
+  output logic [1:0]             axi_bresp,
+  input  logic                   axi_arvalid,
+  output logic                   axi_arready,
+  input  logic [11:0]            axi_araddr,
+  input  logic [2:0]             axi_arprot,
+  output logic                   axi_rvalid,
+  input  logic                   axi_rready,
+  output logic [31:0]            axi_rdata,
+  output logic [1:0]             axi_rresp,
+  output logic                   irq_event,
+  output logic                   irq_fatal,
+
+  // PASS-THROUGH BUS
+  input  logic                   pt_in_valid,
+  input  logic [255:0]           pt_in_data,
+  input  logic [31:0]            pt_in_side,
+  output logic                   pt_out_valid,
+  output logic [255:0]           pt_out_data,
+  output logic [31:0]            pt_out_side,
+
+  // SCAN
+  input  logic                   scan_en,
+  input  logic                   scan_mode,
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  output logic [SCAN_CHAINS-1:0] scan_out
+);
+
+  // RESETS
+  logic dl_rst;
+  logic cfg_rst;
+  logic fab_rst;
+
+  dl_reset_sync u_dl_reset_sync (
+    .clk       (dl_clk),
+    .rst_n_in  (dl_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out   (dl_rst)
+  );
+
+  dl_reset_sync u_cfg_reset_sync (
+    .clk       (cfg_clk),
+    .rst_n_in  (cfg_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out   (cfg_rst)
+  );
+
+  dl_reset_sync u_fab_reset_sync (
+    .clk       (fab_clk),
+    .rst_n_in  (fab_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out   (fab_rst)
+  );
+
+  // CONFIGURATION TO THE LINK (cfg_clk registers, read on dl_clk)
+  logic        cfg_link_enable;
+  logic [15:0] cfg_replay_timeout;
+  logic [15:0] cfg_credit_timeout;
+  logic [3:0]  cfg_afc_threshold;
+  logic [3:0]  cfg_replay_limit;
+
+  // RECEIVE SIDE TO ACK AND CREDIT
+  logic        rx_init_valid;
+  logic        rx_init_seen;
+  logic [1:0]  rx_afc_valid;
+  logic [9:0]  rx_afc_seq;
+  logic [15:0] rx_afc_credit;
+  logic        rx_nac_valid;
+  logic        rx_nac_request;
+  logic [1:0]  rx_frame_accepted;
+  logic [1:0]  rx_frame_duplicate;
+  logic [9:0]  rx_next_seq;
+  logic        rx_crc_error;
+  logic        rx_sequence_error;
+  logic        rx_framing_error;
+  logic [1:0]  rx_slot_freed;
+
+  // LINK STATE TO THE RECEIVE SIDE
+  logic        link_up;
+  logic        link_restart;
+
+  // EVENTS FOR STATUS AND COUNTERS
+  logic [1:0]  tx_frame_sent;
+  logic        tx_nac_sent;
+  logic        tx_replay_started;
+  logic        tx_replay_timeout;
+  logic        tx_fatal;
+  logic        tx_frame_dropped;
+  logic        tx_replay_active;
+  logic        rx_discarding;
+  logic        integrity_error;
+
+  // RECEIVE SIDE
+  // -- region owned by the receive path: dl_rx_front, dl_rx_deframer, dl_rx_buffer x2, dl_rx_deliver --
+
+  // TRANSMIT SIDE
+  // -- region owned by the transmit path: dl_tx_intake, dl_tx_replay x2, dl_tx_framer, dl_ack_credit --
+
+  // STATUS, COUNTERS AND REGISTERS
+  // -- region owned by the configuration path: dl_stats, dl_regs --
+
+  // PASS-THROUGH BUS
+  // -- region owned by the configuration path: dl_pass_through --
+
+  // SCAN OUTPUTS
+  // The chains are stitched in the layout, which drives these ports.
+  assign scan_out = '0;
+
+endmodule
