@@ -73,9 +73,11 @@ frame and starts a new one. A frame longer than 18 beats is dropped whole
 beat has been taken (store and forward), and frames of one class are sent in
 the order taken.
 
-``nl_tx_ready`` is low while the link domain is in reset, and low on a
-``sof`` beat of a class whose replay buffer has no free slot. Inside a frame
-it is high. A slot becomes free when the peer acknowledges the frame in it.
+``nl_tx_ready`` is a register output. It is low while the link domain is in
+reset. A ``sof`` beat of a class whose replay buffer has no free slot is
+still taken, and ``nl_tx_ready`` is then low from the next cycle until a slot
+of that class is free. Otherwise it is high. A slot becomes free when the
+peer acknowledges the frame in it.
 
 Network layer, receive stream (``dl_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

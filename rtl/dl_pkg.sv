@@ -34,4 +34,18 @@ package dl_pkg;
   localparam logic [15:0] CRC_POLY = 16'h8005;
   localparam logic [15:0] CRC_INIT = 16'hFFFF;
 
+  // One symbol's 16 bits into the CRC, most significant bit first
+  function automatic logic [15:0] crc16_symbol(input logic [15:0] crc, input logic [15:0] data);
+    logic [15:0] next;
+    next = crc;
+    for (int bit_index = 15; bit_index >= 0; bit_index--) begin
+      if (next[15] ^ data[bit_index]) begin
+        next = {next[14:0], 1'b0} ^ CRC_POLY;
+      end else begin
+        next = {next[14:0], 1'b0};
+      end
+    end
+    return next;
+  endfunction
+
 endpackage
