@@ -1,0 +1,265 @@
+Winkle-DL specification
+=======================
+
+Winkle-DL is the UniPro data link layer of a UFS 5.0 device controller. It
+sits between the PHY adapter on the west edge and the network layer on the
+east edge, and moves eight 17-bit symbols per ``dl_clk`` cycle in each
+direction: 8 x 16 bits x 1.125 GHz = 144 Gb/s of raw payload, enough for two
+HS-G6 lanes. We build it as one flat hard block in ASAP7 with 16
+``fakeregfile_128x64`` macros and about 48,000 standard cells, in two
+revisions that share one outline and one pin order: the base revision and
+the integrity revision, which adds a CRC check on both buffers.
+
+What is seen at the ports and registers is specified in the interface note
+(``doc/interface.rst``). This note gives the plan behind it: units, sizes,
+clocks, floorplan and budgets.
+
+Units
+-----
+
+One module per file. Cell counts are first estimates, replaced by the first
+synthesis in the run table.
+
+====================  =====  ==================================================  ==========
+unit                  clock  contents                                            est. cells
+====================  =====  ==================================================  ==========
+``dl_rx_front``       dl     input register, symbol classification in 8 lanes    2,500
+``dl_rx_deframer``    dl     frame assembly, segmented CRC-16 check, sequence    11,000
+                             check, AFC and NAC decode, payload rotator, write
+                             queue per class
+``dl_rx_buffer`` x2   dl     four macros, frame table, read for delivery         2,000 each
+``dl_rx_deliver``     dl     frame stream to the network layer, TC1 first        1,500
+``dl_tx_intake``      dl     frame stream from the network layer                 1,500
+``dl_tx_replay`` x2   dl     four macros, descriptor table in flops              2,500 each
+``dl_tx_framer``      dl     frame choice, TC1 preemption, placement rotator,    12,000
+                             sequence numbers, CRC-16, output register
+``dl_ack_credit``     dl     link start-up, AFC and NAC, window and credit       3,500
+                             state, replay and credit timers
+``dl_stats``          dl     counters, status and events for the registers      1,000
+``dl_regs``           cfg    AXI4-Lite slave, registers, interrupts              2,000
+``dl_pass_through``   fab    two register stages of 289 bits                     1,200
+====================  =====  ==================================================  ==========
+
+Wrappers keep the kit's cells out of the units: ``dl_sram_128x64`` (the
+macro and its read data register), ``dl_clock_gate`` (the ICG cell),
+``dl_sync`` and ``dl_reset_sync``.
+
+The transmit side is store and forward. A frame from the network layer is
+written into a free slot of its class's replay buffer, its descriptor is
+filled at the end of the frame, and the framer reads it back for the first
+transmission and for every replay. The receive side writes each frame into
+the next free slot of its class's receive buffer and commits it only when
+its CRC and sequence number are good, so the network layer sees good frames
+only.
+
+Buffer sizes
+~~~~~~~~~~~~
+
+A frame carries at most 144 payload symbols, which is 18 words of 128 bits.
+Each buffer is four macros as two banks of two side by side, so one word is
+two macros wide and a buffer holds 2 x 128 = 256 words (4 KB).
+
+* A replay buffer holds ``REPLAY_FRAMES + 1`` slots, since the frame being
+  written needs a slot while ``REPLAY_FRAMES`` sent frames wait for their
+  acknowledgement. With 18 words a slot, 14 slots use 252 of 256 words, so
+  ``REPLAY_FRAMES`` can be 8 to 13. We build 12, which leaves one slot of
+  margin and matches the planned size.
+* A receive buffer holds 14 slots (252 words). Credit is counted in slots,
+  so the peer never sends a frame that has no slot.
+* Every write is a whole word, so the macros' bit masks are tied high.
+
+Throughput
+~~~~~~~~~~
+
+A 144-symbol data frame takes 147 symbols on the link. With the default
+``AFC_THRESHOLD`` of 2, the receive traffic of both classes causes one
+3-symbol AFC for every two frames sent, so the payload share is
+144 / (147 + 1.5) = 97.0%, or 139.6 Gb/s against the 137 Gb/s goal. This
+holds only if frames follow each other with no idle lane, so the framer
+reads the next frame's first words while the current one ends, and an AFC
+can follow a data frame's CRC in the same cycle.
+
+The window covers the round trip. One class alone sends a frame every
+147 / 8 = 18.4 cycles, so 12 frames in flight cover a round trip of up to
+220 cycles, from the first symbol sent to the acknowledging AFC applied.
+
+Latency
+~~~~~~~
+
+The loop from a received AFC or NAC through the window and credit state
+into the frame choice and the replay read address is one cycle and is not
+pipelined. ``dl_ack_credit`` holds the state, and the frame choice in
+``dl_tx_framer`` reads it and writes back the choice and the registered read
+address in the same cycle. Counted in ``dl_clk`` edges from the cycle in
+which the last symbol of the received control frame is at ``pa_rx_*``:
+
+=============================================================  ====  ====
+step                                                           NAC   AFC
+=============================================================  ====  ====
+input register, classification, CRC, decode                   4     4
+window and credit state registered                             1     1
+frame choice and replay read address registered                1     1
+macro read, read register, placement, CRC, output register     5
+total                                                          11    6
+limit                                                          12    6
+=============================================================  ====  ====
+
+A NAC that cuts a data frame adds no cycle, because the closing EOF and the
+inverted CRC are placed while the replay's first word is read.
+
+Clocks and resets
+-----------------
+
+=============  ==========  ========================================================
+clock          period      registers
+=============  ==========  ========================================================
+``dl_clk``     888.889 ps  the link: every unit but the registers and the bus
+``cfg_clk``    1777.778 ps ``dl_regs``
+``fab_clk``    1000 ps     ``dl_pass_through``
+=============  ==========  ========================================================
+
+``cfg_clk`` comes from the chip's clock unit on its own port, from the same
+source as ``dl_clk`` at half the frequency. Both are defined on their ports
+and timed together, so paths between them are ordinary synchronous paths.
+The constraints add 50 ps of uncertainty between the two clocks for setup
+and hold, which covers a pin window of plus or minus 50 ps, and the
+integration notes make that window a requirement on the chip. Events that
+cross from ``dl_clk`` to ``cfg_clk`` are stretched to two ``dl_clk`` cycles,
+so exactly one ``cfg_clk`` edge samples each of them. ``fab_clk`` clocks only
+the pass-through bus, and no signal crosses between it and the other clocks.
+
+Each reset port passes through a two-flop synchronizer of its own domain,
+and every register uses the synchronized reset synchronously. Clock gates
+are also opened while their domain's reset is asserted, so that every gated
+register sees the reset. In test mode (``scan_mode``) the synchronizers are
+bypassed and the reset ports act directly.
+
+Scan
+~~~~
+
+Full scan is inserted in the layout: every flop is swapped for a scan flop
+and the chains are stitched by location, one clock per chain. The chain
+count of each clock is fixed for both revisions from the integrity
+revision's flop count with margin, so the pins never change. With at most
+600 flops a chain:
+
+==========  ======  =======================================
+clock       chains  ports
+==========  ======  =======================================
+dl_clk      20      ``scan_in[19:0]``, ``scan_out[19:0]``
+cfg_clk     2       ``scan_in[21:20]``, ``scan_out[21:20]``
+fab_clk     2       ``scan_in[23:22]``, ``scan_out[23:22]``
+==========  ======  =======================================
+
+Modes
+~~~~~
+
+=========  ===================================================================
+mode       setting
+=========  ===================================================================
+``func``   ``scan_en`` and ``scan_mode`` at 0, clocks at their periods
+``shift``  ``scan_en`` and ``scan_mode`` at 1, every clock at 10 ns, every port
+           at 2.5 ns
+=========  ===================================================================
+
+Timing budget
+-------------
+
+All targets hold at SS, 0.63 V, 100 C with 5% OCV for setup, and at FF as
+well for hold. The macro has only a typical view, so every path through a
+macro is derated by 10% and its figures are estimates.
+
+===================  ==========  =====================  =========
+interface            clock       input / output delay   port side
+===================  ==========  =====================  =========
+``pa_*``             dl_clk      310 ps                 west
+``nl_*``             dl_clk      360 ps                 east
+``axi_*``, ``irq_*`` cfg_clk     800 ps                 north
+``pt_*``             fab_clk     520 ps                 north, south
+every port, shift    10 ns       2.5 ns
+===================  ==========  =====================  =========
+
+Setup uncertainty is 3% of each period (26.7, 53.3 and 30 ps), hold
+uncertainty 8 ps. Every port is registered at the edge with no logic in
+between, so a port path holds one register and the wire to the pin. Inputs
+are driven by ``BUFx2_ASAP7_75t_L`` and outputs see 5 fF.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, long east-west, sized so that the
+synthesized base netlist (standard cells and macros) fills 44% of the core.
+With the first estimate of 6,500 um2 of cells and 16 x 8.36 x 33.6 = 4,494
+um2 of macros, the core is 10,994 / 0.44 = 24,986 um2, about 224 x 112 um.
+The floorplan script derives every figure below from the outline and the
+measured cell area, so the same script serves the trial and the frozen
+outline.
+
+* West region, about 80 um wide, for the PHY-side logic: ``dl_tx_framer`` in
+  the north half, ``dl_rx_front`` and ``dl_rx_deframer`` in the south half,
+  ``dl_ack_credit`` between them at mid height, next to the frame choice.
+* Macro field, 4 x 2 x 8.36 + 3 x 10 + 2 x 6 = 108.9 um wide. The eight
+  replay macros form a row along the north side and the eight receive
+  macros a row along the south side. Each row is four back-to-back pairs
+  (R0 and MY), so every pin edge faces a vertical channel of 10 um between
+  pairs and 6 um at the row ends. TC1 macros are the western pairs. The
+  channels hold only the read data registers and the hold buffers of the
+  macro inputs.
+* A middle band between the rows, H - 77 um high and at least 20 um, carries
+  the east-west buses and holds the write-side registers of the macros.
+  About 1,250 um2 of it is kept free for the integrity logic.
+* East region, about 35 um wide: ``dl_tx_intake`` in the north half,
+  ``dl_rx_deliver`` in the south half, ``dl_regs`` at the north edge.
+* Strips of 3 um between the macro rows and the north and south core edges
+  hold the two pass-through register stages. The 289 pass-through bits are
+  spread over the macro columns, with ``pt_in_*`` on the north edge and
+  ``pt_out_*`` right below on the south edge, so each bit runs north to
+  south over two macros on M5 or M7.
+
+The vertical stack is 3 + 33.6 + band + 33.6 + 3 um. At H = 112 um the band
+is 35 um, and it stays above 20 um for any core down to 97 um high, which
+covers a netlist 25% under the estimate.
+
+========  ========================================================  ==========
+edge      ports                                                     layers
+========  ========================================================  ==========
+west      ``pa_tx_*`` north half, ``pa_rx_*`` south half, lane      M4, M6
+          order
+east      ``nl_tx_*`` north half, ``nl_rx_*`` south half            M4, M6
+north     ``pt_in_*`` over the macro field, ``axi_*`` and           M5, M7
+          ``irq_*`` over the east region, clocks and resets
+          between them
+south     ``pt_out_*`` under ``pt_in_*``, ``scan_*``                M5, M7
+========  ========================================================  ==========
+
+Signals route on M1 to M7. M8 and M9 carry power only.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M7, M8 and M9 straps,
+with the block's supply pins on M9. Each macro is joined by M5 straps over
+its M4 supply pins. The static drop is held within 3% of the 0.63 V supply
+(18.9 mV) per rail at SS, counting 3 mW for every macro (48 mW for the 16).
+The chip's own grid adds its drop above the M9 pins, so the integration
+notes state the block's measured share.
+
+The integrity revision
+----------------------
+
+The integrity revision records a CRC for each frame when it is written into
+either buffer and recomputes it on every read for transmit, replay or
+delivery. A mismatch marks the frame bad at its end (an inverted CRC on the
+link, ``nl_rx_bad`` towards the network layer) and sets
+``IRQ_STATUS.INTEGRITY``. It adds about 4,000 cells and keeps the base
+outline, pins and macro placement.
+
+* Both revisions have the same ports. ``nl_rx_bad`` is held low in the base.
+* Read data is registered next to each macro, so the recomputed CRC is a
+  branch off that register and never lengthens the replay read path.
+* The change is an RTL patch applied to a copy. The integrity database
+  reuses the base outline, pins and macro placement, starts every matching
+  instance at its base location, places new cells at the centroid of their
+  neighbours, and spreads them with the diffusion method of
+  "Diffusion-Based Placement Migration" (Sections 4.1 to 4.3) before
+  detailed placement, clock tree and routing.
