@@ -47,7 +47,9 @@ port               dir  width  function
 The PHY adapter takes eight symbols in every cycle in which ``pa_tx_valid``
 is high. There is no back-pressure. A receive cycle with ``pa_rx_valid`` low
 carries no symbols, and the symbol stream continues in the next valid cycle.
-Lane ``i`` occupies bits ``17*i+16`` down to ``17*i``.
+Lane ``i`` occupies bits ``17*i+16`` down to ``17*i``. The PHY adapters keep
+the lane grouping: the eight symbols that the peer sends in one cycle arrive
+together in one valid receive cycle, in the same lanes.
 
 Network layer, transmit stream (``dl_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -62,10 +64,12 @@ port               dir  width  function
 ``nl_tx_eof``      in   1      last beat of a frame (may be the first beat too)
 ``nl_tx_class``    in   1      traffic class of the frame, 1 for TC1; read with ``sof``
 ``nl_tx_last``     in   3      index of the last valid symbol of the ``eof`` beat
+``nl_tx_full``     out  2      bit ``c``: class ``c`` has no free replay slot
 =================  ===  =====  ========================================================
 
 A frame is 1 to 18 beats and carries 1 to 144 payload symbols. Beats of one
-frame are contiguous on the stream. Beats that arrive before the first
+frame are contiguous on the stream, and the ``sof`` beat of the next frame
+can follow an ``eof`` beat in the next cycle. Beats that arrive before the first
 ``nl_tx_sof`` after a reset, or between an ``eof`` beat and the next ``sof``
 beat, are taken and dropped. A ``sof`` beat inside a frame drops the open
 frame and starts a new one. A frame longer than 18 beats is dropped whole
@@ -77,7 +81,10 @@ the order taken.
 reset. A ``sof`` beat of a class whose replay buffer has no free slot is
 still taken, and ``nl_tx_ready`` is then low from the next cycle until a slot
 of that class is free. Otherwise it is high. A slot becomes free when the
-peer acknowledges the frame in it.
+peer acknowledges the frame in it. ``nl_tx_full[c]`` is a register output
+that is high while class ``c`` has no free replay slot. The network layer
+should offer a ``sof`` beat only for a class whose ``nl_tx_full`` bit is low,
+so that one class never holds up the other at the intake.
 
 Network layer, receive stream (``dl_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -101,7 +108,11 @@ that is complete in the receive buffer is delivered before a waiting TC0
 frame, but a frame that has started on the stream is finished first. Symbols
 after ``nl_rx_last`` in the ``eof`` beat are zero. The outputs hold while
 ``nl_rx_valid`` is high and ``nl_rx_ready`` is low. ``nl_rx_valid`` is low
-while the link domain is in reset.
+while the link domain is in reset. A ``dl_rst_n`` during a frame ends the
+stream without an ``eof`` beat, and the next beat after the reset is a
+``sof`` beat. Frames follow each other with no idle cycle while the network
+layer is ready: the ``sof`` beat of the next frame can follow an ``eof`` beat
+in the next cycle.
 
 ``nl_rx_bad`` is held low in the base revision, which has no buffer integrity
 check. The port is kept so that both revisions have the same pins.
@@ -192,7 +203,7 @@ kind    name      fields
 3       AFC       bit 11: traffic class; bits 4:0: last sequence number received
                   in order
 4       NAC       none
-5       INIT      bit 0: an INIT from the peer has been received
+5       INIT      bit 0: the link is ready to go up (see `Link start-up`_)
 6 - 15  reserved
 ======  ========  ==============================================================
 
@@ -219,24 +230,39 @@ bits 15:0 of every symbol of the frame from its first symbol to the symbol
 before the CRC, most significant bit first. IDLE symbols inside a data frame
 and the symbols of a TC1 frame that preempts it are not covered.
 
+A data frame whose CRC symbol is the exact inverse of its CRC is a cut
+frame. The transmitter ends a frame this way when a replay starts in the
+middle of it, and the receiver discards a cut frame with no NAC and no
+error, because the replay sends the frame again.
+
 Framing rules:
 
 * Symbols are packed. A frame may start in any lane, and the next frame may
   start in the lane after a CRC symbol.
-* IDLE symbols may stand between frames and inside a data frame. The symbols
-  of an AFC or NAC frame are always sent in consecutive symbol positions,
-  which may span two cycles.
+* IDLE symbols may stand between frames, and inside a data frame between its
+  SOF and its EOF. The EOF and the CRC of a data frame are sent in
+  consecutive symbol positions, as are the symbols of an AFC or NAC frame.
+  Such a pair or group may span two cycles.
 * AFC and NAC frames are sent only while no data frame is open.
-* A TC1 data frame may preempt an open TC0 data frame: the TC1 frame is sent
-  whole between two symbols of the TC0 frame (before its EOF), and the TC0
-  frame then continues. A TC1 frame is never preempted.
-* INIT symbols are sent only while the link is down and fill every lane.
+* A TC1 data frame, new or replayed, may preempt an open TC0 data frame once:
+  the TC1 frame is sent whole between two payload symbols of the TC0 frame
+  (after its SOF and before its EOF), and the TC0 frame then runs to its end
+  with no further preemption. A TC1 frame is never preempted. The longest
+  wait for an AFC or NAC is therefore one TC0 frame and one TC1 frame, 294
+  symbols.
+* In one cycle at most two data frames end (two CRC symbols of data frames),
+  and at most one AFC of each class and one NAC.
+* INIT symbols are sent only while the link is down and fill all eight
+  lanes of a cycle.
 
 Each of these is a framing error at the receiver: a data symbol outside a
 frame, an EOF with no open frame of its class, a SOF of TC0 while a frame is
-open, a SOF of TC1 while a TC1 frame is open, an AFC or NAC while a data
-frame is open, a data frame with no payload or more than 144 payload symbols,
-a control symbol in the place of a CRC or credit symbol, and a reserved kind.
+open, a SOF of TC1 while a TC1 frame is open or while a TC0 frame that has
+already been preempted is open, an AFC or NAC while a data frame is open, a
+data frame with no payload or more than 144 payload symbols, any symbol but
+a data symbol in the place of a CRC or credit symbol, an INIT with bit 0
+clear while the link is up other than the two cycles that take it down, and
+a reserved kind.
 After a framing error the receiver closes every open frame and looks for the
 next SOF, AFC or NAC.
 
@@ -247,23 +273,30 @@ Link start-up
 ~~~~~~~~~~~~~
 
 After the link domain leaves reset, or while ``CONTROL.LINK_ENABLE`` is 0,
-the link is down. A link that is down sends INIT symbols in every lane, with
-bit 0 set once an INIT has been received from the peer since the link went
-down. While ``LINK_ENABLE`` is 0, bit 0 stays clear and the link stays down.
-Otherwise it goes up at the end of the first cycle in which it receives an INIT
-with bit 0 set, provided it has already sent at least one cycle of INIT with
-bit 0 set. From that cycle on it sends frames and IDLE symbols. A link that
-is up ignores INIT symbols with bit 0 set, and goes down when it receives an
-INIT with bit 0 clear (the peer has restarted).
+the link is down. A link that is down sends INIT symbols in all eight lanes
+of every cycle. Bit 0 is clear until the link has received, since it went
+down, a valid cycle of eight INIT symbols (with either value of bit 0), and
+set from then on. While ``LINK_ENABLE`` is 0, bit 0 stays clear and the link
+stays down.
+
+A link that is down goes up after it has received two consecutive valid
+cycles of eight INIT symbols with bit 0 set, provided it has sent at least
+two cycles of INIT with bit 0 set. In the cycle after the one that brings it
+up, it sends its first frames or IDLE symbols, and the symbols it receives
+from that cycle on are received as by a link that is up. A link that is up
+ignores INIT symbols with bit 0 set (the peer may still be sending them),
+and goes down after two consecutive valid cycles of eight INIT symbols with
+bit 0 clear (the peer has restarted). Asking for two full cycles keeps a
+single symbol error from taking the link down or up.
 
 When the link goes up, both directions start again: sequence numbers of both
 classes start at 0 on both sides, the transmitter's credit of both classes is
 0, and the receiver sends an AFC for each class at once (TC1 first), with
-sequence number 31 and its full credit, as its first frames. When the link
-goes down after being up, every frame held in the replay buffers is dropped
-(``LINK_DOWN`` event); frames already in the receive buffer are still
-delivered. Frames taken from the network layer while the link is down wait
-in the replay buffer and are sent once the link is up.
+sequence number 31 and its credit, as its first frames. When the link goes
+down after being up, every complete frame held in the replay buffers is
+dropped (``LINK_DOWN`` event). A frame that the intake is taking at that
+moment is kept and sent once the link is up, as are frames taken while the
+link is down. Frames already in the receive buffer are still delivered.
 
 Sequence numbers and acknowledgement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -286,59 +319,69 @@ still applied.
 
 The receiver sends an AFC for a class when at least ``AFC_THRESHOLD`` frames
 have been accepted since the last AFC of the class, when a duplicate has been
-received, or when the credit timer of the class expires with an
-acknowledgement or credit not yet reported. The AFC carries the last
-sequence number accepted (the expected number minus 1) and the current
-credit.
+received, or when the credit timer of the class expires. The credit timer of
+a class runs while the link is up, restarts whenever an AFC of the class is
+chosen for sending, and expires after ``CREDIT_TIMEOUT`` cycles, so an AFC
+lost on the link is repeated within that time. The AFC carries the last
+sequence number accepted (the expected number minus 1) and the credit, both
+as they are in the cycle in which the AFC is chosen for sending.
 
 Credits
 ~~~~~~~
 
 Credit is counted in frames. Each class has 14 receive slots. The receiver's
-cumulative credit of a class is 14 plus the number of frames of the class
-delivered to the network layer since the link went up, modulo 256. The
-transmitter keeps the credit last received in an AFC and the number of new
-frames sent in the class since the link went up, modulo 256. It may start
-the first transmission of a frame only while the difference is above 0.
-Replays use no credit. An AFC whose credit is more than 128 behind the
-credit already held is stale and its credit is ignored.
+cumulative credit of a class starts, when the link goes up, at the number of
+its free receive slots (14 unless frames from before are still waiting for
+delivery), and grows by one for every frame of the class delivered to the
+network layer after that, modulo 256. The transmitter keeps the credit last
+received in an AFC and the number of new frames sent in the class since the
+link went up, modulo 256. It may start the first transmission of a frame
+only while the difference is above 0. Replays use no credit. An AFC whose
+credit is 1 to 128 below the credit already held, modulo 256, is stale, and
+its credit is ignored.
 
 Errors and NAC
 ~~~~~~~~~~~~~~
 
 A CRC error, a sequence error or a framing error makes the receiver send one
-NAC, and then discard every open frame and every frame that ends with a bad
-CRC, without another NAC, until it receives a data frame with a good CRC
-(accepted or duplicate). While discarding, AFC and NAC frames with a good CRC
-are still applied, and those with a bad CRC are dropped.
+NAC. It then discards, without another NAC, every open frame and every frame
+that ends with a CRC, sequence or framing error, until it receives a data
+frame with a good CRC that is accepted or a duplicate. While discarding, AFC
+and NAC frames with a good CRC are still applied, and those with a bad CRC
+are dropped. A cut frame (see `Frames`_) is discarded in either state and
+starts no NAC.
 
 A received NAC with a good CRC starts a replay. So does the expiry of a
 replay timer. A class's replay timer runs while the class has frames sent
 and not acknowledged, restarts whenever an AFC of the class acknowledges a
-frame, and expires after ``REPLAY_TIMEOUT`` cycles.
+frame and whenever a replay starts, and expires after ``REPLAY_TIMEOUT``
+cycles.
 
 A replay sends every frame not yet acknowledged again, oldest first, all of
 TC1 before any of TC0, and then continues with new frames. If a data frame
-is open on the transmit side when the replay starts, it is closed first with
-its EOF and the inverse of its CRC, so that the peer discards it. If a TC1
-frame preempts an open TC0 frame, both are closed, TC1 first. An AFC or NAC
-being sent is always finished. When an AFC and a NAC are received in the
-same cycle, the AFC is applied first, and the replay starts from the first
-frame still unacknowledged.
+is open on the transmit side when the replay starts, it is ended first as a
+cut frame, with its EOF and the inverse of its CRC. If a TC1 frame preempts
+an open TC0 frame, both are cut, TC1 first. An AFC or NAC being sent is
+always finished. When an AFC and a NAC are received in the same cycle, the
+AFC is applied first, and the replay starts from the first frame still
+unacknowledged. A replay skips every frame acknowledged before its SOF is
+chosen. A frame acknowledged while it is being sent is sent to its end, and
+its slot is freed only then.
 
-Each replay that starts while no frame has been acknowledged since the
-previous replay counts as a retry. When the retry count reaches
-``REPLAY_LIMIT``, ``IRQ_STATUS.FATAL`` is set. The link stays up and keeps
-replaying. The retry count clears when a frame is acknowledged.
+Each replay start counts as a retry. The retry count is kept for the link,
+not for each class, and clears when an AFC of either class acknowledges a
+frame. When the retry count reaches ``REPLAY_LIMIT``, ``IRQ_STATUS.FATAL``
+is set. The link stays up and keeps replaying.
 
 Transmit priority
 ~~~~~~~~~~~~~~~~~
 
-At each frame boundary the transmitter chooses, in this order: the closure of
-a frame cut by a replay, a NAC, an AFC (TC1 first), the replay of TC1 frames,
-the replay of TC0 frames, a new TC1 frame, a new TC0 frame. A new TC1 frame
-or a TC1 replay also preempts an open TC0 frame. Where nothing can be sent,
-IDLE symbols fill the lanes.
+At each frame boundary the transmitter chooses, in this order: a NAC, an AFC
+(TC1 first), the replay of TC1 frames, the replay of TC0 frames, a new TC1
+frame, a new TC0 frame. A TC1 frame, replayed or new, also preempts an open
+TC0 frame once. When a replay starts, the cut frames and the first replayed
+frame are sent before any waiting NAC or AFC, which follow at the next frame
+boundary. Where nothing can be sent, IDLE symbols fill the lanes.
 
 Latency
 -------
@@ -372,7 +415,8 @@ reset          effect
 ``dl_rst_n``   Takes the link down and clears the replay and receive buffers, sequence
                numbers, credits, timers and counters. ``pa_tx_valid``, ``nl_tx_ready`` and
                ``nl_rx_valid`` are low and ``pa_rx_valid`` is ignored. After release the
-               link restarts (`Link start-up`_). Registers keep their values.
+               link restarts (`Link start-up`_). Registers keep their values, and the
+               reset sets no event.
 ``cfg_rst_n``  Returns every register to its default and clears ``irq_event`` and
                ``irq_fatal``. The link runs on with the default settings.
 ``fab_rst_n``  Clears the valid bits of both pass-through stages.
@@ -380,6 +424,12 @@ reset          effect
 
 Frames taken from the network layer before a ``dl_rst_n`` are lost, and the
 network layer must send again the frame it was in, from its ``sof`` beat.
+
+Counting from the first edge of the domain's clock after the reset port
+rises as edge 1, the synchronized reset falls after edge 2, and registers
+leave reset at edge 3. Registered outputs such as ``nl_tx_ready`` and the
+AXI readies can rise after edge 3, so the first transfer can be taken at
+edge 4. ``pt_in_valid`` is taken from edge 3 on.
 
 Registers
 ---------
@@ -397,7 +447,7 @@ offset   name                  access  reset          fields
 0x010    ``IRQ_ENABLE``        RW      0              one enable for each event bit
 0x014    ``REPLAY_TIMEOUT``    RW      0x0000_0400    15:0: replay timer in ``dl_clk`` cycles
 0x018    ``CREDIT_TIMEOUT``    RW      0x0000_0040    15:0: credit timer in ``dl_clk`` cycles
-0x01C    ``AFC_THRESHOLD``     RW      0x0000_0002    3:0: frames accepted before an AFC, 1 - 15
+0x01C    ``AFC_THRESHOLD``     RW      0x0000_0002    3:0: frames accepted before an AFC, 1 - 12
 0x020    ``REPLAY_LIMIT``      RW      0x0000_0004    3:0: retries before ``FATAL``
 0x040    ``TX_FRAMES_TC0``     RO      0              first transmissions, TC0
 0x044    ``TX_FRAMES_TC1``     RO      0              first transmissions, TC1
@@ -439,7 +489,9 @@ Requests that meet
 * A read of a counter returns its value at some cycle between the read
   address being taken and the read data being given. Which one is free.
 * A write of ``REPLAY_TIMEOUT`` or ``CREDIT_TIMEOUT`` applies to the next
-  start of the timer. A write of ``AFC_THRESHOLD`` applies to the next
-  accepted frame. A write of 0 to ``AFC_THRESHOLD`` acts as 1.
+  start of the timer, and a value of 0 acts as 1. A write of
+  ``AFC_THRESHOLD`` applies to the next accepted frame. A value of 0 acts as
+  1, and values above 12 act as 12, since at most 12 frames are in flight.
+  A ``REPLAY_LIMIT`` of 0 acts as 1.
 * A write of 0 to ``CONTROL.LINK_ENABLE`` takes the link down at once,
   with the effects of a link going down.

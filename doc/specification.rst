@@ -80,8 +80,18 @@ reads the next frame's first words while the current one ends, and an AFC
 can follow a data frame's CRC in the same cycle.
 
 The window covers the round trip. One class alone sends a frame every
-147 / 8 = 18.4 cycles, so 12 frames in flight cover a round trip of up to
-220 cycles, from the first symbol sent to the acknowledging AFC applied.
+147 / 8 = 18.4 cycles. A slot is held for 18 cycles of writing, one for the
+descriptor, five from the frame choice to the pins, the round trip, and one
+for ``nl_tx_ready``, so with 13 slots full rate holds for a round trip of up
+to 13 x 18.375 - 25 = 213 cycles, from the first symbol sent to the
+acknowledging AFC applied. An AFC may wait up to 294 symbols (37 cycles) for
+an open TC0 frame and the one TC1 frame that may preempt it, and that wait
+is part of the round trip.
+
+A lost AFC is repeated by the credit timer, which restarts whenever an AFC
+of the class is sent. For an idle class that costs one 3-symbol AFC every 64
+cycles (0.6% of the link), and under full traffic the threshold sends AFCs
+well before the timer expires.
 
 Latency
 ~~~~~~~
@@ -216,9 +226,11 @@ outline.
   ``pt_out_*`` right below on the south edge, so each bit runs north to
   south over two macros on M5 or M7.
 
-The vertical stack is 3 + 33.6 + band + 33.6 + 3 um. At H = 112 um the band
-is 35 um, and it stays above 20 um for any core down to 97 um high, which
-covers a netlist 25% under the estimate.
+The vertical stack is 3 + 33.6 + 1.9 + band + 1.9 + 33.6 + 3 um, where the
+1.9 um between each macro row and the band is the macros' halo, which keeps
+standard-cell rows clear of the macro edges and leaves room for taps. At
+H = 112 um the band is 35 um, and it stays above 20 um for any core down to
+97 um high, which covers a netlist 25% under the estimate.
 
 ========  ========================================================  ==========
 edge      ports                                                     layers

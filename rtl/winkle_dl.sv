@@ -26,6 +26,7 @@ module winkle_dl
   input  logic                   nl_tx_eof,
   input  logic                   nl_tx_class,
   input  logic [2:0]             nl_tx_last,
+  output logic [1:0]             nl_tx_full,
 
   // NETWORK LAYER, RECEIVE STREAM
   output logic                   nl_rx_valid,
@@ -147,9 +148,81 @@ module winkle_dl
 
   // STATUS, COUNTERS AND REGISTERS
   // -- region owned by the configuration path: dl_stats, dl_regs --
+  logic [2:0]        link_status;
+  logic [10:0]       link_events;
+  logic [7:0][31:0]  link_counters;
+
+  // The base revision has no buffer integrity check, so this event never
+  // fires. The integrity revision drives it from the buffers.
+  assign integrity_error = 1'b0;
+
+  dl_stats u_stats (
+    .clk               (dl_clk),
+    .rst               (dl_rst),
+    .tx_frame_sent     (tx_frame_sent),
+    .rx_frame_accepted (rx_frame_accepted),
+    .rx_nac_valid      (rx_nac_valid),
+    .tx_nac_sent       (tx_nac_sent),
+    .rx_crc_error      (rx_crc_error),
+    .tx_replay_started (tx_replay_started),
+    .tx_replay_timeout (tx_replay_timeout),
+    .rx_sequence_error (rx_sequence_error),
+    .rx_framing_error  (rx_framing_error),
+    .tx_fatal          (tx_fatal),
+    .integrity_error   (integrity_error),
+    .tx_frame_dropped  (tx_frame_dropped),
+    .link_up           (link_up),
+    .tx_replay_active  (tx_replay_active),
+    .rx_discarding     (rx_discarding),
+    .status            (link_status),
+    .irq_events        (link_events),
+    .counters          (link_counters)
+  );
+
+  dl_regs u_regs (
+    .clk            (cfg_clk),
+    .rst            (cfg_rst),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_awaddr     (axi_awaddr[11:2]),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_wdata      (axi_wdata[15:0]),
+    .axi_wstrb      (axi_wstrb[1:0]),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_bresp      (axi_bresp),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_araddr     (axi_araddr[11:2]),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .irq_event      (irq_event),
+    .irq_fatal      (irq_fatal),
+    .link_status    (link_status),
+    .link_events    (link_events),
+    .link_counters  (link_counters),
+    .link_enable    (cfg_link_enable),
+    .replay_timeout (cfg_replay_timeout),
+    .credit_timeout (cfg_credit_timeout),
+    .afc_threshold  (cfg_afc_threshold),
+    .replay_limit   (cfg_replay_limit)
+  );
 
   // PASS-THROUGH BUS
   // -- region owned by the configuration path: dl_pass_through --
+  dl_pass_through u_pass_through (
+    .clk       (fab_clk),
+    .rst       (fab_rst),
+    .in_valid  (pt_in_valid),
+    .in_data   (pt_in_data),
+    .in_side   (pt_in_side),
+    .out_valid (pt_out_valid),
+    .out_data  (pt_out_data),
+    .out_side  (pt_out_side)
+  );
 
   // SCAN OUTPUTS
   // The chains are stitched in the layout, which drives these ports.
