@@ -54,3 +54,67 @@ DR10 medium   A netlist 4% under its estimate leaves the   strips of 3 um and a 
               stack of 5 um strips, two macro rows and a   least 20 um), derived by the floorplan       outline; CI floorplan check
               30 um band taller than the core              script
 ==== ======== ============================================ ============================================ ===================================
+
+Review of the interface
+-----------------------
+
+The interface note adds decisions that the plan left open (credit unit,
+placement of control frames, start-up exchange, timers, reset timing). It
+was reviewed in the same way, against the requirements and the plan, before
+the RTL of the transmit and receive paths was complete. Every finding below
+changed the interface note.
+
+==== ======== ============================================ ============================================ ===================================
+id   severity failing case                                 fix                                          covered by
+==== ======== ============================================ ============================================ ===================================
+R1   high     One bit flip turns a SOF or NAC into an      two consecutive full cycles of INIT are      message model; bench ``test=resets``
+              INIT with bit 0 clear: one end goes down,    needed to go up or down; a lone INIT with
+              the other stays up, and they never meet      bit 0 clear while up is a framing error
+R2   high     A corrupted AFC gives NAC 1, the receiver    a frame ending in the exact inverse of its   message model; bench ``test=nac``
+              leaves discard on a good frame, then the     CRC is a cut frame, discarded with no NAC
+              cut frame of the replay gives NAC 2, and so
+              on, with the retry count cleared each time
+R3   high     The first AFC after link up is lost: the     the credit timer runs while the link is up   bench ``test=timers``
+              class has credit 0 for good, and no timer    and restarts on every AFC sent, so a lost
+              runs on either side                          AFC is repeated
+R4   high     TC1 frames preempt an open TC0 frame back    a TC0 frame is preempted at most once, so    bench ``test=lanes``
+              to back for 5,000 cycles: no AFC or NAC can  an AFC waits at most 294 symbols
+              go out, and the peer reaches FATAL
+R5   high     The peer restarts with 10 frames still       credit restarts from the number of free      bench ``test=resets``
+              waiting in the receive buffer: credit 14 is  receive slots
+              sent and later grows to 24 against 14 slots
+R6   high     A CRC error gives one NAC, then four later   the discard state also covers frames with    message model; bench ``test=errors``
+              frames give sequence errors and four more    sequence and framing errors
+              NACs, so one bit error reaches FATAL
+R7   medium   "More than 128 behind" read modulo 256       stale means 1 to 128 below, modulo 256       bench ``test=afc``
+              rejects every normal AFC
+R8   medium   A NAC during preemption with our own NAC     the cut frames and the first replayed frame  frame-choice model; bench ``test=nac``
+              and two AFCs waiting puts five frame ends    go ahead of a waiting NAC or AFC
+              ahead of the replay: SOF in cycle 13
+R9   medium   An AFC frees slot O while the replay reads   a replay skips frames acknowledged before    frame-choice model; bench ``test=nac``
+              it, and the intake writes a new frame there  its SOF is chosen, and a frame being sent
+                                                           frees its slot only at its end
+R10  medium   A TC1 CRC, a TC0 EOF and CRC, and a          at most two data frames end in one cycle,    bench ``test=lanes``
+              4-symbol frame end in one cycle: three data  by the transmit rule
+              frame ends
+R11  medium   The window claim of 220 cycles ignores 25    full rate holds for a round trip up to 213   bench ``test=window``
+              cycles of slot use outside the round trip    cycles
+R12  medium   TC0 has no credit and its slots fill: the    ``nl_tx_full`` tells the network layer       bench ``test=workload``
+              next TC0 sof waits in the skid and blocks    which class has a free slot
+              every TC1 frame
+R13  medium   One idle cycle between frames at a network   both streams carry frames back to back,      bench ``test=workload``
+              port gives 136.4 Gb/s                        and delivery reads the next frame ahead
+R14  low      3 + 33.6 + 33.6 + 3 = 73.2, not 77           the 3.8 um is the macro halo towards the     CI floorplan check
+                                                           band, 1.9 um a row
+R15  low      An AFC_THRESHOLD of 13 to 15 is never        values above 12 act as 12                    bench ``test=axi``
+              reached, since 12 frames are in flight
+==== ======== ============================================ ============================================ ===================================
+
+Thirteen ambiguities were settled in the same change: the replay timer
+restarts when a replay starts, a timeout of 0 acts as 1, the retry count is
+kept for the link, the start-up needs full cycles of INIT, IDLE never stands
+between an EOF and its CRC, a TC1 frame may preempt a replayed TC0 frame,
+the frame being taken when the link goes down is kept, ``dl_rst_n`` ends the
+receive stream without an ``eof`` beat and sets no event, at most one AFC of
+each class is sent in a cycle, the first transfer after a reset is taken at
+the fourth edge, and the AFC's contents are sampled when it is chosen.
