@@ -6,33 +6,77 @@
     "rtl/dl_reset_sync.sv",
     "rtl/dl_clock_gate.sv",
     "rtl/dl_sram_128x64.sv",
+    "rtl/dl_stats.sv",
+    "rtl/dl_regs.sv",
+    "rtl/dl_pass_through.sv",
     "rtl/winkle_dl.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "dl_clk", "period_ns": 0.888889, "target_ns": 0.888889},
-    {"port": "cfg_clk", "period_ns": 1.777778, "target_ns": 1.777778},
-    {"port": "fab_clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "dl_clk",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.777778,
+      "target_ns": 1.777778
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "dl_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "dl_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false},
-    {"port": "fab_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "winkle_dl_tb",
-    "files": ["tb/winkle_dl_tb.sv"],
+    "files": [
+      "tb/winkle_dl_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/winkle_dl_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
-  "goal": {"figure": "bench_payload_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_payload_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -122,7 +122,7 @@ AXI4-Lite (``cfg_clk``)
 
 The configuration port is an AXI4-Lite slave with 12-bit addresses and 32-bit
 data: ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*`` and ``axi_r*`` as in
-the AXI4-Lite protocol. ``axi_awprot`` and ``axi_arprot`` are ignored.
+the AXI4-Lite protocol. ``axi_awprot`` and ``axi_arprot`` are ignored, as are address bits 1:0.
 ``axi_wstrb`` selects the bytes written. A mapped address answers OKAY, and
 any other address answers SLVERR, reads 0 and writes nothing.
 
