@@ -2,6 +2,7 @@
   "top": "winkle_dl",
   "files": [
     "rtl/dl_pkg.sv",
+    "rtl/dl_rx_pkg.sv",
     "rtl/dl_sync.sv",
     "rtl/dl_reset_sync.sv",
     "rtl/dl_clock_gate.sv",
@@ -9,6 +10,17 @@
     "rtl/dl_stats.sv",
     "rtl/dl_regs.sv",
     "rtl/dl_pass_through.sv",
+    "rtl/dl_rx_front.sv",
+    "rtl/dl_rx_framing.sv",
+    "rtl/dl_rx_control.sv",
+    "rtl/dl_rx_crc_lanes.sv",
+    "rtl/dl_rx_crc.sv",
+    "rtl/dl_rx_plan.sv",
+    "rtl/dl_rx_decide.sv",
+    "rtl/dl_rx_packer.sv",
+    "rtl/dl_rx_deframer.sv",
+    "rtl/dl_rx_buffer.sv",
+    "rtl/dl_rx_deliver.sv",
     "rtl/winkle_dl.sv"
   ],
   "inc": [],
@@ -49,6 +61,12 @@
   "bench": {
     "top": "winkle_dl_tb",
     "files": [
+      "tb/winkle_dl_tb_pkg.sv",
+      "tb/tb_peer_link.sv",
+      "tb/tb_nl_source.sv",
+      "tb/tb_nl_sink.sv",
+      "tb/tb_axi_master.sv",
+      "tb/tb_pass_through_check.sv",
       "tb/winkle_dl_tb.sv"
     ],
     "inc": [],
@@ -56,7 +74,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=nac",
+      "+test=afc",
+      "+test=preempt",
+      "+test=lanes",
+      "+test=window",
+      "+test=timers",
+      "+test=errors",
+      "+test=resets",
+      "+test=axi",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -142,6 +142,148 @@ module winkle_dl
 
   // RECEIVE SIDE
   // -- region owned by the receive path: dl_rx_front, dl_rx_deframer, dl_rx_buffer x2, dl_rx_deliver --
+  logic                           rx_lane_valid;
+  logic [LANES-1:0][15:0]         rx_lane_data;
+  logic [LANES-1:0]               rx_lane_control;
+  logic [LANES-1:0]               rx_lane_payload;
+  logic [1:0][LANES-1:0]          rx_lane_sof;
+  logic [1:0][LANES-1:0]          rx_lane_eof;
+  logic [LANES-1:0]               rx_lane_afc;
+  logic [LANES-1:0]               rx_lane_nac;
+  logic [LANES-1:0]               rx_lane_init;
+  logic [LANES-1:0]               rx_lane_reserved;
+  logic [LANES-1:0]               rx_lane_misplaced;
+
+  logic [1:0]                     rx_write_older;
+  logic [1:0][1:0]                rx_write_valid;
+  logic [1:0][1:0][WORD_BITS-1:0] rx_write_data;
+  logic [1:0][1:0]                rx_write_first;
+  logic [1:0][1:0]                rx_write_last;
+  logic [1:0][1:0][2:0]           rx_write_last_symbol;
+  logic [1:0][1:0]                rx_write_void;
+
+  logic [1:0]                     rx_frame_ready;
+  logic [1:0][6:0]                rx_frame_row;
+  logic [1:0]                     rx_frame_bank;
+  logic [1:0][4:0]                rx_frame_last_word;
+  logic [1:0][2:0]                rx_frame_last_symbol;
+  logic [1:0]                     rx_frame_start;
+  logic [1:0]                     rx_read_enable;
+  logic                           rx_read_bank;
+  logic [6:0]                     rx_read_row;
+  logic [1:0][WORD_BITS-1:0]      rx_read_data;
+  logic [1:0]                     rx_frame_done;
+
+  dl_rx_front u_rx_front (
+    .clk            (dl_clk),
+    .rst            (dl_rst),
+    .pa_rx_valid    (pa_rx_valid),
+    .pa_rx_symbols  (pa_rx_symbols),
+    .lane_valid     (rx_lane_valid),
+    .lane_data      (rx_lane_data),
+    .lane_control   (rx_lane_control),
+    .lane_payload   (rx_lane_payload),
+    .lane_sof       (rx_lane_sof),
+    .lane_eof       (rx_lane_eof),
+    .lane_afc       (rx_lane_afc),
+    .lane_nac       (rx_lane_nac),
+    .lane_init      (rx_lane_init),
+    .lane_reserved  (rx_lane_reserved),
+    .lane_misplaced (rx_lane_misplaced)
+  );
+
+  dl_rx_deframer u_rx_deframer (
+    .clk               (dl_clk),
+    .rst               (dl_rst),
+    .scan_en           (scan_en),
+    .lane_valid        (rx_lane_valid),
+    .lane_data         (rx_lane_data),
+    .lane_control      (rx_lane_control),
+    .lane_payload      (rx_lane_payload),
+    .lane_sof          (rx_lane_sof),
+    .lane_eof          (rx_lane_eof),
+    .lane_afc          (rx_lane_afc),
+    .lane_nac          (rx_lane_nac),
+    .lane_init         (rx_lane_init),
+    .lane_reserved     (rx_lane_reserved),
+    .lane_misplaced    (rx_lane_misplaced),
+    .link_up           (link_up),
+    .link_restart      (link_restart),
+    .init_valid        (rx_init_valid),
+    .init_seen         (rx_init_seen),
+    .afc_valid         (rx_afc_valid),
+    .afc_seq           (rx_afc_seq),
+    .afc_credit        (rx_afc_credit),
+    .nac_valid         (rx_nac_valid),
+    .nac_request       (rx_nac_request),
+    .frame_accepted    (rx_frame_accepted),
+    .frame_duplicate   (rx_frame_duplicate),
+    .next_seq          (rx_next_seq),
+    .crc_error         (rx_crc_error),
+    .sequence_error    (rx_sequence_error),
+    .framing_error     (rx_framing_error),
+    .discarding        (rx_discarding),
+    .slot_freed        (rx_slot_freed),
+    .write_older       (rx_write_older),
+    .write_valid       (rx_write_valid),
+    .write_data        (rx_write_data),
+    .write_first       (rx_write_first),
+    .write_last        (rx_write_last),
+    .write_last_symbol (rx_write_last_symbol),
+    .write_void        (rx_write_void)
+  );
+
+  for (genvar class_index = 0; class_index < 2; class_index++) begin : g_rx_buffer
+    dl_rx_buffer u_rx_buffer (
+      .clk               (dl_clk),
+      .rst               (dl_rst),
+      .scan_en           (scan_en),
+      .write_older       (rx_write_older[class_index]),
+      .write_valid       (rx_write_valid[class_index]),
+      .write_data        (rx_write_data[class_index]),
+      .write_first       (rx_write_first[class_index]),
+      .write_last        (rx_write_last[class_index]),
+      .write_last_symbol (rx_write_last_symbol[class_index]),
+      .write_void        (rx_write_void[class_index]),
+      .frame_ready       (rx_frame_ready[class_index]),
+      .frame_row         (rx_frame_row[class_index]),
+      .frame_bank        (rx_frame_bank[class_index]),
+      .frame_last_word   (rx_frame_last_word[class_index]),
+      .frame_last_symbol (rx_frame_last_symbol[class_index]),
+      .frame_start       (rx_frame_start[class_index]),
+      .read_enable       (rx_read_enable[class_index]),
+      .read_bank         (rx_read_bank),
+      .read_row          (rx_read_row),
+      .read_data         (rx_read_data[class_index]),
+      .frame_done        (rx_frame_done[class_index]),
+      .slot_freed        (rx_slot_freed[class_index])
+    );
+  end
+
+  dl_rx_deliver u_rx_deliver (
+    .clk               (dl_clk),
+    .rst               (dl_rst),
+    .scan_en           (scan_en),
+    .frame_ready       (rx_frame_ready),
+    .frame_row         (rx_frame_row),
+    .frame_bank        (rx_frame_bank),
+    .frame_last_word   (rx_frame_last_word),
+    .frame_last_symbol (rx_frame_last_symbol),
+    .frame_start       (rx_frame_start),
+    .read_enable       (rx_read_enable),
+    .read_bank         (rx_read_bank),
+    .read_row          (rx_read_row),
+    .read_data         (rx_read_data),
+    .frame_done        (rx_frame_done),
+    .nl_rx_valid       (nl_rx_valid),
+    .nl_rx_ready       (nl_rx_ready),
+    .nl_rx_data        (nl_rx_data),
+    .nl_rx_sof         (nl_rx_sof),
+    .nl_rx_eof         (nl_rx_eof),
+    .nl_rx_class       (nl_rx_class),
+    .nl_rx_last        (nl_rx_last),
+    .nl_rx_bad         (nl_rx_bad)
+  );
 
   // TRANSMIT SIDE
   // -- region owned by the transmit path: dl_tx_intake, dl_tx_replay x2, dl_tx_framer, dl_ack_credit --

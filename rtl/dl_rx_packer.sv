@@ -1,0 +1,288 @@
+// Payload compaction of one traffic class into 128-bit words, and the write queue in front of its buffer.
+module dl_rx_packer
+  import dl_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       scan_en,
+
+  // LANES OF THE CLASS AND THEIR PLAN
+  input  logic [LANES-1:0][15:0]     data,
+  input  logic                       x_open,
+  input  logic                       x_ends,
+  input  logic                       x_dropped,
+  input  logic [LANES-1:0]           group1,
+  input  logic [LANES-1:0]           group2,
+  input  logic                       p1_is_x,
+  input  logic                       p1_ends,
+  input  logic                       p2_ends,
+  input  logic                       three_ends,
+  input  logic [3:0]                 count1,
+  input  logic [LANES:0]             count1_above,
+  input  logic [2:0]                 count2,
+  input  logic [LANES-1:0][2:0]      before1,
+  input  logic [3:0][1:0]            before2,
+
+  // DECISIONS
+  input  logic [1:0]                 accept,       // first and second frame end of the cycle are accepted
+  output logic                       space_ok,     // queue can take every frame ending in this cycle
+
+  // TO THE BUFFER, THE TWO OLDEST ENTRIES BY BANK
+  output logic                       write_older,  // bank of the oldest entry
+  output logic [1:0]                 write_valid,
+  output logic [1:0][WORD_BITS-1:0]  write_data,
+  output logic [1:0]                 write_first,
+  output logic [1:0]                 write_last,
+  output logic [1:0][2:0]            write_last_symbol,
+  output logic [1:0]                 write_void    // last words of a frame that was not accepted
+);
+
+  localparam int ENTRIES = 4;
+
+  // QUEUE STATE
+  // Entries from head to head + count - 1 are complete. The entry after them
+  // holds the partial word of the open frame, fill symbols of it.
+  logic [1:0]     head;
+  logic [1:0]     count;
+  logic [1:0]     tail;
+  logic [3:0]     fill;
+  logic [LANES:0] fill_select;   // one-hot copy of fill
+  logic           open_first;    // the partial word is word 0 of its frame
+
+  logic [ENTRIES-1:0][LANES-1:0][15:0] entry_data;
+  logic [ENTRIES-1:0]                  entry_first;
+  logic [ENTRIES-1:0]                  entry_last;
+  logic [ENTRIES-1:0]                  entry_void;
+  logic [ENTRIES-1:0][2:0]             entry_symbol;
+
+  assign tail = head + count;
+
+  // STEERING
+  // Each payload lane goes to slot (fill + symbols before it) of its word.
+  // A slot number of 8 or more spills into the next entry.
+  logic [LANES-1:0][15:0] steer1_data;
+  logic [LANES-1:0]       steer1_hit;
+  logic [LANES-1:0]       steer1_spill;
+  logic [3:0][15:0]       steer2_data;
+  logic [3:0]             steer2_hit;
+
+  always_comb begin
+    logic [3:0] position;
+
+    steer1_data = '0;
+    steer1_hit = '0;
+    steer1_spill = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      position = (p1_is_x ? fill : 4'd0) + {1'b0, before1[lane]};
+      for (int slot = 0; slot < LANES; slot++) begin
+        if (group1[lane] & (position[2:0] == 3'(slot))) begin
+          steer1_data[slot] = steer1_data[slot] | data[lane];
+          steer1_hit[slot] = 1'b1;
+          steer1_spill[slot] = position[3];
+        end
+      end
+    end
+
+    // The second frame starts at lane 4 at the earliest
+    steer2_data = '0;
+    steer2_hit = '0;
+    for (int lane = 4; lane < LANES; lane++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (group2[lane] & (before2[lane-4] == 2'(slot))) begin
+          steer2_data[slot] = steer2_data[slot] | data[lane];
+          steer2_hit[slot] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // PLACEMENT IN THE QUEUE
+  // Words are placed as if every frame ending here were accepted, so that
+  // no data path waits for the decision. The last words of a frame that is
+  // not accepted are marked void and the buffer skips them.
+  logic       x_continues;
+  logic [4:0] x_total;
+  logic       x_two;
+  logic       p1_new;
+  logic       p1_closes;
+  logic       p2_closes;
+  logic       keep_x;
+  logic       keep1;
+  logic       keep2;
+  logic [1:0] x_words;
+  logic [1:0] p1_offset;
+  logic [1:0] p2_offset;
+  logic [1:0] pushes;
+  logic [1:0] taken;
+
+  always_comb begin
+    x_continues = x_open & ~x_ends & ~x_dropped;
+    x_total = {1'b0, fill} + (p1_is_x ? {1'b0, count1} : 5'd0);
+    x_two = 1'b0;
+    for (int value = 0; value <= LANES; value++) begin
+      x_two = x_two | (p1_is_x & fill_select[value] & count1_above[LANES-value]);
+    end
+    p1_new = (|group1) & ~p1_is_x;
+
+    p1_closes = p1_new & p1_ends;
+    p2_closes = (|group2) & p2_ends;
+
+    // X can only end first. P1 ends second after X, else first, and P2
+    // ends second.
+    keep_x = accept[0];
+    keep1 = x_ends ? accept[1] : accept[0];
+    keep2 = accept[1];
+
+    x_words = x_ends ? (x_two ? 2'd2 : 2'd1) : 2'd0;
+    p1_offset = x_words;
+    p2_offset = x_words + {1'b0, p1_closes};
+    if (x_continues) begin
+      pushes = {1'b0, x_two};
+    end else begin
+      pushes = p2_offset + {1'b0, p2_closes};
+    end
+
+    // Room is judged as if every frame ending here were accepted, so that
+    // the decision does not wait for the queue. The buffer takes two
+    // entries a cycle, so only a full queue can run out of room, and only
+    // when X ends with two words and P2 ends after it.
+    space_ok = ~((count == 2'd3) & three_ends & x_two);
+  end
+
+  // ENTRY WRITES
+  logic [ENTRIES-1:0][LANES-1:0] slot_write;
+  logic [ENTRIES-1:0][LANES-1:0] slot_second;
+
+  always_comb begin
+    logic [1:0] target;
+
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      for (int slot = 0; slot < LANES; slot++) begin
+        if (p1_is_x) begin
+          target = tail + {1'b0, steer1_spill[slot]};
+        end else begin
+          target = tail + p1_offset;
+        end
+        slot_second[entry][slot] = 1'b0;
+        if (slot < 4) begin
+          slot_second[entry][slot] = steer2_hit[slot % 4] & ((tail + p2_offset) == 2'(entry));
+        end
+        slot_write[entry][slot] = (steer1_hit[slot] & (target == 2'(entry))) | slot_second[entry][slot];
+      end
+    end
+  end
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    for (genvar slot = 0; slot < LANES; slot++) begin : g_slot
+      logic        gated_clk;
+      logic [15:0] symbol;
+
+      dl_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (slot_write[entry][slot]),
+        .reset       (rst),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        if (slot_second[entry][slot]) begin
+          symbol <= steer2_data[slot % 4];
+        end else begin
+          symbol <= steer1_data[slot];
+        end
+      end
+
+      assign entry_data[entry][slot] = symbol;
+    end
+  end
+
+  // ENTRY TAGS
+  always_ff @(posedge clk) begin
+    logic [1:0] p1_entry;
+    logic [1:0] p2_entry;
+
+    p1_entry = tail + p1_offset;
+    p2_entry = tail + p2_offset;
+    if ((x_continues & x_two) | x_ends) begin
+      entry_first[tail] <= open_first;
+      entry_last[tail] <= x_ends & ~x_two;
+      entry_void[tail] <= x_ends & ~keep_x;
+      entry_symbol[tail] <= 3'(x_total - 5'd1);
+    end
+    if (x_ends & x_two) begin
+      entry_first[tail + 2'd1] <= 1'b0;
+      entry_last[tail + 2'd1] <= 1'b1;
+      entry_void[tail + 2'd1] <= ~keep_x;
+      entry_symbol[tail + 2'd1] <= 3'(x_total - 5'd9);
+    end
+    if (p1_closes) begin
+      entry_first[p1_entry] <= 1'b1;
+      entry_last[p1_entry] <= 1'b1;
+      entry_void[p1_entry] <= ~keep1;
+      entry_symbol[p1_entry] <= 3'(count1 - 4'd1);
+    end
+    if (p2_closes) begin
+      entry_first[p2_entry] <= 1'b1;
+      entry_last[p2_entry] <= 1'b1;
+      entry_void[p2_entry] <= ~keep2;
+      entry_symbol[p2_entry] <= count2 - 3'd1;
+    end
+  end
+
+  // QUEUE POINTERS AND THE OPEN FRAME
+  logic [3:0] fill_next;
+
+  always_comb begin
+    if (x_continues) begin
+      fill_next = x_two ? 4'(x_total - 5'd8) : x_total[3:0];
+    end else if ((|group2) & ~p2_ends) begin
+      fill_next = {1'b0, count2};
+    end else if (p1_new & ~p1_ends) begin
+      fill_next = count1;
+    end else begin
+      fill_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head <= '0;
+      count <= '0;
+      fill <= '0;
+      fill_select <= 9'd1;
+      open_first <= 1'b0;
+    end else begin
+      head <= head + taken;
+      count <= count - taken + pushes;
+      fill <= fill_next;
+      fill_select <= (LANES + 1)'(1) << fill_next;
+      if (x_continues) begin
+        open_first <= open_first & ~x_two;
+      end else begin
+        open_first <= 1'b1;
+      end
+    end
+  end
+
+  // QUEUE HEAD TO THE BUFFER
+  // The buffer writes both oldest entries in every cycle, one to each bank,
+  // so entry i always goes to bank i[0] and each bank reads from two entries.
+  assign taken = (count > 2'd1) ? 2'd2 : count;
+  assign write_older = head[0];
+
+  always_comb begin
+    logic [1:0] index;
+
+    for (int bank = 0; bank < 2; bank++) begin
+      index = {head[1] ^ (head[0] & ~1'(bank)), 1'(bank)};
+      write_valid[bank] = (head[0] == 1'(bank)) ? (count != 2'd0) : (count > 2'd1);
+      write_data[bank] = entry_data[index];
+      write_first[bank] = entry_first[index];
+      write_last[bank] = entry_last[index];
+      write_void[bank] = entry_void[index];
+      write_last_symbol[bank] = entry_symbol[index];
+    end
+  end
+
+endmodule
