@@ -274,9 +274,12 @@ Link start-up
 
 After the link domain leaves reset, or while ``CONTROL.LINK_ENABLE`` is 0,
 the link is down. A link that is down sends INIT symbols in all eight lanes
-of every cycle. Bit 0 is clear until the link has received, since it went
-down, a valid cycle of eight INIT symbols (with either value of bit 0), and
-set from then on. While ``LINK_ENABLE`` is 0, bit 0 stays clear and the link
+of every cycle. Bit 0 is clear for at least the first 512 cycles after the
+link went down, and until the link has received, since it went down, a
+valid cycle of eight INIT symbols (with either value of bit 0). It is set
+from then on. The 512 cycles are longer than any round trip, so INIT
+symbols with bit 0 set that the peer sent before a restart have all arrived
+before this end can go up again. While ``LINK_ENABLE`` is 0, bit 0 stays clear and the link
 stays down.
 
 A link that is down goes up after it has received two consecutive valid
@@ -343,13 +346,21 @@ its credit is ignored.
 Errors and NAC
 ~~~~~~~~~~~~~~
 
-A CRC error, a sequence error or a framing error makes the receiver send one
-NAC. It then discards, without another NAC, every open frame and every frame
+A CRC error (on any frame), a sequence error or a framing error makes the
+receiver send one NAC. It then discards, without another NAC, every open frame and every frame
 that ends with a CRC, sequence or framing error, until it receives a data
 frame with a good CRC that is accepted or a duplicate. While discarding, AFC
 and NAC frames with a good CRC are still applied, and those with a bad CRC
 are dropped. A cut frame (see `Frames`_) is discarded in either state and
 starts no NAC.
+
+The receiver's handling of framing errors:
+
+* A SOF that is a framing error closes every open frame and starts a new
+  frame.
+* An AFC or NAC inside an open data frame is a framing error. The open
+  frames are closed, and the AFC or NAC is still applied if its CRC is good.
+* A TC0 EOF while a TC1 frame is open is a framing error.
 
 A received NAC with a good CRC starts a replay. So does the expiry of a
 replay timer. A class's replay timer runs while the class has frames sent
@@ -358,7 +369,12 @@ frame and whenever a replay starts, and expires after ``REPLAY_TIMEOUT``
 cycles.
 
 A replay sends every frame not yet acknowledged again, oldest first, all of
-TC1 before any of TC0, and then continues with new frames. If a data frame
+TC1 before any of TC0, and then continues with new frames. The expiry of
+either replay timer replays both classes. A frame takes its sequence number
+and its credit when its SOF is chosen for the first time, so a first
+transmission that is cut keeps its number and is replayed with no credit. A
+NAC that arrives while an earlier replay is still waiting for its first SOF
+joins that replay. If a data frame
 is open on the transmit side when the replay starts, it is ended first as a
 cut frame, with its EOF and the inverse of its CRC. If a TC1 frame preempts
 an open TC0 frame, both are cut, TC1 first. An AFC or NAC being sent is
@@ -404,7 +420,8 @@ the transmitter idle and a frame waiting for credit, that frame's SOF is on
 as the SOF cycle minus 5. An AFC of each class in the same cycle makes both
 credits usable in cycle 6. A NAC that arrives while a data frame is being
 sent gives the same 11 cycles, because the closure of that frame overlaps
-the replay read.
+the replay read, and a waiting NAC or AFC of this end goes after the first
+replayed frame (see `Transmit priority`_).
 
 Resets
 ------

@@ -1,0 +1,812 @@
+-- Frame exchange between two Winkle-DL link ends over a lossy channel.
+
+const
+  SEQ_MOD : 4;         -- sequence numbers, 32 on the link
+  DUP_SPAN : 2;        -- duplicate range below the expected number, 16 on the link
+  WINDOW : 2;          -- replay slots per class
+  SLOTS : 2;           -- receive slots per class, 14 on the link
+  CREDIT_MOD : 8;      -- cumulative credit, 256 on the link
+  FRAMES_TC0 : 3;      -- frames given by the network layer per run
+  FRAMES_TC1 : 1;
+  DEPTH : 2;           -- messages in flight per direction
+  ERRORS : 1;          -- corrupted frames per run
+  RESETS : 0;          -- dl_rst_n pulses per run
+
+type
+  class_t : 0..1;
+  seq_t : 0..SEQ_MOD-1;
+  credit_t : 0..CREDIT_MOD-1;
+  tag_t : 0..FRAMES_TC0;
+  count_t : 0..WINDOW;
+  index_t : 0..WINDOW-1;
+  slot_count_t : 0..SLOTS;
+  kind_t : enum { SOF, EOF, AFC, NAC, INIT, GARBLE };
+
+  message_t : record
+    kind : kind_t;
+    cls : class_t;
+    seq : seq_t;
+    credit : credit_t;
+    crc_good : boolean;
+    init_seen : boolean;
+    cut : boolean;          -- ghost: closure of a cut frame
+    tag : tag_t;            -- ghost: frame number given by the network layer
+  end;
+
+  channel_t : record
+    count : 0..DEPTH;
+    items : array [0..DEPTH-1] of message_t;
+  end;
+
+  link_t : record
+    up : boolean;
+    init_seen : boolean;        -- INIT received since the link went down
+    sent_init_seen : boolean;   -- INIT with bit 0 set already sent
+    peer_up : boolean;          -- ghost: a message other than INIT received since link up
+  end;
+
+  -- replay buffer and credit of one class at the sending end
+  tx_class_t : record
+    held : count_t;        -- frames in the replay buffer
+    sent : count_t;        -- of these, frames sent at least once
+    next : count_t;        -- next frame to send, below sent during a replay
+    base_seq : seq_t;      -- sequence number of the oldest frame held
+    base_tag : tag_t;
+    credit : credit_t;     -- credit from the last AFC
+    new_sent : credit_t;   -- first transmissions since link up
+    open : boolean;
+    closing : boolean;     -- cut by a replay, EOF with inverted CRC still to send
+    open_index : index_t;
+    open_seq : seq_t;
+    open_tag : tag_t;
+    open_acked : boolean;  -- acknowledged while still being read, slot still owned
+  end;
+
+  sender_t : record
+    link : link_t;
+    tx : array [class_t] of tx_class_t;
+    afc_due : array [class_t] of boolean;
+    nac_due : boolean;
+    discarding : boolean;
+  end;
+
+  -- receive buffer and acknowledgement state of one class at the receiving end
+  rx_class_t : record
+    expect : seq_t;
+    used : slot_count_t;
+    credit : credit_t;
+    unreported : boolean;  -- acceptance, delivery or duplicate not yet in an AFC
+    open : boolean;
+    next_tag : tag_t;      -- ghost: frame number expected next
+    gap_allowed : boolean; -- ghost: a link restart may have lost frames
+  end;
+
+  receiver_t : record
+    link : link_t;
+    rx : array [class_t] of rx_class_t;
+    nac_due : boolean;
+    discarding : boolean;
+  end;
+
+var
+  a : sender_t;
+  b : receiver_t;
+  a_to_b : channel_t;
+  b_to_a : channel_t;
+  errors_left : 0..ERRORS;
+  resets_left : 0..RESETS;
+  clean : boolean;         -- ghost: no corruption and no reset so far
+
+
+-- CHANNEL
+
+function has_room(ch : channel_t) : boolean;
+begin
+  return ch.count < DEPTH;
+end;
+
+procedure push(var ch : channel_t; m : message_t);
+begin
+  assert ch.count < DEPTH "channel overflow";
+  ch.items[ch.count] := m;
+  ch.count := ch.count + 1;
+end;
+
+procedure pop(var ch : channel_t);
+begin
+  for i : 0..DEPTH-2 do
+    if i + 1 < ch.count then
+      ch.items[i] := ch.items[i + 1];
+    end;
+  end;
+  ch.count := ch.count - 1;
+  undefine ch.items[ch.count];
+end;
+
+function tail_is_init(ch : channel_t; seen : boolean) : boolean;
+begin
+  return ch.count > 0
+       & ch.items[ch.count - 1].kind = INIT
+       & ch.items[ch.count - 1].init_seen = seen;
+end;
+
+procedure send_control(var ch : channel_t; kind : kind_t; cls : class_t; seq : seq_t; credit : credit_t);
+var m : message_t;
+begin
+  undefine m;
+  m.kind := kind;
+  m.crc_good := true;
+  m.cut := false;
+  if kind = SOF | kind = AFC then
+    m.cls := cls;
+  end;
+  if kind = AFC then
+    m.seq := seq;
+    m.credit := credit;
+  end;
+  push(ch, m);
+end;
+
+-- An INIT run is one message. A new one is queued only behind a different
+-- message, which keeps the channel finite while an end sends INIT every cycle.
+procedure send_init(var ch : channel_t; var link : link_t);
+var m : message_t;
+begin
+  if !tail_is_init(ch, link.init_seen) & has_room(ch) then
+    undefine m;
+    m.kind := INIT;
+    m.init_seen := link.init_seen;
+    push(ch, m);
+  end;
+  if link.init_seen then
+    link.sent_init_seen := true;
+  end;
+end;
+
+
+-- SENDING END
+
+function frames(c : class_t) : tag_t;
+begin
+  return (c = 0 ? FRAMES_TC0 : FRAMES_TC1);
+end;
+
+-- The network layer always has the next frame ready, so every free replay
+-- slot is filled at once.
+procedure refill(c : class_t);
+begin
+  alias t : a.tx[c] do
+    while t.held + (t.open_acked ? 1 : 0) < WINDOW & t.base_tag + t.held < frames(c) do
+      t.held := t.held + 1;
+    end;
+  end;
+end;
+
+procedure clear_tx_class(var t : tx_class_t);
+begin
+  t.held := 0;
+  t.sent := 0;
+  t.next := 0;
+  t.base_seq := 0;
+  t.credit := 0;
+  t.new_sent := 0;
+  t.open := false;
+  t.closing := false;
+  t.open_acked := false;
+  undefine t.open_index;
+  undefine t.open_seq;
+  undefine t.open_tag;
+end;
+
+procedure sender_link_down();
+begin
+  a.link.up := false;
+  a.link.init_seen := false;
+  a.link.sent_init_seen := false;
+  a.link.peer_up := false;
+  for c : class_t do
+    -- frames held are dropped, the network layer numbering runs on
+    a.tx[c].base_tag := a.tx[c].base_tag + a.tx[c].held;
+    clear_tx_class(a.tx[c]);
+    refill(c);
+    a.afc_due[c] := false;
+    b.rx[c].gap_allowed := true;
+  end;
+  a.nac_due := false;
+  a.discarding := false;
+end;
+
+function credit_available(t : tx_class_t) : boolean;
+var diff : credit_t;
+begin
+  diff := (t.credit + CREDIT_MOD - t.new_sent) % CREDIT_MOD;
+  return diff > 0 & diff <= CREDIT_MOD / 2;
+end;
+
+function can_replay(t : tx_class_t) : boolean;
+begin
+  return t.next < t.sent;
+end;
+
+function can_send_new(t : tx_class_t) : boolean;
+begin
+  return t.next = t.sent & t.sent < t.held & credit_available(t);
+end;
+
+function frame_ready(t : tx_class_t) : boolean;
+begin
+  return can_replay(t) | can_send_new(t);
+end;
+
+function tx_busy() : boolean;
+begin
+  return a.tx[0].open | a.tx[1].open | a.tx[0].closing | a.tx[1].closing;
+end;
+
+procedure start_replay();
+begin
+  for c : class_t do
+    if a.tx[c].open then
+      a.tx[c].open := false;
+      a.tx[c].closing := true;
+    end;
+    a.tx[c].next := 0;
+  end;
+end;
+
+procedure open_frame(c : class_t);
+begin
+  alias t : a.tx[c] do
+    assert !t.open & !t.closing "frame opened twice";
+    if t.next = t.sent then
+      assert credit_available(t) "first transmission without credit";
+      t.sent := t.sent + 1;
+      t.new_sent := (t.new_sent + 1) % CREDIT_MOD;
+    end;
+    t.open := true;
+    t.open_index := t.next;
+    t.open_seq := (t.base_seq + t.next) % SEQ_MOD;
+    t.open_tag := t.base_tag + t.next;
+    t.open_acked := false;
+    send_control(a_to_b, SOF, c, 0, 0);
+  end;
+end;
+
+procedure close_frame(c : class_t; good : boolean);
+var m : message_t;
+begin
+  alias t : a.tx[c] do
+    undefine m;
+    m.kind := EOF;
+    m.cls := c;
+    m.seq := t.open_seq;
+    m.tag := t.open_tag;
+    m.crc_good := good;
+    m.cut := !good;
+    push(a_to_b, m);
+    if t.open & !t.open_acked then
+      t.next := t.open_index + 1;
+    end;
+    t.open := false;
+    t.closing := false;
+    t.open_acked := false;
+    undefine t.open_index;
+    undefine t.open_seq;
+    undefine t.open_tag;
+    refill(c);
+  end;
+end;
+
+procedure apply_ack(c : class_t; seq : seq_t);
+var freed : 0..SEQ_MOD-1;
+begin
+  alias t : a.tx[c] do
+    freed := (seq + 1 + SEQ_MOD - t.base_seq) % SEQ_MOD;
+    if freed > t.sent then
+      error "AFC acknowledges a frame never sent";
+    end;
+    if freed > 0 then
+      -- ownership: every frame freed has been accepted by the peer
+      assert t.base_tag + freed <= b.rx[c].next_tag "replay slot freed before the peer accepted the frame";
+      if (t.open | t.closing) & !t.open_acked then
+        if t.open_index < freed then
+          t.open_acked := true;
+          undefine t.open_index;
+        else
+          t.open_index := t.open_index - freed;
+        end;
+      end;
+      if t.next >= freed then
+        t.next := t.next - freed;
+      else
+        t.next := 0;
+      end;
+      t.held := t.held - freed;
+      t.sent := t.sent - freed;
+      t.base_seq := (t.base_seq + freed) % SEQ_MOD;
+      t.base_tag := t.base_tag + freed;
+      refill(c);
+    end;
+  end;
+end;
+
+procedure apply_credit(c : class_t; credit : credit_t);
+begin
+  alias t : a.tx[c] do
+    -- behind the credit held, counted modulo CREDIT_MOD
+    if (credit + CREDIT_MOD - t.credit) % CREDIT_MOD >= CREDIT_MOD / 2 then
+      error "stale AFC credit";
+    end;
+    t.credit := credit;
+  end;
+end;
+
+procedure sender_error();
+begin
+  assert !clean "receive error at the sending end on a clean link";
+  if !a.discarding then
+    a.nac_due := true;
+    a.discarding := true;
+  end;
+end;
+
+
+-- RECEIVING END
+
+procedure receiver_link_down();
+begin
+  b.link.up := false;
+  b.link.init_seen := false;
+  b.link.sent_init_seen := false;
+  b.link.peer_up := false;
+  for c : class_t do
+    b.rx[c].open := false;
+    b.rx[c].unreported := false;
+    b.rx[c].gap_allowed := true;
+  end;
+  b.nac_due := false;
+  b.discarding := false;
+end;
+
+procedure receiver_link_up();
+begin
+  b.link.up := true;
+  for c : class_t do
+    b.rx[c].expect := 0;
+    -- frames still held from before the restart are not credit
+    b.rx[c].credit := SLOTS - b.rx[c].used;
+    b.rx[c].unreported := true;
+  end;
+end;
+
+procedure close_receive_frames();
+begin
+  for c : class_t do
+    b.rx[c].open := false;
+  end;
+end;
+
+-- One NAC, then every open frame is dropped. Errors met while already
+-- discarding send nothing.
+procedure receiver_error();
+begin
+  close_receive_frames();
+  if !b.discarding then
+    b.nac_due := true;
+    b.discarding := true;
+  end;
+end;
+
+procedure receive_end_of_frame(m : message_t);
+var distance : seq_t;
+begin
+  alias r : b.rx[m.cls] do
+    if !r.open | (m.cls = 0 & b.rx[1].open) then
+      assert !clean | b.discarding "framing error on a clean link";
+      receiver_error();
+    elsif m.cut then
+      -- an inverted CRC marks a frame cut by a replay, dropped without a NAC
+      r.open := false;
+    elsif !m.crc_good then
+      assert !clean "CRC error on a clean link";
+      r.open := false;
+      receiver_error();
+    else
+      r.open := false;
+      distance := (r.expect + SEQ_MOD - m.seq) % SEQ_MOD;
+      if distance = 0 then
+        if r.used = SLOTS then
+          error "receive slot overrun";
+        end;
+        assert m.tag = r.next_tag | (r.gap_allowed & m.tag > r.next_tag)
+          "frame lost, repeated or out of order";
+        r.gap_allowed := false;
+        r.next_tag := m.tag + 1;
+        r.used := r.used + 1;
+        r.expect := (r.expect + 1) % SEQ_MOD;
+        r.unreported := true;
+        b.discarding := false;
+      elsif distance <= DUP_SPAN then
+        r.unreported := true;
+        b.discarding := false;
+      else
+        assert !clean "sequence error on a clean link";
+        receiver_error();
+      end;
+    end;
+  end;
+end;
+
+
+-- STARTUP
+
+startstate
+begin
+  undefine a;
+  undefine b;
+  undefine a_to_b;
+  undefine b_to_a;
+  a_to_b.count := 0;
+  b_to_a.count := 0;
+
+  a.link.up := false;
+  a.link.init_seen := false;
+  a.link.sent_init_seen := false;
+  a.link.peer_up := false;
+  for c : class_t do
+    clear_tx_class(a.tx[c]);
+    a.tx[c].base_tag := 0;
+    refill(c);
+    a.afc_due[c] := false;
+  end;
+  a.nac_due := false;
+  a.discarding := false;
+
+  b.link.up := false;
+  b.link.init_seen := false;
+  b.link.sent_init_seen := false;
+  b.link.peer_up := false;
+  for c : class_t do
+    b.rx[c].expect := 0;
+    b.rx[c].used := 0;
+    b.rx[c].credit := 0;
+    b.rx[c].unreported := false;
+    b.rx[c].open := false;
+    b.rx[c].next_tag := 0;
+    b.rx[c].gap_allowed := false;
+  end;
+  b.nac_due := false;
+  b.discarding := false;
+
+  errors_left := ERRORS;
+  resets_left := RESETS;
+  clean := true;
+end;
+
+
+-- NETWORK LAYER
+
+ruleset c : class_t do
+  rule "network layer takes a frame"
+    b.rx[c].used > 0
+  ==>
+  begin
+    b.rx[c].used := b.rx[c].used - 1;
+    if b.link.up then
+      b.rx[c].credit := (b.rx[c].credit + 1) % CREDIT_MOD;
+      b.rx[c].unreported := true;
+    end;
+  end;
+end;
+
+
+-- SENDING END, TRANSMIT
+
+rule "sender sends INIT"
+  !a.link.up & has_room(a_to_b) & !tail_is_init(a_to_b, a.link.init_seen)
+==>
+begin
+  send_init(a_to_b, a.link);
+end;
+
+ruleset c : class_t do
+  rule "sender closes a cut frame"
+    a.tx[c].closing & (c = 1 | !a.tx[1].closing) & has_room(a_to_b)
+  ==>
+  begin
+    close_frame(c, false);
+  end;
+end;
+
+rule "sender sends NAC"
+  a.link.up & !tx_busy() & a.nac_due & has_room(a_to_b)
+==>
+begin
+  send_control(a_to_b, NAC, 0, 0, 0);
+  a.nac_due := false;
+end;
+
+ruleset c : class_t do
+  rule "sender sends link-up AFC"
+    a.link.up & !tx_busy() & !a.nac_due & a.afc_due[c] & (c = 1 | !a.afc_due[1])
+    & has_room(a_to_b)
+  ==>
+  begin
+    send_control(a_to_b, AFC, c, SEQ_MOD - 1, SLOTS);
+    a.afc_due[c] := false;
+  end;
+end;
+
+-- At a frame boundary: TC1 replay, TC0 replay, new TC1, new TC0.
+ruleset c : class_t do
+  rule "sender starts a frame"
+    a.link.up & !tx_busy() & !a.nac_due & !a.afc_due[0] & !a.afc_due[1]
+    & has_room(a_to_b)
+    & (c = 1 -> (can_replay(a.tx[1]) | (can_send_new(a.tx[1]) & !can_replay(a.tx[0]))))
+    & (c = 0 -> (frame_ready(a.tx[0]) & !can_replay(a.tx[1])
+                 & (can_replay(a.tx[0]) | !can_send_new(a.tx[1]))))
+  ==>
+  begin
+    open_frame(c);
+  end;
+end;
+
+rule "sender preempts TC0 with TC1"
+  a.link.up & a.tx[0].open & !a.tx[1].open & !a.tx[0].closing & !a.tx[1].closing
+  & frame_ready(a.tx[1]) & has_room(a_to_b)
+==>
+begin
+  open_frame(1);
+end;
+
+ruleset c : class_t do
+  rule "sender ends a frame"
+    a.tx[c].open & (c = 1 | !a.tx[1].open) & has_room(a_to_b)
+  ==>
+  begin
+    close_frame(c, true);
+  end;
+end;
+
+-- The timer is taken to be longer than the time of flight, so it expires
+-- only once every frame sent has arrived or been lost.
+rule "replay timer expires"
+  a.link.up & (a.tx[0].sent > 0 | a.tx[1].sent > 0) & a_to_b.count = 0
+==>
+begin
+  start_replay();
+end;
+
+
+-- SENDING END, RECEIVE
+
+rule "sender receives"
+  b_to_a.count > 0
+  & (b_to_a.items[0].kind != INIT | b_to_a.items[0].init_seen = false
+     | a.link.up | !a.link.sent_init_seen | has_room(a_to_b))
+==>
+var m : message_t;
+begin
+  m := b_to_a.items[0];
+  pop(b_to_a);
+
+  if m.kind = INIT then
+    if a.link.up then
+      if !m.init_seen then
+        sender_link_down();
+        a.link.init_seen := true;
+      end;
+    else
+      a.link.init_seen := true;
+      if m.init_seen & a.link.sent_init_seen then
+        -- the INIT run of this cycle is still on the wire when the link goes up
+        send_init(a_to_b, a.link);
+        a.link.up := true;
+        for c : class_t do
+          a.tx[c].base_seq := 0;
+          a.tx[c].sent := 0;
+          a.tx[c].next := 0;
+          a.tx[c].credit := 0;
+          a.tx[c].new_sent := 0;
+          a.afc_due[c] := true;
+        end;
+      end;
+    end;
+  elsif a.link.up then
+    a.link.peer_up := true;
+    switch m.kind
+    case AFC:
+      if m.crc_good then
+        apply_ack(m.cls, m.seq);
+        apply_credit(m.cls, m.credit);
+      else
+        sender_error();
+      end;
+    case NAC:
+      if m.crc_good then
+        start_replay();
+      else
+        sender_error();
+      end;
+    case GARBLE:
+      sender_error();
+    else
+      error "data frame from an end that sends none";
+    end;
+  end;
+end;
+
+
+-- RECEIVING END, TRANSMIT
+
+rule "receiver sends INIT"
+  !b.link.up & has_room(b_to_a) & !tail_is_init(b_to_a, b.link.init_seen)
+==>
+begin
+  send_init(b_to_a, b.link);
+end;
+
+rule "receiver sends NAC"
+  b.link.up & b.nac_due & has_room(b_to_a)
+==>
+begin
+  send_control(b_to_a, NAC, 0, 0, 0);
+  b.nac_due := false;
+end;
+
+-- The credit timer runs whenever the link is up and restarts with each AFC.
+-- Without the refresh the loss of an AFC that carried only credit is never
+-- repaired. A refresh is modelled only on an empty channel to keep the
+-- state count down.
+ruleset c : class_t do
+  rule "receiver sends AFC"
+    b.link.up & !b.nac_due & has_room(b_to_a)
+    & (b.rx[c].unreported | (b_to_a.count = 0 & a_to_b.count = 0))
+  ==>
+  begin
+    send_control(b_to_a, AFC, c, (b.rx[c].expect + SEQ_MOD - 1) % SEQ_MOD, b.rx[c].credit);
+    b.rx[c].unreported := false;
+  end;
+end;
+
+
+-- RECEIVING END, RECEIVE
+
+rule "receiver receives"
+  a_to_b.count > 0
+  & (a_to_b.items[0].kind != INIT | a_to_b.items[0].init_seen = false
+     | b.link.up | !b.link.sent_init_seen | has_room(b_to_a))
+==>
+var m : message_t;
+begin
+  m := a_to_b.items[0];
+  pop(a_to_b);
+
+  if m.kind = INIT then
+    if b.link.up then
+      if !m.init_seen then
+        receiver_link_down();
+        b.link.init_seen := true;
+      end;
+    else
+      b.link.init_seen := true;
+      if m.init_seen & b.link.sent_init_seen then
+        send_init(b_to_a, b.link);
+        receiver_link_up();
+      end;
+    end;
+  elsif b.link.up then
+    b.link.peer_up := true;
+    switch m.kind
+    case SOF:
+      if b.rx[1].open | (m.cls = 0 & b.rx[0].open) then
+        assert !clean | b.discarding "SOF inside an open frame on a clean link";
+        receiver_error();
+      end;
+      b.rx[m.cls].open := true;
+    case EOF:
+      receive_end_of_frame(m);
+    case AFC, NAC:
+      if b.rx[0].open | b.rx[1].open then
+        assert !clean | b.discarding "control frame inside a data frame on a clean link";
+        receiver_error();
+      end;
+      if !m.crc_good then
+        assert !clean "CRC error on a clean link";
+        receiver_error();
+      elsif m.kind = AFC then
+        -- this end has sent no data, so only the link-up AFC is expected
+        assert m.seq = SEQ_MOD - 1 "AFC acknowledges a frame never sent";
+      end;
+    case GARBLE:
+      receiver_error();
+    end;
+  end;
+end;
+
+
+-- FAULTS
+
+ruleset i : 0..DEPTH-1 do
+  rule "frame corrupted towards the receiver"
+    errors_left > 0 & i < a_to_b.count & a_to_b.items[i].kind != INIT
+    & a_to_b.items[i].kind != GARBLE & a_to_b.items[i].kind != SOF
+    & a_to_b.items[i].crc_good
+  ==>
+  begin
+    a_to_b.items[i].crc_good := false;
+    errors_left := errors_left - 1;
+    clean := false;
+  end;
+
+  rule "symbol garbled towards the receiver"
+    errors_left > 0 & i < a_to_b.count & a_to_b.items[i].kind != INIT
+    & a_to_b.items[i].kind != GARBLE
+  ==>
+  begin
+    undefine a_to_b.items[i];
+    a_to_b.items[i].kind := GARBLE;
+    errors_left := errors_left - 1;
+    clean := false;
+  end;
+
+  rule "frame corrupted towards the sender"
+    errors_left > 0 & i < b_to_a.count & b_to_a.items[i].kind != INIT
+    & b_to_a.items[i].kind != GARBLE & b_to_a.items[i].crc_good
+  ==>
+  begin
+    b_to_a.items[i].crc_good := false;
+    errors_left := errors_left - 1;
+    clean := false;
+  end;
+end;
+
+-- A reset is applied only once both ends have exchanged frames. A reset
+-- during the start-up exchange is left out.
+function mid_traffic() : boolean;
+begin
+  return a.link.up & b.link.up & a.link.peer_up & b.link.peer_up;
+end;
+
+rule "sending end reset"
+  resets_left > 0 & mid_traffic()
+==>
+begin
+  sender_link_down();
+  resets_left := resets_left - 1;
+  clean := false;
+end;
+
+rule "receiving end reset"
+  resets_left > 0 & mid_traffic()
+==>
+begin
+  receiver_link_down();
+  for c : class_t do
+    b.rx[c].used := 0;
+    b.rx[c].expect := 0;
+    b.rx[c].credit := 0;
+  end;
+  resets_left := resets_left - 1;
+  clean := false;
+end;
+
+
+-- PROPERTIES
+
+invariant "credit never exceeds the free receive slots"
+  a.link.up & b.link.up & a_to_b.count = 0 & b_to_a.count = 0
+  -> forall c : class_t do
+       (a.tx[c].credit + CREDIT_MOD - a.tx[c].new_sent) % CREDIT_MOD <= SLOTS - b.rx[c].used
+     end;
+
+liveness "every frame can still be delivered"
+  resets_left = 0 & a.link.up & b.link.up
+  & forall c : class_t do
+      a.tx[c].base_tag = frames(c) & a.tx[c].held = 0 & b.rx[c].used = 0
+    end;
+
+invariant "every frame delivered on a clean link"
+  clean & a_to_b.count = 0
+  & (forall c : class_t do a.tx[c].base_tag = frames(c) end)
+  -> forall c : class_t do b.rx[c].next_tag = frames(c) end;

@@ -1,0 +1,552 @@
+#!/usr/bin/env python3
+import argparse
+import random
+import sys
+from collections import deque
+from pathlib import Path
+
+# LINK CONSTANTS
+LANES = 8
+SEQ_MOD = 32
+DUP_SPAN = 16
+RX_SLOTS = 14
+CREDIT_MOD = 256
+REPLAY_FRAMES = 12
+MAX_PAYLOAD = 144
+
+# REGISTER DEFAULTS
+REPLAY_TIMEOUT = 1024
+CREDIT_TIMEOUT = 64
+AFC_THRESHOLD = 2
+
+IDLE, SOF, EOF, AFC, NAC, INIT = range(6)
+CONTROL = 1 << 16
+
+
+# SYMBOLS
+
+def control(kind, field=0):
+    return CONTROL | kind << 12 | field
+
+
+def class_field(tc, seq=0):
+    return tc << 11 | seq
+
+
+def is_control(symbol):
+    return bool(symbol & CONTROL)
+
+
+def kind_of(symbol):
+    return symbol >> 12 & 0xF if is_control(symbol) else None
+
+
+def class_of(symbol):
+    return symbol >> 11 & 1
+
+
+def seq_of(symbol):
+    return symbol & 0x1F
+
+
+def crc16(symbols, crc=0xFFFF):
+    for symbol in symbols:
+        for bit in range(15, -1, -1):
+            feedback = (crc >> 15 ^ symbol >> bit) & 1
+            crc = crc << 1 & 0xFFFF
+            if feedback:
+                crc ^= 0x8005
+    return crc
+
+
+# FRAMES
+
+def data_frame(tc, seq, payload):
+    body = [control(SOF, class_field(tc))] + list(payload) + [control(EOF, class_field(tc, seq))]
+    return body + [crc16(body)]
+
+
+def afc_frame(tc, seq, credit):
+    body = [control(AFC, class_field(tc, seq)), credit % CREDIT_MOD]
+    return body + [crc16(body)]
+
+
+def nac_frame():
+    body = [control(NAC)]
+    return body + [crc16(body)]
+
+
+# Clean stream without preemption into (kind, fields, crc good) tuples
+def decode_frames(symbols):
+    frames = []
+    position = 0
+    while position < len(symbols):
+        kind = kind_of(symbols[position])
+        if kind == IDLE:
+            position += 1
+            continue
+        if kind == SOF:
+            end = position + 1
+            while kind_of(symbols[end]) != EOF:
+                end += 1
+            body = [s for s in symbols[position:end + 1] if kind_of(s) != IDLE]
+            good = crc16(body) == symbols[end + 1]
+            payload = body[1:-1]
+            frames.append(("data", (class_of(body[0]), seq_of(body[-1]), payload), good))
+            position = end + 2
+        elif kind == AFC:
+            body = symbols[position:position + 2]
+            fields = (class_of(body[0]), seq_of(body[0]), body[1] & 0xFF)
+            frames.append(("afc", fields, crc16(body) == symbols[position + 2]))
+            position += 3
+        elif kind == NAC:
+            frames.append(("nac", (), crc16(symbols[position:position + 1]) == symbols[position + 1]))
+            position += 2
+        else:
+            raise ValueError(f"symbol {symbols[position]:05x} outside a frame")
+    return frames
+
+
+# TRANSMIT SIDE
+
+class OpenFrame:
+    def __init__(self, tc, seq, payload):
+        self.tc = tc
+        self.seq = seq
+        self.payload = payload
+        self.position = 0
+        self.crc = 0xFFFF
+
+    def next_symbol(self):
+        if self.position == 0:
+            symbol = control(SOF, class_field(self.tc))
+        elif self.position <= len(self.payload):
+            symbol = self.payload[self.position - 1]
+        elif self.position == len(self.payload) + 1:
+            symbol = control(EOF, class_field(self.tc, self.seq))
+        else:
+            self.position += 1
+            return self.crc
+        self.crc = crc16([symbol], self.crc)
+        self.position += 1
+        return symbol
+
+    def done(self):
+        return self.position > len(self.payload) + 2
+
+    def may_be_preempted(self):
+        return 0 < self.position <= len(self.payload) + 1
+
+    def closure(self):
+        if self.position > len(self.payload) + 1:
+            return [self.crc ^ 0xFFFF]
+        eof = control(EOF, class_field(self.tc, self.seq))
+        return [eof, crc16([eof], self.crc) ^ 0xFFFF]
+
+
+class TxClass:
+    def __init__(self):
+        self.waiting = deque()      # taken from the network layer, no slot yet
+        self.slots = deque()        # payloads in the replay buffer, oldest first
+        self.base_seq = 0           # sequence number of slots[0]
+        self.sent = 0               # slots sent at least once
+        self.next = 0               # next slot to send, below sent during a replay
+        self.credit = 0
+        self.new_sent = 0
+        self.timer = 0
+
+    def restart(self):
+        self.base_seq = self.sent = self.next = 0
+        self.credit = self.new_sent = self.timer = 0
+
+    def drop(self):
+        self.slots.clear()
+        self.restart()
+        self.fill()
+
+    def fill(self):
+        while self.waiting and len(self.slots) < REPLAY_FRAMES:
+            self.slots.append(self.waiting.popleft())
+
+    def can_replay(self):
+        return self.next < self.sent
+
+    def can_send_new(self):
+        credit_left = (self.credit - self.new_sent) % CREDIT_MOD
+        return self.next == self.sent < len(self.slots) and 0 < credit_left <= 128
+
+
+# RECEIVE SIDE
+
+class RxClass:
+    def __init__(self):
+        self.expect = 0
+        self.buffer = deque()
+        self.credit = RX_SLOTS
+        self.accepted_since_afc = 0
+        self.afc_due = False
+        self.credit_timer = CREDIT_TIMEOUT
+
+    def restart(self):
+        self.expect = 0
+        # frames still held from before the restart are not credit
+        self.credit = RX_SLOTS - len(self.buffer)
+        self.accepted_since_afc = 0
+        self.afc_due = True
+        self.credit_timer = CREDIT_TIMEOUT
+
+
+class LinkEnd:
+    def __init__(self, name):
+        self.name = name
+        self.tx = [TxClass(), TxClass()]
+        self.rx = [RxClass(), RxClass()]
+        self.delivered = [[], []]
+        self.counters = dict(nac_sent=0, nac_received=0, crc_errors=0, replays=0,
+                             sequence_errors=0, framing_errors=0, link_up=0)
+        self.retry = 0
+        self.acked_since_replay = True
+        self.reset()
+
+    def reset(self):
+        for tx in self.tx:
+            tx.waiting.clear()
+            tx.drop()
+        self.link_up = False
+        self.init_seen = False
+        self.sent_init_seen = False
+        self.out = deque()          # control symbols and closures ready to go
+        self.open = [None, None]
+        self.nac_due = False
+        self.discarding = False
+        self.rx_open = [None, None]
+        self.rx_expect = None       # what the next symbol must be after EOF or AFC
+        self.rx_symbols = []
+
+    # NETWORK LAYER
+
+    def send(self, tc, payload):
+        assert 1 <= len(payload) <= MAX_PAYLOAD
+        self.tx[tc].waiting.append(list(payload))
+        self.tx[tc].fill()
+
+    def take(self, tc):
+        rx = self.rx[tc]
+        frame = rx.buffer.popleft()
+        self.delivered[tc].append(frame)
+        rx.credit = (rx.credit + 1) % CREDIT_MOD
+
+    # TRANSMIT
+
+    def start_replay(self):
+        self.counters["replays"] += 1
+        if not self.acked_since_replay:
+            self.retry += 1
+        self.acked_since_replay = False
+        for tc in (1, 0):
+            if self.open[tc] is not None:
+                self.out.extend(self.open[tc].closure())
+                self.open[tc] = None
+            self.tx[tc].next = 0
+
+    def open_frame(self, tc):
+        tx = self.tx[tc]
+        if tx.next == tx.sent:
+            tx.sent += 1
+            tx.new_sent = (tx.new_sent + 1) % CREDIT_MOD
+        seq = (tx.base_seq + tx.next) % SEQ_MOD
+        self.open[tc] = OpenFrame(tc, seq, tx.slots[tx.next])
+        tx.next += 1
+
+    def choose(self):
+        if self.nac_due:
+            self.nac_due = False
+            self.counters["nac_sent"] += 1
+            self.out.extend(nac_frame())
+            return
+        for tc in (1, 0):
+            rx = self.rx[tc]
+            if rx.afc_due:
+                rx.afc_due = False
+                rx.accepted_since_afc = 0
+                rx.credit_timer = CREDIT_TIMEOUT
+                self.out.extend(afc_frame(tc, (rx.expect - 1) % SEQ_MOD, rx.credit))
+                return
+        for test, tc in ((TxClass.can_replay, 1), (TxClass.can_replay, 0),
+                         (TxClass.can_send_new, 1), (TxClass.can_send_new, 0)):
+            if test(self.tx[tc]):
+                self.open_frame(tc)
+                return
+
+    def next_symbol(self):
+        if self.out:
+            return self.out.popleft()
+        tc0, tc1 = self.open
+        if tc1 is None and tc0 is not None and tc0.may_be_preempted() and \
+                (self.tx[1].can_replay() or self.tx[1].can_send_new()):
+            self.open_frame(1)
+        if self.open[1] is None and self.open[0] is None:
+            self.choose()
+            if self.out:
+                return self.out.popleft()
+        for tc in (1, 0):
+            frame = self.open[tc]
+            if frame is not None:
+                symbol = frame.next_symbol()
+                if frame.done():
+                    self.open[tc] = None
+                return symbol
+        return control(IDLE)
+
+    def tx_cycle(self):
+        if not self.link_up:
+            self.sent_init_seen |= self.init_seen
+            return [control(INIT, int(self.init_seen))] * LANES
+        for tc, tx in enumerate(self.tx):
+            tx.timer = tx.timer - 1 if tx.sent else REPLAY_TIMEOUT
+            rx = self.rx[tc]
+            rx.credit_timer -= 1
+            if rx.credit_timer <= 0:
+                rx.afc_due = True
+        if any(tx.sent and tx.timer <= 0 for tx in self.tx):
+            for tx in self.tx:
+                tx.timer = REPLAY_TIMEOUT
+            self.start_replay()
+        return [self.next_symbol() for _ in range(LANES)]
+
+    # RECEIVE
+
+    def link_down(self):
+        self.link_up = False
+        self.sent_init_seen = False
+        for tc in (0, 1):
+            self.tx[tc].drop()
+            self.open[tc] = None
+            self.rx_open[tc] = None
+        self.out.clear()
+        self.nac_due = self.discarding = False
+        self.rx_expect = None
+
+    def receive_init(self, symbol):
+        seen = bool(symbol & 1)
+        if self.link_up:
+            if not seen:
+                self.link_down()
+                self.init_seen = True
+            return
+        self.init_seen = True
+        if seen and self.sent_init_seen:
+            self.link_up = True
+            self.counters["link_up"] += 1
+            for tc in (0, 1):
+                self.tx[tc].restart()
+                self.rx[tc].restart()
+
+    def error(self, counter):
+        self.counters[counter] += 1
+        self.rx_open = [None, None]
+        self.rx_expect = None
+        if not self.discarding:
+            self.nac_due = True
+            self.discarding = True
+
+    def apply_afc(self, tc, seq, credit):
+        tx = self.tx[tc]
+        freed = (seq + 1 - tx.base_seq) % SEQ_MOD
+        if 0 < freed <= tx.sent:
+            for _ in range(freed):
+                tx.slots.popleft()
+            tx.base_seq = (tx.base_seq + freed) % SEQ_MOD
+            tx.sent -= freed
+            tx.next = max(tx.next - freed, 0)
+            tx.timer = REPLAY_TIMEOUT
+            self.retry = 0
+            self.acked_since_replay = True
+            tx.fill()
+        if (credit - tx.credit) % CREDIT_MOD < 128:
+            tx.credit = credit
+
+    def end_data_frame(self, frame, crc):
+        tc, seq, payload, running = frame
+        rx = self.rx[tc]
+        # an inverted CRC marks a frame cut by a replay, dropped without a NAC
+        if running ^ 0xFFFF == crc:
+            return
+        if running != crc:
+            self.error("crc_errors")
+            return
+        distance = (rx.expect - seq) % SEQ_MOD
+        if distance == 0 and len(rx.buffer) < RX_SLOTS:
+            rx.buffer.append(payload)
+            rx.expect = (rx.expect + 1) % SEQ_MOD
+            rx.accepted_since_afc += 1
+            rx.afc_due |= rx.accepted_since_afc >= AFC_THRESHOLD
+            self.discarding = False
+        elif 1 <= distance <= DUP_SPAN:
+            rx.afc_due = True
+            self.discarding = False
+        else:
+            self.error("sequence_errors")
+
+    def receive_symbol(self, symbol):
+        kind = kind_of(symbol)
+        if kind == INIT:
+            self.receive_init(symbol)
+            return
+        if not self.link_up:
+            return
+        if self.rx_expect is not None:
+            what, fields = self.rx_expect
+            self.rx_expect = None
+            if is_control(symbol):
+                self.error("framing_errors")
+                return
+            if what == "crc":
+                self.end_data_frame(fields, symbol)
+            elif what == "credit":
+                self.rx_expect = ("afc_crc", fields + (symbol,))
+            elif what == "afc_crc":
+                tc, seq, head, credit = fields
+                if crc16([head, credit]) == symbol:
+                    self.apply_afc(tc, seq, credit & 0xFF)
+                else:
+                    self.error("crc_errors")
+            elif what == "nac_crc":
+                if crc16([fields]) == symbol:
+                    self.counters["nac_received"] += 1
+                    self.start_replay()
+                else:
+                    self.error("crc_errors")
+            return
+        inner = 1 if self.rx_open[1] is not None else 0
+        frame = self.rx_open[inner]
+        if kind is None:
+            if frame is None:
+                self.error("framing_errors")
+            else:
+                frame[2].append(symbol)
+                frame[3] = crc16([symbol], frame[3])
+        elif kind == IDLE:
+            pass
+        elif kind == SOF:
+            tc = class_of(symbol)
+            if self.rx_open[1] is not None or (tc == 0 and frame is not None):
+                self.error("framing_errors")
+            self.rx_open[tc] = [tc, None, [], crc16([symbol])]
+        elif kind == EOF:
+            tc = class_of(symbol)
+            frame = self.rx_open[tc]
+            if frame is None or (tc == 0 and self.rx_open[1] is not None):
+                self.error("framing_errors")
+                return
+            self.rx_open[tc] = None
+            if not 1 <= len(frame[2]) <= MAX_PAYLOAD:
+                self.error("framing_errors")
+                return
+            self.rx_expect = ("crc", (tc, seq_of(symbol), frame[2], crc16([symbol], frame[3])))
+        elif kind in (AFC, NAC) and frame is None:
+            if kind == AFC:
+                self.rx_expect = ("credit", (class_of(symbol), seq_of(symbol), symbol))
+            else:
+                self.rx_expect = ("nac_crc", symbol)
+        else:
+            self.error("framing_errors")
+
+    def rx_cycle(self, symbols):
+        for symbol in symbols:
+            self.receive_symbol(symbol)
+
+
+# SELF TEST
+
+def corrupt(symbol, rng):
+    if kind_of(symbol) == INIT:
+        return symbol
+    # field bits only, so that a corrupted symbol keeps its kind and class
+    return symbol ^ 1 << rng.randrange(16 if not is_control(symbol) else 11)
+
+
+def selftest(seed=1, cycles=60000, error_rate=2e-4, delay=20):
+    rng = random.Random(seed)
+    ends = [LinkEnd("a"), LinkEnd("b")]
+    wires = [deque([[control(IDLE)] * LANES] * delay) for _ in ends]
+    offered = [[[], []], [[], []]]
+
+    for cycle in range(cycles):
+        quiet = cycle > cycles * 3 // 4
+        for index, end in enumerate(ends):
+            if not quiet and rng.random() < 0.08:
+                tc = 1 if rng.random() < 0.3 else 0
+                payload = [rng.randrange(1 << 16) for _ in range(rng.randint(1, MAX_PAYLOAD))]
+                end.send(tc, payload)
+                offered[index][tc].append(payload)
+            for tc in (0, 1):
+                if end.rx[tc].buffer and rng.random() < 0.5:
+                    end.take(tc)
+            lanes = end.tx_cycle()
+            if not quiet:
+                lanes = [corrupt(s, rng) if rng.random() < error_rate else s for s in lanes]
+            wires[index].append(lanes)
+        for index, end in enumerate(ends):
+            end.rx_cycle(wires[1 - index].popleft())
+
+    failures = 0
+    for index, end in enumerate(ends):
+        peer = ends[1 - index]
+        for tc in (0, 1):
+            if peer.delivered[tc] != offered[index][tc]:
+                failures += 1
+                print(f"FAIL {end.name} to {peer.name} TC{tc}: "
+                      f"{len(peer.delivered[tc])} delivered of {len(offered[index][tc])}")
+        print(f"{end.name}: sent {[len(offered[index][tc]) for tc in (0, 1)]} "
+              f"counters {end.counters}")
+    if not any(end.counters["replays"] for end in ends):
+        failures += 1
+        print("FAIL no replay was exercised")
+    print("PASS" if failures == 0 else "FAIL")
+    return failures == 0
+
+
+# CRC VECTORS
+
+def write_crc_vectors(path, seed=7):
+    rng = random.Random(seed)
+    lines = ["# generated by python3 model/winkle_dl_model.py --crc-vectors",
+             "# per line: expected CRC, then the covered symbols in order (17-bit hex)"]
+    frames = [data_frame(0, 0, [0x0000]), data_frame(1, 31, [0xFFFF]),
+              data_frame(0, 5, [0] * 8), data_frame(1, 17, [0xFFFF] * MAX_PAYLOAD)]
+    for count in (1, 2, 3, 7, 8, 9, 15, 16, 17, 63, 64, 100, 143, 144):
+        payload = [rng.randrange(1 << 16) for _ in range(count)]
+        frames.append(data_frame(rng.randrange(2), rng.randrange(SEQ_MOD), payload))
+    for tc, seq, credit in ((0, 31, 14), (1, 31, 14), (0, 0, 15), (1, 7, 255), (0, 12, 0)):
+        frames.append(afc_frame(tc, seq, credit))
+    frames.append(nac_frame())
+    for _ in range(8):
+        payload = [rng.randrange(1 << 16) for _ in range(rng.randint(1, MAX_PAYLOAD))]
+        frames.append(data_frame(rng.randrange(2), rng.randrange(SEQ_MOD), payload))
+    for frame in frames:
+        lines.append(f"{frame[-1]:04x} " + " ".join(f"{s:05x}" for s in frame[:-1]))
+    Path(path).parent.mkdir(parents=True, exist_ok=True)
+    Path(path).write_text("\n".join(lines) + "\n")
+    print(f"{len(frames)} frames written to {path}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--selftest", action="store_true")
+    parser.add_argument("--crc-vectors", action="store_true")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--output", default=str(Path(__file__).resolve().parents[1]
+                                             / "tests" / "cases" / "crc_vectors.txt"))
+    args = parser.parse_args()
+    if args.crc_vectors:
+        write_crc_vectors(args.output)
+    if args.selftest:
+        return 0 if selftest(args.seed) else 1
+    if not (args.crc_vectors or args.selftest):
+        parser.print_help()
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
