@@ -12,7 +12,7 @@ module dl_rx_control
   input  logic [LANES-1:0]       lane_control,
   input  logic [LANES-1:0]       lane_afc,
   input  logic [LANES-1:0]       lane_nac,
-  input  logic [LANES-1:0]       lane_init,
+  input  logic                   lane_init_full,
 
   // SAME LANES ONE CYCLE LATER, FOR THE FIELDS
   input  logic                   late_valid,
@@ -112,39 +112,24 @@ module dl_rx_control
     end
   end
 
-  // INIT
-  logic init_any;
-  logic init_last;
-
-  always_comb begin
-    init_any = 1'b0;
-    init_last = 1'b0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_init[lane]) begin
-        init_any = 1'b1;
-        init_last = lane_data[lane][0];
-      end
-    end
-  end
-
   // FIRST REGISTER
   logic [LANES-1:0] afc_good_late;
   logic             nac_late;
-  logic             init_any_late;
-  logic             init_last_late;
+  logic             init_full_late;
+  logic             init_bit_late;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       afc_good_late <= '0;
       nac_late <= 1'b0;
-      init_any_late <= 1'b0;
-      init_last_late <= 1'b0;
+      init_full_late <= 1'b0;
+      init_bit_late <= 1'b0;
       crc_error <= '0;
     end else begin
       afc_good_late <= afc_good;
       nac_late <= |nac_good;
-      init_any_late <= init_any;
-      init_last_late <= init_last;
+      init_full_late <= lane_init_full;
+      init_bit_late <= lane_data[0][0];
       crc_error <= afc_bad | nac_bad;
     end
   end
@@ -192,8 +177,8 @@ module dl_rx_control
     end else begin
       afc_valid <= pick_valid;
       nac_valid <= nac_late;
-      init_valid <= init_any_late;
-      init_seen <= init_last_late;
+      init_valid <= init_full_late;
+      init_seen <= init_bit_late;
     end
   end
 

@@ -1,4 +1,4 @@
-// CRC-16 of one traffic class stepped through a group of lanes.
+// CRC-16 of one traffic class stepped through a group of up to three lanes.
 module dl_rx_crc_lanes
   import dl_pkg::*;
   import dl_rx_pkg::*;
@@ -6,119 +6,144 @@ module dl_rx_crc_lanes
   parameter int FIRST = 0,
   parameter int COUNT = 3
 ) (
-  input  logic [LANES-1:0][15:0] data,
-  input  logic [LANES-1:0][15:0] data_step,     // T(d) of each lane
-  input  logic [LANES-1:0][15:0] data_two,      // T2(d) of each lane
-  input  logic [LANES-1:0]       sof,
-  input  logic [LANES-1:0]       covered,       // payload and EOF
-  input  logic [LANES-1:0]       crc,
-  input  logic [LANES-1:0]       cut,
+  input  logic [LANES-1:0][15:0]      data,
+  input  logic [LANES-1:0][2:0][15:0] data_power,    // T(d), T2(d) and T3(d) of each lane
+  input  logic [LANES-1:0]            sof,
+  input  logic [LANES-1:0]            covered,       // payload and EOF
+  input  logic [LANES-1:0]            crc,
+  input  logic [LANES-1:0]            aborted,
 
   // WALK STATE BEFORE THE GROUP
-  input  logic [15:0]            partial_in,
-  input  logic                   carried_in,    // frame from an earlier cycle still running
-  input  logic [LANES:0]         count_in,      // its symbols in this cycle, one-hot
-  input  logic [15:0]            captured_in,
-  input  logic [15:0]            check_in,
-  input  logic [LANES-1:0]       end_lane_in,
-  input  logic [LANES-1:0]       good_in,
+  input  logic [15:0]                 partial_in,
+  input  logic                        carried_in,    // frame from an earlier cycle still running
+  input  logic [15:0]                 captured_in,
+  input  logic [15:0]                 check_in,
+  input  logic [LANES-1:0]            end_lane_in,
+  input  logic [LANES-1:0]            good_in,
+  input  logic [LANES-1:0]            inverse_in,
 
   // WALK STATE AFTER THE GROUP
-  output logic [15:0]            partial_out,
-  output logic                   carried_out,
-  output logic [LANES:0]         count_out,
-  output logic [15:0]            captured_out,
-  output logic [15:0]            check_out,
-  output logic [LANES-1:0]       end_lane_out,
-  output logic [LANES-1:0]       good_out
+  output logic [15:0]                 partial_out,
+  output logic                        carried_out,
+  output logic [15:0]                 captured_out,
+  output logic [15:0]                 check_out,
+  output logic [LANES-1:0]            end_lane_out,
+  output logic [LANES-1:0]            good_out,
+  output logic [LANES-1:0]            inverse_out    // CRC symbol is the inverse, a cut frame
 );
 
-  localparam crc_matrix_t ONE_STEP = zero_matrix(1);
-  localparam crc_matrix_t TWO_STEPS = zero_matrix(2);
-  localparam logic [15:0] START = crc_apply(ONE_STEP, CRC_INIT);
-  localparam logic [15:0] START_STEP = crc_apply(ONE_STEP, START);
+  // STEP CONSTANTS
+  // One step is T(x ^ d) = T(x) ^ T(d), so the CRC entering a lane is a sum
+  // of independent terms: T^k of the state before the group, or T^k of
+  // 0xFFFF after a SOF, and T^j of each symbol counted since. The powers
+  // are picked by lane roles alone, so no lane waits for the one before.
+  function automatic logic [COUNT:0][15:0][15:0] power_matrices();
+    logic [COUNT:0][15:0][15:0] matrices;
 
-  // WALK
-  // A step is T(x ^ d) = T(x) ^ T(d), and two steps are T2(x) ^ T2(d0) ^ T(d1),
-  // so the data terms, which both traffic classes share, do not wait for
-  // the chain. A frame carried in from an earlier cycle starts from zero here and is
-  // joined to its running CRC once the whole cycle is known. A frame that
-  // starts in the cycle starts from 0xFFFF at its SOF and is checked here.
-  // Lanes are taken two at a time, so each pair costs one XOR tree.
+    for (int steps = 0; steps <= COUNT; steps++) begin
+      matrices[steps] = zero_matrix(steps);
+    end
+    return matrices;
+  endfunction
+
+  function automatic logic [COUNT:1][15:0] start_values();
+    logic [COUNT:1][15:0] values;
+
+    for (int steps = 1; steps <= COUNT; steps++) begin
+      values[steps] = crc_apply(zero_matrix(steps), CRC_INIT);
+    end
+    return values;
+  endfunction
+
+  localparam logic [COUNT:0][15:0][15:0] POWERS = power_matrices();
+  localparam logic [COUNT:1][15:0] STARTS = start_values();
+
+  logic [COUNT:0][15:0] partial_power;
+
   always_comb begin
-    logic [15:0] one;
-    logic [15:0] two;
-    logic [15:0] after_first;
-    logic [15:0] after_second;
-    int          second;
+    for (int steps = 0; steps <= COUNT; steps++) begin
+      partial_power[steps] = crc_apply(POWERS[steps], partial_in);
+    end
+  end
 
-    partial_out = partial_in;
-    carried_out = carried_in;
-    count_out = count_in;
+  // CRC ENTERING EACH POSITION OF THE GROUP, AND AFTER IT
+  logic [COUNT:0][15:0] entering;
+
+  always_comb begin
+    logic [15:0] value;
+    logic        restart_later;   // a SOF between this lane and the target
+    logic        restarted;       // a SOF before the target
+    int          counted;         // symbols counted between this lane and the target
+
+    for (int target = 0; target <= COUNT; target++) begin
+      value = '0;
+      restarted = 1'b0;
+      for (int position = 0; position < target; position++) begin
+        restart_later = 1'b0;
+        counted = 0;
+        for (int between = position + 1; between < target; between++) begin
+          restart_later = restart_later | sof[FIRST+between];
+          counted = counted + int'(covered[FIRST+between]);
+        end
+        restarted = restarted | sof[FIRST+position];
+
+        // Symbol term of a lane counted since the last SOF
+        for (int steps = 1; steps <= target - position; steps++) begin
+          if ((covered[FIRST+position] | sof[FIRST+position]) & ~restart_later & (counted == steps - 1)) begin
+            value = value ^ data_power[FIRST+position][steps-1];
+          end
+        end
+
+        // Start term of the last SOF
+        for (int steps = 1; steps <= target - position; steps++) begin
+          if (sof[FIRST+position] & ~restart_later & (counted == steps - 1)) begin
+            value = value ^ STARTS[steps];
+          end
+        end
+      end
+
+      // State term when no SOF came before the target
+      counted = 0;
+      for (int position = 0; position < target; position++) begin
+        counted = counted + int'(covered[FIRST+position]);
+      end
+      for (int steps = 0; steps <= target; steps++) begin
+        if (~restarted & (counted == steps)) begin
+          value = value ^ partial_power[steps];
+        end
+      end
+      entering[target] = value;
+    end
+  end
+
+  // FRAME ENDS IN THE GROUP
+  // A CRC lane of the frame carried in from an earlier cycle passes its
+  // partial CRC on, to be joined to the running CRC. Any other CRC lane
+  // closes a frame that started in this cycle and is checked here.
+  always_comb begin
+    logic carried;
+
+    carried = carried_in;
     captured_out = captured_in;
     check_out = check_in;
     end_lane_out = end_lane_in;
     good_out = good_in;
-    for (int lane = FIRST; lane < FIRST + COUNT; lane += 2) begin
-      second = (lane + 1 < FIRST + COUNT) ? lane + 1 : lane;
-      one = crc_apply(ONE_STEP, partial_out);
-      two = crc_apply(TWO_STEPS, partial_out);
-
-      if (sof[lane]) begin
-        after_first = START ^ data_step[lane];
-      end else if (covered[lane]) begin
-        after_first = one ^ data_step[lane];
-      end else begin
-        after_first = partial_out;
-      end
-
-      if (sof[second]) begin
-        after_second = START ^ data_step[second];
-      end else if (~covered[second]) begin
-        after_second = after_first;
-      end else if (sof[lane]) begin
-        after_second = START_STEP ^ data_two[lane] ^ data_step[second];
-      end else if (covered[lane]) begin
-        after_second = two ^ data_two[lane] ^ data_step[second];
-      end else begin
-        after_second = one ^ data_step[second];
-      end
-
-      // First lane of the pair
-      if (crc[lane]) begin
-        if (carried_out) begin
-          end_lane_out[lane] = 1'b1;
-          captured_out = partial_out;
-          check_out = data[lane];
+    inverse_out = inverse_in;
+    for (int position = 0; position < COUNT; position++) begin
+      if (crc[FIRST+position]) begin
+        if (carried) begin
+          end_lane_out[FIRST+position] = 1'b1;
+          captured_out = entering[position];
+          check_out = data[FIRST+position];
         end else begin
-          good_out[lane] = partial_out == data[lane];
+          good_out[FIRST+position] = entering[position] == data[FIRST+position];
+          inverse_out[FIRST+position] = entering[position] == ~data[FIRST+position];
         end
       end
-      if (carried_out & covered[lane]) begin
-        count_out = count_out << 1;
-      end
-      carried_out = carried_out & ~crc[lane] & ~cut[lane] & ~sof[lane];
-
-      // Second lane of the pair
-      if (second != lane) begin
-        if (crc[second]) begin
-          if (carried_out) begin
-            end_lane_out[second] = 1'b1;
-            captured_out = after_first;
-            check_out = data[second];
-          end else begin
-            good_out[second] = after_first == data[second];
-          end
-        end
-        if (carried_out & covered[second]) begin
-          count_out = count_out << 1;
-        end
-        carried_out = carried_out & ~crc[second] & ~cut[second] & ~sof[second];
-        partial_out = after_second;
-      end else begin
-        partial_out = after_first;
-      end
+      carried = carried & ~crc[FIRST+position] & ~aborted[FIRST+position] & ~sof[FIRST+position];
     end
+    carried_out = carried;
+    partial_out = entering[COUNT];
   end
 
 endmodule

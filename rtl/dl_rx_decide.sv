@@ -5,18 +5,23 @@ module dl_rx_decide
   input  logic                  clk,
   input  logic                  rst,
 
-  // FRAME ENDS AND ERRORS, IN LANE ORDER
+  // LANE ROLES ONE STAGE EARLY (stage E)
+  input  logic [1:0][LANES-1:0] ahead_crc,
+  input  logic [LANES-1:0]      ahead_tc0_open,
+
+  // FRAME ENDS AND ERRORS, IN LANE ORDER (stage F)
   input  logic [1:0][LANES-1:0] end_first,        // first CRC lane of the class
   input  logic [1:0][LANES-1:0] end_second,       // second CRC lane of the class
   input  logic [1:0]            first_carried,    // first end closes the frame open at the start
-  input  logic [1:0][LANES-1:0] sof_later,        // a SOF of the class follows in a later lane
   input  logic [1:0][LANES-1:0] crc_good,
+  input  logic [1:0][LANES-1:0] crc_cut,
   input  logic [1:0][LANES-1:0] bad_length,
   input  logic [1:0][4:0]       seq_first,
   input  logic [1:0][4:0]       seq_second,
   input  logic [1:0][LANES-1:0] sof,
-  input  logic [1:0][LANES-1:0] open,
+  input  logic [LANES-1:0]      tc0_open,         // a TC0 frame is open entering the lane
   input  logic [LANES-1:0]      framing_error,
+  input  logic [LANES-1:0]      init_error,
   input  logic [LANES-1:0]      control_crc_error,
 
   // WRITE QUEUES AND BUFFERS
@@ -28,7 +33,7 @@ module dl_rx_decide
   input  logic                  link_up,
   input  logic                  link_restart,
 
-  // EVENTS
+  // EVENTS (stage G)
   output logic [1:0]            frame_accepted,
   output logic [1:0]            frame_duplicate,
   output logic [1:0][4:0]       next_seq,
@@ -39,174 +44,278 @@ module dl_rx_decide
   output logic                  discarding
 );
 
+  // A duplicate is 1 to 16 below the expected number, which is the upper
+  // half of seq - expected modulo 32.
   function automatic logic is_duplicate(input logic [4:0] expected, input logic [4:0] seq);
-    logic [4:0] distance;
-    distance = expected - seq;
-    return (distance != 5'd0) && (distance <= 5'd16);
+    return 5'(seq - expected) >= 5'd16;
   endfunction
 
+  // The sequence check runs in stage F, where expected numbers and slot
+  // counts must follow every accepted frame at once. NAC, discard state and
+  // events are worked out from its registered verdicts in stage G, which
+  // hands the discard state of the cycle back to stage F as it is formed.
   logic [1:0][4:0] expected;
   logic [1:0][3:0] stored;
-  logic [1:0]      doomed;        // open frame was open at an error that sent a NAC
   logic [1:0]      has_slot;      // open frame found a free slot at its SOF
+  logic            doomed_now;    // open TC0 frame was open at an error that sent a NAC
+  logic            discarding_now;
+
+  // TC1 END INSIDE A TC0 FRAME THAT ENDS IN THE SAME CYCLE
+  // Such a TC1 end is always the first frame end of the cycle, since the
+  // TC0 frame is open in every lane before it. Bit k marks the TC0 end k.
+  // It depends on lane roles alone and is found a stage early.
+  logic [1:0] inner;
+
+  always_ff @(posedge clk) begin
+    logic [LANES-1:0] preempting;
+    logic             tc0_before;
+    logic             tc0_after;
+    logic [1:0]       found;
+
+    found = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      preempting[lane] = ahead_crc[1][lane] & ~(|(ahead_crc[1] & ((8'd1 << lane) - 8'd1))) & ahead_tc0_open[lane];
+      tc0_before = |(ahead_crc[0] & ((8'd1 << lane) - 8'd1));
+      tc0_after = |(ahead_crc[0] >> (lane + 1));
+      found[0] = found[0] | (preempting[lane] & tc0_after & ~tc0_before);
+      found[1] = found[1] | (preempting[lane] & tc0_after & tc0_before);
+    end
+    if (rst) begin
+      inner <= '0;
+    end else begin
+      inner <= found;
+    end
+  end
 
   // FRAME ENDS OF EACH CLASS
-  logic [1:0][1:0]       repeated;
-  logic [1:0][1:0]       wrong;        // sequence error or no free slot
-  logic [1:0][1:0]       crc_bad;
-  logic [1:0][1:0]       length_bad;
-  logic [1:0]            has_slot_next;
+  // A cut frame is dropped with no error and leaves the discard state as it is.
+  logic [1:0][1:0] ending;
+  logic [1:0][1:0] cut;
+  logic [1:0][1:0] good;
+  logic [1:0][1:0] crc_bad;
+  logic [1:0][1:0] length_bad;
+  logic [1:0][1:0] checked;
 
   always_comb begin
-    logic [1:0] ending;
-    logic [1:0] checked;
-    logic [1:0] good;
+    for (int class_index = 0; class_index < 2; class_index++) begin
+      ending[class_index][0] = |end_first[class_index];
+      ending[class_index][1] = |end_second[class_index];
+      cut[class_index][0] = |(end_first[class_index] & crc_cut[class_index]);
+      cut[class_index][1] = |(end_second[class_index] & crc_cut[class_index]);
+      good[class_index][0] = |(end_first[class_index] & crc_good[class_index]);
+      good[class_index][1] = |(end_second[class_index] & crc_good[class_index]);
+      length_bad[class_index][0] = |(end_first[class_index] & bad_length[class_index]) & ~cut[class_index][0];
+      length_bad[class_index][1] = |(end_second[class_index] & bad_length[class_index]) & ~cut[class_index][1];
+      for (int index = 0; index < 2; index++) begin
+        crc_bad[class_index][index] = ending[class_index][index] & ~cut[class_index][index]
+                                    & ~length_bad[class_index][index] & ~good[class_index][index];
+        checked[class_index][index] = ending[class_index][index] & ~length_bad[class_index][index]
+                                    & good[class_index][index] & link_up;
+      end
+    end
+  end
+
+  // SEQUENCE CHECK (stage F)
+  // Sums and slot comparisons that the verdicts pick from are formed from
+  // the registers alone, so that the loops close through a select.
+  logic [1:0][2:0]      below;           // bit j: fewer than RX_SLOTS - j frames stored
+  logic [1:0][2:0][4:0] expected_steps;  // expected plus 0, 1 and 2
+  logic [1:0][2:0][3:0] stored_steps;    // stored plus 0, 1 and 2, less a slot freed
+  logic [1:0][2:0][2:0] below_steps;     // below, after each of those
+
+  always_comb begin
+    for (int class_index = 0; class_index < 2; class_index++) begin
+      for (int step = 0; step < 3; step++) begin
+        expected_steps[class_index][step] = expected[class_index] + 5'(step);
+        stored_steps[class_index][step] = stored[class_index] + 4'(step) - {3'd0, slot_freed[class_index]};
+        for (int margin = 0; margin < 3; margin++) begin
+          below_steps[class_index][step][margin] = stored_steps[class_index][step] < 4'(RX_SLOTS - margin);
+        end
+      end
+    end
+  end
+
+  typedef struct packed {
+    logic [1:0] accept;
+    logic [1:0] repeated;
+    logic [1:0] wrong;          // sequence error or no free slot
+    logic [2:0] taken;          // one-hot count of frames accepted
+    logic       has_slot_next;
+  } verdict_t;
+
+  function automatic verdict_t judge(
+    input logic [1:0] judged,
+    input logic       carried,
+    input logic       slot_held,
+    input logic [2:0] slots_below,
+    input logic [4:0] next,
+    input logic [4:0] seq0,
+    input logic [4:0] seq1,
+    input logic       room,
+    input logic       sof_seen
+  );
+    verdict_t   verdict;
     logic [1:0] match;
     logic [1:0] behind;
     logic [1:0] slot_free;
 
-    for (int class_index = 0; class_index < 2; class_index++) begin
-      ending[0] = |end_first[class_index];
-      ending[1] = |end_second[class_index];
-      good[0] = |(end_first[class_index] & crc_good[class_index]);
-      good[1] = |(end_second[class_index] & crc_good[class_index]);
-      length_bad[class_index][0] = |(end_first[class_index] & bad_length[class_index]);
-      length_bad[class_index][1] = |(end_second[class_index] & bad_length[class_index]);
+    slot_free[0] = carried ? slot_held : slots_below[0];
+    match[0] = seq0 == next;
+    behind[0] = is_duplicate(next, seq0);
+    verdict.accept[0] = judged[0] & match[0] & slot_free[0] & room;
 
-      checked[0] = ending[0] & ~length_bad[class_index][0] & good[0] & link_up
-                 & ~(first_carried[class_index] & doomed[class_index]);
-      checked[1] = ending[1] & ~length_bad[class_index][1] & good[1] & link_up;
-      slot_free[0] = first_carried[class_index] ? has_slot[class_index] : (stored[class_index] < 4'(RX_SLOTS));
+    if (verdict.accept[0]) begin
+      match[1] = seq1 == next + 5'd1;
+      behind[1] = is_duplicate(next + 5'd1, seq1);
+      slot_free[1] = slots_below[1];
+    end else begin
+      match[1] = seq1 == next;
+      behind[1] = is_duplicate(next, seq1);
+      slot_free[1] = slots_below[0];
+    end
+    verdict.accept[1] = judged[1] & match[1] & slot_free[1] & room;
+    verdict.repeated = judged & ~verdict.accept & behind;
+    verdict.wrong = judged & ~verdict.accept & ~behind;
+    verdict.taken = {&verdict.accept, ^verdict.accept, ~(|verdict.accept)};
 
-      match[0] = seq_first[class_index] == expected[class_index];
-      behind[0] = is_duplicate(expected[class_index], seq_first[class_index]);
-      accept[class_index][0] = checked[0] & match[0] & slot_free[0] & space_ok[class_index];
+    // The frame open after lane 7 started after every frame end here
+    verdict.has_slot_next = sof_seen ? |(verdict.taken & slots_below) : slot_held;
+    return verdict;
+  endfunction
 
-      if (accept[class_index][0]) begin
-        match[1] = seq_second[class_index] == expected[class_index] + 5'd1;
-        behind[1] = is_duplicate(expected[class_index] + 5'd1, seq_second[class_index]);
-        slot_free[1] = stored[class_index] < 4'(RX_SLOTS - 1);
-      end else begin
-        match[1] = seq_second[class_index] == expected[class_index];
-        behind[1] = is_duplicate(expected[class_index], seq_second[class_index]);
-        slot_free[1] = stored[class_index] < 4'(RX_SLOTS);
+  // TC0 is judged three ways at once, since one of its ends may be dropped
+  // for an error that the TC1 verdict or the discard state decides late in
+  // the cycle: none dropped, the first end dropped, the second end dropped.
+  // The next counts of each way are formed before the choice.
+  verdict_t            tc1_verdict;
+  verdict_t [2:0]      tc0_verdicts;
+  logic [2:0]          tc0_way;          // one-hot choice of the TC0 way
+  logic [3:0][4:0]     expected_ways;    // TC0 ways 0 to 2, then TC1
+  logic [3:0][3:0]     stored_ways;
+  logic [3:0][2:0]     below_ways;
+  logic [1:0][4:0]     expected_next;
+  logic [1:0][3:0]     stored_next;
+  logic [1:0][2:0]     below_next;
+  logic [1:0]          has_slot_next;
+  logic [1:0][1:0]     repeated;
+  logic [1:0][1:0]     wrong;
+
+  always_comb begin
+    logic [1:0]      drop;
+    logic            inner_error;
+    logic [3:0][2:0] taken;
+    logic [3:0]      way_class;
+
+    tc1_verdict = judge(checked[1], first_carried[1], has_slot[1], below[1], expected[1],
+                        seq_first[1], seq_second[1], space_ok[1], |sof[1]);
+    for (int way = 0; way < 3; way++) begin
+      tc0_verdicts[way] = judge(checked[0] & ~2'(way == 0 ? 0 : 1 << (way - 1)), first_carried[0],
+                                has_slot[0], below[0], expected[0],
+                                seq_first[0], seq_second[0], space_ok[0], |sof[0]);
+    end
+
+    taken = {tc1_verdict.taken, tc0_verdicts[2].taken, tc0_verdicts[1].taken, tc0_verdicts[0].taken};
+    way_class = 4'b1000;
+    for (int way = 0; way < 4; way++) begin
+      expected_ways[way] = '0;
+      stored_ways[way] = '0;
+      below_ways[way] = '0;
+      for (int step = 0; step < 3; step++) begin
+        expected_ways[way] = expected_ways[way]
+                           | (expected_steps[way_class[way]][step] & {5{taken[way][step]}});
+        stored_ways[way] = stored_ways[way] | (stored_steps[way_class[way]][step] & {4{taken[way][step]}});
+        below_ways[way] = below_ways[way] | (below_steps[way_class[way]][step] & {3{taken[way][step]}});
       end
-      accept[class_index][1] = checked[1] & match[1] & slot_free[1] & space_ok[class_index];
+    end
 
-      for (int index = 0; index < 2; index++) begin
-        repeated[class_index][index] = checked[index] & ~accept[class_index][index] & behind[index];
-        wrong[class_index][index] = checked[index] & ~accept[class_index][index] & ~behind[index];
-        crc_bad[class_index][index] = ending[index] & ~length_bad[class_index][index] & ~good[index];
-      end
+    // The TC0 frame around a TC1 frame that ends in error is dropped when
+    // that error sends a NAC, as is a TC0 frame open at an earlier such error.
+    inner_error = link_up & ~discarding_now & (crc_bad[1][0] | length_bad[1][0] | tc1_verdict.wrong[0]);
+    drop[0] = (first_carried[0] & doomed_now) | (inner[0] & inner_error);
+    drop[1] = inner[1] & inner_error;
+    tc0_way = {drop[1] & ~drop[0], drop[0], ~(|drop)};
 
-      // The frame open after lane 7 started after every frame end here
-      has_slot_next[class_index] = (|sof[class_index])
-                                 ? ({2'b00, stored[class_index]} + {5'd0, accept[class_index][0]}
-                                    + {5'd0, accept[class_index][1]}) < 6'(RX_SLOTS)
-                                 : has_slot[class_index];
+    accept[1] = tc1_verdict.accept;
+    repeated[1] = tc1_verdict.repeated;
+    wrong[1] = tc1_verdict.wrong;
+    has_slot_next[1] = tc1_verdict.has_slot_next;
+    expected_next[1] = expected_ways[3];
+    stored_next[1] = stored_ways[3];
+    below_next[1] = below_ways[3];
+    accept[0] = '0;
+    repeated[0] = '0;
+    wrong[0] = '0;
+    has_slot_next[0] = 1'b0;
+    expected_next[0] = '0;
+    stored_next[0] = '0;
+    below_next[0] = '0;
+    for (int way = 0; way < 3; way++) begin
+      accept[0] = accept[0] | (tc0_verdicts[way].accept & {2{tc0_way[way]}});
+      repeated[0] = repeated[0] | (tc0_verdicts[way].repeated & {2{tc0_way[way]}});
+      wrong[0] = wrong[0] | (tc0_verdicts[way].wrong & {2{tc0_way[way]}});
+      has_slot_next[0] = has_slot_next[0] | (tc0_verdicts[way].has_slot_next & tc0_way[way]);
+      expected_next[0] = expected_next[0] | (expected_ways[way] & {5{tc0_way[way]}});
+      stored_next[0] = stored_next[0] | (stored_ways[way] & {4{tc0_way[way]}});
+      below_next[0] = below_next[0] | (below_ways[way] & {3{tc0_way[way]}});
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      expected <= '0;
+      stored <= '0;
+      below <= '1;
+      has_slot <= '0;
+    end else begin
+      expected <= link_restart ? '0 : expected_next;
+      stored <= stored_next;
+      below <= below_next;
+      has_slot <= has_slot_next;
+    end
+  end
+
+  assign next_seq = expected;
+
   // ERRORS AND GOOD FRAMES BY LANE
-  logic [LANES-1:0] lane_error;
+  logic [LANES-1:0] lane_static_error;
   logic [LANES-1:0] lane_good;
+  logic [LANES-1:0] lane_wrong;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_error[lane] = framing_error[lane] | control_crc_error[lane];
+      lane_static_error[lane] = framing_error[lane] | control_crc_error[lane] | (init_error[lane] & link_up);
       lane_good[lane] = 1'b0;
+      lane_wrong[lane] = 1'b0;
       for (int class_index = 0; class_index < 2; class_index++) begin
         for (int index = 0; index < 2; index++) begin
           if (index == 0 ? end_first[class_index][lane] : end_second[class_index][lane]) begin
-            lane_error[lane] = lane_error[lane] | wrong[class_index][index] | crc_bad[class_index][index]
-                             | length_bad[class_index][index];
+            lane_static_error[lane] = lane_static_error[lane] | crc_bad[class_index][index]
+                                    | length_bad[class_index][index];
             lane_good[lane] = lane_good[lane] | accept[class_index][index] | repeated[class_index][index];
+            lane_wrong[lane] = lane_wrong[lane] | wrong[class_index][index];
           end
         end
       end
     end
   end
 
-  // DISCARD STATE
-  // One NAC for each error that finds the receiver not discarding. Lane i
-  // is discarding if an error came after the last good frame before it, or
-  // if none came and the cycle started discarding with no good frame since.
-  logic [LANES-1:0] nac_lane;
-  logic             discard_next;
-  logic [1:0]       doomed_next;
+  // REGISTER F TO G
+  logic [LANES-1:0] static_error_g;
+  logic [LANES-1:0] good_g;
+  logic [LANES-1:0] wrong_g;
+  logic [LANES-1:0] doom_lane_g;     // TC1 end with a TC0 frame open over it to the end of the cycle
+  logic             tc0_sof_g;
+  logic             link_up_g;
+  logic [1:0][1:0]  accept_g;
+  logic [1:0]       repeated_g;
+  logic             wrong_any_g;
+  logic [3:0]       crc_errors_g;
+  logic             framing_g;
 
-  always_comb begin
-    logic error_since_good;
-    logic good_before;
-
-    for (int lane = 0; lane < LANES; lane++) begin
-      error_since_good = 1'b0;
-      good_before = 1'b0;
-      for (int earlier = 0; earlier < lane; earlier++) begin
-        if (lane_good[earlier]) begin
-          error_since_good = 1'b0;
-        end
-        error_since_good = error_since_good | lane_error[earlier];
-        good_before = good_before | lane_good[earlier];
-      end
-      nac_lane[lane] = link_up & lane_error[lane] & ~error_since_good & (good_before | ~discarding);
-    end
-
-    discard_next = discarding;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_good[lane]) begin
-        discard_next = 1'b0;
-      end else if (lane_error[lane] & link_up) begin
-        discard_next = 1'b1;
-      end
-    end
-
-    // A frame that is open at such an error is dropped when it ends. The
-    // mark takes effect from the next cycle.
-    for (int class_index = 0; class_index < 2; class_index++) begin
-      doomed_next[class_index] = doomed[class_index] & ~(|sof[class_index]);
-      for (int lane = 0; lane < LANES; lane++) begin
-        doomed_next[class_index] = doomed_next[class_index]
-                                 | (nac_lane[lane] & open[class_index][lane] & ~sof_later[class_index][lane]);
-      end
-    end
-  end
-
-  // STATE
   always_ff @(posedge clk) begin
-    if (rst) begin
-      expected <= '0;
-      stored <= '0;
-      doomed <= '0;
-      has_slot <= '0;
-      discarding <= 1'b0;
-    end else begin
-      for (int class_index = 0; class_index < 2; class_index++) begin
-        if (link_restart) begin
-          expected[class_index] <= '0;
-        end else begin
-          expected[class_index] <= expected[class_index] + {4'd0, accept[class_index][0]}
-                                 + {4'd0, accept[class_index][1]};
-        end
-        stored[class_index] <= stored[class_index] + {3'd0, accept[class_index][0]}
-                             + {3'd0, accept[class_index][1]} - {3'd0, slot_freed[class_index]};
-      end
-      doomed <= doomed_next;
-      has_slot <= has_slot_next;
-      discarding <= discard_next & ~link_restart;
-    end
-  end
+    logic [3:0]       crc_errors;
+    logic [LANES-1:0] tc0_sof_on;      // a TC0 SOF in the lane or a later one
 
-  assign next_seq = expected;
-
-  // EVENTS
-  // Counters take one event a cycle, so accepted frames and CRC errors that
-  // come two in a cycle are spread over the following cycles.
-  logic [1:0][2:0] accepted_pending;
-  logic [3:0]      crc_pending;
-  logic [3:0]      crc_errors;
-
-  always_comb begin
     crc_errors = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       crc_errors = crc_errors + {3'd0, control_crc_error[lane]};
@@ -214,7 +323,96 @@ module dl_rx_decide
     for (int class_index = 0; class_index < 2; class_index++) begin
       crc_errors = crc_errors + {3'd0, crc_bad[class_index][0]} + {3'd0, crc_bad[class_index][1]};
     end
+    for (int lane = 0; lane < LANES; lane++) begin
+      tc0_sof_on[lane] = |(sof[0] >> lane);
+    end
+
+    if (rst) begin
+      static_error_g <= '0;
+      good_g <= '0;
+      wrong_g <= '0;
+      doom_lane_g <= '0;
+      tc0_sof_g <= 1'b0;
+      link_up_g <= 1'b0;
+      accept_g <= '0;
+      repeated_g <= '0;
+      wrong_any_g <= 1'b0;
+      crc_errors_g <= '0;
+      framing_g <= 1'b0;
+    end else begin
+      static_error_g <= lane_static_error;
+      good_g <= lane_good;
+      wrong_g <= lane_wrong;
+      doom_lane_g <= (end_first[1] | end_second[1]) & tc0_open & ~tc0_sof_on;
+      tc0_sof_g <= |sof[0];
+      link_up_g <= link_up;
+      accept_g <= accept;
+      repeated_g <= {|repeated[1], |repeated[0]};
+      wrong_any_g <= |wrong;
+      crc_errors_g <= crc_errors;
+      framing_g <= (|framing_error) | (|length_bad) | (link_up & (|init_error));
+    end
   end
+
+  // DISCARD STATE (stage G)
+  // One NAC for each error that finds the receiver not discarding. Lane i
+  // is discarding if an error came after the last good frame before it, or
+  // if none came and the cycle started discarding with no good frame since.
+  // Only a TC1 end can leave a frame open at such an error, since every
+  // other error closes the frames or comes with none open.
+  logic             discard_state;
+  logic             doomed;
+  logic [LANES-1:0] lane_error;
+  logic [LANES-1:0] nac_lane;
+
+  always_comb begin
+    logic error_since_good;
+    logic good_before;
+    logic good_later;
+    logic error_last;
+
+    lane_error = static_error_g | wrong_g;
+    error_last = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      error_since_good = 1'b0;
+      good_before = 1'b0;
+      for (int earlier = 0; earlier < lane; earlier++) begin
+        good_later = 1'b0;
+        for (int between = earlier + 1; between < lane; between++) begin
+          good_later = good_later | good_g[between];
+        end
+        error_since_good = error_since_good | (lane_error[earlier] & ~good_later);
+        good_before = good_before | good_g[earlier];
+      end
+      nac_lane[lane] = link_up_g & lane_error[lane] & ~error_since_good & (good_before | ~discard_state);
+
+      good_later = 1'b0;
+      for (int later = lane + 1; later < LANES; later++) begin
+        good_later = good_later | good_g[later];
+      end
+      error_last = error_last | (lane_error[lane] & ~good_later);
+    end
+    discarding_now = (link_up_g & error_last) | (discard_state & ~(|good_g));
+    doomed_now = (doomed & ~tc0_sof_g) | (|(nac_lane & doom_lane_g));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      discard_state <= 1'b0;
+      doomed <= 1'b0;
+    end else begin
+      discard_state <= discarding_now & ~link_restart;
+      doomed <= doomed_now;
+    end
+  end
+
+  assign discarding = discard_state;
+
+  // EVENTS
+  // Counters take one event a cycle, so accepted frames and CRC errors that
+  // come two in a cycle are spread over the following cycles.
+  logic [1:0][2:0] accepted_pending;
+  logic [3:0]      crc_pending;
 
   always_ff @(posedge clk) begin
     logic [3:0] accepted_total;
@@ -231,23 +429,23 @@ module dl_rx_decide
       nac_request <= 1'b0;
     end else begin
       for (int class_index = 0; class_index < 2; class_index++) begin
-        accepted_total = {1'b0, accepted_pending[class_index]} + {3'd0, accept[class_index][0]}
-                       + {3'd0, accept[class_index][1]};
+        accepted_total = {1'b0, accepted_pending[class_index]} + {3'd0, accept_g[class_index][0]}
+                       + {3'd0, accept_g[class_index][1]};
         frame_accepted[class_index] <= accepted_total != 4'd0;
         if (accepted_total != 4'd0) begin
           accepted_pending[class_index] <= 3'(accepted_total - 4'd1);
         end
-        frame_duplicate[class_index] <= |repeated[class_index];
       end
-      crc_total = {1'b0, crc_pending} + {1'b0, crc_errors};
+      frame_duplicate <= repeated_g;
+      crc_total = {1'b0, crc_pending} + {1'b0, crc_errors_g};
       crc_error_event <= crc_total != 5'd0;
       if (crc_total > 5'd16) begin
         crc_pending <= 4'd15;
       end else if (crc_total != 5'd0) begin
         crc_pending <= 4'(crc_total - 5'd1);
       end
-      sequence_error_event <= |wrong;
-      framing_error_event <= (|framing_error) | (|length_bad);
+      sequence_error_event <= wrong_any_g;
+      framing_error_event <= framing_g;
       nac_request <= |nac_lane;
     end
   end

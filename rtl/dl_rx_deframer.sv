@@ -17,6 +17,8 @@ module dl_rx_deframer
   input  logic [LANES-1:0]               lane_afc,
   input  logic [LANES-1:0]               lane_nac,
   input  logic [LANES-1:0]               lane_init,
+  input  logic [LANES-1:0]               lane_init_clear,
+  input  logic                           lane_init_full,
   input  logic [LANES-1:0]               lane_reserved,
   input  logic [LANES-1:0]               lane_misplaced,
 
@@ -56,30 +58,35 @@ module dl_rx_deframer
   logic [1:0][LANES-1:0] role_payload;
   logic [1:0][LANES-1:0] role_eof;
   logic [1:0][LANES-1:0] role_crc;
-  logic [1:0][LANES-1:0] role_cut;
-  logic [1:0][LANES-1:0] role_open;
+  logic [1:0][LANES-1:0] role_abort;
+  logic [LANES-1:0]      role_tc0_open;
   logic [1:0]            open_at_start;
   logic [LANES-1:0]      role_error;
+  logic [LANES-1:0]      role_init_error;
 
   dl_rx_framing u_framing (
-    .clk            (clk),
-    .rst            (rst),
-    .lane_payload   (lane_payload),
-    .lane_sof       (lane_sof),
-    .lane_eof       (lane_eof),
-    .lane_afc       (lane_afc),
-    .lane_nac       (lane_nac),
-    .lane_init      (lane_init),
-    .lane_reserved  (lane_reserved),
-    .lane_misplaced (lane_misplaced),
-    .role_sof       (role_sof),
-    .role_payload   (role_payload),
-    .role_eof       (role_eof),
-    .role_crc       (role_crc),
-    .role_cut       (role_cut),
-    .role_open      (role_open),
-    .open_at_start  (open_at_start),
-    .framing_error  (role_error)
+    .clk             (clk),
+    .rst             (rst),
+    .lane_valid      (lane_valid),
+    .lane_payload    (lane_payload),
+    .lane_sof        (lane_sof),
+    .lane_eof        (lane_eof),
+    .lane_afc        (lane_afc),
+    .lane_nac        (lane_nac),
+    .lane_init       (lane_init),
+    .lane_init_clear (lane_init_clear),
+    .lane_init_full  (lane_init_full),
+    .lane_reserved   (lane_reserved),
+    .lane_misplaced  (lane_misplaced),
+    .role_sof        (role_sof),
+    .role_payload    (role_payload),
+    .role_eof        (role_eof),
+    .role_crc        (role_crc),
+    .role_abort      (role_abort),
+    .role_tc0_open   (role_tc0_open),
+    .open_at_start   (open_at_start),
+    .framing_error   (role_error),
+    .init_error      (role_init_error)
   );
 
   logic                   valid_b;
@@ -101,49 +108,52 @@ module dl_rx_deframer
   logic [LANES-1:0] control_crc_error;
 
   dl_rx_control u_control (
-    .clk          (clk),
-    .rst          (rst),
-    .lane_valid   (lane_valid),
-    .lane_data    (lane_data),
-    .lane_control (lane_control),
-    .lane_afc     (lane_afc),
-    .lane_nac     (lane_nac),
-    .lane_init    (lane_init),
-    .late_valid   (valid_b),
-    .late_data    (data_b),
-    .init_valid   (init_valid),
-    .init_seen    (init_seen),
-    .afc_valid    (afc_valid),
-    .afc_seq      (afc_seq),
-    .afc_credit   (afc_credit),
-    .nac_valid    (nac_valid),
-    .crc_error    (control_crc_error)
+    .clk            (clk),
+    .rst            (rst),
+    .lane_valid     (lane_valid),
+    .lane_data      (lane_data),
+    .lane_control   (lane_control),
+    .lane_afc       (lane_afc),
+    .lane_nac       (lane_nac),
+    .lane_init_full (lane_init_full),
+    .late_valid     (valid_b),
+    .late_data      (data_b),
+    .init_valid     (init_valid),
+    .init_seen      (init_seen),
+    .afc_valid      (afc_valid),
+    .afc_seq        (afc_seq),
+    .afc_credit     (afc_credit),
+    .nac_valid      (nac_valid),
+    .crc_error      (control_crc_error)
   );
 
-  // LANE PIPELINE (stages B to E)
+  // LANE PIPELINE (stages B to F)
   // Lane data and roles wait here for the CRC result, so that a frame is
-  // judged before its last word enters the write queue.
-  localparam int STAGES = 4;
+  // judged before its last word enters the write queue. Data goes as far
+  // as stage E, where the plan packs it.
+  localparam int STAGES = 5;
 
-  logic [STAGES-1:0][LANES-1:0][15:0] data_pipe;
+  logic [STAGES-2:0][LANES-1:0][15:0] data_pipe;
   logic [STAGES-1:0][1:0][LANES-1:0]  sof_pipe;
   logic [1:0][1:0][LANES-1:0]         payload_pipe;
-  logic [STAGES-2:0][1:0][LANES-1:0]  covered_pipe;
-  logic [STAGES-2:0][1:0][LANES-1:0]  crc_pipe;
-  logic [STAGES-2:0][1:0][LANES-1:0]  cut_pipe;
-  logic [STAGES-1:0][1:0][LANES-1:0]  open_pipe;
+  logic [2:0][1:0][LANES-1:0]         covered_pipe;
+  logic [3:0][1:0][LANES-1:0]         crc_pipe;
+  logic [2:0][1:0][LANES-1:0]         abort_pipe;
+  logic [STAGES-1:0][LANES-1:0]       tc0_open_pipe;
   logic [STAGES-1:0][LANES-1:0]       error_pipe;
+  logic [STAGES-1:0][LANES-1:0]       init_error_pipe;
   logic [STAGES-1:0][LANES-1:0]       control_error_pipe;
-  logic [1:0][1:0]                    open_start_pipe;
+  logic [2:0][1:0]                    open_start_pipe;
 
   assign data_pipe[0] = data_b;
   assign sof_pipe[0] = role_sof;
   assign payload_pipe[0] = role_payload;
   assign covered_pipe[0] = role_payload | role_eof;
   assign crc_pipe[0] = role_crc;
-  assign cut_pipe[0] = role_cut;
-  assign open_pipe[0] = role_open;
+  assign abort_pipe[0] = role_abort;
+  assign tc0_open_pipe[0] = role_tc0_open;
   assign error_pipe[0] = role_error;
+  assign init_error_pipe[0] = role_init_error;
   assign control_error_pipe[0] = control_crc_error;
   assign open_start_pipe[0] = open_at_start;
 
@@ -151,49 +161,70 @@ module dl_rx_deframer
     if (rst) begin
       sof_pipe[STAGES-1:1] <= '0;
       payload_pipe[1] <= '0;
-      covered_pipe[STAGES-2:1] <= '0;
-      crc_pipe[STAGES-2:1] <= '0;
-      cut_pipe[STAGES-2:1] <= '0;
-      open_pipe[STAGES-1:1] <= '0;
+      covered_pipe[2:1] <= '0;
+      crc_pipe[3:1] <= '0;
+      abort_pipe[2:1] <= '0;
+      tc0_open_pipe[STAGES-1:1] <= '0;
       error_pipe[STAGES-1:1] <= '0;
+      init_error_pipe[STAGES-1:1] <= '0;
       control_error_pipe[STAGES-1:1] <= '0;
-      open_start_pipe[1] <= '0;
+      open_start_pipe[2:1] <= '0;
     end else begin
       sof_pipe[STAGES-1:1] <= sof_pipe[STAGES-2:0];
       payload_pipe[1] <= payload_pipe[0];
-      covered_pipe[STAGES-2:1] <= covered_pipe[STAGES-3:0];
-      crc_pipe[STAGES-2:1] <= crc_pipe[STAGES-3:0];
-      cut_pipe[STAGES-2:1] <= cut_pipe[STAGES-3:0];
-      open_pipe[STAGES-1:1] <= open_pipe[STAGES-2:0];
+      covered_pipe[2:1] <= covered_pipe[1:0];
+      crc_pipe[3:1] <= crc_pipe[2:0];
+      abort_pipe[2:1] <= abort_pipe[1:0];
+      tc0_open_pipe[STAGES-1:1] <= tc0_open_pipe[STAGES-2:0];
       error_pipe[STAGES-1:1] <= error_pipe[STAGES-2:0];
+      init_error_pipe[STAGES-1:1] <= init_error_pipe[STAGES-2:0];
       control_error_pipe[STAGES-1:1] <= control_error_pipe[STAGES-2:0];
-      open_start_pipe[1] <= open_start_pipe[0];
+      open_start_pipe[2:1] <= open_start_pipe[1:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    data_pipe[STAGES-1:1] <= data_pipe[STAGES-2:0];
+    data_pipe[STAGES-2:1] <= data_pipe[STAGES-3:0];
   end
 
-  // CRC CHECK (stages B to D)
-  // The data terms of the CRC steps are built once for both classes. Each
-  // stage uses its own lanes only, and the rest is trimmed in synthesis.
-  localparam crc_matrix_t ONE_STEP = zero_matrix(1);
-  localparam crc_matrix_t TWO_STEPS = zero_matrix(2);
+  // CRC CHECK (stages B to E)
+  // The symbol terms of the CRC steps are built once for both classes.
+  function automatic logic [2:0][15:0][15:0] symbol_matrices();
+    logic [2:0][15:0][15:0] matrices;
 
-  logic [2:0][LANES-1:0][15:0] data_step;
-  logic [2:0][LANES-1:0][15:0] data_two;
+    for (int steps = 1; steps <= 3; steps++) begin
+      matrices[steps-1] = zero_matrix(steps);
+    end
+    return matrices;
+  endfunction
 
-  always_comb begin
-    for (int stage = 0; stage < 3; stage++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        data_step[stage][lane] = crc_apply(ONE_STEP, data_pipe[stage][lane]);
-        data_two[stage][lane] = crc_apply(TWO_STEPS, data_pipe[stage][lane]);
+  localparam logic [2:0][15:0][15:0] SYMBOL_STEPS = symbol_matrices();
+
+  // Every stage takes the terms of its lanes from a register, built a
+  // stage ahead from the same symbols, so that its walk starts at once.
+  logic [GROUPS-1:0][LANES-1:0][2:0][15:0] data_power;
+
+  always_ff @(posedge clk) begin
+    data_power <= '0;
+    for (int lane = GROUP_FIRST[0]; lane < GROUP_FIRST[0] + GROUP_COUNT[0]; lane++) begin
+      for (int steps = 0; steps < GROUP_COUNT[0]; steps++) begin
+        data_power[0][lane][steps] <= crc_apply(SYMBOL_STEPS[steps], lane_data[lane]);
+      end
+    end
+    for (int lane = GROUP_FIRST[1]; lane < GROUP_FIRST[1] + GROUP_COUNT[1]; lane++) begin
+      for (int steps = 0; steps < GROUP_COUNT[1]; steps++) begin
+        data_power[1][lane][steps] <= crc_apply(SYMBOL_STEPS[steps], data_pipe[0][lane]);
+      end
+    end
+    for (int lane = GROUP_FIRST[2]; lane < GROUP_FIRST[2] + GROUP_COUNT[2]; lane++) begin
+      for (int steps = 0; steps < GROUP_COUNT[2]; steps++) begin
+        data_power[2][lane][steps] <= crc_apply(SYMBOL_STEPS[steps], data_pipe[1][lane]);
       end
     end
   end
 
   logic [1:0][LANES-1:0] crc_good;
+  logic [1:0][LANES-1:0] crc_cut;
   logic [1:0][LANES-1:0] bad_length;
   logic [1:0][4:0]       seq_first;
   logic [1:0][4:0]       seq_second;
@@ -203,93 +234,100 @@ module dl_rx_deframer
       .clk           (clk),
       .rst           (rst),
       .data          (data_pipe[2:0]),
-      .data_step     (data_step),
-      .data_two      (data_two),
+      .data_power    (data_power),
       .sof           ({sof_pipe[2][class_index], sof_pipe[1][class_index], sof_pipe[0][class_index]}),
       .covered       ({covered_pipe[2][class_index], covered_pipe[1][class_index], covered_pipe[0][class_index]}),
       .crc           ({crc_pipe[2][class_index], crc_pipe[1][class_index], crc_pipe[0][class_index]}),
-      .cut           ({cut_pipe[2][class_index], cut_pipe[1][class_index], cut_pipe[0][class_index]}),
+      .aborted       ({abort_pipe[2][class_index], abort_pipe[1][class_index], abort_pipe[0][class_index]}),
       .payload       (role_payload[class_index]),
       .eof           (role_eof[class_index]),
       .open_at_start (open_at_start[class_index]),
       .crc_good      (crc_good[class_index]),
+      .crc_cut       (crc_cut[class_index]),
       .bad_length    (bad_length[class_index]),
       .seq_first     (seq_first[class_index]),
       .seq_second    (seq_second[class_index])
     );
   end
 
-  // PLAN (stages C and D)
+  // PLAN (stages C to E)
   // Frame structure that depends on lane roles alone is worked out ahead,
   // so that the decision and the packing start from registers.
-  logic [1:0][LANES-1:0]      end_first;
-  logic [1:0][LANES-1:0]      end_second;
-  logic [1:0]                 first_carried;
-  logic [1:0][LANES-1:0]      sof_later;
-  logic [1:0]                 x_open;
-  logic [1:0]                 x_ends;
-  logic [1:0]                 x_dropped;
-  logic [1:0][LANES-1:0]      group1;
-  logic [1:0][LANES-1:0]      group2;
-  logic [1:0]                 p1_is_x;
-  logic [1:0]                 p1_ends;
-  logic [1:0]                 p2_ends;
-  logic [1:0]                 three_ends;
-  logic [1:0][3:0]            count1;
-  logic [1:0][LANES:0]        count1_above;
-  logic [1:0][2:0]            count2;
-  logic [1:0][LANES-1:0][2:0] before1;
-  logic [1:0][3:0][1:0]       before2;
+  logic [1:0][LANES-1:0]       end_first;
+  logic [1:0][LANES-1:0]       end_second;
+  logic [1:0]                  first_carried;
+  logic [1:0]                  x_open;
+  logic [1:0]                  x_ends;
+  logic [1:0]                  x_dropped;
+  logic [1:0]                  p1_is_x;
+  logic [1:0]                  p1_ends;
+  logic [1:0]                  p1_late;
+  logic [1:0]                  p2_ends;
+  logic [1:0][3:0]             count1;
+  logic [1:0][LANES:0]         count1_above;
+  logic [1:0][2:0]             count2;
+  logic [1:0][LANES-1:0][15:0] packed1;
+  logic [1:0][3:0][15:0]       packed2;
+  logic [1:0]                  ahead_p1_is_x;
+  logic [1:0]                  ahead_three_ends;
+  logic [1:0][LANES:0]         ahead_count1_above;
 
   for (genvar class_index = 0; class_index < 2; class_index++) begin : g_plan
     dl_rx_plan u_plan (
-      .clk           (clk),
-      .rst           (rst),
-      .payload       (payload_pipe[1][class_index]),
-      .sof           (sof_pipe[1][class_index]),
-      .crc           (crc_pipe[1][class_index]),
-      .cut           (cut_pipe[1][class_index]),
-      .open_at_start (open_start_pipe[1][class_index]),
-      .end_first     (end_first[class_index]),
-      .end_second    (end_second[class_index]),
-      .first_carried (first_carried[class_index]),
-      .sof_later     (sof_later[class_index]),
-      .x_open        (x_open[class_index]),
-      .x_ends        (x_ends[class_index]),
-      .x_dropped     (x_dropped[class_index]),
-      .group1        (group1[class_index]),
-      .group2        (group2[class_index]),
-      .p1_is_x       (p1_is_x[class_index]),
-      .p1_ends       (p1_ends[class_index]),
-      .p2_ends       (p2_ends[class_index]),
-      .three_ends    (three_ends[class_index]),
-      .count1        (count1[class_index]),
-      .count1_above  (count1_above[class_index]),
-      .count2        (count2[class_index]),
-      .before1       (before1[class_index]),
-      .before2       (before2[class_index])
+      .clk                (clk),
+      .rst                (rst),
+      .ahead_payload      (payload_pipe[1][class_index]),
+      .ahead_sof          (sof_pipe[1][class_index]),
+      .ahead_crc          (crc_pipe[1][class_index]),
+      .ahead_aborted      (abort_pipe[1][class_index]),
+      .sof                (sof_pipe[2][class_index]),
+      .crc                (crc_pipe[2][class_index]),
+      .aborted            (abort_pipe[2][class_index]),
+      .open_at_start      (open_start_pipe[2][class_index]),
+      .data               (data_pipe[3]),
+      .end_first          (end_first[class_index]),
+      .end_second         (end_second[class_index]),
+      .first_carried      (first_carried[class_index]),
+      .x_open             (x_open[class_index]),
+      .x_ends             (x_ends[class_index]),
+      .x_dropped          (x_dropped[class_index]),
+      .p1_is_x            (p1_is_x[class_index]),
+      .p1_ends            (p1_ends[class_index]),
+      .p1_late            (p1_late[class_index]),
+      .p2_ends            (p2_ends[class_index]),
+      .count1             (count1[class_index]),
+      .count1_above       (count1_above[class_index]),
+      .count2             (count2[class_index]),
+      .packed1            (packed1[class_index]),
+      .packed2            (packed2[class_index]),
+      .ahead_p1_is_x      (ahead_p1_is_x[class_index]),
+      .ahead_three_ends   (ahead_three_ends[class_index]),
+      .ahead_count1_above (ahead_count1_above[class_index])
     );
   end
 
-  // DECISION (stage E)
+  // DECISION (stage F)
   logic [1:0]            space_ok;
   logic [1:0][1:0]       accept;
 
   dl_rx_decide u_decide (
     .clk                  (clk),
     .rst                  (rst),
+    .ahead_crc            (crc_pipe[3]),
+    .ahead_tc0_open       (tc0_open_pipe[3]),
     .end_first            (end_first),
     .end_second           (end_second),
     .first_carried        (first_carried),
-    .sof_later            (sof_later),
     .crc_good             (crc_good),
+    .crc_cut              (crc_cut),
     .bad_length           (bad_length),
     .seq_first            (seq_first),
     .seq_second           (seq_second),
-    .sof                  (sof_pipe[3]),
-    .open                 (open_pipe[3]),
-    .framing_error        (error_pipe[3]),
-    .control_crc_error    (control_error_pipe[3]),
+    .sof                  (sof_pipe[4]),
+    .tc0_open             (tc0_open_pipe[4]),
+    .framing_error        (error_pipe[4]),
+    .init_error           (init_error_pipe[4]),
+    .control_crc_error    (control_error_pipe[4]),
     .space_ok             (space_ok),
     .slot_freed           (slot_freed),
     .accept               (accept),
@@ -305,36 +343,36 @@ module dl_rx_deframer
     .discarding           (discarding)
   );
 
-  // PACKING AND WRITE QUEUES (stage E)
+  // PACKING AND WRITE QUEUES (stage F)
   for (genvar class_index = 0; class_index < 2; class_index++) begin : g_packer
     dl_rx_packer u_packer (
-      .clk               (clk),
-      .rst               (rst),
-      .scan_en           (scan_en),
-      .data              (data_pipe[3]),
-      .x_open            (x_open[class_index]),
-      .x_ends            (x_ends[class_index]),
-      .x_dropped         (x_dropped[class_index]),
-      .group1            (group1[class_index]),
-      .group2            (group2[class_index]),
-      .p1_is_x           (p1_is_x[class_index]),
-      .p1_ends           (p1_ends[class_index]),
-      .p2_ends           (p2_ends[class_index]),
-      .three_ends        (three_ends[class_index]),
-      .count1            (count1[class_index]),
-      .count1_above      (count1_above[class_index]),
-      .count2            (count2[class_index]),
-      .before1           (before1[class_index]),
-      .before2           (before2[class_index]),
-      .accept            (accept[class_index]),
-      .space_ok          (space_ok[class_index]),
-      .write_older       (write_older[class_index]),
-      .write_valid       (write_valid[class_index]),
-      .write_data        (write_data[class_index]),
-      .write_first       (write_first[class_index]),
-      .write_last        (write_last[class_index]),
-      .write_last_symbol (write_last_symbol[class_index]),
-      .write_void        (write_void[class_index])
+      .clk                (clk),
+      .rst                (rst),
+      .scan_en            (scan_en),
+      .x_open             (x_open[class_index]),
+      .x_ends             (x_ends[class_index]),
+      .x_dropped          (x_dropped[class_index]),
+      .p1_is_x            (p1_is_x[class_index]),
+      .p1_ends            (p1_ends[class_index]),
+      .p1_late            (p1_late[class_index]),
+      .p2_ends            (p2_ends[class_index]),
+      .count1             (count1[class_index]),
+      .count1_above       (count1_above[class_index]),
+      .count2             (count2[class_index]),
+      .packed1            (packed1[class_index]),
+      .packed2            (packed2[class_index]),
+      .ahead_p1_is_x      (ahead_p1_is_x[class_index]),
+      .ahead_three_ends   (ahead_three_ends[class_index]),
+      .ahead_count1_above (ahead_count1_above[class_index]),
+      .accept             (accept[class_index]),
+      .space_ok           (space_ok[class_index]),
+      .write_older        (write_older[class_index]),
+      .write_valid        (write_valid[class_index]),
+      .write_data         (write_data[class_index]),
+      .write_first        (write_first[class_index]),
+      .write_last         (write_last[class_index]),
+      .write_last_symbol  (write_last_symbol[class_index]),
+      .write_void         (write_void[class_index])
     );
   end
 

@@ -6,12 +6,15 @@ module dl_rx_framing
   input  logic                  rst,
 
   // CLASSIFIED LANES
+  input  logic                  lane_valid,
   input  logic [LANES-1:0]      lane_payload,
   input  logic [1:0][LANES-1:0] lane_sof,
   input  logic [1:0][LANES-1:0] lane_eof,
   input  logic [LANES-1:0]      lane_afc,
   input  logic [LANES-1:0]      lane_nac,
   input  logic [LANES-1:0]      lane_init,
+  input  logic [LANES-1:0]      lane_init_clear,
+  input  logic                  lane_init_full,
   input  logic [LANES-1:0]      lane_reserved,
   input  logic [LANES-1:0]      lane_misplaced,
 
@@ -20,10 +23,11 @@ module dl_rx_framing
   output logic [1:0][LANES-1:0] role_payload,
   output logic [1:0][LANES-1:0] role_eof,
   output logic [1:0][LANES-1:0] role_crc,        // CRC symbol that closes a frame
-  output logic [1:0][LANES-1:0] role_cut,        // frame closed here without its CRC
-  output logic [1:0][LANES-1:0] role_open,       // frame of the class open entering this lane
+  output logic [1:0][LANES-1:0] role_abort,      // frame closed here without its CRC
+  output logic [LANES-1:0]      role_tc0_open,   // TC0 frame open entering this lane
   output logic [1:0]            open_at_start,
-  output logic [LANES-1:0]      framing_error
+  output logic [LANES-1:0]      framing_error,
+  output logic [LANES-1:0]      init_error       // framing error that only counts while the link is up
 );
 
   // FRAME STATE
@@ -32,8 +36,11 @@ module dl_rx_framing
   //   2 TC1 open          3 TC1 waiting for its CRC
   //   4 TC1 open over an open TC0 frame
   //   5 TC1 waiting for its CRC over an open TC0 frame
+  //   6 TC0 open after its one preemption
+  // A waiting state lasts one symbol, since the CRC follows the EOF at once,
+  // and a cycle without symbols leaves the state as it is.
   // A frame with no payload passes here and is caught by the length check.
-  localparam int STATES = 6;
+  localparam int STATES = 7;
 
   typedef struct packed {
     logic data;
@@ -45,27 +52,39 @@ module dl_rx_framing
     logic eof1;
   } symbol_t;
 
+  // The waiting states lead nowhere on their own, so bits 1 and 3 of the
+  // state are not read here.
+  // verilator lint_off UNUSEDSIGNAL
   function automatic logic [STATES-1:0] step(input logic [STATES-1:0] state, input symbol_t symbol);
     logic [STATES-1:0] next;
+    logic              stay;
 
-    next[0] = symbol.sof0 | (~symbol.close & ((state[0] & (symbol.quiet | symbol.data)) | (state[5] & symbol.data)));
-    next[1] = ~symbol.close & ((state[0] & symbol.eof0) | (state[1] & symbol.quiet));
-    next[2] = (symbol.sof1 & ~(state[0] & ~symbol.close)) | (~symbol.close & state[2] & (symbol.quiet | symbol.data));
-    next[3] = ~symbol.close & ((state[2] & symbol.eof1) | (state[3] & symbol.quiet));
-    next[4] = (symbol.sof1 & state[0] & ~symbol.close) | (~symbol.close & state[4] & (symbol.quiet | symbol.data));
-    next[5] = ~symbol.close & ((state[4] & symbol.eof1) | (state[5] & symbol.quiet));
+    stay = ~symbol.close & (symbol.quiet | symbol.data);
+    next[0] = symbol.sof0 | (stay & state[0]);
+    next[1] = ~symbol.close & symbol.eof0 & (state[0] | state[6]);
+    next[2] = (symbol.sof1 & ~(state[0] & ~symbol.close)) | (stay & state[2]);
+    next[3] = ~symbol.close & symbol.eof1 & state[2];
+    next[4] = (symbol.sof1 & state[0] & ~symbol.close) | (stay & state[4]);
+    next[5] = ~symbol.close & symbol.eof1 & state[4];
+    next[6] = (stay & state[6]) | (~symbol.close & symbol.data & state[5]);
     return next;
   endfunction
+  // verilator lint_on UNUSEDSIGNAL
 
+  // INIT symbols of a full cycle close every frame without an error. Other
+  // INIT symbols with bit 0 set are ignored like IDLE, and those with bit 0
+  // clear close every frame.
+  logic [LANES-1:0] init_close;
   symbol_t [LANES-1:0] symbol;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
+      init_close[lane] = lane_init[lane] & (lane_init_full | lane_init_clear[lane]);
       symbol[lane].data = lane_payload[lane];
       symbol[lane].quiet = ~lane_payload[lane] & ~lane_sof[0][lane] & ~lane_sof[1][lane] & ~lane_eof[0][lane]
-                         & ~lane_eof[1][lane] & ~lane_afc[lane] & ~lane_nac[lane] & ~lane_init[lane]
+                         & ~lane_eof[1][lane] & ~lane_afc[lane] & ~lane_nac[lane] & ~init_close[lane]
                          & ~lane_reserved[lane];
-      symbol[lane].close = lane_init[lane] | lane_reserved[lane] | lane_misplaced[lane];
+      symbol[lane].close = init_close[lane] | lane_reserved[lane] | lane_misplaced[lane];
       symbol[lane].sof0 = lane_sof[0][lane];
       symbol[lane].sof1 = lane_sof[1][lane];
       symbol[lane].eof0 = lane_eof[0][lane];
@@ -119,47 +138,56 @@ module dl_rx_framing
   logic [1:0][LANES-1:0] next_payload;
   logic [1:0][LANES-1:0] next_eof;
   logic [1:0][LANES-1:0] next_crc;
-  logic [1:0][LANES-1:0] next_cut;
-  logic [1:0][LANES-1:0] next_open;
+  logic [1:0][LANES-1:0] next_abort;
+  logic [LANES-1:0]      next_tc0_open;
   logic [LANES-1:0]      next_error;
+  logic [LANES-1:0]      next_init_error;
 
   always_comb begin
     logic [STATES-1:0] lane_state;
     logic              tc0_open;
+    logic              tc0_running;
     logic              tc1_open;
     logic              tc1_running;
     logic              none_open;
+    logic              waiting;
     logic              data;
     logic              error;
 
     for (int lane = 0; lane < LANES; lane++) begin
       lane_state = entering[lane];
-      tc0_open = lane_state[0] | lane_state[1] | lane_state[4] | lane_state[5];
+      tc0_open = lane_state[0] | lane_state[1] | lane_state[4] | lane_state[5] | lane_state[6];
+      tc0_running = lane_state[0] | lane_state[6];
       tc1_open = lane_state[2] | lane_state[3] | lane_state[4] | lane_state[5];
       tc1_running = lane_state[2] | lane_state[4];
       none_open = ~tc0_open & ~tc1_open;
+      waiting = lane_state[1] | lane_state[3] | lane_state[5];
       data = lane_payload[lane];
       error = (data & none_open)
+            | (lane_valid & ~data & waiting)
             | (lane_sof[0][lane] & ~none_open)
             | (lane_sof[1][lane] & ~none_open & ~lane_state[0])
-            | (lane_eof[0][lane] & ~lane_state[0])
+            | (lane_eof[0][lane] & ~tc0_running)
             | (lane_eof[1][lane] & ~tc1_running)
             | ((lane_afc[lane] | lane_nac[lane]) & ~none_open)
             | lane_reserved[lane]
             | lane_misplaced[lane];
       next_sof[0][lane] = lane_sof[0][lane];
       next_sof[1][lane] = lane_sof[1][lane];
-      next_payload[0][lane] = lane_state[0] & data;
+      next_payload[0][lane] = tc0_running & data;
       next_payload[1][lane] = tc1_running & data;
-      next_eof[0][lane] = lane_eof[0][lane] & lane_state[0];
+      next_eof[0][lane] = lane_eof[0][lane] & tc0_running;
       next_eof[1][lane] = lane_eof[1][lane] & tc1_running;
       next_crc[0][lane] = lane_state[1] & data;
       next_crc[1][lane] = (lane_state[3] | lane_state[5]) & data;
-      next_cut[0][lane] = tc0_open & (error | lane_init[lane]);
-      next_cut[1][lane] = tc1_open & (error | lane_init[lane]);
-      next_open[0][lane] = tc0_open;
-      next_open[1][lane] = tc1_open;
-      next_error[lane] = error;
+      next_abort[0][lane] = tc0_open & (error | init_close[lane]);
+      next_abort[1][lane] = tc1_open & (error | init_close[lane]);
+      next_tc0_open[lane] = tc0_open;
+
+      // A full cycle of INIT makes no error, and any other INIT only an
+      // error that the decision drops while the link is down.
+      next_error[lane] = error & ~lane_init[lane];
+      next_init_error[lane] = lane_init[lane] & ~lane_init_full & (error | lane_init_clear[lane]);
     end
   end
 
@@ -171,21 +199,25 @@ module dl_rx_framing
       role_payload <= '0;
       role_eof <= '0;
       role_crc <= '0;
-      role_cut <= '0;
-      role_open <= '0;
+      role_abort <= '0;
+      role_tc0_open <= '0;
       open_at_start <= '0;
       framing_error <= '0;
+      init_error <= '0;
     end else begin
-      state <= entering[LANES];
+      if (lane_valid) begin
+        state <= entering[LANES];
+      end
       role_sof <= next_sof;
       role_payload <= next_payload;
       role_eof <= next_eof;
       role_crc <= next_crc;
-      role_cut <= next_cut;
-      role_open <= next_open;
-      open_at_start[0] <= state[0] | state[1] | state[4] | state[5];
+      role_abort <= next_abort;
+      role_tc0_open <= next_tc0_open;
+      open_at_start[0] <= state[0] | state[1] | state[4] | state[5] | state[6];
       open_at_start[1] <= state[2] | state[3] | state[4] | state[5];
       framing_error <= next_error;
+      init_error <= next_init_error;
     end
   end
 

@@ -19,6 +19,8 @@ module dl_rx_front
   output logic [LANES-1:0]              lane_afc,
   output logic [LANES-1:0]              lane_nac,
   output logic [LANES-1:0]              lane_init,
+  output logic [LANES-1:0]              lane_init_clear,  // INIT with bit 0 clear
+  output logic                          lane_init_full,   // eight INIT symbols with the same bit 0
   output logic [LANES-1:0]              lane_reserved,
   output logic [LANES-1:0]              lane_misplaced    // control symbol where a credit or CRC belongs
 );
@@ -44,6 +46,9 @@ module dl_rx_front
   logic [LANES-1:0]       control;
   logic [LANES-1:0]       is_afc;
   logic [LANES-1:0]       is_nac;
+  logic [LANES-1:0]       is_init;
+  logic [LANES-1:0]       init_clear;
+  logic                   init_full;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -51,7 +56,10 @@ module dl_rx_front
       control[lane] = rx_valid & rx_symbols[SYMBOL_BITS*lane + 16];
       is_afc[lane] = control[lane] & (data[lane][15:12] == KIND_AFC);
       is_nac[lane] = control[lane] & (data[lane][15:12] == KIND_NAC);
+      is_init[lane] = control[lane] & (data[lane][15:12] == KIND_INIT);
+      init_clear[lane] = is_init[lane] & ~data[lane][0];
     end
+    init_full = (&is_init) & ((&init_clear) | ~(|init_clear));
   end
 
   // LAST TWO SYMBOLS OF THE PREVIOUS VALID CYCLE
@@ -108,6 +116,8 @@ module dl_rx_front
       lane_afc <= '0;
       lane_nac <= '0;
       lane_init <= '0;
+      lane_init_clear <= '0;
+      lane_init_full <= 1'b0;
       lane_reserved <= '0;
       lane_misplaced <= '0;
     end else begin
@@ -116,13 +126,15 @@ module dl_rx_front
       lane_afc <= is_afc;
       lane_nac <= is_nac;
       lane_misplaced <= misplaced;
+      lane_init <= is_init;
+      lane_init_clear <= init_clear;
+      lane_init_full <= init_full;
       for (int lane = 0; lane < LANES; lane++) begin
         lane_payload[lane] <= rx_valid & ~control[lane] & ~owned[lane];
         lane_sof[0][lane] <= control[lane] & (data[lane][15:12] == KIND_SOF) & ~data[lane][11];
         lane_sof[1][lane] <= control[lane] & (data[lane][15:12] == KIND_SOF) & data[lane][11];
         lane_eof[0][lane] <= control[lane] & (data[lane][15:12] == KIND_EOF) & ~data[lane][11];
         lane_eof[1][lane] <= control[lane] & (data[lane][15:12] == KIND_EOF) & data[lane][11];
-        lane_init[lane] <= control[lane] & (data[lane][15:12] == KIND_INIT);
         lane_reserved[lane] <= control[lane] & (data[lane][15:12] > KIND_INIT);
       end
     end

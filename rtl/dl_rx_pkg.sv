@@ -33,6 +33,11 @@ package dl_rx_pkg;
     return result;
   endfunction
 
+  // Lane groups of the CRC walk in stages B, C and D
+  localparam int GROUPS = 3;
+  localparam int GROUP_FIRST [GROUPS] = '{0, 3, 6};
+  localparam int GROUP_COUNT [GROUPS] = '{3, 3, 2};
+
   // Set lanes of a cycle, as an adder tree
   function automatic logic [3:0] ones(input logic [LANES-1:0] bits);
     logic [3:0][1:0] pairs;
