@@ -16,11 +16,21 @@ Message model
 
 ``model/murphi/dl_messages.m`` has a sending end and a receiving end. The
 sending end takes frames of both classes from the network layer into its
-replay buffers and sends them as SOF and EOF messages, with TC1 preemption,
+replay buffers and sends them as SOF and EOF messages, with one TC1 preemption
+of a TC0 frame,
 replay, closure of cut frames, credits and the replay timer. The receiving
 end checks framing, CRC and sequence numbers, discards after a NAC, holds
 accepted frames in its receive slots until its network layer takes them, and
 sends AFC and NAC frames. Both ends run the INIT exchange.
+
+An INIT run is one message and stands for the two full cycles that the link
+needs to go up or down. The hold of 512 cycles after going down is modelled
+by its effect: an end that went down sets bit 0 only once its first INIT with
+bit 0 clear has reached the peer and every message sent by either end before
+the peer received that INIT has arrived. This is a round trip, which the 512
+cycles cover (see finding 8). Each end counts the times it went down, and a
+session is named by the counts of both ends. Data frames and AFCs carry the
+session of their sender as a ghost.
 
 ==========================  ==========  =============
 quantity                    model       link
@@ -32,6 +42,7 @@ replay window per class     2           12
 receive slots per class     2           14
 cumulative credit           modulo 8    modulo 256
 messages in flight          2 each way  any
+INIT hold                   round trip  512 cycles
 ==========================  ==========  =============
 
 A ghost frame number travels with each frame. The model fails on:
@@ -42,6 +53,9 @@ A ghost frame number travels with each frame. The model fails on:
 * a frame arriving at the receiver with the expected number and no free slot,
 * credit held by the sender above the free slots of the receiver,
 * an AFC that acknowledges a frame never sent, or whose credit is stale,
+* a data frame accepted or an AFC applied in a session other than the one in
+  which it was sent,
+* a new frame opened while the first frame of a replay waits,
 * any framing, CRC or sequence error on a link with no corruption and no
   reset, other than the closure of a cut frame,
 * a message that the receiving state does not expect,
@@ -55,11 +69,21 @@ Frame choice model
 decode stage output is a register holding one AFC of each class and a NAC.
 The update stage applies it in the next cycle, AFC first, to the window and
 credit state, and the choice stage reads that state one cycle later with no
-bypass. The choice fills the eight lanes of the cycle in the order closures,
-own NAC, own AFCs (TC1 first), TC1 replay, TC0 replay, new TC1, new TC0, with
-TC1 preempting an open TC0 frame. AFC and NAC frames may run into the next
-cycle. Per class the model keeps the ring pointers (acknowledged, send,
-write), the cumulative credit, the open and cut frame and the retry count.
+bypass. The choice fills the eight lanes of the cycle in this order:
+
+* the rest of a control frame begun in the last cycle,
+* the open data frames, where a TC1 frame may preempt an open TC0 frame once,
+* the closures of cut frames, TC1 first,
+* the first frame of a replay that has just started,
+* own NAC, own AFCs (TC1 first),
+* TC1 replay, TC0 replay, new TC1, new TC0.
+
+At most two data frames end in a cycle, and a NAC or an AFC of a class is not
+placed in a cycle in which one of its kind already ends. AFC and NAC frames
+are placed only while no data frame is open and may run into the next cycle.
+Per class the model keeps the ring pointers (acknowledged, send, write), the
+cumulative credit, the open and cut frame, the preemption flag and the retry
+count.
 
 Port cycle 0 is the last symbol of the received control frame. Decode ends in
 cycle 4, the update is cycle 5 and the choice is cycle 6, so a frame chosen in
@@ -70,7 +94,12 @@ on:
 * a replay of a frame outside the unacknowledged set, or a TC0 replay ahead of
   TC1,
 * a new frame chosen ahead of a waiting replay,
-* a replayed SOF chosen after cycle 7 (on the port after cycle 12),
+* a replayed SOF chosen after cycle 6 (on the port after cycle 11),
+* a data frame chosen while an own AFC or NAC waits, unless it is the first
+  frame of a new replay or a TC1 frame preempting TC0 (so a waiting AFC or
+  NAC is passed by one TC0 and one TC1 frame at most),
+* more than two data frames ending in one cycle, or a control frame inside a
+  data frame,
 * a cycle with work waiting and no symbol chosen for two cycles in a row,
 * a window outside the ring or a write into the slot of a frame still being
   read.
@@ -81,17 +110,30 @@ Runs
 ``make model`` runs ``model/murphi/run_models.sh``. It translates each model
 with rumur (4 threads), compiles with ``gcc -O2 -mcx16``, gives each run
 300 s and fails on any error, deadlock, invariant or liveness violation,
-time-out or missing tool. The message model runs twice, once with one
-corrupted frame and once with one ``dl_rst_n`` in mid-traffic. Results of the
-last run on the shared machine:
+time-out or missing tool. ``MODEL_OUT`` moves the build folder. The message
+model runs twice, once with one corrupted frame and once with one
+``dl_rst_n`` of either end at any time, including the start-up exchange.
+Results of the last ``make model`` on the shared machine, 4 threads:
 
 ===================  ==========  ===========  ======  ======
 run                  states      rules fired  time    result
 ===================  ==========  ===========  ======  ======
-messages_faults      3,329,721   12,579,028   44 s    pass
-messages_restart     1,168,736   5,026,403    17 s    pass
-frame_choice         4,183,422   61,561,480   122 s   pass
+messages_faults      3,458,703   13,106,861   50 s    pass
+messages_restart     2,069,554   8,115,355    31 s    pass
+frame_choice         5,085,540   75,397,056   146 s   pass
 ===================  ==========  ===========  ======  ======
+
+We also checked that the checks can fail. Each variant below was built from
+the models in the build folder and is not kept:
+
+=================================================  ===========================================
+variant                                            result
+=================================================  ===========================================
+frame choice with NAC or AFC ahead of the replay   replayed SOF later than cycle 11
+frame choice with a limit of cycle 5               replayed SOF later than cycle 11
+restart run with no INIT hold                      AFC of a dropped session applied, 13 steps
+restart run with a hold that ignores the peer      AFC of a dropped session applied, 15 steps
+=================================================  ===========================================
 
 What the models leave out
 -------------------------
@@ -105,25 +147,30 @@ The first versions ran past five minutes, so the models were cut down:
   is corrupted into an INIT, and INIT runs are never lost.
 * One corruption per run, with 3 TC0 frames and 1 TC1 frame. Sequence numbers
   wrap only in the reset run (5 TC0 frames, no corruption).
-* The reset is applied only after both ends have exchanged frames (see
-  finding 4).
+* INIT runs are never corrupted, so the rule of two full cycles is not
+  exercised, and the hold is the round trip described above, not a count of
+  cycles.
 * The replay timer of the message model expires only once every frame sent has
   arrived or been lost (``REPLAY_TIMEOUT`` above the round trip). The credit
   timer refresh is taken only while both directions are empty.
 * The network layer of the sender always has the next frame ready.
 * In the frame choice model, data frames either run on through the cycle or
-  end at lane 2 or lane 6. The peer may acknowledge any frame already chosen,
-  and its credit either stands or covers every frame chosen. Own AFC and NAC
-  requests are limited to three per run and are not raised while a replay
-  waits for its first SOF (see finding 7). The replay timer is not modelled,
-  since its expiry takes the NAC path. There are 2 TC0 frames and 1 TC1
-  frame.
+  end at lane 2 or lane 6 (a TC1 frame and the TC0 frame it preempted may
+  end at lanes 2 and 6 of one cycle). A frame never opens and ends in the
+  same cycle, so the limit of two data frame ends binds only on closures.
+  The peer may acknowledge any frame already chosen, and its credit either
+  stands or covers every frame chosen. Own AFC and NAC requests may come at
+  any time, including while a replay waits, but are limited to three per
+  run. The replay timer and the credit timer are not modelled, since a
+  replay timer expiry takes the NAC path and a credit timer expiry is an own
+  AFC request. There are 2 TC0 frames and 1 TC1 frame.
 
 Findings
 --------
 
 Each finding below has a counterexample from a run, except finding 5, which
-came from the reference model. The models now contain the fix.
+came from the reference model. The models now contain the fix, and the
+interface specification follows findings 1 to 7.
 
 1. **Stale credit test reads backwards.** The interface specification calls an
    AFC credit stale when it is "more than 128 behind" the credit held. Modulo
@@ -147,16 +194,16 @@ came from the reference model. The models now contain the fix.
    free slot. Fix: the cumulative credit is the number of free slots at link
    up plus the frames delivered since then.
 
-4. **Reset during the start-up exchange (open).** If one end is reset within a
-   round trip after the link went up, INIT symbols with bit 0 set from before
-   the reset are still on the wire. The peer can go up on them, go down on the
-   INIT with bit 0 clear that follows, and come up again while the reset end
-   has gone up once in between and accepted a frame of the dropped session.
-   Its AFC then reaches the new session and acknowledges a frame never sent.
-   A single INIT bit cannot tell the two sessions apart. The model applies a
-   reset only in mid-traffic, where the exchange is correct. The
-   specification needs a session marker in the INIT symbol or a minimum INIT
-   time after going down. This is left open.
+4. **Reset during the start-up exchange (closed).** If one end is reset
+   within a round trip after the link went up, INIT symbols with bit 0 set
+   from before the reset are still on the wire. The peer can go up on them,
+   go down on the INIT with bit 0 clear that follows, and come up again while
+   the reset end has gone up once in between and accepted a frame of the
+   dropped session. Its AFC then reaches the new session and acknowledges a
+   frame never sent. A single INIT bit cannot tell the two sessions apart.
+   Fix: a link that went down keeps bit 0 clear for at least 512 cycles,
+   longer than any round trip. The restart run now allows a reset of either
+   end at any time and passes. Without the hold it fails in 13 steps.
 
 5. **Closures provoke NAC storms.** A cut frame ends with a bad CRC. When the
    receiver has already left its discard state (a good frame of the other
@@ -171,15 +218,33 @@ came from the reference model. The models now contain the fix.
    while TC1 preempts TC0 and this end owes a NAC and an AFC of each class,
    the choice must place two closures (4 symbols), a NAC (2) and two AFCs (6)
    ahead of the replayed SOF. With two frame ends per cycle the SOF is chosen
-   in cycle 8 and reaches the port in cycle 13. With three frame ends per
-   cycle it is chosen in cycle 7 (port cycle 12). ``dl_tx_framer`` must end
-   up to three frames per cycle.
+   in cycle 8 and reaches the port in cycle 13. Fix: when a replay starts, the
+   closures and the first replayed frame go ahead of a waiting NAC or AFC,
+   which follow at the next frame boundary. The closures take at most four
+   symbols and a control frame left over from the last cycle at most two, so
+   the replayed SOF is always chosen in cycle 6 (port cycle 11) with two data
+   frame ends per cycle. The frame choice run checks this with own requests
+   allowed at any time. With the old order it fails.
 
-7. **Own AFCs can hold the replay back.** AFCs rank above replays, so a new
-   AFC request every cycle or two (``AFC_THRESHOLD`` 1 and short frames from
-   the peer) delays the replayed SOF without limit. The latency figure holds
-   only when no new AFC or NAC becomes due between cycle 5 and the replayed
-   SOF, and the specification should say so.
+7. **Own AFCs can hold the replay back (closed).** AFCs ranked above replays,
+   so a new AFC request every cycle or two (``AFC_THRESHOLD`` 1 and short
+   frames from the peer) delayed the replayed SOF without limit. The fix of
+   finding 6 also removes this, since a waiting AFC now goes after the first
+   replayed frame. The frame choice run no longer holds back own requests
+   while a replay waits.
+
+8. **The INIT hold must cover a round trip.** We first modelled the hold as
+   lasting until no message sent before the end went down is in flight. The
+   restart run failed in 15 steps. End A goes up and is reset at once, so its
+   INIT with bit 0 set is still on the wire. End B goes up on it, sends its
+   link-up AFC and INIT with bit 0 set, and goes down on the INIT with bit 0
+   clear from A. The messages that were in flight when A went down have all
+   arrived, so A sets bit 0, goes up on the INIT that B sent before it went
+   down, and applies the AFC of the dropped session. A real hold of 512
+   cycles covers the time for the INIT with bit 0 clear to reach the peer and
+   for everything the peer sent before it to come back, so the model now
+   waits for that round trip. The interface specification needs no change,
+   but the hold must never be made shorter than a round trip.
 
 Decisions
 ---------
@@ -203,7 +268,11 @@ reference model follow them, and the RTL must too.
 * A bad CRC on an AFC or NAC frame is a CRC error and draws a NAC unless the
   receiver is discarding.
 * The INIT that takes an up link down counts as an INIT received, so the end
-  answers with bit 0 set.
+  sets bit 0 as soon as its hold ends.
+* A replay whose frames were all acknowledged before its first SOF sends no
+  data frame, and a waiting NAC or AFC goes at once.
+* A control frame begun in the last cycle is finished before the closures of
+  a new replay.
 * An expiry of either replay timer replays both classes, TC1 first.
 * A NAC decoded while an earlier replay is still waiting for its first SOF
   keeps the earlier deadline.
@@ -228,19 +297,32 @@ case   stimulus                                          expected
 4      The peer sends a TC0 frame closed with EOF and    No NAC, ``CRC_ERRORS`` unchanged, and the next
        the inverse of its CRC, with no error before.     frame in sequence is accepted.
 5      A NAC reaches decode while TC1 preempts TC0 and   Both frames are closed with inverted CRCs, TC1
-       the block owes a NAC and one AFC per class.       first. The replayed TC1 SOF is on ``pa_tx`` by
-                                                         cycle 12.
+       the block owes a NAC and one AFC per class.       first. The replayed TC1 SOF is on ``pa_tx`` in
+                                                         cycle 11, and the NAC and both AFCs follow
+                                                         right after the replayed TC1 frame.
 6      Three TC0 frames unacknowledged. An AFC for the   The replay starts with the second frame. Its SOF
        first one and a NAC in the same cycle.            is on ``pa_tx`` by cycle 12.
 7      Both classes wait for credit. AFCs of TC1 and     The TC1 SOF is on ``pa_tx`` in cycle 11 and the
        TC0 end in the same cycle.                        TC0 frame follows the TC1 frame.
 8      A replay is under way and an AFC acknowledges     The frame is finished unchanged, and no frame
        the frame being replayed, with the intake full.   written by the intake appears in it.
-9      NAC latency with no own AFC or NAC due, during    First replayed SOF in cycle 11 in each case.
-       a TC0 frame, a TC1 frame and idle.
+9      NAC latency during a TC0 frame, a TC1 frame and   First replayed SOF in cycle 11 in each case.
+       idle, each with and without own AFCs due.
 10     The peer is reset in mid-traffic.                 ``LINK_DOWN``, replay buffers dropped, frames in
                                                          the receive buffer still delivered, and the new
                                                          session starts at sequence number 0.
+11     The block's ``dl_rst_n`` is pulsed 20 cycles      INIT with bit 0 clear for at least 512 cycles
+       after the link went up, with TC0 frames waiting   after the reset. The peer goes down and up once,
+       on both sides.                                    no old frame is delivered, and the first AFC of
+                                                         each class has sequence number 31.
+12     While the link is up, the peer sends one INIT     Framing error and one NAC, and the link stays up.
+       symbol with bit 0 clear among data symbols, and   The two full cycles take the link down.
+       later two full cycles of INIT with bit 0 clear.
+13     ``AFC_THRESHOLD`` 1 and 4-symbol peer frames in   The replayed SOF is on ``pa_tx`` in cycle 11 and
+       every cycle while a NAC arrives.                  own AFCs follow after the replayed frame.
+14     New TC1 frames wait in every cycle during a long  TC1 preempts the TC0 frame once. The TC0 frame
+       TC0 frame, with an own AFC due.                   then ends before the next TC1 frame, and the AFC
+                                                         goes at that boundary.
 =====  ================================================  =================================================
 
 Reference model
@@ -256,7 +338,8 @@ each other through a delay line:
   that takes frames half of the time, and a symbol error rate of 2e-4 for
   the first three quarters. It passes when every frame is delivered exactly
   once and in order in each class and at least one replay took place. The
-  last run delivered about 3,600 frames each way with about 80 NACs.
+  last run (seed 1, 13 s) delivered about 3,600 frames each way with 96 and
+  75 NACs. Seeds 2 and 3 pass as well.
 * ``python3 model/winkle_dl_model.py --crc-vectors`` writes
   ``tests/cases/crc_vectors.txt`` with 32 frames (data frames of 1 to 144
   payload symbols, AFC and NAC frames). Each line gives the expected CRC and
@@ -265,3 +348,11 @@ each other through a delay line:
 The CRC matches the CRC-16 catalogue entry with the same parameters (check
 value 0xAEE7). The self-test corrupts only field bits, so it never turns a
 symbol into an INIT or changes its kind.
+
+The reference model follows the same transmit rules as the frame choice
+model: replay first, one preemption, at most two data frame ends and one
+control frame of each kind per cycle, and the slot of a frame acknowledged
+while it is sent kept to its end. It runs the start-up with the full hold of
+512 cycles and two full cycles of INIT to go up or down. The self-test brings
+the link up once and has no reset, so the hold after a restart and the way
+down are not exercised there.

@@ -13,6 +13,8 @@ RX_SLOTS = 14
 CREDIT_MOD = 256
 REPLAY_FRAMES = 12
 MAX_PAYLOAD = 144
+INIT_HOLD = 512           # cycles of INIT with bit 0 clear after going down
+DATA_ENDS = 2             # data frames that may end in one cycle
 
 # REGISTER DEFAULTS
 REPLAY_TIMEOUT = 1024
@@ -116,6 +118,8 @@ class OpenFrame:
         self.payload = payload
         self.position = 0
         self.crc = 0xFFFF
+        self.preempted = False
+        self.acked = False      # acknowledged while being sent, slot still owned
 
     def next_symbol(self):
         if self.position == 0:
@@ -133,6 +137,9 @@ class OpenFrame:
 
     def done(self):
         return self.position > len(self.payload) + 2
+
+    def eof_next(self):
+        return self.position == len(self.payload) + 1
 
     def may_be_preempted(self):
         return 0 < self.position <= len(self.payload) + 1
@@ -154,6 +161,7 @@ class TxClass:
         self.credit = 0
         self.new_sent = 0
         self.timer = 0
+        self.pinned = 0             # slots of frames acknowledged while being sent
 
     def restart(self):
         self.base_seq = self.sent = self.next = 0
@@ -161,11 +169,12 @@ class TxClass:
 
     def drop(self):
         self.slots.clear()
+        self.pinned = 0
         self.restart()
         self.fill()
 
     def fill(self):
-        while self.waiting and len(self.slots) < REPLAY_FRAMES:
+        while self.waiting and len(self.slots) + self.pinned < REPLAY_FRAMES:
             self.slots.append(self.waiting.popleft())
 
     def can_replay(self):
@@ -214,9 +223,13 @@ class LinkEnd:
             tx.drop()
         self.link_up = False
         self.init_seen = False
-        self.sent_init_seen = False
-        self.out = deque()          # control symbols and closures ready to go
+        self.init_sent = 0          # cycles of INIT with bit 0 set sent since going down
+        self.hold = INIT_HOLD
+        self.init_run = (None, 0)   # bit 0 and length of the run of full INIT cycles
+        self.out = deque()          # (symbol, kind of frame it ends) ready to go
         self.open = [None, None]
+        self.replay_first = False
+        self.ends = {}
         self.nac_due = False
         self.discarding = False
         self.rx_open = [None, None]
@@ -244,10 +257,21 @@ class LinkEnd:
             self.retry += 1
         self.acked_since_replay = False
         for tc in (1, 0):
-            if self.open[tc] is not None:
-                self.out.extend(self.open[tc].closure())
+            frame = self.open[tc]
+            if frame is not None:
+                closure = frame.closure()
+                self.out.extend((symbol, None) for symbol in closure[:-1])
+                self.out.append((closure[-1], "data"))
+                self.release(tc, frame)
                 self.open[tc] = None
             self.tx[tc].next = 0
+        # the cut frames and the first replayed frame go ahead of a waiting NAC or AFC
+        self.replay_first = any(tx.sent for tx in self.tx)
+
+    def release(self, tc, frame):
+        if frame.acked:
+            self.tx[tc].pinned -= 1
+            self.tx[tc].fill()
 
     def open_frame(self, tc):
         tx = self.tx[tc]
@@ -258,19 +282,34 @@ class LinkEnd:
         self.open[tc] = OpenFrame(tc, seq, tx.slots[tx.next])
         tx.next += 1
 
-    def choose(self):
+    # A control frame that would end in this cycle waits if one of its kind
+    # already ended in it.
+    def queue_control(self, frame, kind, lane):
+        if lane + len(frame) <= LANES and self.ends.get(kind):
+            return False
+        self.out.extend((symbol, None) for symbol in frame[:-1])
+        self.out.append((frame[-1], kind))
+        return True
+
+    def choose(self, lane):
+        if self.replay_first:
+            self.replay_first = False
+            for tc in (1, 0):
+                if self.tx[tc].can_replay():
+                    self.open_frame(tc)
+                    return
         if self.nac_due:
-            self.nac_due = False
-            self.counters["nac_sent"] += 1
-            self.out.extend(nac_frame())
+            if self.queue_control(nac_frame(), "nac", lane):
+                self.nac_due = False
+                self.counters["nac_sent"] += 1
             return
         for tc in (1, 0):
             rx = self.rx[tc]
             if rx.afc_due:
-                rx.afc_due = False
-                rx.accepted_since_afc = 0
-                rx.credit_timer = CREDIT_TIMEOUT
-                self.out.extend(afc_frame(tc, (rx.expect - 1) % SEQ_MOD, rx.credit))
+                if self.queue_control(afc_frame(tc, (rx.expect - 1) % SEQ_MOD, rx.credit), f"afc{tc}", lane):
+                    rx.afc_due = False
+                    rx.accepted_since_afc = 0
+                    rx.credit_timer = CREDIT_TIMEOUT
                 return
         for test, tc in ((TxClass.can_replay, 1), (TxClass.can_replay, 0),
                          (TxClass.can_send_new, 1), (TxClass.can_send_new, 0)):
@@ -278,30 +317,44 @@ class LinkEnd:
                 self.open_frame(tc)
                 return
 
-    def next_symbol(self):
+    def pop_out(self):
+        symbol, kind = self.out.popleft()
+        if kind:
+            self.ends[kind] = self.ends.get(kind, 0) + 1
+        return symbol
+
+    def next_symbol(self, lane):
         if self.out:
-            return self.out.popleft()
+            return self.pop_out()
         tc0, tc1 = self.open
-        if tc1 is None and tc0 is not None and tc0.may_be_preempted() and \
+        if tc1 is None and tc0 is not None and tc0.may_be_preempted() and not tc0.preempted and \
                 (self.tx[1].can_replay() or self.tx[1].can_send_new()):
+            tc0.preempted = True
             self.open_frame(1)
         if self.open[1] is None and self.open[0] is None:
-            self.choose()
+            self.choose(lane)
             if self.out:
-                return self.out.popleft()
+                return self.pop_out()
         for tc in (1, 0):
             frame = self.open[tc]
             if frame is not None:
+                # EOF waits in IDLE when its CRC would be a third data frame end in the cycle
+                if frame.eof_next() and lane < LANES - 1 and self.ends.get("data", 0) >= DATA_ENDS:
+                    return control(IDLE)
                 symbol = frame.next_symbol()
                 if frame.done():
+                    self.ends["data"] = self.ends.get("data", 0) + 1
+                    self.release(tc, frame)
                     self.open[tc] = None
                 return symbol
         return control(IDLE)
 
     def tx_cycle(self):
         if not self.link_up:
-            self.sent_init_seen |= self.init_seen
-            return [control(INIT, int(self.init_seen))] * LANES
+            self.hold = max(self.hold - 1, 0)
+            ready = self.init_seen and self.hold == 0
+            self.init_sent = self.init_sent + 1 if ready else 0
+            return [control(INIT, int(ready))] * LANES
         for tc, tx in enumerate(self.tx):
             tx.timer = tx.timer - 1 if tx.sent else REPLAY_TIMEOUT
             rx = self.rx[tc]
@@ -312,35 +365,39 @@ class LinkEnd:
             for tx in self.tx:
                 tx.timer = REPLAY_TIMEOUT
             self.start_replay()
-        return [self.next_symbol() for _ in range(LANES)]
+        self.ends = {}
+        return [self.next_symbol(lane) for lane in range(LANES)]
 
     # RECEIVE
 
     def link_down(self):
         self.link_up = False
-        self.sent_init_seen = False
+        self.init_seen = False
+        self.init_sent = 0
+        self.hold = INIT_HOLD
         for tc in (0, 1):
             self.tx[tc].drop()
             self.open[tc] = None
             self.rx_open[tc] = None
         self.out.clear()
+        self.replay_first = False
         self.nac_due = self.discarding = False
         self.rx_expect = None
 
-    def receive_init(self, symbol):
-        seen = bool(symbol & 1)
-        if self.link_up:
-            if not seen:
-                self.link_down()
-                self.init_seen = True
-            return
-        self.init_seen = True
-        if seen and self.sent_init_seen:
-            self.link_up = True
-            self.counters["link_up"] += 1
-            for tc in (0, 1):
-                self.tx[tc].restart()
-                self.rx[tc].restart()
+    # Two full cycles of INIT are needed to go up or down.
+    def receive_init_cycle(self, ready):
+        bit, length = self.init_run
+        self.init_run = (ready, length + 1 if bit == ready else 1)
+        if not self.link_up:
+            self.init_seen = True
+            if ready and self.init_run[1] >= 2 and self.init_sent >= 2:
+                self.link_up = True
+                self.counters["link_up"] += 1
+                for tc in (0, 1):
+                    self.tx[tc].restart()
+                    self.rx[tc].restart()
+        elif not ready and self.init_run[1] >= 2:
+            self.link_down()
 
     def error(self, counter):
         self.counters[counter] += 1
@@ -354,6 +411,10 @@ class LinkEnd:
         tx = self.tx[tc]
         freed = (seq + 1 - tx.base_seq) % SEQ_MOD
         if 0 < freed <= tx.sent:
+            frame = self.open[tc]
+            if frame is not None and not frame.acked and (frame.seq - tx.base_seq) % SEQ_MOD < freed:
+                frame.acked = True
+                tx.pinned += 1
             for _ in range(freed):
                 tx.slots.popleft()
             tx.base_seq = (tx.base_seq + freed) % SEQ_MOD
@@ -390,10 +451,11 @@ class LinkEnd:
 
     def receive_symbol(self, symbol):
         kind = kind_of(symbol)
-        if kind == INIT:
-            self.receive_init(symbol)
-            return
         if not self.link_up:
+            return
+        if kind == INIT:
+            if not symbol & 1:
+                self.error("framing_errors")
             return
         if self.rx_expect is not None:
             what, fields = self.rx_expect
@@ -453,6 +515,10 @@ class LinkEnd:
             self.error("framing_errors")
 
     def rx_cycle(self, symbols):
+        if all(kind_of(symbol) == INIT for symbol in symbols) and len({s & 1 for s in symbols}) == 1:
+            self.receive_init_cycle(bool(symbols[0] & 1))
+            return
+        self.init_run = (None, 0)
         for symbol in symbols:
             self.receive_symbol(symbol)
 

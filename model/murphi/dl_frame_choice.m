@@ -7,10 +7,10 @@ const
   FRAMES_TC0 : 2;      -- frames given by the network layer per run
   FRAMES_TC1 : 1;
   LANES : 8;
-  END_LIMIT : 3;       -- frames that may end in one cycle
+  END_LIMIT : 2;       -- data frames that may end in one cycle
   REPLAY_LIMIT : 2;
   REQUESTS : 3;        -- AFC and NAC requests of the own receiver per run
-  NAC_CHOICE_AGE : 7;  -- last choice cycle for a replayed SOF at cycle 12
+  NAC_CHOICE_AGE : 6;  -- last choice cycle for a replayed SOF at cycle 11
 
 type
   class_t : 0..1;
@@ -23,8 +23,11 @@ type
   -- event holds one AFC of each class, which may change nothing.
   event_t : enum { NONE, AFC, NAC, AFC_NAC };
 
-  -- end of an open data frame in this cycle
-  finish_t : enum { RUNS_ON, ENDS_AT_2, ENDS_AT_6 };
+  -- end of the open data frames in this cycle. BOTH_END ends a TC1 frame at
+  -- lane 2 and the TC0 frame it preempted at lane 6.
+  finish_t : enum { RUNS_ON, ENDS_AT_2, ENDS_AT_6, BOTH_END };
+
+  control_t : enum { NAC_FRAME, AFC_TC0, AFC_TC1 };
 
   window_t : record
     ack : pointer_t;       -- oldest frame not acknowledged
@@ -33,6 +36,7 @@ type
     write : pointer_t;     -- next slot the intake fills
     credit : credit_t;     -- cumulative credit from the last AFC
     open : boolean;
+    preempted : boolean;   -- open TC0 frame already preempted once
     closing : boolean;     -- cut by a replay, EOF with inverted CRC still to send
     open_seq : pointer_t;
     replay_end : pointer_t;   -- ghost: first frame not in the replay
@@ -52,11 +56,12 @@ var
   own_nac : boolean;                         -- own receive side asks for a NAC
   own_afc : array [class_t] of boolean;
   spill : 0..2;                              -- symbols of a control frame left over
+  spill_kind : control_t;
   retry : 0..REPLAY_LIMIT;
   acked_since_replay : boolean;
   requests_left : 0..REQUESTS;
   nac_age : age_t;                           -- ghost: cycles since the NAC was at the port
-  nac_waiting : boolean;
+  replay_waiting : boolean;                  -- replay started, first SOF not chosen yet
   idle_cycles : 0..2;                        -- ghost: cycles with work and no symbol sent
   finish : finish_t;                         -- end of the open data frame in the next cycle
 
@@ -89,17 +94,18 @@ begin
   end;
   acked_since_replay := false;
 
-  nac_waiting := false;
+  replay_waiting := false;
   for c : class_t do
     alias w : window[c] do
       if w.open then
         w.open := false;
+        w.preempted := false;
         w.closing := true;
       end;
       w.next := w.ack;
       w.replay_end := w.send;
       if w.ack < w.send then
-        nac_waiting := true;
+        replay_waiting := true;
       end;
     end;
   end;
@@ -124,6 +130,11 @@ begin
   end;
 end;
 
+function own_request_waits() : boolean;
+begin
+  return own_nac | own_afc[0] | own_afc[1];
+end;
+
 
 -- FRAME CHOICE
 
@@ -132,18 +143,24 @@ procedure open_frame(c : class_t; var lanes : lane_t);
 begin
   alias w : window[c] do
     assert !w.open & !w.closing "frame opened twice";
+
+    -- at most one TC1 frame and a TC0 frame pass a waiting AFC or NAC
+    assert !own_request_waits() | replay_waiting | window[0].open
+      "data frame chosen ahead of a waiting AFC or NAC";
+
     if can_replay(w) then
       assert w.ack <= w.next & w.next < w.replay_end "replay of a frame outside the unacknowledged set";
       assert c = 1 | (!can_replay(window[1]) & !window[1].closing) "TC0 replayed before TC1";
-      if nac_waiting then
-        assert nac_age <= NAC_CHOICE_AGE "replayed SOF later than cycle 12";
-        nac_waiting := false;
+      if replay_waiting then
+        assert nac_age <= NAC_CHOICE_AGE "replayed SOF later than cycle 11";
+        replay_waiting := false;
       end;
     else
       assert w.credit > w.send "first transmission without credit";
-      assert !nac_waiting "new frame ahead of the replay";
+      assert !replay_waiting "new frame ahead of the replay";
       w.send := w.send + 1;
     end;
+
     w.open := true;
     w.open_seq := w.next;
     w.next := w.next + 1;
@@ -151,55 +168,84 @@ begin
   end;
 end;
 
--- Closures first, then NAC, AFCs (TC1 first) and data frames, while lanes
--- and frame ends last. A control frame may run into the next cycle.
-procedure choose(var next_spill : lane_t);
+-- Ends the open frame on top at lane 2 or 6 of the cycle.
+procedure end_frame(c : class_t; at : finish_t; var lanes : lane_t; var ends : 0..END_LIMIT);
+begin
+  window[c].open := false;
+  window[c].preempted := false;
+  assert ends < END_LIMIT "more than two data frames end in one cycle";
+  ends := ends + 1;
+  lanes := (at = ENDS_AT_2 ? LANES - 2 : LANES - 6);
+  if lanes > LANES - spill then
+    lanes := LANES - spill;
+  end;
+end;
+
+-- Places an own control frame of the given length if its kind has not ended
+-- in this cycle yet. A frame that does not fit runs into the next cycle.
+procedure place_control(kind : control_t; length : lane_t; var placed : boolean;
+                        var lanes : lane_t; var next_spill : lane_t; var next_kind : control_t);
+begin
+  placed := false;
+  if lanes > 0 & !(spill > 0 & spill_kind = kind) then
+    placed := true;
+    assert !window[0].open & !window[1].open "control frame inside a data frame";
+    if lanes >= length then
+      lanes := lanes - length;
+    else
+      next_spill := length - lanes;
+      next_kind := kind;
+      lanes := 0;
+    end;
+  end;
+end;
+
+-- Spill, open frames, closures (TC1 first), then NAC, AFCs (TC1 first) and
+-- data frames while lanes last. A replay that has just started goes ahead of
+-- the own NAC and AFCs with its first frame.
+procedure choose(var next_spill : lane_t; var next_kind : control_t);
 var lanes : lane_t;
     ends : 0..END_LIMIT;
     work : boolean;
+    placed : boolean;
+    afc_kind : control_t;
 begin
-  work := spill > 0 | own_nac | own_afc[0] | own_afc[1]
+  work := spill > 0 | own_request_waits()
         | window[0].open | window[1].open | window[0].closing | window[1].closing
         | frame_ready(window[0]) | frame_ready(window[1]);
 
   -- an AFC may have taken away every frame of the replay
-  if nac_waiting & !can_replay(window[0]) & !can_replay(window[1]) then
-    nac_waiting := false;
+  if replay_waiting & !can_replay(window[0]) & !can_replay(window[1]) then
+    replay_waiting := false;
   end;
-
   lanes := LANES - spill;
-  ends := (spill > 0 ? 1 : 0);
+  ends := 0;
   next_spill := 0;
+  undefine next_kind;
 
-  -- open data frame
+  -- open data frames
   if window[1].open then
     if finish = RUNS_ON then
       lanes := 0;
+    elsif finish = BOTH_END & window[0].open then
+      end_frame(1, ENDS_AT_2, lanes, ends);
+      end_frame(0, ENDS_AT_6, lanes, ends);
     else
-      window[1].open := false;
-      ends := ends + 1;
-      lanes := (finish = ENDS_AT_2 ? LANES - 2 : LANES - 6);
-      if lanes > LANES - spill then
-        lanes := LANES - spill;
-      end;
+      end_frame(1, finish, lanes, ends);
     end;
   elsif window[0].open then
-    if frame_ready(window[1]) then
+    if frame_ready(window[1]) & !window[0].preempted then
+      window[0].preempted := true;
       open_frame(1, lanes);
-    elsif finish = RUNS_ON then
+    elsif finish = RUNS_ON | finish = BOTH_END then
       lanes := 0;
     else
-      window[0].open := false;
-      ends := ends + 1;
-      lanes := (finish = ENDS_AT_2 ? LANES - 2 : LANES - 6);
-      if lanes > LANES - spill then
-        lanes := LANES - spill;
-      end;
+      end_frame(0, finish, lanes, ends);
     end;
   end;
 
   -- TC0 resumes after the TC1 frame that preempted it
-  if !window[1].open & window[0].open then
+  if window[0].open then
     lanes := 0;
   end;
 
@@ -217,33 +263,33 @@ begin
     lanes := 0;
   end;
 
-  -- own NAC and AFCs
-  if own_nac & lanes > 0 & ends < END_LIMIT then
-    own_nac := false;
-    if lanes >= 2 then
-      lanes := lanes - 2;
-      ends := ends + 1;
+  -- first frame of a new replay
+  if replay_waiting & lanes > 0 then
+    if can_replay(window[1]) then
+      open_frame(1, lanes);
     else
-      next_spill := 1;
-      lanes := 0;
+      open_frame(0, lanes);
     end;
   end;
+
+  -- own NAC and AFCs
   if own_nac then
-    lanes := 0;
+    place_control(NAC_FRAME, 2, placed, lanes, next_spill, next_kind);
+    if placed then
+      own_nac := false;
+    else
+      lanes := 0;
+    end;
   end;
   for c : class_t do
-    if own_afc[1 - c] & lanes > 0 & ends < END_LIMIT then
-      own_afc[1 - c] := false;
-      if lanes >= 3 then
-        lanes := lanes - 3;
-        ends := ends + 1;
+    if own_afc[1 - c] then
+      afc_kind := (c = 0 ? AFC_TC1 : AFC_TC0);
+      place_control(afc_kind, 3, placed, lanes, next_spill, next_kind);
+      if placed then
+        own_afc[1 - c] := false;
       else
-        next_spill := 3 - lanes;
         lanes := 0;
       end;
-    end;
-    if own_afc[1 - c] then
-      lanes := 0;
     end;
   end;
 
@@ -260,8 +306,8 @@ begin
     end;
   end;
 
-  if nac_waiting & nac_age >= NAC_CHOICE_AGE then
-    error "replayed SOF later than cycle 12";
+  if replay_waiting & nac_age >= NAC_CHOICE_AGE then
+    error "replayed SOF later than cycle 11";
   end;
 
   if work & lanes = LANES then
@@ -287,6 +333,7 @@ begin
     window[c].write := 0;
     window[c].credit := 0;
     window[c].open := false;
+    window[c].preempted := false;
     window[c].closing := false;
     window[c].replay_end := 0;
     window[c].credit_due := false;
@@ -297,11 +344,12 @@ begin
   decoded_nac := false;
   own_nac := false;
   spill := 0;
+  undefine spill_kind;
   retry := 0;
   acked_since_replay := false;
   requests_left := REQUESTS;
   nac_age := 0;
-  nac_waiting := false;
+  replay_waiting := false;
   idle_cycles := 0;
   finish := RUNS_ON;
 end;
@@ -320,7 +368,7 @@ ruleset c : class_t do
   end;
 
   rule "own receiver asks for an AFC"
-    !own_afc[c] & !nac_waiting & requests_left > 0
+    !own_afc[c] & requests_left > 0
   ==>
   begin
     own_afc[c] := true;
@@ -328,11 +376,8 @@ ruleset c : class_t do
   end;
 end;
 
--- Requests that become due while a replay waits for its first SOF are left
--- out. AFCs rank above replays, so a stream of them can hold the SOF back
--- without limit.
 rule "own receiver asks for a NAC"
-  !own_nac & !nac_waiting & requests_left > 0
+  !own_nac & requests_left > 0
 ==>
 begin
   own_nac := true;
@@ -345,6 +390,7 @@ end;
 ruleset at : finish_t do
   rule "open data frame ends in the next cycle"
     finish = RUNS_ON & at != RUNS_ON & (window[0].open | window[1].open)
+    & (at = BOTH_END -> window[0].open & window[1].open)
   ==>
   begin
     finish := at;
@@ -359,6 +405,7 @@ ruleset event : event_t; ack_tc0 : 0..1; ack_tc1 : 0..1; grant : boolean do
     & (event = AFC | event = AFC_NAC | (ack_tc0 = 0 & ack_tc1 = 0 & !grant))
   ==>
   var next_spill : lane_t;
+      next_kind : control_t;
       afc_pending : array [class_t] of afc_t;
       nac_pending : boolean;
       was_waiting : boolean;
@@ -379,8 +426,13 @@ ruleset event : event_t; ack_tc0 : 0..1; ack_tc1 : 0..1; grant : boolean do
     end;
 
     -- choice reads the state written in the last cycle
-    choose(next_spill);
+    choose(next_spill, next_kind);
     spill := next_spill;
+    if spill > 0 then
+      spill_kind := next_kind;
+    else
+      undefine spill_kind;
+    end;
     finish := RUNS_ON;
 
     -- update from the event decoded in the last cycle, AFC first
@@ -392,17 +444,17 @@ ruleset event : event_t; ack_tc0 : 0..1; ack_tc1 : 0..1; grant : boolean do
       end;
     end;
     -- the age is the cycle of the next choice, counted from the NAC at the port
-    was_waiting := nac_waiting;
-    if nac_waiting & nac_age < NAC_CHOICE_AGE + 1 then
+    was_waiting := replay_waiting;
+    if replay_waiting & nac_age < NAC_CHOICE_AGE + 1 then
       nac_age := nac_age + 1;
     end;
     if nac_pending then
       start_replay();
-      if nac_waiting & !was_waiting then
+      if replay_waiting & !was_waiting then
         nac_age := 6;
       end;
     end;
-    if !nac_waiting then
+    if !replay_waiting then
       nac_age := 0;
     end;
 

@@ -21,6 +21,8 @@ type
   index_t : 0..WINDOW-1;
   slot_count_t : 0..SLOTS;
   kind_t : enum { SOF, EOF, AFC, NAC, INIT, GARBLE };
+  end_t : 0..1;             -- 0 the sending end, 1 the receiving end
+  incarnation_t : 0..RESETS + 1;
 
   message_t : record
     kind : kind_t;
@@ -31,6 +33,10 @@ type
     init_seen : boolean;
     cut : boolean;          -- ghost: closure of a cut frame
     tag : tag_t;            -- ghost: frame number given by the network layer
+    from_end : incarnation_t;   -- ghost: session as seen by the end that sent it
+    to_end : incarnation_t;
+    before_down : array [end_t] of boolean;   -- sent before that end last went down
+    probe : boolean;        -- first INIT with bit 0 clear after going down
   end;
 
   channel_t : record
@@ -43,6 +49,9 @@ type
     init_seen : boolean;        -- INIT received since the link went down
     sent_init_seen : boolean;   -- INIT with bit 0 set already sent
     peer_up : boolean;          -- ghost: a message other than INIT received since link up
+    incarnation : incarnation_t;       -- ghost: times this end went down
+    peer_incarnation : incarnation_t;  -- ghost: of the INIT this end went up on
+    clear_owed : boolean;       -- no INIT with bit 0 clear sent since going down
   end;
 
   -- replay buffer and credit of one class at the sending end
@@ -55,6 +64,7 @@ type
     credit : credit_t;     -- credit from the last AFC
     new_sent : credit_t;   -- first transmissions since link up
     open : boolean;
+    preempted : boolean;   -- open TC0 frame already preempted once
     closing : boolean;     -- cut by a replay, EOF with inverted CRC still to send
     open_index : index_t;
     open_seq : seq_t;
@@ -67,6 +77,7 @@ type
     tx : array [class_t] of tx_class_t;
     afc_due : array [class_t] of boolean;
     nac_due : boolean;
+    replay_first : boolean;   -- replay started, its first SOF goes ahead of NAC and AFC
     discarding : boolean;
   end;
 
@@ -109,6 +120,10 @@ procedure push(var ch : channel_t; m : message_t);
 begin
   assert ch.count < DEPTH "channel overflow";
   ch.items[ch.count] := m;
+  for e : end_t do
+    ch.items[ch.count].before_down[e] := false;
+  end;
+  ch.items[ch.count].probe := false;
   ch.count := ch.count + 1;
 end;
 
@@ -123,6 +138,35 @@ begin
   undefine ch.items[ch.count];
 end;
 
+-- Marks every message in flight when an end goes down.
+procedure mark_in_flight(var ch : channel_t; e : end_t);
+begin
+  for i : 0..DEPTH-1 do
+    if i < ch.count then
+      ch.items[i].before_down[e] := true;
+    end;
+  end;
+end;
+
+-- The INIT hold of 512 cycles outlasts any round trip. Here it lasts until
+-- the first INIT with bit 0 clear sent after going down has reached the peer,
+-- and until every message sent by either end before the peer received it has
+-- arrived. A hold that only waits for the messages in flight when the end
+-- went down is too short (see the protocol model notes).
+function in_hold(link : link_t; e : end_t) : boolean;
+begin
+  return link.clear_owed
+       | exists i : 0..DEPTH-1 do
+           (i < a_to_b.count & a_to_b.items[i].before_down[e])
+           | (i < b_to_a.count & b_to_a.items[i].before_down[e])
+         end;
+end;
+
+function init_bit(link : link_t; e : end_t) : boolean;
+begin
+  return link.init_seen & !in_hold(link, e);
+end;
+
 function tail_is_init(ch : channel_t; seen : boolean) : boolean;
 begin
   return ch.count > 0
@@ -130,7 +174,7 @@ begin
        & ch.items[ch.count - 1].init_seen = seen;
 end;
 
-procedure send_control(var ch : channel_t; kind : kind_t; cls : class_t; seq : seq_t; credit : credit_t);
+procedure send_control(var ch : channel_t; link : link_t; kind : kind_t; cls : class_t; seq : seq_t; credit : credit_t);
 var m : message_t;
 begin
   undefine m;
@@ -143,24 +187,54 @@ begin
   if kind = AFC then
     m.seq := seq;
     m.credit := credit;
+    m.from_end := link.incarnation;
+    m.to_end := link.peer_incarnation;
   end;
   push(ch, m);
 end;
 
--- An INIT run is one message. A new one is queued only behind a different
--- message, which keeps the channel finite while an end sends INIT every cycle.
-procedure send_init(var ch : channel_t; var link : link_t);
+-- An INIT run is one message and stands for at least two full cycles. A new
+-- one is queued only behind a different message, which keeps the channel
+-- finite while an end sends INIT every cycle.
+procedure send_init(var ch : channel_t; var link : link_t; e : end_t; bit : boolean);
 var m : message_t;
 begin
-  if !tail_is_init(ch, link.init_seen) & has_room(ch) then
+  if !tail_is_init(ch, bit) & has_room(ch) then
     undefine m;
     m.kind := INIT;
-    m.init_seen := link.init_seen;
+    m.init_seen := bit;
+    if bit then
+      m.from_end := link.incarnation;
+    end;
     push(ch, m);
+    if link.clear_owed then
+      ch.items[ch.count - 1].before_down[e] := true;
+      ch.items[ch.count - 1].probe := true;
+      link.clear_owed := false;
+    end;
   end;
-  if link.init_seen then
+  if bit then
     link.sent_init_seen := true;
   end;
+end;
+
+procedure link_up(var link : link_t; peer : incarnation_t);
+begin
+  link.up := true;
+  link.peer_incarnation := peer;
+end;
+
+-- A session is named by the incarnations of both ends.
+procedure link_down(var link : link_t);
+begin
+  assert link.incarnation < RESETS + 1 "link went down more often than the resets allow";
+  link.incarnation := link.incarnation + 1;
+  link.up := false;
+  link.init_seen := false;
+  link.sent_init_seen := false;
+  link.peer_up := false;
+  link.clear_owed := true;
+  undefine link.peer_incarnation;
 end;
 
 
@@ -191,6 +265,7 @@ begin
   t.credit := 0;
   t.new_sent := 0;
   t.open := false;
+  t.preempted := false;
   t.closing := false;
   t.open_acked := false;
   undefine t.open_index;
@@ -200,10 +275,7 @@ end;
 
 procedure sender_link_down();
 begin
-  a.link.up := false;
-  a.link.init_seen := false;
-  a.link.sent_init_seen := false;
-  a.link.peer_up := false;
+  link_down(a.link);
   for c : class_t do
     -- frames held are dropped, the network layer numbering runs on
     a.tx[c].base_tag := a.tx[c].base_tag + a.tx[c].held;
@@ -213,7 +285,10 @@ begin
     b.rx[c].gap_allowed := true;
   end;
   a.nac_due := false;
+  a.replay_first := false;
   a.discarding := false;
+  mark_in_flight(a_to_b, 0);
+  mark_in_flight(b_to_a, 0);
 end;
 
 function credit_available(t : tx_class_t) : boolean;
@@ -245,12 +320,17 @@ end;
 
 procedure start_replay();
 begin
+  a.replay_first := false;
   for c : class_t do
     if a.tx[c].open then
       a.tx[c].open := false;
+      a.tx[c].preempted := false;
       a.tx[c].closing := true;
     end;
     a.tx[c].next := 0;
+    if a.tx[c].sent > 0 then
+      a.replay_first := true;
+    end;
   end;
 end;
 
@@ -258,7 +338,10 @@ procedure open_frame(c : class_t);
 begin
   alias t : a.tx[c] do
     assert !t.open & !t.closing "frame opened twice";
-    if t.next = t.sent then
+    if t.next < t.sent then
+      a.replay_first := false;
+    else
+      assert !a.replay_first "new frame ahead of the replay";
       assert credit_available(t) "first transmission without credit";
       t.sent := t.sent + 1;
       t.new_sent := (t.new_sent + 1) % CREDIT_MOD;
@@ -268,7 +351,7 @@ begin
     t.open_seq := (t.base_seq + t.next) % SEQ_MOD;
     t.open_tag := t.base_tag + t.next;
     t.open_acked := false;
-    send_control(a_to_b, SOF, c, 0, 0);
+    send_control(a_to_b, a.link, SOF, c, 0, 0);
   end;
 end;
 
@@ -283,11 +366,14 @@ begin
     m.tag := t.open_tag;
     m.crc_good := good;
     m.cut := !good;
+    m.from_end := a.link.incarnation;
+    m.to_end := a.link.peer_incarnation;
     push(a_to_b, m);
     if t.open & !t.open_acked then
       t.next := t.open_index + 1;
     end;
     t.open := false;
+    t.preempted := false;
     t.closing := false;
     t.open_acked := false;
     undefine t.open_index;
@@ -326,6 +412,10 @@ begin
       t.base_seq := (t.base_seq + freed) % SEQ_MOD;
       t.base_tag := t.base_tag + freed;
       refill(c);
+      -- a replay skips frames acknowledged before its first SOF
+      if !can_replay(a.tx[0]) & !can_replay(a.tx[1]) then
+        a.replay_first := false;
+      end;
     end;
   end;
 end;
@@ -355,10 +445,7 @@ end;
 
 procedure receiver_link_down();
 begin
-  b.link.up := false;
-  b.link.init_seen := false;
-  b.link.sent_init_seen := false;
-  b.link.peer_up := false;
+  link_down(b.link);
   for c : class_t do
     b.rx[c].open := false;
     b.rx[c].unreported := false;
@@ -366,11 +453,13 @@ begin
   end;
   b.nac_due := false;
   b.discarding := false;
+  mark_in_flight(a_to_b, 1);
+  mark_in_flight(b_to_a, 1);
 end;
 
-procedure receiver_link_up();
+procedure receiver_link_up(peer : incarnation_t);
 begin
-  b.link.up := true;
+  link_up(b.link, peer);
   for c : class_t do
     b.rx[c].expect := 0;
     -- frames still held from before the restart are not credit
@@ -418,6 +507,8 @@ begin
         if r.used = SLOTS then
           error "receive slot overrun";
         end;
+        assert m.from_end = b.link.peer_incarnation & m.to_end = b.link.incarnation
+          "frame of a dropped session accepted";
         assert m.tag = r.next_tag | (r.gap_allowed & m.tag > r.next_tag)
           "frame lost, repeated or out of order";
         r.gap_allowed := false;
@@ -453,6 +544,9 @@ begin
   a.link.init_seen := false;
   a.link.sent_init_seen := false;
   a.link.peer_up := false;
+  a.link.incarnation := 0;
+  undefine a.link.peer_incarnation;
+  a.link.clear_owed := false;
   for c : class_t do
     clear_tx_class(a.tx[c]);
     a.tx[c].base_tag := 0;
@@ -460,12 +554,16 @@ begin
     a.afc_due[c] := false;
   end;
   a.nac_due := false;
+  a.replay_first := false;
   a.discarding := false;
 
   b.link.up := false;
   b.link.init_seen := false;
   b.link.sent_init_seen := false;
   b.link.peer_up := false;
+  b.link.incarnation := 0;
+  undefine b.link.peer_incarnation;
+  b.link.clear_owed := false;
   for c : class_t do
     b.rx[c].expect := 0;
     b.rx[c].used := 0;
@@ -503,10 +601,10 @@ end;
 -- SENDING END, TRANSMIT
 
 rule "sender sends INIT"
-  !a.link.up & has_room(a_to_b) & !tail_is_init(a_to_b, a.link.init_seen)
+  !a.link.up & has_room(a_to_b) & !tail_is_init(a_to_b, init_bit(a.link, 0))
 ==>
 begin
-  send_init(a_to_b, a.link);
+  send_init(a_to_b, a.link, 0, init_bit(a.link, 0));
 end;
 
 ruleset c : class_t do
@@ -519,29 +617,30 @@ ruleset c : class_t do
 end;
 
 rule "sender sends NAC"
-  a.link.up & !tx_busy() & a.nac_due & has_room(a_to_b)
+  a.link.up & !tx_busy() & a.nac_due & !a.replay_first & has_room(a_to_b)
 ==>
 begin
-  send_control(a_to_b, NAC, 0, 0, 0);
+  send_control(a_to_b, a.link, NAC, 0, 0, 0);
   a.nac_due := false;
 end;
 
 ruleset c : class_t do
   rule "sender sends link-up AFC"
-    a.link.up & !tx_busy() & !a.nac_due & a.afc_due[c] & (c = 1 | !a.afc_due[1])
-    & has_room(a_to_b)
+    a.link.up & !tx_busy() & !a.nac_due & !a.replay_first
+    & a.afc_due[c] & (c = 1 | !a.afc_due[1]) & has_room(a_to_b)
   ==>
   begin
-    send_control(a_to_b, AFC, c, SEQ_MOD - 1, SLOTS);
+    send_control(a_to_b, a.link, AFC, c, SEQ_MOD - 1, SLOTS);
     a.afc_due[c] := false;
   end;
 end;
 
--- At a frame boundary: TC1 replay, TC0 replay, new TC1, new TC0.
+-- At a frame boundary: TC1 replay, TC0 replay, new TC1, new TC0. The first
+-- frame of a replay goes ahead of a waiting NAC or AFC.
 ruleset c : class_t do
   rule "sender starts a frame"
-    a.link.up & !tx_busy() & !a.nac_due & !a.afc_due[0] & !a.afc_due[1]
-    & has_room(a_to_b)
+    a.link.up & !tx_busy() & has_room(a_to_b)
+    & (a.replay_first | (!a.nac_due & !a.afc_due[0] & !a.afc_due[1]))
     & (c = 1 -> (can_replay(a.tx[1]) | (can_send_new(a.tx[1]) & !can_replay(a.tx[0]))))
     & (c = 0 -> (frame_ready(a.tx[0]) & !can_replay(a.tx[1])
                  & (can_replay(a.tx[0]) | !can_send_new(a.tx[1]))))
@@ -552,10 +651,12 @@ ruleset c : class_t do
 end;
 
 rule "sender preempts TC0 with TC1"
-  a.link.up & a.tx[0].open & !a.tx[1].open & !a.tx[0].closing & !a.tx[1].closing
+  a.link.up & a.tx[0].open & !a.tx[0].preempted & !a.tx[1].open
+  & !a.tx[0].closing & !a.tx[1].closing
   & frame_ready(a.tx[1]) & has_room(a_to_b)
 ==>
 begin
+  a.tx[0].preempted := true;
   open_frame(1);
 end;
 
@@ -589,6 +690,9 @@ var m : message_t;
 begin
   m := b_to_a.items[0];
   pop(b_to_a);
+  if m.probe then
+    mark_in_flight(a_to_b, 1);
+  end;
 
   if m.kind = INIT then
     if a.link.up then
@@ -600,8 +704,8 @@ begin
       a.link.init_seen := true;
       if m.init_seen & a.link.sent_init_seen then
         -- the INIT run of this cycle is still on the wire when the link goes up
-        send_init(a_to_b, a.link);
-        a.link.up := true;
+        send_init(a_to_b, a.link, 0, init_bit(a.link, 0));
+        link_up(a.link, m.from_end);
         for c : class_t do
           a.tx[c].base_seq := 0;
           a.tx[c].sent := 0;
@@ -617,6 +721,8 @@ begin
     switch m.kind
     case AFC:
       if m.crc_good then
+        assert m.from_end = a.link.peer_incarnation & m.to_end = a.link.incarnation
+          "AFC of a dropped session applied";
         apply_ack(m.cls, m.seq);
         apply_credit(m.cls, m.credit);
       else
@@ -640,17 +746,17 @@ end;
 -- RECEIVING END, TRANSMIT
 
 rule "receiver sends INIT"
-  !b.link.up & has_room(b_to_a) & !tail_is_init(b_to_a, b.link.init_seen)
+  !b.link.up & has_room(b_to_a) & !tail_is_init(b_to_a, init_bit(b.link, 1))
 ==>
 begin
-  send_init(b_to_a, b.link);
+  send_init(b_to_a, b.link, 1, init_bit(b.link, 1));
 end;
 
 rule "receiver sends NAC"
   b.link.up & b.nac_due & has_room(b_to_a)
 ==>
 begin
-  send_control(b_to_a, NAC, 0, 0, 0);
+  send_control(b_to_a, b.link, NAC, 0, 0, 0);
   b.nac_due := false;
 end;
 
@@ -664,7 +770,7 @@ ruleset c : class_t do
     & (b.rx[c].unreported | (b_to_a.count = 0 & a_to_b.count = 0))
   ==>
   begin
-    send_control(b_to_a, AFC, c, (b.rx[c].expect + SEQ_MOD - 1) % SEQ_MOD, b.rx[c].credit);
+    send_control(b_to_a, b.link, AFC, c, (b.rx[c].expect + SEQ_MOD - 1) % SEQ_MOD, b.rx[c].credit);
     b.rx[c].unreported := false;
   end;
 end;
@@ -681,6 +787,9 @@ var m : message_t;
 begin
   m := a_to_b.items[0];
   pop(a_to_b);
+  if m.probe then
+    mark_in_flight(b_to_a, 0);
+  end;
 
   if m.kind = INIT then
     if b.link.up then
@@ -691,8 +800,8 @@ begin
     else
       b.link.init_seen := true;
       if m.init_seen & b.link.sent_init_seen then
-        send_init(b_to_a, b.link);
-        receiver_link_up();
+        send_init(b_to_a, b.link, 1, init_bit(b.link, 1));
+        receiver_link_up(m.from_end);
       end;
     end;
   elsif b.link.up then
@@ -743,9 +852,13 @@ ruleset i : 0..DEPTH-1 do
     errors_left > 0 & i < a_to_b.count & a_to_b.items[i].kind != INIT
     & a_to_b.items[i].kind != GARBLE
   ==>
+  var old : array [end_t] of boolean;
   begin
+    old := a_to_b.items[i].before_down;
     undefine a_to_b.items[i];
     a_to_b.items[i].kind := GARBLE;
+    a_to_b.items[i].before_down := old;
+    a_to_b.items[i].probe := false;
     errors_left := errors_left - 1;
     clean := false;
   end;
@@ -761,15 +874,10 @@ ruleset i : 0..DEPTH-1 do
   end;
 end;
 
--- A reset is applied only once both ends have exchanged frames. A reset
--- during the start-up exchange is left out.
-function mid_traffic() : boolean;
-begin
-  return a.link.up & b.link.up & a.link.peer_up & b.link.peer_up;
-end;
-
+-- A reset may come at any time, also during the start-up exchange while INIT
+-- of the session being dropped is still in flight.
 rule "sending end reset"
-  resets_left > 0 & mid_traffic()
+  resets_left > 0
 ==>
 begin
   sender_link_down();
@@ -778,7 +886,7 @@ begin
 end;
 
 rule "receiving end reset"
-  resets_left > 0 & mid_traffic()
+  resets_left > 0
 ==>
 begin
   receiver_link_down();

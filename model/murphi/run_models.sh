@@ -3,7 +3,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 models=$root/model/murphi
-out=$root/build/model
+out=${MODEL_OUT:-$root/build/model}
 threads=4
 limit=300
 
@@ -38,7 +38,7 @@ check() {
 # MESSAGE PROTOCOL, ONE CORRUPTED FRAME
 check messages_faults "$models/dl_messages.m"
 
-# MESSAGE PROTOCOL, ONE RESET IN MID-TRAFFIC
+# MESSAGE PROTOCOL, ONE RESET AT ANY TIME
 # Sequence numbers wrap in this run, which has no corruption.
 sed -e 's/^  ERRORS : 1; /  ERRORS : 0; /' \
     -e 's/^  RESETS : 0; /  RESETS : 1; /' \
