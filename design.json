@@ -3,6 +3,7 @@
   "files": [
     "rtl/dl_pkg.sv",
     "rtl/dl_rx_pkg.sv",
+    "rtl/dl_tx_pkg.sv",
     "rtl/dl_sync.sv",
     "rtl/dl_reset_sync.sv",
     "rtl/dl_clock_gate.sv",
@@ -21,6 +22,14 @@
     "rtl/dl_rx_deframer.sv",
     "rtl/dl_rx_buffer.sv",
     "rtl/dl_rx_deliver.sv",
+    "rtl/dl_tx_intake.sv",
+    "rtl/dl_tx_replay.sv",
+    "rtl/dl_tx_crc.sv",
+    "rtl/dl_tx_layout.sv",
+    "rtl/dl_tx_place.sv",
+    "rtl/dl_tx_output.sv",
+    "rtl/dl_tx_framer.sv",
+    "rtl/dl_ack_credit.sv",
     "rtl/winkle_dl.sv"
   ],
   "inc": [],

@@ -1,0 +1,55 @@
+FLOW_WORK := build/flow/base
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/winkle_dl/base
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+
+# The platform sets DONT_USE_CELLS itself, so the full list goes on the command line. DFFHQx4
+# has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=base \
+  NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# STAGE INPUTS
+# A stage runs again when the content of its inputs changes. Each stage hashes its own files,
+# the part of config.mk up to its own section, the ORFS command line and the stamp of the stage
+# before it.
+SYNTH_INPUTS := design.json $(RTL_FILES) flow/constraints/func.sdc flow/constraints/flow.sdc
+FLOORPLAN_INPUTS := flow/floorplan.py flow/pdn.tcl flow/scan_insert.tcl \
+  flow/hooks/pre_floorplan.tcl flow/hooks/post_floorplan.tcl flow/hooks/macro_place.tcl
+PLACE_INPUTS := flow/hooks/preplace.tcl flow/hooks/post_global_place.tcl flow/hooks/channels.tcl \
+  flow/hooks/pre_detail_place.tcl flow/hooks/post_detail_place.tcl
+
+# name, input files, config.mk heading that ends the stage's settings, ORFS targets, result,
+# stage before
+define flow_stage
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$( { cat $(2); sed -n '1,/^# $(3)$$/p' flow/config.mk; echo "$(ORFS)"; \
+	            $(if $(6),cat $(FLOW_STAMPS)/$(6).sha;) } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(5) ] && [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1).sha 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/$(1).sha && $(ORFS) $(4) && echo $$hash > $(FLOW_STAMPS)/$(1).sha; \
+	fi
+endef
+
+.PHONY: synth floorplan place place-report check-floorplan early
+
+synth:
+	$(call flow_stage,synth,$(SYNTH_INPUTS),FLOORPLAN,do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_RESULTS)/1_synth.odb,)
+
+floorplan: synth
+	$(call flow_stage,floorplan,$(FLOORPLAN_INPUTS),PLACEMENT,do-floorplan,$(FLOW_RESULTS)/2_floorplan.odb,synth)
+
+place: floorplan
+	$(call flow_stage,place,$(PLACE_INPUTS),ROUTING,do-place,$(FLOW_RESULTS)/3_place.odb,floorplan)
+
+# PLACEMENT REVIEW
+place-report: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+
+check-floorplan: place
+	$(PYTHON) scripts/check_floorplan.py --work $(FLOW_WORK)
+
+early: place
+	signoff run signoff/winkle_dl.toml --early $(FLOW_RESULTS)/3_place.odb --out build/flow/early

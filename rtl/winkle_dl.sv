@@ -151,6 +151,8 @@ module winkle_dl
   logic [LANES-1:0]               rx_lane_afc;
   logic [LANES-1:0]               rx_lane_nac;
   logic [LANES-1:0]               rx_lane_init;
+  logic [LANES-1:0]               rx_lane_init_clear;
+  logic                           rx_lane_init_full;
   logic [LANES-1:0]               rx_lane_reserved;
   logic [LANES-1:0]               rx_lane_misplaced;
 
@@ -175,21 +177,23 @@ module winkle_dl
   logic [1:0]                     rx_frame_done;
 
   dl_rx_front u_rx_front (
-    .clk            (dl_clk),
-    .rst            (dl_rst),
-    .pa_rx_valid    (pa_rx_valid),
-    .pa_rx_symbols  (pa_rx_symbols),
-    .lane_valid     (rx_lane_valid),
-    .lane_data      (rx_lane_data),
-    .lane_control   (rx_lane_control),
-    .lane_payload   (rx_lane_payload),
-    .lane_sof       (rx_lane_sof),
-    .lane_eof       (rx_lane_eof),
-    .lane_afc       (rx_lane_afc),
-    .lane_nac       (rx_lane_nac),
-    .lane_init      (rx_lane_init),
-    .lane_reserved  (rx_lane_reserved),
-    .lane_misplaced (rx_lane_misplaced)
+    .clk             (dl_clk),
+    .rst             (dl_rst),
+    .pa_rx_valid     (pa_rx_valid),
+    .pa_rx_symbols   (pa_rx_symbols),
+    .lane_valid      (rx_lane_valid),
+    .lane_data       (rx_lane_data),
+    .lane_control    (rx_lane_control),
+    .lane_payload    (rx_lane_payload),
+    .lane_sof        (rx_lane_sof),
+    .lane_eof        (rx_lane_eof),
+    .lane_afc        (rx_lane_afc),
+    .lane_nac        (rx_lane_nac),
+    .lane_init       (rx_lane_init),
+    .lane_init_clear (rx_lane_init_clear),
+    .lane_init_full  (rx_lane_init_full),
+    .lane_reserved   (rx_lane_reserved),
+    .lane_misplaced  (rx_lane_misplaced)
   );
 
   dl_rx_deframer u_rx_deframer (
@@ -205,6 +209,8 @@ module winkle_dl
     .lane_afc          (rx_lane_afc),
     .lane_nac          (rx_lane_nac),
     .lane_init         (rx_lane_init),
+    .lane_init_clear   (rx_lane_init_clear),
+    .lane_init_full    (rx_lane_init_full),
     .lane_reserved     (rx_lane_reserved),
     .lane_misplaced    (rx_lane_misplaced),
     .link_up           (link_up),
@@ -287,6 +293,170 @@ module winkle_dl
 
   // TRANSMIT SIDE
   // -- region owned by the transmit path: dl_tx_intake, dl_tx_replay x2, dl_tx_framer, dl_ack_credit --
+  logic [1:0]                 tx_write_enable;
+  logic [7:0]                 tx_write_address;
+  logic [WORD_BITS-1:0]       tx_write_data;
+  logic [1:0]                 tx_commit;
+  logic [3:0]                 tx_commit_slot;
+  logic [7:0]                 tx_commit_length;
+  logic [1:0][3:0]            tx_slots_released;
+  logic                       tx_slots_flushed;
+
+  logic [1:0]                 tx_read_enable;
+  logic [1:0][7:0]            tx_read_address;
+  logic [1:0][WORD_BITS-1:0]  tx_read_data;
+  logic [1:0][3:0]            tx_next_slot;
+  logic [1:0][15:0]           tx_next_select;
+  logic                       tx_hold_data;
+  logic [1:0][4:0]            tx_next_seq;
+  logic [1:0][7:0]            tx_next_span;
+  logic [1:0][4:0]            tx_next_words;
+
+  logic                       tx_init_seen;
+  logic                       tx_sent_init_seen;
+  logic                       tx_replay_start;
+  logic [1:0]                 tx_replay_ready;
+  logic [1:0]                 tx_new_ready;
+  logic [1:0]                 tx_take;
+  logic [1:0]                 tx_reading;
+  logic [1:0][3:0]            tx_reading_slot;
+  logic                       tx_nac_pending;
+  logic [1:0]                 tx_afc_pending;
+  logic [1:0][4:0]            tx_afc_seq;
+  logic [1:0][7:0]            tx_afc_credit;
+  logic [1:0][15:0]           tx_afc_crc;
+  logic                       tx_nac_taken;
+  logic [1:0]                 tx_afc_taken;
+
+  dl_tx_intake #(
+    .REPLAY_FRAMES (REPLAY_FRAMES)
+  ) u_tx_intake (
+    .clk            (dl_clk),
+    .rst            (dl_rst),
+    .nl_tx_valid    (nl_tx_valid),
+    .nl_tx_ready    (nl_tx_ready),
+    .nl_tx_data     (nl_tx_data),
+    .nl_tx_sof      (nl_tx_sof),
+    .nl_tx_eof      (nl_tx_eof),
+    .nl_tx_class    (nl_tx_class),
+    .nl_tx_last     (nl_tx_last),
+    .nl_tx_full     (nl_tx_full),
+    .slots_released (tx_slots_released),
+    .slots_flushed  (tx_slots_flushed),
+    .write_enable   (tx_write_enable),
+    .write_address  (tx_write_address),
+    .write_data     (tx_write_data),
+    .commit         (tx_commit),
+    .commit_slot    (tx_commit_slot),
+    .commit_length  (tx_commit_length),
+    .frame_dropped  (tx_frame_dropped)
+  );
+
+  // TC0 is class 0 and TC1 class 1
+  for (genvar c = 0; c < 2; c++) begin : g_tx_replay
+    dl_tx_replay #(
+      .REPLAY_FRAMES (REPLAY_FRAMES)
+    ) u_tx_replay (
+      .clk           (dl_clk),
+      .rst           (dl_rst),
+      .scan_en       (scan_en),
+      .write_enable  (tx_write_enable[c]),
+      .write_address (tx_write_address),
+      .write_data    (tx_write_data),
+      .commit        (tx_commit[c]),
+      .commit_slot   (tx_commit_slot),
+      .commit_length (tx_commit_length),
+      .lookup_select (tx_next_select[c]),
+      .lookup_span   (tx_next_span[c]),
+      .lookup_words  (tx_next_words[c]),
+      .read_enable   (tx_read_enable[c]),
+      .read_address  (tx_read_address[c]),
+      .read_data     (tx_read_data[c])
+    );
+  end
+
+  dl_tx_framer u_tx_framer (
+    .clk            (dl_clk),
+    .rst            (dl_rst),
+    .link_up        (link_up),
+    .init_seen      (tx_init_seen),
+    .sent_init_seen (tx_sent_init_seen),
+    .replay_start   (tx_replay_start),
+    .replay_ready   (tx_replay_ready),
+    .new_ready      (tx_new_ready),
+    .next_slot      (tx_next_slot),
+    .next_seq       (tx_next_seq),
+    .next_span      (tx_next_span),
+    .next_words     (tx_next_words),
+    .hold_data      (tx_hold_data),
+    .take           (tx_take),
+    .reading        (tx_reading),
+    .reading_slot   (tx_reading_slot),
+    .nac_pending    (tx_nac_pending),
+    .afc_pending    (tx_afc_pending),
+    .afc_seq        (tx_afc_seq),
+    .afc_credit     (tx_afc_credit),
+    .afc_crc        (tx_afc_crc),
+    .nac_taken      (tx_nac_taken),
+    .afc_taken      (tx_afc_taken),
+    .read_enable    (tx_read_enable),
+    .read_address   (tx_read_address),
+    .read_data      (tx_read_data),
+    .pa_tx_valid    (pa_tx_valid),
+    .pa_tx_symbols  (pa_tx_symbols)
+  );
+
+  dl_ack_credit #(
+    .REPLAY_FRAMES (REPLAY_FRAMES)
+  ) u_ack_credit (
+    .clk                (dl_clk),
+    .rst                (dl_rst),
+    .cfg_link_enable    (cfg_link_enable),
+    .cfg_replay_timeout (cfg_replay_timeout),
+    .cfg_credit_timeout (cfg_credit_timeout),
+    .cfg_afc_threshold  (cfg_afc_threshold),
+    .cfg_replay_limit   (cfg_replay_limit),
+    .rx_init_valid      (rx_init_valid),
+    .rx_init_seen       (rx_init_seen),
+    .rx_afc_valid       (rx_afc_valid),
+    .rx_afc_seq         (rx_afc_seq),
+    .rx_afc_credit      (rx_afc_credit),
+    .rx_nac_valid       (rx_nac_valid),
+    .rx_nac_request     (rx_nac_request),
+    .rx_frame_duplicate (rx_frame_duplicate),
+    .rx_next_seq        (rx_next_seq),
+    .rx_slot_freed      (rx_slot_freed),
+    .commit             (tx_commit),
+    .slots_released     (tx_slots_released),
+    .slots_flushed      (tx_slots_flushed),
+    .link_up            (link_up),
+    .link_restart       (link_restart),
+    .init_seen          (tx_init_seen),
+    .sent_init_seen     (tx_sent_init_seen),
+    .replay_start       (tx_replay_start),
+    .replay_ready       (tx_replay_ready),
+    .new_ready          (tx_new_ready),
+    .next_slot          (tx_next_slot),
+    .next_select        (tx_next_select),
+    .hold_data          (tx_hold_data),
+    .next_seq           (tx_next_seq),
+    .take               (tx_take),
+    .reading            (tx_reading),
+    .reading_slot       (tx_reading_slot),
+    .nac_pending        (tx_nac_pending),
+    .afc_pending        (tx_afc_pending),
+    .afc_seq            (tx_afc_seq),
+    .afc_credit         (tx_afc_credit),
+    .afc_crc            (tx_afc_crc),
+    .nac_taken          (tx_nac_taken),
+    .afc_taken          (tx_afc_taken),
+    .tx_frame_sent      (tx_frame_sent),
+    .tx_nac_sent        (tx_nac_sent),
+    .tx_replay_started  (tx_replay_started),
+    .tx_replay_timeout  (tx_replay_timeout),
+    .tx_fatal           (tx_fatal),
+    .tx_replay_active   (tx_replay_active)
+  );
 
   // STATUS, COUNTERS AND REGISTERS
   // -- region owned by the configuration path: dl_stats, dl_regs --

@@ -1,0 +1,657 @@
+// Link start-up, acknowledgement window, credits, timers and the AFC and NAC requests.
+module dl_ack_credit
+  import dl_pkg::*;
+#(
+  parameter int REPLAY_FRAMES = 12
+) (
+  input  logic                clk,
+  input  logic                rst,
+
+  // CONFIGURATION
+  input  logic                cfg_link_enable,
+  input  logic [15:0]         cfg_replay_timeout,
+  input  logic [15:0]         cfg_credit_timeout,
+  input  logic [3:0]          cfg_afc_threshold,
+  input  logic [3:0]          cfg_replay_limit,
+
+  // RECEIVE SIDE
+  input  logic                rx_init_valid,
+  input  logic                rx_init_seen,
+  input  logic [1:0]          rx_afc_valid,
+  input  logic [9:0]          rx_afc_seq,
+  input  logic [15:0]         rx_afc_credit,
+  input  logic                rx_nac_valid,
+  input  logic                rx_nac_request,
+  input  logic [1:0]          rx_frame_duplicate,
+  input  logic [9:0]          rx_next_seq,
+  input  logic [1:0]          rx_slot_freed,
+
+  // INTAKE
+  input  logic [1:0]          commit,
+  output logic [1:0][3:0]     slots_released,
+  output logic                slots_flushed,
+
+  // FRAMER
+  output logic                link_up,
+  output logic                link_restart,
+  output logic                init_seen,
+  input  logic                sent_init_seen,
+  output logic                replay_start,
+  output logic [1:0]          replay_ready,
+  output logic [1:0]          new_ready,
+  output logic [1:0][3:0]     next_slot,
+  output logic [1:0][15:0]    next_select,   // next_slot as one bit per slot, for the descriptor lookup
+  output logic                hold_data,     // next_select is a cycle late, choose no data frame
+  output logic [1:0][4:0]     next_seq,
+  input  logic [1:0]          take,
+  input  logic [1:0]          reading,
+  input  logic [1:0][3:0]     reading_slot,
+  output logic                nac_pending,
+  output logic [1:0]          afc_pending,
+  output logic [1:0][4:0]     afc_seq,
+  output logic [1:0][7:0]     afc_credit,
+  output logic [1:0][15:0]    afc_crc,
+  input  logic                nac_taken,
+  input  logic [1:0]          afc_taken,
+
+  // EVENTS
+  output logic [1:0]          tx_frame_sent,
+  output logic                tx_nac_sent,
+  output logic                tx_replay_started,
+  output logic                tx_replay_timeout,
+  output logic                tx_fatal,
+  output logic                tx_replay_active
+);
+
+  localparam int SLOTS = REPLAY_FRAMES + 1;
+
+  // CONFIGURATION
+  // The settings come from the cfg_clk registers and are taken into a
+  // dl_clk register first, which keeps the clock crossing off the frame
+  // choice loop. A write takes effect a cycle later.
+  logic        link_enable;
+  logic [15:0] replay_timeout;
+  logic [15:0] credit_timeout;
+  logic [3:0]  afc_threshold;
+  logic [3:0]  replay_limit;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_enable <= 1'b0;
+    end else begin
+      link_enable <= cfg_link_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    replay_timeout <= cfg_replay_timeout;
+    credit_timeout <= cfg_credit_timeout;
+    afc_threshold <= cfg_afc_threshold;
+    replay_limit <= cfg_replay_limit;
+  end
+
+  function automatic logic [3:0] slot_add(input logic [3:0] slot, input logic [3:0] count);
+    logic [4:0] sum;
+    sum = {1'b0, slot} + {1'b0, count};
+    return (sum >= 5'(SLOTS)) ? 4'(sum - 5'(SLOTS)) : sum[3:0];
+  endfunction
+
+  function automatic logic [3:0] slot_distance(input logic [3:0] from, input logic [3:0] to);
+    return (to >= from) ? to - from : 4'(5'(SLOTS) + {1'b0, to} - {1'b0, from});
+  endfunction
+
+  // LINK START-UP
+  // Two INIT cycles with the same bit 0 are needed to go up or down, and
+  // a cycle with the other value starts the count again. Bit 0 stays clear
+  // for 512 cycles after the link goes down, longer than any round trip, so
+  // that old INIT symbols of the peer cannot bring the link up again.
+  localparam int INIT_HOLD = 512;
+
+  logic       link_down_pulse;
+  logic [9:0] init_hold;
+  logic       init_received;
+  logic [1:0] init_set_count;
+  logic [1:0] init_clear_count;
+  logic [1:0] sent_count;
+  logic       going_up;
+  logic       going_down;
+
+  assign going_up = ~link_up & link_enable & rx_init_valid & rx_init_seen
+                  & (init_set_count != 2'd0) & (sent_count == 2'd2);
+  assign going_down = link_up & (~link_enable
+                               | (rx_init_valid & ~rx_init_seen & (init_clear_count != 2'd0)));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_hold <= 10'(INIT_HOLD);
+    end else if (going_down) begin
+      init_hold <= 10'(INIT_HOLD);
+    end else if (~link_up & (init_hold != 10'd0)) begin
+      init_hold <= init_hold - 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_up <= 1'b0;
+      link_restart <= 1'b0;
+      link_down_pulse <= 1'b0;
+      init_received <= 1'b0;
+      init_set_count <= 2'd0;
+      init_clear_count <= 2'd0;
+      sent_count <= 2'd0;
+    end else begin
+      link_restart <= going_up;
+      link_down_pulse <= going_down;
+      if (going_up) begin
+        link_up <= 1'b1;
+      end else if (going_down) begin
+        link_up <= 1'b0;
+      end
+
+      // The INIT that takes the link down counts as received.
+      if (~link_enable) begin
+        init_received <= 1'b0;
+      end else if (rx_init_valid & (~link_up | going_down)) begin
+        init_received <= 1'b1;
+      end
+
+      if (rx_init_valid) begin
+        init_set_count <= rx_init_seen ? ((init_set_count == 2'd2) ? 2'd2 : init_set_count + 2'd1) : 2'd0;
+        init_clear_count <= ~rx_init_seen ? ((init_clear_count == 2'd2) ? 2'd2 : init_clear_count + 2'd1) : 2'd0;
+      end
+
+      if (link_up | ~init_seen) begin
+        sent_count <= 2'd0;
+      end else if (sent_init_seen & (sent_count != 2'd2)) begin
+        sent_count <= sent_count + 2'd1;
+      end
+    end
+  end
+
+  assign init_seen = init_received & link_enable & ~link_up & (init_hold == 10'd0);
+  assign slots_flushed = link_down_pulse;
+
+  // REPLAY TRIGGERS
+  logic       nac_start;
+  logic [1:0] timer_expired;
+  logic       start_now;
+
+  // A NAC or an expiry while a replay still waits for its first frame joins
+  // that replay, and one with no frame in flight has nothing to replay.
+  // Neither starts a replay or counts as a retry, but both are counted as
+  // replays started, so that REPLAYS keeps up with NAC_RECEIVED.
+  logic       replay_waiting;
+  logic       replay_trigger;
+  logic [1:0] in_flight;
+
+  assign nac_start = link_up & rx_nac_valid;
+  assign replay_trigger = nac_start | (link_up & |timer_expired);
+  assign start_now = replay_trigger & ~replay_waiting & |in_flight;
+
+  // WINDOW PER CLASS
+  typedef struct packed {
+    logic [3:0] head;          // oldest frame not acknowledged
+    logic [4:0] head_seq;
+    logic [3:0] outstanding;   // sent and not acknowledged
+    logic [3:0] waiting;       // committed and not sent
+    logic [3:0] send;          // next new frame
+    logic [4:0] send_seq;
+    logic [3:0] replay;        // next frame to send again
+    logic [4:0] replay_seq;
+    logic [3:0] replay_left;
+    logic [3:0] commit;        // next slot the intake commits
+    logic [7:0] credit_limit;  // credit from the last AFC
+    logic [7:0] new_sent;      // first transmissions since link up
+  } window_t;
+
+  window_t [1:0] window;
+  window_t [1:0] window_next;
+  logic    [1:0] acknowledged;
+
+  // An AFC credit 1 to 128 below the credit held is stale
+  function automatic logic stale(input logic [7:0] held, input logic [7:0] credit);
+    logic [7:0] behind;
+    behind = held - credit;
+    return (behind != 8'd0) & (behind <= 8'd128);
+  endfunction
+
+  // Number of frames an AFC acknowledges, zero when it acknowledges none in flight
+  function automatic logic [4:0] acked_count(input logic [4:0] head_seq, input logic [3:0] outstanding,
+                                             input logic afc, input logic [4:0] afc_number);
+    logic [4:0] count;
+    count = afc_number + 5'd1 - head_seq;
+    return (afc & (count <= {1'b0, outstanding})) ? count : 5'd0;
+  endfunction
+
+  // Credit is usable while the spare credit is 1 to 127
+  function automatic logic usable(input logic [7:0] spare);
+    return (spare != 8'd0) & ~spare[7];
+  endfunction
+
+  // The frame choice may take a class's frame in the same cycle as an AFC
+  // or a NAC arrives. Every outcome is formed from the registers, AFC
+  // first, and the late take only selects, so the choice adds one mux to
+  // this path. A frame chosen in this cycle cannot be acknowledged in it.
+  for (genvar c = 0; c < 2; c++) begin : g_window
+    window_t    w;
+    logic       replaying;
+    logic       take_new;
+    logic [4:0] count;
+    logic [3:0] head_acked;
+    logic [4:0] head_seq_acked;
+    logic [3:0] outstanding_acked;
+    logic [3:0] replayed;
+    logic       use_credit;
+    logic [7:0] spare_held;
+    logic [7:0] spare_new;
+    logic [7:0] spare_held_used;   // after one more first transmission
+    logic [7:0] spare_new_used;
+    logic       credit_ok_next;
+
+    assign w = window[c];
+    assign replaying = (w.replay_left != 4'd0);
+    assign take_new = take[c] & ~replaying;
+
+    // AFC
+    assign count = acked_count(w.head_seq, w.outstanding, rx_afc_valid[c], rx_afc_seq[5*c +: 5]);
+    assign acknowledged[c] = (count != 5'd0);
+    assign head_acked = slot_add(w.head, count[3:0]);
+    assign head_seq_acked = w.head_seq + count;
+    assign outstanding_acked = w.outstanding - count[3:0];
+    assign in_flight[c] = (outstanding_acked != 4'd0);
+
+    // A replay skips the frames acknowledged before they are sent again
+    assign replayed = w.outstanding - w.replay_left;
+
+    // Next state with and without a frame chosen in this cycle
+    function automatic window_t advance(input logic taking);
+      window_t n;
+      logic    taking_new;
+      logic    taking_replay;
+      logic    jump;
+      taking_new = taking & ~replaying;
+      taking_replay = taking & replaying;
+      jump = acknowledged[c] & (taking_replay ? ({1'b0, count[3:0]} > {1'b0, replayed})
+                                              : (count[3:0] >= replayed));
+      n = w;
+      n.head = head_acked;
+      n.head_seq = head_seq_acked;
+      n.outstanding = outstanding_acked + 4'(taking_new);
+      n.waiting = w.waiting + 4'(commit[c]) - 4'(taking_new);
+      n.commit = slot_add(w.commit, 4'(commit[c]));
+      if (taking_new) begin
+        n.send = slot_add(w.send, 4'd1);
+        n.send_seq = w.send_seq + 5'd1;
+        n.new_sent = w.new_sent + 8'd1;
+      end
+      if (use_credit) begin
+        n.credit_limit = rx_afc_credit[8*c +: 8];
+      end
+
+      if (start_now | jump) begin
+        n.replay = head_acked;
+        n.replay_seq = head_seq_acked;
+        n.replay_left = outstanding_acked + 4'(taking_new);
+      end else if (taking_replay) begin
+        n.replay = slot_add(w.replay, 4'd1);
+        n.replay_seq = w.replay_seq + 5'd1;
+        n.replay_left = w.replay_left - 4'd1;
+      end
+
+      // link down drops every committed frame, link up restarts the numbers
+      if (link_down_pulse) begin
+        n.head = n.commit;
+        n.send = n.commit;
+        n.replay = n.commit;
+        n.outstanding = 4'd0;
+        n.waiting = 4'(commit[c]);
+        n.replay_left = 4'd0;
+      end
+      if (going_up | link_down_pulse) begin
+        n.head_seq = 5'd0;
+        n.send_seq = 5'd0;
+        n.replay_seq = 5'd0;
+        n.credit_limit = 8'd0;
+        n.new_sent = 8'd0;
+      end
+      return n;
+    endfunction
+
+    window_t after_idle;
+    window_t after_take;
+
+    assign after_idle = advance(1'b0);
+    assign after_take = advance(1'b1);
+    assign window_next[c] = take[c] ? after_take : after_idle;
+
+    // Credit left after this cycle, with and without the AFC credit and a
+    // first transmission, formed in parallel
+    assign use_credit = rx_afc_valid[c] & ~stale(w.credit_limit, rx_afc_credit[8*c +: 8]);
+    assign spare_held = w.credit_limit - w.new_sent;
+    assign spare_new = rx_afc_credit[8*c +: 8] - w.new_sent;
+    assign spare_held_used = w.credit_limit + ~w.new_sent;
+    assign spare_new_used = rx_afc_credit[8*c +: 8] + ~w.new_sent;
+
+    always_comb begin
+      if (going_up | link_down_pulse) begin
+        credit_ok_next = 1'b0;
+      end else if (take_new) begin
+        credit_ok_next = use_credit ? usable(spare_new_used) : usable(spare_held_used);
+      end else begin
+        credit_ok_next = use_credit ? usable(spare_new) : usable(spare_held);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        window[c] <= '0;
+      end else begin
+        window[c] <= window_next[c];
+      end
+    end
+
+    // Candidate for the frame choice, registered so that the choice cycle
+    // starts from flops. The window test counts a first transmission at
+    // once and an acknowledgement one cycle late, which is safe.
+    logic replay_next;
+    logic waiting_next;
+    logic window_open;
+
+    logic replay_idle;
+    logic replay_take;
+
+    assign replay_idle = (after_idle.replay_left != 4'd0);
+    assign replay_take = (after_take.replay_left != 4'd0);
+    assign replay_next = take[c] ? replay_take : replay_idle;
+    assign waiting_next = commit[c] | (take_new ? (w.waiting > 4'd1) : (w.waiting != 4'd0));
+    assign window_open = take_new ? (w.outstanding < 4'(REPLAY_FRAMES - 1)) : (w.outstanding < 4'(REPLAY_FRAMES));
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        replay_ready[c] <= 1'b0;
+        new_ready[c] <= 1'b0;
+      end else begin
+        replay_ready[c] <= replay_next;
+        new_ready[c] <= ~link_down_pulse & credit_ok_next & waiting_next & window_open;
+      end
+    end
+
+    // The one-hot copy is formed from the pointer registers alone. Where an
+    // AFC moves the replay to a new head, it takes the old head, and the
+    // frame choice waits a cycle for the right one.
+    logic [15:0] select_send;
+    logic [15:0] select_send_taken;
+    logic [15:0] select_replay;
+    logic [15:0] select_replay_taken;
+    logic [15:0] select_head;
+    logic [15:0] select_idle;
+    logic [15:0] select_take;
+
+    assign select_send = 16'(1) << w.send;
+    assign select_send_taken = 16'(1) << slot_add(w.send, 4'd1);
+    assign select_replay = 16'(1) << w.replay;
+    assign select_replay_taken = 16'(1) << slot_add(w.replay, 4'd1);
+    assign select_head = 16'(1) << w.head;
+    assign select_idle = ~replay_idle ? select_send
+                       : (start_now | (replaying & acknowledged[c])) ? select_head : select_replay;
+    assign select_take = ~replay_take ? (replaying ? select_send : select_send_taken)
+                       : (start_now | acknowledged[c]) ? select_head : select_replay_taken;
+
+    always_ff @(posedge clk) begin
+      if (take[c]) begin
+        next_slot[c] <= replay_take ? after_take.replay : after_take.send;
+        next_select[c] <= select_take;
+        next_seq[c] <= replay_take ? after_take.replay_seq : after_take.send_seq;
+      end else begin
+        next_slot[c] <= replay_idle ? after_idle.replay : after_idle.send;
+        next_select[c] <= select_idle;
+        next_seq[c] <= replay_idle ? after_idle.replay_seq : after_idle.send_seq;
+      end
+    end
+  end
+
+  // An AFC that moves a replay leaves next_select a cycle late
+  logic [1:0] select_late;
+
+  for (genvar c = 0; c < 2; c++) begin : g_select_late
+    assign select_late[c] = acknowledged[c] & (start_now | (window[c].replay_left != 4'd0));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_data <= 1'b0;
+    end else begin
+      hold_data <= |select_late;
+    end
+  end
+
+  // SLOT RELEASE
+  // Acknowledged slots go back to the intake, except the slot of a frame
+  // still being read, which is held until that frame ends. The release runs
+  // every other cycle over two cycles, one to measure and one to move,
+  // since a slot freed a cycle late costs nothing.
+  logic [1:0][3:0] released_to;
+  logic            release_phase;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_phase <= 1'b0;
+    end else begin
+      release_phase <= ~release_phase;
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_release
+    logic [3:0] reading_distance;
+    logic [3:0] head_distance;
+    logic [3:0] limit;
+
+    assign reading_distance = slot_distance(released_to[c], reading_slot[c]);
+    assign head_distance = slot_distance(released_to[c], window[c].head);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        limit <= 4'd0;
+      end else begin
+        limit <= (release_phase | link_down_pulse) ? 4'd0
+               : (reading[c] & (reading_distance < head_distance)) ? reading_distance : head_distance;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        released_to[c] <= 4'd0;
+        slots_released[c] <= 4'd0;
+      end else if (link_down_pulse) begin
+        released_to[c] <= window_next[c].head;
+        slots_released[c] <= 4'd0;
+      end else begin
+        released_to[c] <= slot_add(released_to[c], limit);
+        slots_released[c] <= limit;
+      end
+    end
+  end
+
+  // REPLAY TIMERS
+  logic [15:0] replay_load;
+
+  assign replay_load = (replay_timeout == 16'd0) ? 16'd1 : replay_timeout;
+
+  for (genvar c = 0; c < 2; c++) begin : g_replay_timer
+    logic [15:0] count;
+
+    assign timer_expired[c] = (window[c].outstanding != 4'd0) & (count == 16'd1);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        count <= 16'd1;
+      end else if (~link_up | (window[c].outstanding == 4'd0) | acknowledged[c] | replay_trigger) begin
+        count <= replay_load;
+      end else begin
+        count <= count - 16'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      replay_waiting <= 1'b0;
+    end else if (~link_up | |(take & replay_ready)) begin
+      replay_waiting <= 1'b0;
+    end else if (start_now) begin
+      replay_waiting <= (window_next[0].replay_left != 4'd0) | (window_next[1].replay_left != 4'd0);
+    end else if (~|replay_ready) begin
+      replay_waiting <= 1'b0;
+    end
+  end
+
+  // RETRIES
+  logic [3:0] retry_count;
+  logic [3:0] retry_limit;
+  logic [3:0] retry_next;
+
+  assign retry_limit = (replay_limit == 4'd0) ? 4'd1 : replay_limit;
+
+  always_comb begin
+    retry_next = retry_count;
+    if (|acknowledged) begin
+      retry_next = 4'd0;
+    end
+    if (start_now & (retry_next != 4'hF)) begin
+      retry_next = retry_next + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retry_count <= 4'd0;
+      replay_start <= 1'b0;
+      tx_replay_started <= 1'b0;
+      tx_replay_timeout <= 1'b0;
+      tx_fatal <= 1'b0;
+    end else begin
+      retry_count <= link_up ? retry_next : 4'd0;
+      replay_start <= start_now;
+      tx_replay_started <= replay_trigger;
+      tx_replay_timeout <= link_up & |timer_expired;
+      tx_fatal <= start_now & (retry_next == retry_limit);
+    end
+  end
+
+  assign tx_replay_active = |replay_ready;
+
+  // RECEIVER ACKNOWLEDGEMENT AND CREDIT
+  logic [3:0] threshold;
+
+  assign threshold = (afc_threshold == 4'd0) ? 4'd1
+                   : (afc_threshold > 4'd12) ? 4'd12 : afc_threshold;
+
+  logic [15:0] credit_load;
+
+  assign credit_load = (credit_timeout == 16'd0) ? 16'd1 : credit_timeout;
+
+  for (genvar c = 0; c < 2; c++) begin : g_receiver
+    logic [4:0]  last_seq;        // last sequence number accepted
+    logic [4:0]  seen_seq;        // last_seq one cycle ago, to count acceptances
+    logic [4:0]  reported_seq;
+    logic [3:0]  occupied;        // receive slots holding frames
+    logic [7:0]  credit;
+    logic        startup_due;
+    logic        duplicate_due;
+    logic        timer_due;
+    logic [15:0] timer;
+    logic [3:0]  accepted_now;
+    logic [4:0]  unreported;
+
+    assign last_seq = rx_next_seq[5*c +: 5] - 5'd1;
+    assign accepted_now = 4'(last_seq - seen_seq);
+    assign unreported = last_seq - reported_seq;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        seen_seq <= 5'd31;
+        reported_seq <= 5'd31;
+        occupied <= 4'd0;
+        credit <= 8'd0;
+        startup_due <= 1'b0;
+        duplicate_due <= 1'b0;
+        timer_due <= 1'b0;
+        timer <= 16'd1;
+      end else begin
+        // Receive slots in use, for the credit at link up
+        seen_seq <= link_restart ? 5'd31 : last_seq;
+        occupied <= occupied + (link_restart ? 4'd0 : accepted_now) - 4'(rx_slot_freed[c]);
+
+        if (going_up) begin
+          credit <= 8'(RX_SLOTS) - {4'd0, occupied};
+        end else if (rx_slot_freed[c]) begin
+          credit <= credit + 8'd1;
+        end
+
+        if (going_up) begin
+          startup_due <= 1'b1;
+          reported_seq <= 5'd31;
+        end else if (afc_taken[c]) begin
+          startup_due <= 1'b0;
+          reported_seq <= last_seq;
+        end
+
+        if (~link_up | afc_taken[c]) begin
+          duplicate_due <= 1'b0;
+        end else if (rx_frame_duplicate[c]) begin
+          duplicate_due <= 1'b1;
+        end
+
+        if (~link_up | afc_taken[c]) begin
+          timer <= credit_load;
+          timer_due <= 1'b0;
+        end else if (timer == 16'd1) begin
+          timer_due <= 1'b1;
+        end else begin
+          timer <= timer - 16'd1;
+        end
+      end
+    end
+
+    // The request is registered, so it drops for one cycle after an AFC is
+    // taken and then follows the conditions again.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        afc_pending[c] <= 1'b0;
+      end else begin
+        afc_pending[c] <= link_up & ~afc_taken[c]
+                        & (startup_due | duplicate_due | timer_due
+                           | (({1'b0, unreported} >= {2'b00, threshold}) & ~unreported[4]));
+      end
+    end
+
+    assign afc_seq[c] = startup_due ? 5'd31 : last_seq;
+    assign afc_credit[c] = credit;
+    assign afc_crc[c] = crc16_symbol(crc16_symbol(CRC_INIT, {KIND_AFC, 1'(c), 6'd0, afc_seq[c]}),
+                                     {8'd0, credit});
+  end
+
+  // NAC REQUEST
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      nac_pending <= 1'b0;
+    end else if (~link_up | nac_taken) begin
+      nac_pending <= 1'b0;
+    end else if (rx_nac_request) begin
+      nac_pending <= 1'b1;
+    end
+  end
+
+  // EVENTS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tx_frame_sent <= 2'b00;
+      tx_nac_sent <= 1'b0;
+    end else begin
+      tx_frame_sent <= take & ~replay_ready;
+      tx_nac_sent <= nac_taken;
+    end
+  end
+
+endmodule

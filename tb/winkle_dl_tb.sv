@@ -1,0 +1,2259 @@
+// Self-checking testbench of winkle_dl against a peer link model.
+module winkle_dl_tb;
+  import winkle_dl_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  real  period_ns = 0.888889;
+  logic dl_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic fab_clk = 1'b0;
+  logic dl_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic fab_rst_n = 1'b0;
+
+  // PHY ADAPTER
+  logic                 pa_tx_valid;
+  logic [LINK_BITS-1:0] pa_tx_symbols;
+  logic                 pa_rx_valid;
+  logic [LINK_BITS-1:0] pa_rx_symbols;
+
+  // NETWORK LAYER
+  logic         nl_tx_valid;
+  logic         nl_tx_ready;
+  logic [127:0] nl_tx_data;
+  logic         nl_tx_sof;
+  logic         nl_tx_eof;
+  logic         nl_tx_class;
+  logic [2:0]   nl_tx_last;
+  logic [1:0]   nl_tx_full;
+  logic         nl_rx_valid;
+  logic         nl_rx_ready;
+  logic [127:0] nl_rx_data;
+  logic         nl_rx_sof;
+  logic         nl_rx_eof;
+  logic         nl_rx_class;
+  logic [2:0]   nl_rx_last;
+  logic         nl_rx_bad;
+
+  // AXI4-LITE AND INTERRUPTS
+  logic        axi_awvalid;
+  logic        axi_awready;
+  logic [11:0] axi_awaddr;
+  logic [2:0]  axi_awprot;
+  logic        axi_wvalid;
+  logic        axi_wready;
+  logic [31:0] axi_wdata;
+  logic [3:0]  axi_wstrb;
+  logic        axi_bvalid;
+  logic        axi_bready;
+  logic [1:0]  axi_bresp;
+  logic        axi_arvalid;
+  logic        axi_arready;
+  logic [11:0] axi_araddr;
+  logic [2:0]  axi_arprot;
+  logic        axi_rvalid;
+  logic        axi_rready;
+  logic [31:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+  logic        irq_event;
+  logic        irq_fatal;
+
+  // PASS-THROUGH AND SCAN
+  logic         pt_in_valid;
+  logic [255:0] pt_in_data;
+  logic [31:0]  pt_in_side;
+  logic         pt_out_valid;
+  logic [255:0] pt_out_data;
+  logic [31:0]  pt_out_side;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [23:0]  scan_in = '0;
+  logic [23:0]  scan_out;
+
+  winkle_dl dut (.*);
+
+  tb_peer_link #(
+    .NAME ("peer")
+  ) peer (
+    .clk        (dl_clk),
+    .tx_valid   (pa_rx_valid),
+    .tx_symbols (pa_rx_symbols),
+    .rx_valid   (pa_tx_valid),
+    .rx_symbols (pa_tx_symbols)
+  );
+
+  tb_nl_source source (.clk(dl_clk), .*);
+  tb_nl_sink sink (.clk(dl_clk), .*);
+  tb_axi_master axi (.clk(cfg_clk), .*);
+  tb_pass_through_check pass_through (.clk(fab_clk), .rst_n(fab_rst_n), .*);
+
+  // RUN STATE
+  string       test = "workload";
+  int          seed = 1;
+  logic [31:0] random_state;
+  int          cycle = 0;
+  int          errors = 0;
+  int          watchdog_cycles = 20000;
+  int          next_id [2][2] = '{'{0, 0}, '{0, 0}};
+  int          nac_worst = -1000;
+  int          afc_worst = -1000;
+  real         payload_gbps = -1.0;
+  int          crc_errors_sent = 0;
+  int          crc_errors_extra = 0;
+  logic [31:0] irq_required = 32'h0000_0001;
+  logic [31:0] irq_allowed = 32'h0000_0001;
+  logic        counters_exact = 1'b1;
+  logic        afc_credit_exact = 1'b1;
+
+  function automatic void phase(input string what);
+    $display("cycle %0d: %s", cycle, what);
+  endfunction
+
+  function automatic void error(input string what);
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR cycle %0d: %s", cycle, what);
+    end
+  endfunction
+
+  logic [2:0] failing = 3'b000;
+
+  function automatic void report_once(input int check, input logic failed, input string what);
+    if (failed && !failing[check]) begin
+      error(what);
+    end
+    failing[check] = failed;
+  endfunction
+
+  // CLOCK GENERATION
+  // cfg_clk toggles on every dl_clk rising edge, so it rises on every second one.
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      dl_clk = 1'b1;
+      cfg_clk = ~cfg_clk;
+      #(period_ns / 2.0);
+      dl_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      #0.5;
+      fab_clk = ~fab_clk;
+    end
+  end
+
+  always @(posedge dl_clk) begin
+    cycle++;
+    if (cycle > watchdog_cycles) begin
+      error($sformatf("watchdog: test %s still running after %0d cycles", test, watchdog_cycles));
+      finish_run();
+    end
+  end
+
+  // RESET MODELS
+  // Registers see a reset one edge after the two-flop synchronizer, and
+  // registered outputs show it one edge later.
+  logic [1:0] dl_sync = 2'b00;
+  logic       dl_flops_reset = 1'b1;
+  logic       dl_outputs_reset = 1'b1;
+  logic       dl_checking = 1'b0;
+  int         dl_release_cycle = 0;
+  logic [1:0] cfg_sync = 2'b00;
+  logic       cfg_flops_reset = 1'b1;
+  logic       cfg_outputs_reset = 1'b1;
+  logic       cfg_checking = 1'b0;
+
+  always @(posedge dl_clk) begin
+    logic was_reset;
+    was_reset = dl_outputs_reset;
+    dl_outputs_reset = dl_flops_reset;
+    dl_flops_reset = !dl_sync[1];
+    dl_sync = {dl_sync[0], dl_rst_n};
+    if (was_reset && !dl_outputs_reset) begin
+      dl_checking = 1'b1;
+      dl_release_cycle = cycle;
+    end
+    // Each check reports the first cycle of a run of failing cycles.
+    if (dl_checking) begin
+      report_once(0, dl_outputs_reset && (pa_tx_valid || nl_tx_ready || nl_rx_valid),
+                  "pa_tx_valid, nl_tx_ready or nl_rx_valid is high while the link domain is in reset");
+      report_once(1, !dl_outputs_reset && pa_tx_valid !== 1'b1, "pa_tx_valid is low outside a link reset");
+      if (was_reset && !dl_outputs_reset && nl_tx_ready !== 1'b1) begin
+        error("nl_tx_ready is not high at the fourth edge after dl_rst_n rises");
+      end
+    end
+  end
+
+  always @(posedge cfg_clk) begin
+    logic was_reset;
+    was_reset = cfg_outputs_reset;
+    cfg_outputs_reset = cfg_flops_reset;
+    cfg_flops_reset = !cfg_sync[1];
+    cfg_sync = {cfg_sync[0], cfg_rst_n};
+    if (was_reset && !cfg_outputs_reset) begin
+      cfg_checking = 1'b1;
+    end
+    if (cfg_checking) begin
+      report_once(2, cfg_outputs_reset && (irq_event || irq_fatal),
+                  "irq_event or irq_fatal is high while the configuration domain is in reset");
+    end
+  end
+
+  // Flags for the next edge are set at the falling edge, so that no unit reads them in a race.
+  always @(negedge dl_clk) begin
+    if (dl_flops_reset && !source.in_reset && dl_checking) begin
+      peer.mark_lossy();
+      sink.forget();
+      sink.link_reset();
+      source.restart();
+    end
+    source.in_reset = dl_flops_reset;
+    sink.in_reset = dl_flops_reset;
+    sink.checking = dl_checking;
+    peer.listen = dl_checking;
+  end
+
+  always @(negedge cfg_clk) begin
+    axi.in_reset = cfg_flops_reset;
+    axi.checking = cfg_checking;
+  end
+
+
+  // SCOREBOARD FEED
+  int link_downs_seen = 0;
+
+  always @(posedge dl_clk) begin
+    while (source.taken_log.size() > 0) begin
+      peer.expect_frame(source.taken_log.pop_front());
+    end
+    while (peer.taken_log.size() > 0) begin
+      sink.expect_frame(peer.taken_log.pop_front());
+    end
+    while (peer.acked_log.size() > 0) begin
+      sink.acknowledge(peer.acked_log.pop_front());
+    end
+    // Either end going down may drop the frames in flight.
+    if (peer.link_downs + peer.block_downs != link_downs_seen) begin
+      link_downs_seen = peer.link_downs + peer.block_downs;
+      peer.mark_lossy();
+      sink.mark_lossy();
+    end
+  end
+
+  // FRAMES
+  function automatic frame_t make_frame(input logic stream, input logic cls, input int length);
+    frame_t frame;
+    frame.stream = stream;
+    frame.cls = cls;
+    frame.id = 22'(next_id[stream][cls]);
+    frame.len = 8'(length);
+    next_id[stream][cls]++;
+    return frame;
+  endfunction
+
+  // Frames that enter the block on nl_tx and leave on pa_tx.
+  function automatic void block_frame(input logic cls, input int length);
+    source.send_frame(make_frame(1'b0, cls, length));
+  endfunction
+
+  // Frames that the peer sends into pa_rx.
+  function automatic void peer_frame(input logic cls, input int length);
+    peer.send_frame(make_frame(1'b1, cls, length));
+  endfunction
+
+  function automatic int peer_waiting(input logic cls);
+    int count;
+    count = 0;
+    foreach (peer.expect_q[cls][i]) begin
+      count += !peer.expect_q[cls][i].lossy;
+    end
+    return count;
+  endfunction
+
+  // TRAFFIC
+  logic       traffic_on = 1'b0;
+  logic [1:0] traffic_block = 2'b11;
+  logic [1:0] traffic_peer = 2'b11;
+  int         traffic_length_min = PAYLOAD_MAX;
+  int         traffic_length_max = PAYLOAD_MAX;
+  int         traffic_depth = 3;
+  int         traffic_percent = 100;
+
+  // The peer sends new TC1 frames before new TC0 frames, so its classes are fed in turn.
+  logic peer_class = 1'b0;
+
+  always @(negedge dl_clk) begin
+    if (traffic_on) begin
+      for (int c = 0; c < 2; c++) begin
+        if (traffic_block[c] && source.queued(c[0]) < traffic_depth && random_percent(random_state, traffic_percent)) begin
+          block_frame(c[0], random_range(random_state, traffic_length_min, traffic_length_max));
+        end
+      end
+      if (traffic_peer != 2'b00 && peer.source_q[0].size() + peer.source_q[1].size() < traffic_depth
+          && random_percent(random_state, traffic_percent)) begin
+        peer_class = traffic_peer == 2'b11 ? !peer_class : traffic_peer[1];
+        peer_frame(peer_class, random_range(random_state, traffic_length_min, traffic_length_max));
+      end
+    end
+  end
+
+  // WAITS
+  task automatic wait_cycles(input int count);
+    repeat (count) begin
+      @(negedge dl_clk);
+    end
+  endtask
+
+  // Waits for the link to come up after link_ups_before earlier link-ups seen by the peer.
+  task automatic wait_link_up(input int link_ups_before);
+    int start;
+    start = cycle;
+    while (!(peer.link_ups > link_ups_before && peer.link_up && peer.frames_since_up >= 2) && cycle - start < 3000) begin
+      @(negedge dl_clk);
+    end
+    if (peer.link_ups <= link_ups_before || !peer.link_up) begin
+      error("the link did not come up: no two cycles of INIT with bit 0 set seen on pa_tx after the peer sent its own");
+    end else if (peer.frames_since_up < 2) begin
+      error("no AFC of each class seen on pa_tx after the link went up");
+    end
+  endtask
+
+  function automatic logic drained();
+    return source.idle() && peer.idle() && sink.waiting(1'b0) == 0 && sink.waiting(1'b1) == 0
+           && peer_waiting(1'b0) == 0 && peer_waiting(1'b1) == 0 && !source.nl_tx_valid;
+  endfunction
+
+  task automatic wait_drained(input int limit, input string where);
+    int start;
+    start = cycle;
+    while (!drained() && cycle - start < limit) begin
+      @(negedge dl_clk);
+    end
+    if (!drained()) begin
+      error($sformatf("%s: traffic did not drain in %0d cycles: nl_tx queued %0d/%0d, peer unacked %0d/%0d, to peer %0d/%0d, to nl_rx %0d/%0d",
+                      where, limit, source.queued(1'b0), source.queued(1'b1), peer.unacked_q[0].size(),
+                      peer.unacked_q[1].size(), peer_waiting(1'b0), peer_waiting(1'b1), sink.waiting(1'b0),
+                      sink.waiting(1'b1)));
+      $display("  nl_tx_valid %b nl_tx_ready %b nl_tx_full %b, frames taken %0d/%0d", nl_tx_valid, nl_tx_ready, nl_tx_full,
+               source.taken[0], source.taken[1]);
+    end
+  endtask
+
+  // REGISTERS
+  function automatic logic mapped(input logic [11:0] address);
+    return {address[11:2], 2'b00} inside {REG_ID, REG_CONTROL, REG_STATUS, REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_REPLAY_TIMEOUT,
+                           REG_CREDIT_TIMEOUT, REG_AFC_THRESHOLD, REG_REPLAY_LIMIT, REG_TX_FRAMES_TC0,
+                           REG_TX_FRAMES_TC1, REG_RX_FRAMES_TC0, REG_RX_FRAMES_TC1, REG_NAC_RECEIVED,
+                           REG_NAC_SENT, REG_CRC_ERRORS, REG_REPLAYS};
+  endfunction
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
+    logic [1:0] response;
+    axi.write(address, value, 4'hF, random_range(random_state, 0, 2), response);
+    if (response != (mapped(address) ? RESP_OKAY : RESP_SLVERR)) begin
+      error($sformatf("write of %03h answered %0d", address, response));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+    logic [1:0] response;
+    axi.read(address, value, response);
+    if (response != (mapped(address) ? RESP_OKAY : RESP_SLVERR)) begin
+      error($sformatf("read of %03h answered %0d", address, response));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected) begin
+      error($sformatf("register %03h (%s) reads %08h, %08h expected", address, what, value, expected));
+    end
+  endtask
+
+  task automatic irq_clear();
+    reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+  endtask
+
+  // START AND END OF A RUN
+  task automatic start_run();
+    fab_rst_n = 1'b0;
+    wait_cycles(20);
+    dl_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    @(negedge fab_clk);
+    fab_rst_n = 1'b1;
+    wait_link_up(0);
+  endtask
+
+  // Registers, counters and the last AFCs are checked once the link is quiet.
+  task automatic check_quiet_link();
+    logic [31:0] value;
+    logic [31:0] counts [8];
+    logic [11:0] counters [8];
+    counters = '{REG_TX_FRAMES_TC0, REG_TX_FRAMES_TC1, REG_RX_FRAMES_TC0, REG_RX_FRAMES_TC1, REG_NAC_RECEIVED,
+                 REG_NAC_SENT, REG_CRC_ERRORS, REG_REPLAYS};
+    wait_cycles(300);
+    for (int i = 0; i < 8; i++) begin
+      reg_read(counters[i], counts[i]);
+    end
+    if (counters_exact) begin
+      for (int c = 0; c < 2; c++) begin
+        if (counts[c] != 32'(peer.accepted[c])) begin
+          error($sformatf("TX_FRAMES_TC%0d is %0d, but the peer accepted %0d new frames", c, counts[c], peer.accepted[c]));
+        end
+        if (counts[2 + c] != 32'(sink.delivered[c])) begin
+          error($sformatf("RX_FRAMES_TC%0d is %0d, but nl_rx delivered %0d frames", c, counts[2 + c], sink.delivered[c]));
+        end
+      end
+      if (counts[4] != 32'(peer.nacs_sent)) begin
+        error($sformatf("NAC_RECEIVED is %0d, but the peer sent %0d NACs", counts[4], peer.nacs_sent));
+      end
+      if (counts[5] != 32'(peer.nacs_received)) begin
+        error($sformatf("NAC_SENT is %0d, but the peer received %0d NACs", counts[5], peer.nacs_received));
+      end
+      if (counts[6] < 32'(crc_errors_sent) || counts[6] > 32'(crc_errors_sent + crc_errors_extra)) begin
+        error($sformatf("CRC_ERRORS is %0d, but %0d to %0d frames with a bad CRC were sent", counts[6], crc_errors_sent,
+                        crc_errors_sent + crc_errors_extra));
+      end
+      if (counts[7] < counts[4]) begin
+        error($sformatf("REPLAYS is %0d, below NAC_RECEIVED %0d", counts[7], counts[4]));
+      end
+    end
+    reg_expect(REG_STATUS, 32'h0000_0001, "STATUS with the link up and quiet");
+    reg_read(REG_IRQ_STATUS, value);
+    if ((value & irq_required) != irq_required || (value & ~irq_allowed) != 0) begin
+      error($sformatf("IRQ_STATUS is %08h, bits %08h must be set and only %08h may be", value, irq_required, irq_allowed));
+    end
+
+    // The credit timer repeats the AFCs, so the latest ones carry the final state.
+    if (afc_credit_exact && peer.link_ups == 1) begin
+      for (int c = 0; c < 2; c++) begin
+        check_last_afc(c[0]);
+      end
+    end
+  endtask
+
+  function automatic void check_last_afc(input logic cls);
+    logic [7:0] credit;
+    logic [4:0] seq;
+    logic       found;
+    found = 1'b0;
+    for (int i = peer.received_control_log.size() - 1; i >= 0 && !found; i--) begin
+      if (!peer.received_control_log[i].nac && peer.received_control_log[i].cls == cls) begin
+        found = 1'b1;
+        credit = peer.received_control_log[i].credit;
+        seq = peer.received_control_log[i].seq;
+      end
+    end
+    if (!found) begin
+      error($sformatf("no AFC of TC%0d seen", cls));
+    end else begin
+      if (credit != 8'(RX_SLOTS + sink.delivered[cls])) begin
+        error($sformatf("last AFC of TC%0d carries credit %0d, but 14 plus %0d frames delivered on nl_rx is %0d",
+                        cls, credit, sink.delivered[cls], 8'(RX_SLOTS + sink.delivered[cls])));
+      end
+      if (seq != peer.tx_next_seq[cls] - 5'd1) begin
+        error($sformatf("last AFC of TC%0d acknowledges frame %0d, but frame %0d was the last sent", cls, seq,
+                        peer.tx_next_seq[cls] - 5'd1));
+      end
+    end
+  endfunction
+
+  // The latest AFC of a class must carry the given credit.
+  function automatic void check_credit(input logic cls, input int credit, input string where);
+    for (int i = peer.received_control_log.size() - 1; i >= 0; i--) begin
+      if (!peer.received_control_log[i].nac && peer.received_control_log[i].cls == cls) begin
+        if (peer.received_control_log[i].credit != 8'(credit)) begin
+          error($sformatf("%s: last AFC of TC%0d carries credit %0d, %0d expected", where, cls,
+                          peer.received_control_log[i].credit, credit));
+        end
+        return;
+      end
+    end
+    error($sformatf("%s: no AFC of TC%0d seen", where, cls));
+  endfunction
+
+  task automatic finish_run();
+    int total;
+    if (nac_worst > -1000) begin
+      $display("FIGURE nac_replay_cycles %0d", nac_worst);
+      if (nac_worst > 12) begin
+        error($sformatf("NAC to first replayed SOF took %0d cycles, limit 12", nac_worst));
+      end
+    end
+    if (afc_worst > -1000) begin
+      $display("FIGURE afc_credit_cycles %0d", afc_worst);
+      if (afc_worst > 6) begin
+        error($sformatf("AFC to usable credit took %0d cycles, limit 6", afc_worst));
+      end
+    end
+    if (payload_gbps >= 0.0) begin
+      $display("FIGURE payload_gbps %0.2f", payload_gbps);
+      if (payload_gbps < 137.0) begin
+        error($sformatf("payload rate %0.2f Gb/s, limit 137.0", payload_gbps));
+      end
+    end
+    total = errors + peer.errors + source.errors + sink.errors + axi.errors + pass_through.errors;
+    $display("run %s: %0d cycles, frames to the peer %0d/%0d, from the peer %0d/%0d, lost at link restarts %0d, NACs %0d/%0d, cut frames %0d, pass-through words %0d, errors %0d",
+             test, cycle, peer.accepted[0], peer.accepted[1], sink.delivered[0], sink.delivered[1],
+             peer.lost_frames + sink.lost_frames, peer.nacs_received, peer.nacs_sent, peer.closures, pass_through.words,
+             total);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // RUNS
+  // WORKLOAD
+  // Frames of 144 symbols in both classes and both directions at full rate.
+  task automatic run_workload();
+    longint payload_start;
+    longint received_start;
+    int     cycle_start;
+    watchdog_cycles = 30000;
+    start_run();
+    traffic_on = 1'b1;
+    wait_cycles(1000);
+    payload_start = peer.accepted_payload;
+    received_start = sink.delivered_payload;
+    cycle_start = cycle;
+    wait_cycles(8000);
+    payload_gbps = real'(peer.accepted_payload - payload_start) * 16.0 / (real'(cycle - cycle_start) * period_ns);
+    $display("payload from pa_rx to nl_rx: %0.2f Gb/s",
+             real'(sink.delivered_payload - received_start) * 16.0 / (real'(cycle - cycle_start) * period_ns));
+    traffic_on = 1'b0;
+    wait_drained(3000, "workload");
+    check_quiet_link();
+  endtask
+
+  // A new CREDIT_TIMEOUT applies from the next start of the timer, and an AFC sent for
+  // AFC_THRESHOLD restarts it.
+  task automatic restart_credit_timers();
+    repeat (2) begin
+      peer_frame(1'b0, 4);
+      peer_frame(1'b1, 4);
+    end
+    wait_cycles(100);
+  endtask
+
+  // NAC
+  localparam int NAC_TC0 = 0;
+  localparam int NAC_PREEMPT = 1;
+  localparam int NAC_TC1 = 2;
+  localparam int NAC_WITH_AFC = 3;
+  localparam int NAC_IDLE = 4;
+  localparam int NAC_BUSY = 5;
+
+  // What the block owes when the NAC arrives.
+  localparam int OWES_NOTHING = 0;
+  localparam int OWES_AFCS = 1;
+  localparam int OWES_NAC_AND_AFCS = 2;
+
+  int nac_both_cut = 0;
+
+  function automatic int position(input int at_cycle, input logic [2:0] lane);
+    return 8 * at_cycle + int'(lane);
+  endfunction
+
+  function automatic int last_nac_cycle();
+    for (int i = peer.sent_control_log.size() - 1; i >= 0; i--) begin
+      if (peer.sent_control_log[i].nac) begin
+        return peer.sent_control_log[i].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Frames seen on pa_tx, as a trace for a failed case.
+  function automatic void show_frames(input int from_cycle);
+    string outcome [6] = '{"accepted", "duplicate", "cut", "bad CRC", "out of sequence", "discarded"};
+    foreach (peer.frame_log[i]) begin
+      if (peer.frame_log[i].end_cycle >= from_cycle) begin
+        $display("  TC%0d frame %0d, %0d symbols, SOF cycle %0d lane %0d, CRC cycle %0d lane %0d, %s%s", peer.frame_log[i].cls,
+                 peer.frame_log[i].seq, peer.frame_log[i].len, peer.frame_log[i].sof_cycle, peer.frame_log[i].sof_lane,
+                 peer.frame_log[i].end_cycle, peer.frame_log[i].end_lane, outcome[peer.frame_log[i].outcome],
+                 peer.frame_log[i].preempting ? ", inside TC0" : "");
+      end
+    end
+    foreach (peer.received_control_log[i]) begin
+      if (peer.received_control_log[i].cycle >= from_cycle) begin
+        $display("  %s ends in cycle %0d lane %0d", peer.received_control_log[i].nac ? "NAC"
+                 : $sformatf("AFC TC%0d", peer.received_control_log[i].cls), peer.received_control_log[i].cycle,
+                 peer.received_control_log[i].lane);
+      end
+    end
+  endfunction
+
+  // Judges the frames on pa_tx after a NAC in cycle nac_cycle.
+  function automatic void check_replay(input string where, input int nac_cycle, input logic replay_class,
+                                       input logic [4:0] replay_seq, input logic expect_cut, input logic owed_after);
+    int first;
+    int latency;
+    int replay_sof;
+    int replay_end;
+    int cut_tc0;
+    int cut_tc1;
+    int control_end;
+    first = -1;
+    for (int i = 0; i < peer.frame_log.size() && first < 0; i++) begin
+      if (peer.frame_log[i].sof_cycle > nac_cycle && peer.frame_log[i].outcome != OUTCOME_CLOSURE) begin
+        first = i;
+      end
+    end
+    if (first < 0) begin
+      error($sformatf("%s: no replayed frame on pa_tx after the NAC in cycle %0d", where, nac_cycle));
+      show_frames(nac_cycle - 40);
+      return;
+    end
+    latency = peer.frame_log[first].sof_cycle - nac_cycle;
+    nac_worst = latency > nac_worst ? latency : nac_worst;
+    if (latency > 12) begin
+      error($sformatf("%s: NAC in cycle %0d, first replayed SOF on pa_tx in cycle %0d, %0d cycles, limit 12", where,
+                      nac_cycle, peer.frame_log[first].sof_cycle, latency));
+      show_frames(nac_cycle - 40);
+    end
+    if (peer.frame_log[first].cls != replay_class || peer.frame_log[first].seq != replay_seq) begin
+      error($sformatf("%s: first frame after the NAC in cycle %0d is TC%0d frame %0d, TC%0d frame %0d expected (oldest unacknowledged, TC1 first)",
+                      where, nac_cycle, peer.frame_log[first].cls, peer.frame_log[first].seq, replay_class, replay_seq));
+      show_frames(nac_cycle - 40);
+    end
+
+    // CUT FRAMES BEFORE THE REPLAY
+    // A frame still open when the replay starts is cut; none may run on past the replayed SOF.
+    replay_sof = position(peer.frame_log[first].sof_cycle, peer.frame_log[first].sof_lane);
+    replay_end = position(peer.frame_log[first].end_cycle, peer.frame_log[first].end_lane);
+    for (int i = 0; i < peer.frame_log.size(); i++) begin
+      if (position(peer.frame_log[i].sof_cycle, peer.frame_log[i].sof_lane) < replay_sof
+          && position(peer.frame_log[i].end_cycle, peer.frame_log[i].end_lane) > replay_sof) begin
+        error($sformatf("%s: TC%0d frame %0d was still open when the replayed SOF was sent in cycle %0d", where,
+                        peer.frame_log[i].cls, peer.frame_log[i].seq, peer.frame_log[first].sof_cycle));
+        show_frames(nac_cycle - 40);
+      end
+    end
+    cut_tc0 = -1;
+    cut_tc1 = -1;
+    for (int i = 0; i < first; i++) begin
+      if (peer.frame_log[i].outcome == OUTCOME_CLOSURE && peer.frame_log[i].end_cycle >= nac_cycle) begin
+        if (peer.frame_log[i].cls) begin
+          cut_tc1 = position(peer.frame_log[i].end_cycle, peer.frame_log[i].end_lane);
+        end else begin
+          cut_tc0 = position(peer.frame_log[i].end_cycle, peer.frame_log[i].end_lane);
+        end
+      end
+    end
+    if (expect_cut && cut_tc0 < 0 && cut_tc1 < 0) begin
+      error($sformatf("%s: the frame open at the NAC in cycle %0d was not ended with its EOF and an inverted CRC before the replay",
+                      where, nac_cycle));
+      show_frames(nac_cycle - 40);
+    end
+    if (cut_tc0 >= 0 && cut_tc1 >= 0) begin
+      nac_both_cut++;
+      if (cut_tc0 < cut_tc1) begin
+        error($sformatf("%s: the cut TC0 frame was ended before the cut TC1 frame that preempted it", where));
+      end
+    end
+
+    // The block's own NAC and AFCs wait until the first replayed frame has been sent.
+    if (owed_after) begin
+      foreach (peer.received_control_log[i]) begin
+        control_end = position(peer.received_control_log[i].cycle, peer.received_control_log[i].lane);
+        if (peer.received_control_log[i].cycle > nac_cycle && control_end < replay_end) begin
+          error($sformatf("%s: own %s ended in cycle %0d, before the first replayed frame ended in cycle %0d", where,
+                          peer.received_control_log[i].nac ? "NAC" : "AFC", peer.received_control_log[i].cycle,
+                          peer.frame_log[first].end_cycle));
+          show_frames(nac_cycle - 40);
+        end
+      end
+    end
+  endfunction
+
+  task automatic nac_case(input int kind, input int offset, input int owes);
+    logic [4:0] first_seq [2];
+    logic       cls;
+    logic       reached;
+    int         start;
+    int         nac_cycle;
+    int         acked;
+    string      where;
+    where = $sformatf("NAC case %0d offset %0d owes %0d", kind, offset, owes);
+    peer.frame_log.delete();
+    peer.sent_control_log.delete();
+    peer.received_control_log.delete();
+    first_seq[0] = peer.rx_expected[0];
+    first_seq[1] = peer.rx_expected[1];
+    cls = kind == NAC_TC1;
+    case (kind)
+      NAC_PREEMPT: begin
+        block_frame(1'b0, PAYLOAD_MAX);
+        wait_cycles(1);
+        block_frame(1'b1, 128);
+      end
+      NAC_IDLE: begin
+        block_frame(1'b0, 40);
+        block_frame(1'b0, 40);
+      end
+      default: begin
+        repeat (3) begin
+          block_frame(cls, PAYLOAD_MAX);
+        end
+      end
+    endcase
+
+    // MOMENT OF THE NAC
+    reached = 1'b0;
+    start = cycle;
+    while (!reached && cycle - start < 400) begin
+      @(negedge dl_clk);
+      case (kind)
+        NAC_PREEMPT: reached = peer.parse_open == 2'b11;
+        NAC_IDLE: reached = peer.rx_expected[0] == first_seq[0] + 5'd2;
+        default: reached = peer.parse_open[cls] && peer.rx_expected[cls] == first_seq[cls] + 5'd1;
+      endcase
+    end
+    if (!reached) begin
+      error($sformatf("%s: %s", where, kind == NAC_PREEMPT ? "the TC1 frame did not preempt the open TC0 frame on pa_tx"
+                                                              : "the frames did not start on pa_tx"));
+    end else begin
+      wait_cycles(kind == NAC_IDLE ? 20 + offset : offset);
+      if (kind == NAC_WITH_AFC) begin
+        peer.burst_afc(1'b0);
+        peer.burst_nac();
+      end else if (owes != OWES_NOTHING) begin
+        // Short frames of each class just ahead of the NAC leave the block with AFCs to send,
+        // and a frame with a bad CRC with a NAC as well.
+        peer_frame(1'b0, 1);
+        peer.burst_frame(1'b0);
+        peer_frame(1'b1, 1);
+        peer.burst_frame(1'b1);
+        if (owes == OWES_NAC_AND_AFCS) begin
+          peer_frame(1'b0, 1);
+          peer.burst_frame(1'b0, 1'b1);
+          crc_errors_sent++;
+        end
+        peer.burst_nac();
+      end else begin
+        peer.force_nac();
+      end
+      start = cycle;
+      while (last_nac_cycle() < 0 && cycle - start < 20) begin
+        @(negedge dl_clk);
+      end
+      nac_cycle = last_nac_cycle();
+      wait_cycles(60);
+      acked = kind == NAC_WITH_AFC;
+      check_replay(where, nac_cycle, kind == NAC_PREEMPT || cls, first_seq[kind == NAC_PREEMPT || cls] + 5'(acked),
+                   kind inside {NAC_TC0, NAC_TC1, NAC_WITH_AFC, NAC_BUSY},
+                   owes != OWES_NOTHING && kind inside {NAC_TC0, NAC_TC1, NAC_PREEMPT});
+    end
+
+    traffic_on = 1'b0;
+    wait_drained(2000, where);
+    peer.force_afc(1'b0);
+    peer.force_afc(1'b1);
+    wait_cycles(40);
+  endtask
+
+  // An AFC acknowledges the frame being replayed while the intake waits for a slot.
+  task automatic nac_ack_during_replay();
+    logic [4:0] first_seq;
+    int         start;
+    first_seq = peer.rx_expected[0];
+    peer.frame_log.delete();
+    repeat (REPLAY_FRAMES + 4) begin
+      block_frame(1'b0, PAYLOAD_MAX);
+    end
+    start = cycle;
+    while (peer.rx_expected[0] != first_seq + 5'(REPLAY_FRAMES) && cycle - start < 1000) begin
+      @(negedge dl_clk);
+    end
+    wait_cycles(20);
+    peer.force_nac();
+    start = cycle;
+    while (!(peer.parse_open[0] && peer.frame_log.size() > 0 && peer.parse_sof_cycle[0] > peer.frame_log[$].end_cycle)
+           && cycle - start < 100) begin
+      @(negedge dl_clk);
+    end
+    peer.burst_afc(1'b0);
+    wait_drained(4000, "AFC during a replay with the intake waiting");
+    peer.force_afc(1'b0);
+    wait_cycles(40);
+  endtask
+
+  task automatic run_nac();
+    watchdog_cycles = 50000;
+    start_run();
+    reg_write(REG_CREDIT_TIMEOUT, 32'h0000_FFFF);
+    reg_write(REG_AFC_THRESHOLD, 32'd1);
+    peer.afc_threshold = 12;
+    peer.credit_timeout = 1 << 30;
+    for (int offset = 1; offset <= 16; offset += 5) begin
+      nac_case(NAC_TC0, offset, OWES_NOTHING);
+    end
+    for (int offset = 0; offset <= 6; offset++) begin
+      nac_case(NAC_PREEMPT, offset, OWES_NOTHING);
+    end
+    nac_case(NAC_TC1, 3, OWES_NOTHING);
+    nac_case(NAC_TC1, 12, OWES_NOTHING);
+    nac_case(NAC_WITH_AFC, 2, OWES_NOTHING);
+    nac_case(NAC_WITH_AFC, 9, OWES_NOTHING);
+    nac_case(NAC_IDLE, 0, OWES_NOTHING);
+
+    // THE BLOCK OWES A NAC OR AFCS
+    phase("NAC with own NAC and AFCs waiting");
+    nac_case(NAC_TC0, 4, OWES_AFCS);
+    nac_case(NAC_TC1, 4, OWES_AFCS);
+    nac_case(NAC_IDLE, 0, OWES_AFCS);
+    for (int offset = 0; offset <= 2; offset++) begin
+      nac_case(NAC_PREEMPT, offset, OWES_NAC_AND_AFCS);
+    end
+
+    // SHORT PEER FRAMES IN EVERY CYCLE
+    phase("NAC among short peer frames");
+    traffic_block = 2'b00;
+    traffic_peer = 2'b11;
+    traffic_length_min = 1;
+    traffic_length_max = 1;
+    traffic_on = 1'b1;
+    wait_cycles(100);
+    nac_case(NAC_TC0, 5, OWES_NOTHING);
+    traffic_on = 1'b1;
+    wait_cycles(50);
+    nac_case(NAC_BUSY, 9, OWES_NOTHING);
+    traffic_block = 2'b11;
+    traffic_length_min = PAYLOAD_MAX;
+    traffic_length_max = PAYLOAD_MAX;
+
+    // ACKNOWLEDGEMENT DURING A REPLAY
+    phase("AFC for the frame being replayed, with the intake waiting");
+    nac_ack_during_replay();
+    if (nac_both_cut == 0) begin
+      error("no NAC arrived while a TC1 frame preempting a TC0 frame was open, so cutting both was not seen");
+    end
+
+    peer.afc_threshold = 2;
+    peer.credit_timeout = 64;
+    reg_write(REG_CREDIT_TIMEOUT, 32'd64);
+    reg_write(REG_AFC_THRESHOLD, 32'd2);
+    restart_credit_timers();
+    wait_drained(3000, "nac");
+    irq_required = 32'h0000_0005;
+    irq_allowed = 32'h0000_002D;
+    check_quiet_link();
+  endtask
+
+  // AFC
+  localparam int AFC_PLAIN = 0;
+  localparam int AFC_LANES = 1;
+  localparam int AFC_SPAN = 2;
+
+  function automatic int afc_end_cycle(input logic cls);
+    for (int i = peer.sent_control_log.size() - 1; i >= 0; i--) begin
+      if (!peer.sent_control_log[i].nac && peer.sent_control_log[i].cls == cls) begin
+        return peer.sent_control_log[i].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int new_frame_record(input logic cls, input int after);
+    for (int i = 0; i < peer.frame_log.size(); i++) begin
+      if (peer.frame_log[i].cls == cls && peer.frame_log[i].sof_cycle > after
+          && peer.frame_log[i].outcome == OUTCOME_ACCEPTED) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Frames of the classes in waiting wait for credit; AFCs of the classes in afcs return it.
+  task automatic afc_case(input logic [1:0] waiting, input logic [1:0] afcs, input int pattern);
+    int    cycle0;
+    int    start;
+    int    record [2];
+    int    latency;
+    logic  done;
+    string where;
+    where = $sformatf("AFC case waiting %b, AFCs %b, pattern %0d", waiting, afcs, pattern);
+    peer.frame_log.delete();
+    peer.sent_control_log.delete();
+    for (int c = 0; c < 2; c++) begin
+      if (waiting[c]) begin
+        block_frame(c[0], 8);
+      end
+    end
+    wait_cycles(60);
+    if (peer.frame_log.size() != 0) begin
+      error($sformatf("%s: a data frame was sent on pa_tx with no credit", where));
+    end
+
+    for (int c = 0; c < 2; c++) begin
+      if (waiting[c]) begin
+        peer.release_one(c[0]);
+      end
+    end
+    case (pattern)
+      AFC_LANES: begin
+        // Data CRC in lane 0, AFC TC1 in lanes 1-3, AFC TC0 in lanes 4-6, SOF in lane 7.
+        peer_frame(1'b0, 6);
+        peer.burst_frame(1'b0);
+        peer.burst_afc(1'b1);
+        peer.burst_afc(1'b0);
+        peer_frame(waiting[0], 20);
+        peer.burst_frame(waiting[0]);
+      end
+      AFC_SPAN: begin
+        repeat (6) begin
+          peer.burst_symbol(IDLE_SYMBOL, 0);
+        end
+        peer.burst_afc(1'b0);
+      end
+      default: begin
+        for (int c = 1; c >= 0; c--) begin
+          if (afcs[c]) begin
+            peer.burst_afc(c[0]);
+          end
+        end
+      end
+    endcase
+
+    start = cycle;
+    done = 1'b0;
+    while (!done && cycle - start < 60) begin
+      @(negedge dl_clk);
+      done = (!afcs[0] || afc_end_cycle(1'b0) >= 0) && (!afcs[1] || afc_end_cycle(1'b1) >= 0);
+    end
+    if (!done) begin
+      error($sformatf("%s: the peer did not send its AFCs", where));
+      return;
+    end
+    cycle0 = afcs[0] ? afc_end_cycle(1'b0) : afc_end_cycle(1'b1);
+    if (afcs == 2'b11 && afc_end_cycle(1'b0) != afc_end_cycle(1'b1)) begin
+      error($sformatf("%s: bench fault, the two AFCs are not in one cycle", where));
+    end
+
+    start = cycle;
+    done = 1'b0;
+    while (!done && cycle - start < 60) begin
+      @(negedge dl_clk);
+      done = (!waiting[0] || new_frame_record(1'b0, cycle0) >= 0) && (!waiting[1] || new_frame_record(1'b1, cycle0) >= 0);
+    end
+    if (!done) begin
+      error($sformatf("%s: the frame waiting for credit was not sent after the AFC in cycle %0d", where, cycle0));
+      return;
+    end
+    record[0] = new_frame_record(1'b0, cycle0);
+    record[1] = new_frame_record(1'b1, cycle0);
+    latency = peer.frame_log[record[waiting[1]]].sof_cycle - cycle0 - 5;
+    afc_worst = latency > afc_worst ? latency : afc_worst;
+    if (latency > 6) begin
+      error($sformatf("%s: AFC in cycle %0d, SOF of the waiting TC%0d frame in cycle %0d, credit latency %0d, limit 6",
+                      where, cycle0, waiting[1], peer.frame_log[record[waiting[1]]].sof_cycle, latency));
+    end
+    if (waiting == 2'b11 && peer.frame_log[record[0]].sof_cycle > peer.frame_log[record[1]].end_cycle + 1) begin
+      error($sformatf("%s: TC0 frame waited until cycle %0d, not sent right after the TC1 frame that ended in cycle %0d",
+                      where, peer.frame_log[record[0]].sof_cycle, peer.frame_log[record[1]].end_cycle));
+    end
+    wait_cycles(60);
+  endtask
+
+  // The peer gives TC0 credits of 14, 16 and then 15, which is stale.
+  task automatic afc_stale_credit();
+    int   credits [3] = '{14, 16, 15};
+    int   sent [3] = '{REPLAY_FRAMES, 16, 16};
+    int   start;
+    logic done;
+    repeat (20) begin
+      block_frame(1'b0, 8);
+    end
+    wait_cycles(60);
+    if (peer.accepted[0] != 0) begin
+      error("TC0 frames were sent before any credit was given");
+    end
+    for (int i = 0; i < 3; i++) begin
+      peer.burst_afc(1'b0, credits[i]);
+      start = cycle;
+      done = 1'b0;
+      while (!done && cycle - start < 300) begin
+        @(negedge dl_clk);
+        done = peer.accepted[0] == sent[i];
+      end
+      wait_cycles(100);
+    end
+    if (peer.accepted[0] != 16) begin
+      error($sformatf("%0d TC0 frames sent with credits of 14, 16 and then 15, exactly 16 expected", peer.accepted[0]));
+    end
+    peer.afc_enable = 1'b1;
+    wait_drained(2000, "stale credit");
+  endtask
+
+  task automatic run_afc();
+    logic filled;
+    watchdog_cycles = 20000;
+
+    // STALE CREDIT
+    // No AFC of the peer's own, so that the block holds only the credit given here.
+    peer.afc_enable = 1'b0;
+    start_run();
+    phase("stale AFC credit");
+    afc_stale_credit();
+
+    // LATENCY
+    phase("AFC latency");
+
+    // The transmitter stays idle: no AFCs of the block's own, and every credit used.
+    reg_write(REG_CREDIT_TIMEOUT, 32'h0000_FFFF);
+    reg_write(REG_AFC_THRESHOLD, 32'd12);
+    peer.deliver_stall = 2'b11;
+    peer.credit_timeout = 1 << 30;
+    peer.replay_timeout = 1 << 30;
+    peer.afc_threshold = 1;
+    repeat (RX_SLOTS) begin
+      block_frame(1'b0, 8);
+      block_frame(1'b1, 8);
+    end
+    filled = 1'b0;
+    for (int i = 0; i < 2000 && !filled; i++) begin
+      @(negedge dl_clk);
+      filled = peer.rx_used[0] == RX_SLOTS && peer.rx_used[1] == RX_SLOTS;
+    end
+    if (!filled) begin
+      error("the block did not send 14 frames of each class with the credit given at link up");
+    end
+    wait_cycles(100);
+
+    afc_case(2'b01, 2'b01, AFC_PLAIN);
+    afc_case(2'b10, 2'b10, AFC_PLAIN);
+    afc_case(2'b01, 2'b11, AFC_PLAIN);
+    afc_case(2'b10, 2'b11, AFC_PLAIN);
+    afc_case(2'b11, 2'b11, AFC_PLAIN);
+    afc_case(2'b01, 2'b11, AFC_LANES);
+    afc_case(2'b10, 2'b11, AFC_LANES);
+    afc_case(2'b01, 2'b01, AFC_SPAN);
+
+    peer.deliver_stall = 2'b00;
+    peer.credit_timeout = 64;
+    peer.replay_timeout = 1024;
+    peer.afc_threshold = 2;
+    reg_write(REG_CREDIT_TIMEOUT, 32'd64);
+    reg_write(REG_AFC_THRESHOLD, 32'd2);
+    restart_credit_timers();
+    wait_drained(3000, "afc");
+    check_quiet_link();
+  endtask
+
+  // PREEMPTION
+  task automatic run_preempt();
+    int   preempted;
+    int   order [$];
+    int   start;
+    logic done;
+    watchdog_cycles = 30000;
+    start_run();
+
+    // TC1 frames from nl_tx preempt TC0 frames on pa_tx, once each.
+    peer.frame_log.delete();
+    for (int i = 0; i < 16; i++) begin
+      block_frame(1'b0, PAYLOAD_MAX);
+      wait_cycles(1);
+      block_frame(1'b1, random_range(random_state, 1, 96));
+      wait_drained(1000, "preemption on pa_tx");
+    end
+    preempted = 0;
+    foreach (peer.frame_log[i]) begin
+      preempted += peer.frame_log[i].preempting && peer.frame_log[i].outcome == OUTCOME_ACCEPTED;
+    end
+    $display("TC1 frames that preempted a TC0 frame on pa_tx: %0d of 16", preempted);
+    if (preempted < 12) begin
+      error($sformatf("only %0d of 16 TC1 frames taken during a TC0 frame preempted it on pa_tx", preempted));
+    end
+
+    // ONE PREEMPTION, THEN THE OWN AFC
+    phase("TC1 frames waiting through a TC0 frame with an AFC due");
+    reg_write(REG_AFC_THRESHOLD, 32'd1);
+    for (int i = 0; i < 4; i++) begin
+      preempt_then_afc(2 + 3 * i);
+    end
+    reg_write(REG_AFC_THRESHOLD, 32'd2);
+
+    // The peer preempts at random into pa_rx, with IDLE symbols inside frames.
+    peer.idle_inside_percent = 10;
+    peer.preempt_percent = 60;
+    sink.ready_percent = 70;
+    traffic_block = 2'b11;
+    traffic_peer = 2'b11;
+    traffic_length_min = 1;
+    traffic_length_max = PAYLOAD_MAX;
+    traffic_on = 1'b1;
+    wait_cycles(4000);
+    traffic_on = 1'b0;
+    wait_drained(3000, "preemption on pa_rx");
+    peer.idle_inside_percent = 0;
+    sink.ready_percent = 100;
+
+    // A complete TC1 frame is delivered before a waiting TC0 frame.
+    peer.preempt_enable = 1'b0;
+    sink.stall = 1'b1;
+    sink.delivery_log.delete();
+    peer_frame(1'b0, 64);
+    peer_frame(1'b0, 64);
+    peer_frame(1'b1, 64);
+    start = cycle;
+    done = 1'b0;
+    while (!done && cycle - start < 400) begin
+      @(negedge dl_clk);
+      done = peer.unacked_q[0].size() == 0 && peer.unacked_q[1].size() == 0 && peer.source_q[0].size() == 0
+             && peer.source_q[1].size() == 0;
+    end
+    wait_cycles(20);
+    sink.stall = 1'b0;
+    wait_drained(1000, "delivery order");
+    foreach (sink.delivery_log[i]) begin
+      order.push_back(sink.delivery_log[i].cls);
+    end
+    if (order.size() != 3 || (order[0] == 0 && order[1] != 1)) begin
+      error("the TC1 frame complete in the receive buffer was not delivered before the waiting TC0 frame");
+    end
+    peer.preempt_enable = 1'b1;
+    check_quiet_link();
+  endtask
+
+  // New TC1 frames wait in every cycle during a long TC0 frame while the block owes an AFC.
+  // One TC1 frame preempts, the TC0 frame ends, and the AFC goes ahead of the next TC1 frame.
+  task automatic preempt_then_afc(input int offset);
+    int start;
+    int peer_frame_cycle;
+    int tc0;
+    int next_tc1;
+    int afc_end;
+    peer.frame_log.delete();
+    peer.received_control_log.delete();
+    block_frame(1'b0, PAYLOAD_MAX);
+    wait_cycles(1);
+    repeat (6) begin
+      block_frame(1'b1, 16);
+    end
+    start = cycle;
+    while (!peer.parse_open[0] && cycle - start < 200) begin
+      @(negedge dl_clk);
+    end
+    wait_cycles(offset);
+    peer_frame(1'b0, 1);
+    peer.burst_frame(1'b0);
+    peer_frame_cycle = cycle + 1;
+    wait_drained(2000, "one preemption then the AFC");
+
+    tc0 = -1;
+    next_tc1 = -1;
+    foreach (peer.frame_log[i]) begin
+      if (tc0 < 0 && !peer.frame_log[i].cls && peer.frame_log[i].len == PAYLOAD_MAX) begin
+        tc0 = i;
+      end
+    end
+    foreach (peer.frame_log[i]) begin
+      if (tc0 >= 0 && next_tc1 < 0 && peer.frame_log[i].cls
+          && position(peer.frame_log[i].sof_cycle, peer.frame_log[i].sof_lane)
+             > position(peer.frame_log[tc0].end_cycle, peer.frame_log[tc0].end_lane)) begin
+        next_tc1 = i;
+      end
+    end
+    afc_end = -1;
+    foreach (peer.received_control_log[i]) begin
+      if (afc_end < 0 && !peer.received_control_log[i].nac && !peer.received_control_log[i].cls
+          && peer.received_control_log[i].cycle > peer_frame_cycle) begin
+        afc_end = position(peer.received_control_log[i].cycle, peer.received_control_log[i].lane);
+      end
+    end
+    if (tc0 < 0 || next_tc1 < 0 || afc_end < 0) begin
+      error($sformatf("preemption with an AFC due (offset %0d): frames or AFC missing on pa_tx", offset));
+      show_frames(0);
+    end else if (peer.frame_log[tc0].end_cycle - peer_frame_cycle >= 8
+                 && afc_end > position(peer.frame_log[next_tc1].sof_cycle, peer.frame_log[next_tc1].sof_lane)) begin
+      error($sformatf("AFC due since cycle %0d went after the next TC1 frame, not at the end of the TC0 frame in cycle %0d",
+                      peer_frame_cycle, peer.frame_log[tc0].end_cycle));
+      show_frames(0);
+    end
+  endtask
+
+  // LANE PATTERNS
+  // Two data frames of one class end in one cycle, at every lane offset they can.
+  task automatic lanes_pair(input logic cls, input int first_length, input int offset);
+    repeat (offset) begin
+      peer.burst_symbol(IDLE_SYMBOL, 0);
+    end
+    peer_frame(cls, first_length);
+    peer.burst_frame(cls);
+    peer_frame(cls, 1);
+    peer.burst_frame(cls);
+    wait_cycles(30);
+  endtask
+
+  task automatic run_lanes();
+    int duplicates;
+    watchdog_cycles = 30000;
+    start_run();
+    reg_write(REG_REPLAY_TIMEOUT, 32'd400);
+    peer.afc_threshold = 12;
+    peer.credit_timeout = 1 << 30;
+
+    // Short frames ending together: the first ends in lane 0 to 3, a 4-symbol frame follows.
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int c = 0; c < 2; c++) begin
+        lanes_pair(c[0], (lane + 6) % 8 + 8, 0);
+      end
+    end
+    lanes_pair(1'b0, 1, 0);
+    lanes_pair(1'b1, 1, 0);
+
+    // Data CRC in lane 0, AFC TC1 in lanes 1-3, AFC TC0 in lanes 4-6, next SOF in lane 7,
+    // with frames of the block in flight so that both AFCs acknowledge something.
+    for (int i = 0; i < 4; i++) begin
+      block_frame(1'b0, 40);
+      block_frame(1'b1, 40);
+      wait_cycles(80);
+      peer_frame(1'b0, 6);
+      peer.burst_frame(1'b0);
+      peer.burst_afc(1'b1);
+      peer.burst_afc(1'b0);
+      peer_frame(i[0], 30 + i);
+      peer.burst_frame(i[0]);
+      wait_cycles(40);
+    end
+
+    // Frames of every length class at every lane offset, AFC and NAC across a cycle boundary.
+    for (int offset = 0; offset < 8; offset++) begin
+      repeat (offset) begin
+        peer.burst_symbol(IDLE_SYMBOL, 0);
+      end
+      peer_frame(offset[0], 1 + offset * 19);
+      peer.burst_frame(offset[0]);
+      peer.burst_afc(offset[1]);
+      wait_cycles(30);
+    end
+
+    // Frames with IDLE inside, valid gaps and TC1 preempting, from the normal sender.
+    peer.afc_threshold = 2;
+    peer.credit_timeout = 64;
+    peer.idle_inside_percent = 15;
+    peer.idle_between_percent = 30;
+    peer.valid_gap_percent = 10;
+    traffic_block = 2'b00;
+    traffic_peer = 2'b11;
+    traffic_length_min = 1;
+    traffic_length_max = 24;
+    traffic_on = 1'b1;
+    wait_cycles(2500);
+    traffic_on = 1'b0;
+    wait_drained(2000, "lanes");
+    peer.idle_inside_percent = 0;
+    peer.idle_between_percent = 0;
+    peer.valid_gap_percent = 0;
+
+    // The AFCs in the lane patterns must have been applied, so no replay timer expired.
+    duplicates = peer.duplicates[0] + peer.duplicates[1];
+    if (duplicates != 0) begin
+      error($sformatf("%0d frames were replayed on pa_tx although every frame was acknowledged in time", duplicates));
+    end
+    if (peer.nacs_received != 0) begin
+      error($sformatf("the block sent %0d NACs for legal lane patterns", peer.nacs_received));
+    end
+    reg_write(REG_REPLAY_TIMEOUT, 32'h0000_0400);
+    check_quiet_link();
+  endtask
+
+  // REPLAY WINDOW
+  // One class with a round trip between 11 and 12 frame times must hold full rate.
+  task automatic run_window();
+    longint payload_start;
+    int     cycle_start;
+    int     frame;
+    real    round_trip;
+    int     trips;
+    int     last_sof [32];
+    real    frame_time;
+    watchdog_cycles = 30000;
+    peer.out_delay = 92;
+    peer.in_delay = 92;
+    start_run();
+    peer.afc_threshold = 1;
+    traffic_block = 2'b01;
+    traffic_peer = 2'b00;
+    traffic_on = 1'b1;
+    wait_cycles(1500);
+    peer.frame_log.delete();
+    peer.sent_control_log.delete();
+    payload_start = peer.accepted_payload;
+    cycle_start = cycle;
+    wait_cycles(5000);
+
+    // Round trip: choice to SOF (5), SOF to the acknowledging AFC, AFC to credit (6).
+    frame = 0;
+    round_trip = 0.0;
+    trips = 0;
+    last_sof = '{default: -1};
+    foreach (peer.sent_control_log[i]) begin
+      while (frame < peer.frame_log.size()
+             && peer.frame_log[frame].end_cycle + peer.in_delay < peer.sent_control_log[i].cycle - peer.out_delay) begin
+        last_sof[peer.frame_log[frame].seq] = peer.frame_log[frame].sof_cycle;
+        frame++;
+      end
+      if (!peer.sent_control_log[i].nac && !peer.sent_control_log[i].cls && last_sof[peer.sent_control_log[i].seq] >= 0) begin
+        round_trip += real'(peer.sent_control_log[i].cycle - last_sof[peer.sent_control_log[i].seq] + 11);
+        trips++;
+      end
+    end
+    frame_time = real'(PAYLOAD_MAX + 3) / real'(LANES);
+    round_trip = trips > 0 ? round_trip / real'(trips) / frame_time : 0.0;
+    $display("window: %0.2f Gb/s with a round trip of %0.2f frame times",
+             real'(peer.accepted_payload - payload_start) * 16.0 / (real'(cycle - cycle_start) * period_ns), round_trip);
+    if (round_trip < real'(REPLAY_FRAMES - 1) || round_trip > real'(REPLAY_FRAMES)) begin
+      error($sformatf("bench fault: round trip of %0.2f frame times is outside %0d to %0d", round_trip, REPLAY_FRAMES - 1,
+                      REPLAY_FRAMES));
+    end
+    if (real'(peer.accepted_payload - payload_start) * 16.0 / (real'(cycle - cycle_start) * period_ns) < 137.0) begin
+      error("one class with a round trip inside the replay window does not hold 137 Gb/s");
+    end
+    traffic_on = 1'b0;
+    wait_drained(3000, "window");
+    window_full();
+    peer.afc_threshold = 2;
+    check_quiet_link();
+  endtask
+
+  // A full replay buffer holds back its own class only.
+  task automatic window_full();
+    int start;
+    int taken_start;
+    int afc_cycle;
+    // The last AFCs are still in the delay line when the traffic has drained.
+    wait_cycles(peer.out_delay + 50);
+    reg_write(REG_REPLAY_TIMEOUT, 32'h0000_FFFF);
+    peer.afc_enable = 1'b0;
+
+    // Frames go in one at a time, so that no TC0 sof is offered as the buffer fills.
+    taken_start = source.taken[0];
+    while (!nl_tx_full[0] && source.taken[0] - taken_start < REPLAY_FRAMES + 4) begin
+      block_frame(1'b0, 16);
+      start = cycle;
+      while (!source.idle() && cycle - start < 100) begin
+        @(negedge dl_clk);
+      end
+      wait_cycles(4);
+    end
+    if (!nl_tx_full[0]) begin
+      error("nl_tx_full[0] did not rise with acknowledgements held back");
+    end else if (source.taken[0] - taken_start < REPLAY_FRAMES) begin
+      error($sformatf("nl_tx_full[0] rose with only %0d TC0 frames held, but up to %0d may be in flight",
+                      source.taken[0] - taken_start, REPLAY_FRAMES));
+    end
+
+    // TC1 still flows, and a TC0 sof taken while full holds nl_tx_ready low.
+    start = source.taken[1];
+    block_frame(1'b1, 16);
+    block_frame(1'b1, 16);
+    wait_cycles(100);
+    if (source.taken[1] != start + 2) begin
+      error("TC1 frames were not taken while only TC0 had no free replay slot");
+    end
+    source.honor_full = 1'b0;
+    block_frame(1'b0, 16);
+    wait_cycles(60);
+    if (nl_tx_ready) begin
+      error("nl_tx_ready is high after a TC0 sof beat was taken with no free TC0 slot");
+    end
+    peer.afc_enable = 1'b1;
+    peer.sent_control_log.delete();
+    peer.force_afc(1'b0);
+    start = cycle;
+    while (afc_end_cycle(1'b0) < 0 && cycle - start < 400) begin
+      @(negedge dl_clk);
+    end
+    afc_cycle = afc_end_cycle(1'b0);
+    while (!nl_tx_ready && cycle - start < 800) begin
+      @(negedge dl_clk);
+    end
+    if (!nl_tx_ready || cycle - afc_cycle > 20) begin
+      error($sformatf("nl_tx_ready rose in cycle %0d, more than 20 cycles after the AFC that freed TC0 slots (cycle %0d)",
+                      cycle, afc_cycle));
+    end
+    source.honor_full = 1'b1;
+    wait_drained(3000, "full replay buffer");
+    if (nl_tx_full != 2'b00) begin
+      error("nl_tx_full is still set with every frame acknowledged");
+    end
+    reg_write(REG_REPLAY_TIMEOUT, 32'h0000_0400);
+  endtask
+
+  // TIMERS
+  function automatic int sof_cycle_of(input logic cls, input logic [4:0] seq, input int occurrence);
+    int seen;
+    seen = 0;
+    foreach (peer.frame_log[i]) begin
+      if (peer.frame_log[i].cls == cls && peer.frame_log[i].seq == seq) begin
+        if (seen == occurrence) begin
+          return peer.frame_log[i].sof_cycle;
+        end
+        seen++;
+      end
+    end
+    return -1;
+  endfunction
+
+  // AFCs of the block for TC0 after a cycle: how many, and the number the first acknowledges.
+  function automatic void block_afcs(input int after, output int count, output logic [4:0] first_seq);
+    count = 0;
+    first_seq = '0;
+    foreach (peer.received_control_log[i]) begin
+      if (!peer.received_control_log[i].nac && !peer.received_control_log[i].cls
+          && peer.received_control_log[i].cycle > after) begin
+        if (count == 0) begin
+          first_seq = peer.received_control_log[i].seq;
+        end
+        count++;
+      end
+    end
+  endfunction
+
+  task automatic run_timers();
+    logic [4:0]  seq;
+    logic [31:0] value;
+    int          sent_cycle;
+    int          replay_cycle [5];
+    int          spacing [$];
+    int          previous;
+    int          repeated;
+    watchdog_cycles = 30000;
+
+    // LOST LINK-UP AFC
+    // The credit timer must send the TC0 AFC again, so that peer frames can flow.
+    peer.rx_afc_fault = 2'b01;
+    start_run();
+    phase("link-up AFC lost on the way to the peer");
+    repeated = -1;
+    foreach (peer.received_control_log[i]) begin
+      if (repeated < 0 && !peer.received_control_log[i].nac && !peer.received_control_log[i].cls) begin
+        repeated = peer.received_control_log[i].cycle;
+      end
+    end
+    if (peer.rx_afc_fault_cycle < 0 || repeated < 0 || repeated - peer.rx_afc_fault_cycle > 64 + 8) begin
+      error($sformatf("the TC0 AFC lost in cycle %0d was sent again in cycle %0d, CREDIT_TIMEOUT is 64",
+                      peer.rx_afc_fault_cycle, repeated));
+    end
+    // The NAC that the peer sent for the lost AFC started a retry, which an acknowledgement clears.
+    repeat (3) begin
+      peer_frame(1'b0, 20);
+      block_frame(1'b0, 20);
+    end
+    wait_drained(1000, "lost link-up AFC");
+
+    // REPLAY TIMER AND RETRY LIMIT
+    phase("replay timer and retry limit");
+    reg_write(REG_REPLAY_TIMEOUT, 32'd300);
+    reg_write(REG_IRQ_ENABLE, 32'h0000_07FF);
+    irq_clear();
+    peer.afc_enable = 1'b0;
+    peer.frame_log.delete();
+    seq = peer.rx_expected[0];
+    block_frame(1'b0, 32);
+    block_frame(1'b0, 32);
+    wait_cycles(1050);
+    if (irq_fatal) begin
+      error("irq_fatal is high after three replays with REPLAY_LIMIT 4");
+    end
+    wait_cycles(350);
+    sent_cycle = sof_cycle_of(1'b0, seq, 0);
+    for (int i = 1; i <= 4; i++) begin
+      replay_cycle[i] = sof_cycle_of(1'b0, seq, i);
+      previous = i == 1 ? sent_cycle : replay_cycle[i - 1];
+      if (replay_cycle[i] < 0) begin
+        error($sformatf("replay %0d of TC0 frame %0d not seen with the replay timer at 300 cycles", i, seq));
+      end else if (replay_cycle[i] - previous < 300 - 8 || replay_cycle[i] - previous > 300 + 20) begin
+        error($sformatf("replay %0d of TC0 frame %0d came %0d cycles after the previous send, REPLAY_TIMEOUT is 300",
+                        i, seq, replay_cycle[i] - previous));
+      end
+    end
+    wait_cycles(20);
+    if (!irq_fatal) begin
+      error("irq_fatal is low after four replays with no acknowledgement and REPLAY_LIMIT 4");
+    end
+    reg_read(REG_IRQ_STATUS, value);
+    if (!value[IRQ_FATAL] || !value[IRQ_REPLAY_TIMEOUT]) begin
+      error($sformatf("IRQ_STATUS is %08h after replay timeouts up to the retry limit", value));
+    end
+    reg_expect(REG_STATUS, 32'h0000_0001, "STATUS, the link stays up at the retry limit");
+
+    // An acknowledgement clears the retry count, but FATAL stays until written.
+    peer.afc_enable = 1'b1;
+    peer.force_afc(1'b0);
+    wait_drained(2000, "replay timer");
+    reg_read(REG_IRQ_STATUS, value);
+    if (!value[IRQ_FATAL] || !irq_fatal) begin
+      error("IRQ_STATUS.FATAL or irq_fatal cleared without a write");
+    end
+    reg_write(REG_IRQ_STATUS, 32'h0000_0100);
+    wait_cycles(8);
+    if (irq_fatal) begin
+      error("irq_fatal still high after IRQ_STATUS.FATAL was cleared");
+    end
+
+    // A REPLAY_LIMIT of 0 acts as 1.
+    reg_write(REG_REPLAY_LIMIT, 32'd0);
+    peer.afc_enable = 1'b0;
+    block_frame(1'b0, 16);
+    wait_cycles(400);
+    if (!irq_fatal) begin
+      error("irq_fatal is low after one replay with REPLAY_LIMIT 0");
+    end
+    peer.afc_enable = 1'b1;
+    peer.force_afc(1'b0);
+    wait_drained(2000, "retry limit 0");
+    reg_write(REG_REPLAY_LIMIT, 32'd4);
+    reg_write(REG_REPLAY_TIMEOUT, 32'h0000_0400);
+    irq_clear();
+
+    // CREDIT TIMER
+    phase("credit timer");
+    reg_write(REG_CREDIT_TIMEOUT, 32'd200);
+    wait_cycles(300);
+    peer.received_control_log.delete();
+    wait_cycles(1300);
+    previous = -1;
+    foreach (peer.received_control_log[i]) begin
+      if (!peer.received_control_log[i].nac && !peer.received_control_log[i].cls) begin
+        if (previous >= 0) begin
+          spacing.push_back(peer.received_control_log[i].cycle - previous);
+        end
+        previous = peer.received_control_log[i].cycle;
+      end
+    end
+    if (spacing.size() < 4) begin
+      error($sformatf("only %0d AFCs of TC0 in 1300 cycles with CREDIT_TIMEOUT 200", spacing.size() + 1));
+    end
+    foreach (spacing[i]) begin
+      if (spacing[i] < 200 - 2 || spacing[i] > 200 + 6) begin
+        error($sformatf("AFCs of TC0 %0d cycles apart on an idle link, CREDIT_TIMEOUT is 200", spacing[i]));
+      end
+    end
+
+    // AFC THRESHOLD
+    phase("AFC_THRESHOLD");
+    reg_write(REG_CREDIT_TIMEOUT, 32'h0000_7FFF);
+    reg_write(REG_AFC_THRESHOLD, 32'd3);
+    wait_cycles(300);
+    timers_threshold(3, 3);
+    reg_write(REG_AFC_THRESHOLD, 32'd0);
+    timers_threshold(1, 2);
+    reg_write(REG_AFC_THRESHOLD, 32'd15);
+    timers_threshold(12, 12);
+    reg_write(REG_AFC_THRESHOLD, 32'd2);
+    reg_write(REG_CREDIT_TIMEOUT, 32'd64);
+    restart_credit_timers();
+    wait_drained(2000, "timers");
+    irq_required = 32'h0;
+    irq_allowed = 32'h0;
+    check_quiet_link();
+  endtask
+
+  // Frames sent one at a time; the block's AFC must follow the threshold-th frame and no earlier one.
+  task automatic timers_threshold(input int threshold, input int frames);
+    int         count;
+    logic [4:0] afc_seq;
+    logic [4:0] first;
+    int         start;
+    string      where;
+    where = $sformatf("AFC_THRESHOLD %0d", threshold);
+    for (int i = 0; i < frames; i++) begin
+      first = peer.tx_next_seq[0];
+      start = cycle;
+      peer.received_control_log.delete();
+      peer_frame(1'b0, 16);
+      wait_cycles(60);
+      block_afcs(start, count, afc_seq);
+      if ((i + 1) % threshold == 0) begin
+        if (count != 1 || afc_seq != first) begin
+          error($sformatf("%s: %0d AFCs after frame %0d of TC0, one acknowledging it expected", where, count, i + 1));
+        end
+      end else if (count != 0) begin
+        error($sformatf("%s: AFC of TC0 after only %0d frames", where, (i % threshold) + 1));
+      end
+    end
+  endtask
+
+  // ERRORS
+  localparam int RAW_DATA_OUTSIDE = 0;
+  localparam int RAW_EOF_ALONE = 1;
+  localparam int RAW_EMPTY = 2;
+  localparam int RAW_CONTROL_AT_CREDIT = 3;
+  localparam int RAW_RESERVED = 4;
+  localparam int RAW_INIT_ONCE = 5;
+  localparam int RAW_SECOND_PREEMPTION = 6;
+
+
+  // The block must answer one error, and anything after it, with exactly one NAC.
+  task automatic expect_one_nac(input string where, input int nacs_before, input int irq_bit);
+    logic [31:0] value;
+    wait_drained(4000, where);
+    wait_cycles(50);
+    if (peer.nacs_received - nacs_before != 1) begin
+      error($sformatf("%s: the block sent %0d NACs, exactly one expected", where, peer.nacs_received - nacs_before));
+    end
+    reg_read(REG_IRQ_STATUS, value);
+    if (!value[IRQ_NAC_SENT] || (irq_bit >= 0 && !value[irq_bit])) begin
+      error($sformatf("%s: IRQ_STATUS is %08h, NAC_SENT and bit %0d expected", where, value, irq_bit));
+    end
+    irq_clear();
+  endtask
+
+  task automatic error_case(input int kind, input logic cls, input int irq_bit, input int crc_errors,
+                            input int crc_extra);
+    int nacs;
+    nacs = peer.nacs_received;
+    peer.inject(kind, 1'b0, cls, random_range(random_state, 0, 39));
+    repeat (3) begin
+      peer_frame(cls, 40);
+    end
+    crc_errors_sent += crc_errors;
+    crc_errors_extra += crc_extra;
+    expect_one_nac($sformatf("fault %0d in a TC%0d frame", kind, cls), nacs, irq_bit);
+  endtask
+
+  task automatic raw_case(input int kind);
+    int          nacs;
+    logic [15:0] crc;
+    symbol_t     symbol;
+    nacs = peer.nacs_received;
+    case (kind)
+      RAW_DATA_OUTSIDE: peer.burst_symbol(data_symbol(16'h1234), 0);
+      RAW_EOF_ALONE: begin
+        peer.burst_symbol(eof_symbol(1'b0, 5'd7), 0);
+        peer.burst_symbol(data_symbol(16'h0000), 0);
+      end
+      RAW_EMPTY: begin
+        symbol = sof_symbol(1'b0);
+        crc = crc_step(16'hFFFF, symbol[15:0]);
+        symbol = eof_symbol(1'b0, peer.tx_next_seq[0]);
+        crc = crc_step(crc, symbol[15:0]);
+        peer.burst_symbol(sof_symbol(1'b0), 0);
+        peer.burst_symbol(symbol, 0);
+        peer.burst_symbol(data_symbol(crc), 0);
+      end
+      RAW_CONTROL_AT_CREDIT: begin
+        peer.burst_symbol(afc_symbol(1'b0, peer.rx_expected[0] - 5'd1), 0);
+        peer.burst_symbol(IDLE_SYMBOL, 0);
+      end
+      RAW_RESERVED: peer.burst_symbol(control_symbol(4'hB, 12'h000), 0);
+      RAW_INIT_ONCE: begin
+        repeat (LANES) begin
+          peer.burst_symbol(init_symbol(1'b0), 0);
+        end
+      end
+      default: begin
+        // A second TC1 frame inside one TC0 frame. The first is a duplicate, so only the second is wrong.
+        peer.burst_symbol(sof_symbol(1'b0), 0);
+        peer.burst_symbol(data_symbol(16'h0001), 0);
+        symbol = sof_symbol(1'b1);
+        crc = crc_step(16'hFFFF, symbol[15:0]);
+        peer.burst_symbol(symbol, 0);
+        crc = crc_step(crc, 16'h0002);
+        peer.burst_symbol(data_symbol(16'h0002), 0);
+        symbol = eof_symbol(1'b1, peer.tx_next_seq[1] - 5'd1);
+        crc = crc_step(crc, symbol[15:0]);
+        peer.burst_symbol(symbol, 0);
+        peer.burst_symbol(data_symbol(crc), 0);
+        peer.burst_symbol(data_symbol(16'h0003), 0);
+        peer.burst_symbol(sof_symbol(1'b1), 0);
+        peer.burst_symbol(data_symbol(16'h0004), 0);
+      end
+    endcase
+    wait_cycles(40);
+    if (kind == RAW_DATA_OUTSIDE) begin
+      reg_expect(REG_STATUS, 32'h0000_0005, "STATUS while discarding after a NAC");
+    end
+    // A good frame ends the discarding.
+    peer_frame(1'b0, 12);
+    crc_errors_extra += 1;
+    expect_one_nac($sformatf("framing error %0d", kind), nacs, IRQ_FRAMING_ERROR);
+  endtask
+
+  task automatic run_errors();
+    int          nacs;
+    int          replays;
+    int          link_downs;
+    logic [31:0] value;
+    watchdog_cycles = 60000;
+    start_run();
+
+    // FRAMES DROPPED AT THE INTAKE
+    // Only the frames between the dropped items may reach the peer.
+    phase("frames dropped on nl_tx");
+    irq_clear();
+    source.send(make_frame(1'b0, 1'b0, 100), SHAPE_LONG, 0);
+    block_frame(1'b0, 50);
+    source.send(make_frame(1'b0, 1'b0, 100), SHAPE_CUT, 5);
+    block_frame(1'b0, 60);
+    source.send(make_frame(1'b0, 1'b0, 30), SHAPE_STRAY, 3);
+    block_frame(1'b0, 20);
+    wait_drained(2000, "frames dropped on nl_tx");
+    reg_read(REG_IRQ_STATUS, value);
+    if (!value[IRQ_TX_DROPPED]) begin
+      error($sformatf("IRQ_STATUS is %08h after a frame of 19 beats on nl_tx, TX_DROPPED expected", value));
+    end
+    irq_clear();
+
+    // CRC AND SEQUENCE ERRORS
+    phase("CRC and sequence errors");
+    error_case(FAULT_PAYLOAD, 1'b0, IRQ_CRC_ERROR, 1, 0);
+    error_case(FAULT_CRC, 1'b1, IRQ_CRC_ERROR, 1, 0);
+    error_case(FAULT_SEQUENCE, 1'b0, IRQ_SEQUENCE_ERROR, 0, 0);
+    error_case(FAULT_SEQUENCE, 1'b1, IRQ_SEQUENCE_ERROR, 0, 0);
+
+    // FRAMING ERRORS INSIDE A FRAME
+    phase("framing errors inside a frame");
+    error_case(FAULT_LONG, 1'b0, IRQ_FRAMING_ERROR, 0, 1);
+    error_case(FAULT_SOF_INSIDE, 1'b0, IRQ_FRAMING_ERROR, 0, 1);
+    error_case(FAULT_SOF_INSIDE, 1'b1, IRQ_FRAMING_ERROR, 0, 1);
+    error_case(FAULT_AFC_INSIDE, 1'b1, IRQ_FRAMING_ERROR, 0, 1);
+    error_case(FAULT_NAC_INSIDE, 1'b0, IRQ_FRAMING_ERROR, 0, 1);
+    error_case(FAULT_RESERVED, 1'b0, IRQ_FRAMING_ERROR, 0, 1);
+    error_case(FAULT_CONTROL_AT_CRC, 1'b1, IRQ_FRAMING_ERROR, 0, 1);
+    link_downs = peer.link_downs;
+    error_case(FAULT_INIT_INSIDE, 1'b0, IRQ_FRAMING_ERROR, 0, 1);
+    if (peer.link_downs != link_downs) begin
+      error("one INIT with bit 0 clear inside a frame took the link down");
+    end
+
+    // FRAMING ERRORS BETWEEN FRAMES
+    phase("framing errors between frames");
+    for (int kind = RAW_DATA_OUTSIDE; kind <= RAW_SECOND_PREEMPTION; kind++) begin
+      raw_case(kind);
+    end
+
+    // LOST CYCLE
+    phase("lost cycle");
+    nacs = peer.nacs_received;
+    peer_frame(1'b0, PAYLOAD_MAX);
+    peer_frame(1'b0, PAYLOAD_MAX);
+    while (peer.open_active == 2'b00) begin
+      @(negedge dl_clk);
+    end
+    wait_cycles(3);
+    peer.drop_next_cycle();
+    crc_errors_extra += 1;
+    expect_one_nac("a lost cycle of pa_rx symbols", nacs, -1);
+
+    // More errors while discarding bring no second NAC.
+    nacs = peer.nacs_received;
+    peer.inject(FAULT_PAYLOAD, 1'b0, 1'b0, 3);
+    peer.inject(FAULT_CRC, 1'b0, 1'b0, 3);
+    peer.inject(FAULT_RESERVED, 1'b0, 1'b0, 3);
+    repeat (4) begin
+      peer_frame(1'b0, 30);
+    end
+    crc_errors_sent += 1;
+    crc_errors_extra += 2;
+    expect_one_nac("three faults in a row", nacs, IRQ_CRC_ERROR);
+
+    // AFC and NAC are applied while discarding.
+    nacs = peer.nacs_received;
+    replays = peer.duplicates[0];
+    peer.burst_symbol(data_symbol(16'h5555), 0);
+    wait_cycles(30);
+    peer.afc_threshold = 12;
+    peer.credit_timeout = 1 << 30;
+    block_frame(1'b0, 40);
+    block_frame(1'b0, 40);
+    wait_cycles(80);
+    peer.burst_nac();
+    wait_cycles(60);
+    if (peer.duplicates[0] == replays) begin
+      error("a NAC received while the block was discarding did not start a replay");
+    end
+    peer.afc_threshold = 2;
+    peer.credit_timeout = 64;
+    peer.force_afc(1'b0);
+    peer_frame(1'b0, 12);
+    crc_errors_extra += 1;
+    expect_one_nac("NAC applied while discarding", nacs, IRQ_FRAMING_ERROR);
+
+    // A cut frame from the peer is dropped with no NAC and no error.
+    phase("cut frame from the peer");
+    reg_read(REG_CRC_ERRORS, value);
+    nacs = peer.nacs_received;
+    peer_frame(1'b1, PAYLOAD_MAX);
+    while (peer.open_active == 2'b00) begin
+      @(negedge dl_clk);
+    end
+    wait_cycles(4);
+    peer.start_replay();
+    wait_drained(2000, "cut frame from the peer");
+    if (peer.nacs_received != nacs) begin
+      error($sformatf("the block answered a cut frame with %0d NACs", peer.nacs_received - nacs));
+    end
+    reg_expect(REG_CRC_ERRORS, value, "CRC_ERRORS after a cut frame");
+
+    // Errors on pa_tx make the peer send a NAC, and the block replays.
+    for (int i = 0; i < 3; i++) begin
+      nacs = peer.nacs_sent;
+      block_frame(i[0], PAYLOAD_MAX);
+      block_frame(i[0], PAYLOAD_MAX);
+      wait_cycles(10 + 7 * i);
+      peer.corrupt_received(400);
+      wait_drained(3000, "corrupted frame on pa_tx");
+      if (peer.nacs_sent != nacs + 1) begin
+        error("the peer did not send a NAC for a corrupted frame from the block");
+      end
+    end
+    irq_required = 32'h0;
+    irq_allowed = 32'h0000_00FC;
+    check_quiet_link();
+  endtask
+
+  // RESETS
+  // dl_rst_n alone in the middle of traffic, at a chosen beat of a frame on nl_tx.
+  task automatic link_reset_case(input int at_beat);
+    int          start;
+    int          link_ups;
+    logic [31:0] value;
+    string       where;
+    where = $sformatf("dl_rst_n at beat %0d", at_beat);
+    link_ups = peer.link_ups;
+    irq_clear();
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    start = cycle;
+    while (!(source.busy && source.current.shape == SHAPE_FRAME && source.current.beats == BEATS_MAX
+             && source.beat == at_beat && source.nl_tx_valid) && cycle - start < 2000) begin
+      @(negedge dl_clk);
+    end
+    dl_rst_n = 1'b0;
+    wait_cycles(12);
+    dl_rst_n = 1'b1;
+    start = cycle;
+    while (dl_flops_reset && cycle - start < 10) begin
+      @(negedge dl_clk);
+    end
+    wait_cycles(2);
+    if (source.sof_cycle != dl_release_cycle) begin
+      error($sformatf("%s: the sof beat offered through the reset was taken in cycle %0d, the first cycle after the reset is %0d",
+                      where, source.sof_cycle, dl_release_cycle));
+    end
+    wait_link_up(link_ups);
+    wait_cycles(300);
+    traffic_on = 1'b0;
+    wait_drained(4000, where);
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[IRQ_LINK_DOWN] || !value[IRQ_LINK_UP]) begin
+      error($sformatf("%s: IRQ_STATUS is %08h, LINK_UP set and LINK_DOWN clear expected", where, value));
+    end
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    logic [31:0] counts [2];
+    logic [1:0]  response;
+    int          link_downs;
+    int          link_ups;
+    int          start;
+    watchdog_cycles = 60000;
+    start_run();
+    counters_exact = 1'b0;
+    afc_credit_exact = 1'b0;
+    traffic_length_min = 137;
+    traffic_length_max = PAYLOAD_MAX;
+    traffic_depth = 2;
+
+    // LINK RESET IN TRAFFIC
+    phase("link reset in traffic");
+    link_reset_case(0);
+    link_reset_case(9);
+    link_reset_case(BEATS_MAX - 1);
+
+    // REGISTERS KEEP THEIR VALUES OVER A LINK RESET
+    phase("registers keep their values over a link reset");
+    reg_write(REG_IRQ_ENABLE, 32'h0000_0123);
+    reg_write(REG_REPLAY_TIMEOUT, 32'h0000_1234);
+    reg_write(REG_CREDIT_TIMEOUT, 32'h0000_0055);
+    reg_write(REG_AFC_THRESHOLD, 32'd3);
+    reg_write(REG_REPLAY_LIMIT, 32'd7);
+    wait_cycles(200);
+    irq_clear();
+    link_ups = peer.link_ups;
+    dl_rst_n = 1'b0;
+    wait_cycles(10);
+    dl_rst_n = 1'b1;
+    wait_link_up(link_ups);
+    wait_cycles(100);
+    reg_expect(REG_ID, 32'h574B_0100, "ID");
+    reg_expect(REG_CONTROL, 32'h0000_0001, "CONTROL after a link reset");
+    reg_expect(REG_STATUS, 32'h0000_0001, "STATUS after a link reset");
+    reg_expect(REG_IRQ_STATUS, 32'h0000_0001, "IRQ_STATUS after a link reset, the link went up again");
+    reg_expect(REG_IRQ_ENABLE, 32'h0000_0123, "IRQ_ENABLE after a link reset");
+    reg_expect(REG_REPLAY_TIMEOUT, 32'h0000_1234, "REPLAY_TIMEOUT after a link reset");
+    reg_expect(REG_CREDIT_TIMEOUT, 32'h0000_0055, "CREDIT_TIMEOUT after a link reset");
+    reg_expect(REG_AFC_THRESHOLD, 32'h0000_0003, "AFC_THRESHOLD after a link reset");
+    reg_expect(REG_REPLAY_LIMIT, 32'h0000_0007, "REPLAY_LIMIT after a link reset");
+    for (logic [11:0] address = REG_TX_FRAMES_TC0; address <= REG_REPLAYS; address += 12'h4) begin
+      reg_expect(address, 32'h0, "counter after a link reset with the link idle");
+    end
+    if (irq_event !== 1'b1) begin
+      error("irq_event is low with LINK_UP set and enabled");
+    end
+
+    // CONFIGURATION RESET IN TRAFFIC
+    phase("configuration reset in traffic");
+    // The link runs on, so no frame may be lost.
+    traffic_length_min = 1;
+    link_downs = peer.link_downs;
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    reg_read(REG_TX_FRAMES_TC0, counts[0]);
+    // The read is offered once the reset has taken effect, and held until the first cycle after it.
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    repeat (3) begin
+      @(negedge cfg_clk);
+    end
+    fork
+      begin
+        axi.read(REG_REPLAY_TIMEOUT, value, response);
+      end
+      begin
+        repeat (4) begin
+          @(negedge cfg_clk);
+        end
+        cfg_rst_n = 1'b1;
+      end
+    join
+    if (value != 32'h0000_0400 || response != RESP_OKAY) begin
+      error($sformatf("read offered through a configuration reset returned %08h, response %0d; default 00000400 expected",
+                      value, response));
+    end
+    if (irq_event || irq_fatal) begin
+      error("irq_event or irq_fatal is high after a configuration reset");
+    end
+    reg_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a configuration reset");
+    reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after a configuration reset");
+    reg_expect(REG_CREDIT_TIMEOUT, 32'h0000_0040, "CREDIT_TIMEOUT after a configuration reset");
+    reg_expect(REG_AFC_THRESHOLD, 32'h0000_0002, "AFC_THRESHOLD after a configuration reset");
+    reg_expect(REG_REPLAY_LIMIT, 32'h0000_0004, "REPLAY_LIMIT after a configuration reset");
+    reg_expect(REG_CONTROL, 32'h0000_0001, "CONTROL after a configuration reset");
+    reg_read(REG_TX_FRAMES_TC0, counts[1]);
+    if (counts[1] < counts[0]) begin
+      error("TX_FRAMES_TC0 went back after a configuration reset, which must not touch the counters");
+    end
+    wait_cycles(300);
+    traffic_on = 1'b0;
+    wait_drained(3000, "configuration reset");
+    if (peer.link_downs != link_downs) begin
+      error("the link went down during a configuration reset");
+    end
+
+    // PASS-THROUGH RESET IN TRAFFIC
+    phase("pass-through reset in traffic");
+    pass_through.valid_percent = 100;
+    traffic_on = 1'b1;
+    @(negedge fab_clk);
+    fab_rst_n = 1'b0;
+    repeat (5) begin
+      @(negedge fab_clk);
+    end
+    fab_rst_n = 1'b1;
+    wait_cycles(200);
+    pass_through.valid_percent = 50;
+
+    // THE PEER RESTARTS
+    phase("peer restart");
+    irq_clear();
+    link_ups = peer.link_ups;
+    peer.restart();
+    wait_link_up(link_ups);
+    wait_cycles(300);
+    reg_read(REG_IRQ_STATUS, value);
+    if (!value[IRQ_LINK_DOWN] || !value[IRQ_LINK_UP]) begin
+      error($sformatf("IRQ_STATUS is %08h after the peer restarted, LINK_DOWN and LINK_UP expected", value));
+    end
+
+    // RESTART WITH FRAMES HELD
+    // Five frames held in the receive buffer lower the link-up credit to 9.
+    phase("peer restart with frames held for nl_rx");
+    traffic_on = 1'b0;
+    wait_drained(3000, "before the restart with frames held");
+    sink.stall = 1'b1;
+    repeat (5) begin
+      peer_frame(1'b0, 16);
+    end
+    start = cycle;
+    while (!(peer.source_q[0].size() == 0 && peer.unacked_q[0].size() == 0) && cycle - start < 1000) begin
+      @(negedge dl_clk);
+    end
+    link_ups = peer.link_ups;
+    peer.restart();
+    wait_link_up(link_ups);
+    if (peer.first_credit[0] != 8'd9) begin
+      error($sformatf("first TC0 AFC after the restart carries credit %0d, 9 expected with 5 of 14 slots held",
+                      peer.first_credit[0]));
+    end
+    sink.stall = 1'b0;
+    wait_drained(2000, "restart with frames held");
+    wait_cycles(200);
+    check_credit(1'b0, 9 + 5, "five held frames delivered after the restart");
+
+    // LINK RESET RIGHT AFTER LINK UP
+    // Every INIT with bit 0 set from before the reset must have arrived before the link can go up again.
+    phase("dl_rst_n 20 cycles after link up");
+    link_ups = peer.link_ups;
+    link_downs = peer.link_downs;
+    repeat (3) begin
+      block_frame(1'b0, 40);
+      peer_frame(1'b0, 40);
+    end
+    peer.restart();
+    start = cycle;
+    while (peer.link_ups == link_ups && cycle - start < 3000) begin
+      @(negedge dl_clk);
+    end
+    wait_cycles(20);
+    dl_rst_n = 1'b0;
+    wait_cycles(4);
+    dl_rst_n = 1'b1;
+    wait_link_up(link_ups + 1);
+    if (peer.link_downs != link_downs + 2 || peer.link_ups != link_ups + 2) begin
+      error($sformatf("after dl_rst_n the peer went down %0d and up %0d times, once each expected",
+                      peer.link_downs - link_downs - 1, peer.link_ups - link_ups - 1));
+    end
+    wait_drained(3000, "dl_rst_n after link up");
+
+    // LINK_ENABLE
+    phase("CONTROL.LINK_ENABLE");
+    irq_clear();
+    reg_write(REG_CONTROL, 32'h0);
+    wait_cycles(20);
+    reg_expect(REG_STATUS, 32'h0, "STATUS with LINK_ENABLE 0");
+    wait_cycles(300);
+    if (peer.link_up) begin
+      error("the link is up with CONTROL.LINK_ENABLE 0");
+    end
+    link_ups = peer.link_ups;
+    reg_write(REG_CONTROL, 32'h1);
+    wait_link_up(link_ups);
+    wait_cycles(300);
+    traffic_on = 1'b0;
+    wait_drained(4000, "LINK_ENABLE");
+    irq_required = 32'h0000_0003;
+    irq_allowed = 32'h0000_0003;
+    check_quiet_link();
+  endtask
+
+  // AXI4-LITE
+  task automatic run_axi();
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] byte_mask;
+    logic [1:0]  response;
+    logic [1:0]  write_response;
+    logic [11:0] writable [6];
+    logic [31:0] masks [6];
+    logic [31:0] defaults [6];
+    logic [11:0] unmapped [6];
+    logic [31:0] previous;
+    int          pulses;
+    watchdog_cycles = 40000;
+    writable = '{REG_CONTROL, REG_IRQ_ENABLE, REG_REPLAY_TIMEOUT, REG_CREDIT_TIMEOUT, REG_AFC_THRESHOLD, REG_REPLAY_LIMIT};
+    masks = '{32'h1, 32'h7FF, 32'hFFFF, 32'hFFFF, 32'hF, 32'hF};
+    defaults = '{32'h1, 32'h0, 32'h400, 32'h40, 32'h2, 32'h4};
+    unmapped = '{12'h024, 12'h03C, 12'h060, 12'h100, 12'hFFC, 12'h026};
+    start_run();
+
+    // DEFAULTS
+    phase("defaults");
+    reg_expect(REG_ID, 32'h574B_0100, "ID");
+    foreach (writable[i]) begin
+      reg_expect(writable[i], defaults[i], "default");
+    end
+
+    // FIELD MASKS, BYTE STROBES AND ORDER OF ADDRESS AND DATA
+    phase("field masks, byte strobes and order of address and data");
+    foreach (writable[i]) begin
+      reg_write(writable[i], 32'hFFFF_FFFF);
+      reg_expect(writable[i], masks[i], "all ones written");
+      expected = masks[i];
+      for (int strobe = 1; strobe < 16; strobe += 3) begin
+        value = random_next(random_state) | 32'h1;
+        axi.write(writable[i], value, 4'(strobe), strobe % 3, write_response);
+        for (int b = 0; b < 4; b++) begin
+          byte_mask[8*b +: 8] = {8{strobe[b]}};
+        end
+        expected = ((expected & ~byte_mask) | (value & byte_mask)) & masks[i];
+        reg_expect(writable[i], expected, $sformatf("write with strobes %b", 4'(strobe)));
+      end
+      reg_write(writable[i], defaults[i]);
+    end
+
+    // READ-ONLY REGISTERS AND UNMAPPED ADDRESSES
+    phase("read-only registers and unmapped addresses");
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, 32'h574B_0100, "ID after a write");
+    reg_expect(REG_ID | 12'h3, 32'h574B_0100, "ID with address bits 1:0 set");
+    reg_write(REG_AFC_THRESHOLD | 12'h2, 32'h5);
+    reg_expect(REG_AFC_THRESHOLD, 32'h5, "AFC_THRESHOLD written with address bit 1 set");
+    reg_write(REG_AFC_THRESHOLD, 32'h2);
+    reg_write(REG_TX_FRAMES_TC0, 32'h1234);
+    reg_expect(REG_TX_FRAMES_TC0, 32'h0, "TX_FRAMES_TC0 after a write");
+    foreach (unmapped[i]) begin
+      axi.write(unmapped[i], 32'hFFFF_FFFF, 4'hF, i % 3, write_response);
+      if (write_response != RESP_SLVERR) begin
+        error($sformatf("write of unmapped address %03h answered %0d", unmapped[i], write_response));
+      end
+      axi.read(unmapped[i], value, response);
+      if (response != RESP_SLVERR || value != 32'h0) begin
+        error($sformatf("read of unmapped address %03h returned %08h, response %0d", unmapped[i], value, response));
+      end
+    end
+    foreach (writable[i]) begin
+      reg_expect(writable[i], defaults[i], "after writes to unmapped addresses");
+    end
+
+    // WRITE AND READ OFFERED TOGETHER ON ONE REGISTER
+    phase("write and read offered together on one register");
+    for (int i = 0; i < 4; i++) begin
+      expected = random_next(random_state) & 32'hFFFF;
+      axi.write_and_read(REG_REPLAY_TIMEOUT, expected, value, write_response, response);
+      if (value != expected) begin
+        error($sformatf("read offered with a write of %08h returned %08h", expected, value));
+      end
+    end
+    reg_write(REG_REPLAY_TIMEOUT, 32'h400);
+    restart_credit_timers();
+
+    // W1C AGAINST A NEW EVENT
+    phase("W1C against a new event");
+    // Every NAC must show on irq_event, even when it meets the write that clears its bit.
+    reg_write(REG_IRQ_ENABLE, 32'h1 << IRQ_NAC_RECEIVED);
+    irq_clear();
+    for (int offset = -12; offset <= 12; offset++) begin
+      wait_cycles(20);
+      if (irq_event) begin
+        error("irq_event is high with IRQ_STATUS.NAC_RECEIVED cleared");
+      end
+      pulses = 0;
+      fork
+        begin
+          wait_cycles(12);
+          reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_NAC_RECEIVED);
+        end
+        begin
+          wait_cycles(12 + 6 + offset);
+          peer.burst_nac();
+        end
+        begin
+          repeat (30) begin
+            @(posedge cfg_clk);
+            pulses += irq_event;
+          end
+        end
+      join
+      if (pulses == 0) begin
+        error($sformatf("a NAC received near a write of 1 to IRQ_STATUS.NAC_RECEIVED (offset %0d) never set the bit", offset));
+      end
+      reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_NAC_RECEIVED);
+      peer_frame(1'b0, 4);
+      wait_drained(500, "W1C against an event");
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+
+    // COUNTERS UNDER TRAFFIC
+    phase("counters under traffic");
+    traffic_length_min = 1;
+    traffic_length_max = 64;
+    traffic_on = 1'b1;
+    previous = 0;
+    for (int i = 0; i < 10; i++) begin
+      reg_read(REG_TX_FRAMES_TC0, value);
+      if (value < previous || value > 32'(peer.accepted[0] + REPLAY_FRAMES + 1)) begin
+        error($sformatf("TX_FRAMES_TC0 read %0d after %0d, with %0d frames accepted by the peer", value, previous,
+                        peer.accepted[0]));
+      end
+      previous = value;
+      wait_cycles(97);
+    end
+    traffic_on = 1'b0;
+    wait_drained(3000, "axi");
+    irq_required = 32'h0;
+    irq_allowed = 32'h0000_0104;
+    check_quiet_link();
+  endtask
+
+  // RANDOM MIX
+  task automatic run_random();
+    int          kind;
+    logic [31:0] value;
+    watchdog_cycles = 60000;
+    peer.idle_inside_percent = random_range(random_state, 0, 10);
+    peer.idle_between_percent = random_range(random_state, 0, 20);
+    peer.valid_gap_percent = random_range(random_state, 0, 10);
+    peer.preempt_percent = random_range(random_state, 20, 100);
+    sink.ready_percent = random_range(random_state, 60, 100);
+    source.gap_percent = random_range(random_state, 0, 20);
+    traffic_length_min = 1;
+    traffic_length_max = PAYLOAD_MAX;
+    traffic_percent = random_range(random_state, 30, 100);
+    start_run();
+    reg_write(REG_AFC_THRESHOLD, 32'(random_range(random_state, 1, 12)));
+    traffic_on = 1'b1;
+    for (int i = 0; i < 10; i++) begin
+      wait_cycles(random_range(random_state, 900, 1500));
+      kind = random_range(random_state, 1, 11);
+      if (kind <= 9) begin
+        peer.inject(kind, 1'b1, 1'b0, random_range(random_state, 0, 143));
+      end else if (kind == 10) begin
+        peer.drop_next_cycle();
+      end else begin
+        peer.corrupt_received(600);
+      end
+      reg_read(REG_STATUS, value);
+      if (value[31:3] != 0 || !value[0]) begin
+        error($sformatf("STATUS reads %08h with the link up", value));
+      end
+    end
+    traffic_on = 1'b0;
+    wait_drained(6000, "random");
+    crc_errors_extra = 1 << 20;
+    irq_required = 32'h0;
+    irq_allowed = 32'h0000_04FF;
+    check_quiet_link();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9e37_79b9 ^ (32'(seed) * 32'h85eb_ca6b);
+    peer.random_state = random_next(random_state);
+    source.random_state = random_next(random_state);
+    sink.random_state = random_next(random_state);
+    axi.random_state = random_next(random_state);
+    pass_through.random_state = random_next(random_state);
+    $display("run %s, seed %0d, dl_clk period %0.6f ns", test, seed, period_ns);
+    case (test)
+      "workload": run_workload();
+      "nac": run_nac();
+      "afc": run_afc();
+      "preempt": run_preempt();
+      "lanes": run_lanes();
+      "window": run_window();
+      "timers": run_timers();
+      "errors": run_errors();
+      "resets": run_resets();
+      "axi": run_axi();
+      "random": run_random();
+      default: error($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
