@@ -96,6 +96,33 @@ module dl_ack_credit
     return (sum >= 5'(SLOTS)) ? 4'(sum - 5'(SLOTS)) : sum[3:0];
   endfunction
 
+  // Written as compares, so that synthesis does not share one shifter
+  // between the pointers behind the late take select.
+  function automatic logic [15:0] one_hot(input logic [3:0] slot);
+    logic [15:0] bits;
+    for (int index = 0; index < 16; index++) begin
+      bits[index] = (slot == 4'(index));
+    end
+    return bits;
+  endfunction
+
+  // One-hot slot moved on by a count, around the ring of SLOTS slots
+  function automatic logic [15:0] one_hot_add(input logic [15:0] bits, input logic [3:0] count);
+    logic [15:0] value;
+    logic [15:0] moved;
+    value = bits;
+    for (int stage = 0; stage < 4; stage++) begin
+      moved = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        moved[(slot + (1 << stage)) % SLOTS] = value[slot];
+      end
+      if (count[stage]) begin
+        value = moved;
+      end
+    end
+    return value;
+  endfunction
+
   function automatic logic [3:0] slot_distance(input logic [3:0] from, input logic [3:0] to);
     return (to >= from) ? to - from : 4'(5'(SLOTS) + {1'b0, to} - {1'b0, from});
   endfunction
@@ -189,6 +216,13 @@ module dl_ack_credit
   assign replay_trigger = nac_start | (link_up & |timer_expired);
   assign start_now = replay_trigger & ~replay_waiting & |in_flight;
 
+  // The same start, seen before the acknowledgements of this cycle. With no
+  // frame in flight the head equals the next new frame, so the difference
+  // does not matter.
+  logic replay_opening;
+
+  assign replay_opening = replay_trigger & ~replay_waiting;
+
   // WINDOW PER CLASS
   typedef struct packed {
     logic [3:0] head;          // oldest frame not acknowledged
@@ -265,64 +299,70 @@ module dl_ack_credit
     assign replayed = w.outstanding - w.replay_left;
 
     // Next state with and without a frame chosen in this cycle
-    function automatic window_t advance(input logic taking);
-      window_t n;
-      logic    taking_new;
-      logic    taking_replay;
-      logic    jump;
-      taking_new = taking & ~replaying;
-      taking_replay = taking & replaying;
-      jump = acknowledged[c] & (taking_replay ? ({1'b0, count[3:0]} > {1'b0, replayed})
-                                              : (count[3:0] >= replayed));
-      n = w;
-      n.head = head_acked;
-      n.head_seq = head_seq_acked;
-      n.outstanding = outstanding_acked + 4'(taking_new);
-      n.waiting = w.waiting + 4'(commit[c]) - 4'(taking_new);
-      n.commit = slot_add(w.commit, 4'(commit[c]));
-      if (taking_new) begin
-        n.send = slot_add(w.send, 4'd1);
-        n.send_seq = w.send_seq + 5'd1;
-        n.new_sent = w.new_sent + 8'd1;
-      end
-      if (use_credit) begin
-        n.credit_limit = rx_afc_credit[8*c +: 8];
-      end
+    window_t after [2];
 
-      if (start_now | jump) begin
-        n.replay = head_acked;
-        n.replay_seq = head_seq_acked;
-        n.replay_left = outstanding_acked + 4'(taking_new);
-      end else if (taking_replay) begin
-        n.replay = slot_add(w.replay, 4'd1);
-        n.replay_seq = w.replay_seq + 5'd1;
-        n.replay_left = w.replay_left - 4'd1;
-      end
+    for (genvar taking = 0; taking < 2; taking++) begin : g_after
+      always_comb begin
+        window_t n;
+        logic    taking_new;
+        logic    taking_replay;
+        logic    jump;
+        taking_new = (taking == 1) & ~replaying;
+        taking_replay = (taking == 1) & replaying;
+        jump = acknowledged[c] & replaying & (taking_replay ? ({1'b0, count[3:0]} > {1'b0, replayed})
+                                                            : (count[3:0] >= replayed));
+        n = w;
+        n.head = head_acked;
+        n.head_seq = head_seq_acked;
+        n.outstanding = outstanding_acked + 4'(taking_new);
+        n.waiting = w.waiting + 4'(commit[c]) - 4'(taking_new);
+        n.commit = slot_add(w.commit, 4'(commit[c]));
+        if (taking_new) begin
+          n.send = slot_add(w.send, 4'd1);
+          n.send_seq = w.send_seq + 5'd1;
+          n.new_sent = w.new_sent + 8'd1;
+        end
+        if (use_credit) begin
+          n.credit_limit = rx_afc_credit[8*c +: 8];
+        end
 
-      // link down drops every committed frame, link up restarts the numbers
-      if (link_down_pulse) begin
-        n.head = n.commit;
-        n.send = n.commit;
-        n.replay = n.commit;
-        n.outstanding = 4'd0;
-        n.waiting = 4'(commit[c]);
-        n.replay_left = 4'd0;
+        if (start_now | jump) begin
+          n.replay = head_acked;
+          n.replay_seq = head_seq_acked;
+          n.replay_left = outstanding_acked + 4'(taking_new);
+        end else if (taking_replay) begin
+          n.replay = slot_add(w.replay, 4'd1);
+          n.replay_seq = w.replay_seq + 5'd1;
+          n.replay_left = w.replay_left - 4'd1;
+        end
+
+        // Link down drops every committed frame but the one whose commit
+        // arrives now, which the intake still counts. Link up restarts the
+        // numbers.
+        if (link_down_pulse) begin
+          n.head = w.commit;
+          n.send = w.commit;
+          n.replay = w.commit;
+          n.outstanding = 4'd0;
+          n.waiting = 4'(commit[c]);
+          n.replay_left = 4'd0;
+        end
+        if (going_up | link_down_pulse) begin
+          n.head_seq = 5'd0;
+          n.send_seq = 5'd0;
+          n.replay_seq = 5'd0;
+          n.credit_limit = 8'd0;
+          n.new_sent = 8'd0;
+        end
+        after[taking] = n;
       end
-      if (going_up | link_down_pulse) begin
-        n.head_seq = 5'd0;
-        n.send_seq = 5'd0;
-        n.replay_seq = 5'd0;
-        n.credit_limit = 8'd0;
-        n.new_sent = 8'd0;
-      end
-      return n;
-    endfunction
+    end
 
     window_t after_idle;
     window_t after_take;
 
-    assign after_idle = advance(1'b0);
-    assign after_take = advance(1'b1);
+    assign after_idle = after[0];
+    assign after_take = after[1];
     assign window_next[c] = take[c] ? after_take : after_idle;
 
     // Credit left after this cycle, with and without the AFC credit and a
@@ -343,13 +383,17 @@ module dl_ack_credit
       end
     end
 
+    window_t window_q;
+
     always_ff @(posedge clk) begin
       if (rst) begin
-        window[c] <= '0;
+        window_q <= '0;
       end else begin
-        window[c] <= window_next[c];
+        window_q <= window_next[c];
       end
     end
+
+    assign window[c] = window_q;
 
     // Candidate for the frame choice, registered so that the choice cycle
     // starts from flops. The window test counts a first transmission at
@@ -367,55 +411,75 @@ module dl_ack_credit
     assign waiting_next = commit[c] | (take_new ? (w.waiting > 4'd1) : (w.waiting != 4'd0));
     assign window_open = take_new ? (w.outstanding < 4'(REPLAY_FRAMES - 1)) : (w.outstanding < 4'(REPLAY_FRAMES));
 
+    logic replay_ready_q;
+    logic new_ready_q;
+
     always_ff @(posedge clk) begin
       if (rst) begin
-        replay_ready[c] <= 1'b0;
-        new_ready[c] <= 1'b0;
+        replay_ready_q <= 1'b0;
+        new_ready_q <= 1'b0;
       end else begin
-        replay_ready[c] <= replay_next;
-        new_ready[c] <= ~link_down_pulse & credit_ok_next & waiting_next & window_open;
+        replay_ready_q <= replay_next;
+        new_ready_q <= ~link_down_pulse & credit_ok_next & waiting_next & window_open;
       end
     end
 
-    // The one-hot copy is formed from the pointer registers alone. Where an
-    // AFC moves the replay to a new head, it takes the old head, and the
-    // frame choice waits a cycle for the right one.
+    assign replay_ready[c] = replay_ready_q;
+    assign new_ready[c] = new_ready_q;
+
+    // The one-hot copy is formed from the pointer registers and the AFC
+    // count alone. Where an AFC moves a replay already under way, it takes
+    // the old head, and the frame choice waits a cycle for the right one.
     logic [15:0] select_send;
     logic [15:0] select_send_taken;
     logic [15:0] select_replay;
     logic [15:0] select_replay_taken;
     logic [15:0] select_head;
+    logic [15:0] select_head_acked;
     logic [15:0] select_idle;
     logic [15:0] select_take;
 
-    assign select_send = 16'(1) << w.send;
-    assign select_send_taken = 16'(1) << slot_add(w.send, 4'd1);
-    assign select_replay = 16'(1) << w.replay;
-    assign select_replay_taken = 16'(1) << slot_add(w.replay, 4'd1);
-    assign select_head = 16'(1) << w.head;
-    assign select_idle = ~replay_idle ? select_send
-                       : (start_now | (replaying & acknowledged[c])) ? select_head : select_replay;
-    assign select_take = ~replay_take ? (replaying ? select_send : select_send_taken)
-                       : (start_now | acknowledged[c]) ? select_head : select_replay_taken;
+    assign select_send = one_hot(w.send);
+    assign select_send_taken = one_hot(slot_add(w.send, 4'd1));
+    assign select_replay = one_hot(w.replay);
+    assign select_replay_taken = one_hot(slot_add(w.replay, 4'd1));
+    assign select_head = one_hot(w.head);
+    assign select_head_acked = one_hot_add(select_head, count[3:0]);
+    assign select_idle = replay_opening ? select_head_acked
+                       : ~replaying ? select_send
+                       : rx_afc_valid[c] ? select_head : select_replay;
+    assign select_take = replay_opening ? select_head_acked
+                       : ~replaying ? select_send_taken
+                       : rx_afc_valid[c] ? select_head
+                       : (w.replay_left == 4'd1) ? select_send : select_replay_taken;
+
+    logic [3:0]  next_slot_q;
+    logic [15:0] next_select_q;
+    logic [4:0]  next_seq_q;
 
     always_ff @(posedge clk) begin
       if (take[c]) begin
-        next_slot[c] <= replay_take ? after_take.replay : after_take.send;
-        next_select[c] <= select_take;
-        next_seq[c] <= replay_take ? after_take.replay_seq : after_take.send_seq;
+        next_slot_q <= replay_take ? after_take.replay : after_take.send;
+        next_select_q <= select_take;
+        next_seq_q <= replay_take ? after_take.replay_seq : after_take.send_seq;
       end else begin
-        next_slot[c] <= replay_idle ? after_idle.replay : after_idle.send;
-        next_select[c] <= select_idle;
-        next_seq[c] <= replay_idle ? after_idle.replay_seq : after_idle.send_seq;
+        next_slot_q <= replay_idle ? after_idle.replay : after_idle.send;
+        next_select_q <= select_idle;
+        next_seq_q <= replay_idle ? after_idle.replay_seq : after_idle.send_seq;
       end
     end
+
+    assign next_slot[c] = next_slot_q;
+    assign next_select[c] = next_select_q;
+    assign next_seq[c] = next_seq_q;
   end
 
-  // An AFC that moves a replay leaves next_select a cycle late
+  // An AFC during a replay already under way may leave next_select a cycle
+  // late
   logic [1:0] select_late;
 
   for (genvar c = 0; c < 2; c++) begin : g_select_late
-    assign select_late[c] = acknowledged[c] & (start_now | (window[c].replay_left != 4'd0));
+    assign select_late[c] = rx_afc_valid[c] & ~replay_opening & (window[c].replay_left != 4'd0);
   end
 
   always_ff @(posedge clk) begin
@@ -459,18 +523,24 @@ module dl_ack_credit
       end
     end
 
+    logic [3:0] released_q;
+    logic [3:0] freed_q;
+
     always_ff @(posedge clk) begin
       if (rst) begin
-        released_to[c] <= 4'd0;
-        slots_released[c] <= 4'd0;
+        released_q <= 4'd0;
+        freed_q <= 4'd0;
       end else if (link_down_pulse) begin
-        released_to[c] <= window_next[c].head;
-        slots_released[c] <= 4'd0;
+        released_q <= window_next[c].head;
+        freed_q <= 4'd0;
       end else begin
-        released_to[c] <= slot_add(released_to[c], limit);
-        slots_released[c] <= limit;
+        released_q <= slot_add(released_q, limit);
+        freed_q <= limit;
       end
     end
+
+    assign released_to[c] = released_q;
+    assign slots_released[c] = freed_q;
   end
 
   // REPLAY TIMERS
@@ -616,15 +686,19 @@ module dl_ack_credit
 
     // The request is registered, so it drops for one cycle after an AFC is
     // taken and then follows the conditions again.
+    logic pending_q;
+
     always_ff @(posedge clk) begin
       if (rst) begin
-        afc_pending[c] <= 1'b0;
+        pending_q <= 1'b0;
       end else begin
-        afc_pending[c] <= link_up & ~afc_taken[c]
-                        & (startup_due | duplicate_due | timer_due
-                           | (({1'b0, unreported} >= {2'b00, threshold}) & ~unreported[4]));
+        pending_q <= link_up & ~afc_taken[c]
+                   & (startup_due | duplicate_due | timer_due
+                      | (({1'b0, unreported} >= {2'b00, threshold}) & ~unreported[4]));
       end
     end
+
+    assign afc_pending[c] = pending_q;
 
     assign afc_seq[c] = startup_due ? 5'd31 : last_seq;
     assign afc_credit[c] = credit;

@@ -72,16 +72,19 @@ module dl_tx_crc
     return mask;
   endfunction
 
-  // A^(8-a) applied to the initial value, for each start lane a
-  function automatic logic [LANES-1:0][15:0] fresh_terms();
-    logic [LANES-1:0][15:0] terms;
-    for (int start = 0; start < LANES; start++) begin
-      terms[start] = zero_steps(CRC_INIT, LANES - start);
-    end
-    return terms;
+  // A^(8-a) applied to the initial value, for start lane a
+  function automatic logic [15:0] fresh_term(input logic [2:0] start);
+    case (start)
+      3'd0: return zero_steps(CRC_INIT, 8);
+      3'd1: return zero_steps(CRC_INIT, 7);
+      3'd2: return zero_steps(CRC_INIT, 6);
+      3'd3: return zero_steps(CRC_INIT, 5);
+      3'd4: return zero_steps(CRC_INIT, 4);
+      3'd5: return zero_steps(CRC_INIT, 3);
+      3'd6: return zero_steps(CRC_INIT, 2);
+      default: return zero_steps(CRC_INIT, 1);
+    endcase
   endfunction
-
-  localparam logic [LANES-1:0][15:0] FRESH_TERM = fresh_terms();
 
   function automatic logic [15:0] back_mask(input int count, input logic [3:0] bit_index);
     logic [15:0] mask;
@@ -115,8 +118,8 @@ module dl_tx_crc
     end
   end
 
-  assign start_term_b = fresh[1] ? FRESH_TERM[start_lane[1]] : resume_term[start_lane[1]];
-  assign start_term_c = FRESH_TERM[start_lane[2]];
+  assign start_term_b = fresh[1] ? fresh_term(start_lane[1]) : resume_term[start_lane[1]];
+  assign start_term_c = fresh_term(start_lane[2]);
 
   // STAGE REGISTERS
   logic [2:0][LANES-1:0] covered_q;
@@ -175,18 +178,24 @@ module dl_tx_crc
     assign continue_term[b] = ^(continue_state & MASK);
   end
 
-  assign start_term_a = fresh_a_q ? FRESH_TERM[0] : continue_term;
+  assign start_term_a = fresh_a_q ? fresh_term(3'd0) : continue_term;
 
   // CRC AT LANE 7
   logic [2:0][15:0] at_lane_7;
 
-  always_comb begin
-    at_lane_7[0] = start_term_a;
-    at_lane_7[1] = start_term_b_q;
-    at_lane_7[2] = start_term_c_q;
-    for (int piece = 0; piece < 3; piece++) begin
+  logic [2:0][15:0] start_term;
+
+  assign start_term = {start_term_c_q, start_term_b_q, start_term_a};
+
+  for (genvar piece = 0; piece < 3; piece++) begin : g_piece
+    logic [LANES-1:0] lanes;
+
+    assign lanes = covered_q[piece];
+
+    always_comb begin
+      at_lane_7[piece] = start_term[piece];
       for (int lane = 0; lane < LANES; lane++) begin
-        if (covered_q[piece][lane]) begin
+        if (lanes[lane]) begin
           at_lane_7[piece] = at_lane_7[piece] ^ lane_term[lane];
         end
       end
@@ -194,14 +203,24 @@ module dl_tx_crc
   end
 
   // Only one piece can reach lane 7, so at most one state is written.
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 2; c++) begin
-      for (int piece = 0; piece < 3; piece++) begin
-        if (save_q[piece] & (piece_class_q[piece] == 1'(c))) begin
-          state[c] <= at_lane_7[piece];
-        end
+  for (genvar c = 0; c < 2; c++) begin : g_state
+    logic [2:0] saves;
+
+    assign saves = save_q & {piece_class_q[2] == 1'(c), piece_class_q[1] == 1'(c), piece_class_q[0] == 1'(c)};
+
+    logic [15:0] state_q;
+
+    always_ff @(posedge clk) begin
+      if (saves[0]) begin
+        state_q <= at_lane_7[0];
+      end else if (saves[1]) begin
+        state_q <= at_lane_7[1];
+      end else if (saves[2]) begin
+        state_q <= at_lane_7[2];
       end
     end
+
+    assign state[c] = state_q;
   end
 
   // FINISHED FRAMES
@@ -229,11 +248,12 @@ module dl_tx_crc
   // An EOF in lane 7 puts its CRC in lane 0 of the next cycle. Piece C never
   // ends before lane 7 in the cycle it starts.
   always_comb begin
-    carry_next = at_lane_7[2] ^ {16{invert_q[2]}};
-    for (int piece = 1; piece >= 0; piece--) begin
-      if (eof_q[piece] & (eof_lane_q[piece] == 3'd7)) begin
-        carry_next = at_lane_7[piece] ^ {16{invert_q[piece]}};
-      end
+    if (eof_q[0] & (eof_lane_q[0] == 3'd7)) begin
+      carry_next = at_lane_7[0] ^ {16{invert_q[0]}};
+    end else if (eof_q[1] & (eof_lane_q[1] == 3'd7)) begin
+      carry_next = at_lane_7[1] ^ {16{invert_q[1]}};
+    end else begin
+      carry_next = at_lane_7[2] ^ {16{invert_q[2]}};
     end
   end
 

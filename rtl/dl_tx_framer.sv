@@ -86,7 +86,16 @@ module dl_tx_framer
   assign current = track[1].open;
   assign active = track[1].open | track[0].open;
   assign paused = track[1].open & track[0].open;
-  assign free_lane = ~active ? 4'd0 : track[current].last ? track[current].end_lane : 4'd8;
+  logic       current_last;
+  logic       current_more;
+  logic [4:0] current_cycles;
+  logic [3:0] current_end;
+
+  assign current_last = current ? track[1].last : track[0].last;
+  assign current_more = current ? track[1].more : track[0].more;
+  assign current_cycles = current ? track[1].cycles_left : track[0].cycles_left;
+  assign current_end = current ? track[1].end_lane : track[0].end_lane;
+  assign free_lane = ~active ? 4'd0 : current_last ? current_end : 4'd8;
 
   // NEW FRAME OF EACH CLASS
   // The frame's last symbol sits len + 2 positions after its SOF. With
@@ -213,15 +222,23 @@ module dl_tx_framer
   // third piece that would end in its first cycle.
   function automatic item_t pick(input logic [3:0] lane, input item_t after, input logic short_frame);
     logic conflict;
-    conflict = active & (current == data_class) & track[current].more & (lane <= 4'd6);
+    conflict = active & (current == data_class) & current_more & (lane <= 4'd6);
     if (replay_first & |replay_ready) begin
-      return (data_valid & ~conflict) ? ITEM_DATA : ITEM_NONE;
+      if (data_valid & ~conflict) begin
+        return ITEM_DATA;
+      end
     end else if (nac_pending & (after < ITEM_NAC)) begin
-      return (lane <= 4'd6) ? ITEM_NAC : ITEM_NONE;
+      if (lane <= 4'd6) begin
+        return ITEM_NAC;
+      end
     end else if (afc_pending[1] & (after < ITEM_AFC1)) begin
-      return (lane <= 4'd5) ? ITEM_AFC1 : ITEM_NONE;
+      if (lane <= 4'd5) begin
+        return ITEM_AFC1;
+      end
     end else if (afc_pending[0] & (after < ITEM_AFC0)) begin
-      return (lane <= 4'd5) ? ITEM_AFC0 : ITEM_NONE;
+      if (lane <= 4'd5) begin
+        return ITEM_AFC0;
+      end
     end else if (data_valid & ~conflict & ~short_frame) begin
       return ITEM_DATA;
     end
@@ -230,7 +247,7 @@ module dl_tx_framer
 
   piece_t [2:0] pieces;
   logic [1:0]   opened;
-  track_t [1:0] opened_track;
+  track_t       opened_track;   // one data frame opens in a cycle at most
   logic [1:0]   opened_reads;
   logic         resumed;
   item_t        first_item;
@@ -252,9 +269,9 @@ module dl_tx_framer
   logic [7:0] paused_left;
   logic       crc_only;
 
-  assign current_left = symbols_left(track[current].cycles_left, track[current].end_lane);
+  assign current_left = symbols_left(current_cycles, current_end);
   assign paused_left = symbols_left(track[0].cycles_left, track[0].end_lane);
-  assign crc_only = track[current].last & (track[current].end_lane == 4'd1);
+  assign crc_only = current_last & (current_end == 4'd1);
 
   assign replay_class = replay_ready[1];
   assign cut_end = (~active ? 4'd0 : crc_only ? 4'd1 : 4'd2) + (paused ? 4'd2 : 4'd0);
@@ -281,9 +298,18 @@ module dl_tx_framer
 
   assign short_2 = ends_at_once(data_class, free_lane + 4'd2);
   assign short_3 = ends_at_once(data_class, free_lane + 4'd3);
-  assign after_nac = (free_lane <= 4'd5) ? pick(free_lane + 4'd2, ITEM_NAC, short_2) : ITEM_NONE;
-  assign after_afc1 = (free_lane <= 4'd4) ? pick(free_lane + 4'd3, ITEM_AFC1, short_3) : ITEM_NONE;
-  assign after_afc0 = (free_lane <= 4'd4) ? pick(free_lane + 4'd3, ITEM_AFC0, short_3) : ITEM_NONE;
+  always_comb begin
+    after_nac = ITEM_NONE;
+    after_afc1 = ITEM_NONE;
+    after_afc0 = ITEM_NONE;
+    if (free_lane <= 4'd5) begin
+      after_nac = pick(free_lane + 4'd2, ITEM_NAC, short_2);
+    end
+    if (free_lane <= 4'd4) begin
+      after_afc1 = pick(free_lane + 4'd3, ITEM_AFC1, short_3);
+      after_afc0 = pick(free_lane + 4'd3, ITEM_AFC0, short_3);
+    end
+  end
 
   always_comb begin
     logic [3:0] second_lane;
@@ -291,7 +317,7 @@ module dl_tx_framer
 
     pieces = '0;
     opened = 2'b00;
-    opened_track = '0;
+    opened_track = at_free;
     opened_reads = 2'b00;
     resumed = 1'b0;
     first_item = ITEM_NONE;
@@ -311,13 +337,13 @@ module dl_tx_framer
       end
       if (~hold_data & |replay_ready & (~paused | ~ends_at_once(replay_class, cut_end))) begin
         opened[replay_class] = 1'b1;
-        opened_track[replay_class] = at_cut;
+        opened_track = at_cut;
         opened_reads[replay_class] = (cut_end <= 4'd6);
         pieces[paused ? 2 : 1] = new_piece(replay_class, cut_end[2:0]);
       end
     end else if (preempt) begin
       opened[1] = 1'b1;
-      opened_track[1] = at_zero;
+      opened_track = at_zero;
       opened_reads[1] = 1'b1;
       pieces[1] = new_piece(1'b1, 3'd0);
     end else begin
@@ -351,7 +377,7 @@ module dl_tx_framer
             end
             ITEM_DATA: begin
               opened[data_class] = 1'b1;
-              opened_track[data_class] = at_free;
+              opened_track = at_free;
               opened_reads[data_class] = (free_lane <= 4'd6);
               pieces[1] = new_piece(data_class, free_lane[2:0]);
             end
@@ -368,7 +394,7 @@ module dl_tx_framer
             end
             ITEM_DATA: begin
               opened[data_class] = 1'b1;
-              opened_track[data_class] = second_track;
+              opened_track = second_track;
               opened_reads[data_class] = (second_lane <= 4'd6);
               pieces[2] = new_piece(data_class, second_lane[2:0]);
             end
@@ -394,16 +420,15 @@ module dl_tx_framer
   logic [1:0][7:0] address_next;
   logic [1:0][7:0] word_address_next;
 
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      logic [7:0] base;
-      base = slot_base(next_slot[c]);
-      read_more[c] = (link_up & ~cut & ~preempt & active & (current == 1'(c)) & track[c].more)
-                   | ((c == 0) & resumed & resume_reads);
-      read_next[c] = opened_reads[c] | read_more[c];
-      address_next[c] = opened_reads[c] ? base : word_address[c];
-      word_address_next[c] = opened[c] ? base + {7'd0, opened_reads[c]} : word_address[c] + {7'd0, read_more[c]};
-    end
+  for (genvar c = 0; c < 2; c++) begin : g_read
+    logic [7:0] base;
+
+    assign base = slot_base(next_slot[c]);
+    assign read_more[c] = (link_up & ~cut & ~preempt & active & (current == 1'(c)) & track[c].more)
+                        | ((c == 0) & resumed & resume_reads);
+    assign read_next[c] = opened_reads[c] | read_more[c];
+    assign address_next[c] = opened_reads[c] ? base : word_address[c];
+    assign word_address_next[c] = opened[c] ? base + {7'd0, opened_reads[c]} : word_address[c] + {7'd0, read_more[c]};
   end
 
   always_ff @(posedge clk) begin
@@ -433,8 +458,8 @@ module dl_tx_framer
 
   track_t [1:0] track_next;
 
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
+  for (genvar c = 0; c < 2; c++) begin : g_track
+    always_comb begin
       track_next[c] = track[c];
       if (~link_up | cut) begin
         track_next[c].open = 1'b0;
@@ -451,20 +476,47 @@ module dl_tx_framer
         track_next[c] = resume_track;
       end
       if (opened[c]) begin
-        track_next[c] = opened_track[c];
+        track_next[c] = opened_track;
       end
     end
+
+    track_t     track_q;
+    logic [2:0] length_low_q;
+    logic [4:0] seq_q;
+    logic [3:0] slot_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        track_q.open <= 1'b0;
+      end else begin
+        track_q.open <= track_next[c].open;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      track_q.last <= track_next[c].last;
+      track_q.more <= track_next[c].more;
+      track_q.cycles_left <= track_next[c].cycles_left;
+      track_q.end_lane <= track_next[c].end_lane;
+      track_q.words_left <= track_next[c].words_left;
+      if (opened[c]) begin
+        length_low_q <= next_low[c];
+        seq_q <= next_seq[c];
+        slot_q <= next_slot[c];
+      end
+    end
+
+    assign track[c] = track_q;
+    assign length_low[c] = length_low_q;
+    assign frame_seq[c] = seq_q;
+    assign frame_slot[c] = slot_q;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      track[0].open <= 1'b0;
-      track[1].open <= 1'b0;
       preempted <= 1'b0;
       begun <= 1'b0;
     end else begin
-      track[0].open <= track_next[0].open;
-      track[1].open <= track_next[1].open;
       if (~link_up | cut | opened[0]) begin
         preempted <= 1'b0;
       end else if (preempt) begin
@@ -480,18 +532,6 @@ module dl_tx_framer
 
   always_ff @(posedge clk) begin
     word_address <= word_address_next;
-    for (int c = 0; c < 2; c++) begin
-      track[c].last <= track_next[c].last;
-      track[c].more <= track_next[c].more;
-      track[c].cycles_left <= track_next[c].cycles_left;
-      track[c].end_lane <= track_next[c].end_lane;
-      track[c].words_left <= track_next[c].words_left;
-      if (opened[c]) begin
-        length_low[c] <= next_low[c];
-        frame_seq[c] <= next_seq[c];
-        frame_slot[c] <= next_slot[c];
-      end
-    end
   end
 
   // CHOSEN CYCLE
@@ -501,32 +541,38 @@ module dl_tx_framer
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int piece = 0; piece < 3; piece++) begin
-        pieces_q[piece].kind <= PIECE_NONE;
-      end
       init_q <= 1'b1;
       init_seen_q <= 1'b0;
     end else begin
-      for (int piece = 0; piece < 3; piece++) begin
-        pieces_q[piece].kind <= pieces[piece].kind;
-      end
       init_q <= ~link_up;
       init_seen_q <= init_seen;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int piece = 0; piece < 3; piece++) begin
-      pieces_q[piece].start <= pieces[piece].start;
-      pieces_q[piece].frame_class <= pieces[piece].frame_class;
-      pieces_q[piece].remaining <= pieces[piece].remaining;
-      pieces_q[piece].length_low <= pieces[piece].length_low;
-      pieces_q[piece].fresh <= pieces[piece].fresh;
-      pieces_q[piece].cut <= pieces[piece].cut;
-      pieces_q[piece].seq <= pieces[piece].seq;
-      pieces_q[piece].credit <= pieces[piece].credit;
-      pieces_q[piece].crc <= pieces[piece].crc;
+  for (genvar piece = 0; piece < 3; piece++) begin : g_piece
+    piece_t piece_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        piece_q.kind <= PIECE_NONE;
+      end else begin
+        piece_q.kind <= pieces[piece].kind;
+      end
     end
+
+    always_ff @(posedge clk) begin
+      piece_q.start <= pieces[piece].start;
+      piece_q.frame_class <= pieces[piece].frame_class;
+      piece_q.remaining <= pieces[piece].remaining;
+      piece_q.length_low <= pieces[piece].length_low;
+      piece_q.fresh <= pieces[piece].fresh;
+      piece_q.cut <= pieces[piece].cut;
+      piece_q.seq <= pieces[piece].seq;
+      piece_q.credit <= pieces[piece].credit;
+      piece_q.crc <= pieces[piece].crc;
+    end
+
+    assign pieces_q[piece] = piece_q;
   end
 
   // LANE CONTROLS

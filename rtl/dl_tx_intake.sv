@@ -142,7 +142,6 @@ module dl_tx_intake
   logic [4:0]        beat_index;
   logic [7:0]        next_address;
   logic [1:0][3:0]   write_slot;
-  logic [1:0][3:0]   slots_used;
   logic [1:0][3:0]   slots_used_next;
 
   logic              start;
@@ -194,13 +193,17 @@ module dl_tx_intake
 
   // SLOT ACCOUNTING
   for (genvar c = 0; c < 2; c++) begin : g_class
-    assign slot_free[c] = (slots_used[c] < 4'(SLOTS));
+    logic [3:0] write_slot_q;
+    logic [3:0] used_q;
+    logic       full_q;
+
+    assign slot_free[c] = (used_q < 4'(SLOTS));
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        write_slot[c] <= 4'd0;
+        write_slot_q <= 4'd0;
       end else if (committing[c]) begin
-        write_slot[c] <= (write_slot[c] == 4'(SLOTS - 1)) ? 4'd0 : write_slot[c] + 4'd1;
+        write_slot_q <= (write_slot_q == 4'(SLOTS - 1)) ? 4'd0 : write_slot_q + 4'd1;
       end
     end
 
@@ -208,19 +211,22 @@ module dl_tx_intake
     // goes down. It counts a commit one cycle after this unit, so the frame
     // committed in the cycle before stays, as does the one committed now.
     assign slots_used_next[c] = slots_flushed ? 4'(committing[c]) + 4'(commit[c])
-                                              : slots_used[c] + 4'(committing[c]) - slots_released[c];
+                                              : used_q + 4'(committing[c]) - slots_released[c];
 
     assign slots_full_next[c] = (slots_used_next[c] == 4'(SLOTS));
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        slots_used[c] <= 4'd0;
-        nl_tx_full[c] <= 1'b0;
+        used_q <= 4'd0;
+        full_q <= 1'b0;
       end else begin
-        slots_used[c] <= slots_used_next[c];
-        nl_tx_full[c] <= slots_full_next[c];
+        used_q <= slots_used_next[c];
+        full_q <= slots_full_next[c];
       end
     end
+
+    assign write_slot[c] = write_slot_q;
+    assign nl_tx_full[c] = full_q;
   end
 
   // WRITE AND COMMIT

@@ -62,168 +62,218 @@ module dl_tx_layout
     logic [15:0] crc;
   } bounds_t;
 
-  bounds_t [2:0] bounds;
-  bounds_t [2:0] bounds_next;
-
-  always_comb begin
-    for (int piece = 0; piece < 3; piece++) begin
-      logic [8:0] start;
-      logic [8:0] first_payload;
-      logic [8:0] eof_position;
-      logic [2:0] phase;
-
-      start = {6'd0, pieces[piece].start};
-      first_payload = start + {8'd0, pieces[piece].fresh};
-      phase = pieces[piece].fresh ? 3'd0 : pieces[piece].length_low + 3'd2 - pieces[piece].remaining[2:0];
-      if (pieces[piece].cut) begin
-        eof_position = start;
-      end else if (pieces[piece].remaining < 8'd2) begin
-        eof_position = 9'd14;
-      end else begin
-        eof_position = start + {1'b0, pieces[piece].remaining} - 9'd2;
-      end
-
-      bounds_next[piece].kind = pieces[piece].kind;
-      bounds_next[piece].frame_class = pieces[piece].frame_class;
-      bounds_next[piece].fresh = pieces[piece].fresh;
-      bounds_next[piece].cut = pieces[piece].cut;
-      bounds_next[piece].crc_only = ~pieces[piece].cut & (pieces[piece].remaining < 8'd2);
-      bounds_next[piece].start = start[3:0];
-      bounds_next[piece].held_end = (phase == 3'd0) ? first_payload[3:0]
-                                                    : clip(first_payload + 9'd8 - {6'd0, phase});
-      bounds_next[piece].eof_position = clip(eof_position);
-      bounds_next[piece].rotate = first_payload[2:0] - phase;
-      bounds_next[piece].seq = pieces[piece].seq;
-      bounds_next[piece].credit = pieces[piece].credit;
-      bounds_next[piece].crc = pieces[piece].crc;
-      case (pieces[piece].kind)
-        PIECE_AFC: bounds_next[piece].last = start[3:0] + 4'd2;
-        PIECE_NAC: bounds_next[piece].last = start[3:0] + 4'd1;
-        PIECE_DATA: bounds_next[piece].last = bounds_next[piece].crc_only ? start[3:0] : clip(eof_position + 9'd1);
-        default: bounds_next[piece].last = 4'd0;
-      endcase
-    end
-  end
-
   logic [1:0] reads_q;
   logic       init_1;
   logic       init_seen_1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int piece = 0; piece < 3; piece++) begin
-        bounds[piece].kind <= PIECE_NONE;
-      end
       reads_q <= 2'b00;
       init_1 <= 1'b1;
       init_seen_1 <= 1'b0;
     end else begin
-      for (int piece = 0; piece < 3; piece++) begin
-        bounds[piece].kind <= bounds_next[piece].kind;
-      end
       reads_q <= reads;
       init_1 <= init;
       init_seen_1 <= init_seen;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int piece = 0; piece < 3; piece++) begin
-      bounds[piece].frame_class <= bounds_next[piece].frame_class;
-      bounds[piece].fresh <= bounds_next[piece].fresh;
-      bounds[piece].cut <= bounds_next[piece].cut;
-      bounds[piece].crc_only <= bounds_next[piece].crc_only;
-      bounds[piece].start <= bounds_next[piece].start;
-      bounds[piece].held_end <= bounds_next[piece].held_end;
-      bounds[piece].eof_position <= bounds_next[piece].eof_position;
-      bounds[piece].last <= bounds_next[piece].last;
-      bounds[piece].rotate <= bounds_next[piece].rotate;
-      bounds[piece].seq <= bounds_next[piece].seq;
-      bounds[piece].credit <= bounds_next[piece].credit;
-      bounds[piece].crc <= bounds_next[piece].crc;
-    end
-  end
+  // Each piece is bounded and decoded on its own. The pieces never share a
+  // lane, so the lane results are merged by OR.
+  logic [2:0][LANES-1:0]                  piece_lanes;
+  logic [2:0][LANES-1:0]                  piece_payload;
+  logic [2:0][LANES-1:0]                  piece_class_lanes;
+  logic [2:0][LANES-1:0]                  piece_new;
+  logic [2:0][LANES-1:0][SYMBOL_BITS-1:0] piece_symbol;
+  logic [2:0][LANES-1:0]                  covered_next;
+  logic [2:0]                             save_next;
+  logic [2:0]                             eof_next;
+  logic [2:0]                             shifts_tc0;     // TC0 placed again after a preemption
+  logic [2:0]                             uses_new;
+  logic [2:0][2:0]                        piece_rotate;
+  logic [2:0]                             piece_is_tc1;
+  logic [2:0][2:0]                        piece_start;
 
-  // LANE DECODE
-  logic [2:0]                       resume_shift_next;
-  logic [1:0][2:0]                  rotate_new_next;
-  logic [LANES-1:0]                 payload_next;
-  logic [LANES-1:0]                 class_next;
-  logic [LANES-1:0]                 new_next;
-  logic [LANES-1:0][SYMBOL_BITS-1:0] symbol_next;
-  logic [2:0][LANES-1:0]            covered_next;
-  logic [2:0]                       save_next;
-  logic [2:0]                       eof_next;
-  logic [2:0]                       data_piece;
+  for (genvar piece = 0; piece < 3; piece++) begin : g_piece
+    piece_t  p;
+    bounds_t next;
+    bounds_t b;
 
-  always_comb begin
-    payload_next = '0;
-    class_next = '0;
-    new_next = '0;
-    resume_shift_next = '0;
-    rotate_new_next = '0;
-    covered_next = '0;
+    assign p = pieces[piece];
 
-    for (int lane = 0; lane < LANES; lane++) begin
-      symbol_next[lane] = IDLE;
-    end
+    always_comb begin
+      logic [8:0] start;
+      logic [8:0] first_payload;
+      logic [8:0] eof_position;
+      logic [2:0] phase;
 
-    for (int piece = 0; piece < 3; piece++) begin
-      bounds_t b;
-      b = bounds[piece];
-      data_piece[piece] = (b.kind == PIECE_DATA);
-      save_next[piece] = data_piece[piece] & ~b.cut & ~b.crc_only & (b.eof_position > 4'd7);
-      eof_next[piece] = data_piece[piece] & (b.eof_position <= 4'd7);
-
-      // Rotations
-      if (data_piece[piece] & ~b.fresh & ~b.frame_class) begin
-        resume_shift_next = b.start[2:0];
-      end
-      if (data_piece[piece] & ~b.cut & ~b.crc_only & (b.held_end <= 4'd7) & (b.held_end < b.eof_position)) begin
-        rotate_new_next[b.frame_class] = b.rotate;
+      start = {6'd0, p.start};
+      first_payload = start + {8'd0, p.fresh};
+      phase = p.fresh ? 3'd0 : p.length_low + 3'd2 - p.remaining[2:0];
+      if (p.cut) begin
+        eof_position = start;
+      end else if (p.remaining < 8'd2) begin
+        eof_position = 9'd14;
+      end else begin
+        eof_position = start + {1'b0, p.remaining} - 9'd2;
       end
 
+      next.kind = p.kind;
+      next.frame_class = p.frame_class;
+      next.fresh = p.fresh;
+      next.cut = p.cut;
+      next.crc_only = ~p.cut & (p.remaining < 8'd2);
+      next.start = start[3:0];
+      next.held_end = (phase == 3'd0) ? first_payload[3:0] : clip(first_payload + 9'd8 - {6'd0, phase});
+      next.eof_position = clip(eof_position);
+      next.rotate = first_payload[2:0] - phase;
+      next.seq = p.seq;
+      next.credit = p.credit;
+      next.crc = p.crc;
+      case (p.kind)
+        PIECE_AFC: next.last = start[3:0] + 4'd2;
+        PIECE_NAC: next.last = start[3:0] + 4'd1;
+        PIECE_DATA: next.last = next.crc_only ? start[3:0] : clip(eof_position + 9'd1);
+        default: next.last = 4'd0;
+      endcase
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        b.kind <= PIECE_NONE;
+      end else begin
+        b.kind <= next.kind;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      b.frame_class <= next.frame_class;
+      b.fresh <= next.fresh;
+      b.cut <= next.cut;
+      b.crc_only <= next.crc_only;
+      b.start <= next.start;
+      b.held_end <= next.held_end;
+      b.eof_position <= next.eof_position;
+      b.last <= next.last;
+      b.rotate <= next.rotate;
+      b.seq <= next.seq;
+      b.credit <= next.credit;
+      b.crc <= next.crc;
+    end
+
+    // Lane decode
+    logic data;
+
+    assign data = (b.kind == PIECE_DATA);
+    assign save_next[piece] = data & ~b.cut & ~b.crc_only & (b.eof_position > 4'd7);
+    assign eof_next[piece] = data & (b.eof_position <= 4'd7);
+    assign shifts_tc0[piece] = data & ~b.fresh & ~b.frame_class;
+    assign uses_new[piece] = data & ~b.cut & ~b.crc_only & (b.held_end <= 4'd7) & (b.held_end < b.eof_position);
+    assign piece_rotate[piece] = b.rotate;
+    assign piece_is_tc1[piece] = b.frame_class;
+    assign piece_start[piece] = b.start[2:0];
+
+    always_comb begin
+      piece_lanes[piece] = '0;
+      piece_payload[piece] = '0;
+      piece_class_lanes[piece] = '0;
+      piece_new[piece] = '0;
+      piece_symbol[piece] = '0;
+      covered_next[piece] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
         logic [3:0] position;
         position = 4'(lane);
-        if ((position >= b.start) & (position <= b.last)) begin
+        if ((b.kind != PIECE_NONE) & (position >= b.start) & (position <= b.last)) begin
+          piece_lanes[piece][lane] = 1'b1;
           case (b.kind)
             PIECE_DATA: begin
               if (b.crc_only) begin
-                symbol_next[lane] = '0;
+                piece_symbol[piece][lane] = '0;
               end else if (b.fresh & (position == b.start)) begin
-                symbol_next[lane] = {1'b1, KIND_SOF, b.frame_class, 11'h000};
+                piece_symbol[piece][lane] = {1'b1, KIND_SOF, b.frame_class, 11'h000};
                 covered_next[piece][lane] = 1'b1;
               end else if (position == b.eof_position) begin
-                symbol_next[lane] = {1'b1, KIND_EOF, b.frame_class, 6'h00, b.seq};
+                piece_symbol[piece][lane] = {1'b1, KIND_EOF, b.frame_class, 6'h00, b.seq};
                 covered_next[piece][lane] = 1'b1;
               end else if (position == b.eof_position + 4'd1) begin
-                symbol_next[lane] = '0;
+                piece_symbol[piece][lane] = '0;
               end else begin
-                payload_next[lane] = 1'b1;
-                class_next[lane] = b.frame_class;
-                new_next[lane] = (position >= b.held_end);
+                piece_payload[piece][lane] = 1'b1;
+                piece_class_lanes[piece][lane] = b.frame_class;
+                piece_new[piece][lane] = (position >= b.held_end);
                 covered_next[piece][lane] = 1'b1;
               end
             end
             PIECE_AFC: begin
               case (position - b.start)
-                4'd0: symbol_next[lane] = {1'b1, KIND_AFC, b.frame_class, 6'h00, b.seq};
-                4'd1: symbol_next[lane] = {1'b0, 8'h00, b.credit};
-                default: symbol_next[lane] = {1'b0, b.crc};
+                4'd0: piece_symbol[piece][lane] = {1'b1, KIND_AFC, b.frame_class, 6'h00, b.seq};
+                4'd1: piece_symbol[piece][lane] = {1'b0, 8'h00, b.credit};
+                default: piece_symbol[piece][lane] = {1'b0, b.crc};
               endcase
             end
-            PIECE_NAC: begin
-              if (position == b.start) begin
-                symbol_next[lane] = {1'b1, KIND_NAC, 12'h000};
-              end else begin
-                symbol_next[lane] = {1'b0, NAC_CRC};
-              end
-            end
             default: begin
+              if (position == b.start) begin
+                piece_symbol[piece][lane] = {1'b1, KIND_NAC, 12'h000};
+              end else begin
+                piece_symbol[piece][lane] = {1'b0, NAC_CRC};
+              end
             end
           endcase
         end
+      end
+    end
+
+    // CRC controls, registered with the placement controls
+    logic       fresh_q;
+    logic       class_q;
+    logic [2:0] start_q;
+    logic [2:0] eof_lane_q;
+    logic       invert_q;
+
+    always_ff @(posedge clk) begin
+      fresh_q <= b.fresh;
+      class_q <= b.frame_class;
+      start_q <= b.start[2:0];
+      eof_lane_q <= b.eof_position[2:0];
+      invert_q <= b.cut;
+    end
+
+    assign fresh[piece] = fresh_q;
+    assign piece_class[piece] = class_q;
+    assign start_lane[piece] = start_q;
+    assign eof_lane[piece] = eof_lane_q;
+    assign invert[piece] = invert_q;
+  end
+
+  // LANE MERGE
+  logic [2:0]                        resume_shift_next;
+  logic [1:0][2:0]                   rotate_new_next;
+  logic [LANES-1:0]                  payload_next;
+  logic [LANES-1:0]                  class_next;
+  logic [LANES-1:0]                  new_next;
+  logic [LANES-1:0][SYMBOL_BITS-1:0] symbol_next;
+
+  always_comb begin
+    payload_next = piece_payload[0] | piece_payload[1] | piece_payload[2];
+    class_next = piece_class_lanes[0] | piece_class_lanes[1] | piece_class_lanes[2];
+    new_next = piece_new[0] | piece_new[1] | piece_new[2];
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (piece_lanes[0][lane] | piece_lanes[1][lane] | piece_lanes[2][lane]) begin
+        symbol_next[lane] = piece_symbol[0][lane] | piece_symbol[1][lane] | piece_symbol[2][lane];
+      end else begin
+        symbol_next[lane] = IDLE;
+      end
+    end
+
+    // Rotations, from the piece of each class that places new words
+    resume_shift_next = '0;
+    rotate_new_next = '0;
+    for (int piece = 0; piece < 3; piece++) begin
+      if (shifts_tc0[piece]) begin
+        resume_shift_next = piece_start[piece];
+      end
+      if (uses_new[piece]) begin
+        rotate_new_next[piece_is_tc1[piece]] = piece_rotate[piece];
       end
     end
   end
@@ -262,13 +312,6 @@ module dl_tx_layout
     lane_class <= class_next;
     lane_new <= new_next;
     lane_symbol <= symbol_next;
-    for (int piece = 0; piece < 3; piece++) begin
-      fresh[piece] <= bounds[piece].fresh;
-      piece_class[piece] <= bounds[piece].frame_class;
-      start_lane[piece] <= bounds[piece].start[2:0];
-      eof_lane[piece] <= bounds[piece].eof_position[2:0];
-      invert[piece] <= bounds[piece].cut;
-    end
   end
 
 endmodule
