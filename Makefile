@@ -28,7 +28,7 @@ include flow/flow.mk
 # CONTINUOUS INTEGRATION
 ci:
 	signoff run signoff/winkle_dl.toml --only lock,design,bench --out build/ci/function
-	scripts/reset_xcheck.sh
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	signoff run signoff/winkle_dl.toml --early $(FLOW_RESULTS)/3_place.odb --out build/ci/early
+	scripts/reset_xcheck.sh

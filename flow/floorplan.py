@@ -320,13 +320,16 @@ def main():
     slots = macro_slots(measure["macros"], field_x, north_y, south_y)
 
     # CHANNELS, STRIPS AND KEEP-OUTS
+    # Channel boxes end on row boundaries, so a cell in a row that the macro edge cuts is in.
     channels = []
     for y in (south_y, north_y):
+        low = round(core_y + math.floor((y - core_y) / ROW_HEIGHT) * ROW_HEIGHT, 4)
+        high = round(core_y + math.ceil((y + MACRO_HEIGHT - core_y) / ROW_HEIGHT) * ROW_HEIGHT, 4)
         for pair in range(4):
             pair_x = field_x + END_CHANNEL + pair * (2 * MACRO_WIDTH + PAIR_CHANNEL)
             left = field_x if pair == 0 else pair_x - PAIR_CHANNEL
-            channels.append((round(left, 4), y, round(pair_x, 4), round(y + MACRO_HEIGHT, 4)))
-        channels.append((round(east_x - END_CHANNEL, 4), y, round(east_x, 4), round(y + MACRO_HEIGHT, 4)))
+            channels.append((round(left, 4), low, round(pair_x, 4), high))
+        channels.append((round(east_x - END_CHANNEL, 4), low, round(east_x, 4), high))
     band_low = south_y + MACRO_HEIGHT + halo_y
     band_high = north_y - halo_y
     keep_width = field_width - 2 * END_CHANNEL

@@ -246,7 +246,7 @@ foreach path [lrange [find_timing_paths -path_delay max -corner slow -group_path
   set from [get_property $path startpoint]
   set to [get_property $path endpoint]
   say [format "%4d %8.1f %6d %-30s %-30s %s" $rank [get_property $path slack] $cells \
-         [pin_unit $from] [pin_unit $to] [lsort -unique $passed]]
+         [pin_unit $from] [pin_unit $to] [join [lsort -unique $passed] ", "]]
   say "     [get_full_name $from] -> [get_full_name $to]"
 }
 close $summary

@@ -153,7 +153,7 @@ module dl_rx_buffer
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 2; port++) begin
-      bank_row[entry_bank[port]] <= entry_row[port] + {3'd0, entry_word[port][4:1]};
+      bank_row[entry_bank[port]] <= entry_row[port] + 7'(entry_word[port] >> 1);
       commit_slot[port] <= entry_slot[port];
       commit_length[port] <= {entry_start_bank[port], entry_word[port], entry_last_symbol[port]};
     end
@@ -210,9 +210,12 @@ module dl_rx_buffer
 
   assign frame_ready = waiting != 4'd0;
   assign frame_row = next_row;
-  assign frame_bank = frame_length[next_slot][8];
-  assign frame_last_word = frame_length[next_slot][7:3];
-  assign frame_last_symbol = frame_length[next_slot][2:0];
+  logic [8:0] next_length;
+
+  assign next_length = frame_length[next_slot];
+  assign frame_bank = next_length[8];
+  assign frame_last_word = next_length[7:3];
+  assign frame_last_symbol = next_length[2:0];
 
   // MACROS
   // Each bank is two macros side by side, low and high halves of the word.

@@ -137,12 +137,12 @@ module dl_rx_control
   // FIELDS OF THE LAST GOOD AFC OF EACH CLASS
   // A later AFC of a class carries newer acknowledgement and credit, so it
   // replaces an earlier one in the same cycle.
-  logic [15:0]            late_history6;
-  logic [15:0]            late_history7;
-  logic [LANES+1:0][15:0] late_wide;
-  logic [1:0]             pick_valid;
-  logic [1:0][4:0]        pick_seq;
-  logic [1:0][7:0]        pick_credit;
+  logic [15:0]             late_history6;
+  logic [15:0]             late_history7;
+  logic [16*(LANES+2)-1:0] late_wide;
+  logic [1:0]              pick_valid;
+  logic [1:0][4:0]         pick_seq;
+  logic [1:0][7:0]         pick_credit;
 
   always_ff @(posedge clk) begin
     if (late_valid) begin
@@ -158,10 +158,10 @@ module dl_rx_control
     pick_credit = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int class_index = 0; class_index < 2; class_index++) begin
-        if (afc_good_late[lane] & (late_wide[lane][11] == class_index[0])) begin
+        if (afc_good_late[lane] & (late_wide[16*lane + 11] == class_index[0])) begin
           pick_valid[class_index] = 1'b1;
-          pick_seq[class_index] = late_wide[lane][4:0];
-          pick_credit[class_index] = late_wide[lane+1][7:0];
+          pick_seq[class_index] = late_wide[16*lane +: 5];
+          pick_credit[class_index] = late_wide[16*(lane+1) +: 8];
         end
       end
     end

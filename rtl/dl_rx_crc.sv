@@ -34,7 +34,7 @@ module dl_rx_crc
   logic [LANES-1:0] good_b;
   logic [LANES-1:0] inverse_b;
 
-  dl_rx_crc_lanes #(.FIRST(GROUP_FIRST[0]), .COUNT(GROUP_COUNT[0])) u_lanes_b (
+  dl_rx_crc_lanes #(.FIRST(group_first(0)), .COUNT(group_count(0))) u_lanes_b (
     .data         (data[0]),
     .data_power   (data_power[0]),
     .sof          (sof[0]),
@@ -88,10 +88,10 @@ module dl_rx_crc
       end
     end
     carried_on_b = open_at_start & ~(|boundary);
-    carried_steps_b[0] = ones(covered[0] & carried_lane & 8'h0F)[2:0];
-    carried_steps_b[1] = ones(covered[0] & carried_lane & 8'hF0)[2:0];
-    carried_payload_b[0] = ones(payload & carried_lane & 8'h0F)[2:0];
-    carried_payload_b[1] = ones(payload & carried_lane & 8'hF0)[2:0];
+    carried_steps_b[0] = half_ones(covered[0][3:0] & carried_lane[3:0]);
+    carried_steps_b[1] = half_ones(covered[0][7:4] & carried_lane[7:4]);
+    carried_payload_b[0] = half_ones(payload[3:0] & carried_lane[3:0]);
+    carried_payload_b[1] = half_ones(payload[7:4] & carried_lane[7:4]);
     tail_payload_b = ones(payload & tail_lane);
 
     for (int lane = 0; lane < LANES; lane++) begin
@@ -132,7 +132,7 @@ module dl_rx_crc
         seen = 1'b1;
       end
       if (eof[lane]) begin
-        seq_held_next = data[0][lane][4:0];
+        seq_held_next = 5'(data[0][lane]);
       end
     end
   end
@@ -200,7 +200,7 @@ module dl_rx_crc
   logic [LANES-1:0] good_c;
   logic [LANES-1:0] inverse_c;
 
-  dl_rx_crc_lanes #(.FIRST(GROUP_FIRST[1]), .COUNT(GROUP_COUNT[1])) u_lanes_c (
+  dl_rx_crc_lanes #(.FIRST(group_first(1)), .COUNT(group_count(1))) u_lanes_c (
     .data         (data[1]),
     .data_power   (data_power[1]),
     .sof          (sof[1]),
@@ -305,7 +305,7 @@ module dl_rx_crc
   logic [LANES-1:0] good_d;
   logic [LANES-1:0] inverse_d;
 
-  dl_rx_crc_lanes #(.FIRST(GROUP_FIRST[2]), .COUNT(GROUP_COUNT[2])) u_lanes_d (
+  dl_rx_crc_lanes #(.FIRST(group_first(2)), .COUNT(group_count(2))) u_lanes_d (
     .data         (data[2]),
     .data_power   (data_power[2]),
     .sof          (sof[2]),
@@ -332,16 +332,16 @@ module dl_rx_crc
   // The carried frame advances by as many zero steps as it had symbols in
   // the cycle. All nine step counts are built at once and one is picked by
   // the count from stage B.
-  function automatic logic [LANES:0][15:0][15:0] step_matrices();
-    logic [LANES:0][15:0][15:0] matrices;
+  function automatic logic [MATRIX_BITS*(LANES+1)-1:0] step_matrices();
+    logic [MATRIX_BITS*(LANES+1)-1:0] matrices;
 
     for (int steps = 0; steps <= LANES; steps++) begin
-      matrices[steps] = zero_matrix(steps);
+      matrices[MATRIX_BITS*steps +: MATRIX_BITS] = zero_matrix(steps);
     end
     return matrices;
   endfunction
 
-  localparam logic [LANES:0][15:0][15:0] RUNNING_STEPS = step_matrices();
+  localparam logic [MATRIX_BITS*(LANES+1)-1:0] RUNNING_STEPS = step_matrices();
 
   logic [15:0] running;
   logic [15:0] running_shifted;
@@ -350,7 +350,7 @@ module dl_rx_crc
     running_shifted = '0;
     for (int steps = 0; steps <= LANES; steps++) begin
       running_shifted = running_shifted
-                      | (crc_apply(RUNNING_STEPS[steps], running) & {16{carried_steps_d[steps]}});
+                      | (crc_apply(RUNNING_STEPS[MATRIX_BITS*steps +: MATRIX_BITS], running) & {16{carried_steps_d[steps]}});
     end
   end
 

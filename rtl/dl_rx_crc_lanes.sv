@@ -37,32 +37,32 @@ module dl_rx_crc_lanes
   // of independent terms: T^k of the state before the group, or T^k of
   // 0xFFFF after a SOF, and T^j of each symbol counted since. The powers
   // are picked by lane roles alone, so no lane waits for the one before.
-  function automatic logic [COUNT:0][15:0][15:0] power_matrices();
-    logic [COUNT:0][15:0][15:0] matrices;
+  function automatic logic [MATRIX_BITS*(COUNT+1)-1:0] power_matrices();
+    logic [MATRIX_BITS*(COUNT+1)-1:0] matrices;
 
     for (int steps = 0; steps <= COUNT; steps++) begin
-      matrices[steps] = zero_matrix(steps);
+      matrices[MATRIX_BITS*steps +: MATRIX_BITS] = zero_matrix(steps);
     end
     return matrices;
   endfunction
 
-  function automatic logic [COUNT:1][15:0] start_values();
-    logic [COUNT:1][15:0] values;
+  function automatic logic [16*COUNT-1:0] start_values();
+    logic [16*COUNT-1:0] values;
 
     for (int steps = 1; steps <= COUNT; steps++) begin
-      values[steps] = crc_apply(zero_matrix(steps), CRC_INIT);
+      values[16*(steps-1) +: 16] = crc_apply(zero_matrix(steps), CRC_INIT);
     end
     return values;
   endfunction
 
-  localparam logic [COUNT:0][15:0][15:0] POWERS = power_matrices();
-  localparam logic [COUNT:1][15:0] STARTS = start_values();
+  localparam logic [MATRIX_BITS*(COUNT+1)-1:0] POWERS = power_matrices();
+  localparam logic [16*COUNT-1:0] STARTS = start_values();   // T^k of 0xFFFF in slice k-1
 
   logic [COUNT:0][15:0] partial_power;
 
   always_comb begin
     for (int steps = 0; steps <= COUNT; steps++) begin
-      partial_power[steps] = crc_apply(POWERS[steps], partial_in);
+      partial_power[steps] = crc_apply(POWERS[MATRIX_BITS*steps +: MATRIX_BITS], partial_in);
     end
   end
 
@@ -73,6 +73,7 @@ module dl_rx_crc_lanes
     logic [15:0] value;
     logic        restart_later;   // a SOF between this lane and the target
     logic        restarted;       // a SOF before the target
+    logic [2:0][15:0] lane_powers;
     int          counted;         // symbols counted between this lane and the target
 
     for (int target = 0; target <= COUNT; target++) begin
@@ -86,18 +87,19 @@ module dl_rx_crc_lanes
           counted = counted + int'(covered[FIRST+between]);
         end
         restarted = restarted | sof[FIRST+position];
+        lane_powers = data_power[FIRST+position];
 
         // Symbol term of a lane counted since the last SOF
         for (int steps = 1; steps <= target - position; steps++) begin
           if ((covered[FIRST+position] | sof[FIRST+position]) & ~restart_later & (counted == steps - 1)) begin
-            value = value ^ data_power[FIRST+position][steps-1];
+            value = value ^ lane_powers[steps-1];
           end
         end
 
         // Start term of the last SOF
         for (int steps = 1; steps <= target - position; steps++) begin
           if (sof[FIRST+position] & ~restart_later & (counted == steps - 1)) begin
-            value = value ^ STARTS[steps];
+            value = value ^ STARTS[16*(steps-1) +: 16];
           end
         end
       end

@@ -89,29 +89,28 @@ module dl_rx_decide
 
   // FRAME ENDS OF EACH CLASS
   // A cut frame is dropped with no error and leaves the discard state as it is.
-  logic [1:0][1:0] ending;
-  logic [1:0][1:0] cut;
-  logic [1:0][1:0] good;
   logic [1:0][1:0] crc_bad;
   logic [1:0][1:0] length_bad;
   logic [1:0][1:0] checked;
 
   always_comb begin
+    logic [1:0] class_ending;
+    logic [1:0] class_cut;
+    logic [1:0] class_good;
+    logic [1:0] class_length_bad;
+
     for (int class_index = 0; class_index < 2; class_index++) begin
-      ending[class_index][0] = |end_first[class_index];
-      ending[class_index][1] = |end_second[class_index];
-      cut[class_index][0] = |(end_first[class_index] & crc_cut[class_index]);
-      cut[class_index][1] = |(end_second[class_index] & crc_cut[class_index]);
-      good[class_index][0] = |(end_first[class_index] & crc_good[class_index]);
-      good[class_index][1] = |(end_second[class_index] & crc_good[class_index]);
-      length_bad[class_index][0] = |(end_first[class_index] & bad_length[class_index]) & ~cut[class_index][0];
-      length_bad[class_index][1] = |(end_second[class_index] & bad_length[class_index]) & ~cut[class_index][1];
-      for (int index = 0; index < 2; index++) begin
-        crc_bad[class_index][index] = ending[class_index][index] & ~cut[class_index][index]
-                                    & ~length_bad[class_index][index] & ~good[class_index][index];
-        checked[class_index][index] = ending[class_index][index] & ~length_bad[class_index][index]
-                                    & good[class_index][index] & link_up;
-      end
+      class_ending[0] = |end_first[class_index];
+      class_ending[1] = |end_second[class_index];
+      class_cut[0] = |(end_first[class_index] & crc_cut[class_index]);
+      class_cut[1] = |(end_second[class_index] & crc_cut[class_index]);
+      class_good[0] = |(end_first[class_index] & crc_good[class_index]);
+      class_good[1] = |(end_second[class_index] & crc_good[class_index]);
+      class_length_bad[0] = |(end_first[class_index] & bad_length[class_index]) & ~class_cut[0];
+      class_length_bad[1] = |(end_second[class_index] & bad_length[class_index]) & ~class_cut[1];
+      length_bad[class_index] = class_length_bad;
+      crc_bad[class_index] = class_ending & ~class_cut & ~class_length_bad & ~class_good;
+      checked[class_index] = class_ending & ~class_length_bad & class_good & {2{link_up}};
     end
   end
 
@@ -124,14 +123,23 @@ module dl_rx_decide
   logic [1:0][2:0][2:0] below_steps;     // below, after each of those
 
   always_comb begin
+    logic [2:0][4:0] class_expected;
+    logic [2:0][3:0] class_stored;
+    logic [2:0][2:0] class_below;
+    logic [2:0]      margins;
+
     for (int class_index = 0; class_index < 2; class_index++) begin
       for (int step = 0; step < 3; step++) begin
-        expected_steps[class_index][step] = expected[class_index] + 5'(step);
-        stored_steps[class_index][step] = stored[class_index] + 4'(step) - {3'd0, slot_freed[class_index]};
+        class_expected[step] = expected[class_index] + 5'(step);
+        class_stored[step] = stored[class_index] + 4'(step) - {3'd0, slot_freed[class_index]};
         for (int margin = 0; margin < 3; margin++) begin
-          below_steps[class_index][step][margin] = stored_steps[class_index][step] < 4'(RX_SLOTS - margin);
+          margins[margin] = class_stored[step] < 4'(RX_SLOTS - margin);
         end
+        class_below[step] = margins;
       end
+      expected_steps[class_index] = class_expected;
+      stored_steps[class_index] = class_stored;
+      below_steps[class_index] = class_below;
     end
   end
 
@@ -205,6 +213,10 @@ module dl_rx_decide
     logic            inner_error;
     logic [3:0][2:0] taken;
     logic [3:0]      way_class;
+    logic [2:0]      way_taken;
+    logic [2:0][4:0] way_expected;
+    logic [2:0][3:0] way_stored;
+    logic [2:0][2:0] way_below;
 
     tc1_verdict = judge(checked[1], first_carried[1], has_slot[1], below[1], expected[1],
                         seq_first[1], seq_second[1], space_ok[1], |sof[1]);
@@ -217,14 +229,17 @@ module dl_rx_decide
     taken = {tc1_verdict.taken, tc0_verdicts[2].taken, tc0_verdicts[1].taken, tc0_verdicts[0].taken};
     way_class = 4'b1000;
     for (int way = 0; way < 4; way++) begin
+      way_taken = taken[way];
+      way_expected = expected_steps[way_class[way]];
+      way_stored = stored_steps[way_class[way]];
+      way_below = below_steps[way_class[way]];
       expected_ways[way] = '0;
       stored_ways[way] = '0;
       below_ways[way] = '0;
       for (int step = 0; step < 3; step++) begin
-        expected_ways[way] = expected_ways[way]
-                           | (expected_steps[way_class[way]][step] & {5{taken[way][step]}});
-        stored_ways[way] = stored_ways[way] | (stored_steps[way_class[way]][step] & {4{taken[way][step]}});
-        below_ways[way] = below_ways[way] | (below_steps[way_class[way]][step] & {3{taken[way][step]}});
+        expected_ways[way] = expected_ways[way] | (way_expected[step] & {5{way_taken[step]}});
+        stored_ways[way] = stored_ways[way] | (way_stored[step] & {4{way_taken[step]}});
+        below_ways[way] = below_ways[way] | (way_below[step] & {3{way_taken[step]}});
       end
     end
 
@@ -282,17 +297,31 @@ module dl_rx_decide
   logic [LANES-1:0] lane_wrong;
 
   always_comb begin
+    logic [1:0][LANES-1:0] class_ends;
+    logic [1:0]            class_crc_bad;
+    logic [1:0]            class_length_bad;
+    logic [1:0]            class_accept;
+    logic [1:0]            class_repeated;
+    logic [1:0]            class_wrong;
+    logic [LANES-1:0]      ends;
+
     for (int lane = 0; lane < LANES; lane++) begin
       lane_static_error[lane] = framing_error[lane] | control_crc_error[lane] | (init_error[lane] & link_up);
       lane_good[lane] = 1'b0;
       lane_wrong[lane] = 1'b0;
       for (int class_index = 0; class_index < 2; class_index++) begin
+        class_ends = {end_second[class_index], end_first[class_index]};
+        class_crc_bad = crc_bad[class_index];
+        class_length_bad = length_bad[class_index];
+        class_accept = accept[class_index];
+        class_repeated = repeated[class_index];
+        class_wrong = wrong[class_index];
         for (int index = 0; index < 2; index++) begin
-          if (index == 0 ? end_first[class_index][lane] : end_second[class_index][lane]) begin
-            lane_static_error[lane] = lane_static_error[lane] | crc_bad[class_index][index]
-                                    | length_bad[class_index][index];
-            lane_good[lane] = lane_good[lane] | accept[class_index][index] | repeated[class_index][index];
-            lane_wrong[lane] = lane_wrong[lane] | wrong[class_index][index];
+          ends = class_ends[index];
+          if (ends[lane]) begin
+            lane_static_error[lane] = lane_static_error[lane] | class_crc_bad[index] | class_length_bad[index];
+            lane_good[lane] = lane_good[lane] | class_accept[index] | class_repeated[index];
+            lane_wrong[lane] = lane_wrong[lane] | class_wrong[index];
           end
         end
       end
@@ -314,6 +343,7 @@ module dl_rx_decide
 
   always_ff @(posedge clk) begin
     logic [3:0]       crc_errors;
+    logic [1:0]       class_crc_bad;
     logic [LANES-1:0] tc0_sof_on;      // a TC0 SOF in the lane or a later one
 
     crc_errors = '0;
@@ -321,7 +351,8 @@ module dl_rx_decide
       crc_errors = crc_errors + {3'd0, control_crc_error[lane]};
     end
     for (int class_index = 0; class_index < 2; class_index++) begin
-      crc_errors = crc_errors + {3'd0, crc_bad[class_index][0]} + {3'd0, crc_bad[class_index][1]};
+      class_crc_bad = crc_bad[class_index];
+      crc_errors = crc_errors + {3'd0, class_crc_bad[0]} + {3'd0, class_crc_bad[1]};
     end
     for (int lane = 0; lane < LANES; lane++) begin
       tc0_sof_on[lane] = |(sof[0] >> lane);
@@ -416,6 +447,7 @@ module dl_rx_decide
 
   always_ff @(posedge clk) begin
     logic [3:0] accepted_total;
+    logic [1:0] class_accept;
     logic [4:0] crc_total;
 
     if (rst) begin
@@ -429,8 +461,8 @@ module dl_rx_decide
       nac_request <= 1'b0;
     end else begin
       for (int class_index = 0; class_index < 2; class_index++) begin
-        accepted_total = {1'b0, accepted_pending[class_index]} + {3'd0, accept_g[class_index][0]}
-                       + {3'd0, accept_g[class_index][1]};
+        class_accept = accept_g[class_index];
+        accepted_total = {1'b0, accepted_pending[class_index]} + {3'd0, class_accept[0]} + {3'd0, class_accept[1]};
         frame_accepted[class_index] <= accepted_total != 4'd0;
         if (accepted_total != 4'd0) begin
           accepted_pending[class_index] <= 3'(accepted_total - 4'd1);

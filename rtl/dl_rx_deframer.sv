@@ -145,81 +145,104 @@ module dl_rx_deframer
   logic [STAGES-1:0][LANES-1:0]       control_error_pipe;
   logic [2:0][1:0]                    open_start_pipe;
 
-  assign data_pipe[0] = data_b;
-  assign sof_pipe[0] = role_sof;
-  assign payload_pipe[0] = role_payload;
-  assign covered_pipe[0] = role_payload | role_eof;
-  assign crc_pipe[0] = role_crc;
-  assign abort_pipe[0] = role_abort;
-  assign tc0_open_pipe[0] = role_tc0_open;
-  assign error_pipe[0] = role_error;
-  assign init_error_pipe[0] = role_init_error;
-  assign control_error_pipe[0] = control_crc_error;
-  assign open_start_pipe[0] = open_at_start;
+  // Stage 0 of each pipe is the unit output itself. The registered stages
+  // are kept in their own signals because Icarus rejects a packed array
+  // that is written both by an assign and by a process.
+  logic [STAGES-2:1][LANES-1:0][15:0] data_held;
+  logic [STAGES-1:1][1:0][LANES-1:0]  sof_held;
+  logic [1:1][1:0][LANES-1:0]         payload_held;
+  logic [2:1][1:0][LANES-1:0]         covered_held;
+  logic [3:1][1:0][LANES-1:0]         crc_held;
+  logic [2:1][1:0][LANES-1:0]         abort_held;
+  logic [STAGES-1:1][LANES-1:0]       tc0_open_held;
+  logic [STAGES-1:1][LANES-1:0]       error_held;
+  logic [STAGES-1:1][LANES-1:0]       init_error_held;
+  logic [STAGES-1:1][LANES-1:0]       control_error_held;
+  logic [2:1][1:0]                    open_start_held;
+
+  assign data_pipe = {data_held, data_b};
+  assign sof_pipe = {sof_held, role_sof};
+  assign payload_pipe = {payload_held, role_payload};
+  assign covered_pipe = {covered_held, role_payload | role_eof};
+  assign crc_pipe = {crc_held, role_crc};
+  assign abort_pipe = {abort_held, role_abort};
+  assign tc0_open_pipe = {tc0_open_held, role_tc0_open};
+  assign error_pipe = {error_held, role_error};
+  assign init_error_pipe = {init_error_held, role_init_error};
+  assign control_error_pipe = {control_error_held, control_crc_error};
+  assign open_start_pipe = {open_start_held, open_at_start};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sof_pipe[STAGES-1:1] <= '0;
-      payload_pipe[1] <= '0;
-      covered_pipe[2:1] <= '0;
-      crc_pipe[3:1] <= '0;
-      abort_pipe[2:1] <= '0;
-      tc0_open_pipe[STAGES-1:1] <= '0;
-      error_pipe[STAGES-1:1] <= '0;
-      init_error_pipe[STAGES-1:1] <= '0;
-      control_error_pipe[STAGES-1:1] <= '0;
-      open_start_pipe[2:1] <= '0;
+      sof_held <= '0;
+      payload_held <= '0;
+      covered_held <= '0;
+      crc_held <= '0;
+      abort_held <= '0;
+      tc0_open_held <= '0;
+      error_held <= '0;
+      init_error_held <= '0;
+      control_error_held <= '0;
+      open_start_held <= '0;
     end else begin
-      sof_pipe[STAGES-1:1] <= sof_pipe[STAGES-2:0];
-      payload_pipe[1] <= payload_pipe[0];
-      covered_pipe[2:1] <= covered_pipe[1:0];
-      crc_pipe[3:1] <= crc_pipe[2:0];
-      abort_pipe[2:1] <= abort_pipe[1:0];
-      tc0_open_pipe[STAGES-1:1] <= tc0_open_pipe[STAGES-2:0];
-      error_pipe[STAGES-1:1] <= error_pipe[STAGES-2:0];
-      init_error_pipe[STAGES-1:1] <= init_error_pipe[STAGES-2:0];
-      control_error_pipe[STAGES-1:1] <= control_error_pipe[STAGES-2:0];
-      open_start_pipe[2:1] <= open_start_pipe[1:0];
+      sof_held <= sof_pipe[STAGES-2:0];
+      payload_held <= payload_pipe[0];
+      covered_held <= covered_pipe[1:0];
+      crc_held <= crc_pipe[2:0];
+      abort_held <= abort_pipe[1:0];
+      tc0_open_held <= tc0_open_pipe[STAGES-2:0];
+      error_held <= error_pipe[STAGES-2:0];
+      init_error_held <= init_error_pipe[STAGES-2:0];
+      control_error_held <= control_error_pipe[STAGES-2:0];
+      open_start_held <= open_start_pipe[1:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    data_pipe[STAGES-2:1] <= data_pipe[STAGES-3:0];
+    data_held <= data_pipe[STAGES-3:0];
   end
 
   // CRC CHECK (stages B to E)
   // The symbol terms of the CRC steps are built once for both classes.
-  function automatic logic [2:0][15:0][15:0] symbol_matrices();
-    logic [2:0][15:0][15:0] matrices;
+  function automatic logic [3*MATRIX_BITS-1:0] symbol_matrices();
+    logic [3*MATRIX_BITS-1:0] matrices;
 
     for (int steps = 1; steps <= 3; steps++) begin
-      matrices[steps-1] = zero_matrix(steps);
+      matrices[MATRIX_BITS*(steps-1) +: MATRIX_BITS] = zero_matrix(steps);
     end
     return matrices;
   endfunction
 
-  localparam logic [2:0][15:0][15:0] SYMBOL_STEPS = symbol_matrices();
+  localparam logic [3*MATRIX_BITS-1:0] SYMBOL_STEPS = symbol_matrices();
 
   // Every stage takes the terms of its lanes from a register, built a
   // stage ahead from the same symbols, so that its walk starts at once.
   logic [GROUPS-1:0][LANES-1:0][2:0][15:0] data_power;
 
   always_ff @(posedge clk) begin
+    logic [2:0][15:0] terms;
+
     data_power <= '0;
-    for (int lane = GROUP_FIRST[0]; lane < GROUP_FIRST[0] + GROUP_COUNT[0]; lane++) begin
-      for (int steps = 0; steps < GROUP_COUNT[0]; steps++) begin
-        data_power[0][lane][steps] <= crc_apply(SYMBOL_STEPS[steps], lane_data[lane]);
+    for (int lane = group_first(0); lane < group_first(0) + group_count(0); lane++) begin
+      terms = '0;
+      for (int steps = 0; steps < group_count(0); steps++) begin
+        terms[steps] = crc_apply(SYMBOL_STEPS[MATRIX_BITS*steps +: MATRIX_BITS], lane_data[lane]);
       end
+      data_power[0][lane] <= terms;
     end
-    for (int lane = GROUP_FIRST[1]; lane < GROUP_FIRST[1] + GROUP_COUNT[1]; lane++) begin
-      for (int steps = 0; steps < GROUP_COUNT[1]; steps++) begin
-        data_power[1][lane][steps] <= crc_apply(SYMBOL_STEPS[steps], data_pipe[0][lane]);
+    for (int lane = group_first(1); lane < group_first(1) + group_count(1); lane++) begin
+      terms = '0;
+      for (int steps = 0; steps < group_count(1); steps++) begin
+        terms[steps] = crc_apply(SYMBOL_STEPS[MATRIX_BITS*steps +: MATRIX_BITS], data_pipe[0][lane]);
       end
+      data_power[1][lane] <= terms;
     end
-    for (int lane = GROUP_FIRST[2]; lane < GROUP_FIRST[2] + GROUP_COUNT[2]; lane++) begin
-      for (int steps = 0; steps < GROUP_COUNT[2]; steps++) begin
-        data_power[2][lane][steps] <= crc_apply(SYMBOL_STEPS[steps], data_pipe[1][lane]);
+    for (int lane = group_first(2); lane < group_first(2) + group_count(2); lane++) begin
+      terms = '0;
+      for (int steps = 0; steps < group_count(2); steps++) begin
+        terms[steps] = crc_apply(SYMBOL_STEPS[MATRIX_BITS*steps +: MATRIX_BITS], data_pipe[1][lane]);
       end
+      data_power[2][lane] <= terms;
     end
   end
 

@@ -78,17 +78,20 @@ module dl_rx_framing
   symbol_t [LANES-1:0] symbol;
 
   always_comb begin
+    symbol_t one;
+
     for (int lane = 0; lane < LANES; lane++) begin
       init_close[lane] = lane_init[lane] & (lane_init_full | lane_init_clear[lane]);
-      symbol[lane].data = lane_payload[lane];
-      symbol[lane].quiet = ~lane_payload[lane] & ~lane_sof[0][lane] & ~lane_sof[1][lane] & ~lane_eof[0][lane]
-                         & ~lane_eof[1][lane] & ~lane_afc[lane] & ~lane_nac[lane] & ~init_close[lane]
-                         & ~lane_reserved[lane];
-      symbol[lane].close = init_close[lane] | lane_reserved[lane] | lane_misplaced[lane];
-      symbol[lane].sof0 = lane_sof[0][lane];
-      symbol[lane].sof1 = lane_sof[1][lane];
-      symbol[lane].eof0 = lane_eof[0][lane];
-      symbol[lane].eof1 = lane_eof[1][lane];
+      one.data = lane_payload[lane];
+      one.quiet = ~lane_payload[lane] & ~lane_sof[0][lane] & ~lane_sof[1][lane] & ~lane_eof[0][lane]
+                & ~lane_eof[1][lane] & ~lane_afc[lane] & ~lane_nac[lane] & ~init_close[lane]
+                & ~lane_reserved[lane];
+      one.close = init_close[lane] | lane_reserved[lane] | lane_misplaced[lane];
+      one.sof0 = lane_sof[0][lane];
+      one.sof1 = lane_sof[1][lane];
+      one.eof0 = lane_eof[0][lane];
+      one.eof1 = lane_eof[1][lane];
+      symbol[lane] = one;
     end
   end
 
@@ -116,17 +119,25 @@ module dl_rx_framing
   logic [STATES:0]                  pick;
 
   always_comb begin
+    logic [STATES-1:0]      walk;
+    logic [4:0][STATES-1:0] row;
+    logic [4:0][STATES-1:0] option;
+
     for (int start = 0; start <= STATES; start++) begin
-      guess[start][0] = (start == STATES) ? '0 : STATES'(1 << start);
+      walk = (start == STATES) ? '0 : STATES'(1 << start);
+      row[0] = walk;
       for (int lane = 4; lane < LANES; lane++) begin
-        guess[start][lane-3] = step(guess[start][lane-4], symbol[lane]);
+        walk = step(walk, symbol[lane]);
+        row[lane-3] = walk;
       end
+      guess[start] = row;
     end
     pick = {~(|entering_low[4]), entering_low[4]};
     for (int lane = 5; lane <= LANES; lane++) begin
       entering_high[lane] = '0;
       for (int start = 0; start <= STATES; start++) begin
-        entering_high[lane] = entering_high[lane] | (guess[start][lane-4] & {STATES{pick[start]}});
+        option = guess[start];
+        entering_high[lane] = entering_high[lane] | (option[lane-4] & {STATES{pick[start]}});
       end
     end
   end
@@ -142,6 +153,10 @@ module dl_rx_framing
   logic [LANES-1:0]      next_tc0_open;
   logic [LANES-1:0]      next_error;
   logic [LANES-1:0]      next_init_error;
+  logic                  init_restart;   // full cycle of INIT with bit 0 clear
+  logic                  lone_init;      // last valid cycle was such a cycle, not yet paired
+
+  assign init_restart = lane_init_full & lane_init_clear[0];
 
   always_comb begin
     logic [STATES-1:0] lane_state;
@@ -188,6 +203,21 @@ module dl_rx_framing
       // error that the decision drops while the link is down.
       next_error[lane] = error & ~lane_init[lane];
       next_init_error[lane] = lane_init[lane] & ~lane_init_full & (error | lane_init_clear[lane]);
+    end
+
+    // A lone full cycle of INIT with bit 0 clear is charged to lane 0 of the
+    // next valid cycle, once that cycle shows it is not the first of a
+    // restart pair. The INIT cycle closed every frame, so lane 0 still comes
+    // before any frame the error could touch.
+    next_init_error[0] = next_init_error[0] | (lone_init & lane_valid & ~init_restart);
+  end
+
+  // LONE INIT CYCLE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lone_init <= 1'b0;
+    end else if (lane_valid) begin
+      lone_init <= init_restart & ~lone_init;
     end
   end
 

@@ -44,6 +44,8 @@ module dl_rx_front
   // SYMBOL KINDS
   logic [LANES-1:0][15:0] data;
   logic [LANES-1:0]       control;
+  logic [LANES-1:0][3:0]  kind;
+  logic [LANES-1:0]       class_bit;
   logic [LANES-1:0]       is_afc;
   logic [LANES-1:0]       is_nac;
   logic [LANES-1:0]       is_init;
@@ -54,10 +56,12 @@ module dl_rx_front
     for (int lane = 0; lane < LANES; lane++) begin
       data[lane] = rx_symbols[SYMBOL_BITS*lane +: 16];
       control[lane] = rx_valid & rx_symbols[SYMBOL_BITS*lane + 16];
-      is_afc[lane] = control[lane] & (data[lane][15:12] == KIND_AFC);
-      is_nac[lane] = control[lane] & (data[lane][15:12] == KIND_NAC);
-      is_init[lane] = control[lane] & (data[lane][15:12] == KIND_INIT);
-      init_clear[lane] = is_init[lane] & ~data[lane][0];
+      kind[lane] = rx_symbols[SYMBOL_BITS*lane + 12 +: 4];
+      class_bit[lane] = rx_symbols[SYMBOL_BITS*lane + 11];
+      is_afc[lane] = control[lane] & (kind[lane] == KIND_AFC);
+      is_nac[lane] = control[lane] & (kind[lane] == KIND_NAC);
+      is_init[lane] = control[lane] & (kind[lane] == KIND_INIT);
+      init_clear[lane] = is_init[lane] & ~rx_symbols[SYMBOL_BITS*lane];
     end
     init_full = (&is_init) & ((&init_clear) | ~(|init_clear));
   end
@@ -131,11 +135,11 @@ module dl_rx_front
       lane_init_full <= init_full;
       for (int lane = 0; lane < LANES; lane++) begin
         lane_payload[lane] <= rx_valid & ~control[lane] & ~owned[lane];
-        lane_sof[0][lane] <= control[lane] & (data[lane][15:12] == KIND_SOF) & ~data[lane][11];
-        lane_sof[1][lane] <= control[lane] & (data[lane][15:12] == KIND_SOF) & data[lane][11];
-        lane_eof[0][lane] <= control[lane] & (data[lane][15:12] == KIND_EOF) & ~data[lane][11];
-        lane_eof[1][lane] <= control[lane] & (data[lane][15:12] == KIND_EOF) & data[lane][11];
-        lane_reserved[lane] <= control[lane] & (data[lane][15:12] > KIND_INIT);
+        lane_sof[0][lane] <= control[lane] & (kind[lane] == KIND_SOF) & ~class_bit[lane];
+        lane_sof[1][lane] <= control[lane] & (kind[lane] == KIND_SOF) & class_bit[lane];
+        lane_eof[0][lane] <= control[lane] & (kind[lane] == KIND_EOF) & ~class_bit[lane];
+        lane_eof[1][lane] <= control[lane] & (kind[lane] == KIND_EOF) & class_bit[lane];
+        lane_reserved[lane] <= control[lane] & (kind[lane] > KIND_INIT);
       end
     end
   end

@@ -126,7 +126,9 @@ module dl_rx_packer
   logic [ENTRIES-1:0][LANES-1:0] slot_second;
 
   always_comb begin
-    logic [1:0] target;
+    logic [1:0]       target;
+    logic [LANES-1:0] second_row;
+    logic [LANES-1:0] write_row;
 
     for (int entry = 0; entry < ENTRIES; entry++) begin
       for (int slot = 0; slot < LANES; slot++) begin
@@ -135,12 +137,14 @@ module dl_rx_packer
         end else begin
           target = tail + p1_offset;
         end
-        slot_second[entry][slot] = 1'b0;
+        second_row[slot] = 1'b0;
         if (slot < 4) begin
-          slot_second[entry][slot] = steer2_hit[slot % 4] & ((tail + p2_offset) == 2'(entry));
+          second_row[slot] = steer2_hit[slot % 4] & ((tail + p2_offset) == 2'(entry));
         end
-        slot_write[entry][slot] = (steer1_hit[slot] & (target == 2'(entry))) | slot_second[entry][slot];
+        write_row[slot] = (steer1_hit[slot] & (target == 2'(entry))) | second_row[slot];
       end
+      slot_second[entry] = second_row;
+      slot_write[entry] = write_row;
     end
   end
 

@@ -178,17 +178,21 @@ module dl_rx_plan
   logic [2:0]            next_count2;
 
   always_comb begin
+    logic [3:0] lanes_below;   // earlier lanes of the same half
+
     for (int lane = 0; lane < LANES; lane++) begin
-      next_half_before1[lane] = ones(next_group1 & 8'(((8'd1 << lane) - 8'd1) & ((lane < 4) ? 8'h0F : 8'hF0)))[1:0];
+      lanes_below = 4'((4'd1 << (lane % 4)) - 4'd1);
+      next_half_before1[lane] = 2'(half_ones(next_group1[4*(lane/4) +: 4] & lanes_below));
     end
-    next_half_count1[0] = ones(next_group1 & 8'h0F)[2:0];
-    next_half_count1[1] = ones(next_group1 & 8'hF0)[2:0];
+    next_half_count1[0] = half_ones(next_group1[3:0]);
+    next_half_count1[1] = half_ones(next_group1[7:4]);
 
     // The second frame starts at lane 4 at the earliest
     for (int lane = 4; lane < LANES; lane++) begin
-      next_before2[lane-4] = ones(next_group2 & 8'(((8'd1 << lane) - 8'd1) & 8'hF0))[1:0];
+      lanes_below = 4'((4'd1 << (lane - 4)) - 4'd1);
+      next_before2[lane-4] = 2'(half_ones(next_group2[7:4] & lanes_below));
     end
-    next_count2 = ones(next_group2 & 8'hF0)[2:0];
+    next_count2 = half_ones(next_group2[7:4]);
   end
 
   // FIRST PLAN REGISTER

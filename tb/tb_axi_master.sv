@@ -32,7 +32,7 @@ module tb_axi_master
   int          response_delay_max = 3;
   logic        in_reset = 1'b0;
   logic        checking = 1'b0;
-  logic [31:0] random_state = 32'h3c6e_f372;
+  tb_random    random = new(32'h3c6e_f372);
 
   // STATUS
   int          cycle = 0;
@@ -67,7 +67,9 @@ module tb_axi_master
 
   // Inputs change at the falling edge and are judged at the rising edge.
   task automatic wait_response_delay();
-    repeat (random_range(random_state, 0, response_delay_max)) begin
+    int delay;
+    delay = random.range(0, response_delay_max);
+    repeat (delay) begin
       @(negedge clk);
     end
   endtask
@@ -81,7 +83,7 @@ module tb_axi_master
     @(negedge clk);
     writes_open++;
     axi_awaddr = address;
-    axi_awprot = 3'(random_next(random_state));
+    axi_awprot = 3'(random.next());
     axi_wdata = value;
     axi_wstrb = strobes;
     axi_awvalid = order != ORDER_DATA_FIRST;
@@ -109,7 +111,7 @@ module tb_axi_master
     @(negedge clk);
     reads_open++;
     axi_araddr = address;
-    axi_arprot = 3'(random_next(random_state));
+    axi_arprot = 3'(random.next());
     axi_arvalid = 1'b1;
     do begin
       @(posedge clk);

@@ -33,7 +33,7 @@ module tb_nl_sink
   logic        stall = 1'b0;
   logic        in_reset = 1'b1;
   logic        checking = 1'b0;
-  logic [31:0] random_state = 32'hbb67_ae85;
+  tb_random    random = new(32'hbb67_ae85);
 
   // STATUS
   int          cycle = 0;
@@ -175,8 +175,11 @@ module tb_nl_sink
     end
   endfunction
 
+  logic next_ready = 1'b0;
+
   always @(posedge clk) begin
     beat_t now;
+    logic  ready;
     cycle++;
     now.valid = nl_rx_valid;
     now.data = nl_rx_data;
@@ -195,7 +198,13 @@ module tb_nl_sink
     end
     held = nl_rx_valid && !nl_rx_ready ? now : '0;
 
-    nl_rx_ready <= !stall && (ready_percent >= 100 || random_percent(random_state, ready_percent));
+    ready = random.percent(ready_percent);
+    next_ready = !stall && ready;
+  end
+
+  // Inputs of the block change at the falling edge, away from its gated clocks.
+  always @(negedge clk) begin
+    nl_rx_ready = next_ready;
   end
 
 endmodule

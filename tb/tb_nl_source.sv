@@ -24,7 +24,7 @@ module tb_nl_source
   logic        hold = 1'b0;
   logic        honor_full = 1'b1;
   logic        in_reset = 1'b1;
-  logic [31:0] random_state = 32'h6a09_e667;
+  tb_random    random = new(32'h6a09_e667);
 
   // STATUS
   int          cycle = 0;
@@ -103,14 +103,22 @@ module tb_nl_source
     next.valid = 1'b1;
     next.sof = beat == 0 && current.shape != SHAPE_STRAY;
     next.eof = beat == int'(current.beats) - 1 && current.shape inside {SHAPE_FRAME, SHAPE_LONG};
-    // The class is read with sof only, so other beats carry a random one.
-    next.cls = beat == 0 ? current.frame.cls : random_percent(random_state, 50);
-    next.last = current.shape == SHAPE_FRAME && beat == int'(current.beats) - 1 ? 3'((length - 1) % 8)
-                                                                               : 3'(random_next(random_state));
+    // The class is read with sof only, and the last index with eof only, so other beats carry
+    // random ones.
+    next.cls = random.percent(50);
+    next.last = 3'(random.next());
+    if (beat == 0) begin
+      next.cls = current.frame.cls;
+    end
+    if (current.shape == SHAPE_FRAME && beat == int'(current.beats) - 1) begin
+      next.last = 3'((length - 1) % 8);
+    end
     for (int k = 0; k < 8; k++) begin
       index = 8 * beat + k;
-      value = index < length || current.shape != SHAPE_FRAME ? payload_symbol(current.frame, index)
-                                                             : 16'(random_next(random_state));
+      value = 16'(random.next());
+      if (index < length || current.shape != SHAPE_FRAME) begin
+        value = payload_symbol(current.frame, index);
+      end
       next.data[16*k +: 16] = value;
     end
     return next;
@@ -132,6 +140,8 @@ module tb_nl_source
     busy = 1'b1;
     return 1'b1;
   endfunction
+
+  beat_t next_beat = '0;
 
   always @(posedge clk) begin
     logic  taken_now;
@@ -174,15 +184,21 @@ module tb_nl_source
       if (!busy && !hold) begin
         void'(pick_next());
       end
-      gap = !in_reset && gap_percent > 0 && random_percent(random_state, gap_percent);
+      gap = random.percent(gap_percent);
+      gap = gap && !in_reset;
       offered = busy && !gap ? make_beat() : '0;
     end
-    nl_tx_valid <= offered.valid;
-    nl_tx_data <= offered.data;
-    nl_tx_sof <= offered.sof;
-    nl_tx_eof <= offered.eof;
-    nl_tx_class <= offered.cls;
-    nl_tx_last <= offered.last;
+    next_beat = offered;
+  end
+
+  // Inputs of the block change at the falling edge, away from its gated clocks.
+  always @(negedge clk) begin
+    nl_tx_valid = next_beat.valid;
+    nl_tx_data = next_beat.data;
+    nl_tx_sof = next_beat.sof;
+    nl_tx_eof = next_beat.eof;
+    nl_tx_class = next_beat.cls;
+    nl_tx_last = next_beat.last;
   end
 
 endmodule

@@ -14,7 +14,7 @@ module tb_pass_through_check
 
   // SETTINGS
   int          valid_percent = 50;
-  logic [31:0] random_state = 32'ha54f_f53a;
+  tb_random    random = new(32'ha54f_f53a);
 
   // STATUS
   int          cycle = 0;
@@ -25,6 +25,8 @@ module tb_pass_through_check
   logic [1:0]   sync = 2'b00;
   logic         stage_valid [2] = '{1'b0, 1'b0};
   logic [287:0] stage_word [2];
+  logic         next_valid = 1'b0;
+  logic [287:0] next_word = '0;
 
   initial begin
     pt_in_valid = 1'b0;
@@ -63,11 +65,16 @@ module tb_pass_through_check
 
     // NEXT WORD
     for (int i = 0; i < 8; i++) begin
-      data[32*i +: 32] = random_next(random_state);
+      data[32*i +: 32] = random.next();
     end
-    pt_in_valid <= random_percent(random_state, valid_percent);
-    pt_in_data <= data;
-    pt_in_side <= random_next(random_state);
+    next_valid = random.percent(valid_percent);
+    next_word = {random.next(), data};
+  end
+
+  // Inputs of the block change at the falling edge, away from its gated clocks.
+  always @(negedge clk) begin
+    pt_in_valid = next_valid;
+    {pt_in_side, pt_in_data} = next_word;
   end
 
 endmodule

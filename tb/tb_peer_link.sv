@@ -27,7 +27,7 @@ module tb_peer_link
   int          out_delay = 0;
   int          in_delay = 0;
   logic        listen = 1'b0;  // set once the block is out of its first reset
-  logic [31:0] random_state = 32'h2545_f491;
+  tb_random    random = new(32'h2545_f491);
 
   typedef struct packed {
     logic [3:0] kind;
@@ -506,11 +506,13 @@ module tb_peer_link
   function automatic logic choose_next(input int lane);
     symbol_t symbols [3];
     symbol_t nac_symbols [2];
+    logic    idle;
     if (burst_q.size() > 0) begin
       burst_active = lane == 0;
       return burst_active;
     end
-    if (idle_between_percent > 0 && random_percent(random_state, idle_between_percent)) begin
+    idle = random.percent(idle_between_percent);
+    if (idle) begin
       return 1'b0;
     end
 
@@ -567,6 +569,8 @@ module tb_peer_link
     symbol_t symbol;
     int      mark;
     logic    cls;
+    logic    preempt;
+    logic    idle;
 
     if (!burst_active && control_q.size() == 0 && open_active == 2'b00) begin
       if (!choose_next(lane)) begin
@@ -604,15 +608,15 @@ module tb_peer_link
     // DATA FRAMES, WITH TC1 PREEMPTING TC0
     meta.frame_symbols = 1'b1;
     // One TC1 frame at most inside each TC0 frame, so that AFCs are not held back.
+    preempt = random.percent(preempt_percent);
     if (open_active == 2'b01 && open_phase[0] == PHASE_PAYLOAD && open_index[0] > 0 && !open_close[0]
-        && !open_preempted && preempt_enable && (replay_ready(1'b1) || new_ready(1'b1))
-        && random_percent(random_state, preempt_percent)) begin
+        && !open_preempted && preempt_enable && preempt && (replay_ready(1'b1) || new_ready(1'b1))) begin
       open_frame(1'b1, replay_ready(1'b1));
       open_preempted = 1'b1;
     end
     cls = open_active[1];
-    if (open_phase[cls] == PHASE_PAYLOAD && !open_close[cls] && idle_inside_percent > 0
-        && random_percent(random_state, idle_inside_percent)) begin
+    idle = random.percent(idle_inside_percent);
+    if (open_phase[cls] == PHASE_PAYLOAD && !open_close[cls] && idle) begin
       return IDLE_SYMBOL;
     end
     return frame_symbol(cls);
@@ -1146,10 +1150,13 @@ module tb_peer_link
   endfunction
 
   // CYCLE
+  wire_cycle_t next_cycle = '0;
+
   always @(posedge clk) begin
     wire_cycle_t now;
     wire_cycle_t sent;
     control_record_t record;
+    logic        gap;
     cycle++;
 
     now = '0;
@@ -1166,7 +1173,8 @@ module tb_peer_link
     tick();
 
     sent = '0;
-    if (!(link_up && valid_gap_percent > 0 && random_percent(random_state, valid_gap_percent))) begin
+    gap = random.percent(valid_gap_percent);
+    if (!(link_up && gap)) begin
       sent = transmit_cycle();
     end
     if (drop_request && sent.frame_symbols) begin
@@ -1190,8 +1198,13 @@ module tb_peer_link
         sent_control_log.push_back(record);
       end
     end
-    tx_valid <= sent.valid;
-    tx_symbols <= sent.symbols;
+    next_cycle = sent;
+  end
+
+  // Inputs of the block change at the falling edge, away from its gated clocks.
+  always @(negedge clk) begin
+    tx_valid = next_cycle.valid;
+    tx_symbols = next_cycle.symbols;
   end
 
 endmodule

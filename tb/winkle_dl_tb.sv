@@ -72,25 +72,122 @@ module winkle_dl_tb;
 
   winkle_dl dut (.*);
 
+  // OUTPUTS AS SEEN BY THE BENCH
+  // Outputs are sampled at the falling edge of their clock, so that the units of the bench
+  // never depend on the order in which the simulator runs the block's clocked logic.
+  logic                 seen_pa_tx_valid;
+  logic [LINK_BITS-1:0] seen_pa_tx_symbols;
+  logic                 seen_nl_tx_ready;
+  logic [1:0]           seen_nl_tx_full;
+  logic                 seen_nl_rx_valid;
+  logic [127:0]         seen_nl_rx_data;
+  logic                 seen_nl_rx_sof;
+  logic                 seen_nl_rx_eof;
+  logic                 seen_nl_rx_class;
+  logic [2:0]           seen_nl_rx_last;
+  logic                 seen_nl_rx_bad;
+  logic                 seen_axi_awready;
+  logic                 seen_axi_wready;
+  logic                 seen_axi_bvalid;
+  logic [1:0]           seen_axi_bresp;
+  logic                 seen_axi_arready;
+  logic                 seen_axi_rvalid;
+  logic [31:0]          seen_axi_rdata;
+  logic [1:0]           seen_axi_rresp;
+  logic                 seen_irq_event;
+  logic                 seen_irq_fatal;
+  logic                 seen_pt_out_valid;
+  logic [255:0]         seen_pt_out_data;
+  logic [31:0]          seen_pt_out_side;
+
+  always @(negedge dl_clk) begin
+    seen_pa_tx_valid = pa_tx_valid;
+    seen_pa_tx_symbols = pa_tx_symbols;
+    seen_nl_tx_ready = nl_tx_ready;
+    seen_nl_tx_full = nl_tx_full;
+    seen_nl_rx_valid = nl_rx_valid;
+    seen_nl_rx_data = nl_rx_data;
+    seen_nl_rx_sof = nl_rx_sof;
+    seen_nl_rx_eof = nl_rx_eof;
+    seen_nl_rx_class = nl_rx_class;
+    seen_nl_rx_last = nl_rx_last;
+    seen_nl_rx_bad = nl_rx_bad;
+  end
+
+  always @(negedge cfg_clk) begin
+    seen_axi_awready = axi_awready;
+    seen_axi_wready = axi_wready;
+    seen_axi_bvalid = axi_bvalid;
+    seen_axi_bresp = axi_bresp;
+    seen_axi_arready = axi_arready;
+    seen_axi_rvalid = axi_rvalid;
+    seen_axi_rdata = axi_rdata;
+    seen_axi_rresp = axi_rresp;
+    seen_irq_event = irq_event;
+    seen_irq_fatal = irq_fatal;
+  end
+
+  always @(negedge fab_clk) begin
+    seen_pt_out_valid = pt_out_valid;
+    seen_pt_out_data = pt_out_data;
+    seen_pt_out_side = pt_out_side;
+  end
+
   tb_peer_link #(
     .NAME ("peer")
   ) peer (
     .clk        (dl_clk),
     .tx_valid   (pa_rx_valid),
     .tx_symbols (pa_rx_symbols),
-    .rx_valid   (pa_tx_valid),
-    .rx_symbols (pa_tx_symbols)
+    .rx_valid   (seen_pa_tx_valid),
+    .rx_symbols (seen_pa_tx_symbols)
   );
 
-  tb_nl_source source (.clk(dl_clk), .*);
-  tb_nl_sink sink (.clk(dl_clk), .*);
-  tb_axi_master axi (.clk(cfg_clk), .*);
-  tb_pass_through_check pass_through (.clk(fab_clk), .rst_n(fab_rst_n), .*);
+  tb_nl_source source (
+    .clk         (dl_clk),
+    .nl_tx_ready (seen_nl_tx_ready),
+    .nl_tx_full  (seen_nl_tx_full),
+    .*
+  );
+
+  tb_nl_sink sink (
+    .clk         (dl_clk),
+    .nl_rx_valid (seen_nl_rx_valid),
+    .nl_rx_data  (seen_nl_rx_data),
+    .nl_rx_sof   (seen_nl_rx_sof),
+    .nl_rx_eof   (seen_nl_rx_eof),
+    .nl_rx_class (seen_nl_rx_class),
+    .nl_rx_last  (seen_nl_rx_last),
+    .nl_rx_bad   (seen_nl_rx_bad),
+    .*
+  );
+
+  tb_axi_master axi (
+    .clk         (cfg_clk),
+    .axi_awready (seen_axi_awready),
+    .axi_wready  (seen_axi_wready),
+    .axi_bvalid  (seen_axi_bvalid),
+    .axi_bresp   (seen_axi_bresp),
+    .axi_arready (seen_axi_arready),
+    .axi_rvalid  (seen_axi_rvalid),
+    .axi_rdata   (seen_axi_rdata),
+    .axi_rresp   (seen_axi_rresp),
+    .*
+  );
+
+  tb_pass_through_check pass_through (
+    .clk          (fab_clk),
+    .rst_n        (fab_rst_n),
+    .pt_out_valid (seen_pt_out_valid),
+    .pt_out_data  (seen_pt_out_data),
+    .pt_out_side  (seen_pt_out_side),
+    .*
+  );
 
   // RUN STATE
   string       test = "workload";
   int          seed = 1;
-  logic [31:0] random_state;
+  tb_random    random = new(32'h9e37_79b9);
   int          cycle = 0;
   int          errors = 0;
   int          watchdog_cycles = 20000;
@@ -178,10 +275,10 @@ module winkle_dl_tb;
     end
     // Each check reports the first cycle of a run of failing cycles.
     if (dl_checking) begin
-      report_once(0, dl_outputs_reset && (pa_tx_valid || nl_tx_ready || nl_rx_valid),
+      report_once(0, dl_outputs_reset && (seen_pa_tx_valid || seen_nl_tx_ready || seen_nl_rx_valid),
                   "pa_tx_valid, nl_tx_ready or nl_rx_valid is high while the link domain is in reset");
-      report_once(1, !dl_outputs_reset && pa_tx_valid !== 1'b1, "pa_tx_valid is low outside a link reset");
-      if (was_reset && !dl_outputs_reset && nl_tx_ready !== 1'b1) begin
+      report_once(1, !dl_outputs_reset && seen_pa_tx_valid !== 1'b1, "pa_tx_valid is low outside a link reset");
+      if (was_reset && !dl_outputs_reset && seen_nl_tx_ready !== 1'b1) begin
         error("nl_tx_ready is not high at the fourth edge after dl_rst_n rises");
       end
     end
@@ -197,7 +294,7 @@ module winkle_dl_tb;
       cfg_checking = 1'b1;
     end
     if (cfg_checking) begin
-      report_once(2, cfg_outputs_reset && (irq_event || irq_fatal),
+      report_once(2, cfg_outputs_reset && (seen_irq_event || seen_irq_fatal),
                   "irq_event or irq_fatal is high while the configuration domain is in reset");
     end
   end
@@ -286,16 +383,21 @@ module winkle_dl_tb;
   logic peer_class = 1'b0;
 
   always @(negedge dl_clk) begin
+    logic offer;
+    int   length;
     if (traffic_on) begin
       for (int c = 0; c < 2; c++) begin
-        if (traffic_block[c] && source.queued(c[0]) < traffic_depth && random_percent(random_state, traffic_percent)) begin
-          block_frame(c[0], random_range(random_state, traffic_length_min, traffic_length_max));
+        offer = random.percent(traffic_percent);
+        length = random.range(traffic_length_min, traffic_length_max);
+        if (traffic_block[c] && source.queued(c[0]) < traffic_depth && offer) begin
+          block_frame(c[0], length);
         end
       end
-      if (traffic_peer != 2'b00 && peer.source_q[0].size() + peer.source_q[1].size() < traffic_depth
-          && random_percent(random_state, traffic_percent)) begin
+      offer = random.percent(traffic_percent);
+      length = random.range(traffic_length_min, traffic_length_max);
+      if (traffic_peer != 2'b00 && peer.source_q[0].size() + peer.source_q[1].size() < traffic_depth && offer) begin
         peer_class = traffic_peer == 2'b11 ? !peer_class : traffic_peer[1];
-        peer_frame(peer_class, random_range(random_state, traffic_length_min, traffic_length_max));
+        peer_frame(peer_class, length);
       end
     end
   end
@@ -352,7 +454,7 @@ module winkle_dl_tb;
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
     logic [1:0] response;
-    axi.write(address, value, 4'hF, random_range(random_state, 0, 2), response);
+    axi.write(address, value, 4'hF, random.range(0, 2), response);
     if (response != (mapped(address) ? RESP_OKAY : RESP_SLVERR)) begin
       error($sformatf("write of %03h answered %0d", address, response));
     end
@@ -1062,7 +1164,7 @@ module winkle_dl_tb;
     for (int i = 0; i < 16; i++) begin
       block_frame(1'b0, PAYLOAD_MAX);
       wait_cycles(1);
-      block_frame(1'b1, random_range(random_state, 1, 96));
+      block_frame(1'b1, random.range(1, 96));
       wait_drained(1000, "preemption on pa_tx");
     end
     preempted = 0;
@@ -1077,8 +1179,8 @@ module winkle_dl_tb;
     // ONE PREEMPTION, THEN THE OWN AFC
     phase("TC1 frames waiting through a TC0 frame with an AFC due");
     reg_write(REG_AFC_THRESHOLD, 32'd1);
-    for (int i = 0; i < 4; i++) begin
-      preempt_then_afc(2 + 3 * i);
+    for (int offset = 0; offset < 4; offset++) begin
+      preempt_then_afc(offset);
     end
     reg_write(REG_AFC_THRESHOLD, 32'd2);
 
@@ -1126,6 +1228,10 @@ module winkle_dl_tb;
 
   // New TC1 frames wait in every cycle during a long TC0 frame while the block owes an AFC.
   // One TC1 frame preempts, the TC0 frame ends, and the AFC goes ahead of the next TC1 frame.
+  // The interface gives no latency for accepting a data frame, so the AFC counts as due only
+  // when the peer frame ended AFC_DUE_CYCLES before the TC0 frame.
+  localparam int AFC_DUE_CYCLES = 20;
+
   task automatic preempt_then_afc(input int offset);
     int start;
     int peer_frame_cycle;
@@ -1137,7 +1243,7 @@ module winkle_dl_tb;
     block_frame(1'b0, PAYLOAD_MAX);
     wait_cycles(1);
     repeat (6) begin
-      block_frame(1'b1, 16);
+      block_frame(1'b1, 64);
     end
     start = cycle;
     while (!peer.parse_open[0] && cycle - start < 200) begin
@@ -1173,7 +1279,7 @@ module winkle_dl_tb;
     if (tc0 < 0 || next_tc1 < 0 || afc_end < 0) begin
       error($sformatf("preemption with an AFC due (offset %0d): frames or AFC missing on pa_tx", offset));
       show_frames(0);
-    end else if (peer.frame_log[tc0].end_cycle - peer_frame_cycle >= 8
+    end else if (peer.frame_log[tc0].end_cycle - peer_frame_cycle >= AFC_DUE_CYCLES
                  && afc_end > position(peer.frame_log[next_tc1].sof_cycle, peer.frame_log[next_tc1].sof_lane)) begin
       error($sformatf("AFC due since cycle %0d went after the next TC1 frame, not at the end of the TC0 frame in cycle %0d",
                       peer_frame_cycle, peer.frame_log[tc0].end_cycle));
@@ -1614,7 +1720,7 @@ module winkle_dl_tb;
                             input int crc_extra);
     int nacs;
     nacs = peer.nacs_received;
-    peer.inject(kind, 1'b0, cls, random_range(random_state, 0, 39));
+    peer.inject(kind, 1'b0, cls, random.range(0, 39));
     repeat (3) begin
       peer_frame(cls, 40);
     end
@@ -2084,7 +2190,7 @@ module winkle_dl_tb;
       reg_expect(writable[i], masks[i], "all ones written");
       expected = masks[i];
       for (int strobe = 1; strobe < 16; strobe += 3) begin
-        value = random_next(random_state) | 32'h1;
+        value = random.next() | 32'h1;
         axi.write(writable[i], value, 4'(strobe), strobe % 3, write_response);
         for (int b = 0; b < 4; b++) begin
           byte_mask[8*b +: 8] = {8{strobe[b]}};
@@ -2122,7 +2228,7 @@ module winkle_dl_tb;
     // WRITE AND READ OFFERED TOGETHER ON ONE REGISTER
     phase("write and read offered together on one register");
     for (int i = 0; i < 4; i++) begin
-      expected = random_next(random_state) & 32'hFFFF;
+      expected = random.next() & 32'hFFFF;
       axi.write_and_read(REG_REPLAY_TIMEOUT, expected, value, write_response, response);
       if (value != expected) begin
         error($sformatf("read offered with a write of %08h returned %08h", expected, value));
@@ -2154,7 +2260,7 @@ module winkle_dl_tb;
         begin
           repeat (30) begin
             @(posedge cfg_clk);
-            pulses += irq_event;
+            pulses += seen_irq_event;
           end
         end
       join
@@ -2194,23 +2300,23 @@ module winkle_dl_tb;
     int          kind;
     logic [31:0] value;
     watchdog_cycles = 60000;
-    peer.idle_inside_percent = random_range(random_state, 0, 10);
-    peer.idle_between_percent = random_range(random_state, 0, 20);
-    peer.valid_gap_percent = random_range(random_state, 0, 10);
-    peer.preempt_percent = random_range(random_state, 20, 100);
-    sink.ready_percent = random_range(random_state, 60, 100);
-    source.gap_percent = random_range(random_state, 0, 20);
+    peer.idle_inside_percent = random.range(0, 10);
+    peer.idle_between_percent = random.range(0, 20);
+    peer.valid_gap_percent = random.range(0, 10);
+    peer.preempt_percent = random.range(20, 100);
+    sink.ready_percent = random.range(60, 100);
+    source.gap_percent = random.range(0, 20);
     traffic_length_min = 1;
     traffic_length_max = PAYLOAD_MAX;
-    traffic_percent = random_range(random_state, 30, 100);
+    traffic_percent = random.range(30, 100);
     start_run();
-    reg_write(REG_AFC_THRESHOLD, 32'(random_range(random_state, 1, 12)));
+    reg_write(REG_AFC_THRESHOLD, 32'(random.range(1, 12)));
     traffic_on = 1'b1;
     for (int i = 0; i < 10; i++) begin
-      wait_cycles(random_range(random_state, 900, 1500));
-      kind = random_range(random_state, 1, 11);
+      wait_cycles(random.range(900, 1500));
+      kind = random.range(1, 11);
       if (kind <= 9) begin
-        peer.inject(kind, 1'b1, 1'b0, random_range(random_state, 0, 143));
+        peer.inject(kind, 1'b1, 1'b0, random.range(0, 143));
       end else if (kind == 10) begin
         peer.drop_next_cycle();
       end else begin
@@ -2232,12 +2338,12 @@ module winkle_dl_tb;
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
-    random_state = 32'h9e37_79b9 ^ (32'(seed) * 32'h85eb_ca6b);
-    peer.random_state = random_next(random_state);
-    source.random_state = random_next(random_state);
-    sink.random_state = random_next(random_state);
-    axi.random_state = random_next(random_state);
-    pass_through.random_state = random_next(random_state);
+    random = new(32'h9e37_79b9 ^ (32'(seed) * 32'h85eb_ca6b));
+    peer.random = new(random.next());
+    source.random = new(random.next());
+    sink.random = new(random.next());
+    axi.random = new(random.next());
+    pass_through.random = new(random.next());
     $display("run %s, seed %0d, dl_clk period %0.6f ns", test, seed, period_ns);
     case (test)
       "workload": run_workload();

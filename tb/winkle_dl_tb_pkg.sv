@@ -199,23 +199,33 @@ package winkle_dl_tb_pkg;
   endfunction
 
   // RANDOM NUMBERS
-  function automatic logic [31:0] random_next(inout logic [31:0] state);
-    state = state ^ (state << 13);
-    state = state ^ (state >> 17);
-    state = state ^ (state << 5);
-    return state;
-  endfunction
+  // One xorshift generator per unit, so that a run repeats exactly for its seed. Draws are
+  // made as statements of their own, never inside a condition.
+  class tb_random;
+    logic [31:0] state;
 
-  function automatic int random_range(inout logic [31:0] state, input int low, input int high);
-    logic [31:0] value;
-    value = random_next(state);
-    return low + int'(value % (high - low + 1));
-  endfunction
+    function new(input logic [31:0] seed);
+      state = seed == 0 ? 32'h2545_f491 : seed;
+    endfunction
 
-  function automatic logic random_percent(inout logic [31:0] state, input int percent);
-    logic [31:0] value;
-    value = random_next(state);
-    return int'(value % 100) < percent;
-  endfunction
+    function logic [31:0] next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      return state;
+    endfunction
+
+    function int range(input int low, input int high);
+      logic [31:0] value;
+      value = next();
+      return low + int'(value % (high - low + 1));
+    endfunction
+
+    function logic percent(input int chance);
+      logic [31:0] value;
+      value = next();
+      return int'(value % 100) < chance;
+    endfunction
+  endclass
 
 endpackage

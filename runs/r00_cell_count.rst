@@ -1,0 +1,26 @@
+r00: cell count at first synthesis and the replay window
+========================================================
+
+The whole base RTL was synthesized by the flow (Yosys with the unit
+hierarchy kept, ASAP7 LVT, RVT and SLVT, slow corner) at three values of
+``REPLAY_FRAMES``, on one copy of the RTL taken while the transmit path was
+being finished. Counts are the flow's synthesis report, all standard cells
+and the 16 macros.
+
+===============  ===========  =================================
+REPLAY_FRAMES    cells        note
+===============  ===========  =================================
+8                60,159
+12               about 60,500 the logic-only count of r02 is 55,786
+13               60,589
+===============  ===========  =================================
+
+Across its whole usable range the window moves the block by 430 cells, or
+0.7%. Every value leaves the block about 25% above the planned 48,000
+cells, mainly because the receive deframer came out at about 22,000 cells
+against its estimate of 11,000 (runs r01 and r02). The parameter cannot
+bring the size near the plan, so we keep the planned value of 12, which
+leaves a round trip of up to 213 cycles at full rate. Going to 8 would save
+0.7% of the cells and cut the round trip that holds full rate to 140
+cycles. The size limit of the specification (1.5 times 96,000 cells in the
+synthesized netlist) is far from both.

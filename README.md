@@ -10,9 +10,9 @@ own clock. It is built in two revisions with one outline and one pin order:
 the base revision and the integrity revision, which checks a CRC of every
 frame held in either buffer.
 
-![placed layout, run r01](runs/trial_place.png)
+![placed layout, run r02](runs/r02_place.png)
 
-The picture is the first placement of the whole netlist (run r01): PHY-side
+The picture is the placement of the whole netlist in run r02: PHY-side
 logic in the west, the replay macros along the north edge and the receive
 macros along the south edge, with the intake, delivery and registers in the
 east.
@@ -23,46 +23,51 @@ All at SS, 0.63 V, 100 C with 5% OCV, hold also at FF.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| dl_clk | 888.889 ps | WNS -289.7 ps after placement, estimated parasitics | r01 |
-| cfg_clk | 1777.778 ps, synchronous to dl_clk | setup met, hold -15.4 ps before repair | r01 |
-| fab_clk | 1000 ps, asynchronous | setup met, hold -0.2 ps before repair | r01 |
+| dl_clk | 888.889 ps | WNS -18.3 ps after placement, estimated parasitics, 11 endpoints | r02 |
+| cfg_clk | 1777.778 ps, synchronous to dl_clk | setup met, hold -15.5 ps before repair | r02 |
+| fab_clk | 1000 ps, asynchronous | setup met, hold -0.3 ps before repair | r02 |
 | setup / hold uncertainty | 3% of period / 8 ps, 50 ps more between dl_clk and cfg_clk | in the constraints | |
 | port delays | pa 310, nl 360, axi 800, pt 520 ps | in the constraints | |
-| payload throughput | at least 137 Gb/s | 138.67 Gb/s | bench, this commit |
+| payload throughput | at least 137 Gb/s | 139.32 Gb/s | bench, this commit |
 | NAC to first replayed symbol | at most 12 cycles | 11 | bench, this commit |
 | AFC to usable credit | at most 6 cycles | 6 | bench, this commit |
-| SLVT share | at most 28% of cells | 25.1% after placement | r01 |
-| utilization | 44% of the core on the synthesized base netlist | core sized to 44%; 47.5% after scan and placement | r01 |
+| SLVT share | at most 28% of cells | 24.3% after placement | r02 |
+| utilization | 44% of the core on the synthesized base netlist | core sized to 44%; 47.5% after scan and placement | r02 |
 | static IR drop | at most 3% per rail | not yet measured | |
 | signal layers | M1 to M7 | not yet routed | |
 
-Figures marked r01 come from a working copy of the RTL taken shortly before
-this commit (runs/r01_trial_place.rst). Bench figures come from
-`signoff run --only lock,design,bench` on this commit, in which 12 of 17
-bench items pass.
+Figures marked r02 come from a working copy of the RTL taken shortly before
+this commit (runs/r02_place.rst). Bench figures come from
+`signoff run --only lock,design,bench` on this commit.
 
 ## Status
 
 Not signed off. Open items stand in `signoff/pending`.
 
-Done in this commit:
+Done:
 
 - the specification, the interface note, the integration notes and the
   review table with every finding of the plan and of the interface;
 - the two Murphi protocol models (`make model`, all three runs pass) and
   the reference model;
-- the whole RTL of the base revision with `REPLAY_FRAMES` = 12, lint-clean;
-- the self-checking testbench (twelve runs) and its three figures;
+- the whole RTL of the base revision with `REPLAY_FRAMES` = 12, lint-clean
+  in Verilator, Yosys and Icarus;
+- the self-checking testbench: all twelve runs pass on this commit
+  (`signoff run --only lock,design,bench`), with the three figures above;
+- the four-state reset check (`scripts/reset_xcheck.sh`): no control output
+  is unknown after any reset;
 - constraints for the `func` and `shift` modes, the floorplan, power grid
-  and scan scripts, and the flow through detailed placement.
+  and scan scripts (24 chains of at most 505 flops), and the flow through
+  detailed placement, with dl_clk 18.3 ps short after placement.
 
 Open:
 
-- four bench runs fail (preemption, lane patterns, errors, random mix);
-- placed timing misses by 290 ps on dl_clk, on one path family through the
-  frame choice;
+- the 11 failing dl_clk endpoints after placement, all in the AFC and NAC
+  loop;
 - clock tree, routing, GDS, power and the whole sign-off run are not run;
-- coverage and mutants are not run;
+- coverage and mutants are not run yet;
+- the block is about 56,000 logic cells against the planned 48,000, and
+  `REPLAY_FRAMES` moves it by 0.7% only (runs/r00_cell_count.rst);
 - the integrity revision is not built.
 
 ## Layout of the repository
