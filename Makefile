@@ -27,7 +27,7 @@ include flow/flow.mk
 
 # CONTINUOUS INTEGRATION
 ci:
-	signoff run signoff/winkle_dl.toml --only lock,design,bench --out build/ci/function
+	signoff run signoff/winkle_dl.toml --only lock,design,bench,mutants --out build/ci/function
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	signoff run signoff/winkle_dl.toml --early $(FLOW_RESULTS)/3_place.odb --out build/ci/early
