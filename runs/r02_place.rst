@@ -39,4 +39,16 @@ The scan report gives 24 chains, 20 on ``dl_clk`` with 504 or 505 flops,
 2 on ``cfg_clk`` and 2 on ``fab_clk``. Region densities moved by less than
 one point from r01. Hold misses are left to repair after the clock tree.
 
-Not run: clock tree, routing, the early sign-off check on this database.
+The early sign-off check (``signoff run --early``) on this database first
+failed its ``sdc`` items, because no budget covered the scan ports in the
+``func`` mode::
+
+    fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 17 more:
+         no [[timing.port]] gives input_ns (the SDC has [0, 0.4444] ns as written at SS)
+
+With a budget of half a ``dl_clk`` period for ``scan_in*`` and ``scan_out*``
+in the ``func`` mode in the sign-off configuration, it passes: lock,
+placement (taps), exceptions, constrained and sdc, 47,295 timed endpoints,
+10 exceptions covering 12 endpoints.
+
+Not run: clock tree, routing.
