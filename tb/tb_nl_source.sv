@@ -21,7 +21,6 @@ module tb_nl_source
 
   // SETTINGS
   int          gap_percent = 0;
-  logic        hold = 1'b0;
   logic        honor_full = 1'b1;
   logic        in_reset = 1'b1;
   tb_random    random = new(32'h6a09_e667);
@@ -181,7 +180,7 @@ module tb_nl_source
         offered = make_beat();
       end
     end else if (!nl_tx_valid || taken_now) begin
-      if (!busy && !hold) begin
+      if (!busy) begin
         void'(pick_next());
       end
       gap = random.percent(gap_percent);

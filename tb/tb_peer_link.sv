@@ -350,7 +350,7 @@ module tb_peer_link
     burst_symbol(symbols[1], 1);
   endfunction
 
-  // SENDING SIDE HELPERS
+  // SENDING SIDE FUNCTIONS
   function automatic logic credit_available(input logic cls);
     logic [7:0] difference;
     difference = tx_credit[cls] - tx_sent[cls];

@@ -242,14 +242,6 @@ module winkle_dl_tb;
     end
   end
 
-  always @(posedge dl_clk) begin
-    cycle++;
-    if (cycle > watchdog_cycles) begin
-      error($sformatf("watchdog: test %s still running after %0d cycles", test, watchdog_cycles));
-      finish_run();
-    end
-  end
-
   // RESET MODELS
   // Registers see a reset one edge after the two-flop synchronizer, and
   // registered outputs show it one edge later.
@@ -265,6 +257,12 @@ module winkle_dl_tb;
 
   always @(posedge dl_clk) begin
     logic was_reset;
+    cycle++;
+    if (cycle > watchdog_cycles) begin
+      error($sformatf("watchdog: test %s still running after %0d cycles", test, watchdog_cycles));
+      finish_run();
+    end
+
     was_reset = dl_outputs_reset;
     dl_outputs_reset = dl_flops_reset;
     dl_flops_reset = !dl_sync[1];
@@ -317,7 +315,6 @@ module winkle_dl_tb;
     axi.in_reset = cfg_flops_reset;
     axi.checking = cfg_checking;
   end
-
 
   // SCOREBOARD FEED
   int link_downs_seen = 0;
@@ -445,11 +442,13 @@ module winkle_dl_tb;
   endtask
 
   // REGISTERS
+  // Address bits 1:0 are ignored.
   function automatic logic mapped(input logic [11:0] address);
-    return {address[11:2], 2'b00} inside {REG_ID, REG_CONTROL, REG_STATUS, REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_REPLAY_TIMEOUT,
-                           REG_CREDIT_TIMEOUT, REG_AFC_THRESHOLD, REG_REPLAY_LIMIT, REG_TX_FRAMES_TC0,
-                           REG_TX_FRAMES_TC1, REG_RX_FRAMES_TC0, REG_RX_FRAMES_TC1, REG_NAC_RECEIVED,
-                           REG_NAC_SENT, REG_CRC_ERRORS, REG_REPLAYS};
+    return {address[11:2], 2'b00} inside {REG_ID, REG_CONTROL, REG_STATUS, REG_IRQ_STATUS, REG_IRQ_ENABLE,
+                                          REG_REPLAY_TIMEOUT, REG_CREDIT_TIMEOUT, REG_AFC_THRESHOLD,
+                                          REG_REPLAY_LIMIT, REG_TX_FRAMES_TC0, REG_TX_FRAMES_TC1,
+                                          REG_RX_FRAMES_TC0, REG_RX_FRAMES_TC1, REG_NAC_RECEIVED, REG_NAC_SENT,
+                                          REG_CRC_ERRORS, REG_REPLAYS};
   endfunction
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
@@ -1182,6 +1181,9 @@ module winkle_dl_tb;
     for (int offset = 0; offset < 4; offset++) begin
       preempt_then_afc(offset);
     end
+    if (afc_due_cases == 0) begin
+      error("no TC0 frame ended late enough after the peer frame for the AFC to be due at its end");
+    end
     reg_write(REG_AFC_THRESHOLD, 32'd2);
 
     // The peer preempts at random into pa_rx, with IDLE symbols inside frames.
@@ -1232,6 +1234,8 @@ module winkle_dl_tb;
   // when the peer frame ended AFC_DUE_CYCLES before the TC0 frame.
   localparam int AFC_DUE_CYCLES = 20;
 
+  int afc_due_cases = 0;
+
   task automatic preempt_then_afc(input int offset);
     int start;
     int peer_frame_cycle;
@@ -1279,11 +1283,13 @@ module winkle_dl_tb;
     if (tc0 < 0 || next_tc1 < 0 || afc_end < 0) begin
       error($sformatf("preemption with an AFC due (offset %0d): frames or AFC missing on pa_tx", offset));
       show_frames(0);
-    end else if (peer.frame_log[tc0].end_cycle - peer_frame_cycle >= AFC_DUE_CYCLES
-                 && afc_end > position(peer.frame_log[next_tc1].sof_cycle, peer.frame_log[next_tc1].sof_lane)) begin
-      error($sformatf("AFC due since cycle %0d went after the next TC1 frame, not at the end of the TC0 frame in cycle %0d",
-                      peer_frame_cycle, peer.frame_log[tc0].end_cycle));
-      show_frames(0);
+    end else if (peer.frame_log[tc0].end_cycle - peer_frame_cycle >= AFC_DUE_CYCLES) begin
+      afc_due_cases++;
+      if (afc_end > position(peer.frame_log[next_tc1].sof_cycle, peer.frame_log[next_tc1].sof_lane)) begin
+        error($sformatf("AFC due since cycle %0d went after the next TC1 frame, not at the end of the TC0 frame in cycle %0d",
+                        peer_frame_cycle, peer.frame_log[tc0].end_cycle));
+        show_frames(0);
+      end
     end
   endtask
 
