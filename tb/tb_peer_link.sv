@@ -324,6 +324,52 @@ module tb_peer_link
     burst_symbol(data_symbol(bad_crc ? crc ^ 16'h0100 : crc), 0);
   endfunction
 
+  // A TC0 frame with a whole TC1 frame after its first payload symbols.
+  function automatic void burst_preempted(input int split, input logic inner_bad_crc);
+    sent_t       outer;
+    sent_t       inner;
+    logic [15:0] outer_crc;
+    logic [15:0] inner_crc;
+    symbol_t     symbol;
+    if (source_q[0].size() == 0 || source_q[1].size() == 0) begin
+      bench_error("burst_preempted with no frame to send");
+      return;
+    end
+    outer.frame = source_q[0].pop_front();
+    outer.seq = take_new(outer.frame);
+    inner.frame = source_q[1].pop_front();
+    inner.seq = take_new(inner.frame);
+
+    symbol = sof_symbol(1'b0);
+    outer_crc = crc_step(16'hFFFF, symbol[15:0]);
+    burst_symbol(symbol, 0);
+    for (int i = 0; i < split; i++) begin
+      outer_crc = crc_step(outer_crc, payload_symbol(outer.frame, i));
+      burst_symbol(data_symbol(payload_symbol(outer.frame, i)), 0);
+    end
+
+    symbol = sof_symbol(1'b1);
+    inner_crc = crc_step(16'hFFFF, symbol[15:0]);
+    burst_symbol(symbol, 0);
+    for (int i = 0; i < int'(inner.frame.len); i++) begin
+      inner_crc = crc_step(inner_crc, payload_symbol(inner.frame, i));
+      burst_symbol(data_symbol(payload_symbol(inner.frame, i)), 0);
+    end
+    symbol = eof_symbol(1'b1, inner.seq);
+    inner_crc = crc_step(inner_crc, symbol[15:0]);
+    burst_symbol(symbol, 0);
+    burst_symbol(data_symbol(inner_bad_crc ? inner_crc ^ 16'h0100 : inner_crc), 0);
+
+    for (int i = split; i < int'(outer.frame.len); i++) begin
+      outer_crc = crc_step(outer_crc, payload_symbol(outer.frame, i));
+      burst_symbol(data_symbol(payload_symbol(outer.frame, i)), 0);
+    end
+    symbol = eof_symbol(1'b0, outer.seq);
+    outer_crc = crc_step(outer_crc, symbol[15:0]);
+    burst_symbol(symbol, 0);
+    burst_symbol(data_symbol(outer_crc), 0);
+  endfunction
+
   // An AFC with its own credit, or with the given one.
   function automatic void burst_afc(input logic cls, input int credit = -1);
     symbol_t     symbols [3];

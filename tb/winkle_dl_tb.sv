@@ -1090,6 +1090,21 @@ module winkle_dl_tb;
     if (peer.accepted[0] != 16) begin
       error($sformatf("%0d TC0 frames sent with credits of 14, 16 and then 15, exactly 16 expected", peer.accepted[0]));
     end
+
+    // Short TC1 frames queued back to back must stop at the last credit.
+    repeat (8) begin
+      block_frame(1'b1, 1);
+    end
+    wait_cycles(60);
+    peer.burst_afc(1'b1, 5);
+    start = cycle;
+    while (peer.accepted[1] < 5 && cycle - start < 300) begin
+      @(negedge dl_clk);
+    end
+    wait_cycles(100);
+    if (peer.accepted[1] != 5) begin
+      error($sformatf("%0d TC1 frames sent with a credit of 5, exactly 5 expected", peer.accepted[1]));
+    end
     peer.afc_enable = 1'b1;
     wait_drained(2000, "stale credit");
   endtask
@@ -1708,7 +1723,8 @@ module winkle_dl_tb;
 
 
   // The block must answer one error, and anything after it, with exactly one NAC.
-  task automatic expect_one_nac(input string where, input int nacs_before, input int irq_bit);
+  task automatic expect_one_nac(input string where, input int nacs_before, input int irq_bit,
+                                input int irq_absent = -1);
     logic [31:0] value;
     wait_drained(4000, where);
     wait_cycles(50);
@@ -1718,6 +1734,9 @@ module winkle_dl_tb;
     reg_read(REG_IRQ_STATUS, value);
     if (!value[IRQ_NAC_SENT] || (irq_bit >= 0 && !value[irq_bit])) begin
       error($sformatf("%s: IRQ_STATUS is %08h, NAC_SENT and bit %0d expected", where, value, irq_bit));
+    end
+    if (irq_absent >= 0 && value[irq_absent]) begin
+      error($sformatf("%s: IRQ_STATUS is %08h, bit %0d must stay clear", where, value, irq_absent));
     end
     irq_clear();
   endtask
@@ -1793,6 +1812,107 @@ module winkle_dl_tb;
     expect_one_nac($sformatf("framing error %0d", kind), nacs, IRQ_FRAMING_ERROR);
   endtask
 
+  // FRAMING ERRORS AT CHOSEN LANES
+  // An AFC with an IDLE in the place of its CRC is a framing error and no CRC error.
+  task automatic afc_idle_at_crc(input int offset);
+    int          nacs;
+    logic [31:0] crc_errors;
+    string       where;
+    where = $sformatf("AFC with IDLE in its CRC place in lane %0d", (offset + 2) % LANES);
+    reg_read(REG_CRC_ERRORS, crc_errors);
+    nacs = peer.nacs_received;
+    repeat (offset) begin
+      peer.burst_symbol(IDLE_SYMBOL, 0);
+    end
+    peer.burst_symbol(afc_symbol(1'b0, peer.rx_expected[0] - 5'd1), 0);
+    peer.burst_symbol(data_symbol({8'h00, peer.own_credit(1'b0)}), 0);
+    peer.burst_symbol(IDLE_SYMBOL, 0);
+    wait_cycles(40);
+    peer_frame(1'b0, 12);
+    expect_one_nac(where, nacs, IRQ_FRAMING_ERROR, IRQ_CRC_ERROR);
+    reg_expect(REG_CRC_ERRORS, crc_errors, {"CRC_ERRORS after an ", where});
+  endtask
+
+  // A TC1 SOF in the given lane of an open TC1 frame starts a frame with no payload, which
+  // must be dropped even though its CRC and number are good.
+  task automatic empty_after_sof(input int lane);
+    int          nacs;
+    logic [15:0] crc;
+    symbol_t     symbol;
+    nacs = peer.nacs_received;
+    peer.burst_symbol(sof_symbol(1'b1), 0);
+    for (int i = 1; i < lane; i++) begin
+      peer.burst_symbol(data_symbol(16'(i * 16'h1357)), 0);
+    end
+    symbol = sof_symbol(1'b1);
+    crc = crc_step(16'hFFFF, symbol[15:0]);
+    peer.burst_symbol(symbol, 0);
+    repeat (LANES - 1 - lane) begin
+      peer.burst_symbol(IDLE_SYMBOL, 0);
+    end
+    symbol = eof_symbol(1'b1, peer.tx_next_seq[1]);
+    crc = crc_step(crc, symbol[15:0]);
+    peer.burst_symbol(symbol, 0);
+    peer.burst_symbol(data_symbol(crc), 0);
+    wait_cycles(40);
+    peer_frame(1'b1, 12);
+    crc_errors_extra += 1;
+    expect_one_nac($sformatf("empty TC1 frame after a SOF in lane %0d", lane), nacs, IRQ_FRAMING_ERROR);
+  endtask
+
+  // A reserved kind in the given lane aborts the TC1 frame open since the cycle before, and
+  // a good TC1 frame follows at once. None of the aborted payload may reach nl_rx.
+  task automatic aborted_payload(input int lane);
+    int nacs;
+    nacs = peer.nacs_received;
+    repeat (LANES - 1) begin
+      peer.burst_symbol(IDLE_SYMBOL, 0);
+    end
+    peer.burst_symbol(sof_symbol(1'b1), 0);
+    for (int i = 0; i < lane; i++) begin
+      peer.burst_symbol(data_symbol(16'(16'hA5A5 ^ i)), 0);
+    end
+    peer.burst_symbol(control_symbol(4'hC, 12'h000), 0);
+    peer_frame(1'b1, 5);
+    peer.burst_frame(1'b1);
+    crc_errors_extra += 1;
+    expect_one_nac($sformatf("TC1 frame aborted in lane %0d", lane), nacs, IRQ_FRAMING_ERROR);
+  endtask
+
+  // A preempting TC1 frame with a bad CRC ends in the given lane, and the TC0 frame around it
+  // ends later in the same cycle. The TC0 frame was open at the error, so it is discarded and
+  // comes again in the replay, after the TC1 frame.
+  task automatic inner_crc_error(input int lane);
+    int    nacs;
+    int    inner;
+    int    outer;
+    string where;
+    where = $sformatf("TC1 frame with a bad CRC in lane %0d inside a TC0 frame", lane);
+    nacs = peer.nacs_received;
+    sink.delivery_log.delete();
+    peer_frame(1'b0, 2);
+    peer_frame(1'b1, lane + 4);
+    peer.burst_preempted(1, 1'b1);
+    crc_errors_sent++;
+    expect_one_nac(where, nacs, IRQ_CRC_ERROR);
+    inner = -1;
+    outer = -1;
+    foreach (sink.delivery_log[i]) begin
+      if (sink.delivery_log[i].cls && inner < 0) begin
+        inner = i;
+      end
+      if (!sink.delivery_log[i].cls && outer < 0) begin
+        outer = i;
+      end
+    end
+    if (inner < 0 || outer < 0) begin
+      error($sformatf("%s: both frames were not delivered", where));
+    end else if (outer < inner) begin
+      error($sformatf("%s: the TC0 frame reached nl_rx in cycle %0d, before the replayed TC1 frame in cycle %0d",
+                      where, sink.delivery_log[outer].cycle, sink.delivery_log[inner].cycle));
+    end
+  endtask
+
   task automatic run_errors();
     int          nacs;
     int          replays;
@@ -1844,6 +1964,21 @@ module winkle_dl_tb;
     phase("framing errors between frames");
     for (int kind = RAW_DATA_OUTSIDE; kind <= RAW_SECOND_PREEMPTION; kind++) begin
       raw_case(kind);
+    end
+
+    // FRAMING ERRORS AT EVERY LANE
+    phase("framing errors at every lane");
+    for (int offset = 0; offset < LANES; offset++) begin
+      afc_idle_at_crc(offset);
+    end
+    for (int lane = 2; lane < LANES; lane++) begin
+      empty_after_sof(lane);
+    end
+    for (int lane = 2; lane < LANES; lane++) begin
+      aborted_payload(lane);
+    end
+    for (int lane = 0; lane <= 4; lane++) begin
+      inner_crc_error(lane);
     end
 
     // LOST CYCLE
@@ -2147,7 +2282,8 @@ module winkle_dl_tb;
     reg_write(REG_CONTROL, 32'h0);
     wait_cycles(20);
     reg_expect(REG_STATUS, 32'h0, "STATUS with LINK_ENABLE 0");
-    wait_cycles(300);
+    // Long enough for the peer to end its own hold and send INIT with bit 0 set.
+    wait_cycles(700);
     if (peer.link_up) begin
       error("the link is up with CONTROL.LINK_ENABLE 0");
     end

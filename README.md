@@ -60,15 +60,18 @@ Done:
   and scan scripts (24 chains of at most 505 flops), and the flow through
   detailed placement, with dl_clk 18.3 ps short after placement; the early
   sign-off check passes on that placement (runs/r02_place.rst);
-- coverage of 99.6% of lines and 97.6% of branches.
+- coverage of 99.6% of lines and 97.6% of branches, and mutants: 27 of 30
+  caught over all modules and 19 of 20 in control logic. The survivors in
+  `dl_rx_plan` (kept payload) and `dl_rx_decide` (inner frame) have tests
+  aimed at them that do not catch them yet, and the one in `dl_tx_output`
+  (INIT bit sent) is believed to have no effect at the ports, which is
+  reasoned and not proved.
 
 Open:
 
 - the 11 failing dl_clk endpoints after placement, all in the AFC and NAC
   loop;
 - clock tree, routing, GDS, power and the whole sign-off run are not run;
-- mutants: 25 of 30 caught over all modules, one short of the bar; the
-  control-logic draw passes;
 - the block is about 56,000 logic cells against the planned 48,000, and
   `REPLAY_FRAMES` moves it by 0.7% only (runs/r00_cell_count.rst);
 - the integrity revision is not built.
