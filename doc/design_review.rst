@@ -39,15 +39,17 @@ DR6  high     One cycle ends a data frame (lane 0), an     segmented lane-parall
               (lanes 4-6): a one-frame-a-cycle deframer    class and one NAC decoded in parallel, a
               applies the second AFC at cycle 7 or drops   write queue per receive buffer, a framer
               it; the framer wastes lanes after each AFC   that ends two frames a cycle
-DR7  medium   The integrity revision adds about 800 flops  the chain count of each clock is fixed from  scan report and shift simulation of
-              and needs another chain, so new scan pins    the integrity revision's flop count with     both revisions (not run yet)
+DR7  medium   The integrity revision adds about 800 flops  the chain count of each clock is fixed from  scan report of the base (r02: 20
+              and needs another chain, so new scan pins    the integrity revision's flop count with     chains of 505 flops on dl_clk); the
+                                                                                                        shift simulation and the integrity
+                                                                                                        revision are not run yet
               after the pin order is handed over           margin, and every scan port is in the RTL
-DR8  high     Eight macros in pairs need 97 to 117 um      regions sized by cell area: west 80 um,      first placement, region densities
-              against a third of 74.5 um, and the          macro field 109 um, east 35 um               (run table)
+DR8  high     Eight macros in pairs need 97 to 117 um      regions sized by cell area: west 80 um,      region densities of runs r01 and
+              against a third of 74.5 um, and the          macro field 109 um, east 35 um               r02: west 42%, band 34%, east 42%
               PHY-side logic sits at 62 to 86% density
               around the AFC/NAC loop
-DR9  high     A 6 um channel between macros holds read     10 um inner channels with read registers     first placement, channel densities
-              and write registers and five hold buffers    and hold buffers only, write registers in    (run table)
+DR9  high     A 6 um channel between macros holds read     10 um inner channels with read registers     channel densities of runs r01 and
+              and write registers and five hold buffers    and hold buffers only, write registers in    r02: 12 to 14% before hold repair
               per input: 76 to 127% full                   the band, 1,250 um2 of the band kept free,
                                                            44% counted on the synthesized netlist
 DR10 medium   A netlist 4% under its estimate leaves the   strips of 3 um and a band of H - 77 um (at   floorplan script on the frozen

@@ -35,7 +35,7 @@ unit                  clock  contents                                           
                              sequence numbers, CRC-16, output register
 ``dl_ack_credit``     dl     link start-up, AFC and NAC, window and credit       3,500
                              state, replay and credit timers
-``dl_stats``          dl     counters, status and events for the registers      1,000
+``dl_stats``          dl     counters, status and events for the registers       1,000
 ``dl_regs``           cfg    AXI4-Lite slave, registers, interrupts              2,000
 ``dl_pass_through``   fab    two register stages of 289 bits                     1,200
 ====================  =====  ==================================================  ==========
@@ -106,7 +106,7 @@ which the last symbol of the received control frame is at ``pa_rx_*``:
 =============================================================  ====  ====
 step                                                           NAC   AFC
 =============================================================  ====  ====
-input register, classification, CRC, decode                   4     4
+input register, classification, CRC, decode                    4     4
 window and credit state registered                             1     1
 frame choice and replay read address registered                1     1
 macro read, read register, placement, CRC, output register     5
@@ -120,13 +120,13 @@ inverted CRC are placed while the replay's first word is read.
 Clocks and resets
 -----------------
 
-=============  ==========  ========================================================
-clock          period      registers
-=============  ==========  ========================================================
-``dl_clk``     888.889 ps  the link: every unit but the registers and the bus
-``cfg_clk``    1777.778 ps ``dl_regs``
-``fab_clk``    1000 ps     ``dl_pass_through``
-=============  ==========  ========================================================
+=============  ===========  ========================================================
+clock          period       registers
+=============  ===========  ========================================================
+``dl_clk``     888.889 ps   the link: every unit but the registers and the bus
+``cfg_clk``    1777.778 ps  ``dl_regs``
+``fab_clk``    1000 ps      ``dl_pass_through``
+=============  ===========  ========================================================
 
 ``cfg_clk`` comes from the chip's clock unit on its own port, from the same
 source as ``dl_clk`` at half the frequency. Both are defined on their ports
@@ -179,15 +179,15 @@ All targets hold at SS, 0.63 V, 100 C with 5% OCV for setup, and at FF as
 well for hold. The macro has only a typical view, so every path through a
 macro is derated by 10% and its figures are estimates.
 
-===================  ==========  =====================  =========
-interface            clock       input / output delay   port side
-===================  ==========  =====================  =========
-``pa_*``             dl_clk      310 ps                 west
-``nl_*``             dl_clk      360 ps                 east
-``axi_*``, ``irq_*`` cfg_clk     800 ps                 north
-``pt_*``             fab_clk     520 ps                 north, south
-every port, shift    10 ns       2.5 ns
-===================  ==========  =====================  =========
+======================  ==========  =====================  ============
+interface               clock       input / output delay   port side
+======================  ==========  =====================  ============
+``pa_*``                dl_clk      310 ps                 west
+``nl_*``                dl_clk      360 ps                 east
+``axi_*``, ``irq_*``    cfg_clk     800 ps                 north
+``pt_*``                fab_clk     520 ps                 north, south
+every port, shift       10 ns       2.5 ns
+======================  ==========  =====================  ============
 
 Setup uncertainty is 3% of each period (26.7, 53.3 and 30 ps), hold
 uncertainty 8 ps. Every port is registered at the edge with no logic in

@@ -7,13 +7,13 @@ hierarchy kept, ASAP7 LVT, RVT and SLVT, slow corner) at three values of
 being finished. Counts are the flow's synthesis report, all standard cells
 and the 16 macros.
 
-===============  ===========  =================================
-REPLAY_FRAMES    cells        note
-===============  ===========  =================================
+===============  ============  =================================
+REPLAY_FRAMES    cells         note
+===============  ============  =================================
 8                60,159
-12               about 60,500 the logic-only count of r02 is 55,786
+12               about 60,500  the logic-only count of r02 is 55,786
 13               60,589
-===============  ===========  =================================
+===============  ============  =================================
 
 Across its whole usable range the window moves the block by 430 cells, or
 0.7%. Every value leaves the block about 25% above the planned 48,000

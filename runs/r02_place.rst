@@ -8,20 +8,20 @@ no longer runs through the frame choice), and with the receive path of
 commit b5e2168. Timing uses estimated parasitics after placement, before
 the clock tree.
 
-============================  ==============  ==============
-item                          r01             r02
-============================  ==============  ==============
-logic cells                   55,174          55,786
-standard-cell area            8,903.9 um2     9,030.2 um2
-scan flops                    10,564          10,846
-SLVT share                    25.1%           24.3%
-core                          238.68 x 119.34 239.76 x 119.88
-utilization                   47.5%           47.5%
-dl_clk setup WNS / TNS        -289.7 / -54,144 -18.3 / -88.5
-dl_clk hold WNS               -9.4            -17.8
-cfg_clk hold WNS              -15.4           -15.5
-failing dl_clk endpoints      many            11
-============================  ==============  ==============
+============================  ================  ================
+item                          r01               r02
+============================  ================  ================
+logic cells                   55,174            55,786
+standard-cell area            8,903.9 um2       9,030.2 um2
+scan flops                    10,564            10,846
+SLVT share                    25.1%             24.3%
+core                          238.68 x 119.34   239.76 x 119.88
+utilization                   47.5%             47.5%
+dl_clk setup WNS / TNS        -289.7 / -54,144  -18.3 / -88.5
+dl_clk hold WNS               -9.4              -17.8
+cfg_clk hold WNS              -15.4             -15.5
+failing dl_clk endpoints      many              11
+============================  ================  ================
 
 Every failing endpoint lies in the AFC and NAC loop of the plan, from the
 slot-select register of a class's window through the replay descriptor and
