@@ -3,16 +3,17 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/winkle_dl/base
 FLOW_STAMPS := $(FLOW_WORK)/stamps
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command line. DFFHQx4
-# has no scan twin.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# has no scan twin. Scan flops are barred in synthesis only: after the swap, repair must be free
+# to size them up.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=base \
-  NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)'
+  NUM_CORES=8
 
 # STAGE INPUTS
 # A stage runs again when the content of its inputs changes. Each stage hashes its own files,
-# the part of config.mk up to its own section, the ORFS command line and the stamp of the stage
+# the part of config.mk up to its own section, its ORFS command line and the stamp of the stage
 # before it.
 SYNTH_INPUTS := design.json $(RTL_FILES) flow/constraints/func.sdc flow/constraints/flow.sdc
 FLOORPLAN_INPUTS := flow/floorplan.py flow/pdn.tcl flow/scan_insert.tcl \
@@ -24,7 +25,7 @@ PLACE_INPUTS := flow/hooks/preplace.tcl flow/hooks/post_global_place.tcl flow/ho
 # stage before
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
-	@hash=$$( { cat $(2); sed -n '1,/^# $(3)$$/p' flow/config.mk; echo "$(ORFS)"; \
+	@hash=$$( { cat $(2); sed -n '1,/^# $(3)$$/p' flow/config.mk; echo "$(ORFS) $(4)"; \
 	            $(if $(6),cat $(FLOW_STAMPS)/$(6).sha;) } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(5) ] && [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1).sha 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged"; \
@@ -36,20 +37,22 @@ endef
 .PHONY: synth floorplan place place-report check-floorplan early
 
 synth:
-	$(call flow_stage,synth,$(SYNTH_INPUTS),FLOORPLAN,do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_RESULTS)/1_synth.odb,)
+	$(call flow_stage,synth,$(SYNTH_INPUTS),FLOORPLAN,DONT_USE_CELLS='$(FLOW_DONT_USE) SDF*' do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_RESULTS)/1_synth.odb,)
 
 floorplan: synth
-	$(call flow_stage,floorplan,$(FLOORPLAN_INPUTS),PLACEMENT,do-floorplan,$(FLOW_RESULTS)/2_floorplan.odb,synth)
+	$(call flow_stage,floorplan,$(FLOORPLAN_INPUTS),PLACEMENT,DONT_USE_CELLS='$(FLOW_DONT_USE)' do-floorplan,$(FLOW_RESULTS)/2_floorplan.odb,synth)
 
 place: floorplan
-	$(call flow_stage,place,$(PLACE_INPUTS),ROUTING,do-place,$(FLOW_RESULTS)/3_place.odb,floorplan)
+	$(call flow_stage,place,$(PLACE_INPUTS),ROUTING,DONT_USE_CELLS='$(FLOW_DONT_USE)' do-place,$(FLOW_RESULTS)/3_place.odb,floorplan)
 
 # PLACEMENT REVIEW
-place-report: place
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+# These read the placed database as it stands and never rebuild it, since an RTL edit in the
+# checkout would start the whole flow again. Run make place first.
+place-report:
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
 
-check-floorplan: place
+check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --work $(FLOW_WORK)
 
-early: place
+early:
 	signoff run signoff/winkle_dl.toml --early $(FLOW_RESULTS)/3_place.odb --out build/flow/early

@@ -2,17 +2,16 @@ Runs
 ====
 
 One row for each run that reached a stage. Slack is at SS with 5% OCV and
-the specification's uncertainty, hold at FF. Area is standard-cell area
-without fill. A record of each run that decided something sits beside this
-table.
+the specification's uncertainty, hold at FF before any hold repair. Area is
+the logic cells' area, without buffers, ties, taps or fill. Overflow is from
+a trial global route on the placed database. A record of each run that
+decided something sits beside this table, and ``r00_cell_count.rst`` records
+the cell count at first synthesis.
 
-=====  ==========  ================  ==========  ============  ==========  ========  =====  ==========  ======================
-run    commit      stage reached     dl WNS ps   dl TNS ps     hold ps     overflow  DRC    cells um2   record
-=====  ==========  ================  ==========  ============  ==========  ========  =====  ==========  ======================
-r01    (RTL of     detailed place    -289.7      -54,143.9     -15.4       not run   not    8,903.9     ``r01_trial_place.rst``
-       a working                                               (cfg_clk)             run
-       copy)
-r02    (RTL of     detailed place    -18.3       -88.5         -17.8       not run   not    9,030.2     ``r02_place.rst``
-       a working                                               (dl_clk)              run
-       copy)
-=====  ==========  ================  ==========  ============  ==========  ========  =====  ==========  ======================
+===  ============  ==============  =========  =========  ===========  ========  =======  =========  =======================
+run  commit        stage reached   dl WNS ps  dl TNS ps  hold ps      overflow  DRC      logic um2  record
+===  ============  ==============  =========  =========  ===========  ========  =======  =========  =======================
+r01  working copy  detailed place  -289.7     -54,143.9  -15.4 (cfg)  not run   not run  8,286      ``r01_trial_place.rst``
+r02  working copy  detailed place  -18.3      -88.5      -17.8 (dl)   not run   not run  8,444      ``r02_place.rst``
+r03  e67ce62       detailed place  -10.7      -20.4      -18.5 (dl)   0         not run  8,465      ``r03_place.rst``
+===  ============  ==============  =========  =========  ===========  ========  =======  =========  =======================

@@ -10,9 +10,9 @@ own clock. It is built in two revisions with one outline and one pin order:
 the base revision and the integrity revision, which checks a CRC of every
 frame held in either buffer.
 
-![placed layout, run r02](runs/r02_place.png)
+![placed layout, run r03](runs/r03_place.png)
 
-The picture is the placement of the whole netlist in run r02: PHY-side
+The picture is the placement of the whole netlist in run r03: PHY-side
 logic in the west, the replay macros along the north edge and the receive
 macros along the south edge, with the intake, delivery and registers in the
 east.
@@ -23,22 +23,23 @@ All at SS, 0.63 V, 100 C with 5% OCV, hold also at FF.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| dl_clk | 888.889 ps | WNS -18.3 ps after placement, estimated parasitics, 11 endpoints | r02 |
-| cfg_clk | 1777.778 ps, synchronous to dl_clk | setup met, hold -15.5 ps before repair | r02 |
-| fab_clk | 1000 ps, asynchronous | setup met, hold -0.3 ps before repair | r02 |
+| dl_clk | 888.889 ps | WNS -10.7 ps after placement, estimated parasitics, 3 endpoints | r03 |
+| cfg_clk | 1777.778 ps, synchronous to dl_clk | setup met, hold -15.7 ps before repair | r03 |
+| fab_clk | 1000 ps, asynchronous | setup met, hold -0.3 ps before repair | r03 |
 | setup / hold uncertainty | 3% of period / 8 ps, 50 ps more between dl_clk and cfg_clk | in the constraints | |
 | port delays | pa 310, nl 360, axi 800, pt 520 ps | in the constraints | |
 | payload throughput | at least 137 Gb/s | 139.32 Gb/s | bench, this commit |
 | NAC to first replayed symbol | at most 12 cycles | 11 | bench, this commit |
 | AFC to usable credit | at most 6 cycles | 6 | bench, this commit |
-| SLVT share | at most 28% of cells | 24.3% after placement | r02 |
-| utilization | 44% of the core on the synthesized base netlist | core sized to 44%; 47.5% after scan and placement | r02 |
+| SLVT share | at most 28% of cells | 24.2% after placement (29.4% in the synthesized netlist) | r03 |
+| utilization | 44% of the core on the synthesized base netlist | 43.8% synthesized, 47.6% after scan and placement | r03 |
 | static IR drop | at most 3% per rail | not yet measured | |
 | signal layers | M1 to M7 | not yet routed | |
 
-Figures marked r02 come from a working copy of the RTL taken shortly before
-this commit (runs/r02_place.rst). Bench figures come from
-`signoff run --only lock,design,bench` on this commit.
+Figures marked r03 come from `make place` on commit e67ce62
+(runs/r03_place.rst). Bench figures come from
+`signoff run --only lock,design,bench,coverage,mutants` on that commit,
+which passes all five checks.
 
 ## Status
 
@@ -58,8 +59,9 @@ Done:
   is unknown after any reset;
 - constraints for the `func` and `shift` modes, the floorplan, power grid
   and scan scripts (24 chains of at most 505 flops), and the flow through
-  detailed placement, with dl_clk 18.3 ps short after placement; the early
-  sign-off check passes on that placement (runs/r02_place.rst);
+  detailed placement, with dl_clk 10.7 ps short after placement on 3
+  endpoints and no overflow in a trial global route; the floorplan check
+  and the early sign-off check pass on that placement (runs/r03_place.rst);
 - coverage of 99.6% of lines and 97.6% of branches, and mutants: 27 of 30
   caught over all modules and 19 of 20 in control logic. The survivors in
   `dl_rx_plan` (kept payload) and `dl_rx_decide` (inner frame) have tests
@@ -69,8 +71,8 @@ Done:
 
 Open:
 
-- the 11 failing dl_clk endpoints after placement, all in the AFC and NAC
-  loop;
+- the 3 failing dl_clk endpoints after placement, all in the AFC and NAC
+  loop, and hold, which is not repaired before the clock tree;
 - clock tree, routing, GDS, power and the whole sign-off run are not run;
 - the block is about 56,000 logic cells against the planned 48,000, and
   `REPLAY_FRAMES` moves it by 0.7% only (runs/r00_cell_count.rst);
