@@ -76,7 +76,18 @@ Open:
 - clock tree, routing, GDS, power and the whole sign-off run are not run;
 - the block is about 56,000 logic cells against the planned 48,000, and
   `REPLAY_FRAMES` moves it by 0.7% only (runs/r00_cell_count.rst);
-- the integrity revision is not built.
+- the integrity revision is not built;
+- three ports have one or two gates ahead of their register, against the
+  rule that every port is registered directly: `nl_tx_ready` reads
+  `nl_tx_valid`, `nl_tx_sof` and `nl_tx_class` so that it falls right after
+  a `sof` beat of a full class, `nl_rx_ready` opens the clock gate of the
+  delivery output register, and `axi_bready` and `axi_rready` clear the
+  response valid at the edge that takes it.
+
+Clock gates are instances of `dl_clock_gate` in the RTL, where a register
+group loads rarely. Yosys's `clockgate` pass is not used, because the gates
+it builds would stay closed during a synchronous reset, and every gated
+register must see the reset.
 
 ## Layout of the repository
 
