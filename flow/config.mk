@@ -50,6 +50,15 @@ export POST_GLOBAL_PLACE_TCL = $(WINKLE_ROOT)/flow/hooks/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(WINKLE_ROOT)/flow/hooks/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(WINKLE_ROOT)/flow/hooks/post_detail_place.tcl
 
+# CLOCK TREE
+# Timing is repaired in the post-tree hook, once the port budgets follow the tree.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export WINKLE_FLOW_SDC = $(WINKLE_ROOT)/flow/constraints/flow.sdc
+export PRE_CTS_TCL = $(WINKLE_ROOT)/flow/hooks/pre_cts.tcl
+export POST_CTS_TCL = $(WINKLE_ROOT)/flow/hooks/post_cts.tcl
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

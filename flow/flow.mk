@@ -20,6 +20,8 @@ FLOORPLAN_INPUTS := flow/floorplan.py flow/pdn.tcl flow/scan_insert.tcl \
   flow/hooks/pre_floorplan.tcl flow/hooks/post_floorplan.tcl flow/hooks/macro_place.tcl
 PLACE_INPUTS := flow/hooks/preplace.tcl flow/hooks/post_global_place.tcl flow/hooks/channels.tcl \
   flow/hooks/pre_detail_place.tcl flow/hooks/post_detail_place.tcl
+CTS_INPUTS := flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/hooks/channels.tcl \
+  flow/constraints/func.sdc flow/constraints/flow.sdc
 
 # name, input files, config.mk heading that ends the stage's settings, ORFS targets, result,
 # stage before
@@ -43,7 +45,12 @@ floorplan: synth
 	$(call flow_stage,floorplan,$(FLOORPLAN_INPUTS),PLACEMENT,DONT_USE_CELLS='$(FLOW_DONT_USE)' do-floorplan,$(FLOW_RESULTS)/2_floorplan.odb,synth)
 
 place: floorplan
-	$(call flow_stage,place,$(PLACE_INPUTS),ROUTING,DONT_USE_CELLS='$(FLOW_DONT_USE)' do-place,$(FLOW_RESULTS)/3_place.odb,floorplan)
+	$(call flow_stage,place,$(PLACE_INPUTS),CLOCK TREE,DONT_USE_CELLS='$(FLOW_DONT_USE)' do-place,$(FLOW_RESULTS)/3_place.odb,floorplan)
+
+.PHONY: cts
+
+cts: place
+	$(call flow_stage,cts,$(CTS_INPUTS),ROUTING,DONT_USE_CELLS='$(FLOW_DONT_USE)' do-cts,$(FLOW_RESULTS)/4_cts.odb,place)
 
 # PLACEMENT REVIEW
 # These read the placed database as it stands and never rebuild it, since an RTL edit in the

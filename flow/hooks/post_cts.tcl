@@ -1,0 +1,119 @@
+source $::env(WINKLE_ROOT)/flow/hooks/channels.tcl
+
+# Nets below root that end in registers, following buffers only so the phase stays the same
+proc clock_leaf_nets {root} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      set has_register 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+          set has_register 1
+        }
+      }
+      if {$has_register} {
+        lappend leaves $net
+      }
+    }
+    set nets $next
+  }
+  return $leaves
+}
+
+# REGISTER-FILE CLOCK PINS
+# Each pin joins the leaf net of its own clock whose driver stands nearest to it.
+set block [ord::get_db_block]
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set pin_box [$iterm getBBox]
+  set best ""
+  foreach leaf [clock_leaf_nets [$block findNet $net_name]] {
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set box [[$driver getInst] getBBox]
+    set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $leaf]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 922 "No register leaf of $net_name for $inst_name/$pin_name."
+  }
+  $iterm connect [lindex $best 1]
+}
+utl::info FLW 923 "Hung [llength $::macro_clock_pins] register-file clock pins on register leaves."
+
+# Buffers between a clock port and the root of its tree
+proc delay_clock_root {port_name count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set net [[$block findBTerm $port_name] getNet]
+  set root [lindex [$net getITerms] 0]
+  set location [[$root getInst] getLocation]
+  for {set index 0} {$index < $count} {incr index} {
+    set name ${port_name}_delay_[incr ::clock_delay_count]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+# PORT BUDGETS FROM THE TREE
+# SDC_FILE is unset by this stage, so the flow SDC comes in under its own variable.
+set ::clock_tree_built 1
+source $::env(WINKLE_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# CFG_CLK TO DL_CLK
+# The tree builder balances each clock alone, and the small cfg_clk tree comes out about 170 ps
+# ahead of dl_clk, which shows up as hold misses on every crossing. Buffers are added at the
+# cfg_clk root until its mean register latency at the slow corner meets that of dl_clk.
+set ::clock_delay_count 0
+set target [mean_clock_arrival dl_clk slow]
+set start [mean_clock_arrival cfg_clk slow]
+delay_clock_root cfg_clk 1
+estimate_parasitics -placement
+set step [expr {[mean_clock_arrival cfg_clk slow] - $start}]
+set more [expr {max(0, round(($target - $start) / $step) - 1)}]
+delay_clock_root cfg_clk $more
+estimate_parasitics -placement
+utl::info FLW 925 [format "cfg_clk root delayed by %d buffers, mean latency %.1f ps against %.1f ps for dl_clk." \
+  [expr {$more + 1}] [mean_clock_arrival cfg_clk slow] $target]
+source $::env(WINKLE_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# LEGALIZE
+utl::info FLW 924 "Fenced [fence_channel_cells] cells in the macro channels."
+detailed_placement
+check_placement -verbose
+unfence_channels
+estimate_parasitics -placement

@@ -23,9 +23,9 @@ All at SS, 0.63 V, 100 C with 5% OCV, hold also at FF.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| dl_clk | 888.889 ps | WNS -10.7 ps after placement, estimated parasitics, 3 endpoints | r03 |
-| cfg_clk | 1777.778 ps, synchronous to dl_clk | setup met, hold -15.7 ps before repair | r03 |
-| fab_clk | 1000 ps, asynchronous | setup met, hold -0.3 ps before repair | r03 |
+| dl_clk | 888.889 ps | WNS -10.7 ps after placement (r03); +0.4 ps after the clock tree and repair, estimated parasitics, not signed off (r04) | r03, r04 |
+| cfg_clk | 1777.778 ps, synchronous to dl_clk | setup +352 ps, hold +8.6 ps after the clock tree and repair | r04 |
+| fab_clk | 1000 ps, asynchronous | setup +213.6 ps, hold +10.8 ps after the clock tree and repair | r04 |
 | setup / hold uncertainty | 3% of period / 8 ps, 50 ps more between dl_clk and cfg_clk | in the constraints | |
 | port delays | pa 310, nl 360, axi 800, pt 520 ps | in the constraints | |
 | payload throughput | at least 137 Gb/s | 139.32 Gb/s | bench, this commit |
@@ -71,9 +71,11 @@ Done:
 
 Open:
 
-- the 3 failing dl_clk endpoints after placement, all in the AFC and NAC
-  loop, and hold, which is not repaired before the clock tree;
-- clock tree, routing, GDS, power and the whole sign-off run are not run;
+- the clock tree stage (runs/r04_cts.rst) meets setup by 0.4 ps and hold
+  by 7.2 ps in the flow's own timing, with cfg_clk balanced to dl_clk by
+  hand, but needs 8,802 hold buffers and leaves 184 ps of skew between
+  gated and free branches; it has not been judged by sign-off;
+- routing, GDS, power and the whole sign-off run are not run;
 - the block is about 56,000 logic cells against the planned 48,000, and
   `REPLAY_FRAMES` moves it by 0.7% only (runs/r00_cell_count.rst);
 - the integrity revision is not built;
