@@ -28,9 +28,9 @@ All at SS, 0.63 V, 100 C with 5% OCV, hold also at FF.
 | fab_clk | 1000 ps, asynchronous | setup +213.6 ps, hold +10.8 ps after the clock tree and repair | r04 |
 | setup / hold uncertainty | 3% of period / 8 ps, 50 ps more between dl_clk and cfg_clk | in the constraints | |
 | port delays | pa 310, nl 360, axi 800, pt 520 ps | in the constraints | |
-| payload throughput | at least 137 Gb/s | 139.32 Gb/s | bench, this commit |
-| NAC to first replayed symbol | at most 12 cycles | 11 | bench, this commit |
-| AFC to usable credit | at most 6 cycles | 6 | bench, this commit |
+| payload throughput | at least 137 Gb/s | 139.32 Gb/s | bench on e67ce62 |
+| NAC to first replayed symbol | at most 12 cycles | 11 | bench on e67ce62 |
+| AFC to usable credit | at most 6 cycles | 6 | bench on e67ce62 |
 | SLVT share | at most 28% of cells | 24.2% after placement (29.4% in the synthesized netlist) | r03 |
 | utilization | 44% of the core on the synthesized base netlist | 43.8% synthesized, 47.6% after scan and placement | r03 |
 | static IR drop | at most 3% per rail | not yet measured | |
@@ -53,7 +53,7 @@ Done:
   the reference model;
 - the whole RTL of the base revision with `REPLAY_FRAMES` = 12, lint-clean
   in Verilator, Yosys and Icarus;
-- the self-checking testbench: all twelve runs pass on this commit
+- the self-checking testbench: all twelve runs pass on e67ce62
   (`signoff run --only lock,design,bench`), with the three figures above;
 - the four-state reset check (`scripts/reset_xcheck.sh`): no control output
   is unknown after any reset;
