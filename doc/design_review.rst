@@ -153,3 +153,20 @@ S5   high     A NAC reaches the transmitter while TC1      none needed: both ope
               peer would see the replayed TC0 SOF inside   follow the TC1 CRC directly
               an open TC0 frame
 ==== ======== ============================================ ============================================ ===================================
+
+Changes after the RTL freeze
+----------------------------
+
+Each change after the freeze at commit cf6442a answers a report or a
+failing check.
+
+==== ============================================ ============================================ ===================================
+id   reason                                       change                                       checked by
+==== ============================================ ============================================ ===================================
+P1   the four-state reset check could not         ``dl_rx_decide`` rewritten with one-         Yosys equivalence with the frozen
+     compile ``dl_rx_decide`` in Icarus           dimensional temporaries                      module; sign-off ``rtl`` on r07
+P2   static IR drop of 4.59% and 6.91% against    a clock gate on each macro port in           bench (all runs), four-state reset
+     3% in the r07 sign-off run, from the         ``dl_sram_128x64``, open only in cycles      check; sign-off of r08
+     macros' clock pins clocked in every cycle    that use the port; the supply grid over
+     (6.07 of 6.2 mW a macro)                     the macros is also strengthened
+==== ============================================ ============================================ ===================================

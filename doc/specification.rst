@@ -68,6 +68,12 @@ two macros wide and a buffer holds 2 x 128 = 256 words (4 KB).
 * A receive buffer holds 14 slots (252 words). Credit is counted in slots,
   so the peer never sends a frame that has no slot.
 * Every write is a whole word, so the macros' bit masks are tied high.
+* Each macro port is clocked through a clock gate of its own, opened only in
+  a cycle in which the port is enabled. The macros' power is almost all in
+  their clock pins, and with free-running clocks it caused most of the
+  static IR drop (run r07; runs/r08_grid.rst). A port that is not enabled
+  ignores its clock edge, so the gates change no function. These gates stay
+  closed during reset, since a macro holds no state that a reset must clear.
 
 Throughput
 ~~~~~~~~~~

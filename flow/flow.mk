@@ -11,6 +11,11 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=base \
   NUM_CORES=8
 
+# From the clock tree on, every repair_design aims 10% under the slew limit: at the limit itself,
+# one routed net of 104 loads came out at 0.3205 ns against 0.32 at the fast corner (r07). Placement
+# keeps no margin, since its repair resized registers preplaced in the channels into each other.
+LATE_REPAIR := SLEW_MARGIN=10
+
 # STAGE INPUTS
 # A stage runs again when the content of its inputs changes. Each stage hashes its own files,
 # the part of config.mk up to its own section, its ORFS command line and the stamp of the stage
@@ -54,7 +59,7 @@ place: floorplan
 .PHONY: cts
 
 cts: place
-	$(call flow_stage,cts,$(CTS_INPUTS),ROUTING,DONT_USE_CELLS='$(FLOW_DONT_USE)' do-cts,$(FLOW_RESULTS)/4_cts.odb,place)
+	$(call flow_stage,cts,$(CTS_INPUTS),ROUTING,DONT_USE_CELLS='$(FLOW_DONT_USE)' $(LATE_REPAIR) do-cts,$(FLOW_RESULTS)/4_cts.odb,place)
 
 # ROUTING AND FINISH
 # Global routing is its own stage, so that congestion and timing are judged before the detailed
@@ -63,7 +68,7 @@ cts: place
 .PHONY: grt route eco final
 
 grt: cts
-	$(call flow_stage,grt,$(GRT_INPUTS),FINISH,DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_1_grt,$(FLOW_RESULTS)/5_1_grt.odb,cts)
+	$(call flow_stage,grt,$(GRT_INPUTS),FINISH,DONT_USE_CELLS='$(FLOW_DONT_USE)' $(LATE_REPAIR) do-5_1_grt,$(FLOW_RESULTS)/5_1_grt.odb,cts)
 
 route: grt
 	$(call flow_stage,route,$(ROUTE_INPUTS),FINISH,DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_RESULTS)/5_3_fillcell.odb,grt)

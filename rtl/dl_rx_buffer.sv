@@ -226,6 +226,7 @@ module dl_rx_buffer
     for (genvar half = 0; half < 2; half++) begin : g_half
       dl_sram_128x64 u_sram (
         .clk           (clk),
+        .test_enable   (scan_en),
         .write_enable  (bank_write[bank]),
         .write_address (bank_row[bank]),
         .write_data    (bank_data[bank][64*half +: 64]),

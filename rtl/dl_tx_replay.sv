@@ -58,6 +58,7 @@ module dl_tx_replay
     for (genvar half = 0; half < 2; half++) begin : g_half
       dl_sram_128x64 u_sram (
         .clk           (clk),
+        .test_enable   (scan_en),
         .write_enable  (bank_write[bank]),
         .write_address (word_address),
         .write_data    (word_data[64*half +: 64]),

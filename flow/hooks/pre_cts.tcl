@@ -6,7 +6,9 @@ set_wire_rc -clock -layer M5
 
 # REGISTER-FILE CLOCK PINS
 # Left on the net, the register files get a macro tree of their own, clocked well ahead of the
-# registers around them. Their pins are taken off here and hung on the register tree afterwards.
+# registers around them. Each macro port is clocked through a clock gate of its own, whose clock
+# pin is taken off here and hung on the register tree afterwards, together with the gate and the
+# macro pin behind it. A macro pin on a clock net directly is taken off the same way.
 set ::macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -15,10 +17,19 @@ foreach inst [[ord::get_db_block] getInsts] {
   foreach pin_name {rclk wclk} {
     set iterm [$inst findITerm $pin_name]
     set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      lappend ::macro_clock_pins [list [$inst getName] $pin_name [$net getName]]
-      $iterm disconnect
+    if {$net eq "NULL"} {
+      continue
     }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set iterm [[$driver getInst] findITerm CLK]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+    }
+    lappend ::macro_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName]]
+    $iterm disconnect
   }
 }
 utl::info FLW 920 "Took [llength $::macro_clock_pins] register-file clock pins off the clock nets."

@@ -58,6 +58,14 @@ by loop variables in a procedure. The two procedures were rewritten with
 one-dimensional temporaries, and Yosys's equivalence check proves the new
 module equal to the frozen one (402 points, induction over two cycles).
 
+A second change followed the static IR drop report of r07. The register
+files drew 6.2 mW each on the workload, almost all of it in their two clock
+pins, which were clocked in every cycle. Each macro port now has a clock
+gate of its own in `dl_sram_128x64`, opened only in the cycles that use the
+port (4% to 53% of cycles on the r07 workload). The function is unchanged,
+since a port that is not enabled ignores its clock edge; the bench and the
+four-state reset check pass (runs/r08_grid.rst).
+
 ## Status
 
 Not signed off. The whole sign-off run of r07 ends in `SIGNOFF OPEN`: 25
