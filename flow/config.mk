@@ -48,6 +48,8 @@ export PDN_TCL = $(WINKLE_ROOT)/flow/pdn.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(WINKLE_ROOT)/flow/hooks/preplace.tcl
 export POST_GLOBAL_PLACE_TCL = $(WINKLE_ROOT)/flow/hooks/post_global_place.tcl
+export PRE_RESIZE_TCL = $(WINKLE_ROOT)/flow/hooks/pre_resize.tcl
+export POST_RESIZE_TCL = $(WINKLE_ROOT)/flow/hooks/post_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(WINKLE_ROOT)/flow/hooks/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(WINKLE_ROOT)/flow/hooks/post_detail_place.tcl
 

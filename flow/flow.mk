@@ -24,6 +24,7 @@ SYNTH_INPUTS := design.json $(RTL_FILES) flow/constraints/func.sdc flow/constrai
 FLOORPLAN_INPUTS := flow/floorplan.py flow/pdn.tcl flow/scan_insert.tcl \
   flow/hooks/pre_floorplan.tcl flow/hooks/post_floorplan.tcl flow/hooks/macro_place.tcl
 PLACE_INPUTS := flow/hooks/preplace.tcl flow/hooks/post_global_place.tcl flow/hooks/channels.tcl \
+  flow/hooks/pre_resize.tcl flow/hooks/post_resize.tcl \
   flow/hooks/pre_detail_place.tcl flow/hooks/post_detail_place.tcl
 CTS_INPUTS := flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/hooks/channels.tcl \
   flow/constraints/func.sdc flow/constraints/flow.sdc

@@ -91,4 +91,10 @@ reached 0.3205 ns at FF in r07 is buffered before routing. With the margin
 at placement as well, the first r08 placement stopped in detailed
 placement (DPL-0033): the repair after global placement had resized a
 register preplaced in a macro channel (read_data[51] of a receive macro,
-to SDFHx2) into its FIRM neighbour. Placement keeps no margin.
+to SDFHx2) into its FIRM neighbour. Placement keeps no margin. The same
+stop came again without the margin, and with dont_touch set on the
+preplaced registers after global placement (the repair still resized
+one). The placement stage now notes each preplaced register's cell before
+that repair and gives it back afterwards (flow/hooks/pre_resize.tcl and
+post_resize.tcl): 2 of 1,602 registers in r08, after which detailed
+placement passed.
