@@ -77,6 +77,9 @@ module tb_peer_link
   // The block may show a few cycles fewer at the port, since frames already in its output stage
   // still leave after it went down.
   localparam int INIT_HOLD_SEEN = INIT_HOLD - 8;
+  // The block goes up at the earliest once its second cycle of INIT with bit 0 set is on pa_tx.
+  // It chooses its first frames in the next cycle, and they reach pa_tx five cycles after that.
+  localparam int INIT_TO_FRAMES = 6;
 
   localparam int PHASE_SOF = 0;
   localparam int PHASE_PAYLOAD = 1;
@@ -156,6 +159,7 @@ module tb_peer_link
   int          init_clear_run = 0;
   int          block_ready_cycles = 0;
   int          block_clear_cycles = 0;
+  int          block_second_ready = 0;
   logic        block_in_init = 1'b1;
   wire_cycle_t out_q [$];
   wire_cycle_t in_q [$];
@@ -384,6 +388,42 @@ module tb_peer_link
       outer_crc = crc_step(outer_crc, payload_symbol(outer.frame, i));
       burst_symbol(data_symbol(payload_symbol(outer.frame, i)), 0);
     end
+    symbol = eof_symbol(1'b0, outer.seq);
+    outer_crc = crc_step(outer_crc, symbol[15:0]);
+    burst_symbol(symbol, 0);
+    burst_symbol(data_symbol(outer_crc), 0);
+  endfunction
+
+  // A TC0 frame with an empty TC1 frame after its payload and right before its EOF. The TC1
+  // frame carries its good CRC, so it is not cut but a frame with no payload.
+  function automatic void burst_empty_inside();
+    sent_t       outer;
+    logic [15:0] outer_crc;
+    logic [15:0] inner_crc;
+    symbol_t     symbol;
+    if (source_q[0].size() == 0) begin
+      bench_error("burst_empty_inside with no frame to send");
+      return;
+    end
+    outer.frame = source_q[0].pop_front();
+    outer.seq = take_new(outer.frame);
+
+    symbol = sof_symbol(1'b0);
+    outer_crc = crc_step(16'hFFFF, symbol[15:0]);
+    burst_symbol(symbol, 0);
+    for (int i = 0; i < int'(outer.frame.len); i++) begin
+      outer_crc = crc_step(outer_crc, payload_symbol(outer.frame, i));
+      burst_symbol(data_symbol(payload_symbol(outer.frame, i)), 0);
+    end
+
+    symbol = sof_symbol(1'b1);
+    inner_crc = crc_step(16'hFFFF, symbol[15:0]);
+    burst_symbol(symbol, 0);
+    symbol = eof_symbol(1'b1, tx_next_seq[1]);
+    inner_crc = crc_step(inner_crc, symbol[15:0]);
+    burst_symbol(symbol, 0);
+    burst_symbol(data_symbol(inner_crc), 0);
+
     symbol = eof_symbol(1'b0, outer.seq);
     outer_crc = crc_step(outer_crc, symbol[15:0]);
     burst_symbol(symbol, 0);
@@ -1186,8 +1226,14 @@ module tb_peer_link
     end
     block_clear_cycles = all_clear ? block_clear_cycles + 1 : init_lanes != 0 ? block_clear_cycles : 0;
     block_ready_cycles += all_ready;
+    if (all_ready && block_ready_cycles == 2) begin
+      block_second_ready = cycle;
+    end
     if (block_in_init && init_lanes == 0 && block_ready_cycles < 2) begin
       block_error($sformatf("link went up after %0d cycles of INIT with bit 0 set, two needed", block_ready_cycles));
+    end else if (block_in_init && init_lanes == 0 && cycle - block_second_ready < INIT_TO_FRAMES) begin
+      block_error($sformatf("first frames %0d cycles after the second cycle of INIT with bit 0 set, at least %0d expected",
+                            cycle - block_second_ready, INIT_TO_FRAMES));
     end
     block_downs += !block_in_init && init_lanes != 0;
     block_in_init = init_lanes != 0;

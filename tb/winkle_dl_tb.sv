@@ -2388,6 +2388,55 @@ module winkle_dl_tb;
     end
   endtask
 
+  // A TC0 frame ends in lane 0, and the next one ends in lane 7 of the same cycle around an empty
+  // TC1 frame in lanes 3 to 5 that is not cut. That framing error drops the open TC0 frame, which
+  // then reaches nl_rx only from the replay. The long round trip keeps the replay well behind a
+  // first copy accepted by mistake.
+  task automatic empty_inner_frame();
+    int    nacs;
+    int    from_cycle;
+    int    replay_cycle;
+    int    delivery_cycle;
+    string where;
+    where = "empty TC1 frame inside a TC0 frame ending in lane 7 after a TC0 end in lane 0";
+    end_discarding(2'b11, where);
+    wait_peer_credit(1'b0, 2, where);
+    nacs = peer.nacs_received;
+    from_cycle = cycle;
+    sink.delivery_log.delete();
+    peer_frame(1'b0, 6);
+    peer.burst_frame(1'b0);
+    peer_frame(1'b0, 1);
+    peer.burst_empty_inside();
+    crc_errors_extra += 1;
+    expect_one_nac(where, nacs, IRQ_FRAMING_ERROR);
+
+    // Bursts stay out of the log of sent frames, so its one-symbol TC0 frame is the replay.
+    replay_cycle = -1;
+    foreach (peer.sent_frame_log[i]) begin
+      if (replay_cycle < 0 && !peer.sent_frame_log[i].cls && peer.sent_frame_log[i].len == 8'd1
+          && peer.sent_frame_log[i].sof_cycle > from_cycle) begin
+        replay_cycle = peer.sent_frame_log[i].sof_cycle;
+      end
+    end
+    delivery_cycle = -1;
+    foreach (sink.delivery_log[i]) begin
+      if (delivery_cycle < 0 && !sink.delivery_log[i].cls && sink.delivery_log[i].len == 8'd1) begin
+        delivery_cycle = sink.delivery_log[i].cycle;
+      end
+    end
+    if (delivery_cycle < 0) begin
+      error($sformatf("%s: the TC0 frame around it never reached nl_rx", where));
+    end else if (replay_cycle < 0) begin
+      error($sformatf("%s: the TC0 frame around it reached nl_rx in cycle %0d and was acknowledged before any replay",
+                      where, delivery_cycle));
+    end else if (delivery_cycle < replay_cycle) begin
+      error($sformatf("%s: the TC0 frame around it reached nl_rx in cycle %0d, before its replay reached pa_rx in cycle %0d",
+                      where, delivery_cycle, replay_cycle));
+    end
+    end_discarding(2'b10, where);
+  endtask
+
   // The peer cuts its open frames, as on a replay, with both classes streaming and the block not
   // discarding: TC0 alone, TC1 inside TC0, and TC1 alone. Cut frames bring no NAC and no error.
   task automatic cut_both_classes();
@@ -2740,6 +2789,10 @@ module winkle_dl_tb;
     nac_storm(1'b0, 1'b0);
     nac_storm(1'b0, 1'b1);
     nac_storm(1'b1, 1'b1);
+
+    // FRAMING ERROR INSIDE A TC0 FRAME
+    phase("empty TC1 frame inside a TC0 frame, long round trip");
+    empty_inner_frame();
     irq_required = 32'h0;
     irq_allowed = 32'h0000_00FC;
     check_quiet_link();
