@@ -14,7 +14,9 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # From the clock tree on, every repair_design aims 10% under the slew limit: at the limit itself,
 # one routed net of 104 loads came out at 0.3205 ns against 0.32 at the fast corner (r07). Placement
 # keeps no margin, since its repair resized registers preplaced in the channels into each other.
-LATE_REPAIR := SLEW_MARGIN=10
+# The timing repairs of these stages remove no buffer. Nothing repairs slew after them, and at
+# global route a removal left a BUFx6f with 81 loads at 380 ps against 320 (r08).
+LATE_REPAIR := SLEW_MARGIN=10 SKIP_BUFFER_REMOVAL=1
 
 # STAGE INPUTS
 # A stage runs again when the content of its inputs changes. Each stage hashes its own files,

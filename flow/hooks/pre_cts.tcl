@@ -9,7 +9,10 @@ set_wire_rc -clock -layer M5
 # registers around them. Each macro port is clocked through a clock gate of its own, whose clock
 # pin is taken off here and hung on the register tree afterwards, together with the gate and the
 # macro pin behind it. A macro pin on a clock net directly is taken off the same way.
+# The RTL gate is an ICGx1, which reached 329 ps of slew at SS on the wire to its macro pin after
+# global route (r08), and clock nets get no slew repair. Each gate of a macro pin takes an ICGx3.
 set ::macro_clock_pins {}
+set macro_gate_cell ICGx3_ASAP7_75t_L
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -22,6 +25,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     set driver [$net getFirstOutput]
     if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      replace_cell [[$driver getInst] getName] $macro_gate_cell
       set iterm [[$driver getInst] findITerm CLK]
       set net [$iterm getNet]
       if {$net eq "NULL"} {
