@@ -4,6 +4,7 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/5_4_eco.txt w]
+source $::env(WINKLE_ROOT)/flow/eco_cells.tcl
 
 proc say {args} {
   puts $::report [join $args]
@@ -35,34 +36,13 @@ report_checks -path_delay min -group_path_count 20 -format end > $::env(REPORTS_
 # SETUP BY THRESHOLD VOLTAGE
 # An incremental detailed route on this database crashed (r06), so the last misses are mended
 # without touching a wire: a cell takes its twin of another threshold voltage, which has the
-# same footprint and pins and moves nothing. The clock tree stays as built. On a failing setup
+# same footprint and pins and moves nothing. The clock tree is left alone here. On a failing setup
 # path a cell takes its faster twin (RVT to LVT, LVT to SLVT), cells nearest the startpoint
 # first, and a swap stands only if no hold path through the cell drops below the guard.
 set setup_target 2.0
 set hold_guard 12.0
 set swaps 0
 set swapped [dict create]
-
-proc faster_master {name} {
-  if {[regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} faster]} {
-    return $faster
-  }
-  if {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster]} {
-    return $faster
-  }
-  return ""
-}
-
-proc worst_through {inst property} {
-  set worst 1e30
-  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
-    set slack [get_property $pin $property]
-    if {[string is double -strict $slack] && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
 
 # Cells on the data part of each path under the target, read into names first: a swap rebuilds
 # the timing graph under them.
@@ -168,16 +148,6 @@ say "slew: [llength [lsort -unique $drivers]] drivers of nets over the limit, $s
 # through the cell drops below the guard.
 set hold_target 5.0
 set setup_guard 15.0
-
-proc slower_master {name} {
-  if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower]} {
-    return $slower
-  }
-  if {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower]} {
-    return $slower
-  }
-  return ""
-}
 
 for {set pass 1} {$pass <= 4} {incr pass} {
   set work [path_cells min $hold_target]

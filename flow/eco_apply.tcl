@@ -14,19 +14,97 @@ foreach line [split [read $swaps] \n] {
   incr count
 }
 close $swaps
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
-# CHECK
 # The wires are those the extraction saw, so its parasitics still hold.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
 set report [open $::env(REPORTS_DIR)/5_4_eco.txt a]
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts $report [format "after    setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %7.1f ps  TNS %9.1f ps  (%d swaps)" \
-  $setup [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-  $hold [sta::time_sta_ui [sta::total_negative_slack_cmd min]] $count]
+source $::env(WINKLE_ROOT)/flow/eco_cells.tcl
+set hold_target 5.0
+set setup_guard 15.0
+
+# HOLD BY CLOCK ARRIVAL
+# A hold miss with no cell left to slow, such as a scan input port into the first register of its
+# chain on a late leaf, is mended on the capture side. The register takes its slower twin, and
+# then the clock buffers above it, leaf first, take their faster twins one at a time, so that the
+# capture edge comes earlier. A buffer's swap stands only if the worst hold slack of the design
+# improves and the worst setup slack loses at most 1 ps, since it moves every register below
+# that buffer.
+proc clock_buffers_above {pin} {
+  set buffers {}
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq "" || [get_property $driver is_port]} {
+      return $buffers
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+      return $buffers
+    }
+    lappend buffers [get_full_name $cell]
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+}
+
+# The worst slack from a path search, since sta::worst_slack_cmd kept its old value after a clock
+# buffer swap here.
+proc worst_slack {delay} {
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+set setup_worst [worst_slack max]
+set clock_swaps 0
+foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 20 -endpoint_path_count 1] {
+  set endpoint [get_full_name [get_property $end endpoint]]
+  set register [get_cells -of_objects [get_pins $endpoint]]
+  set name [get_full_name $register]
+  set master [get_property $register ref_name]
+  set slower [slower_master $master]
+  if {$slower ne "" && [worst_through $register slack_max] >= $setup_guard} {
+    set before [get_property [get_pins $endpoint] slack_min]
+    replace_cell $register $slower
+    if {[get_property [get_pins $endpoint] slack_min] > $before
+        && [worst_through [get_cells $name] slack_max] >= $setup_guard} {
+      incr clock_swaps
+    } else {
+      replace_cell [get_cells $name] $master
+    }
+  }
+  set clock_pin [lindex [get_pins -of_objects [get_cells $name] -filter "is_clock"] 0]
+  foreach buffer [clock_buffers_above $clock_pin] {
+    if {[get_property [get_pins $endpoint] slack_min] >= $hold_target} {
+      break
+    }
+    set master [get_property [get_cells $buffer] ref_name]
+    set faster [faster_master $master]
+    if {$faster eq ""} {
+      continue
+    }
+    set before [worst_slack min]
+    replace_cell [get_cells $buffer] $faster
+    if {[worst_slack min] > $before && [worst_slack max] >= $setup_worst - 1.0} {
+      incr clock_swaps
+    } else {
+      replace_cell [get_cells $buffer] $master
+      break
+    }
+  }
+  puts $report [format "clock arrival: %s at %.1f ps of hold" $endpoint [get_property [get_pins $endpoint] slack_min]]
+}
+puts $report "clock arrival: $clock_swaps registers and clock buffers swapped"
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# CHECK
+set setup [worst_slack max]
+set hold [worst_slack min]
+puts $report [format "after    setup WNS %7.1f ps  hold WNS %7.1f ps  (%d swaps, %d on the clock side)" \
+  $setup $hold $count $clock_swaps]
 close $report
 report_checks -path_delay min -group_path_count 20 -format end > $::env(REPORTS_DIR)/5_4_eco_hold_after.txt
 report_checks -path_delay max -group_path_count 20 -format end > $::env(REPORTS_DIR)/5_4_eco_setup_after.txt

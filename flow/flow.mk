@@ -32,7 +32,7 @@ CTS_INPUTS := flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/hooks/channels
   flow/constraints/func.sdc flow/constraints/flow.sdc
 GRT_INPUTS := flow/hooks/pre_global_route.tcl
 ROUTE_INPUTS := /dev/null
-ECO_INPUTS := flow/eco.tcl flow/eco_apply.tcl
+ECO_INPUTS := flow/eco.tcl flow/eco_apply.tcl flow/eco_cells.tcl
 FINAL_INPUTS := flow/hooks/pre_final_report.tcl
 
 # name, input files, config.mk heading that ends the stage's settings, ORFS targets, result,
