@@ -11,7 +11,7 @@ covers the fix. A row whose covering run has not been made yet says so.
 ==== ======== ============================================ ============================================ ===================================
 id   severity failing case                                 fix                                          covered by
 ==== ======== ============================================ ============================================ ===================================
-DR1  high     cfg_clk arrives 30 ps late at the pins.      cfg_clk stays a port; the integration notes  sign-off timing of r07 at SS, TT
+DR1  high     cfg_clk arrives 30 ps late at the pins.      cfg_clk stays a port; the integration notes  sign-off timing of r08 at SS, TT
               Hold on dl_clk to cfg_clk paths, repaired    require its edge within 50 ps of every       and FF with the 50 ps in; the own
               to about 8 ps, fails at any frequency, and   second dl_clk edge, and the constraints add  DR1 check (``make clock-report``)
               neither block timing nor the model shows it  50 ps of inter-clock uncertainty for setup

@@ -20,4 +20,5 @@ r04  e67ce62 (copy)  clock tree      +0.4       0          +7.2 (after repair)  
 r05  e67ce62         detailed route  +0.6 (grt) 0          +10 (grt repair)     0         2,727    as r03      ``r05_route.rst``
 r06  cf6442a         GDS, sign-off   +16.8      0          -3.2 (FF)            0         18,718   8,411       ``r06_final.rst``
 r07  a30cea6         GDS, sign-off   +13.9      0          +0.2 (FF)            0         0        see record  ``r07_final.rst``
+r08  aae5723         GDS, sign-off   +13.5      0          +1.6 (FF)            0         0        see record  ``r08_final.rst``
 ===  ==============  ==============  =========  =========  ===================  ========  =======  ==========  =======================

@@ -10,9 +10,9 @@ own clock. It is built in two revisions with one outline and one pin order:
 the base revision and the integrity revision, which checks a CRC of every
 frame held in either buffer.
 
-![routed layout, run r07](runs/r07_final.png)
+![routed layout, run r08](runs/r08_final.png)
 
-The picture is the routed base revision of run r07: PHY-side logic in the
+The picture is the routed base revision of run r08: PHY-side logic in the
 west, the replay macros along the north edge and the receive macros along
 the south edge, with the intake, delivery and registers in the east.
 
@@ -22,26 +22,26 @@ All at SS, 0.63 V, 100 C with 5% OCV, hold also at FF.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| dl_clk | 888.889 ps | setup +13.9 ps at SS (sign-off, extracted) | r07 |
-| hold | 0 at SS, TT and FF, 8 ps uncertainty | +0.2 ps at FF in func and shift mode | r07 |
-| cfg_clk | 1777.778 ps, synchronous to dl_clk, 50 ps pin window | met at every corner; own DR1 check with cfg_clk moved 50 ps either way: hold +62.3 ps at SS, +4.4 ps at FF | r07 |
-| fab_clk | 1000 ps, asynchronous | met | r07 |
-| shift mode | 100 MHz | setup +6.78 ns at SS, hold +0.2 ps at FF | r07 |
-| port registers | within 5% of the period of the mean arrival | dl_clk 66.0 ps at SS (4 of 586 registers over) and 44.5 ps at TT (2) against 44.4 ps; cfg_clk and fab_clk met | r07 |
-| payload throughput | at least 137 Gb/s | 139.0 Gb/s | r07 sign-off bench |
-| NAC to first replayed symbol | at most 12 cycles | 11 | r07 sign-off bench |
-| AFC to usable credit | at most 6 cycles | 6 | r07 sign-off bench |
-| SLVT share | at most 28% of cells | 23.9% of the final netlist | r07 |
-| utilization | 44% of the core on the synthesized base netlist | 44% by construction (frozen outline); 49.8% in the final layout | r07 |
-| static IR drop | at most 3% per rail, 3 mW per macro | VDD 4.59%, VSS 6.91%, with 9.2 mW per macro (see Status) | r07 |
-| signal layers | M1 to M7 | M2 to M7, M8 and M9 power only; no router or deck marker | r07 |
-| power | none set | 181.6 mW on the workload at SS, 147.1 mW of it in the macros | r07 |
-| cells | planned 48,000 | 60,575 in the synthesized netlist, 56,082 logic cells | r07 |
+| dl_clk | 888.889 ps | setup +13.5 ps at SS (sign-off, extracted) | r08 |
+| hold | 0 at SS, TT and FF, 8 ps uncertainty | +1.6 ps at FF in func and shift mode | r08 |
+| cfg_clk | 1777.778 ps, synchronous to dl_clk, 50 ps pin window | met at every corner; own DR1 check with cfg_clk moved 50 ps either way: hold +65.4 ps at SS, +4.7 ps at FF | r08 |
+| fab_clk | 1000 ps, asynchronous | met | r08 |
+| shift mode | 100 MHz | setup +6.74 ns at SS, hold +1.6 ps at FF | r08 |
+| port registers | within 5% of the period of the mean arrival | dl_clk 28.4 ps at SS against 44.4 ps (0 of 585 registers over); cfg_clk and fab_clk met | r08 |
+| payload throughput | at least 137 Gb/s | 139.0 Gb/s | r08 sign-off bench |
+| NAC to first replayed symbol | at most 12 cycles | 11 | r08 sign-off bench |
+| AFC to usable credit | at most 6 cycles | 6 | r08 sign-off bench |
+| SLVT share | at most 28% of cells | 24.1% of the final netlist | r08 |
+| utilization | 44% of the core on the synthesized base netlist | 44% by construction (frozen outline); 49.6% in the final layout | r08 |
+| static IR drop | at most 3% per rail, 3 mW per macro | VDD 1.43%, VSS 1.84%, with 3 mW added to each macro's Liberty power | r08 |
+| signal layers | M1 to M7 | M2 to M7, M8 and M9 power only; no router or deck marker | r08 |
+| power | none set | 105.6 mW on the workload at SS, 71.1 mW of it in the macros | r08 |
+| cells | planned 48,000 | 60,655 in the synthesized netlist, 56,146 logic cells | r08 |
 
-Figures marked r07 come from `make signoff` on the r07 database, built from
-the files of commit a30cea6 (runs/r07_final.rst, runs/r07_signoff.txt);
-runs/signoff.csv holds that run's main figures. The earlier run r06 is in
-runs/r06_final.rst.
+Figures marked r08 come from `make signoff` on the r08 database, built from
+the files of commit aae5723 (runs/r08_final.rst, runs/r08_signoff.txt);
+runs/signoff.csv holds that run's main figures. The earlier runs are in
+runs/README.rst.
 
 ## RTL freeze
 
@@ -68,10 +68,10 @@ four-state reset check pass (runs/r08_grid.rst).
 
 ## Status
 
-Not signed off. The whole sign-off run of r07 ends in `SIGNOFF OPEN`: 25
-checks pass and three stay open, each in `signoff/pending` with its figure
-and cause: static IR drop, port register skew on dl_clk, and the slew of
-one routed net at FF.
+The base revision is signed off: the whole sign-off run of r08 ends in
+`SIGNOFF PASS` (28 checks pass, six are not applicable), and every own
+check passes (runs/r08_signoff.txt). The block as a whole is not signed
+off, since the integrity revision is not built.
 
 Done:
 
@@ -81,42 +81,38 @@ Done:
 - the protocol models (`make model`, whose fault run fails on one check,
   see Open), the reference model and the whole RTL of the base revision,
   frozen;
-- the self-checking testbench (twelve runs, 2.3 s): bench, gate-level
-  simulation, coverage (99.6% of lines, 97.8% of branches) and mutants
-  (28 of 30, 20 of 20 in control logic) pass in sign-off;
-- the flow from RTL to GDS with content-stamped stages, scan chains
-  regrouped by clock leaf after the tree, register files clocked two stages
-  above the register leaves, an ECO stage that mends the last setup and
-  hold misses by threshold voltage without touching a wire, the hand-off
-  views (`make views`) and the layout picture;
-- sign-off on r07: slack in both modes at every corner, routing, drc and
-  lvs, gate-level simulation, equivalence, the RTL comparison, crossings, structure, placement,
-  macros, grid, power, corners, parasitics and the constraint checks pass;
-- own checks, all passing on r07 and each with a bad input that must fail:
+- the self-checking testbench (twelve runs): bench, gate-level simulation,
+  coverage (99.6% of lines, 97.8% of branches) and mutants (29 of 30, 20 of
+  20 in control logic) pass in sign-off;
+- the flow from RTL to GDS with content-stamped stages, a supply grid on
+  M5 to M7 over each register file, scan chains regrouped by clock leaf
+  after the tree, each register-file port clocked through its own gate
+  three stages above the register leaves, port registers moved or delayed
+  toward the mean arrival, an ECO stage that mends the last setup, slew
+  and hold misses by threshold voltage without touching a wire, the
+  hand-off views (`make views`) and the layout picture;
+- own checks, all passing on r08 and each with a bad input that must fail:
   floorplan and chains, SLVT share, a scan shift simulation of all 24
   chains in Icarus, the clock tree report with the DR1 window, and the
   four-state reset check.
 
 Open:
 
-- static IR drop over the macro field (4.59% and 6.91% against 3%): the
-  grid over the macros is thin (a macro grid on M5 to M8 took 45% off in
-  trials, runs/r06_final.rst, and is not built), and the locked power
-  setting adds 3 mW to each macro's Liberty power, 9.2 mW a macro in all,
-  where the requirements assume 3 mW per macro;
-- port register skew on dl_clk (66.0 ps at SS against 44.4 ps, four
-  registers);
-- slew of 0.3205 ns against 0.32 ns at FF on one routed net of 104 loads,
-  whose BUFx10 driver is already SLVT (SS and TT within);
+- the integrity revision is not built (`signoff/pending`);
 - the message model's check that one error owes one NAC fails on a SOF
-  garbled under preemption (doc/protocol_model.rst); the mutant in
-  `dl_tx_output` (INIT bit sent) survives, since the interface note sets no
-  start-up latency, and the one in `dl_rx_decide` is shown equivalent by a
-  proof outside the repository;
-- the integrity revision is not built;
+  garbled under preemption (doc/protocol_model.rst);
+- one mutant survives, in `dl_rx_decide` (`tc0_after` inverted). It
+  changes only the lane-3 term of a TC1 frame preempting an open TC0 frame
+  after a TC0 frame end in the same cycle. By our reading of the framing
+  state, that term is never set, since the preempting TC1 CRC needs SOF0,
+  SOF1 and EOF1 in the three lanes after the TC0 end and so comes in lane
+  4 at the earliest. This is reasoning, not a proof, and sign-off's own
+  proof of the mutant ran out of time;
 - three ports have one or two gates ahead of their register, against the
   rule that every port is registered directly: `nl_tx_ready`, `nl_rx_ready`
-  (a clock-gate enable) and `axi_bready`/`axi_rready`.
+  (a clock-gate enable) and `axi_bready`/`axi_rready`;
+- the worst hold slack at sign-off is +1.6 ps at FF, at a register-file
+  address input, so the block has little hold margin to give to the top.
 
 Clock gates are instances of `dl_clock_gate` in the RTL, where a register
 group loads rarely. Yosys's `clockgate` pass is not used, because the gates
