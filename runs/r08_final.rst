@@ -133,3 +133,18 @@ power          181.6 mW, 147.1 in macros    105.6 mW, 71.1 in macros
 SLVT share     23.9%                        24.1%
 utilization    49.8%                        49.6%
 =============  ===========================  ===========================
+
+Hand-off views
+--------------
+
+``make views`` wrote the GDS, LEF, netlist, SPEF, pin order, the SDC and
+a Liberty model for each corner from its own session. The views' SDC has
+no driving cell, so the inputs switch ideally there. The fast session's
+check then reads -4.5 ps of hold at ``u_tx_intake/port_beat[133]``, an
+input register of ``nl_tx_data``, which sign-off with the BUFx2 driver of
+the specification passes. The model carries that pin's hold requirement,
+so the top judges it with its own driver.
+
+Not run for r08: the route ECO beyond its second pass, and the message
+model (``make model``), whose fault run failed on one check in its last
+run (doc/protocol_model.rst).
