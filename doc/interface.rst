@@ -115,7 +115,9 @@ layer is ready: the ``sof`` beat of the next frame can follow an ``eof`` beat
 in the next cycle.
 
 ``nl_rx_bad`` is held low in the base revision, which has no buffer integrity
-check. The port is kept so that both revisions have the same pins.
+check, and is driven in the integrity revision (see `Buffer integrity
+check (integrity revision)`_). The port is kept so that both revisions have
+the same pins.
 
 AXI4-Lite (``cfg_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -435,6 +437,147 @@ sent gives the same 11 cycles, because the closure of that frame overlaps
 the replay read, and a waiting NAC or AFC of this end goes after the first
 replayed frame (see `Transmit priority`_).
 
+Buffer integrity check (integrity revision)
+-------------------------------------------
+
+The integrity revision records a CRC of every frame held in either buffer
+when the frame is written, and computes it again whenever the frame is read
+for the link or for the network layer. A mismatch marks the frame bad at its
+end, halts the link and raises a fatal error. The base revision has none of
+this: ``nl_rx_bad`` is low, ``ID`` bit 0 is 0 and ``INTEGRITY`` is not
+mapped. Everything else in this note holds for both revisions.
+
+Stored CRC
+~~~~~~~~~~
+
+The stored CRC uses the link's CRC-16 (see `Frames`_) over every 128-bit
+word of the frame as it is written into the buffer, in word order, each word
+taken as its eight 16-bit symbols from symbol 0 (bits 15:0). Unused symbols
+of the last word are covered as written.
+
+==============  ==============================  ================================
+buffer          written by                      CRC recorded
+==============  ==============================  ================================
+replay, TC0     the intake, frame from          with the frame's descriptor,
+and TC1         ``nl_tx``                       when the frame is committed
+receive, TC0    the deframer's write queue,     with the frame's table entry,
+and TC1         frame from ``pa_rx``            when the frame is accepted
+==============  ==============================  ================================
+
+Each slot holds the CRC of the frame last written into it. A frame that is
+not committed or accepted (a dropped or discarded frame) leaves no CRC, and
+the slot's old CRC is never compared with it.
+
+Checked reads
+~~~~~~~~~~~~~
+
+===================  =========================  ====================================
+read                 frame read                 a mismatch is shown as
+===================  =========================  ====================================
+first transmission   replay buffer of its class  the frame's CRC symbol on ``pa_tx``
+                                                is the inverse of its CRC
+replay (after a NAC  replay buffer of its class  as for a first transmission
+or a timer expiry)
+delivery             receive buffer of its       ``nl_rx_bad`` is high on the frame's
+                     class                      ``eof`` beat
+===================  =========================  ====================================
+
+A check compares once the last word of the frame has been read. A frame
+whose check passes is sent or delivered exactly as in the base revision,
+and ``nl_rx_bad`` is low on every beat of it. ``nl_rx_bad`` is low on every
+beat that is not an ``eof`` beat.
+
+The peer takes a transmitted frame marked bad for a cut frame and discards
+it without a NAC (see `Frames`_), so a damaged frame is never accepted on
+either side of the link.
+
+The fatal link error
+~~~~~~~~~~~~~~~~~~~~
+
+The first failing check halts the link. From the cycle in which the check
+fails:
+
+* The transmitter starts no new frame of any kind (data, AFC or NAC), and no
+  replay starts. The frame that failed is sent to its end with the inverse
+  of its CRC. Any other data frame open on ``pa_tx`` is closed, either sent
+  to its end with its own CRC or cut (EOF and the inverse of its CRC);
+  which of the two is free. After that, ``pa_tx_valid`` stays high and
+  every lane carries IDLE.
+* ``pa_rx`` is ignored. No frame is accepted, and no AFC, NAC or error
+  from the peer is applied or counted.
+* A frame being delivered on ``nl_rx`` is finished, and checked as usual.
+  No other frame starts on ``nl_rx``. Frames still waiting in the receive
+  buffers are not delivered.
+* ``nl_tx_ready`` falls within four cycles and stays low. Frames taken
+  from the network layer and not yet sent are lost, as after ``dl_rst_n``.
+* The replay and credit timers stop, the retry count does not move, and no
+  further event is set in ``IRQ_STATUS``.
+
+The halt lasts until ``dl_rst_n``, after which the link starts up as after
+any ``dl_rst_n`` (see `Link start-up`_). Clearing ``CONTROL.LINK_ENABLE``
+does not end it.
+
+Reporting
+~~~~~~~~~
+
+The failing check sets ``IRQ_STATUS.INTEGRITY`` once, within four cycles,
+and ``irq_fatal`` follows it. The ``INTEGRITY`` register records which
+checks failed in the first failing cycle:
+
+===  ==============  ================================================================
+bit  name            meaning
+===  ==============  ================================================================
+0    ``HALTED``      the link is halted by a failed check
+1    ``TX_TC0``      a read of the TC0 replay buffer failed
+2    ``TX_TC1``      a read of the TC1 replay buffer failed
+3    ``RX_TC0``      a read of the TC0 receive buffer failed
+4    ``RX_TC1``      a read of the TC1 receive buffer failed
+5    ``REPLAYED``    a failed read of a replay buffer was for a replay, not for a
+                     first transmission
+===  ==============  ================================================================
+
+``INTEGRITY`` is written only in the first failing cycle. A later failure,
+such as that of the frame being delivered when the link halted, marks its
+own frame but changes neither ``INTEGRITY`` nor ``IRQ_STATUS``.
+
+Software clears the interrupt by writing 1 to ``IRQ_STATUS.INTEGRITY``,
+which lowers ``irq_fatal`` unless ``IRQ_STATUS.FATAL`` is set, and restarts
+the link with ``dl_rst_n``. The two resets act on the record as follows:
+
+=============  ==================================================================
+reset          effect on the integrity check
+=============  ==================================================================
+``dl_rst_n``   Ends the halt and clears ``INTEGRITY``, every stored CRC and every
+               check in progress. ``IRQ_STATUS.INTEGRITY`` keeps its value.
+``cfg_rst_n``  Clears ``IRQ_STATUS.INTEGRITY`` and lowers ``irq_fatal``. The link
+               stays halted and ``INTEGRITY`` keeps its value.
+=============  ==================================================================
+
+Checks that meet other events
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A frame cut by a replay is not compared, since its read stops before its
+  last word. The replay reads it again from its first word and checks it
+  in full.
+* A NAC or a replay timer expiry in or after the cycle of a failing check
+  starts no replay, because the link is halted.
+* A TC1 frame that preempts a TC0 frame has its own check. The TC0 check
+  resumes when the TC0 frame does, over the words read before and after the
+  preemption. Either frame can fail alone, and the link halts once that
+  frame has been sent to its end (a failing TC1 frame) or once the TC0
+  frame has (a failing TC0 frame), with the other frame closed as above.
+* A frame acknowledged while it is being read is read and checked to its
+  end, and its slot is freed only then, so a slot is never rewritten under
+  a check. A replay that skips an acknowledged frame does not read or check
+  it.
+* A receive slot is freed once its frame has been delivered, after its
+  check.
+* ``dl_rst_n`` in the middle of a read drops that check with no result.
+  ``cfg_rst_n`` does not affect the checks.
+* The check may add one cycle from a NAC to the first replayed SOF, which
+  must stay within 12 cycles. The credit latency stays at 6 cycles, and the
+  throughput is that of the base revision.
+
 Resets
 ------
 
@@ -478,6 +621,7 @@ offset   name                  access  reset          fields
 0x018    ``CREDIT_TIMEOUT``    RW      0x0000_0040    15:0: credit timer in ``dl_clk`` cycles
 0x01C    ``AFC_THRESHOLD``     RW      0x0000_0002    3:0: frames accepted before an AFC, 1 - 8
 0x020    ``REPLAY_LIMIT``      RW      0x0000_0004    3:0: retries before ``FATAL``
+0x024    ``INTEGRITY``         RO      0              integrity revision only, see `Reporting`_
 0x040    ``TX_FRAMES_TC0``     RO      0              first transmissions, TC0
 0x044    ``TX_FRAMES_TC1``     RO      0              first transmissions, TC1
 0x048    ``RX_FRAMES_TC0``     RO      0              frames accepted, TC0

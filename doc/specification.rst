@@ -272,19 +272,65 @@ notes state the block's measured share.
 The integrity revision
 ----------------------
 
-The integrity revision records a CRC for each frame when it is written into
-either buffer and recomputes it on every read for transmit, replay or
-delivery. A mismatch marks the frame bad at its end (an inverted CRC on the
-link, ``nl_rx_bad`` towards the network layer) and sets
-``IRQ_STATUS.INTEGRITY``. It adds about 4,000 cells and keeps the base
-outline, pins and macro placement.
+The integrity revision records a CRC of every frame when it is written into
+either buffer and computes it again on every read for a first transmission,
+a replay or a delivery. A mismatch marks the frame bad at its end (the
+inverse of its CRC on the link, ``nl_rx_bad`` towards the network layer),
+halts the link and sets ``IRQ_STATUS.INTEGRITY``. What is seen at the ports
+and registers is given in the interface note, section "Buffer integrity
+check (integrity revision)". It keeps the base outline, pins, pin order and
+macro placement.
 
-* Both revisions have the same ports. ``nl_rx_bad`` is held low in the base.
-* Read data is registered next to each macro, so the recomputed CRC is a
-  branch off that register and never lengthens the replay read path.
-* The change is an RTL patch applied to a copy. The integrity database
-  reuses the base outline, pins and macro placement, starts every matching
-  instance at its base location, places new cells at the centroid of their
-  neighbours, and spreads them with the diffusion method of
-  "Diffusion-Based Placement Migration" (Sections 4.1 to 4.3) before
-  detailed placement, clock tree and routing.
+Where the CRC is kept
+~~~~~~~~~~~~~~~~~~~~~
+
+* ``dl_tx_replay`` computes the CRC of the words that the intake writes and
+  stores it with the frame's descriptor at commit, 16 flops a slot.
+* ``dl_rx_buffer`` computes the CRC of the words that the write queue writes
+  (up to two a cycle) and stores it in the frame table when the frame is
+  accepted, 16 flops a slot.
+* Each read port has a checker on the read data register next to the
+  macros. The framer and the delivery mark the first and last word of each
+  frame they read, and the checker compares on the last word. The check is
+  a branch off the read data register, so the replay read path gets no
+  logic in series.
+* The checker's verdict reaches the framer's CRC stage in time for the CRC
+  symbol of the same frame. The halt is held in ``dl_ack_credit``, which
+  stops the frame choice and the timers, and is reported through
+  ``dl_stats`` to the ``INTEGRITY`` register.
+
+With ``REPLAY_FRAMES`` = 8 there are 9 replay slots and 14 receive slots
+for each class, so 46 stored CRCs of 16 bits (736 flops) and six CRC
+engines (two 128-bit write engines for the replay buffers, two 256-bit
+write engines for the receive buffers, and one 128-bit read checker for
+each of the four buffers).
+
+Size
+~~~~
+
+The requirements give the check as about 8% more logic, about 52,000
+cells, an estimate made from a base of 48,000. The synthesized base has
+60,655 cells (run r08), so about 8% more
+is about 65,500 cells. The run table records the measured count of the
+synthesized integrity netlist against this figure. The logic was neither
+padded nor cut to meet an estimate.
+
+Scan
+~~~~
+
+The chain count is the same as in the base (see `Scan`_). The new flops
+join the 24 chains by location, and no chain exceeds 600 flops.
+
+Placement migration
+~~~~~~~~~~~~~~~~~~~
+
+The integrity database is built as an ECO on the frozen base, from the
+same floorplan scripts and frozen outline, so outline, pins and the 16
+macros are where they are in the base. Every instance whose name matches a
+base instance starts at its base location, each new cell at the centroid
+of the cells it connects to, and the placement is spread with the
+diffusion method of "Diffusion-Based Placement Migration" (Sections 4.1 to
+4.3) before detailed placement, the clock tree and routing. The soft
+keep-out of about 1,250 um2 in the middle band, held free in the base, is
+open to the migration. The derivation of the grid, the time step and the
+stopping rule follows.
