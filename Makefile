@@ -24,6 +24,7 @@ signoff-quick:
 
 # PHYSICAL FLOW
 include flow/flow.mk
+include flow/integrity.mk
 
 # CLOCK TREE REPORT
 # Like the placement review, these read the database as it stands and never rebuild it. Each
@@ -95,7 +96,25 @@ own-checks:
 	$(MAKE) clock-report CLOCK_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	  || { echo "OWN CHECK FAIL: clock-report"; status=1; }; \
 	scripts/reset_xcheck.sh || { echo "OWN CHECK FAIL: reset_xcheck"; status=1; }; \
+	$(MAKE) prove-decide || { echo "OWN CHECK FAIL: prove-decide"; status=1; }; \
 	exit $$status
+
+# DECIDE PROOF
+# Exit 1 on the bad case is the false lane-4 property being found. Any other failure means the
+# proof did not run, and fails here too.
+.PHONY: prove-decide prove-decide-bad
+
+prove-decide:
+	scripts/prove_decide.sh
+
+prove-decide-bad:
+	@scripts/prove_decide.sh --bad; \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "PROVE DECIDE BAD CASE PASS: caught, the false lane-4 property failed"; \
+	else \
+	  echo "PROVE DECIDE BAD CASE FAIL: exit $$status where the lane-4 property must fail"; exit 1; \
+	fi
 
 vt-share:
 	$(PYTHON) scripts/check_vt_share.py $(FLOW_RESULTS)/6_final.v
@@ -104,6 +123,8 @@ vt-share:
 ci:
 	signoff run signoff/winkle_dl.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) scan-shift-bad
+	$(MAKE) prove-decide
+	$(MAKE) prove-decide-bad
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift

@@ -137,7 +137,8 @@ fault run covers 7,368,027 states in 74 s and passes, and a variant that
 counts an EOF with no open frame for its own class only passes the check.
 On the real symbol stream the TC0 payload symbols after the TC1 frame are
 framing errors of unknown class as well, so that variant alone would not
-remove the second NAC. This case stays open.
+remove the second NAC. This case stays open (see `Second NAC after a garbled
+TC0 SOF`_).
 
 We also checked that the checks can fail. Each variant below was built from
 the models in the build folder and is not kept:
@@ -150,6 +151,120 @@ frame choice with a limit of cycle 5               replayed SOF later than cycle
 restart run with no INIT hold                      AFC of a dropped session applied, 13 steps
 restart run with a hold that ignores the peer      AFC of a dropped session applied, 15 steps
 =================================================  ===========================================
+
+Second NAC after a garbled TC0 SOF
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The peer opens TC0 frame ``n0`` and preempts it with TC1 frame ``n1``, and
+the SOF of ``n0`` is garbled on the link. The table follows the symbols in
+the order sent, with the framing state of ``dl_rx_framing`` as each symbol
+enters. The rows may fall in one cycle or spread over several.
+
+===================  ===============  =================  ==============================================
+symbol sent          seen as          framing state      receiver
+===================  ===============  =================  ==============================================
+SOF0 of ``n0``       data or junk     no frame open      framing error, both classes discard, NAC 1
+TC0 payload          data             no frame open      framing error, no NAC (both classes discard)
+SOF1 of ``n1``       SOF1             no frame open      TC1 frame opens on its own, not as a preemption
+TC1 payload, EOF1    as sent          TC1 open           TC1 payload
+CRC of ``n1``        as sent          TC1 waiting        good, expected number, accepted, TC1 stops
+                                                         discarding
+TC0 payload          data             no frame open      framing error of both classes, TC1 not
+                                                         discarding, NAC 2
+EOF0, CRC of ``n0``  as sent          no frame open      framing errors, no NAC
+===================  ===============  =================  ==============================================
+
+What the receiver can know
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+When the TC0 payload after the TC1 CRC arrives, the framing state is clear.
+The TC1 SOF opened TC1 from the clear state (state 2), not over an open TC0
+frame (state 4), so the state walk after the CRC leads to no frame open
+instead of to the TC0 frame after its preemption (state 6). The receiver sees
+a data symbol outside any frame. A frame may start in the lane after a CRC,
+so the same symbol is also what the payload of a new frame of either class
+looks like when its SOF was garbled right after the TC1 CRC. The only hint is
+that the TC1 frame opened right after stray data with no frame end in
+between, and the framing state does not keep it. The receiver must therefore
+take the symbol as a framing error of unknown class, as the interface
+specification requires (section Errors and NAC), and that error finds TC1 no
+longer discarding. By our reading of ``dl_rx_decide``, the RTL does the same
+per lane: an error after a good TC1 end in an earlier lane of its cycle, or
+in a later cycle, sends a NAC.
+
+Is one NAC enough
+^^^^^^^^^^^^^^^^^
+
+One NAC is enough. We reasoned it through from the replay rules of the
+interface specification (sections Frames and Errors and NAC):
+
+* ``n0`` was never accepted, so no AFC covers it and it is still in the
+  peer's replay buffer. NAC 1 starts a replay of every frame not yet
+  acknowledged, TC1 first, so ``n0`` comes again. ``n1`` comes again as a
+  duplicate unless an AFC has already acknowledged it.
+* If NAC 1 reaches the peer while ``n0`` is still being sent, ``n0`` is cut
+  with its EOF and the inverse of its CRC. The receiver never saw its SOF, so
+  it cannot recognise the cut, and the closure is one more stray TC0 symbol.
+* The link never reorders symbols, so every stray TC0 symbol arrives before
+  the replayed frames. TC0 discards from the first error until the replayed
+  ``n0`` is accepted. TC1 frames sent after ``n1`` are accepted as usual,
+  since no TC1 frame was damaged.
+
+NAC 2 therefore tells the peer nothing it needs. The fault run with the
+check switched off passes delivery and liveness, which agrees with this.
+
+NAC 2 costs little, but not nothing. ``dl_ack_credit`` holds a NAC request
+until the NAC is chosen for sending, so the two requests merge into one NAC
+frame unless NAC 1 was chosen before the stray TC0 payload arrived. A TC1
+frame may be 147 symbols long, so both cases can happen. At the peer, a NAC that
+arrives while the first replay still waits for its first SOF joins it.
+Arriving later, it starts a second replay, cuts the frame being replayed and
+counts a second retry. With the default ``REPLAY_LIMIT`` of 4, one error then
+uses two of the four retries unless an AFC acknowledges a frame in between.
+
+What a fix would touch
+^^^^^^^^^^^^^^^^^^^^^^
+
+The receiver has to remember the stray data in front of the TC1 SOF and
+charge the TC0 symbols after the TC1 CRC to TC0 alone. TC0 is discarding
+then, so they send no NAC. This is a functional change for a later release:
+
+* ``dl_rx_framing`` needs new states: stray data seen with no frame open, a
+  TC1 frame open after it together with its waiting state, and the TC0
+  remainder that follows its CRC. In the remainder, payload, EOF0 and its CRC
+  are dropped as TC0 errors, and the next SOF, AFC, NAC, INIT or reserved
+  symbol leaves it. Seven states become about eleven. Lanes 4 to 7 are walked
+  from every start state and picked after lane 3, so the rows grow from 8 to
+  about 12 and the loop from the state register through lane 3 to the pick
+  gets longer. That loop is the reason for the split at four lanes.
+* ``dl_rx_deframer`` carries a per-lane flag for a TC0-only error through
+  stages B to F, next to the framing error.
+* ``dl_rx_decide`` adds the flag to the error of class 0 only in the discard
+  state, as it does for a TC0 sequence error, and to the framing error event.
+* In ``dl_messages.m`` the SOF case of the rule ``receiver receives`` sets a
+  flag when a TC1 SOF opens after a GARBLE or framing error with no frame end
+  since, and ``receive_end_of_frame`` charges an EOF0 under that flag to
+  class 0 alone.
+  The message model has no payload, so the reference model must make the
+  same change in ``LinkEnd.receive_symbol``, where the stray payload is seen.
+  The framing rules of the interface specification and the testbench need a
+  matching exception and a directed case.
+
+The fix has two risks. A second fault, a garbled SOF of a new TC1 frame right
+after the TC1 CRC, would be charged to TC0 and send no NAC. That frame is then
+recovered by the sequence error of the next TC1 frame or by the replay timer,
+which is slower but loses nothing. The NAC latency of 11 cycles (limit 12)
+is measured from the peer's NAC, which passes through ``dl_rx_front`` and
+``dl_rx_control`` to ``dl_ack_credit`` and never through framing or the
+decision. It stays at 11 cycles as long as the framing loop still closes in
+one cycle. If it does not and the role stage must be split, the split has to
+stay off the control decode path, since one cycle is the whole margin. Our
+own NAC would then also go out a cycle later, which adds to the round trip
+that the replay window covers.
+
+The case stays open, and ``make model`` keeps failing on it. We ran the
+fault run again to read the counterexample. The RTL was not simulated on
+this case, because the testbench has no fault that garbles a SOF.
 
 What the models leave out
 -------------------------

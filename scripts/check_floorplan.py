@@ -17,6 +17,7 @@ UTILIZATION_TARGET = 44.0
 UTILIZATION_TOLERANCE = 0.5
 INTEGRITY_AREA = 1250.0
 KEEPOUT_FILL_MAX = 0.05
+INTEGRITY_UTILIZATION_MAX = 52.0
 CHAIN_RANGES = {"dl_clk": range(0, 20), "cfg_clk": range(20, 22), "fab_clk": range(22, 24)}
 CHAIN_LENGTH_MAX = 600
 RESET_PORTS = ("dl_rst_n", "cfg_rst_n", "fab_rst_n")
@@ -154,9 +155,12 @@ def main():
     parser.add_argument("--work", default="build/flow/base", help="the flow's WORK_HOME")
     parser.add_argument("--odb", help="database to check; default: the placed one")
     parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--variant", default="base", help="the flow variant: base or integrity")
+    parser.add_argument("--write-macros", help="write the macros' names, places and orientations to this file")
+    parser.add_argument("--base-macros", help="macros of the base revision, which the checked database must keep")
     args = parser.parse_args()
 
-    results = os.path.join(args.work, "results", "asap7", "winkle_dl", "base")
+    results = os.path.join(args.work, "results", "asap7", "winkle_dl", args.variant)
     plan = json.load(open(os.path.join(args.work, "floorplan", "floorplan.json")))
     settings = config_settings(args.config)
     db = odb.dbDatabase.create()
@@ -169,7 +173,11 @@ def main():
 
     # UTILIZATION
     synthesized = 100 * (plan["cell_area"] + plan["macro_area"]) / core_area
-    if plan["source"] == "sized":
+    if args.variant == "integrity":
+        check(synthesized <= INTEGRITY_UTILIZATION_MAX,
+              "synthesized integrity netlist fills %.1f%% of the frozen core (at most %.0f%%, expected near 48%%)"
+              % (synthesized, INTEGRITY_UTILIZATION_MAX))
+    elif plan["source"] == "sized":
         check(abs(synthesized - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
               "synthesized netlist fills %.1f%% of the core (target %.0f%%)" % (synthesized, UTILIZATION_TARGET))
     else:
@@ -192,6 +200,16 @@ def main():
     boxes = sorted(box_um(block, m.getBBox()) for m in macros)
     overlaps = sum(1 for a, b in zip(boxes, boxes[1:]) if a[2] > b[0] + 1e-3 and a[1] < b[3] and b[1] < a[3])
     check(overlaps == 0, "macros do not overlap")
+    places = sorted("%s\t%.3f\t%.3f\t%s" % ((m.getName(),) + tuple(microns(block, v) for v in m.getLocation())
+                                           + (m.getOrient(),)) for m in macros)
+    if args.write_macros:
+        with open(args.write_macros, "w") as handle:
+            handle.write("\n".join(places) + "\n")
+    if args.base_macros:
+        base = sorted(line.rstrip("\n") for line in open(args.base_macros) if line.strip())
+        moved = sorted(set(base) ^ set(places))
+        check(len(base) == 16 and not moved, "the 16 macros keep the base's names, places and orientations%s"
+              % (" (differs: " + "; ".join(moved[:4]) + ")" if moved else ""))
     rows = {}
     for macro in macros:
         found = re.search(r"(tx_replay|rx_buffer)(?:_tc|\\?\[)(\d)", macro.getName())
@@ -212,8 +230,11 @@ def main():
     check(found and keep_area >= INTEGRITY_AREA - 1, "integrity keep-out of %.0f um2 is a soft blockage" % keep_area)
     used = sum(area(block, i) for i in insts if not i.getMaster().isBlock() and inside(centre(block, i), keepout)
                and not i.getMaster().getName().startswith("TAPCELL"))
-    check(used <= KEEPOUT_FILL_MAX * keep_area, "integrity keep-out holds %.1f um2 of cells (at most %.0f%%)"
-          % (used, 100 * KEEPOUT_FILL_MAX))
+    if args.variant == "integrity":
+        print("note  integrity keep-out holds %.1f um2 of cells (%.0f%% of it)" % (used, 100 * used / keep_area))
+    else:
+        check(used <= KEEPOUT_FILL_MAX * keep_area, "integrity keep-out holds %.1f um2 of cells (at most %.0f%%)"
+              % (used, 100 * KEEPOUT_FILL_MAX))
     for channel in plan["channels"]:
         channel = tuple(channel)
         blocked = any(b.isSoft() and all(abs(a - c) < 0.01 for a, c in zip(box_um(block, b.getBBox()), channel))
