@@ -170,3 +170,68 @@ P2   static IR drop of 4.59% and 6.91% against    a clock gate on each macro por
      macros' clock pins clocked in every cycle    that use the port; the supply grid over
      (6.07 of 6.2 mW a macro)                     the macros is also strengthened
 ==== ============================================ ============================================ ===================================
+
+Integrity revision
+------------------
+
+The plan of the integrity revision (the specification's section on it and
+the interface note's section "Buffer integrity check") was read against the
+requirements by a reviewer who had no part in it, working concrete cases
+cycle by cycle. The plan was fixed as below before the patch was merged. A
+slot acknowledged during its replay and ``fab_rst_n`` showed no fault.
+
+==== ======== ============================================ ============================================ ===================================
+id   severity failing case                                 fix                                          covered by
+==== ======== ============================================ ============================================ ===================================
+IR1  high     No port or register can damage a stored      the testbench's macro model flips a stored   every corruption case of the
+              word, so no bench can make a check fail and  bit when a test arms it, finding the word    integrity bench
+              no mutant of a checker is caught             by its content; no test logic in the RTL
+IR2  high     TC0 frame A spills its CRC into the next     each verdict travels with its slot to the    integrity bench: corruption of one
+              output cycle while a one-word frame B is     framer's CRC stage; the checker compares in  of two short frames read back to
+              checked, or a TC1 frame preempts A after its the cycle of the last word                   back, and of a preempted TC0 frame
+              last word: one verdict per class marks the
+              wrong frame
+IR3  high     Two TC0 frames end in one cycle at the       each receive write engine restarts at the    bench ``test=lanes`` on the
+              receiver: a two-word engine folds both into  second word and keeps one CRC for each       integrity revision with no check
+              one CRC, and a good link halts at delivery   frame ending in the cycle                    firing
+IR4  high     A halt taken "from the cycle the check       the halt is registered at the checker and    sign-off timing of the integrity
+              fails" puts the 128-bit fold and compare in  in ``dl_ack_credit``; the port rules count   revision (setup of the choice
+              series with the AFC and NAC choice loop      from the failing frame's end                 loop)
+IR5  medium   The halt cycle is internal: a second short   every halt rule counts from the failing      integrity bench halt checks
+              frame, a NAC in decode or an event in flight frame's end at the ports (cycle E), with a
+              has no defined outcome                       stated window where the outcome is free
+IR6  medium   A one-word frame read before a NAC cuts it   a frame is compared whenever its last word   integrity bench replay cases
+              is compared although the plan says cut       is read; a cut frame that fails is the
+              frames are not                               failing frame
+IR7  medium   A TC1 frame ready after a failing TC0 check  one rule: frames whose SOF is on ``pa_tx``   integrity bench preemption case
+              may or may not preempt under two rules       up to E + 3 may be sent and are closed
+IR8  medium   A ``sof`` beat held by ``nl_rx_ready`` low   a frame whose ``sof`` beat was offered       integrity bench delivery cases
+              across the halt would be withdrawn           before E + 1 is delivered to its end
+IR9  medium   The peer is never told of the halt and       none in this revision: the halt sends IDLE;  integration notes
+              replays into IDLE until its retry limit      software resets both ends. A halt that
+                                                           sends INIT would enter the start-up logic
+IR10 medium   ``cfg_rst_n`` after the failure clears       none: ``INTEGRITY`` keeps the halt, and      integrity bench ``cfg_rst_n`` case
+              ``irq_fatal`` while the link stays halted    software reads it after resetting the
+                                                           configuration domain
+IR11 medium   The resets table and the integrity section   ``INTEGRITY`` is a link-domain register;     integrity bench reset cases
+              disagree on ``INTEGRITY``; bit 9 in the base the event at a ``dl_rst_n`` within four
+              is not given                                 cycles is free; bit 9 is never set in the
+                                                           base
+IR12 medium   "May add one cycle" names no stage; a cycle  no cycle between the frame choice and        bench figures on the integrity
+              after the choice would make the credit       ``pa_tx``; the NAC figure is measured on     revision
+              latency 7                                    each revision against 12
+IR13 medium   The plan counts six engines and lists        eight engines; inventory of about 9,000      synthesis of the integrity netlist
+              eight; the inventory is about 9,300 cells,   cells before sharing; flop count against     (run table); scan report
+              twice the 8% figure                          12,000 for 20 chains
+IR14 medium   The migration's grid, step and stopping      derived in the specification (Placement      migration record in runs/
+              rule are not given                           migration)
+IR15 low      A checker gate between two read registers    the migration keeps new cells out of the     floorplan check on the integrity
+              starts inside a macro channel                channels                                     database
+IR16 low      A word held on a read port is folded twice   each check folds only words read for its     bench ``test=preempt`` and
+                                                           frame, once each                             back-pressure runs, no check firing
+IR17 low      Clearing all stored CRCs on ``dl_rst_n`` has the clause is dropped                        none needed
+              no visible effect
+IR18 low      Values during the halt are not given         stated: ``nl_tx_full``, ``STATUS`` bit 0,    integrity bench halt checks
+              (``nl_tx_full``, ``STATUS``, counters,       the counters and ``REPLAYED``
+              ``REPLAYED``)
+==== ======== ============================================ ============================================ ===================================

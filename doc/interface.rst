@@ -494,28 +494,41 @@ either side of the link.
 The fatal link error
 ~~~~~~~~~~~~~~~~~~~~
 
-The first failing check halts the link. From the cycle in which the check
-fails:
+The first failing check halts the link. The rules are given at the ports,
+counted from the failing frame's end: the cycle in which its CRC symbol is
+on ``pa_tx`` for a replay buffer, or the cycle in which its ``eof`` beat is
+first offered on ``nl_rx`` for a receive buffer. Call it cycle E.
 
-* The transmitter starts no new frame of any kind (data, AFC or NAC), and no
-  replay starts. The frame that failed is sent to its end with the inverse
-  of its CRC. Any other data frame open on ``pa_tx`` is closed, either sent
+* ``pa_tx``: the failing frame ends with the inverse of its CRC. A frame
+  whose SOF is on ``pa_tx`` no later than cycle E + 3 may still be sent,
+  and is then closed. Every data frame open after E is closed, either sent
   to its end with its own CRC or cut (EOF and the inverse of its CRC);
-  which of the two is free. After that, ``pa_tx_valid`` stays high and
-  every lane carries IDLE.
-* ``pa_rx`` is ignored. No frame is accepted, and no AFC, NAC or error
-  from the peer is applied or counted.
-* A frame being delivered on ``nl_rx`` is finished, and checked as usual.
-  No other frame starts on ``nl_rx``. Frames still waiting in the receive
-  buffers are not delivered.
-* ``nl_tx_ready`` falls within four cycles and stays low. Frames taken
-  from the network layer and not yet sent are lost, as after ``dl_rst_n``.
+  which of the two is free. No SOF, AFC or NAC is sent after cycle E + 3,
+  and once every frame is closed, ``pa_tx_valid`` stays high and every
+  lane carries IDLE. A TC1 frame that has preempted a failing TC0 frame is
+  one of these frames, since it started before the TC0 frame's end.
+* ``pa_rx``: whether a frame or control frame whose last symbol is on
+  ``pa_rx`` in the 16 cycles up to cycle E is still applied is free. From
+  cycle E + 1 on, ``pa_rx`` is ignored: no frame is accepted, and no AFC,
+  NAC or error from the peer is applied or counted.
+* ``nl_rx``: a frame whose ``sof`` beat was offered before cycle E + 1 is
+  delivered to its end and checked as usual. No ``sof`` beat is offered
+  after cycle E. Frames still waiting in the receive buffers are not
+  delivered.
+* ``nl_tx``: ``nl_tx_ready`` is low from cycle E + 4 on, and ``nl_tx_full``
+  keeps its value. Frames taken from the network layer and not yet sent are
+  lost, as after ``dl_rst_n``.
 * The replay and credit timers stop, the retry count does not move, and no
-  further event is set in ``IRQ_STATUS``.
+  event other than ``INTEGRITY`` is set from cycle E + 1 on. Whether an
+  event caused in the 16 cycles up to E is set is free. ``STATUS`` keeps
+  bit 0 (link up) as it was, and a failing first transmission counts in
+  ``TX_FRAMES_TC0`` or ``TX_FRAMES_TC1``.
 
 The halt lasts until ``dl_rst_n``, after which the link starts up as after
 any ``dl_rst_n`` (see `Link start-up`_). Clearing ``CONTROL.LINK_ENABLE``
-does not end it.
+during the halt does not end it and sends nothing. The peer is not told:
+it takes the failing frame for a cut frame, and with frames in flight it
+replays into IDLE until its own retry limit. Software must reset both ends.
 
 Reporting
 ~~~~~~~~~
@@ -536,9 +549,13 @@ bit  name            meaning
                      first transmission
 ===  ==============  ================================================================
 
-``INTEGRITY`` is written only in the first failing cycle. A later failure,
-such as that of the frame being delivered when the link halted, marks its
-own frame but changes neither ``INTEGRITY`` nor ``IRQ_STATUS``.
+``INTEGRITY`` is written only in the first failing cycle. When checks of
+both replay buffers fail in that cycle, ``REPLAYED`` is set if either read
+was for a replay. A later failure, such as that of the frame being
+delivered when the link halted, marks its own frame but changes neither
+``INTEGRITY`` nor ``IRQ_STATUS``. ``INTEGRITY`` is a link-domain register,
+like ``STATUS`` and the counters. In the base revision ``INTEGRITY`` is not
+mapped and ``IRQ_STATUS.INTEGRITY`` is never set.
 
 Software clears the interrupt by writing 1 to ``IRQ_STATUS.INTEGRITY``,
 which lowers ``irq_fatal`` unless ``IRQ_STATUS.FATAL`` is set, and restarts
@@ -547,20 +564,29 @@ the link with ``dl_rst_n``. The two resets act on the record as follows:
 =============  ==================================================================
 reset          effect on the integrity check
 =============  ==================================================================
-``dl_rst_n``   Ends the halt and clears ``INTEGRITY``, every stored CRC and every
-               check in progress. ``IRQ_STATUS.INTEGRITY`` keeps its value.
+``dl_rst_n``   Ends the halt, clears ``INTEGRITY`` and drops every check in progress.
+               ``IRQ_STATUS.INTEGRITY`` keeps its value. If the reset takes effect
+               within four cycles of a failing check, whether the event is set is
+               free.
 ``cfg_rst_n``  Clears ``IRQ_STATUS.INTEGRITY`` and lowers ``irq_fatal``. The link
-               stays halted and ``INTEGRITY`` keeps its value.
+               stays halted and ``INTEGRITY`` keeps its value, so software that
+               resets the configuration domain reads ``INTEGRITY`` afterwards.
 =============  ==================================================================
 
 Checks that meet other events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* A frame cut by a replay is not compared, since its read stops before its
-  last word. The replay reads it again from its first word and checks it
-  in full.
-* A NAC or a replay timer expiry in or after the cycle of a failing check
-  starts no replay, because the link is halted.
+* A check compares whenever the last word of a frame has been read, also
+  for a frame that is cut afterwards. A frame cut before its last word is
+  read is not compared, and the replay reads it again from its first word
+  and checks it in full. A cut frame that fails is the failing frame, and
+  its end is the CRC symbol of its cut.
+* A replay whose first SOF would come after cycle E + 3 is not sent.
+* A check folds only the words read for its frame, once each, so a word
+  held on the read port (``nl_rx_ready`` low, or a TC0 read paused by a
+  preemption) is not counted twice.
+* Two frames of one class can end in one cycle on both sides. Each frame
+  has its own stored CRC and its own check.
 * A TC1 frame that preempts a TC0 frame has its own check. The TC0 check
   resumes when the TC0 frame does, over the words read before and after the
   preemption. Either frame can fail alone, and the link halts once that
@@ -574,9 +600,18 @@ Checks that meet other events
   check.
 * ``dl_rst_n`` in the middle of a read drops that check with no result.
   ``cfg_rst_n`` does not affect the checks.
-* The check may add one cycle from a NAC to the first replayed SOF, which
-  must stay within 12 cycles. The credit latency stays at 6 cycles, and the
-  throughput is that of the base revision.
+* The check adds no cycle between the frame choice and ``pa_tx`` (5
+  cycles), so the credit latency stays at 6 cycles. The NAC latency must
+  stay within 12 cycles, and the run table gives the figure measured on
+  each revision. The throughput is that of the base revision.
+
+Verification access
+~~~~~~~~~~~~~~~~~~~
+
+No port or register can damage a stored word. The testbench damages one
+through its model of the register-file macro, which flips a stored bit
+when a test arms it. The model finds the word by its content, so the test
+chooses the frame by its payload, and the RTL has no test logic for this.
 
 Resets
 ------

@@ -300,10 +300,22 @@ Where the CRC is kept
   ``dl_stats`` to the ``INTEGRITY`` register.
 
 With ``REPLAY_FRAMES`` = 8 there are 9 replay slots and 14 receive slots
-for each class, so 46 stored CRCs of 16 bits (736 flops) and six CRC
-engines (two 128-bit write engines for the replay buffers, two 256-bit
-write engines for the receive buffers, and one 128-bit read checker for
-each of the four buffers).
+for each class, so 46 stored CRCs of 16 bits (736 flops) and eight CRC
+engines: two 128-bit write engines for the replay buffers, two write
+engines of two words a cycle for the receive buffers (each also restarts
+at the second word, since two frames of a class can end in one cycle), and
+one 128-bit read checker for each of the four buffers. Before any logic is
+shared, a 128-bit fold is about 760 XOR2 and a two-word fold about 1,650,
+so the check may need up to about 9,000 cells, above the 8% of the
+requirements.
+
+Each checker compares in the cycle in which the last word is in the read
+data register and registers its verdict, and each verdict travels with its
+slot to the framer's CRC stage, so that a second frame read behind the
+first, or a TC1 preemption between a TC0 frame's last word and its CRC
+symbol, never takes the wrong verdict. The halt is registered once at the
+checker and once in ``dl_ack_credit``, so it reaches the frame choice as a
+local flop and adds no gate to the AFC and NAC loop beyond one enable.
 
 Size
 ~~~~
@@ -318,8 +330,11 @@ padded nor cut to meet an estimate.
 Scan
 ~~~~
 
-The chain count is the same as in the base (see `Scan`_). The new flops
-join the 24 chains by location, and no chain exceeds 600 flops.
+The chain count is the same as in the base (see `Scan`_). The new flops,
+at least 864 on ``dl_clk`` (736 stored CRC bits and the engines' state),
+join the 24 chains by location, and no chain exceeds 600 flops, so the 20
+``dl_clk`` chains hold up to 12,000 flops. The scan report of each
+revision gives the count.
 
 Placement migration
 ~~~~~~~~~~~~~~~~~~~
