@@ -25,6 +25,7 @@ signoff-quick:
 # PHYSICAL FLOW
 include flow/flow.mk
 include flow/integrity.mk
+include flow/views.mk
 
 # CLOCK TREE REPORT
 # Like the placement review, these read the database as it stands and never rebuild it. Each
@@ -80,10 +81,16 @@ scan-shift-bad:
 # and the target fails when any of them failed.
 SIGNOFF_CORES := 8
 
-signoff: final
+signoff: final integrity-final
+	$(MAKE) views-abstract
+	$(MAKE) views-abstract VIEW_NAME=winkle_dl_integrity VIEW_WORK=$(INT_WORK) VIEW_VARIANT=integrity \
+	  VIEW_CONFIG=flow/config_integrity.mk
 	status=0; \
 	signoff run signoff/winkle_dl.toml -D work=$(FLOW_WORK) -j $(SIGNOFF_CORES) --record --out build/signoff/winkle_dl || status=1; \
+	signoff run signoff/winkle_dl_integrity.toml -D work=$(INT_WORK) -D base_work=$(FLOW_WORK) -j $(SIGNOFF_CORES) --record \
+	  --out build/signoff/winkle_dl_integrity || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) integrity-own-checks || status=1; \
 	exit $$status
 
 own-checks:
@@ -120,8 +127,15 @@ vt-share:
 	$(PYTHON) scripts/check_vt_share.py $(FLOW_RESULTS)/6_final.v
 
 # CONTINUOUS INTEGRATION
+# The integrity revision is synthesized in the background while the base's function checks run,
+# and its early run reads that netlist, since placing it needs the base placed first.
 ci:
+	$(MAKE) integrity-src
+	mkdir -p build/ci
+	rm -f build/ci/integrity_synth.status
+	{ $(MAKE) integrity-synth-stage > build/ci/integrity_synth.log 2>&1; echo $$? > build/ci/integrity_synth.status; } &
 	signoff run signoff/winkle_dl.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	signoff run signoff/winkle_dl_integrity.toml --only lock,design,bench,coverage,mutants --out build/ci/integrity_function
 	$(MAKE) scan-shift-bad
 	$(MAKE) prove-decide
 	$(MAKE) prove-decide-bad
@@ -130,3 +144,8 @@ ci:
 	$(MAKE) scan-shift
 	signoff run signoff/winkle_dl.toml --early $(FLOW_RESULTS)/3_place.odb --out build/ci/early
 	scripts/reset_xcheck.sh
+	RESET_XCHECK_OUT=$(CURDIR)/build/reset_xcheck_integrity scripts/reset_xcheck.sh $(INT_ROOT)
+	while [ ! -f build/ci/integrity_synth.status ]; do sleep 10; done
+	tail -n 20 build/ci/integrity_synth.log
+	test "$$(cat build/ci/integrity_synth.status)" = 0
+	signoff run signoff/winkle_dl_integrity.toml --early $(INT_RESULTS)/1_2_yosys.v --out build/ci/integrity_early

@@ -94,19 +94,6 @@ check-floorplan:
 early:
 	signoff run signoff/winkle_dl.toml --early $(FLOW_RESULTS)/3_place.odb --out build/flow/early
 
-# HAND-OFF VIEWS
-# Each corner's timing model is written in a session of its own.
-VIEW_DIR := build/views
-
-.PHONY: views
-
-views: final
-	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner VIEW_RESULTS=$(CURDIR)/$(FLOW_RESULTS) VIEW_DIR=$(CURDIR)/$(VIEW_DIR) \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner || exit 1; \
-	done
-	ls -l $(VIEW_DIR)
-
 # LAYOUT PICTURE
 .PHONY: picture
 
