@@ -347,5 +347,130 @@ of the cells it connects to, and the placement is spread with the
 diffusion method of "Diffusion-Based Placement Migration" (Sections 4.1 to
 4.3) before detailed placement, the clock tree and routing. The soft
 keep-out of about 1,250 um2 in the middle band, held free in the base, is
-open to the migration. The derivation of the grid, the time step and the
-stopping rule follows.
+open to the migration.
+
+The integrity revision keeps the outline, pins and macro field of the base revision, so we do not
+place it from scratch. Its cells start from the placed base database and are spread by diffusion,
+following "Diffusion-Based Placement Migration", Sections 3 to 4.3.
+The migration stands in for global placement, between the pin placement and the repair after
+placement, and writes ``3_3_place_gp.odb``:
+
+.. code-block:: sh
+
+   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=<config> WORK_HOME=<work> FLOW_VARIANT=<variant> \
+     NUM_CORES=4 DONT_USE_CELLS='<as in flow.mk>' do-3_1_place_gp_skip_io do-3_2_place_iop
+   make ... run RUN_SCRIPT=flow/migrate.tcl RUN_LOG_NAME_STEM=3_3_migrate \
+     MIGRATE_BASE_ODB=<base results>/3_place.odb
+   make ... do-3_4_place_resized do-3_5_place_dp do-3_place
+   make ... run RUN_SCRIPT=flow/migration_report.tcl RUN_LOG_NAME_STEM=3_6_migration_report \
+     MIGRATE_BASE_ODB=<base results>/3_place.odb
+
+The base database is ``3_place.odb``, the legal placement after repair. It is the last state in
+which the cells of both revisions are comparable. The clock tree, hold buffers and timing repairs
+of the later stages are rebuilt by the integrity flow itself.
+
+Starting placement
+^^^^^^^^^^^^^^^^^^
+
+Before any cell is moved, the script makes the netlist edits of the global placement step
+(buffer removal, port buffers), so port buffers carry the names they have in the base.
+
+* A movable standard cell whose name is found in the base starts at the centre of its base
+  instance. The master may differ in size.
+* A new cell starts at the mean position of the placed cells, ports and macro pins on its signal
+  nets. Nets with more than 32 loads (clocks, resets, scan enable) are used only for a cell that
+  has no other net. Cells reached only through other new cells are placed in layers outward and
+  then averaged again until no cell moves more than 0.01 um, for at most 50 sweeps.
+* A new cell that starts in a fixed bin moves to the nearest free bin centre. A cell with no
+  placed neighbour at all starts at the core centre.
+* The preplaced registers (FIRM), the tap cells and the 16 macros are fixed.
+
+The scan chains are stitched by ``post_global_place.tcl`` on the migrated locations, as after
+global placement, with the same 24 chains and ports and the same chain report.
+
+Density model
+^^^^^^^^^^^^^
+
+The bin density is the movable cell area in the bin divided by its free capacity. The free
+capacity is the row area of the bin minus the tap cells, the preplaced registers and the channel
+soft blockages. The integrity keep-out in the middle band counts as free capacity, because it was
+held for this revision. A bin whose free capacity is below a quarter of its area is a fixed bin.
+Its density is not updated, and the zero-gradient rule of Section 4.3 applies at its edges and at
+the core edge (a missing neighbour takes the value of the opposite one).
+
+Velocities are taken at bin centres and interpolated bilinearly between the four nearest centres
+(equation 8 on the grid shifted by half a bin). Note that equation 6 moves cells with unit
+diffusivity while equation 5 diffuses the density with one half. Both are kept as published.
+
+Parameters
+^^^^^^^^^^
+
+The values below are derived from the design data by ``flow/diffusion.py`` on every run and
+printed in ``3_migration.txt``. The figures are those of the base netlist (run r08).
+
+==============  =================================  ==============================
+Parameter       Rule                               Base netlist
+==============  =================================  ==============================
+Bin side        whole rows, at least 40 mean cells 12 rows, 3.24 um (74 x 37)
+                at PLACE_DENSITY
+Time step       monotone FTCS limit                0.25
+d_max           base peak bin density, or          0.753
+                PLACE_DENSITY scaled by the
+                utilization, if larger
+delta           one mean cell per bin              0.013
+T               peak of a point overflow reaches   from the overflow area
+                d_max + delta
+==============  =================================  ==============================
+
+*Bin side.* The mean movable cell is 0.147 um². A bin must hold about 40 cells at the target
+density, so that one cell changes its density by a few percent. This needs
+:math:`\sqrt{40 \cdot 0.147 / 0.60} = 3.13` um, rounded up to 12 rows (3.24 um). The bin then
+divides the core exactly (4440 sites by 60, 444 rows by 12), the middle keep-out is four bins
+high and the narrow channels are two bins wide.
+
+*Time step.* For equation 5 a Fourier mode with phases :math:`\theta_x, \theta_y` is multiplied
+per step by :math:`g = 1 - \Delta t\,(2 - \cos\theta_x - \cos\theta_y)`, which lies between
+:math:`1 - 4\Delta t` and 1. The scheme is stable for :math:`\Delta t \le 1/2`. We take
+:math:`\Delta t = 1/4`, where :math:`g \ge 0` for every mode, so no density oscillates from one
+step to the next. A cell then moves :math:`|v|\,\Delta t` bins per step. With
+:math:`\tilde d \ge d_{max}(1 - A_o/A_s)` in every bin and densities up to 2, this stays below
+0.25 bin, so no cell skips a bin.
+
+*Target density.* PLACE_DENSITY (0.60) is the average target of the base global placement over
+its own bins. After repair and legalization, the base placement on the migration grid has a mean
+of 0.385, a 95th percentile of 0.64 and a peak of 0.753, and it was routed and signed off that
+way. So d_max is the peak of the matched cells at their base locations, and no region the base
+accepted is spread. If the utilization of the new netlist grows by more than the base peak
+allows, d_max becomes PLACE_DENSITY times the ratio of the new utilization to the base one. The
+integrity netlist adds about 8 % logic, which gives 0.65, below the base peak. The stage stops
+with an error when :math:`d_{max} + \delta \ge 1` or when the overflow exceeds the slack
+(:math:`A_o > A_s` in equations 9 and 10).
+
+*Tolerance.* A bin density cannot be resolved finer than one cell. So
+:math:`\delta = 0.147 / 3.24^2 = 0.013`.
+
+*Step limit.* In the worst case the whole overflow :math:`A_o` sits in one bin. Equation 5
+diffuses with :math:`D = 1/2` (bins squared per unit time), so the peak excess of a point
+overflow of :math:`M = A_o / B^2` bins falls as :math:`M / (2\pi t)` and reaches
+:math:`\delta` at :math:`t = M / (2\pi\delta)`. Hence
+:math:`T = \lceil M / (2\pi\delta\,\Delta t) \rceil`. For the 8 % of new logic placed in a
+single spot (about 660 um²) this is about 3000 steps, which take well under a minute.
+
+The diffusion stops after T steps or when the peak of the diffused density is at most
+:math:`d_{max} + \delta` (Algorithm 1). The stopping rule reads the diffused density field, not
+the cells. The report gives the cell densities before and after, so the difference can be seen.
+
+Reports
+^^^^^^^
+
+The stage writes these reports to the reports folder:
+
+* ``3_migration.txt``: cell counts, grid and parameters, the bin densities before and after
+  spreading, the steps taken, and the displacement of matched cells (mean, 99th percentile,
+  maximum, and the count over one row height of 0.27 um).
+* ``3_migration_new.tsv``: the new cells and their migrated centres.
+* ``3_migration_final.txt``: the same displacement figures after detailed placement, written by
+  ``flow/migration_report.tcl``.
+
+The preplaced registers are counted with the matched cells in the final report, because they are
+released before detailed placement.

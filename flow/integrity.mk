@@ -29,7 +29,7 @@ define integrity_stage
 	fi
 endef
 
-.PHONY: integrity-src integrity-synth integrity-floorplan integrity-place integrity-cts integrity-grt \
+.PHONY: integrity-src integrity-synth integrity-synth-stage integrity-floorplan integrity-place integrity-cts integrity-grt \
   integrity-route integrity-eco integrity-final
 
 # PATCHED COPY
@@ -46,8 +46,12 @@ integrity-src:
 	rm -rf $(INT_ROOT)
 	mv $(INT_ROOT).new $(INT_ROOT)
 
+# The stage alone, for CI, which writes the copy once and reads it while this runs.
 integrity-synth: integrity-src
-	$(call integrity_stage,synth,$(SYNTH_INPUTS) $(INT_PATCHES) eco/integrity_files.txt,FLOORPLAN,$(INT_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE) SDF*' do-yosys-canonicalize do-yosys do-1_synth,$(INT_RESULTS)/1_synth.odb,)
+	$(MAKE) integrity-synth-stage
+
+integrity-synth-stage:
+	$(call integrity_stage,synth,$(SYNTH_INPUTS) eco/integrity_rtl.patch eco/integrity_files.txt,FLOORPLAN,$(INT_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE) SDF*' do-yosys-canonicalize do-yosys do-1_synth,$(INT_RESULTS)/1_synth.odb,)
 
 integrity-floorplan: integrity-synth
 	$(call integrity_stage,floorplan,$(FLOORPLAN_INPUTS),PLACEMENT,$(INT_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-floorplan,$(INT_RESULTS)/2_floorplan.odb,synth)
@@ -57,7 +61,7 @@ integrity-floorplan: integrity-synth
 # detail-placed, and every later base stage (tree, repair, routing) is rebuilt anyway around the
 # new cells, so nothing after it would carry over. The first two ORFS steps give the preplaced
 # registers and the chains as in the base; migrate.tcl then replaces global placement.
-MIGRATE_INPUTS := $(PLACE_INPUTS) flow/migrate.tcl flow/diffusion.py flow/scan_restitch.tcl flow/migration_report.tcl
+MIGRATE_INPUTS := $(PLACE_INPUTS) flow/migrate.tcl flow/diffusion.py flow/migration_report.tcl
 
 integrity-place: integrity-floorplan place
 	$(call integrity_stage,place,$(MIGRATE_INPUTS),CLOCK TREE,\
@@ -83,3 +87,50 @@ integrity-eco: integrity-route
 
 integrity-final: integrity-eco
 	$(call integrity_stage,final,$(FINAL_INPUTS),,$(INT_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(INT_RESULTS)/6_final.gds,eco)
+
+# OWN CHECKS
+# The same scripts as the base, on the integrity database. The floorplan check also holds the 16
+# macros to the base's final database, and reports the synthesized netlist's share of the core.
+INT_BASE_MACROS := $(INT_WORK)/base_macros.tsv
+
+.PHONY: integrity-check-floorplan integrity-check-floorplan-bad integrity-own-checks
+
+integrity-check-floorplan:
+	@mkdir -p $(INT_WORK)
+	$(PYTHON) scripts/check_floorplan.py --work $(FLOW_WORK) --odb $(FLOW_RESULTS)/6_final.odb \
+	  --write-macros $(INT_BASE_MACROS)
+	$(PYTHON) scripts/check_floorplan.py --work $(INT_WORK) --variant integrity \
+	  --odb $(INT_RESULTS)/6_final.odb --base-macros $(INT_BASE_MACROS)
+
+# The bad case moves one macro by one placement step, and the macro check must catch it.
+integrity-check-floorplan-bad:
+	@$(PYTHON) scripts/check_floorplan.py --work $(INT_WORK) --variant integrity \
+	  --odb $(INT_RESULTS)/6_final.odb --base-macros tests/cases/base_macros_moved.tsv \
+	  > $(INT_WORK)/check_floorplan_bad.log; \
+	if grep -q '^FAIL  the 16 macros keep' $(INT_WORK)/check_floorplan_bad.log; then \
+	  echo "integrity-check-floorplan-bad: the moved macro was caught"; \
+	else \
+	  cat $(INT_WORK)/check_floorplan_bad.log; echo "integrity-check-floorplan-bad: the moved macro went unnoticed"; exit 1; \
+	fi
+
+integrity-own-checks:
+	status=0; \
+	$(MAKE) integrity-check-floorplan || { echo "OWN CHECK FAIL: integrity-check-floorplan"; status=1; }; \
+	$(PYTHON) scripts/check_vt_share.py $(INT_RESULTS)/6_final.v || { echo "OWN CHECK FAIL: integrity vt-share"; status=1; }; \
+	$(MAKE) scan-shift SCAN_DB=$(INT_RESULTS)/6_final.odb SCAN_REPORT=$(INT_REPORTS)/4_scan_chains.tsv \
+	  SCAN_OUT=build/scan_shift_integrity || { echo "OWN CHECK FAIL: integrity scan-shift"; status=1; }; \
+	$(MAKE) clock-report CLOCK_DB=$(INT_RESULTS)/6_final.odb CLOCK_SPEF=$(INT_RESULTS)/6_final.spef \
+	  CLOCK_OUT=build/clock_integrity || { echo "OWN CHECK FAIL: integrity clock-report"; status=1; }; \
+	RESET_XCHECK_OUT=$(CURDIR)/build/reset_xcheck_integrity scripts/reset_xcheck.sh $(INT_ROOT) \
+	  || { echo "OWN CHECK FAIL: integrity reset_xcheck"; status=1; }; \
+	exit $$status
+
+# LAYOUT PICTURES
+# The routed layout as for the base, and the placed cells with the new ones marked.
+.PHONY: integrity-picture
+
+integrity-picture:
+	PICTURE=$(CURDIR)/build/flow/integrity_final.png $(INT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
+	  RUN_LOG_NAME_STEM=6_picture
+	$(PYTHON) flow/picture_cells.py $(INT_RESULTS)/3_place.odb build/flow/integrity_new_cells.png \
+	  --mark $(INT_REPORTS)/3_migration_new.tsv
