@@ -8,6 +8,8 @@ import numpy as np
 TIME_STEP = 0.25          # FTCS limit for monotone decay of every mode
 CELLS_PER_BIN = 40        # at the target density
 FIXED_BIN_CAPACITY = 0.25 # free fraction of the bin area below which a bin is fixed
+WHOLE_BIN_CAPACITY = 0.9  # free fraction of a bin counted as whole for the base peak
+ROUNDS = 20               # of Algorithm 1, each from the cells' own density
 CENTROID_SWEEPS = 50
 MAX_FANOUT = 32
 
@@ -238,16 +240,6 @@ def main():
     free = capacity >= FIXED_BIN_CAPACITY * bin_size
     total_capacity = float(capacity[free].sum())
 
-    # New cells that start in a fixed bin move to the nearest free bin centre.
-    row_index, column_index = grid.index(start_x, start_y)
-    stranded = np.flatnonzero(new & ~free[row_index, column_index])
-    free_rows, free_columns = np.nonzero(free)
-    centre_x = grid.x0 + (free_columns + 0.5) * grid.width
-    centre_y = grid.y0 + (free_rows + 0.5) * grid.height
-    for cell in stranded:
-        nearest = np.argmin(np.hypot(centre_x - start_x[cell], centre_y - start_y[cell]))
-        start_x[cell] = centre_x[nearest]
-        start_y[cell] = centre_y[nearest]
 
     def density(px, py, cells=movable):
         area = grid.area(px[cells], py[cells], width[cells], height[cells])
@@ -262,12 +254,70 @@ def main():
     if base_area == 0:
         sys.exit("No cell of this netlist is found in the base placement.")
     base_utilization = base_area / total_capacity
+    # Bins cut by a macro, a channel or a strip hold a few base cells in little capacity, so the
+    # base peak is read over whole bins only.
+    whole = free & (capacity >= WHOLE_BIN_CAPACITY * bin_size)
     base_peak = float(density(np.where(matched, base_x, start_x), np.where(matched, base_y, start_y),
-                              matched)[free].max())
+                              matched)[whole].max())
     d_max = max(base_peak, options.place_density * utilization / base_utilization)
     delta = mean_cell / bin_size
     if d_max + delta >= 1:
         sys.exit(f"Target density {d_max:.3f} leaves the legalizer no room.")
+
+    # SPREAD OF NEW CELLS
+    # New cells that connect to the same registers get centroids within a bin of each other, and
+    # one bin held 488 of them at ten times the target density. Diffusion moves such cells only
+    # as far as the grid resolves the pile, and cells on one point never part at all. So the new
+    # cells of a bin that alone overfill it start on a disc around their mean that holds them at
+    # d_max, each keeping its direction from the mean and its rank in distance, so that their
+    # order is kept and the start repeats exactly.
+    row_index, column_index = grid.index(start_x, start_y)
+    bin_key = row_index * grid.columns + column_index
+    new_cells = np.flatnonzero(new)
+    order = new_cells[np.argsort(bin_key[new_cells], kind="stable")]
+    groups = np.split(order, np.flatnonzero(np.diff(bin_key[order])) + 1) if len(order) else []
+    spread_bins = 0
+    for group in groups:
+        group_area = float(np.sum(width[group] * height[group]))
+        if group_area <= d_max * bin_size:
+            continue
+        spread_bins += 1
+        mean_x = float(np.mean(start_x[group]))
+        mean_y = float(np.mean(start_y[group]))
+        radius = math.sqrt(group_area / (math.pi * d_max))
+        angle = np.arctan2(start_y[group] - mean_y, start_x[group] - mean_x)
+        angle = np.where(np.hypot(start_x[group] - mean_x, start_y[group] - mean_y) > 1e-9, angle,
+                         np.arange(len(group)) * math.pi * (3 - math.sqrt(5)))
+        rank = np.empty(len(group))
+        rank[np.argsort(np.hypot(start_x[group] - mean_x, start_y[group] - mean_y), kind="stable")] = np.arange(len(group))
+        start_x[group] = mean_x + radius * np.sqrt((rank + 0.5) / len(group)) * np.cos(angle)
+        start_y[group] = mean_y + radius * np.sqrt((rank + 0.5) / len(group)) * np.sin(angle)
+    start_x[new] = np.clip(start_x[new], grid.x0, grid.x1 - 1e-6)
+    start_y[new] = np.clip(start_y[new], grid.y0, grid.y1 - 1e-6)
+
+    # New cells that start in a fixed bin (a macro or a channel, where the checkers' neighbours,
+    # the read data registers, sit) go to the nearest free bin that still has room below d_max,
+    # at the offset it had in its own bin. Sent all to the nearest free bin, 4,259 of them made
+    # a pile of 16 times the target density that diffusion could not take apart in its steps.
+    row_index, column_index = grid.index(start_x, start_y)
+    stranded = np.flatnonzero(new & ~free[row_index, column_index])
+    cells_free = np.ones(count, bool)
+    cells_free[stranded] = False
+    room = (d_max * capacity - grid.area(start_x[movable & cells_free], start_y[movable & cells_free],
+                                         width[movable & cells_free], height[movable & cells_free]))[free]
+    free_rows, free_columns = np.nonzero(free)
+    centre_x = grid.x0 + (free_columns + 0.5) * grid.width
+    centre_y = grid.y0 + (free_rows + 0.5) * grid.height
+    for cell in stranded:
+        cell_area = width[cell] * height[cell]
+        distance = np.hypot(centre_x - start_x[cell], centre_y - start_y[cell])
+        distance[room < cell_area] = np.inf
+        nearest = int(np.argmin(distance))
+        if not np.isfinite(distance[nearest]):
+            nearest = int(np.argmin(np.hypot(centre_x - start_x[cell], centre_y - start_y[cell])))
+        room[nearest] -= cell_area
+        start_x[cell] = centre_x[nearest] + (start_x[cell] - grid.x0) % grid.width - grid.width / 2
+        start_y[cell] = centre_y[nearest] + (start_y[cell] - grid.y0) % grid.height - grid.height / 2
 
     before = density(start_x, start_y)
     weight = capacity[free]
@@ -284,29 +334,62 @@ def main():
     steps_limit = max(1, math.ceil(overflow_bins / (2 * math.pi * delta * TIME_STEP)))
 
     # DIFFUSION
-    d = before.copy()
-    if area_over > 0:
-        low = free & (d < d_max)
-        d[low] = d_max - (d_max - d[low]) * area_over / area_slack
+    # Algorithm 1 runs in rounds. Its stopping rule reads the diffused field, which flattens
+    # sooner than the cells follow it where the grid does not resolve a pile, so each round
+    # starts again from the cells' own density (line 1) until that is within d_max + delta or the
+    # rounds run out. A cell that drifts into a fixed bin, where the velocity is zero, goes back
+    # to the nearest free bin with room before the next round. A base cell that starts in a
+    # fixed bin stays where the base put it.
     px = start_x.copy()
     py = start_y.copy()
-    step = 0
-    peak = float(d[free].max()) if free.any() else 0.0
-    while step < steps_limit and peak > d_max + delta:
-        around = neighbours(d, free)
-        safe = np.where(free, d, 1.0)
-        vx = np.where(free, -(around["east"] - around["west"]) / (2 * safe), 0.0)
-        vy = np.where(free, -(around["north"] - around["south"]) / (2 * safe), 0.0)
-        speed_x = interpolate(vx, grid, px[movable], py[movable])
-        speed_y = interpolate(vy, grid, px[movable], py[movable])
-        px[movable] += speed_x * TIME_STEP * grid.width
-        py[movable] += speed_y * TIME_STEP * grid.height
-        px = np.clip(px, grid.x0, grid.x1)
-        py = np.clip(py, grid.y0, grid.y1)
-        d = np.where(free, d + TIME_STEP / 2 * (around["east"] + around["west"] - 2 * d)
-                     + TIME_STEP / 2 * (around["north"] + around["south"] - 2 * d), d)
-        step += 1
+    steps = 0
+    rounds = 0
+    current = before
+    while rounds < ROUNDS and float(current[free].max()) > d_max + delta:
+        rounds += 1
+        over = np.clip(current[free] - d_max, 0, None)
+        under = np.clip(d_max - current[free], 0, None)
+        round_over = float(np.sum(weight * over))
+        round_slack = float(np.sum(weight * under))
+        d = current.copy()
+        low = free & (d < d_max)
+        d[low] = d_max - (d_max - d[low]) * round_over / round_slack
+        row_index, column_index = grid.index(px, py)
+        was_free = free[row_index, column_index]
+        step = 0
         peak = float(d[free].max())
+        while step < steps_limit and peak > d_max + delta:
+            around = neighbours(d, free)
+            safe = np.where(free, d, 1.0)
+            vx = np.where(free, -(around["east"] - around["west"]) / (2 * safe), 0.0)
+            vy = np.where(free, -(around["north"] - around["south"]) / (2 * safe), 0.0)
+            speed_x = interpolate(vx, grid, px[movable], py[movable])
+            speed_y = interpolate(vy, grid, px[movable], py[movable])
+            px[movable] += speed_x * TIME_STEP * grid.width
+            py[movable] += speed_y * TIME_STEP * grid.height
+            px = np.clip(px, grid.x0, grid.x1 - 1e-6)
+            py = np.clip(py, grid.y0, grid.y1 - 1e-6)
+            d = np.where(free, d + TIME_STEP / 2 * (around["east"] + around["west"] - 2 * d)
+                         + TIME_STEP / 2 * (around["north"] + around["south"] - 2 * d), d)
+            step += 1
+            peak = float(d[free].max())
+        steps += step
+        row_index, column_index = grid.index(px, py)
+        drifted = np.flatnonzero(movable & was_free & ~free[row_index, column_index])
+        if len(drifted):
+            placed = movable.copy()
+            placed[drifted] = False
+            room = (d_max * capacity - grid.area(px[placed], py[placed], width[placed], height[placed]))[free]
+            for cell in drifted:
+                distance = np.hypot(centre_x - px[cell], centre_y - py[cell])
+                distance[room < width[cell] * height[cell]] = np.inf
+                nearest = int(np.argmin(distance))
+                if not np.isfinite(distance[nearest]):
+                    nearest = int(np.argmin(np.hypot(centre_x - px[cell], centre_y - py[cell])))
+                room[nearest] -= width[cell] * height[cell]
+                px[cell] = centre_x[nearest] + (px[cell] - grid.x0) % grid.width - grid.width / 2
+                py[cell] = centre_y[nearest] + (py[cell] - grid.y0) % grid.height - grid.height / 2
+        current = density(px, py)
     after = density(px, py)
 
     # LOCATIONS
@@ -331,6 +414,7 @@ def main():
         f"new cells without a placed neighbour  {int(isolated.sum())}",
         f"new cells moved out of fixed bins     {len(stranded)}",
         f"centroid layers, sweeps  {layers}, {sweeps}",
+        f"bins of new cells spread on a disc  {spread_bins}",
         "",
         f"grid                     {grid.columns} x {grid.rows} bins of {grid.width:.3f} x {grid.height:.3f} um",
         f"free bins                {int(free.sum())} of {free.size}",
@@ -339,7 +423,7 @@ def main():
         f"d_max, delta             {d_max:.3f}, {delta:.3f}",
         f"overflow, slack          {area_over:.1f}, {area_slack:.1f} um2",
         f"time step, step limit    {TIME_STEP}, {steps_limit}",
-        f"steps taken              {step}",
+        f"rounds, steps taken      {rounds}, {steps}",
         f"peak diffused density    {peak:.3f}",
         "",
         "density              before    after",

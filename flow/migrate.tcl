@@ -78,10 +78,13 @@ foreach row [$block getRows] {
 }
 close $out
 
-# CHANNELS
+# CHANNELS AND STRIPS
+# The strips above and below the macro rows hold the pass-through stages, boxed in by the macros.
+# New logic drawn into the south strip left 19 cells there that detailed placement could not fit
+# (DPL-0036, first integrity placement), so the migration keeps both strips out, as the channels.
 set out [open $work/channels.tsv w]
 puts $out "x0\ty0\tx1\ty1"
-foreach channel $::floorplan(channels) {
+foreach channel [concat $::floorplan(channels) [list $::floorplan(north_strip) $::floorplan(south_strip)]] {
   puts $out [join $channel \t]
 }
 close $out
