@@ -204,7 +204,7 @@ IR6  medium   A one-word frame read before a NAC cuts it   a frame is compared w
               is compared although the plan says cut       is read; a cut frame that fails is the
               frames are not                               failing frame
 IR7  medium   A TC1 frame ready after a failing TC0 check  one rule: frames whose SOF is on ``pa_tx``   integrity bench preemption case
-              may or may not preempt under two rules       up to E + 3 may be sent and are closed
+              may or may not preempt under two rules       up to E + 4 may be sent and are closed
 IR8  medium   A ``sof`` beat held by ``nl_rx_ready`` low   a frame whose ``sof`` beat was offered       integrity bench delivery cases
               across the halt would be withdrawn           before E + 1 is delivered to its end
 IR9  medium   The peer is never told of the halt and       none in this revision: the halt sends IDLE;  integration notes

@@ -500,10 +500,10 @@ on ``pa_tx`` for a replay buffer, or the cycle in which its ``eof`` beat is
 first offered on ``nl_rx`` for a receive buffer. Call it cycle E.
 
 * ``pa_tx``: the failing frame ends with the inverse of its CRC. A frame
-  whose SOF is on ``pa_tx`` no later than cycle E + 3 may still be sent,
+  whose SOF is on ``pa_tx`` no later than cycle E + 4 may still be sent,
   and is then closed. Every data frame open after E is closed, either sent
   to its end with its own CRC or cut (EOF and the inverse of its CRC);
-  which of the two is free. No SOF, AFC or NAC is sent after cycle E + 3,
+  which of the two is free. No SOF, AFC or NAC is sent after cycle E + 4,
   and once every frame is closed, ``pa_tx_valid`` stays high and every
   lane carries IDLE. A TC1 frame that has preempted a failing TC0 frame is
   one of these frames, since it started before the TC0 frame's end.
@@ -581,7 +581,7 @@ Checks that meet other events
   read is not compared, and the replay reads it again from its first word
   and checks it in full. A cut frame that fails is the failing frame, and
   its end is the CRC symbol of its cut.
-* A replay whose first SOF would come after cycle E + 3 is not sent.
+* A replay whose first SOF would come after cycle E + 4 is not sent.
 * A check folds only the words read for its frame, once each, so a word
   held on the read port (``nl_rx_ready`` low, or a TC0 read paused by a
   preemption) is not counted twice.
