@@ -229,8 +229,10 @@ IR15 low      A checker gate between two read registers    the migration keeps n
               starts inside a macro channel                channels                                     database
 IR16 low      A word held on a read port is folded twice   each check folds only words read for its     bench ``test=preempt`` and
                                                            frame, once each                             back-pressure runs, no check firing
-IR17 low      Clearing all stored CRCs on ``dl_rst_n`` has the clause is dropped                        none needed
-              no visible effect
+IR17 low      Clearing all stored CRCs on ``dl_rst_n`` has none: the clause is dropped from the         four-state reset check on the
+              no visible effect                            interface note, but the reset stays in the   integrity revision
+                                                           RTL, so that no stored CRC is unknown after
+                                                           reset (about 736 gates)
 IR18 low      Values during the halt are not given         stated: ``nl_tx_full``, ``STATUS`` bit 0,    integrity bench halt checks
               (``nl_tx_full``, ``STATUS``, counters,       the counters and ``REPLAYED``
               ``REPLAYED``)

@@ -499,14 +499,16 @@ counted from the failing frame's end: the cycle in which its CRC symbol is
 on ``pa_tx`` for a replay buffer, or the cycle in which its ``eof`` beat is
 first offered on ``nl_rx`` for a receive buffer. Call it cycle E.
 
-* ``pa_tx``: the failing frame ends with the inverse of its CRC. A frame
-  whose SOF is on ``pa_tx`` no later than cycle E + 4 may still be sent,
-  and is then closed. Every data frame open after E is closed, either sent
-  to its end with its own CRC or cut (EOF and the inverse of its CRC);
-  which of the two is free. No SOF, AFC or NAC is sent after cycle E + 4,
-  and once every frame is closed, ``pa_tx_valid`` stays high and every
-  lane carries IDLE. A TC1 frame that has preempted a failing TC0 frame is
-  one of these frames, since it started before the TC0 frame's end.
+* ``pa_tx``: the failing frame ends with the inverse of its CRC. A frame,
+  AFC or NAC whose SOF is on ``pa_tx`` no later than cycle E + 4 (E + 6
+  when a receive buffer failed, since frames chosen before the halt are
+  still on their way to ``pa_tx``) may still be sent, and none starts
+  later. Every data frame open after E is closed, either sent to its end
+  with its own CRC or cut (EOF and the inverse of its CRC); which of the
+  two is free. Once every frame is closed, ``pa_tx_valid`` stays high and
+  every lane carries IDLE. A TC1 frame that has preempted a failing TC0
+  frame is one of these frames, since it started before the TC0 frame's
+  end.
 * ``pa_rx``: whether a frame or control frame whose last symbol is on
   ``pa_rx`` in the 16 cycles up to cycle E is still applied is free. From
   cycle E + 1 on, ``pa_rx`` is ignored: no frame is accepted, and no AFC,

@@ -381,8 +381,15 @@ Before any cell is moved, the script makes the netlist edits of the global place
   nets. Nets with more than 32 loads (clocks, resets, scan enable) are used only for a cell that
   has no other net. Cells reached only through other new cells are placed in layers outward and
   then averaged again until no cell moves more than 0.01 um, for at most 50 sweeps.
-* A new cell that starts in a fixed bin moves to the nearest free bin centre. A cell with no
-  placed neighbour at all starts at the core centre.
+* The new cells of a bin that alone fill it beyond d_max start on a disc around their mean that
+  holds them at d_max, each keeping its direction from the mean and its rank in distance. Cells
+  with one centroid would otherwise take one trajectory through the velocity field and never
+  part, and the grid does not resolve a pile inside one bin (the first integrity placement had
+  488 new cells in one bin, at ten times the target).
+* A new cell that starts in a fixed bin (over a macro, in a channel or in a strip, where the
+  read data registers and the pass-through stages sit) moves to the nearest free bin that still
+  has room below d_max, at the offset it had in its own bin. A cell with no placed neighbour at
+  all starts at the core centre.
 * The preplaced registers (FIRM), the tap cells and the 16 macros are fixed.
 
 The scan chains are stitched by ``post_global_place.tcl`` on the migrated locations, as after
@@ -392,8 +399,10 @@ Density model
 ^^^^^^^^^^^^^
 
 The bin density is the movable cell area in the bin divided by its free capacity. The free
-capacity is the row area of the bin minus the tap cells, the preplaced registers and the channel
-soft blockages. The integrity keep-out in the middle band counts as free capacity, because it was
+capacity is the row area of the bin minus the tap cells, the preplaced registers, the channel
+soft blockages and the two strips of the pass-through stages, which the macros box in. New
+logic drawn into the south strip left 19 cells there that detailed placement could not fit
+(DPL-0036) in the first integrity placement. The integrity keep-out in the middle band counts as free capacity, because it was
 held for this revision. A bin whose free capacity is below a quarter of its area is a fixed bin.
 Its density is not updated, and the zero-gradient rule of Section 4.3 applies at its edges and at
 the core edge (a missing neighbour takes the value of the opposite one).
@@ -439,7 +448,8 @@ step to the next. A cell then moves :math:`|v|\,\Delta t` bins per step. With
 *Target density.* PLACE_DENSITY (0.60) is the average target of the base global placement over
 its own bins. After repair and legalization, the base placement on the migration grid has a mean
 of 0.385, a 95th percentile of 0.64 and a peak of 0.753, and it was routed and signed off that
-way. So d_max is the peak of the matched cells at their base locations, and no region the base
+way. So d_max is the peak of the matched cells at their base locations, read over bins that are at
+least 90% free (a bin cut by a macro or a strip holds a few cells in little room), and no region the base
 accepted is spread. If the utilization of the new netlist grows by more than the base peak
 allows, d_max becomes PLACE_DENSITY times the ratio of the new utilization to the base one. The
 integrity netlist adds about 8 % logic, which gives 0.65, below the base peak. The stage stops
@@ -456,9 +466,14 @@ overflow of :math:`M = A_o / B^2` bins falls as :math:`M / (2\pi t)` and reaches
 :math:`T = \lceil M / (2\pi\delta\,\Delta t) \rceil`. For the 8 % of new logic placed in a
 single spot (about 660 um²) this is about 3000 steps, which take well under a minute.
 
-The diffusion stops after T steps or when the peak of the diffused density is at most
-:math:`d_{max} + \delta` (Algorithm 1). The stopping rule reads the diffused density field, not
-the cells. The report gives the cell densities before and after, so the difference can be seen.
+One run of Algorithm 1 stops after T steps or when the peak of the diffused density is at most
+:math:`d_{max} + \delta`. That rule reads the diffused field, which flattens sooner than the
+cells follow it where a pile is narrower than a bin. So the algorithm runs in rounds, each from
+the cells' own density (its line 1), until the cells' peak density is within
+:math:`d_{max} + \delta` or 20 rounds have run. A cell that drifts into a fixed bin, where its
+velocity is zero, goes back to the nearest free bin with room before the next round. On the
+integrity netlist the twenty rounds took the cells' peak density from 4.44 to 0.78, with 11 of
+1,962 free bins left over :math:`d_{max} + \delta` for the legalizer.
 
 Reports
 ^^^^^^^

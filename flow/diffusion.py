@@ -249,16 +249,20 @@ def main():
     # The base placement was built to PLACE_DENSITY and passed detailed placement and routing at
     # its own peak bin density, so no region the base accepted is spread. The target grows with
     # the utilization when that is the larger.
+    # The base figures come from every movable cell of the base placement, since a module whose
+    # gates were renumbered has few cells matched by name.
     utilization = movable_area / total_capacity
-    base_area = float(np.sum((width * height)[matched]))
-    if base_area == 0:
+    base_cells = read_table(f"{options.work}/base_cells.tsv")
+    base_cell_x, base_cell_y, base_width, base_height = (floats(base_cells[key]) for key in ("x", "y", "width", "height"))
+    base_area = float(np.sum(base_width * base_height))
+    if base_area == 0 or not matched.any():
         sys.exit("No cell of this netlist is found in the base placement.")
     base_utilization = base_area / total_capacity
     # Bins cut by a macro, a channel or a strip hold a few base cells in little capacity, so the
     # base peak is read over whole bins only.
     whole = free & (capacity >= WHOLE_BIN_CAPACITY * bin_size)
-    base_peak = float(density(np.where(matched, base_x, start_x), np.where(matched, base_y, start_y),
-                              matched)[whole].max())
+    base_density = grid.area(base_cell_x, base_cell_y, base_width, base_height) / np.where(free, capacity, 1)
+    base_peak = float(base_density[whole].max())
     d_max = max(base_peak, options.place_density * utilization / base_utilization)
     delta = mean_cell / bin_size
     if d_max + delta >= 1:
@@ -418,7 +422,7 @@ def main():
         "",
         f"grid                     {grid.columns} x {grid.rows} bins of {grid.width:.3f} x {grid.height:.3f} um",
         f"free bins                {int(free.sum())} of {free.size}",
-        f"utilization              {utilization:.3f} (matched cells alone {base_utilization:.3f})",
+        f"utilization              {utilization:.3f} (base placement {base_utilization:.3f})",
         f"base peak density        {base_peak:.3f} (PLACE_DENSITY {options.place_density})",
         f"d_max, delta             {d_max:.3f}, {delta:.3f}",
         f"overflow, slack          {area_over:.1f}, {area_slack:.1f} um2",

@@ -33,7 +33,51 @@ foreach inst [$base_block getInsts] {
   if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
     continue
   }
-  dict set base_names [$inst getName] 1
+  dict set base_names [$inst getName] [$master getName]
+}
+
+# Every movable base cell, for the base placement's own density
+set out [open $work/base_cells.tsv w]
+puts $out "x\ty\twidth\theight"
+foreach inst [$base_block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [$inst getPlacementStatus] in {FIRM LOCKED}} {
+    continue
+  }
+  set box [$inst getBBox]
+  puts $out [join [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
+    [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]] \t]
+}
+close $out
+
+# RENUMBERED MODULES
+# Yosys names the gates of each module _N_ in order, so a module whose logic changed has new
+# gates under old names: in the first integrity placement the AFC loop of dl_ack_credit sat on
+# the places of unrelated base gates and missed setup by 876 ps. A module keeps its gates' base
+# places only if every unnamed gate found in the base has the same function there (drive and
+# threshold voltage aside). In any other module the unnamed gates start as new cells, and its
+# registers, which keep their RTL names, keep their base places.
+proc cell_function {master_name} {
+  regsub {x[0-9p]+[a-z]*_ASAP7_75t_[A-Z]+$} $master_name "" function
+  return $function
+}
+
+set gate_count [dict create]
+set gate_differ [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(?:(.*)/)?_[0-9]+_$} $name -> module] || ![dict exists $base_names $name]} {
+    continue
+  }
+  dict incr gate_count $module
+  if {[cell_function [[$inst getMaster] getName]] ne [cell_function [dict get $base_names $name]]} {
+    dict incr gate_differ $module
+  }
+}
+set renumbered [dict keys $gate_differ]
+foreach module $renumbered {
+  utl::info FLW 957 "Gates of [expr {$module eq "" ? "the top" : $module}] start as new cells: [dict get $gate_differ $module] of\
+    [dict get $gate_count $module] differ in function from the base gates of their names."
 }
 
 # CELLS
@@ -56,7 +100,8 @@ foreach inst [$block getInsts] {
   set status [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER} ? "fixed" : "movable"}]
   set base_x -
   set base_y -
-  if {[dict exists $base_names $name]} {
+  set renumbered_gate [expr {[regexp {^(?:(.*)/)?_[0-9]+_$} $name -> gate_module] && $gate_module in $renumbered}]
+  if {[dict exists $base_names $name] && !$renumbered_gate} {
     set base_box [[$base_block findInst $name] getBBox]
     set base_x [expr {([$base_box xMin] + [$base_box xMax]) / 2.0 / $dbu}]
     set base_y [expr {([$base_box yMin] + [$base_box yMax]) / 2.0 / $dbu}]

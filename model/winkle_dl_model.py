@@ -15,6 +15,7 @@ REPLAY_FRAMES = 8
 MAX_PAYLOAD = 144
 INIT_HOLD = 512           # cycles of INIT with bit 0 clear after going down
 DATA_ENDS = 2             # data frames that may end in one cycle
+WORD_SYMBOLS = 8          # payload symbols in a buffer word
 
 # REGISTER DEFAULTS
 REPLAY_TIMEOUT = 1024
@@ -537,9 +538,10 @@ def corrupt(symbol, rng):
     return symbol ^ 1 << rng.randrange(16 if not is_control(symbol) else 11)
 
 
-def selftest(seed=1, cycles=60000, error_rate=2e-4, delay=20):
+def selftest(seed=1, cycles=60000, error_rate=2e-4, delay=20, end_class=None):
     rng = random.Random(seed)
-    ends = [LinkEnd("a"), LinkEnd("b")]
+    end_class = end_class or LinkEnd
+    ends = [end_class("a"), end_class("b")]
     wires = [deque([[control(IDLE)] * LANES] * delay) for _ in ends]
     offered = [[[], []], [[], []]]
 
@@ -578,6 +580,302 @@ def selftest(seed=1, cycles=60000, error_rate=2e-4, delay=20):
     return failures == 0
 
 
+# BUFFER INTEGRITY
+# The integrity revision, with --integrity.
+
+INTEGRITY_HALTED, INTEGRITY_TX, INTEGRITY_RX, INTEGRITY_REPLAYED = 0, 1, 3, 5
+
+
+# Payload of a frame as held in a buffer, with the CRC recorded when it was
+# written. The unused symbols of the last word are covered as written. The
+# model writes them as zero, and their value changes no verdict, because the
+# write and the read see the same word.
+class StoredFrame(list):
+    def __init__(self, payload):
+        super().__init__(payload)
+        self.fill = [0] * (-len(payload) % WORD_SYMBOLS)
+        self.crc = crc16(self.words())
+
+    def words(self):
+        return list(self) + self.fill
+
+    def intact(self):
+        return crc16(self.words()) == self.crc
+
+    # A damaged word is read back damaged until it is written again.
+    def corrupt(self, symbol=0, bit=0):
+        if symbol < len(self):
+            self[symbol] ^= 1 << bit
+        else:
+            self.fill[symbol - len(self)] ^= 1 << bit
+
+
+# A frame read from a replay buffer, compared once its last word is read
+class CheckedFrame(OpenFrame):
+    def __init__(self, frame, replay, on_check):
+        super().__init__(frame.tc, frame.seq, frame.payload)
+        self.replay = replay
+        self.on_check = on_check
+        self.bad = False
+        # position of the first symbol of the last word, read just before it is sent
+        self.last_word = 1 + (len(frame.payload) - 1) // WORD_SYMBOLS * WORD_SYMBOLS
+
+    def next_symbol(self):
+        if self.position == self.last_word:
+            self.bad = not self.payload.intact()
+            if self.bad:
+                self.on_check(self)
+        if self.bad and self.position == len(self.payload) + 2:
+            self.position += 1
+            return self.crc ^ 0xFFFF
+        return super().next_symbol()
+
+
+class IntegrityLinkEnd(LinkEnd):
+    def __init__(self, name):
+        self.irq_integrity = False      # IRQ_STATUS.INTEGRITY, kept over dl_rst_n
+        self.bad_delivered = [[], []]   # indices into delivered of frames with nl_rx_bad
+        self.cycle = 0
+        super().__init__(name)
+
+    # dl_rst_n ends the halt and clears the record.
+    def reset(self):
+        super().reset()
+        self.halted = False
+        self.halt_cycle = None
+        self.integrity = 0              # INTEGRITY register
+
+    # Only the checks that fail in the first failing cycle are recorded.
+    def check_failed(self, bit, replay=False):
+        if self.halted and self.halt_cycle != self.cycle:
+            return
+        if not self.halted:
+            self.irq_integrity = True
+        self.halted = True
+        self.halt_cycle = self.cycle
+        self.integrity |= 1 << INTEGRITY_HALTED | 1 << bit | int(replay) << INTEGRITY_REPLAYED
+
+    # NETWORK LAYER
+
+    # A halted link takes no more frames, and those taken and not sent are lost.
+    def send(self, tc, payload):
+        if self.halted:
+            return
+        assert 1 <= len(payload) <= MAX_PAYLOAD
+        self.tx[tc].waiting.append(StoredFrame(payload))
+        self.tx[tc].fill()
+
+    # A frame being delivered is finished and checked, and no other starts.
+    def take(self, tc):
+        if self.halted:
+            return
+        bad = not self.rx[tc].buffer[0].intact()
+        super().take(tc)
+        if bad:
+            self.bad_delivered[tc].append(len(self.delivered[tc]) - 1)
+            self.check_failed(INTEGRITY_RX + tc)
+
+    # TRANSMIT
+
+    def open_frame(self, tc):
+        if self.halted:
+            return
+        tx = self.tx[tc]
+        replay = tx.next < tx.sent
+        super().open_frame(tc)
+        self.open[tc] = CheckedFrame(self.open[tc], replay,
+                                     lambda frame: self.check_failed(INTEGRITY_TX + frame.tc, frame.replay))
+
+    # A halted link chooses nothing and starts no replay. Open frames run to
+    # their ends and IDLE fills the lanes after them, also where the link was down.
+    def choose(self, lane):
+        if not self.halted:
+            super().choose(lane)
+
+    def tx_cycle(self):
+        self.cycle += 1
+        if not self.halted:
+            return super().tx_cycle()
+        self.ends = {}
+        return [self.next_symbol(lane) for lane in range(LANES)]
+
+    # RECEIVE
+
+    def end_data_frame(self, frame, crc):
+        buffer = self.rx[frame[0]].buffer
+        held = len(buffer)
+        super().end_data_frame(frame, crc)
+        if len(buffer) > held:
+            buffer[-1] = StoredFrame(buffer[-1])
+
+    def rx_cycle(self, symbols):
+        if not self.halted:
+            super().rx_cycle(symbols)
+
+    # FAULTS
+    # Damage to a stored word of a frame held in a buffer, by its place in the queue.
+
+    def corrupt_replay(self, tc, index, symbol=0, bit=0):
+        self.tx[tc].slots[index].corrupt(symbol, bit)
+
+    def corrupt_receive(self, tc, index, symbol=0, bit=0):
+        self.rx[tc].buffer[index].corrupt(symbol, bit)
+
+
+# Two link ends joined by wires of a fixed delay, for the integrity cases.
+class Bench:
+    def __init__(self, seed, delay=20):
+        self.rng = random.Random(seed)
+        self.ends = [IntegrityLinkEnd("a"), IntegrityLinkEnd("b")]
+        self.wires = [deque([[control(IDLE)] * LANES] * delay) for _ in self.ends]
+        self.offered = [[[], []], [[], []]]
+        self.sent_lanes = [[], []]
+        self.taking = [True, True]
+        self.returning = True           # b to a carries symbols
+
+    def payload(self):
+        return [self.rng.randrange(1 << 16) for _ in range(self.rng.randint(1, MAX_PAYLOAD))]
+
+    def offer(self, index, tc):
+        payload = self.payload()
+        self.ends[index].send(tc, payload)
+        self.offered[index][tc].append(payload)
+
+    def run(self, cycles, rate=0.0, classes=(0, 1)):
+        for _ in range(cycles):
+            for index, end in enumerate(self.ends):
+                if self.rng.random() < rate:
+                    self.offer(index, self.rng.choice(classes))
+                for tc in (0, 1):
+                    if self.taking[index] and end.rx[tc].buffer and self.rng.random() < 0.5:
+                        end.take(tc)
+                lanes = end.tx_cycle()
+                self.sent_lanes[index].append(lanes)
+                if index == 1 and not self.returning:
+                    lanes = [control(IDLE)] * LANES
+                self.wires[index].append(lanes)
+            for index, end in enumerate(self.ends):
+                end.rx_cycle(self.wires[1 - index].popleft())
+
+    def link_up(self):
+        self.run(2000)
+        return all(end.link_up for end in self.ends)
+
+    # Every frame delivered is one offered, in order, and none was damaged.
+    def delivered_intact(self, index, tc):
+        offered = self.offered[1 - index][tc]
+        delivered = self.ends[index].delivered[tc]
+        return delivered == offered[:len(delivered)]
+
+
+def integrity_case(kind, seed):
+    name = kind
+    bench = Bench(seed)
+    a, b = bench.ends
+    failures = []
+    if not bench.link_up():
+        return [f"{name}: the link did not come up"]
+
+    if kind == "first":
+        # A frame damaged in the replay buffer before its first transmission
+        bench.run(3000, rate=0.05)
+        bench.run(600)
+        bench.offer(0, 0)
+        a.corrupt_replay(0, len(a.tx[0].slots) - 1, symbol=3, bit=5)
+        for tc in (0, 1, 0):
+            bench.offer(0, tc)
+        expected = 1 << INTEGRITY_HALTED | 1 << INTEGRITY_TX
+    elif kind == "replay":
+        # A frame damaged after its first transmission, replayed when the replay
+        # timer expires because no AFC comes back
+        bench.run(3000, rate=0.05)
+        bench.run(600)
+        bench.returning = False
+        bench.offer(0, 1)
+        bench.offer(0, 1)
+        bench.run(200)
+        if not a.tx[1].sent:
+            return [f"{name}: no TC1 frame was sent"]
+        a.corrupt_replay(1, 0, symbol=0, bit=15)
+        expected = 1 << INTEGRITY_HALTED | 1 << INTEGRITY_TX + 1 | 1 << INTEGRITY_REPLAYED
+    else:
+        # A frame damaged in the receive buffer while it waits for delivery
+        bench.run(3000, rate=0.05)
+        bench.taking[1] = False
+        bench.run(600)
+        for _ in range(3):
+            bench.offer(0, 0)
+        bench.run(400)
+        if len(b.rx[0].buffer) < 2:
+            return [f"{name}: frames did not wait in the receive buffer"]
+        b.corrupt_receive(0, 1, symbol=len(b.rx[0].buffer[1]) - 1, bit=0)
+        bench.taking[1] = True
+        expected = 1 << INTEGRITY_HALTED | 1 << INTEGRITY_RX
+
+    halting = a if kind != "delivery" else b
+    other = b if halting is a else a
+    before = dict(other.counters)
+    halt_at = None
+    for step in range(4000):
+        bench.run(1)
+        if halting.halted and halt_at is None:
+            halt_at = step
+            halted_counters = dict(halting.counters)
+    if halt_at is None:
+        return [f"{name}: the link did not halt"]
+    if halting.counters != halted_counters:
+        failures.append(f"{name}: counters of the halted end moved, {halted_counters} to {halting.counters}")
+    if halting.integrity != expected:
+        failures.append(f"{name}: INTEGRITY {halting.integrity:02x}, {expected:02x} expected")
+    if not halting.irq_integrity:
+        failures.append(f"{name}: IRQ_STATUS.INTEGRITY is not set")
+    if other.halted:
+        failures.append(f"{name}: the other end halted as well")
+
+    # the other end takes a frame marked bad for a cut frame, with no NAC or error
+    for counter in ("nac_sent", "crc_errors", "framing_errors", "sequence_errors"):
+        if other.counters[counter] != before[counter]:
+            failures.append(f"{name}: {counter} of the other end moved after the damage")
+    if kind == "delivery":
+        last = len(b.delivered[0]) - 1
+        if b.bad_delivered[0] != [last]:
+            failures.append(f"{name}: the damaged frame was not the last one delivered, marked bad")
+        if b.delivered[0][:last] != bench.offered[0][0][:last] or not bench.delivered_intact(1, 1):
+            failures.append(f"{name}: b delivered a misordered frame before the damaged one")
+    else:
+        for tc in (0, 1):
+            if not bench.delivered_intact(1, tc):
+                failures.append(f"{name}: b delivered a damaged or misordered TC{tc} frame")
+        if any(b.bad_delivered):
+            failures.append(f"{name}: a frame was delivered marked bad")
+
+    # a halted link keeps pa_tx valid with IDLE in every lane once its frames have ended
+    tail = bench.sent_lanes[0 if halting is a else 1][-1000:]
+    if any(symbol != control(IDLE) for lanes in tail for symbol in lanes):
+        failures.append(f"{name}: the halted end still sends frames")
+
+    # dl_rst_n ends the halt and clears the record, IRQ_STATUS.INTEGRITY stays
+    halting.reset()
+    if halting.halted or halting.integrity or not halting.irq_integrity:
+        failures.append(f"{name}: dl_rst_n left the halt or cleared IRQ_STATUS.INTEGRITY")
+    return failures
+
+
+def integrity_selftest(seed=1):
+    failures = []
+    print("integrity revision, no damage:")
+    if not selftest(seed, end_class=IntegrityLinkEnd):
+        failures.append("the base self-test fails in the integrity revision")
+    for kind in ("first", "replay", "delivery"):
+        case = integrity_case(kind, seed)
+        print(f"integrity case {kind}: {'PASS' if not case else 'FAIL'}")
+        failures += case
+    for failure in failures:
+        print("FAIL", failure)
+    print("PASS" if not failures else "FAIL")
+    return not failures
+
+
 # CRC VECTORS
 
 def write_crc_vectors(path, seed=7):
@@ -606,6 +904,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--crc-vectors", action="store_true")
+    parser.add_argument("--integrity", action="store_true", help="the integrity revision")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--output", default=str(Path(__file__).resolve().parents[1]
                                              / "tests" / "cases" / "crc_vectors.txt"))
@@ -613,7 +912,8 @@ def main():
     if args.crc_vectors:
         write_crc_vectors(args.output)
     if args.selftest:
-        return 0 if selftest(args.seed) else 1
+        passed = integrity_selftest(args.seed) if args.integrity else selftest(args.seed)
+        return 0 if passed else 1
     if not (args.crc_vectors or args.selftest):
         parser.print_help()
     return 0
