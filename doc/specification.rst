@@ -284,8 +284,9 @@ macro placement.
 Where the CRC is kept
 ~~~~~~~~~~~~~~~~~~~~~
 
-* ``dl_tx_replay`` computes the CRC of the words that the intake writes and
-  stores it with the frame's descriptor at commit, 16 flops a slot.
+* ``dl_integrity_write`` computes the CRC of the words that the intake
+  writes, and ``dl_tx_replay`` stores it with the frame's descriptor at
+  commit, 16 flops a slot.
 * ``dl_rx_buffer`` computes the CRC of the words that the write queue writes
   (up to two a cycle) and stores it in the frame table when the frame is
   accepted, 16 flops a slot.
@@ -300,11 +301,12 @@ Where the CRC is kept
   ``dl_stats`` to the ``INTEGRITY`` register.
 
 With ``REPLAY_FRAMES`` = 8 there are 9 replay slots and 14 receive slots
-for each class, so 46 stored CRCs of 16 bits (736 flops) and eight CRC
-engines: two 128-bit write engines for the replay buffers, two write
-engines of two words a cycle for the receive buffers (each also restarts
-at the second word, since two frames of a class can end in one cycle), and
-one 128-bit read checker for each of the four buffers. Before any logic is
+for each class, so 46 stored CRCs of 16 bits (736 flops) and seven CRC
+engines: one 128-bit write engine shared by the two replay buffers (the
+intake writes one frame at a time), two write engines of two words a cycle
+for the receive buffers (each also restarts at the second word, since two
+frames of a class can end in one cycle), and one 128-bit read checker for
+each of the four buffers. Before any logic is
 shared, a 128-bit fold is about 760 XOR2 and a two-word fold about 1,650,
 so the check may need up to about 9,000 cells, above the 8% of the
 requirements.

@@ -205,6 +205,8 @@ def main():
     if args.write_macros:
         with open(args.write_macros, "w") as handle:
             handle.write("\n".join(places) + "\n")
+        print("check_floorplan: wrote %d macros to %s" % (len(places), args.write_macros))
+        sys.exit(0 if len(places) == 16 else 1)
     if args.base_macros:
         base = sorted(line.rstrip("\n") for line in open(args.base_macros) if line.strip())
         moved = sorted(set(base) ^ set(places))

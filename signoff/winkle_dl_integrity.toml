@@ -63,3 +63,13 @@ scheme = "reset"
 from = ["dl_rst_n", "cfg_rst_n", "fab_rst_n"]
 modes = ["func"]
 reason = "each reset port reaches only the two-flop synchronizer of its own clock, whose output is the domain's synchronous reset"
+
+# HAND-OFF VIEWS
+# make writes these from the final database before the run. Both revisions hand off one pin order.
+[[rebuilt]]
+committed = "views/winkle_dl_integrity.lef"
+built = "build/views/winkle_dl_integrity/winkle_dl_integrity.lef"
+
+[[rebuilt]]
+committed = "views/winkle_dl_pins.csv"
+built = "build/views/winkle_dl_integrity/winkle_dl_integrity_pins.csv"
