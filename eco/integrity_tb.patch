@@ -1,9 +1,8 @@
 diff -ruN a/tb/models/fakeregfile_128x64.sv b/tb/models/fakeregfile_128x64.sv
 --- a/tb/models/fakeregfile_128x64.sv
 +++ b/tb/models/fakeregfile_128x64.sv
-@@ -1,5 +1,17 @@
+@@ -1,4 +1,15 @@
  // Simulation model of the 128x64 register file with one read and one write port.
--module fakeregfile_128x64 (
 +
 +// FAULT INJECTION
 +// The testbench arms a marker here. The first read of a stored word that holds the marker in all
@@ -14,13 +13,11 @@ diff -ruN a/tb/models/fakeregfile_128x64.sv b/tb/models/fakeregfile_128x64.sv
 +  int          hits = 0;
 +endpackage
 +
-+module fakeregfile_128x64
-+  import fakeregfile_fault::*;
-+(
++// The package is named in full, since the sign-off tool's stub of this module takes its header.
+ module fakeregfile_128x64 (
    input  logic        wclk,
    input  logic        wen_in,
-   input  logic [6:0]  waddr_in,
-@@ -12,6 +24,9 @@
+@@ -12,6 +23,9 @@
  );
  
    logic [63:0] memory [128];
@@ -30,7 +27,7 @@ diff -ruN a/tb/models/fakeregfile_128x64.sv b/tb/models/fakeregfile_128x64.sv
  
    // WRITE PORT
    always_ff @(posedge wclk) begin
-@@ -22,9 +37,20 @@
+@@ -22,9 +36,20 @@
  
    // READ PORT
    // A read of the word being written in the same cycle returns the old word.
@@ -38,9 +35,9 @@ diff -ruN a/tb/models/fakeregfile_128x64.sv b/tb/models/fakeregfile_128x64.sv
 +  always @(posedge rclk) begin
      if (ren_in) begin
 -      rdata_out <= memory[raddr_in];
-+      if (armed && memory[raddr_in] == {4{marker}}) begin
-+        armed = 1'b0;
-+        hits = hits + 1;
++      if (fakeregfile_fault::armed && memory[raddr_in] == {4{fakeregfile_fault::marker}}) begin
++        fakeregfile_fault::armed = 1'b0;
++        fakeregfile_fault::hits = fakeregfile_fault::hits + 1;
 +        damaged = 1'b1;
 +        damaged_address = raddr_in;
 +        damaged_word = memory[raddr_in];
