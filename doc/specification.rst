@@ -311,23 +311,46 @@ shared, a 128-bit fold is about 760 XOR2 and a two-word fold about 1,650,
 so the check may need up to about 9,000 cells, above the 8% of the
 requirements.
 
+The CRC step is linear, so each engine folds every data word on its own
+(a parity tree per CRC bit) and lets the late controls choose only 16-bit
+terms after the folds. In the replay write engine the write address, which
+comes late from the intake, only selects between the stepped initial value
+and the stepped running CRC. In the receive write engines each bank's word
+is folded once, and a second word of the same frame adds the older word's
+fold stepped once more, so no fold sits behind another. A first integrity
+placement with one fold behind a multiplexer of the full words, and two
+folds in series in the receive engines, left these paths 1.1 ns and 0.65 ns
+long against the 0.89 ns period (run r10).
+
 Each checker compares in the cycle in which the last word is in the read
 data register and registers its verdict, and each verdict travels with its
 slot to the framer's CRC stage, so that a second frame read behind the
 first, or a TC1 preemption between a TC0 frame's last word and its CRC
 symbol, never takes the wrong verdict. The halt is registered once at the
 checker and once in ``dl_ack_credit``, so it reaches the frame choice as a
-local flop and adds no gate to the AFC and NAC loop beyond one enable.
+local flop and adds no gate to the AFC and NAC loop beyond one enable. The
+framer takes the link as up while halted, and ``dl_ack_credit`` gives it
+that as a register of its own (``framer_link_up``, set with ``link_up`` or
+by the first failing check), because a gate after the two flops put the
+halt 476 ps into the AFC loop (run r10).
 
 Size
 ~~~~
 
 The requirements give the check as about 8% more logic, about 52,000
 cells, an estimate made from a base of 48,000. The synthesized base has
-60,655 cells (run r08), so about 8% more
-is about 65,500 cells. The run table records the measured count of the
-synthesized integrity netlist against this figure. The logic was neither
-padded nor cut to meet an estimate.
+60,655 cells (run r08), so about 8% more would be about 65,500 cells.
+
+The measured count is higher. With the base's synthesis settings, the
+flow's synthesis report gives 71,651 cells for the integrity netlist
+against 60,671 for the base (both with the 16 macros, run r09), 10,980
+cells or 18.1% more, and 13,943 um² of cell area against 12,496 (11.6%
+more). The planned size of the integrity revision is therefore about
+72,000 cells at synthesis. The stored CRCs and their read multiplexers
+(``dl_integrity_table``, 4,940 cells with the 736 flops) and the seven
+CRC engines (``dl_integrity_crc``, 3,249 cells) make up three quarters
+of the growth; run r09 gives the count of each unit. The logic was
+neither padded nor cut to meet an estimate.
 
 Scan
 ~~~~
