@@ -47,11 +47,21 @@ integrity-src:
 	mv $(INT_ROOT).new $(INT_ROOT)
 
 # The stage alone, for CI, which writes the copy once and reads it while this runs.
-integrity-synth: integrity-src
+integrity-synth: integrity-src synth
 	$(MAKE) integrity-synth-stage
 
+# SPLICE
+# Yosys numbers each module's gates in an order that the rest of the design moves, so even a
+# module whose RTL is unchanged comes out with other gates under its base names (first integrity
+# placement: 47,196 of 66,737 cells new, twice the base's wire length). Every module whose RTL
+# and submodules are unchanged therefore takes the base's synthesized gates, and the migration
+# finds them at their base places. Sign-off's equivalence check reads the spliced netlist.
 integrity-synth-stage:
-	$(call integrity_stage,synth,$(SYNTH_INPUTS) eco/integrity_rtl.patch eco/integrity_files.txt,FLOORPLAN,$(INT_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE) SDF*' do-yosys-canonicalize do-yosys do-1_synth,$(INT_RESULTS)/1_synth.odb,)
+	$(call integrity_stage,synth,$(SYNTH_INPUTS) eco/integrity_rtl.patch eco/integrity_files.txt flow/splice.py,FLOORPLAN,\
+	  $(INT_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE) SDF*' do-yosys-canonicalize do-yosys && \
+	  $(PYTHON) flow/splice.py --base $(FLOW_RESULTS)/1_2_yosys.v --netlist $(INT_RESULTS)/1_2_yosys.v \
+	    --base-rtl rtl --rtl $(INT_ROOT)/rtl --report $(INT_REPORTS)/1_splice.txt && \
+	  $(INT_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE) SDF*' do-1_synth,$(INT_RESULTS)/1_synth.odb,,$(FLOW_STAMPS)/synth.sha)
 
 integrity-floorplan: integrity-synth
 	$(call integrity_stage,floorplan,$(FLOORPLAN_INPUTS),PLACEMENT,$(INT_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-floorplan,$(INT_RESULTS)/2_floorplan.odb,synth)
@@ -68,7 +78,7 @@ integrity-place: integrity-floorplan place
 	  $(INT_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop && \
 	  MIGRATE_BASE_ODB=$(CURDIR)/$(FLOW_RESULTS)/3_place.odb $(INT_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	    run RUN_SCRIPT=$(CURDIR)/flow/migrate.tcl RUN_LOG_NAME_STEM=3_3_migrate && \
-	  $(INT_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-3_4_place_resized do-3_5_place_dp do-3_place && \
+	  $(INT_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
 	  MIGRATE_BASE_ODB=$(CURDIR)/$(FLOW_RESULTS)/3_place.odb $(INT_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	    run RUN_SCRIPT=$(CURDIR)/flow/migration_report.tcl RUN_LOG_NAME_STEM=3_6_migration_report,\
 	  $(INT_RESULTS)/3_place.odb,floorplan,$(FLOW_STAMPS)/place.sha)

@@ -234,9 +234,27 @@ while {[gets $input line] >= 0} {
 close $input
 utl::info FLW 952 "Placed $moved cells from the migrated placement."
 
+# TIMING-DRIVEN PLACEMENT FROM THE MIGRATED START
+# The migrated placement alone missed setup by 1,126 ps and then 753 ps at detailed placement,
+# with twice the base's wire length (runs r10 and r11): half the cells are new, so the method's
+# premise of few new cells fails. Global placement therefore starts from the migrated locations
+# instead of the centre, with the base's own settings, and buffers the wide nets as in the base.
+set placement_args [list -skip_initial_place -density [place_density_with_lb_addon] \
+  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)]
+append_env_var placement_args GPL_ROUTABILITY_DRIVEN -routability_driven 0
+if {$::env(GPL_TIMING_DRIVEN)} {
+  lappend placement_args -timing_driven
+  if {[info exists ::env(GPL_KEEP_OVERFLOW)]} {
+    lappend placement_args -keep_resize_below_overflow $::env(GPL_KEEP_OVERFLOW)
+  }
+}
+lappend placement_args -min_phi_coef $::env(MIN_PLACE_STEP_COEF) -max_phi_coef $::env(MAX_PLACE_STEP_COEF)
+log_cmd global_placement {*}$placement_args {*}[env_var_or_empty GLOBAL_PLACEMENT_ARGS]
+estimate_parasitics -placement
+
 # SCAN CHAINS AND CHANNELS
-# The hook stitches the chains by the migrated locations and clears the channels, as after
-# global placement.
+# The hook stitches the chains by the new locations and clears the channels, as after global
+# placement.
 source $::env(WINKLE_ROOT)/flow/hooks/post_global_place.tcl
 
 orfs_write_db $::env(RESULTS_DIR)/3_3_place_gp.odb
