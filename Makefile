@@ -128,9 +128,11 @@ vt-share:
 
 # CONTINUOUS INTEGRATION
 # The integrity revision is synthesized in the background while the base's function checks run,
-# and its early run reads that netlist, since placing it needs the base placed first.
+# and its early run reads that netlist, since placing it needs the base placed first. Its
+# synthesis takes the gates of unchanged modules from the base's, so the base is synthesized first.
 ci:
 	$(MAKE) integrity-src
+	$(MAKE) synth
 	mkdir -p build/ci
 	rm -f build/ci/integrity_synth.status
 	{ $(MAKE) integrity-synth-stage > build/ci/integrity_synth.log 2>&1; echo $$? > build/ci/integrity_synth.status; } &

@@ -370,25 +370,31 @@ macros are where they are in the base. Every instance whose name matches a
 base instance starts at its base location, each new cell at the centroid
 of the cells it connects to, and the placement is spread with the
 diffusion method of "Diffusion-Based Placement Migration" (Sections 4.1 to
-4.3) before detailed placement, the clock tree and routing. The soft
-keep-out of about 1,250 um2 in the middle band, held free in the base, is
-open to the migration.
-
-The integrity revision keeps the outline, pins and macro field of the base revision, so we do not
-place it from scratch. Its cells start from the placed base database and are spread by diffusion,
-following "Diffusion-Based Placement Migration", Sections 3 to 4.3.
-The migration stands in for global placement, between the pin placement and the repair after
-placement, and writes ``3_3_place_gp.odb``:
+4.3). The soft keep-out of about 1,250 um2 in the middle band, held free
+in the base, is open to the migration. Global placement then continues
+from the migrated locations (see `Global placement from the migrated
+start`_), and detailed placement, the clock tree and routing follow as in
+the base. The stage replaces the global placement step, between the pin
+placement and the repair after placement, and writes ``3_3_place_gp.odb``:
 
 .. code-block:: sh
 
    make -f $FLOW_HOME/Makefile DESIGN_CONFIG=<config> WORK_HOME=<work> FLOW_VARIANT=<variant> \
-     NUM_CORES=4 DONT_USE_CELLS='<as in flow.mk>' do-3_1_place_gp_skip_io do-3_2_place_iop
+     NUM_CORES=8 DONT_USE_CELLS='<as in flow.mk>' do-3_1_place_gp_skip_io do-3_2_place_iop
    make ... run RUN_SCRIPT=flow/migrate.tcl RUN_LOG_NAME_STEM=3_3_migrate \
      MIGRATE_BASE_ODB=<base results>/3_place.odb
-   make ... do-3_4_place_resized do-3_5_place_dp do-3_place
+   make ... do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
    make ... run RUN_SCRIPT=flow/migration_report.tcl RUN_LOG_NAME_STEM=3_6_migration_report \
      MIGRATE_BASE_ODB=<base results>/3_place.odb
+
+*Netlist splice.* Yosys numbers the gates of a module in an order that the
+rest of the design changes, so a module whose RTL is unchanged still comes
+out with other gates under its base names. The integrity synthesis stage
+therefore gives every module whose source file, submodules and port list
+are unchanged the base's synthesized gates (``flow/splice.py``, report
+``1_splice.txt``). In run r11, 188 of 280 modules with 35,427 cells kept
+the base's gates, and the migration matched 37,141 cells by name. The
+sign-off equivalence check reads the spliced netlist.
 
 The base database is ``3_place.odb``, the legal placement after repair. It is the last state in
 which the cells of both revisions are comparable. The clock tree, hold buffers and timing repairs
@@ -477,7 +483,8 @@ way. So d_max is the peak of the matched cells at their base locations, read ove
 least 90% free (a bin cut by a macro or a strip holds a few cells in little room), and no region the base
 accepted is spread. If the utilization of the new netlist grows by more than the base peak
 allows, d_max becomes PLACE_DENSITY times the ratio of the new utilization to the base one. The
-integrity netlist adds about 8 % logic, which gives 0.65, below the base peak. The stage stops
+integrity placement has a utilization of 0.466 against 0.445 for the base (run r11), which gives
+0.63, below the base peak of 0.825. The stage stops
 with an error when :math:`d_{max} + \delta \ge 1` or when the overflow exceeds the slack
 (:math:`A_o > A_s` in equations 9 and 10).
 
@@ -488,8 +495,8 @@ with an error when :math:`d_{max} + \delta \ge 1` or when the overflow exceeds t
 diffuses with :math:`D = 1/2` (bins squared per unit time), so the peak excess of a point
 overflow of :math:`M = A_o / B^2` bins falls as :math:`M / (2\pi t)` and reaches
 :math:`\delta` at :math:`t = M / (2\pi\delta)`. Hence
-:math:`T = \lceil M / (2\pi\delta\,\Delta t) \rceil`. For the 8 % of new logic placed in a
-single spot (about 660 um²) this is about 3000 steps, which take well under a minute.
+:math:`T = \lceil M / (2\pi\delta\,\Delta t) \rceil`. For the overflow of run r11 (985 um², all of it taken as one point) this is
+4,413 steps, which take under a minute.
 
 One run of Algorithm 1 stops after T steps or when the peak of the diffused density is at most
 :math:`d_{max} + \delta`. That rule reads the diffused field, which flattens sooner than the
@@ -497,8 +504,24 @@ cells follow it where a pile is narrower than a bin. So the algorithm runs in ro
 the cells' own density (its line 1), until the cells' peak density is within
 :math:`d_{max} + \delta` or 20 rounds have run. A cell that drifts into a fixed bin, where its
 velocity is zero, goes back to the nearest free bin with room before the next round. On the
-integrity netlist the twenty rounds took the cells' peak density from 4.44 to 0.78, with 11 of
-1,962 free bins left over :math:`d_{max} + \delta` for the legalizer.
+integrity netlist of run r11 the twenty rounds took the cells' peak density from 5.65 to 0.88,
+with 3 of 1,962 free bins left over :math:`d_{max} + \delta` for the legalizer.
+
+Global placement from the migrated start
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The method assumes that few cells are new. Here half are: the splice
+keeps the gates of unchanged modules, but every changed module (the AFC
+loop in ``dl_ack_credit``, the framer, the intake, both receive buffers)
+is synthesized afresh, so its gates start from centroids. In runs r10 and
+r11 the migration alone missed setup by 1,126 ps and 753 ps at detailed
+placement, with twice the base's wire length, because diffusion spreads by
+density only and pulls connected cells apart. So the stage runs the base's
+global placement (timing- and routability-driven, the same density and
+settings) with ``-skip_initial_place`` from the migrated locations, and
+then stitches the chains. The macros, the outline, the pins and the
+preplaced registers do not move. The base's standard cells move by about
+17 um on average (trial of run r11), which the stage's reports record.
 
 Reports
 ^^^^^^^
