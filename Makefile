@@ -104,6 +104,7 @@ own-checks:
 	  || { echo "OWN CHECK FAIL: clock-report"; status=1; }; \
 	scripts/reset_xcheck.sh || { echo "OWN CHECK FAIL: reset_xcheck"; status=1; }; \
 	$(MAKE) prove-decide || { echo "OWN CHECK FAIL: prove-decide"; status=1; }; \
+	$(MAKE) prove-abort || { echo "OWN CHECK FAIL: prove-abort"; status=1; }; \
 	exit $$status
 
 # DECIDE PROOF
@@ -121,6 +122,23 @@ prove-decide-bad:
 	  echo "PROVE DECIDE BAD CASE PASS: caught, the false lane-4 property failed"; \
 	else \
 	  echo "PROVE DECIDE BAD CASE FAIL: exit $$status where the lane-4 property must fail"; exit 1; \
+	fi
+
+# ABORT PROOF
+# Exit 1 on the bad case is the walk without its abort and SOF terms being found to differ. Any
+# other failure means the proof did not run, and fails here too.
+.PHONY: prove-abort prove-abort-bad
+
+prove-abort:
+	scripts/prove_abort.sh
+
+prove-abort-bad:
+	@scripts/prove_abort.sh --bad; \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "PROVE ABORT BAD CASE PASS: caught, the walk without its abort and SOF terms differs"; \
+	else \
+	  echo "PROVE ABORT BAD CASE FAIL: exit $$status where the walk without its abort and SOF terms must differ"; exit 1; \
 	fi
 
 vt-share:
@@ -141,6 +159,8 @@ ci:
 	$(MAKE) scan-shift-bad
 	$(MAKE) prove-decide
 	$(MAKE) prove-decide-bad
+	$(MAKE) prove-abort
+	$(MAKE) prove-abort-bad
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift

@@ -257,7 +257,25 @@ diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
          if (distance == 5'd0) begin
            block_error($sformatf("TC%0d frame %0d sent with no credit left", cls, parse_seq[cls]));
          end else begin
-@@ -1273,6 +1311,9 @@
+@@ -1216,6 +1254,17 @@
+       block_error("INIT symbols do not fill all eight lanes alike");
+     end
+ 
++    // A block halted while its link is down sends IDLE in place of INIT, and from halt_from_cycle
++    // nothing else.
++    if (!link_up && halt_watch && (init_lanes == 0 || (halt_from_cycle >= 0 && cycle - in_delay >= halt_from_cycle))) begin
++      for (int lane = 0; lane < LANES; lane++) begin
++        check_halted(symbols[17*lane +: 17]);
++      end
++      block_clear_cycles = 0;
++      block_in_init = 1'b0;
++      return;
++    end
++
+     // The block holds bit 0 clear after going down, and leaves INIT only after two cycles with it set.
+     if (all_clear) begin
+       block_ready_cycles = 0;
+@@ -1273,6 +1322,9 @@
          symbol[3] = ~symbol[3];
          rx_fault_request--;
        end
@@ -362,7 +380,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
      reg_write(REG_AFC_THRESHOLD | 12'h2, 32'h5);
      reg_expect(REG_AFC_THRESHOLD, 32'h5, "AFC_THRESHOLD written with address bit 1 set");
      reg_write(REG_AFC_THRESHOLD, 32'h2);
-@@ -3214,8 +3229,412 @@
+@@ -3214,8 +3229,481 @@
      check_quiet_link();
    endtask
  
@@ -375,6 +393,9 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
 +  localparam int CORRUPT_DELIVERY = 3;
 +  localparam int CORRUPT_OUTER = 4;   // TC0 frame damaged, with a TC1 frame inside it
 +  localparam int CORRUPT_INNER = 5;   // TC1 frame damaged, inside a TC0 frame
++  localparam int CORRUPT_FOLLOWED = 6; // TC1 frame damaged, a TC0 frame chosen right behind it
++  localparam int CORRUPT_LATE = 7;     // TC0 frame damaged, a TC1 frame inside it near its end
++  localparam int CORRUPT_DOWN = 8;     // delivery after the link went down
 +
 +  // How IRQ_STATUS.INTEGRITY is cleared
 +  localparam int CLEAR_WRITE = 0;      // write of 1 during the halt
@@ -389,6 +410,13 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
 +  localparam int FATAL_DELAY = 8;
 +
 +  int marker_count = 0;
++  localparam int FOLLOWER_LENGTH = 40;
++
++  // A TC1 frame offered this many cycles after a TC0 frame of 144 symbols preempts it in its
++  // second-to-last cycle on pa_tx.
++  localparam int LATE_DELAY = 33;
++  localparam int LATE_LENGTH = 16;
++  localparam int LATE_SYMBOLS = 128;
 +
 +  function automatic string corrupt_name(input int kind);
 +    case (kind)
@@ -397,6 +425,9 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
 +      CORRUPT_TIMER: return "replay after the replay timer";
 +      CORRUPT_DELIVERY: return "delivery";
 +      CORRUPT_OUTER: return "TC0 frame preempted by a TC1 frame";
++      CORRUPT_FOLLOWED: return "TC1 frame with a TC0 frame behind it";
++      CORRUPT_LATE: return "TC0 frame preempted near its end";
++      CORRUPT_DOWN: return "delivery with the link down";
 +      default: return "TC1 frame preempting a TC0 frame";
 +    endcase
 +  endfunction
@@ -458,16 +489,20 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
 +    int          first_copy;
 +    int          fatal_cycle;
 +    int          inner;
++    int          taken;
++    int          follower_cycle;
 +    logic        found;
++    logic        receive;
 +    string       where;
 +    where = $sformatf("%s damaged, TC%0d", corrupt_name(kind), cls);
 +    phase(where);
 +    marker = 16'hC600 + 16'(marker_count);
 +    marker_count++;
-+    bad_class = kind == CORRUPT_OUTER ? 1'b0 : kind == CORRUPT_INNER ? 1'b1 : cls;
-+    bad_length = kind == CORRUPT_OUTER ? PAYLOAD_MAX : kind == CORRUPT_INNER ? INNER_LENGTH : MARKER_LENGTH;
++    receive = kind inside {CORRUPT_DELIVERY, CORRUPT_DOWN};
++    bad_class = kind inside {CORRUPT_OUTER, CORRUPT_LATE} ? 1'b0 : kind inside {CORRUPT_INNER, CORRUPT_FOLLOWED} ? 1'b1 : cls;
++    bad_length = kind inside {CORRUPT_OUTER, CORRUPT_LATE} ? PAYLOAD_MAX : kind == CORRUPT_INNER ? INNER_LENGTH : MARKER_LENGTH;
 +    expected = 32'h1 << INTEGRITY_HALTED;
-+    if (kind == CORRUPT_DELIVERY) begin
++    if (receive) begin
 +      expected[bad_class ? INTEGRITY_RX_TC1 : INTEGRITY_RX_TC0] = 1'b1;
 +    end else begin
 +      expected[bad_class ? INTEGRITY_TX_TC1 : INTEGRITY_TX_TC0] = 1'b1;
@@ -536,7 +571,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
 +          peer.force_nac();
 +        end
 +      end
-+      CORRUPT_DELIVERY: begin
++      CORRUPT_DELIVERY, CORRUPT_DOWN: begin
 +        // Frames wait behind the damaged one, in its class and for TC1 in the other.
 +        sink.stall = 1'b1;
 +        sink.bad_allowed = 1;
@@ -551,7 +586,40 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
 +          @(negedge dl_clk);
 +        end
 +        wait_cycles(20);
++        if (kind == CORRUPT_DOWN) begin
++          // The link goes down with the frames still waiting. Once halted it sends IDLE, not INIT.
++          reg_write(REG_CONTROL, 32'h0);
++          start = cycle;
++          while (peer.link_up && cycle - start < 100) begin
++            @(negedge dl_clk);
++          end
++          if (peer.link_up) begin
++            error($sformatf("%s: the link did not go down after CONTROL.LINK_ENABLE was cleared", where));
++          end
++          peer.halt_watch = 1'b1;
++          wait_cycles(20);
++        end
 +        sink.stall = 1'b0;
++      end
++      CORRUPT_FOLLOWED: begin
++        peer.halt_watch = 1'b1;
++        arm_corruption(marker);
++        source.send_frame(marker_frame(1'b0, 1'b1, MARKER_LENGTH, marker));
++        wait_cycles(1);
++        source.send_frame(make_frame(1'b0, 1'b0, FOLLOWER_LENGTH));
++        taken = source.taken[0];
++        start = cycle;
++        while (source.taken[0] == taken && cycle - start < 100) begin
++          @(negedge dl_clk);
++        end
++        follower_cycle = cycle;
++      end
++      CORRUPT_LATE: begin
++        peer.halt_watch = 1'b1;
++        arm_corruption(marker);
++        source.send_frame(marker_frame(1'b0, 1'b0, PAYLOAD_MAX, marker));
++        wait_cycles(LATE_DELAY);
++        source.send_frame(make_frame(1'b0, 1'b1, LATE_LENGTH));
 +      end
 +      default: begin
 +        peer.halt_watch = 1'b1;
@@ -569,20 +637,21 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
 +    found = 1'b0;
 +    while (!found && cycle - start < 2000) begin
 +      @(negedge dl_clk);
-+      found = kind == CORRUPT_DELIVERY ? sink.bad_frames > bad_frames : peer.halted;
++      found = receive ? sink.bad_frames > bad_frames : peer.halted;
 +    end
 +    traffic_on = 1'b0;
 +    if (!found) begin
 +      error($sformatf("%s: no frame marked bad on %s within 2000 cycles", where,
-+                      kind == CORRUPT_DELIVERY ? "nl_rx" : "pa_tx"));
++                      receive ? "nl_rx" : "pa_tx"));
 +      show_frames(start);
 +    end else begin
-+      end_cycle = kind == CORRUPT_DELIVERY ? sink.bad_cycle : peer.halt_cycle;
++      end_cycle = receive ? sink.bad_cycle : peer.halt_cycle;
 +      sink.closed_after = end_cycle;
 +      ready_low_from = end_cycle + 5;
-+      if (kind == CORRUPT_DELIVERY) begin
++      if (receive) begin
 +        // The check failed before the eof beat, and a frame chosen before it may still reach pa_tx.
-+        peer.halt_from_cycle = end_cycle + CHOICE_TO_SOF;
++        // With the link down, INIT may be chosen up to the same cycle.
++        peer.halt_from_cycle = end_cycle + CHOICE_TO_SOF + (kind == CORRUPT_DOWN ? 2 : 0);
 +        peer.halt_watch = 1'b1;
 +        if (sink.bad_class != cls || sink.bad_length != MARKER_LENGTH || sink.bad_flips != 8'd1) begin
 +          error($sformatf("%s: the frame marked bad on nl_rx is TC%0d with %0d symbols and %0d bits off the marker, TC%0d with %0d and one expected",
@@ -617,6 +686,18 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
 +        end
 +        if (kind == CORRUPT_INNER && !peer.halt_record.preempting) begin
 +          error($sformatf("%s: the damaged TC1 frame did not preempt the TC0 frame", where));
++          show_frames(start);
++        end
++        // The TC0 frame is stored before the TC1 frame is on pa_tx, so it is the next one chosen.
++        if (kind == CORRUPT_FOLLOWED && follower_cycle >= peer.halt_record.sof_cycle) begin
++          error($sformatf("%s: bench fault, the TC0 frame was taken on nl_tx in cycle %0d, after the TC1 frame started on pa_tx in cycle %0d",
++                          where, follower_cycle, peer.halt_record.sof_cycle));
++        end
++        if (kind == CORRUPT_LATE && (inner < 0 || peer.frame_log[inner].outcome != OUTCOME_ACCEPTED
++                                     || position(peer.frame_log[inner].sof_cycle, peer.frame_log[inner].sof_lane)
++                                        - position(peer.halt_record.sof_cycle, peer.halt_record.sof_lane) <= LATE_SYMBOLS)) begin
++          error($sformatf("%s: bench fault, no good TC1 frame preempted the damaged TC0 frame after its first %0d payload symbols",
++                          where, LATE_SYMBOLS));
 +          show_frames(start);
 +        end
 +      end
@@ -696,6 +777,9 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
 +    end
 +
 +    // RESTART
++    if (kind == CORRUPT_DOWN) begin
++      reg_write(REG_CONTROL, 32'h1);
++    end
 +    peer.halt_watch = 1'b0;
 +    peer.halted = 1'b0;
 +    peer.halt_from_cycle = -1;
@@ -756,6 +840,9 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
 +    end
 +    integrity_case(CORRUPT_OUTER, 1'b0, CLEAR_WRITE);
 +    integrity_case(CORRUPT_INNER, 1'b1, CLEAR_WRITE);
++    integrity_case(CORRUPT_FOLLOWED, 1'b1, CLEAR_WRITE);
++    integrity_case(CORRUPT_LATE, 1'b0, CLEAR_WRITE);
++    integrity_case(CORRUPT_DOWN, 1'b0, CLEAR_WRITE);
 +    reg_write(REG_REPLAY_TIMEOUT, 32'h0000_0400);
 +    traffic_length_min = PAYLOAD_MAX;
 +    traffic_length_max = PAYLOAD_MAX;
@@ -775,7 +862,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
      void'($value$plusargs("seed=%d", seed));
      random = new(32'h9e37_79b9 ^ (32'(seed) * 32'h85eb_ca6b));
      peer.random = new(random.next());
-@@ -3236,8 +3655,15 @@
+@@ -3236,8 +3724,15 @@
        "resets": run_resets();
        "axi": run_axi();
        "random": run_random();

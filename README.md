@@ -108,6 +108,17 @@ Open:
   never set (3 s), and the same proof finds a counterexample for the same
   claim in lane 4 (`make prove-decide-bad`). Sign-off's own proof of the
   mutant ran out of time, so it stays a survivor there;
+- a second survivor, in `dl_rx_crc_lanes` (the abort term of the carried
+  frame's walk stuck at 1), is also unreachable. An abort of a class
+  closes its frame, so the next CRC lane of the class follows a SOF, which
+  stops the walk as well. `make prove-abort` proves by k-induction, over
+  `dl_rx_front` and `dl_rx_framing` with free inputs, that the walk with
+  and without the abort term agrees at every CRC lane, and that the class
+  is closed at the start of the next cycle wherever the two differ after
+  lane 7 (3 s). Without the SOF term as well, the same proof finds a
+  counterexample (`make prove-abort-bad`). The integrity revision's front
+  only adds a halt that clears the valid flag, which the free inputs
+  already cover;
 - three ports have one or two gates ahead of their register, against the
   rule that every port is registered directly: `nl_tx_ready`, `nl_rx_ready`
   (a clock-gate enable) and `axi_bready`/`axi_rready`;
