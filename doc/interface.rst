@@ -506,7 +506,8 @@ first offered on ``nl_rx`` for a receive buffer. Call it cycle E.
   later. Every data frame open after E is closed, either sent to its end
   with its own CRC or cut (EOF and the inverse of its CRC); which of the
   two is free. Once every frame is closed, ``pa_tx_valid`` stays high and
-  every lane carries IDLE. A TC1 frame that has preempted a failing TC0
+  every lane carries IDLE. A link that halts while it is down sends INIT up
+  to cycle E + 6 at most, and IDLE after it. A TC1 frame that has preempted a failing TC0
   frame is one of these frames, since it started before the TC0 frame's
   end.
 * ``pa_rx``: whether a frame or control frame whose last symbol is on

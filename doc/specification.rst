@@ -342,14 +342,14 @@ cells, an estimate made from a base of 48,000. The synthesized base has
 60,655 cells (run r08), so about 8% more would be about 65,500 cells.
 
 The measured count is higher. With the base's synthesis settings, the
-flow's synthesis report gives 71,651 cells for the integrity netlist
-against 60,671 for the base (both with the 16 macros, run r09), 10,980
-cells or 18.1% more, and 13,943 um² of cell area against 12,496 (11.6%
+flow's synthesis report gives 71,142 cells for the integrity netlist
+against 60,671 for the base (both with the 16 macros, run r12), 10,471
+cells or 17.3% more, and 13,910 um² of cell area against 12,496 (11.3%
 more). The planned size of the integrity revision is therefore about
-72,000 cells at synthesis. The stored CRCs and their read multiplexers
-(``dl_integrity_table``, 4,940 cells with the 736 flops) and the seven
-CRC engines (``dl_integrity_crc``, 3,249 cells) make up three quarters
-of the growth; run r09 gives the count of each unit. The logic was
+71,000 cells at synthesis. The stored CRCs and their read multiplexers
+(``dl_integrity_table``) and the CRC engines (``dl_integrity_crc``) make
+up three quarters of the growth; run r09 gives the count of each unit for
+the first version of the patch (71,651 cells). The logic was
 neither padded nor cut to meet an estimate.
 
 Scan
