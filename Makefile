@@ -166,7 +166,8 @@ ci:
 	$(MAKE) scan-shift
 	signoff run signoff/winkle_dl.toml --early $(FLOW_RESULTS)/3_place.odb --out build/ci/early
 	scripts/reset_xcheck.sh
-	RESET_XCHECK_OUT=$(CURDIR)/build/reset_xcheck_integrity scripts/reset_xcheck.sh $(INT_ROOT)
+	RESET_XCHECK_OUT=$(CURDIR)/build/reset_xcheck_integrity RESET_XCHECK_MODEL=$(CURDIR)/tb/models/fakeregfile_128x64.sv \
+	  scripts/reset_xcheck.sh $(INT_ROOT)
 	while [ ! -f build/ci/integrity_synth.status ]; do sleep 10; done
 	tail -n 20 build/ci/integrity_synth.log
 	test "$$(cat build/ci/integrity_synth.status)" = 0

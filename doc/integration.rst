@@ -12,11 +12,11 @@ the name ``winkle_dl_integrity``.
 
 The base figures below come from r08, the base revision's sign-off run
 (runs/r08_final.rst, runs/r08_signoff.txt), and from the views run on the
-same database (runs/r08_views.rst). Every figure here is read from the
-reports of those two runs or worked out from them. The integrity revision is
-being built. Its figures are in the run table under its sign-off run, and
-wherever these notes give a base figure alone, that run gives the integrity
-one.
+same database (runs/r08_views.rst). Run r12 rebuilt the base from an empty
+build folder with the same figures. The integrity figures come from r12,
+the integrity revision's sign-off run (runs/r12_final.rst). Where these
+notes give a base figure alone, the integrity revision's is within the
+same budget, and its sign-off run gives it.
 
 Revisions
 ---------
@@ -269,9 +269,8 @@ Hold margin
 -----------
 
 The base revision's worst hold in r08 sign-off is +1.6 ps at FF, the same
-in functional and shift mode (+9.3 ps at SS, +8.5 ps at TT). The integrity
-revision's worst hold is given by its own sign-off run. The five worst hold
-endpoints of r08 at FF, in both modes, are:
+in functional and shift mode (+9.3 ps at SS, +8.5 ps at TT). The five worst
+hold endpoints of r08 at FF, in both modes, are:
 
 =======  ================================================================================  ======================================
 slack    endpoint                                                                          launched by
@@ -290,6 +289,22 @@ endpoints. Any hold uncertainty above the block's 8 ps, or any further
 early derate, must be checked on the block's netlist and SPEF, since 1.6 ps
 is all that is left. The chip's scan paths into ``scan_in[4]`` and
 ``scan_in[15]`` have 2.4 ps above the 0 ps budget with a BUFx2 driver.
+
+The integrity revision's worst hold in r12 sign-off is +2.0 ps at FF, the
+same in functional and shift mode. Its five worst hold endpoints at FF are:
+
+=======  =================================================================================  =================================
+slack    endpoint                                                                           launched by
+=======  =================================================================================  =================================
++2.0 ps  ``u_rx_deframer/g_packer[1].u_packer/g_entry[3].g_slot[2].symbol[12]$_DFF_P_/SI``  chain hop from ``g_plan[1]``
++2.8 ps  ``g_rx_buffer[1].u_rx_buffer/g_table[2].length[1]$_DFF_P_/SI``                     port ``scan_in[11]``
++3.4 ps  ``u_rx_deframer/g_packer[1].u_packer/g_entry[3].g_slot[3].symbol[14]$_DFF_P_/SI``  chain hop from ``g_rx_buffer[1]``
++3.9 ps  ``u_rx_deframer/g_packer[1].u_packer/g_entry[3].g_slot[2].symbol[1]$_DFF_P_/SI``   chain hop from ``g_plan[1]``
++4.0 ps  ``u_regs/irq_status[3]$_SDFF_PP0_/D``                                              ``u_stats/irq_events[3]``
+=======  =================================================================================  =================================
+
+None of them is at a macro pin. The chip's scan path into ``scan_in[11]``
+has 2.8 ps above the 0 ps budget with a BUFx2 driver.
 
 Power and IR drop
 -----------------
@@ -350,8 +365,9 @@ the pins do not depend on the macro model.
 Not checked
 -----------
 
-* The integrity revision is not built yet, so none of its figures is
-  known, and its pin order has been compared with the base only through a
-  test copy.
+* The integrity revision's Liberty models were not written or compared
+  with its block in this release. Its abstract LEF and pin order were
+  written, and the pin order equals the base's (sign-off's rebuilt views
+  check).
 * The models were timed in OpenSTA only. The shift mode has no model.
 * Drivers other than BUFx2 were timed at ``nl_tx_sof`` alone.

@@ -99,8 +99,9 @@ integrity-final: integrity-eco
 	$(call integrity_stage,final,$(FINAL_INPUTS),,$(INT_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(INT_RESULTS)/6_final.gds,eco)
 
 # OWN CHECKS
-# The same scripts as the base, on the integrity database. The floorplan check also holds the 16
-# macros to the base's final database, and reports the synthesized netlist's share of the core.
+# The same scripts as the base, on the integrity database. The floorplan check reads the placed
+# database, as for the base, since fill later covers the channels. It also holds the 16 macros to
+# the base's final database, and reports the synthesized netlist's share of the core.
 INT_BASE_MACROS := $(INT_WORK)/base_macros.tsv
 
 .PHONY: integrity-check-floorplan integrity-check-floorplan-bad integrity-own-checks
@@ -110,12 +111,12 @@ integrity-check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --work $(FLOW_WORK) --odb $(FLOW_RESULTS)/6_final.odb \
 	  --write-macros $(INT_BASE_MACROS)
 	$(PYTHON) scripts/check_floorplan.py --work $(INT_WORK) --variant integrity \
-	  --odb $(INT_RESULTS)/6_final.odb --base-macros $(INT_BASE_MACROS)
+	  --base-macros $(INT_BASE_MACROS)
 
 # The bad case moves one macro by one placement step, and the macro check must catch it.
 integrity-check-floorplan-bad:
 	@$(PYTHON) scripts/check_floorplan.py --work $(INT_WORK) --variant integrity \
-	  --odb $(INT_RESULTS)/6_final.odb --base-macros tests/cases/base_macros_moved.tsv \
+	  --base-macros tests/cases/base_macros_moved.tsv \
 	  > $(INT_WORK)/check_floorplan_bad.log; \
 	if grep -q '^FAIL  the 16 macros keep' $(INT_WORK)/check_floorplan_bad.log; then \
 	  echo "integrity-check-floorplan-bad: the moved macro was caught"; \
@@ -131,7 +132,8 @@ integrity-own-checks:
 	  SCAN_OUT=build/scan_shift_integrity || { echo "OWN CHECK FAIL: integrity scan-shift"; status=1; }; \
 	$(MAKE) clock-report CLOCK_DB=$(INT_RESULTS)/6_final.odb CLOCK_SPEF=$(INT_RESULTS)/6_final.spef \
 	  CLOCK_OUT=build/clock_integrity || { echo "OWN CHECK FAIL: integrity clock-report"; status=1; }; \
-	RESET_XCHECK_OUT=$(CURDIR)/build/reset_xcheck_integrity scripts/reset_xcheck.sh $(INT_ROOT) \
+	RESET_XCHECK_OUT=$(CURDIR)/build/reset_xcheck_integrity RESET_XCHECK_MODEL=$(CURDIR)/tb/models/fakeregfile_128x64.sv \
+	  scripts/reset_xcheck.sh $(INT_ROOT) \
 	  || { echo "OWN CHECK FAIL: integrity reset_xcheck"; status=1; }; \
 	exit $$status
 

@@ -21,4 +21,9 @@ r05  e67ce62         detailed route  +0.6 (grt) 0          +10 (grt repair)     
 r06  cf6442a         GDS, sign-off   +16.8      0          -3.2 (FF)            0         18,718   8,411       ``r06_final.rst``
 r07  a30cea6         GDS, sign-off   +13.9      0          +0.2 (FF)            0         0        see record  ``r07_final.rst``
 r08  aae5723         GDS, sign-off   +13.5      0          +1.6 (FF)            0         0        see record  ``r08_final.rst``
+r09  796b787 (int.)  synthesis       not run    not run    not run              not run   not run  see record  ``r09_integrity_synth.rst``
+r10  1967351 (int.)  detailed place  -1,125.8   -670,913   -15.5 (cfg)          not run   not run  see record  ``r10_integrity_place.rst``
+r11  a1bfc3a (int.)  detailed place  -753.2     -335,180   -14.4 (cfg)          not run   not run  see record  ``r11_integrity_place.rst``
+r12  1967351         GDS, sign-off   +13.5      0          +1.6 (FF)            0         0        see record  ``r12_final.rst``
+r12  87e7730 (int.)  GDS, sign-off   +3.5       0          +2.0 (FF)            0         0        see record  ``r12_final.rst``
 ===  ==============  ==============  =========  =========  ===================  ========  =======  ==========  =======================

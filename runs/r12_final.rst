@@ -72,3 +72,67 @@ The clock tree stage needed 17 times the base's hold buffers. They went to
 scan inputs (the first report line names
 ``g_rx_buffer[0].u_rx_buffer/g_table[5].length[1]$_DFF_P_/SI``) and cost
 1.4% of area. The cause was not taken further in this run.
+
+ECO stage
+---------
+
+The extracted timing before the ECO had setup at +0.3 ps and hold at
+-9.9 ps (TNS -181 ps). The threshold voltage swaps (168 cells) left 25
+endpoints under the 5 ps hold target, and the clock-side step then
+stopped with a crash in OpenSTA::
+
+    /usr/include/c++/14/bits/stl_vector.h:1149: ... Assertion '__n < this->size()' failed.
+    7# sta::Properties::getProperty(sta::PathEnd*, ...)
+
+The step read each path end of a search after swapping cells for the one
+before, and a swap frees the path ends. The base had one such endpoint and
+never read a second. The step now names the endpoints before the loop
+(flow/eco_apply.tcl). The change touches a base script, so the base's ECO
+and final stages ran again: the routed database, DEF and netlist came out
+byte-equal to the first r12 build, and the GDS differs only in its time
+stamps. The integrity ECO then gave setup +3.5 ps and hold +2.0 ps in the
+flow's extracted timing (168 swaps, 9 on the clock side).
+
+First integrity sign-off
+------------------------
+
+The first sign-off run of the integrity database failed one item::
+
+    FAIL  clocks       21 of 22 items passed, 925 s
+            fail port_skew/func/SS/dl_clk: 0.046522 ns (at most 0.044444), g_tx_replay[1].u_tx_replay/g_bank[0].g_half[0].u_sram/read_data[55]$_DFF_P_/CLK at 0.3743, mean 0.3278; 1 of 586 port registers over
+
+The register is the first of a scan chain behind a scan input port. The
+tree stage balances the registers behind data ports only, and the chains
+are regrouped after it, so this register's leaf was never looked at as a
+port register's. The ECO stage now gives the clock buffers above a late
+port register their faster twins, leaf first, while the register is
+within 1 ps of the bound, and keeps a swap only when the worst hold and
+setup slack do not fall. On a copy of this database, one leaf buffer swap
+took the register from above the bound to +36.7 ps from the mean in the
+ECO's own timing, with setup and hold unchanged (+3.5 ps, +2.0 ps).
+
+The rest of the first integrity sign-off passed (29 checks), with these
+figures::
+
+    figures: bench_payload_gbps=139 bench_nac_replay_cycles=11 bench_afc_credit_cycles=6 synth_cells=71161
+      ... cell_area_um2=11272 wire_length_um=5.5845e+05 power_mw=109.53 period_ns=0.88889
+      setup_slack_ns=0.003486 hold_slack_ns=0.001981 timed_endpoints=50975 ...
+
+Two own checks failed on their own set-up, not on the design:
+
+* The floorplan check read the final database, where fill cells stand in
+  the channels that placement keeps free (``channel at x 188.9 y 5.9 is
+  kept out and holds only read registers and buffers (FILLER_14_3498,
+  ...)``). It now reads the placed database, as for the base, and passes:
+  the 16 macros keep the base's names, places and orientations, and the
+  synthesized integrity netlist fills 48.8% of the frozen core. Its bad
+  case (one macro moved by one site) is caught.
+* The four-state reset check stopped in Icarus (``RESET XCHECK FAIL:
+  iverilog could not compile the design (exit 134)``), because the
+  integrity bench's macro model writes package variables, which Icarus
+  does not compile. The check now takes the base's macro model for the
+  integrity copy, and passes (448 samples, no unknown).
+
+The SLVT share is 27.64% (limit 28%), the scan shift passes through all 24
+chains, and the DR1 window check gives hold +75.2 ps at SS and +4.0 ps at
+FF.

@@ -15,3 +15,19 @@ winkle_dl,setup_slack_ns,0.013548
 winkle_dl,synth_cells,60655
 winkle_dl,timed_endpoints,46963
 winkle_dl,wire_length_um,491590
+winkle_dl_integrity,bench_afc_credit_cycles,6
+winkle_dl_integrity,bench_nac_replay_cycles,11
+winkle_dl_integrity,bench_payload_gbps,139
+winkle_dl_integrity,cell_area_um2,11272.2
+winkle_dl_integrity,core_area_um2,28742.4
+winkle_dl_integrity,die_area_um2,30314.7
+winkle_dl_integrity,excepted_endpoints,12
+winkle_dl_integrity,exceptions,11
+winkle_dl_integrity,hold_slack_ns,0.001981
+winkle_dl_integrity,max_delays_ns,3.66667
+winkle_dl_integrity,period_ns,0.888889
+winkle_dl_integrity,power_mw,109.531
+winkle_dl_integrity,setup_slack_ns,0.003486
+winkle_dl_integrity,synth_cells,71161
+winkle_dl_integrity,timed_endpoints,50975
+winkle_dl_integrity,wire_length_um,558451

@@ -19,7 +19,10 @@ command -v vvp >/dev/null || fail "vvp not found"
 # The testbench goes first, so its timescale covers the RTL, which has none.
 rtl_files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json") \
   || fail "cannot read the file list of $root/design.json"
-sources=("$cases/reset_xcheck_tb.sv" "$cases/ICGx1_ASAP7_75t_L.v" "$root/tb/models/fakeregfile_128x64.sv")
+# The integrity bench's macro model writes package variables, which Icarus cannot compile, so
+# that copy may name the base's model instead.
+model=${RESET_XCHECK_MODEL:-$root/tb/models/fakeregfile_128x64.sv}
+sources=("$cases/reset_xcheck_tb.sv" "$cases/ICGx1_ASAP7_75t_L.v" "$model")
 while read -r file; do
   sources+=("$root/$file")
 done <<< "$rtl_files"

@@ -7,41 +7,131 @@ keeps a replay buffer and a receive buffer of 4 KB for each of the two
 traffic classes in 16 register-file macros, and is configured over
 AXI4-Lite. A 289-bit pass-through bus crosses it from north to south on its
 own clock. It is built in two revisions with one outline and one pin order:
-the base revision and the integrity revision, which checks a CRC of every
-frame held in either buffer.
+the base revision and the integrity revision, which keeps a CRC of every
+frame held in either buffer, checks it on every read and halts the link on
+the first failure.
 
-![routed layout, run r08](runs/r08_final.png)
+![routed layout of the integrity revision, run r12](runs/r12_final.png)
 
-The picture is the routed base revision of run r08: PHY-side logic in the
-west, the replay macros along the north edge and the receive macros along
-the south edge, with the intake, delivery and registers in the east.
+The picture is the routed integrity revision of run r12: PHY-side logic in
+the west, the replay macros along the north edge and the receive macros
+along the south edge, with the intake, delivery and registers in the east.
+runs/r12_new_cells.png marks the cells that the integrity revision places
+afresh.
+
+## Status
+
+The base revision is signed off. In run r12 `signoff run --record` and
+`signoff run --release` end in `SIGNOFF PASS` on the base (`winkle_dl`),
+and every own check passes (runs/r12_final.rst,
+runs/r12_release_base.txt).
+
+The integrity revision (`winkle_dl_integrity`) is not signed off yet. Its
+first sign-off run of r12 passes 29 checks and fails one item: one scan
+chain head on `dl_clk` sees its clock 46.5 ps after the mean, against
+44.4 ps (`clocks`, port skew). Its own checks pass but for the four-state
+reset check, which Icarus could not compile with the integrity bench's
+macro model, and now runs with the base's model (passing). The ECO stage
+now swaps the clock buffers above a late port register, and the rebuilt
+integrity database is being signed off. signoff/pending holds that one
+row.
+
+`signoff` is the project's sign-off and a required tool: only its
+`SIGNOFF PASS` counts as signed off.
+
+Open items, each with its cause:
+
+- The message model's check that one error owes one NAC fails on a SOF
+  garbled under preemption, which owes two NACs (doc/protocol_model.rst,
+  which works the case out). A fix is a functional ECO for a later release.
+- One mutant survives sign-off's mutant check on the base, in `dl_rx_decide`
+  (`tc0_after` inverted). No input sequence reaches it: `make prove-decide`
+  proves by k-induction that the term is never set, and fails on a bad case
+  (`make prove-decide-bad`). Sign-off's own proof runs out of time, so it
+  stays a survivor there.
+- Two mutants survive on the integrity revision, within the check's bar.
+  The abort term of the receive CRC walk (`dl_rx_crc_lanes`, stuck at 1) is
+  unreachable: `make prove-abort` proves it by k-induction and fails on a
+  bad case (`make prove-abort-bad`). The TC0 marker term of `dl_integrity_mark`
+  (`first_end[2]` stuck at 1) is reachable only by a TC1 frame that preempts
+  a damaged TC0 frame in the one cycle after its last read, with the TC0
+  frame starting in lane 6 or 7. The bench's case "TC0 frame preempted near
+  its end" does not reach that cycle, so the mutant stays a listed miss.
+- Three ports have one or two gates ahead of their register, against the
+  rule that every port is registered directly: `nl_tx_ready`, `nl_rx_ready`
+  (a clock-gate enable) and `axi_bready`/`axi_rready`, each within its
+  budget (doc/integration.rst).
+- The hold margin at FF is thin: +1.6 ps in the base (a register-file
+  address input, an estimate) and +2.0 ps in the integrity revision (a scan
+  chain hop), so the top gets no hold margin from the block there.
+- The integrity netlist is 17.3% larger than the base in cells, against the
+  requirements' "about 8% more logic" (runs r09 and r12).
+- The integrity placement is not a pure migration. The diffusion spread
+  missed setup by 1,126 ps and 753 ps (runs r10 and r11), so the base's
+  global placement continues from the migrated locations, and the base
+  cells move by 14.3 um on average (51.1 um at the 99th percentile).
+- The specification's limits give each register file 3 mW of added power,
+  which the sign-off configuration carries as it stands.
+- CI (`make ci`) was not run on this machine after the integrity changes of
+  run r12.
+
 
 ## Targets
 
-All at SS, 0.63 V, 100 C with 5% OCV, hold also at FF.
+All at SS, 0.63 V, 100 C with 5% OCV, hold also at FF. Each figure names its
+run and commit: the base column is run r12's sign-off of the base database
+rebuilt at 1967351 (its figures equal r08's at aae5723), the integrity
+column run r12's sign-off of the integrity database built at 87e7730
+(runs/r12_final.rst, runs/r12_release_base.txt, runs/r12_signoff_integrity.txt).
+runs/signoff.csv holds both levels' main figures.
 
-| target | limit | measured | run |
+| target | limit | base (r12, 1967351) | integrity (r12, 87e7730) |
 |---|---|---|---|
-| dl_clk | 888.889 ps | setup +13.5 ps at SS (sign-off, extracted) | r08 |
-| hold | 0 at SS, TT and FF, 8 ps uncertainty | +1.6 ps at FF in func and shift mode | r08 |
-| cfg_clk | 1777.778 ps, synchronous to dl_clk, 50 ps pin window | met at every corner; own DR1 check with cfg_clk moved 50 ps either way: hold +65.4 ps at SS, +4.7 ps at FF | r08 |
-| fab_clk | 1000 ps, asynchronous | met | r08 |
-| shift mode | 100 MHz | setup +6.74 ns at SS, hold +1.6 ps at FF | r08 |
-| port registers | within 5% of the period of the mean arrival | dl_clk 28.4 ps at SS against 44.4 ps (0 of 585 registers over); cfg_clk and fab_clk met | r08 |
-| payload throughput | at least 137 Gb/s | 139.0 Gb/s | r08 sign-off bench |
-| NAC to first replayed symbol | at most 12 cycles | 11 | r08 sign-off bench |
-| AFC to usable credit | at most 6 cycles | 6 | r08 sign-off bench |
-| SLVT share | at most 28% of cells | 24.1% of the final netlist | r08 |
-| utilization | 44% of the core on the synthesized base netlist | 44% by construction (frozen outline); 49.6% in the final layout | r08 |
-| static IR drop | at most 3% per rail, 3 mW per macro | VDD 1.43%, VSS 1.84%, with 3 mW added to each macro's Liberty power | r08 |
-| signal layers | M1 to M7 | M2 to M7, M8 and M9 power only; no router or deck marker | r08 |
-| power | none set | 105.6 mW on the workload at SS, 71.1 mW of it in the macros | r08 |
-| cells | planned 48,000 | 60,655 in the synthesized netlist, 56,146 logic cells | r08 |
+| dl_clk setup | 888.889 ps | +13.5 ps at SS (sign-off, extracted) | +3.5 ps at SS (first sign-off) |
+| hold | 0 at SS, TT and FF, 8 ps uncertainty | +1.6 ps at FF, func and shift | +2.0 ps at FF, func and shift |
+| cfg_clk | 1777.778 ps, synchronous to dl_clk, 50 ps pin window | met; own DR1 check: hold +65.4 ps at SS, +4.7 ps at FF | met; own DR1 check: hold +75.2 ps at SS, +4.0 ps at FF |
+| fab_clk | 1000 ps, asynchronous | met | met |
+| shift mode | 100 MHz | met, hold +1.6 ps at FF | met, hold +2.0 ps at FF |
+| port registers | within 5% of the period of the mean arrival | met (sign-off clocks check) | dl_clk: 1 of 586 over, 46.5 ps against 44.4 ps (open, see Status); cfg_clk and fab_clk met |
+| payload throughput | at least 137 Gb/s | 139 Gb/s | 139 Gb/s |
+| NAC to first replayed symbol | at most 12 cycles | 11 | 11 |
+| AFC to usable credit | at most 6 cycles | 6 | 6 |
+| SLVT share | at most 28% of cells | 24.1% of the final netlist | 27.6% of the final netlist |
+| utilization | near 44% (base), near 48% (integrity) of the core, synthesized netlist | 44% (frozen outline) | 48.8% of the frozen core (synthesized netlist) |
+| die area | at most 30,315 um2 | 30,315 um2 (244.08 x 124.20 um) | 30,315 um2, the base's outline |
+| static IR drop | at most 3% per rail, 3 mW per macro | VDD 1.43%, VSS 1.84% | VDD 1.54%, VSS 2.45% |
+| signal layers | M1 to M7 | M2 to M7, M8 and M9 power only | M2 to M7, M8 and M9 power only |
+| DRC, LVS | no class beyond a stock block's | clean | clean |
+| power | none set | 105.6 mW on the workload at SS, 71.1 mW in the macros (estimate) | 109.5 mW on the workload at SS (estimate) |
+| cells | planned 48,000 (base), 52,000 (integrity) | 60,655 (sign-off count) | 71,161 (sign-off count) |
 
-Figures marked r08 come from `make signoff` on the r08 database, built from
-the files of commit aae5723 (runs/r08_final.rst, runs/r08_signoff.txt);
-runs/signoff.csv holds that run's main figures. The earlier runs are in
-runs/README.rst.
+The macro power, the IR drop and every timing figure through a macro pin
+rest on the register file's typical-only Liberty view, so they are
+estimates (doc/integration.rst, Estimates).
+
+## Integrity revision
+
+The integrity revision is an ECO on the frozen base. The base RTL and flow
+scripts stay as they are, so `make final` rebuilds the base database
+exactly (run r12 gave r08's figures). `make integrity-final` copies `rtl/`
+and `tb/` to `build/integrity`, applies `eco/integrity_rtl.patch` and
+`eco/integrity_tb.patch`, and synthesizes the copy with the base's settings.
+Every module whose RTL is unchanged then takes the base's synthesized gates
+(`flow/splice.py`), since Yosys renumbers the gates of unchanged modules.
+The placement stage starts from the base's placed database: cells that
+match a base cell by name start at its place, new cells at the centroid of
+their neighbours, and the diffusion method of "Diffusion-Based Placement
+Migration" (Sections 4.1 to 4.3) spreads them. The migration alone missed
+setup by 1,126 ps and 753 ps at placement (runs r10 and r11), so the base's
+global placement continues from the migrated locations before detailed
+placement. The clock tree, routing, the ECO stage, fill and GDS are the
+base's own. The sign-off configuration freezes the base's ports, pins, pin
+order and outline, and the own checks hold the 16 macros to the base.
+
+The synthesized integrity netlist has 71,142 cells against the base's
+60,671 in the same report (+17.3%), against the requirements' "about 8%
+more logic" (runs r09 and r12, specification, Integrity revision, Size).
+The logic was neither padded nor cut.
 
 ## RTL freeze
 
@@ -66,69 +156,6 @@ port (4% to 53% of cycles on the r07 workload). The function is unchanged,
 since a port that is not enabled ignores its clock edge; the bench and the
 four-state reset check pass (runs/r08_grid.rst).
 
-## Status
-
-The base revision is signed off: the whole sign-off run of r08 ends in
-`SIGNOFF PASS` (28 checks pass, six are not applicable), and every own
-check passes (runs/r08_signoff.txt). The block as a whole is not signed
-off, since the integrity revision is not built.
-
-Done:
-
-- the specification, the interface note, the integration notes and the
-  review table with every finding of the plan, of the interface and of a
-  second reading of the plan (S1 to S5);
-- the protocol models (`make model`, whose fault run fails on one check,
-  see Open), the reference model and the whole RTL of the base revision,
-  frozen;
-- the self-checking testbench (twelve runs): bench, gate-level simulation,
-  coverage (99.6% of lines, 97.8% of branches) and mutants (29 of 30, 20 of
-  20 in control logic) pass in sign-off;
-- the flow from RTL to GDS with content-stamped stages, a supply grid on
-  M5 to M7 over each register file, scan chains regrouped by clock leaf
-  after the tree, each register-file port clocked through its own gate
-  three stages above the register leaves, port registers moved or delayed
-  toward the mean arrival, an ECO stage that mends the last setup, slew
-  and hold misses by threshold voltage without touching a wire, the
-  hand-off views (`make views`) and the layout picture;
-- own checks, all passing on r08 and each with a bad input that must fail:
-  floorplan and chains, SLVT share, a scan shift simulation of all 24
-  chains in Icarus, the clock tree report with the DR1 window, and the
-  four-state reset check.
-
-Open:
-
-- the integrity revision is not built (`signoff/pending`);
-- the message model's check that one error owes one NAC fails on a SOF
-  garbled under preemption (doc/protocol_model.rst);
-- one mutant survives sign-off's mutant check, in `dl_rx_decide`
-  (`tc0_after` inverted). It changes only a lane-3 term that no input
-  sequence sets: `make prove-decide` proves by k-induction, over
-  `dl_rx_front` and `dl_rx_deframer` with free inputs, that the term is
-  never set (3 s), and the same proof finds a counterexample for the same
-  claim in lane 4 (`make prove-decide-bad`). Sign-off's own proof of the
-  mutant ran out of time, so it stays a survivor there;
-- a second survivor, in `dl_rx_crc_lanes` (the abort term of the carried
-  frame's walk stuck at 1), is also unreachable. An abort of a class
-  closes its frame, so the next CRC lane of the class follows a SOF, which
-  stops the walk as well. `make prove-abort` proves by k-induction, over
-  `dl_rx_front` and `dl_rx_framing` with free inputs, that the walk with
-  and without the abort term agrees at every CRC lane, and that the class
-  is closed at the start of the next cycle wherever the two differ after
-  lane 7 (3 s). Without the SOF term as well, the same proof finds a
-  counterexample (`make prove-abort-bad`). The integrity revision's front
-  only adds a halt that clears the valid flag, which the free inputs
-  already cover;
-- three ports have one or two gates ahead of their register, against the
-  rule that every port is registered directly: `nl_tx_ready`, `nl_rx_ready`
-  (a clock-gate enable) and `axi_bready`/`axi_rready`;
-- the worst hold slack at sign-off is +1.6 ps at FF, at a register-file
-  address input, so the block has little hold margin to give to the top.
-
-Clock gates are instances of `dl_clock_gate` in the RTL, where a register
-group loads rarely. Yosys's `clockgate` pass is not used, because the gates
-it builds would stay closed during a synchronous reset, and every gated
-register must see the reset.
 
 ## Layout of the repository
 
@@ -157,10 +184,11 @@ register must see the reset.
 | `make signoff` | every stage to GDS, then `signoff run` with `--record`, then the own checks |
 | `make views` | the hand-off views in `build/views/NAME` after sign-off: GDS, LEF, Liberty for SS, TT and FF each from its own session, netlist, the sign-off SPEF, constraints by mode, pin order, and the model timed against the block |
 | `make views-abstract` | the LEF, netlist, GDS and pin order alone; `make signoff` writes them before the run, which compares the LEF and pin order with `views/` |
-| `make own-checks` | floorplan, SLVT share, scan shift, clock tree and DR1 window, four-state reset, the `dl_rx_decide` proof |
-| `make integrity-final` | the integrity revision: `rtl/` and `tb/` copied to `build/integrity` with the patches of `eco/`, then synthesis, floorplan, placement migration from the base's placed database, and the base's later stages |
+| `make own-checks` | floorplan, SLVT share, scan shift, clock tree and DR1 window, four-state reset, the `dl_rx_decide` and `dl_rx_crc_lanes` proofs |
+| `make integrity-final` | the integrity revision: `rtl/` and `tb/` copied to `build/integrity` with the patches of `eco/`, then synthesis with the base's gates for unchanged modules, floorplan, placement migration from the base's placed database followed by global placement, and the base's later stages |
 | `make integrity-own-checks` | the own checks on the integrity database, with the 16 macros held to the base's final database |
-| `make scan-shift-bad`, `clock-report-bad` | the own checks on inputs that must fail |
+| `make scan-shift-bad`, `clock-report-bad`, `prove-decide-bad`, `prove-abort-bad`, `integrity-check-floorplan-bad` | the own checks on inputs that must fail |
+| `make views-pins-equal` | compares the two revisions' pin order files |
 
 ## Tools
 
