@@ -343,9 +343,22 @@ VSS   1.84%, 11.6 mV  clock tree cell ``clkload417``       1.16%, 7.3 mV
 ====  ==============  ===================================  ================
 
 The chip's grid must bring the supply to the M9 pins within these
-remainders while the block draws about 168 mA (105.6 mW at 0.63 V). The
-integrity revision has more logic and its own drop, and the chip's grid
-must be checked against the revision it carries.
+remainders while the block draws about 168 mA (105.6 mW at 0.63 V).
+
+The integrity revision draws 109.5 mW on the same workload (r12 sign-off),
+about 174 mA, and its static drop is larger on VSS:
+
+====  ==============  ==========================================  ================
+rail  block (r12)     worst point                                 left for the top
+====  ==============  ==========================================  ================
+VDD   1.54%, 9.7 mV   a gate of the second receive buffer's       1.46%, 9.2 mV
+                      read checker (``u_check/u_crc``)
+VSS   2.45%, 15.4 mV  clock tree cell ``clkbuf_2_3_0_fab_clk``    0.55%, 3.5 mV
+====  ==============  ==========================================  ================
+
+The chip's grid must be checked against the revision it carries. With the
+integrity revision only 3.5 mV of VSS drop is left for the chip's grid
+above the block's pins.
 
 Estimates
 ---------

@@ -26,4 +26,5 @@ r10  1967351 (int.)  detailed place  -1,125.8   -670,913   -15.5 (cfg)          
 r11  a1bfc3a (int.)  detailed place  -753.2     -335,180   -14.4 (cfg)          not run   not run  see record  ``r11_integrity_place.rst``
 r12  1967351         GDS, sign-off   +13.5      0          +1.6 (FF)            0         0        see record  ``r12_final.rst``
 r12  87e7730 (int.)  GDS, sign-off   +3.5       0          +2.0 (FF)            0         0        see record  ``r12_final.rst``
+r12  accaa30 (int.)  GDS, sign-off   +3.5       0          +2.0 (FF)            0         0        see record  ``r12_final.rst``
 ===  ==============  ==============  =========  =========  ===================  ========  =======  ==========  =======================

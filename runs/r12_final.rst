@@ -136,3 +136,52 @@ Two own checks failed on their own set-up, not on the design:
 The SLVT share is 27.64% (limit 28%), the scan shift passes through all 24
 chains, and the DR1 window check gives hold +75.2 ps at SS and +4.0 ps at
 FF.
+
+Second integrity sign-off
+-------------------------
+
+The base's ECO and final stages ran again for the changed ECO script and
+gave the same routed database (``6_final.odb``, DEF and netlist
+byte-equal), as the ECO found no late port register there (``port skew:
+0 clock buffers swapped``). The integrity ECO swapped one clock buffer::
+
+    port skew: g_tx_replay[1].u_tx_replay/g_bank[0].g_half[0].u_sram/read_data[55]$_DFF_P_/CLK at +36.7 ps from the mean of dl_clk, bound 43.4 ps
+    after    setup WNS     3.5 ps  hold WNS     2.0 ps  (168 swaps, 9 on the clock side, 1 for port skew)
+
+Sign-off then read 36.7 ps for that register against the bound of 44.4 ps,
+and failed only on the pending row, which no miss was left under::
+
+    port_skew/func/SS/dl_clk pass 0.036707 ns (at most 0.044444), ... read_data[55]$_DFF_P_/CLK at 0.3645, mean 0.3278; 0 of 586 port registers over
+    fail pending/port_skew/func/SS/dl_clk: nothing fails under the pending row ...: remove the row
+
+The row was removed and the run repeated (runs/r12_signoff_integrity.txt).
+
+=================================  ============  ============
+integrity sign-off                 first         final
+=================================  ============  ============
+setup, SS                          +3.5 ps       +3.5 ps
+hold, FF                           +2.0 ps       +2.0 ps
+dl_clk port skew, SS               46.5 ps       36.7 ps
+power, workload at SS              109.5 mW      109.5 mW
+IR drop VDD, VSS                   1.54%, 2.45%  1.54%, 2.45%
+wire length                        558,450 um    558,450 um
+=================================  ============  ============
+
+Base against integrity, both final:
+
+=================================  ============  ============
+figure                             base          integrity
+=================================  ============  ============
+cells at sign-off (synthesis)      60,655        71,161
+logic cell area                    9,631 um2     11,272 um2
+timed endpoints                    46,963        50,975
+wire length                        491,590 um    558,450 um
+setup, SS                          +13.5 ps      +3.5 ps
+hold, FF                           +1.6 ps       +2.0 ps
+SLVT share                         24.1%         27.6%
+power                              105.6 mW      109.5 mW
+=================================  ============  ============
+
+Not run in this session: the integrity revision's Liberty views and their
+comparison with the block (``make views`` for the integrity revision), and
+CI (``make ci``) after the integrity changes.

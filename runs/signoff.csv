@@ -26,7 +26,7 @@ winkle_dl_integrity,exceptions,11
 winkle_dl_integrity,hold_slack_ns,0.001981
 winkle_dl_integrity,max_delays_ns,3.66667
 winkle_dl_integrity,period_ns,0.888889
-winkle_dl_integrity,power_mw,109.531
+winkle_dl_integrity,power_mw,109.537
 winkle_dl_integrity,setup_slack_ns,0.003486
 winkle_dl_integrity,synth_cells,71161
 winkle_dl_integrity,timed_endpoints,50975
