@@ -185,3 +185,19 @@ power                              105.6 mW      109.5 mW
 Not run in this session: the integrity revision's Liberty views and their
 comparison with the block (``make views`` for the integrity revision), and
 CI (``make ci``) after the integrity changes.
+
+Release
+-------
+
+The release is the state of this run. ``build/`` began empty, and every
+database was built in it: the base at 1967351 (its flow inputs, and its
+routed database, are unchanged up to the release commit), the integrity
+revision's synthesis at a1bfc3a, its placement at 6aaa7e9 and its ECO and
+final stages at accaa30. No single-commit rebuild of both levels from an
+empty build folder was run after the last flow change. ``make`` finds
+every stage of both levels up to date at the release commit, since each
+stage is stamped by the content of its inputs.
+
+Both levels passed ``signoff run --release``: the base with 30 checks
+(runs/r12_release_base.txt), the integrity revision with 31
+(runs/r12_release_integrity.txt), each ending in ``SIGNOFF PASS``.

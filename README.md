@@ -24,9 +24,9 @@ afresh.
 Both revisions are signed off. In run r12 `signoff run --record` ends in
 `SIGNOFF PASS` on the base revision (`winkle_dl`) and on the integrity
 revision (`winkle_dl_integrity`), and every own check passes on each
-(runs/r12_final.rst, runs/r12_signoff_integrity.txt). The base also passes
-`signoff run --release` (runs/r12_release_base.txt). The integrity level
-was not run with `--release` in this session.
+(runs/r12_final.rst, runs/r12_signoff_integrity.txt). Both levels also pass
+`signoff run --release` (runs/r12_release_base.txt,
+runs/r12_release_integrity.txt), so release 1.0 is this state.
 
 `signoff` is the project's sign-off and a required tool: only its
 `SIGNOFF PASS` counts as signed off. signoff/pending lists no open item.
