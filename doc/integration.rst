@@ -378,9 +378,8 @@ the pins do not depend on the macro model.
 Not checked
 -----------
 
-* The integrity revision's Liberty models were not written or compared
-  with its block in this release. Its abstract LEF and pin order were
-  written, and the pin order equals the base's (sign-off's rebuilt views
-  check).
+* The integrity revision's views were written and its models compared with
+  the block in r12 (runs/r12_views.rst). Its LEF and pin order equal the
+  base's.
 * The models were timed in OpenSTA only. The shift mode has no model.
 * Drivers other than BUFx2 were timed at ``nl_tx_sof`` alone.

@@ -62,10 +62,6 @@ Open items, each with its cause:
   missed setup by 1,126 ps and 753 ps (runs r10 and r11), so the base's
   global placement continues from the migrated locations, and the base
   cells move by 14.3 um on average (51.1 um at the 99th percentile).
-- The integrity revision's Liberty views (SS, TT and FF) and their
-  comparison with the block were not written in this session. Its GDS,
-  abstract LEF (equal to the base's), routed netlist and pin order (equal
-  to the base's) were.
 - CI (`make ci`) was not run on this machine after the integrity changes of
   run r12.
 
