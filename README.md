@@ -62,8 +62,10 @@ Open items, each with its cause:
   missed setup by 1,126 ps and 753 ps (runs r10 and r11), so the base's
   global placement continues from the migrated locations, and the base
   cells move by 14.3 um on average (51.1 um at the 99th percentile).
-- CI (`make ci`) was not run on this machine after the integrity changes of
-  run r12.
+- CI (`.ci/run`, which calls `make ci`) passed on a fresh clone of 9447af2
+  with an empty build folder and an empty HOME in 29 minutes, above the
+  aim of 20. Most of it is the two levels' mutant and coverage runs and
+  the base's placement.
 
 
 ## Targets
