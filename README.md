@@ -88,7 +88,7 @@ runs/signoff.csv holds both levels' main figures.
 | payload throughput | at least 137 Gb/s | 139 Gb/s | 139 Gb/s |
 | NAC to first replayed symbol | at most 12 cycles | 11 | 11 |
 | AFC to usable credit | at most 6 cycles | 6 | 6 |
-| SLVT share | at most 28% of cells | 24.1% of the final netlist | 27.6% of the final netlist |
+| SLVT share | at most 28% of cells | 24.1% of the final netlist | 27.65% of the final netlist |
 | utilization | near 44% (base), near 48% (integrity) of the core, synthesized netlist | 44% (frozen outline) | 48.8% of the frozen core (synthesized netlist) |
 | die area | at most 30,315 um2 | 30,315 um2 (244.08 x 124.20 um) | 30,315 um2, the base's outline |
 | static IR drop | at most 3% per rail, 3 mW per macro | VDD 1.43%, VSS 1.84% | VDD 1.54%, VSS 2.45% |
@@ -103,9 +103,11 @@ estimates (doc/integration.rst, Estimates).
 
 ## Integrity revision
 
-The integrity revision is an ECO on the frozen base. The base RTL and flow
-scripts stay as they are, so `make final` rebuilds the base database
-exactly (run r12 gave r08's figures). `make integrity-final` copies `rtl/`
+The integrity revision is an ECO on the frozen base. The base RTL stays as
+it is, so `make final` rebuilds the base database exactly (run r12 gave
+r08's figures). One base flow script changed in r12, the ECO stage's, for
+a crash on the integrity database and a port skew miss, and the base's
+routed database came out byte-equal after it. `make integrity-final` copies `rtl/`
 and `tb/` to `build/integrity`, applies `eco/integrity_rtl.patch` and
 `eco/integrity_tb.patch`, and synthesizes the copy with the base's settings.
 Every module whose RTL is unchanged then takes the base's synthesized gates
