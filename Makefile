@@ -145,29 +145,37 @@ vt-share:
 	$(PYTHON) scripts/check_vt_share.py $(FLOW_RESULTS)/6_final.v
 
 # CONTINUOUS INTEGRATION
-# The integrity revision is synthesized in the background while the base's function checks run,
-# and its early run reads that netlist, since placing it needs the base placed first. Its
-# synthesis takes the gates of unchanged modules from the base's, so the base is synthesized first.
+# The base's placement and the integrity revision's synthesis run in the background while the
+# function checks of both levels run side by side. The integrity early run reads its synthesized
+# netlist, since placing it needs the base placed first. Its synthesis takes the gates of unchanged
+# modules from the base's, so the base is synthesized first.
 ci:
 	$(MAKE) integrity-src
 	$(MAKE) synth
 	mkdir -p build/ci
-	rm -f build/ci/integrity_synth.status
+	rm -f build/ci/integrity_synth.status build/ci/place.status build/ci/function.status
 	{ $(MAKE) integrity-synth-stage > build/ci/integrity_synth.log 2>&1; echo $$? > build/ci/integrity_synth.status; } &
-	signoff run signoff/winkle_dl.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	{ $(MAKE) place > build/ci/place.log 2>&1; echo $$? > build/ci/place.status; } &
+	{ signoff run signoff/winkle_dl.toml --only lock,design,bench,coverage,mutants --out build/ci/function \
+	    > build/ci/function.log 2>&1; echo $$? > build/ci/function.status; } &
 	signoff run signoff/winkle_dl_integrity.toml --only lock,design,bench,coverage,mutants --out build/ci/integrity_function
+	while [ ! -f build/ci/function.status ]; do sleep 10; done
+	cat build/ci/function.log
+	test "$$(cat build/ci/function.status)" = 0
 	$(MAKE) scan-shift-bad
 	$(MAKE) prove-decide
 	$(MAKE) prove-decide-bad
 	$(MAKE) prove-abort
 	$(MAKE) prove-abort-bad
-	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) scan-shift
-	signoff run signoff/winkle_dl.toml --early $(FLOW_RESULTS)/3_place.odb --out build/ci/early
 	scripts/reset_xcheck.sh
 	RESET_XCHECK_OUT=$(CURDIR)/build/reset_xcheck_integrity RESET_XCHECK_MODEL=$(CURDIR)/tb/models/fakeregfile_128x64.sv \
 	  scripts/reset_xcheck.sh $(INT_ROOT)
+	while [ ! -f build/ci/place.status ]; do sleep 10; done
+	tail -n 20 build/ci/place.log
+	test "$$(cat build/ci/place.status)" = 0
+	$(MAKE) check-floorplan
+	$(MAKE) scan-shift
+	signoff run signoff/winkle_dl.toml --early $(FLOW_RESULTS)/3_place.odb --out build/ci/early
 	while [ ! -f build/ci/integrity_synth.status ]; do sleep 10; done
 	tail -n 20 build/ci/integrity_synth.log
 	test "$$(cat build/ci/integrity_synth.status)" = 0
