@@ -19,8 +19,8 @@ placement              2 of 1,602 preplaced registers given their cell back afte
                        the repair; detailed placement passed
 clock tree             32 macro clock gates hung 3 stages above the register
                        leaves; 248 early dl_clk port registers delayed by a
-                       buffer, none late; 1,574 chain hops between leaves; 131 hold
-                       buffers
+                       buffer, none late; 1,574 chain hops between leaves; 2,049 hold
+                       buffers (see the note below the table)
 global route           no overflow, 24.0% usage; setup +4.1 ps, no hold or slew
                        miss, 171 hold buffers
 detailed route         7 passes, 19,181 violations in the first, 0 after the
@@ -30,6 +30,13 @@ ECO                    extracted: setup +13.5 ps, hold -15.4 ps; 62 threshold
                        the capture register and three clock buffers above it
                        then gave +1.4 ps, setup unchanged, no wire changed
 =====================  =============================================================
+
+The clock tree's hold repair prints ``Inserted 131 hold buffers`` at its
+end, but its buffer count restarts with each pass of the repair. The
+passes of this log add up to 2,049 buffers (area +1.5%), and the final
+netlist holds 1,400 cells named ``hold*``. The figure was corrected
+after run r12, from the log of r12's rebuild of this database, which
+came out equal. The integrity revision's repair gave 2,176 in one pass.
 
 Global route, first attempt
 ---------------------------

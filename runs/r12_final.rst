@@ -51,7 +51,7 @@ global placement       from the migrated start, timing- and routability-driven, 
 detailed placement     HPWL 456,775 um (base 408,129 um); setup WNS -68.5 ps, TNS -396 ps;
                        38,600 matched cells moved 14.3 um on average, 51.1 um at the 99th
                        percentile, 148.3 um at most, 36,800 by more than one row
-clock tree             setup +0.2 ps after repair; 2,176 hold buffers (base 131), 1,716
+clock tree             setup +0.2 ps after repair; 2,176 hold buffers (base 2,049), 1,716
                        chain hops between leaves (base 1,574); 138 early port registers
                        delayed by a buffer
 global route           no overflow, 27.3% usage (base 24.0%); setup +0.03 ps after repair,

@@ -62,10 +62,6 @@ Open items, each with its cause:
   missed setup by 1,126 ps and 753 ps (runs r10 and r11), so the base's
   global placement continues from the migrated locations, and the base
   cells move by 14.3 um on average (51.1 um at the 99th percentile).
-- CI (`.ci/run`, which calls `make ci`) passed on a fresh clone of 9447af2
-  with an empty build folder and an empty HOME in 29 minutes, above the
-  aim of 20. Most of it is the two levels' mutant and coverage runs and
-  the base's placement.
 
 
 ## Targets
@@ -195,4 +191,10 @@ Icarus Verilog, and rumur for `make model`.
 
     make ci
 
-`.ci/run` installs what it uses and runs this command.
+`.ci/run` installs what it uses and runs this command. It runs the lock,
+design, bench, coverage and mutant checks of both levels, the own checks
+that need no routed database, the base's flow through placement with
+`signoff run --early` on it, and `signoff run --early` on the integrity
+revision's synthesized netlist. On a fresh clone of 5270204, with an
+empty build folder and an empty HOME, it passed in 19 minutes (1,147 s)
+while a flow run shared the machine.
