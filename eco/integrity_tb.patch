@@ -380,7 +380,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
      reg_write(REG_AFC_THRESHOLD | 12'h2, 32'h5);
      reg_expect(REG_AFC_THRESHOLD, 32'h5, "AFC_THRESHOLD written with address bit 1 set");
      reg_write(REG_AFC_THRESHOLD, 32'h2);
-@@ -3214,8 +3229,481 @@
+@@ -3214,8 +3229,554 @@
      check_quiet_link();
    endtask
  
@@ -396,6 +396,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
 +  localparam int CORRUPT_FOLLOWED = 6; // TC1 frame damaged, a TC0 frame chosen right behind it
 +  localparam int CORRUPT_LATE = 7;     // TC0 frame damaged, a TC1 frame inside it near its end
 +  localparam int CORRUPT_DOWN = 8;     // delivery after the link went down
++  localparam int CORRUPT_LAST_WORD = 9; // TC0 frame damaged, a TC1 frame inside its last word
 +
 +  // How IRQ_STATUS.INTEGRITY is cleared
 +  localparam int CLEAR_WRITE = 0;      // write of 1 during the halt
@@ -418,6 +419,18 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
 +  localparam int LATE_LENGTH = 16;
 +  localparam int LATE_SYMBOLS = 128;
 +
++  // LAST WORD PREEMPTION
++  // From a TC0 SOF in lane 6 every payload word starts in lane 7, so a TC1 frame that preempts
++  // in the last payload cycle comes after the whole TC0 frame was read. The TC0 verdict is then
++  // ready before the TC1 frame and must wait over all of it for the TC0 CRC.
++  localparam int LAST_WORD_LEAD = 139;    // TC1 lead frame, CRC in lane 5
++  localparam int LAST_WORD_LENGTH = 64;
++  localparam int LAST_WORD_DELAY = 40;    // TC1 offer after the TC0 one, preempts in that cycle
++
++  int last_word_lane = 6;                 // of the TC0 SOF
++  int last_word_delay = LAST_WORD_DELAY;
++  int last_word_hits = 0;                 // TC1 SOF inside the last TC0 word
++
 +  function automatic string corrupt_name(input int kind);
 +    case (kind)
 +      CORRUPT_FIRST: return "first transmission";
@@ -428,6 +441,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
 +      CORRUPT_FOLLOWED: return "TC1 frame with a TC0 frame behind it";
 +      CORRUPT_LATE: return "TC0 frame preempted near its end";
 +      CORRUPT_DOWN: return "delivery with the link down";
++      CORRUPT_LAST_WORD: return "TC0 frame preempted inside its last word";
 +      default: return "TC1 frame preempting a TC0 frame";
 +    endcase
 +  endfunction
@@ -491,6 +505,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
 +    int          inner;
 +    int          taken;
 +    int          follower_cycle;
++    int          payload_left;
 +    logic        found;
 +    logic        receive;
 +    string       where;
@@ -499,8 +514,10 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
 +    marker = 16'hC600 + 16'(marker_count);
 +    marker_count++;
 +    receive = kind inside {CORRUPT_DELIVERY, CORRUPT_DOWN};
-+    bad_class = kind inside {CORRUPT_OUTER, CORRUPT_LATE} ? 1'b0 : kind inside {CORRUPT_INNER, CORRUPT_FOLLOWED} ? 1'b1 : cls;
-+    bad_length = kind inside {CORRUPT_OUTER, CORRUPT_LATE} ? PAYLOAD_MAX : kind == CORRUPT_INNER ? INNER_LENGTH : MARKER_LENGTH;
++    bad_class = kind inside {CORRUPT_OUTER, CORRUPT_LATE, CORRUPT_LAST_WORD} ? 1'b0
++              : kind inside {CORRUPT_INNER, CORRUPT_FOLLOWED} ? 1'b1 : cls;
++    bad_length = kind inside {CORRUPT_OUTER, CORRUPT_LATE} ? PAYLOAD_MAX : kind == CORRUPT_INNER ? INNER_LENGTH
++               : kind == CORRUPT_LAST_WORD ? LAST_WORD_LENGTH : MARKER_LENGTH;
 +    expected = 32'h1 << INTEGRITY_HALTED;
 +    if (receive) begin
 +      expected[bad_class ? INTEGRITY_RX_TC1 : INTEGRITY_RX_TC0] = 1'b1;
@@ -621,6 +638,15 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
 +        wait_cycles(LATE_DELAY);
 +        source.send_frame(make_frame(1'b0, 1'b1, LATE_LENGTH));
 +      end
++      CORRUPT_LAST_WORD: begin
++        peer.halt_watch = 1'b1;
++        arm_corruption(marker);
++        source.send_frame(make_frame(1'b0, 1'b1, LAST_WORD_LEAD + last_word_lane - 6));
++        wait_cycles(1);
++        source.send_frame(marker_frame(1'b0, 1'b0, LAST_WORD_LENGTH, marker));
++        wait_cycles(last_word_delay);
++        source.send_frame(make_frame(1'b0, 1'b1, LATE_LENGTH));
++      end
 +      default: begin
 +        peer.halt_watch = 1'b1;
 +        arm_corruption(marker);
@@ -699,6 +725,29 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
 +          error($sformatf("%s: bench fault, no good TC1 frame preempted the damaged TC0 frame after its first %0d payload symbols",
 +                          where, LATE_SYMBOLS));
 +          show_frames(start);
++        end
++        if (kind == CORRUPT_LAST_WORD) begin
++          // TC0 payload symbols after the TC1 SOF
++          payload_left = -1;
++          if (inner >= 0) begin
++            payload_left = position(peer.halt_record.sof_cycle, peer.halt_record.sof_lane) + LAST_WORD_LENGTH + 1
++                         - position(peer.frame_log[inner].sof_cycle, peer.frame_log[inner].sof_lane);
++          end
++          if (int'(peer.halt_record.sof_lane) != last_word_lane) begin
++            error($sformatf("%s: bench fault, the damaged TC0 frame started in lane %0d, not %0d", where,
++                            peer.halt_record.sof_lane, last_word_lane));
++            show_frames(start);
++          end
++          if (inner >= 0 && peer.frame_log[inner].outcome != OUTCOME_ACCEPTED) begin
++            error($sformatf("%s: the TC1 frame inside the damaged TC0 frame was not accepted", where));
++            show_frames(start);
++          end
++          if (payload_left > 0 && payload_left < 8) begin
++            last_word_hits++;
++          end
++          $display("%s: TC0 SOF in lane %0d, TC1 frame offered %0d cycles after the TC0 frame, %s", where,
++                   last_word_lane, last_word_delay,
++                   payload_left < 0 ? "no preemption" : $sformatf("%0d TC0 payload symbols after the TC1 SOF", payload_left));
 +        end
 +      end
 +      if (fakeregfile_fault::hits != hits + 1) begin
@@ -824,10 +873,12 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
 +  endtask
 +
 +  task automatic run_integrity();
++    logic [31:0] credit_timeout;
++    int          errors_before;
 +    if (peer.link_ups == 0) begin
 +      start_run();
 +    end
-+    watchdog_cycles = cycle + 40000;
++    watchdog_cycles = cycle + 50000;
 +    counters_exact = 1'b0;
 +    afc_credit_exact = 1'b0;
 +    traffic_on = 1'b0;
@@ -843,6 +894,28 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
 +    integrity_case(CORRUPT_FOLLOWED, 1'b1, CLEAR_WRITE);
 +    integrity_case(CORRUPT_LATE, 1'b0, CLEAR_WRITE);
 +    integrity_case(CORRUPT_DOWN, 1'b0, CLEAR_WRITE);
++
++    // LAST WORD PREEMPTION
++    // A waiting AFC fits only up to lane 5 and would hold back the TC0 frame at lane 6, so the
++    // credit timers run long here. Each takes the new value at its next AFC.
++    reg_read(REG_CREDIT_TIMEOUT, credit_timeout);
++    reg_write(REG_CREDIT_TIMEOUT, 32'h0000_FFFF);
++    wait_cycles(int'(credit_timeout) + 16);
++    last_word_hits = 0;
++    errors_before = errors;
++    for (int lane = 6; lane <= 7; lane++) begin
++      for (int offset = -1; offset <= 1; offset++) begin
++        last_word_lane = lane;
++        last_word_delay = LAST_WORD_DELAY + offset;
++        integrity_case(CORRUPT_LAST_WORD, 1'b0, CLEAR_WRITE);
++      end
++    end
++    // A frame never marked bad has no preemption point
++    if (last_word_hits == 0 && errors == errors_before) begin
++      error("bench fault, no TC1 frame preempted a damaged TC0 frame inside its last payload word");
++    end
++    reg_write(REG_CREDIT_TIMEOUT, credit_timeout);
++
 +    reg_write(REG_REPLAY_TIMEOUT, 32'h0000_0400);
 +    traffic_length_min = PAYLOAD_MAX;
 +    traffic_length_max = PAYLOAD_MAX;
@@ -862,7 +935,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
      void'($value$plusargs("seed=%d", seed));
      random = new(32'h9e37_79b9 ^ (32'(seed) * 32'h85eb_ca6b));
      peer.random = new(random.next());
-@@ -3236,8 +3724,15 @@
+@@ -3236,8 +3797,15 @@
        "resets": run_resets();
        "axi": run_axi();
        "random": run_random();

@@ -19,51 +19,6 @@ along the south edge, with the intake, delivery and registers in the east.
 runs/r12_new_cells.png marks the cells that the integrity revision places
 afresh.
 
-## Status
-
-Both revisions are signed off. In run r12 `signoff run --record` ends in
-`SIGNOFF PASS` on the base revision (`winkle_dl`) and on the integrity
-revision (`winkle_dl_integrity`), and every own check passes on each
-(runs/r12_final.rst, runs/r12_signoff_integrity.txt). Both levels also pass
-`signoff run --release` (runs/r12_release_base.txt,
-runs/r12_release_integrity.txt), so release 1.0 is this state.
-
-`signoff` is the project's sign-off and a required tool: only its
-`SIGNOFF PASS` counts as signed off. signoff/pending lists no open item.
-
-Open items, each with its cause:
-
-- The message model's check that one error owes one NAC fails on a SOF
-  garbled under preemption, which owes two NACs (doc/protocol_model.rst,
-  which works the case out). A fix is a functional ECO for a later release.
-- One mutant survives sign-off's mutant check on the base, in `dl_rx_decide`
-  (`tc0_after` inverted). No input sequence reaches it: `make prove-decide`
-  proves by k-induction that the term is never set, and fails on a bad case
-  (`make prove-decide-bad`). Sign-off's own proof runs out of time, so it
-  stays a survivor there.
-- Two mutants survive on the integrity revision, within the check's bar.
-  The abort term of the receive CRC walk (`dl_rx_crc_lanes`, stuck at 1) is
-  unreachable: `make prove-abort` proves it by k-induction and fails on a
-  bad case (`make prove-abort-bad`). The TC0 marker term of `dl_integrity_mark`
-  (`first_end[2]` stuck at 1) is reachable only by a TC1 frame that preempts
-  a damaged TC0 frame in the one cycle after its last read, with the TC0
-  frame starting in lane 6 or 7. The bench's case "TC0 frame preempted near
-  its end" does not reach that cycle, so the mutant stays a listed miss.
-- Three ports have one or two gates ahead of their register, against the
-  rule that every port is registered directly: `nl_tx_ready`, `nl_rx_ready`
-  (a clock-gate enable) and `axi_bready`/`axi_rready`, each within its
-  budget (doc/integration.rst).
-- The hold margin at FF is thin: +1.6 ps in the base (a register-file
-  address input, an estimate) and +2.0 ps in the integrity revision (a scan
-  chain hop), so the top gets no hold margin from the block there.
-- The integrity netlist is 17.3% larger than the base in cells, against the
-  requirements' "about 8% more logic" (runs r09 and r12).
-- The integrity placement is not a pure migration. The diffusion spread
-  missed setup by 1,126 ps and 753 ps (runs r10 and r11), so the base's
-  global placement continues from the migrated locations, and the base
-  cells move by 14.3 um on average (51.1 um at the 99th percentile).
-
-
 ## Targets
 
 All at SS, 0.63 V, 100 C with 5% OCV, hold also at FF. Each figure names its
@@ -96,6 +51,52 @@ runs/signoff.csv holds both levels' main figures.
 The macro power, the IR drop and every timing figure through a macro pin
 rest on the register file's typical-only Liberty view, so they are
 estimates (doc/integration.rst, Estimates).
+
+## Status
+
+Both revisions are signed off. In run r12 `signoff run --record` ends in
+`SIGNOFF PASS` on the base revision (`winkle_dl`) and on the integrity
+revision (`winkle_dl_integrity`), and every own check passes on each
+(runs/r12_final.rst, runs/r12_signoff_integrity.txt). Both levels also pass
+`signoff run --release` (runs/r12_release_base.txt,
+runs/r12_release_integrity.txt), so release 1.0 is this state.
+
+`signoff` is the project's sign-off and a required tool: only its
+`SIGNOFF PASS` counts as signed off. signoff/pending lists no open item.
+
+Open items, each with its cause:
+
+- The message model's check that one error owes one NAC fails on a SOF
+  garbled under preemption, which owes two NACs (doc/protocol_model.rst,
+  which works the case out). A fix is a functional ECO for a later release.
+- One mutant survives sign-off's mutant check on the base, in `dl_rx_decide`
+  (`tc0_after` inverted). No input sequence reaches it: `make prove-decide`
+  proves by k-induction that the term is never set, and fails on a bad case
+  (`make prove-decide-bad`). Sign-off's own proof runs out of time, so it
+  stays a survivor there.
+- One mutant survives on the integrity revision, within the check's bar.
+  The abort term of the receive CRC walk (`dl_rx_crc_lanes`, stuck at 1) is
+  unreachable: `make prove-abort` proves it by k-induction and fails on a
+  bad case (`make prove-abort-bad`). A second survivor of run r12, the TC0
+  marker term of `dl_integrity_mark` (`first_end[2]` stuck at 1 in
+  `take_held`), is caught by the bench from this commit on. Its new case
+  damages a TC0 frame that starts in lane 6 and lets a TC1 frame preempt it
+  inside its last payload word, after the whole frame was read, so that the
+  TC0 check result waits over the TC1 frame for the TC0 CRC.
+- Three ports have one or two gates ahead of their register, against the
+  rule that every port is registered directly: `nl_tx_ready`, `nl_rx_ready`
+  (a clock-gate enable) and `axi_bready`/`axi_rready`, each within its
+  budget (doc/integration.rst).
+- The hold margin at FF is thin: +1.6 ps in the base (a register-file
+  address input, an estimate) and +2.0 ps in the integrity revision (a scan
+  chain hop), so the top gets no hold margin from the block there.
+- The integrity netlist is 17.3% larger than the base in cells, against the
+  requirements' "about 8% more logic" (runs r09 and r12).
+- The integrity placement is not a pure migration. The diffusion spread
+  missed setup by 1,126 ps and 753 ps (runs r10 and r11), so the base's
+  global placement continues from the migrated locations, and the base
+  cells move by 14.3 um on average (51.1 um at the 99th percentile).
+
 
 ## Integrity revision
 
