@@ -471,16 +471,16 @@ the slot's old CRC is never compared with it.
 Checked reads
 ~~~~~~~~~~~~~
 
-===================  =========================  ====================================
-read                 frame read                 a mismatch is shown as
-===================  =========================  ====================================
-first transmission   replay buffer of its class  the frame's CRC symbol on ``pa_tx``
-                                                is the inverse of its CRC
-replay (after a NAC  replay buffer of its class  as for a first transmission
+===================  ===========================  ====================================
+read                 frame read                   a mismatch is shown as
+===================  ===========================  ====================================
+first transmission   replay buffer of its class   the frame's CRC symbol on ``pa_tx``
+                                                  is the inverse of its CRC
+replay (after a NAC  replay buffer of its class   as for a first transmission
 or a timer expiry)
-delivery             receive buffer of its       ``nl_rx_bad`` is high on the frame's
-                     class                      ``eof`` beat
-===================  =========================  ====================================
+delivery             receive buffer of its        ``nl_rx_bad`` is high on the frame's
+                     class                        ``eof`` beat
+===================  ===========================  ====================================
 
 A check compares once the last word of the frame has been read. A frame
 whose check passes is sent or delivered exactly as in the base revision,

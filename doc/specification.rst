@@ -355,7 +355,7 @@ neither padded nor cut to meet an estimate.
 Scan
 ~~~~
 
-The chain count is the same as in the base (see `Scan`_). The new flops,
+The chain count is the same as in the base (its Scan section). The new flops,
 at least 864 on ``dl_clk`` (736 stored CRC bits and the engines' state),
 join the 24 chains by location, and no chain exceeds 600 flops, so the 20
 ``dl_clk`` chains hold up to 12,000 flops. The scan report of each
@@ -448,19 +448,19 @@ Parameters
 The values below are derived from the design data by ``flow/diffusion.py`` on every run and
 printed in ``3_migration.txt``. The figures are those of the base netlist (run r08).
 
-==============  =================================  ==============================
-Parameter       Rule                               Base netlist
-==============  =================================  ==============================
-Bin side        whole rows, at least 40 mean cells 12 rows, 3.24 um (74 x 37)
+==============  ===================================  ==============================
+Parameter       Rule                                 Base netlist
+==============  ===================================  ==============================
+Bin side        whole rows, at least 40 mean cells   12 rows, 3.24 um (74 x 37)
                 at PLACE_DENSITY
-Time step       monotone FTCS limit                0.25
-d_max           base peak bin density, or          0.753
+Time step       monotone FTCS limit                  0.25
+d_max           base peak bin density, or            0.753
                 PLACE_DENSITY scaled by the
                 utilization, if larger
-delta           one mean cell per bin              0.013
-T               peak of a point overflow reaches   from the overflow area
+delta           one mean cell per bin                0.013
+T               peak of a point overflow reaches     from the overflow area
                 d_max + delta
-==============  =================================  ==============================
+==============  ===================================  ==============================
 
 *Bin side.* The mean movable cell is 0.147 um². A bin must hold about 40 cells at the target
 density, so that one cell changes its density by a few percent. This needs

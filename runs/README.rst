@@ -10,21 +10,23 @@ in detailed routing (r05). A record of each run that decided something sits
 beside this table, and ``r00_cell_count.rst`` records the cell count at
 first synthesis.
 
-===  ==============  ==============  =========  =========  ===================  ========  =======  ==========  =======================
-run  commit          stage reached   dl WNS ps  dl TNS ps  hold ps              overflow  DRC      logic um2   record
-===  ==============  ==============  =========  =========  ===================  ========  =======  ==========  =======================
-r01  working copy    detailed place  -289.7     -54,143.9  -15.4 (cfg)          not run   not run  8,286       ``r01_trial_place.rst``
-r02  working copy    detailed place  -18.3      -88.5      -17.8 (dl)           not run   not run  8,444       ``r02_place.rst``
-r03  e67ce62         detailed place  -10.7      -20.4      -18.5 (dl)           0         not run  8,465       ``r03_place.rst``
-r04  e67ce62 (copy)  clock tree      +0.4       0          +7.2 (after repair)  not run   not run  see record  ``r04_cts.rst``
-r05  e67ce62         detailed route  +0.6 (grt) 0          +10 (grt repair)     0         2,727    as r03      ``r05_route.rst``
-r06  cf6442a         GDS, sign-off   +16.8      0          -3.2 (FF)            0         18,718   8,411       ``r06_final.rst``
-r07  a30cea6         GDS, sign-off   +13.9      0          +0.2 (FF)            0         0        see record  ``r07_final.rst``
-r08  aae5723         GDS, sign-off   +13.5      0          +1.6 (FF)            0         0        see record  ``r08_final.rst``
-r09  796b787 (int.)  synthesis       not run    not run    not run              not run   not run  see record  ``r09_integrity_synth.rst``
-r10  1967351 (int.)  detailed place  -1,125.8   -670,913   -15.5 (cfg)          not run   not run  see record  ``r10_integrity_place.rst``
-r11  a1bfc3a (int.)  detailed place  -753.2     -335,180   -14.4 (cfg)          not run   not run  see record  ``r11_integrity_place.rst``
-r12  1967351         GDS, sign-off   +13.5      0          +1.6 (FF)            0         0        see record  ``r12_final.rst``
-r12  87e7730 (int.)  GDS, sign-off   +3.5       0          +2.0 (FF)            0         0        see record  ``r12_final.rst``
-r12  accaa30 (int.)  GDS, sign-off   +3.5       0          +2.0 (FF)            0         0        see record  ``r12_final.rst``
-===  ==============  ==============  =========  =========  ===================  ========  =======  ==========  =======================
+===  ==============  ==============  ==========  =========  ===================  ========  =======  ==========  =======================
+run  commit          stage reached   dl WNS ps   dl TNS ps  hold ps              overflow  DRC      logic um2   record
+===  ==============  ==============  ==========  =========  ===================  ========  =======  ==========  =======================
+r01  working copy    detailed place  -289.7      -54,143.9  -15.4 (cfg)          not run   not run  8,286       ``r01_trial_place.rst``
+r02  working copy    detailed place  -18.3       -88.5      -17.8 (dl)           not run   not run  8,444       ``r02_place.rst``
+r03  e67ce62         detailed place  -10.7       -20.4      -18.5 (dl)           0         not run  8,465       ``r03_place.rst``
+r04  e67ce62 (copy)  clock tree      +0.4        0          +7.2 (after repair)  not run   not run  see record  ``r04_cts.rst``
+r05  e67ce62         detailed route  +0.6 (grt)  0          +10 (grt repair)     0         2,727    as r03      ``r05_route.rst``
+r06  cf6442a         GDS, sign-off   +16.8       0          -3.2 (FF)            0         18,718   8,411       ``r06_final.rst``
+r07  a30cea6         GDS, sign-off   +13.9       0          +0.2 (FF)            0         0        see record  ``r07_final.rst``
+r08  aae5723         GDS, sign-off   +13.5       0          +1.6 (FF)            0         0        see record  ``r08_final.rst``
+r09  796b787 (int.)  synthesis       not run     not run    not run              not run   not run  see record  ``r09_integrity_synth.rst``
+r10  1967351 (int.)  detailed place  -1,125.8    -670,913   -15.5 (cfg)          not run   not run  see record  ``r10_integrity_place.rst``
+r11  a1bfc3a (int.)  detailed place  -753.2      -335,180   -14.4 (cfg)          not run   not run  see record  ``r11_integrity_place.rst``
+r12  1967351         GDS, sign-off   +13.5       0          +1.6 (FF)            0         0        see record  ``r12_final.rst``
+r12  87e7730 (int.)  GDS, sign-off   +3.5        0          +2.0 (FF)            0         0        see record  ``r12_final.rst``
+r12  accaa30 (int.)  GDS, sign-off   +3.5        0          +2.0 (FF)            0         0        see record  ``r12_final.rst``
+r13  06b2ad3         GDS, release    +13.5       0          +1.6 (FF)            0         0        see record  ``r13_release.rst``
+r13  06b2ad3 (int.)  GDS, release    +3.5        0          +2.0 (FF)            0         0        see record  ``r13_release.rst``
+===  ==============  ==============  ==========  =========  ===================  ========  =======  ==========  =======================

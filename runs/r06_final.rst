@@ -64,7 +64,7 @@ gatesim      test=window fails from random starts                             a 
                                                                               before reset in the peer's
                                                                               delay line); fixed
 clocks       port skew 59.5 ps (limit 44.4 ps), 28 of 586 port registers      open: chain end registers and
-                                                                              gated nl_ registers sit on
+                                                                              gated ``nl_*`` registers sit on
                                                                               early and late leaves
 ir           VDD 4.59%, VSS 6.91% (limit 3%)                                  open: see below
 ===========  ===============================================================  =============================

@@ -1,5 +1,5 @@
 r07: the fixes of r06, from synthesis to a sign-off with three open checks
-=========================================================================
+==========================================================================
 
 ``make final`` in ``build/flow/r07`` at 6c62cae (the RTL of 7df7968, equal
 to the frozen RTL by proof), 8 threads, the ECO stage again at a30cea6 (see

@@ -1,5 +1,5 @@
 r08 preparation: supply grid over the macros, macro clock gates, port skew
-=========================================================================
+==========================================================================
 
 Three misses of r07 (runs/r07_final.rst) were worked on the r07 database
 before the r08 flow run: the static IR drop over the macro field, the skew
@@ -26,20 +26,20 @@ the same terms. "Macro scale" multiplies the macros' Liberty power, to see
 what clock gates on the macro ports would give. The script is a trial kept
 outside the repository; the figures are from its logs.
 
-=========================================================  ===========  ======  ======
-grid over each macro (core grid unchanged)                 macro scale  VDD     VSS
-=========================================================  ===========  ======  ======
-none (as r07)                                              1.0          4.59%   6.91%
-none                                                       0.5          3.09%   4.68%
-M5 1.08 um, M6 2.16 um, M7 2.16 um                         1.0          2.26%   2.09%
-M5 1.08 um, M6 2.16 um, M7 2.16 um                         0.75         1.88%   2.07%
-M5 1.08 um, M6 2.16 um, M7 2.16 um                         0.5          1.50%   2.04%
-M5 1.08 um, M6 4.32 um, M7 4.32 um                         1.0          6.98%   3.59%
-M5 1.08 um, M6 4.32 um, M7 4.32 um                         0.5          4.63%   2.39%
-M5 2.16 um, M6 4.32 um, M7 4.32 um                         0.5          4.90%   2.63%
-M5, M6, M7 as above and M8 5.4 um                          any          not connected
-M5 1.08 um and M6 2.16 um only                             0.5          not connected
-=========================================================  ===========  ======  ======
+=========================================================  ===========  =============  =============
+grid over each macro (core grid unchanged)                 macro scale  VDD            VSS
+=========================================================  ===========  =============  =============
+none (as r07)                                              1.0          4.59%          6.91%
+none                                                       0.5          3.09%          4.68%
+M5 1.08 um, M6 2.16 um, M7 2.16 um                         1.0          2.26%          2.09%
+M5 1.08 um, M6 2.16 um, M7 2.16 um                         0.75         1.88%          2.07%
+M5 1.08 um, M6 2.16 um, M7 2.16 um                         0.5          1.50%          2.04%
+M5 1.08 um, M6 4.32 um, M7 4.32 um                         1.0          6.98%          3.59%
+M5 1.08 um, M6 4.32 um, M7 4.32 um                         0.5          4.63%          2.39%
+M5 2.16 um, M6 4.32 um, M7 4.32 um                         0.5          4.90%          2.63%
+M5, M6, M7 as above and M8 5.4 um                          any          not connected  not connected
+M5 1.08 um and M6 2.16 um only                             0.5          not connected  not connected
+=========================================================  ===========  =============  =============
 
 "Not connected": pdngen cut the core grid's straps inside the macro grid,
 and some macros' M4 bars then had no path to M9, so the analysis stopped

@@ -11,9 +11,9 @@ the base revision and the integrity revision, which keeps a CRC of every
 frame held in either buffer, checks it on every read and halts the link on
 the first failure.
 
-![routed layout of the integrity revision, run r12](runs/r12_final.png)
+![routed layout of the integrity revision, run r13](runs/r13_final.png)
 
-The picture is the routed integrity revision of run r12: PHY-side logic in
+The picture is the routed integrity revision of run r13: PHY-side logic in
 the west, the replay macros along the north edge and the receive macros
 along the south edge, with the intake, delivery and registers in the east.
 runs/r12_new_cells.png marks the cells that the integrity revision places
@@ -21,14 +21,13 @@ afresh.
 
 ## Targets
 
-All at SS, 0.63 V, 100 C with 5% OCV, hold also at FF. Each figure names its
-run and commit: the base column is run r12's sign-off of the base database
-rebuilt at 1967351 (its figures equal r08's at aae5723), the integrity
-column run r12's sign-off of the integrity database built at accaa30
-(runs/r12_final.rst, runs/r12_release_base.txt, runs/r12_signoff_integrity.txt).
-runs/signoff.csv holds both levels' main figures.
+All at SS, 0.63 V, 100 C with 5% OCV, hold also at FF. Every figure comes
+from run r13, the release 1.0 rebuild of both levels from a clean checkout
+of commit 06b2ad3 (runs/r13_release.rst, runs/r13_release_base.txt,
+runs/r13_release_integrity.txt). Each equals run r12's. runs/signoff.csv
+holds both levels' main figures.
 
-| target | limit | base (r12, 1967351) | integrity (r12, accaa30) |
+| target | limit | base (r13, 06b2ad3) | integrity (r13, 06b2ad3) |
 |---|---|---|---|
 | dl_clk setup | 888.889 ps | +13.5 ps at SS (sign-off, extracted) | +3.5 ps at SS (sign-off, extracted) |
 | hold | 0 at SS, TT and FF, 8 ps uncertainty | +1.6 ps at FF, func and shift | +2.0 ps at FF, func and shift |
@@ -54,12 +53,16 @@ estimates (doc/integration.rst, Estimates).
 
 ## Status
 
-Both revisions are signed off. In run r12 `signoff run --record` ends in
-`SIGNOFF PASS` on the base revision (`winkle_dl`) and on the integrity
-revision (`winkle_dl_integrity`), and every own check passes on each
-(runs/r12_final.rst, runs/r12_signoff_integrity.txt). Both levels also pass
-`signoff run --release` (runs/r12_release_base.txt,
-runs/r12_release_integrity.txt), so release 1.0 is this state.
+Both revisions are signed off, and release 1.0 is commit 06b2ad3. In run
+r13 both levels were rebuilt from a clean checkout of that commit with an
+empty build folder. `make signoff` ended with `SIGNOFF PASS` on the base
+revision (`winkle_dl`) and on the integrity revision
+(`winkle_dl_integrity`), and with every own check passing on each, and
+`signoff run --release` then passed on each level (runs/r13_release.rst,
+runs/r13_make_signoff.txt, runs/r13_release_base.txt,
+runs/r13_release_integrity.txt). The rebuild took 4 hours 7 minutes of
+wall time. Later commits change the integrity bench, the CI target and
+the records, and none of the flow's stage inputs.
 
 `signoff` is the project's sign-off and a required tool: only its
 `SIGNOFF PASS` counts as signed off. signoff/pending lists no open item.
@@ -74,15 +77,19 @@ Open items, each with its cause:
   proves by k-induction that the term is never set, and fails on a bad case
   (`make prove-decide-bad`). Sign-off's own proof runs out of time, so it
   stays a survivor there.
-- One mutant survives on the integrity revision, within the check's bar.
-  The abort term of the receive CRC walk (`dl_rx_crc_lanes`, stuck at 1) is
+- Two mutants survive on the integrity revision in the release run, within
+  the check's bar, and one from bc02b83 on. The abort term of the receive CRC walk (`dl_rx_crc_lanes`, stuck at 1) is
   unreachable: `make prove-abort` proves it by k-induction and fails on a
   bad case (`make prove-abort-bad`). A second survivor of run r12, the TC0
   marker term of `dl_integrity_mark` (`first_end[2]` stuck at 1 in
-  `take_held`), is caught by the bench from this commit on. Its new case
-  damages a TC0 frame that starts in lane 6 and lets a TC1 frame preempt it
-  inside its last payload word, after the whole frame was read, so that the
-  TC0 check result waits over the TC1 frame for the TC0 CRC.
+  `take_held`), is caught by the bench from bc02b83 on, after the release
+  commit. Its new case damages a TC0 frame that starts in lane 6 and lets a
+  TC1 frame preempt it inside its last payload word, after the whole frame
+  was read, so that the TC0 check result waits over the TC1 frame for the
+  TC0 CRC. These six cases run with the credit timeout at its largest value,
+  since an AFC waiting at the end of the lead frame would hold the TC0 frame
+  back from lane 6. The check that a halt stops the credit timer is
+  therefore weaker in them; the other integrity cases keep it.
 - Three ports have one or two gates ahead of their register, against the
   rule that every port is registered directly: `nl_tx_ready`, `nl_rx_ready`
   (a clock-gate enable) and `axi_bready`/`axi_rready`, each within its
