@@ -18,7 +18,7 @@ the integrity revision's sign-off run (runs/r12_final.rst). Where these
 notes give a base figure alone, the integrity revision's is within the
 same budget, and its sign-off run gives it. Release 1.0 (commit 06b2ad3,
 run r13, runs/r13_release.rst) rebuilt both revisions from a clean
-checkout, and every sign-off figure and every line of the views' timing
+checkout, and every sign-off figure and every figure of the views' timing
 tables came out equal to those of r08 and r12.
 
 Revisions

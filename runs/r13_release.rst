@@ -80,8 +80,9 @@ The verdicts and own checks of ``make signoff`` are in
 ``r13_make_signoff.txt``, and the release runs' output in
 ``r13_release_base.txt`` and ``r13_release_integrity.txt``. ``make views`` was run on each level after
 the record runs. The LEF, pin order and netlist are byte-equal to the
-committed and r12 files, and the tables of each Liberty model against the
-block equal those of runs r08 and r12 in every line.
+committed and r12 files. The tables of each Liberty model against the
+block repeat every figure of runs r08 and r12, of which r08 lists 48 of
+the 72 lines.
 
 What failed on the way
 ----------------------
