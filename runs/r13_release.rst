@@ -78,8 +78,12 @@ mutant survivors                ``dl_rx_decide``            ``dl_rx_crc_lanes``,
 
 The verdicts and own checks of ``make signoff`` are in
 ``r13_make_signoff.txt``, and the release runs' output in
-``r13_release_base.txt`` and ``r13_release_integrity.txt``. ``make views`` was run on each level after
-the record runs. The LEF, pin order and netlist are byte-equal to the
+``r13_release_base.txt`` and ``r13_release_integrity.txt``.
+
+``make views`` ran on the base during the integrity routing, with
+``VIEW_SIGNOFF`` set to the first base release run below, which had
+extracted the same database, and on the integrity revision after its
+record run. The LEF, pin order and netlist are byte-equal to the
 committed and r12 files. The tables of each Liberty model against the
 block repeat every figure of runs r08 and r12, of which r08 lists 48 of
 the 72 lines.
