@@ -179,7 +179,7 @@ four-state reset check pass (runs/r08_grid.rst).
 | `make lint` | Verilator lint of the RTL |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to that stage; each stage runs again only when the content of its inputs changed |
-| `make signoff` | every stage to GDS, then `signoff run` with `--record`, then the own checks |
+| `make signoff` | every stage of both revisions to GDS, then `signoff run --record` on each, then the own checks of each; a release follows with `signoff run --release` on each level (run r13) |
 | `make views` | the hand-off views in `build/views/NAME` after sign-off: GDS, LEF, Liberty for SS, TT and FF each from its own session, netlist, the sign-off SPEF, constraints by mode, pin order, and the model timed against the block |
 | `make views-abstract` | the LEF, netlist, GDS and pin order alone; `make signoff` writes them before the run, which compares the LEF and pin order with `views/` |
 | `make own-checks` | floorplan, SLVT share, scan shift, clock tree and DR1 window, four-state reset, the `dl_rx_decide` and `dl_rx_crc_lanes` proofs |
