@@ -203,6 +203,6 @@ Icarus Verilog, and rumur for `make model`.
 design, bench, coverage and mutant checks of both levels, the own checks
 that need no routed database, the base's flow through placement with
 `signoff run --early` on it, and `signoff run --early` on the integrity
-revision's synthesized netlist. On a fresh clone of 5270204, with an
-empty build folder and an empty HOME, it passed in 19 minutes (1,147 s)
-while a flow run shared the machine.
+revision's synthesized netlist. On a fresh clone of 930da4b, with an
+empty build folder and an empty HOME, it passed in 17 minutes (1,007 s),
+with one mutant survivor on each level, those listed under Status.
