@@ -100,6 +100,22 @@ early:
 picture:
 	PICTURE=$(CURDIR)/build/flow/final.png $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=6_picture
 
+# HOLD ESTIMATE
+# Hold at the fast corner as the global route stage's repair estimated it, against the routed
+# extraction of the ECO stage, endpoint by endpoint, and each clock's early arrival at its
+# registers. It reads the base's databases as they stand and never rebuilds them.
+HOLD_ESTIMATE := build/flow/hold_estimate
+.PHONY: hold-estimate
+
+hold-estimate:
+	@mkdir -p $(HOLD_ESTIMATE)
+	for mode in grt route; do \
+	  $(ORFS) NUM_CORES=1 HOLD_ESTIMATE_MODE=$$mode HOLD_ESTIMATE_OUT=$(CURDIR)/$(HOLD_ESTIMATE)/$$mode.txt \
+	    WORK_HOME=$(CURDIR)/$(HOLD_ESTIMATE)/work RESULTS_DIR=$(CURDIR)/$(FLOW_RESULTS) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/hold_estimate.tcl RUN_LOG_NAME_STEM=hold_estimate_$$mode || exit 1; \
+	done
+	$(PYTHON) flow/hold_estimate.py $(HOLD_ESTIMATE)/grt.txt $(HOLD_ESTIMATE)/route.txt | tee $(HOLD_ESTIMATE)/summary.txt
+
 # HOLD MARGIN TRIAL
 # eco_hold.tcl puts a buffer or delay cell ahead of each endpoint with less than 8 ps of hold at
 # the fast corner, on the ECO stage's database, and routes the changed nets and their neighbours
