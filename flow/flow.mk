@@ -131,7 +131,7 @@ HOLD_REROUTE ?= all
 HOLD_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(HOLD_WORK) FLOW_VARIANT=base \
   NUM_CORES=8 HOLD_REROUTE=$(HOLD_REROUTE)
-.PHONY: hold-trial
+.PHONY: hold-trial hold-trial-finish
 
 hold-trial: eco
 	rm -rf $(HOLD_WORK)
@@ -143,6 +143,12 @@ hold-trial: eco
 	cp $(HOLD_RESULTS)/5_route.odb $(HOLD_RESULTS)/5_5_eco_apply.odb
 	flow/eco_hold.sh $(HOLD_RESULTS) $(HOLD_WORK)/logs/asap7/winkle_dl/base/5_6_eco_hold.log $(HOLD_ORFS) \
 	  DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold
+	$(MAKE) hold-trial-finish
+
+# From the trial's routed database (5_6_eco_hold.odb) on, without routing again.
+hold-trial-finish:
+	$(HOLD_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_fill.tcl \
+	  RUN_LOG_NAME_STEM=5_7_eco_hold_fill
 	$(HOLD_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(PYTHON) flow/picture_cells.py $(HOLD_RESULTS)/6_final.odb build/flow/hold_cells.png --mark-prefix eco_hold_ \
 	  --mark-pixels 7
