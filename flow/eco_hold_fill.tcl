@@ -1,43 +1,18 @@
-# Fill, supply connection and the routed check of the hold margin trial, in a session of its own
-# on the database that flow/eco_hold.tcl routed.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_6_eco_hold.odb 5_route.sdc
-set_propagated_clock [all_clocks]
-set report [open $::env(REPORTS_DIR)/5_4_eco.txt a]
-
-proc say {args} {
-  puts $::report [join $args]
-  puts [join $args]
+# Fill and supply connection of the hold margin trial, in a session of its own on the database
+# that flow/eco_hold.tcl routed. flow/eco_hold_check.tcl then extracts and times it.
+# The database is read from the DEF of flow/eco_hold_def.tcl, which builds its instance table
+# afresh, and the supply connection rules of flow/pdn.tcl are set again, since DEF has none.
+source $::env(SCRIPTS_DIR)/util.tcl
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
 }
-
-proc worst_slack {delay} {
-  set worst 1e30
-  foreach path [find_timing_paths -path_delay $delay -group_path_count 1] {
-    set worst [expr {min($worst, [get_property $path slack])}]
-  }
-  return $worst
-}
-
+read_def $::env(RESULTS_DIR)/5_6_eco_hold.def
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-
-# CHECK
-# Extracted only after the database is written, since a database written after extraction loses
-# the router's patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_6_eco_hold.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_6_eco_hold.spef
-}
-set setup [worst_slack max]
-set hold [worst_slack min]
-say [format "delay cells: routed and extracted, setup WNS %.1f ps, hold WNS %.1f ps" $setup $hold]
-report_checks -path_delay min -group_path_count 20 -format end > $::env(REPORTS_DIR)/5_6_eco_hold_hold.txt
-report_checks -path_delay max -group_path_count 20 -format end > $::env(REPORTS_DIR)/5_6_eco_hold_setup.txt
-close $report
-if {$setup < 0 || $hold < 0} {
-  utl::error FLW 942 "After the hold ECO, setup is at $setup ps and hold at $hold ps."
-}

@@ -147,8 +147,12 @@ hold-trial: eco
 
 # From the trial's routed database (5_6_eco_hold.odb) on, without routing again.
 hold-trial-finish:
+	$(HOLD_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_def.tcl \
+	  RUN_LOG_NAME_STEM=5_7_eco_hold_def
 	$(HOLD_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_fill.tcl \
 	  RUN_LOG_NAME_STEM=5_7_eco_hold_fill
+	$(HOLD_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_check.tcl \
+	  RUN_LOG_NAME_STEM=5_8_eco_hold_check
 	$(HOLD_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(PYTHON) flow/picture_cells.py $(HOLD_RESULTS)/6_final.odb build/flow/hold_cells.png --mark-prefix eco_hold_ \
 	  --mark-pixels 7
