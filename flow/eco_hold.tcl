@@ -79,14 +79,6 @@ set hold_before [worst_slack min]
 set setup_before [worst_slack max]
 say [format "delay cells: before, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
 
-# Cells placed before the insertions, which detailed placement must leave where they are.
-set placed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend placed $inst
-  }
-}
-
 global_route -start_incremental
 
 set count 0
@@ -160,8 +152,17 @@ say [format "delay cells: after, setup WNS %.1f ps, hold WNS %.1f ps (new nets w
 
 # LEGALIZE
 # Only the new cells move: every cell placed before stays locked while the placer runs. The fillers
-# go only now, since the placer keeps the cells that it read when it first ran.
+# go only now, since the placer keeps the cells that it read when it first ran. The list of cells
+# to lock is taken again after they are gone: locking the removed fillers through the list taken
+# before wrote into freed entries of the instance table, and every later filler placement on the
+# database then spun in one name lookup without end (run r15).
 remove_fillers
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]]} {
+    lappend placed $inst
+  }
+}
 foreach inst $placed {
   $inst setPlacementStatus LOCKED
 }
@@ -367,10 +368,7 @@ if {![design_is_routed]} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
-# The routed database is written without fill. Placed in this session, after remove_fillers had
-# taken out the ECO database's own fillers, the filler placer spun in one name lookup of the
-# instance table (FILLER_2_1476, in the third row) for over half an hour (run r15), where the
-# flow's fill stage places all 92,722 in half a minute. flow/eco_hold_fill.tcl fills in a session
-# of its own, as that stage does.
+# The routed database is written without fill, and flow/eco_hold_fill.tcl fills it in a session of
+# its own, as the flow's fill stage does.
 orfs_write_db $::env(RESULTS_DIR)/5_6_eco_hold.odb
 close $report

@@ -1,6 +1,5 @@
-# The routed check of the hold margin trial, on the filled database of flow/eco_hold_fill.tcl, in a
-# session that reads it as the flow's stages do: in the session that had read the DEF, the
-# extraction's own SPEF named thousands of instances and nets that the timer did not find.
+# The routed check of the hold margin trial, on the filled database of flow/eco_hold_fill.tcl, read
+# as the flow's stages read theirs: extraction, then setup and hold at both corners.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]

@@ -147,8 +147,6 @@ hold-trial: eco
 
 # From the trial's routed database (5_6_eco_hold.odb) on, without routing again.
 hold-trial-finish:
-	$(HOLD_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_def.tcl \
-	  RUN_LOG_NAME_STEM=5_7_eco_hold_def
 	$(HOLD_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_fill.tcl \
 	  RUN_LOG_NAME_STEM=5_7_eco_hold_fill
 	$(HOLD_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_check.tcl \
