@@ -32,4 +32,6 @@ r13  06b2ad3 (int.)  GDS, release    +3.5        0          +2.0 (FF)           
 r14  1d2234e         GDS, sign-off   +13.5       0          +1.6 (FF)            0         0        see record  ``r14_rebuild.rst``
 r14  626a097 (hold)  detailed route  +13.5       0          +8.2 (FF, unrouted)  not run   920      see record  ``r14_rebuild.rst``
 r14  2c6dbdd (hold)  detailed route  +13.5       0          +8.2 (FF, unrouted)  not run   949      see record  ``r14_rebuild.rst``
+r15  d8d733a (hold)  filler place    +13.5       0          +8.2 (FF, unrouted)  not run   0        see record  ``r15_hold.rst``
+r15  820f896 (hold)  routed check    not timed   not timed  not timed            not run   0        see record  ``r15_hold.rst``
 ===  ==============  ==============  ==========  =========  ===================  ========  =======  ==========  =======================

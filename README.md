@@ -106,18 +106,20 @@ Open items, each with its cause:
   budget (doc/integration.rst).
 - The hold margin at FF is thin: +1.6 ps in the base (a register-file
   address input, an estimate) and +2.0 ps in the integrity revision (a scan
-  chain hop), so the top gets no hold margin from the block there.
-  `make hold-trial` puts delay cells ahead of the 41 base endpoints under
-  8 ps and routes them incrementally (+8.2 ps before routing, setup
-  unchanged). It is not part of the flow: its earlier runs stopped in the
-  detailed router on DRT-1231 at a pin of a net that the router had kept
-  routed, in the first pass that may rip such nets up. Three
-  configurations missed in run r14 and before it (the crossing wires, the
-  neighbours' nets and every scan enable net rerouted as well); the
-  stopping pins lie up to 19 um from any new cell. The next configuration,
-  now the trial's default, reroutes every net on the global route's
-  guides, about one full detailed route; it has been checked up to the
-  router's first pass and not run to the end (runs/r14_rebuild.rst).
+  chain hop), so the top gets no hold margin from the block there. The
+  global route stage repairs hold to 10 ps, and routing takes up to 27 ps
+  of it from a few dozen endpoints, because the estimate puts the dl_clk
+  registers 28.4 ps later at FF than the extraction and the cfg_clk
+  registers 9.9 ps later (`make hold-estimate`, run r15). `make hold-trial`
+  puts delay cells ahead of the 41 base endpoints under 8 ps (+8.2 ps
+  before routing, setup unchanged) and is not part of the flow. With only
+  the changed nets and their neighbours rerouted, the router stopped on
+  DRT-1231 in three configurations (run r14). With every net rerouted on
+  the global route's guides it routes clean in 1 hour 43 minutes (run
+  r15). Placing the fillers on that database then spun without end: the
+  trial's script had set the placement status of the fillers it had just
+  removed, which broke the instance table (fixed at 667b75c). The trial
+  has no signed-off database yet (runs/r15_hold.rst).
 - The integrity netlist is 17.3% larger than the base in cells, against the
   requirements' "about 8% more logic" (runs r09 and r12).
 - The integrity placement is not a pure migration. The diffusion spread
@@ -208,7 +210,8 @@ four-state reset check pass (runs/r08_grid.rst).
 | `make integrity-own-checks` | the own checks on the integrity database, with the 16 macros held to the base's final database |
 | `make scan-shift-bad`, `clock-report-bad`, `prove-decide-bad`, `prove-abort-bad`, `integrity-check-floorplan-bad` | the own checks on inputs that must fail |
 | `make views-pins-equal` | compares the two revisions' pin order files |
-| `make hold-trial` | the hold margin trial on a copy of the base's ECO database in `build/flow/hold_trial`: delay cells, incremental route, fill, final report, GDS and `build/flow/hold_cells.png` |
+| `make hold-trial` | the hold margin trial on a copy of the base's ECO database in `build/flow/hold_trial`: delay cells, detailed route, fill, routed check, final report, GDS and `build/flow/hold_cells.png`; `make hold-trial-finish` restarts it from its routed database |
+| `make hold-estimate` | hold at FF as the global route stage estimated it against the routed extraction, endpoint by endpoint, and each clock's arrival at its registers |
 
 ## Tools
 
