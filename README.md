@@ -118,8 +118,11 @@ Open items, each with its cause:
   the global route's guides it routes clean in 1 hour 43 minutes (run
   r15). Placing the fillers on that database then spun without end: the
   trial's script had set the placement status of the fillers it had just
-  removed, which broke the instance table (fixed at 667b75c). The trial
-  has no signed-off database yet (runs/r15_hold.rst).
+  removed, which broke the instance table (fixed at 667b75c). The whole
+  trial at 667b75c then routed clean, filled and reached GDS, with hold
+  +6.0 ps and setup +13.6 ps in the flow's own routed check (run r15).
+  `signoff` has not been run on it, so it is not part of the flow or of
+  the release.
 - The integrity netlist is 17.3% larger than the base in cells, against the
   requirements' "about 8% more logic" (runs r09 and r12).
 - The integrity placement is not a pure migration. The diffusion spread
