@@ -121,7 +121,7 @@ Open items, each with its cause:
   removed, which broke the instance table (fixed at 667b75c). The whole
   trial at 667b75c then routed clean, filled and reached GDS, with hold
   +6.0 ps and setup +13.6 ps in the flow's own routed check (run r15).
-  A `signoff` run on it had passed 22 checks, slack among them (hold
+  A `signoff` run on it had passed 20 checks, slack among them (hold
   +6.0 ps at FF, setup +13.6 ps), when the record was written, with DRC,
   IR drop, clocks and mutants still running; it has no verdict, so the
   trial is not part of the flow or of the release.
