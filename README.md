@@ -121,10 +121,10 @@ Open items, each with its cause:
   removed, which broke the instance table (fixed at 667b75c). The whole
   trial at 667b75c then routed clean, filled and reached GDS, with hold
   +6.0 ps and setup +13.6 ps in the flow's own routed check (run r15).
-  A `signoff` run on it had passed 20 checks, slack among them (hold
-  +6.0 ps at FF, setup +13.6 ps), when the record was written, with DRC,
-  IR drop, clocks and mutants still running; it has no verdict, so the
-  trial is not part of the flow or of the release.
+  `signoff` passed on that database (30 checks, hold +6.0 ps at FF,
+  setup +13.6 ps; runs/r15_hold_signoff.txt), without the own checks. The
+  delay cells are not yet in the ECO stage, so release 1.0 holds none of
+  them; taking them in means rebuilding and signing off both levels.
 - The integrity netlist is 17.3% larger than the base in cells, against the
   requirements' "about 8% more logic" (runs r09 and r12).
 - The integrity placement is not a pure migration. The diffusion spread
