@@ -54,5 +54,30 @@ foreach clock {dl_clk cfg_clk fab_clk} {
   }
   puts $out [format "clock %s %d %.1f %.1f %.1f" $clock $n [expr {$sum / $n}] $low $high]
 }
+# Wire capacitance of every clock net at the fast corner, with whether the net carries a non-default
+# rule (the tree's upper levels: double spacing), so that the estimate can be compared net by net.
+set wires 0
+foreach net [get_nets -hierarchical *] {
+  set db_net [sta::sta_to_db_net $net]
+  if {$db_net eq "NULL" || [$db_net getSigType] ne "CLOCK"} {
+    continue
+  }
+  # report_net takes the net by its name, not as an object.
+  set name [get_full_name $net]
+  set rule [expr {[$db_net getNonDefaultRule] eq "NULL" ? "default" : "ndr"}]
+  sta::redirect_string_begin
+  report_net -corner fast -digits 3 $name
+  set text [sta::redirect_string_end]
+  # One figure, or a range from the least to the most.
+  if {![regexp {Wire capacitance: ([0-9.e+-]+?)(?:-([0-9.e+-]+))?\n} $text -> low high]} {
+    utl::error FLW 948 "no wire capacitance for clock net $name in: $text"
+  }
+  set cap [expr {$high eq "" ? $low : $high}]
+  puts $out [format "wire %s %s %.3f" [string map {" " _} $name] $rule $cap]
+  incr wires
+}
+if {$wires == 0} {
+  utl::error FLW 949 "no clock net in the database."
+}
 close $out
 exit
