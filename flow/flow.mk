@@ -116,6 +116,18 @@ hold-estimate:
 	done
 	$(PYTHON) flow/hold_estimate.py $(HOLD_ESTIMATE)/grt.txt $(HOLD_ESTIMATE)/route.txt | tee $(HOLD_ESTIMATE)/summary.txt
 
+# WIRE CAPACITANCE
+# The platform's layer table on the routed base's wire lengths, against the ECO stage's extraction,
+# by kind of net (run r16).
+.PHONY: wire-rc
+
+wire-rc:
+	@mkdir -p $(HOLD_ESTIMATE)
+	WIRE_RC_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb WIRE_RC_OUT=$(HOLD_ESTIMATE)/wire_lengths.txt \
+	  openroad -no_init -exit flow/wire_rc.tcl > $(HOLD_ESTIMATE)/wire_rc.log 2>&1
+	$(PYTHON) flow/wire_rc.py $(FLOW_RESULTS)/5_4_eco.spef $(HOLD_ESTIMATE)/wire_lengths.txt \
+	  $(FLOW_HOME)/platforms/asap7/setRC.tcl | tee $(HOLD_ESTIMATE)/wire_rc.txt
+
 # HOLD MARGIN TRIAL
 # eco_hold.tcl puts a buffer or delay cell ahead of each endpoint with less than 8 ps of hold at
 # the fast corner, on the ECO stage's database, and routes the changed nets and their neighbours

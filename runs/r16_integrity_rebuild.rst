@@ -55,10 +55,31 @@ databases at e9ba2c1 plus that change::
 
 The estimate counts 1.37 times the routed wire capacitance on the clock
 nets with the default rule and 1.71 times on those with the non-default
-rule. The platform's layer table (``setRC.tcl``) gives M4 0.189 fF/um;
-the tree's first trunk net ``clknet_0_dl_clk_regs``, 70 um on M4 under
-the non-default rule, reads 13.5 fF of wire in the estimate and about
-6.5 fF extracted. Along the worst cross-clock hold path (launch
+rule. To split that between the global route's wire lengths and the
+platform's layer table (``setRC.tcl``), the routed base database's wire
+lengths were summed per net and layer (odb, 66,706 nets), and each net's
+total capacitance read from the ECO stage's extraction (``5_4_eco.spef``);
+the layer table applied to the routed lengths then gives, against the
+extraction (``make wire-rc``: flow/wire_rc.tcl and flow/wire_rc.py)::
+
+    nets                  count  extracted C, fF  table on routed lengths, fF  ratio
+    signal                64989            79534                        82611   1.04
+        least-squares fF/um (table): M2 0.153 (0.185), M3 0.152 (0.154), M4 0.181 (0.189), M5 0.157 (0.172), M6 0.197 (0.176), M7 0.175 (0.147)
+    clock, default         1470             2987                         3383   1.13
+        least-squares fF/um (table): M2 0.150 (0.185), M3 0.160 (0.154), M4 0.131 (0.189), M5 0.170 (0.172), M6 0.203 (0.176)
+    clock, ndr              247              227                          353   1.55
+        least-squares fF/um (table): M3 0.261 (0.154), M4 0.098 (0.189), M5 0.116 (0.172)
+
+The fit gives 0.098 and 0.116 fF/um for the non-default clock wires on
+M4 and M5, where the table has 0.189 and 0.172: the double spacing takes
+a third to a half of the capacitance away, which the table cannot know.
+On signal nets the table is within 4%. The rest of the excess, 1.21
+times on the default clock nets and 1.10 times on the non-default ones,
+comes from the global route's wires themselves, whose lengths and layers
+differ from the routed ones on the tree's nets. The tree's first trunk
+net ``clknet_0_dl_clk_regs``, 70 um on M4 under the
+non-default rule, reads 13.5 fF of wire in the estimate and 6.8 fF
+extracted. Along the worst cross-clock hold path (launch
 ``u_stats/g_counter[5].count_high[12]`` on dl_clk, capture
 ``u_regs/axi_rdata[28]`` on cfg_clk), the dl_clk arrival at the launching
 register is 221.0 ps estimated and 188.9 ps routed. The part of the
@@ -69,13 +90,16 @@ and two levels of distribution, loses 11.5 ps. The launch moves earlier
 by 20.6 ps more than the capture, and the path's hold slack falls from
 +18.5 ps to -5.9 ps.
 
-So the hold loss of r15 has a measured cause: the estimate's layer table
-over-counts clock wire capacitance, most on the non-default trunk nets,
-and the tree with the longest trunk (dl_clk) comes out latest. Endpoints
-within one clock lose little, since both ends share the error; paths from
-dl_clk into cfg_clk registers and scan hops between distant branches lose
-up to 27 ps. A layer table fitted to the extraction rules for the
-global route stage would let its hold repair see the routed arrivals,
-without the second detailed route that the trial's delay cells need. It
-changes that stage's timing for setup too, so both levels would be
-rebuilt from global route; it was not tried in this run.
+So the hold loss of r15 has a measured cause: the estimate over-counts
+clock wire capacitance, most on the non-default trunk nets, whose double
+spacing the layer table does not model, and the tree with the longest
+trunk (dl_clk) comes out latest. Endpoints within one clock lose little,
+since both ends share the error; paths from dl_clk into cfg_clk registers
+and scan hops between distant branches lose up to 27 ps. A layer table
+fitted for signal nets would change little (4%), and OpenROAD's estimate
+takes one table for every net, so it cannot give the trunk nets their own
+capacitance. Two ways remain, neither tried in this run: a hold
+uncertainty from dl_clk to cfg_clk in the global route stage's
+constraints of about the measured 20 ps, which would reach the 15 read
+data endpoints before routing, and the trial's delay cells after routing
+for the rest, at the cost of a second detailed route.
