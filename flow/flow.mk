@@ -137,23 +137,39 @@ wire-rc:
 # global route's guides. make hold-trial runs it on a copy of the base's work folder in
 # build/flow/hold_trial, then fill, the final report and the GDS, so that the flow's own results
 # stay those of the ECO stage.
-HOLD_WORK := build/flow/hold_trial
-HOLD_RESULTS := $(HOLD_WORK)/results/asap7/winkle_dl/base
+# HOLD_LEVEL = integrity runs the same trial on the integrity revision's ECO database.
+HOLD_LEVEL ?= base
+ifeq ($(HOLD_LEVEL),integrity)
+HOLD_SOURCE = build/flow/integrity
+HOLD_VARIANT = integrity
+HOLD_CONFIG = flow/config_integrity.mk
+HOLD_WORK = build/flow/hold_trial_integrity
+HOLD_ECO = integrity-eco
+else ifeq ($(HOLD_LEVEL),base)
+HOLD_SOURCE = $(FLOW_WORK)
+HOLD_VARIANT = base
+HOLD_CONFIG = flow/config.mk
+HOLD_WORK = build/flow/hold_trial
+HOLD_ECO = eco
+else
+$(error HOLD_LEVEL must be base or integrity)
+endif
+HOLD_RESULTS = $(HOLD_WORK)/results/asap7/winkle_dl/$(HOLD_VARIANT)
 HOLD_REROUTE ?= all
-HOLD_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(HOLD_WORK) FLOW_VARIANT=base \
+HOLD_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(HOLD_CONFIG) WORK_HOME=$(CURDIR)/$(HOLD_WORK) FLOW_VARIANT=$(HOLD_VARIANT) \
   NUM_CORES=8 HOLD_REROUTE=$(HOLD_REROUTE)
 .PHONY: hold-trial hold-trial-finish
 
-hold-trial: eco
+hold-trial: $(HOLD_ECO)
 	rm -rf $(HOLD_WORK)
 	mkdir -p $(HOLD_WORK)
-	cp -a $(FLOW_WORK)/results $(FLOW_WORK)/objects $(HOLD_WORK)/
-	mkdir -p $(HOLD_WORK)/logs/asap7/winkle_dl/base $(HOLD_WORK)/reports/asap7/winkle_dl/base
-	cp $(FLOW_WORK)/reports/asap7/winkle_dl/base/5_4_eco.txt $(HOLD_WORK)/reports/asap7/winkle_dl/base/
+	cp -a $(HOLD_SOURCE)/results $(HOLD_SOURCE)/objects $(HOLD_WORK)/
+	mkdir -p $(HOLD_WORK)/logs/asap7/winkle_dl/$(HOLD_VARIANT) $(HOLD_WORK)/reports/asap7/winkle_dl/$(HOLD_VARIANT)
+	cp $(HOLD_SOURCE)/reports/asap7/winkle_dl/$(HOLD_VARIANT)/5_4_eco.txt $(HOLD_WORK)/reports/asap7/winkle_dl/$(HOLD_VARIANT)/
 	rm -f $(HOLD_RESULTS)/6_*
 	cp $(HOLD_RESULTS)/5_route.odb $(HOLD_RESULTS)/5_5_eco_apply.odb
-	flow/eco_hold.sh $(HOLD_RESULTS) $(HOLD_WORK)/logs/asap7/winkle_dl/base/5_6_eco_hold.log $(HOLD_ORFS) \
+	flow/eco_hold.sh $(HOLD_RESULTS) $(HOLD_WORK)/logs/asap7/winkle_dl/$(HOLD_VARIANT)/5_6_eco_hold.log $(HOLD_ORFS) \
 	  DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold
 	$(MAKE) hold-trial-finish
 
@@ -164,5 +180,5 @@ hold-trial-finish:
 	$(HOLD_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_check.tcl \
 	  RUN_LOG_NAME_STEM=5_8_eco_hold_check
 	$(HOLD_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-	$(PYTHON) flow/picture_cells.py $(HOLD_RESULTS)/6_final.odb build/flow/hold_cells.png --mark-prefix eco_hold_ \
+	$(PYTHON) flow/picture_cells.py $(HOLD_RESULTS)/6_final.odb $(HOLD_WORK)_cells.png --mark-prefix eco_hold_ \
 	  --mark-pixels 7

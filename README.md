@@ -215,8 +215,9 @@ four-state reset check pass (runs/r08_grid.rst).
 | `make integrity-own-checks` | the own checks on the integrity database, with the 16 macros held to the base's final database |
 | `make scan-shift-bad`, `clock-report-bad`, `prove-decide-bad`, `prove-abort-bad`, `integrity-check-floorplan-bad` | the own checks on inputs that must fail |
 | `make views-pins-equal` | compares the two revisions' pin order files |
-| `make hold-trial` | the hold margin trial on a copy of the base's ECO database in `build/flow/hold_trial`: delay cells, detailed route, fill, routed check, final report, GDS and `build/flow/hold_cells.png`; `make hold-trial-finish` restarts it from its routed database |
-| `make hold-estimate` | hold at FF as the global route stage estimated it against the routed extraction, endpoint by endpoint, and each clock's arrival at its registers |
+| `make hold-trial` | the hold margin trial on a copy of the base's ECO database in `build/flow/hold_trial` (with `HOLD_LEVEL=integrity`, the integrity revision's, in `build/flow/hold_trial_integrity`): delay cells, detailed route, fill, routed check, final report, GDS and a picture of the placed cells with the delay cells marked; `make hold-trial-finish` restarts it from its routed database |
+| `make hold-estimate` | hold at FF as the global route stage estimated it against the routed extraction, endpoint by endpoint, each clock's arrival at its registers, and the clock nets' wire capacitance |
+| `make wire-rc` | the platform's layer table on the routed base's wire lengths against the extraction, by kind of net |
 
 ## Tools
 
