@@ -2,11 +2,57 @@ r16: the integrity revision rebuilt on the current machine, and where the clock 
 =============================================================================================
 
 Run r16 ran on the machine of runs r14 and r15, with ``signoff`` 1.6d, at
-8 threads a flow stage. It has three parts: the own checks on the hold
-trial's database of r15, the clock nets' wire capacitance as the global
-route stage estimates it against the routed extraction, and the
-integrity revision's detailed route, ECO stage, finish and sign-off on
-this machine, which r14 and r15 had left at global route.
+8 threads a flow stage. It has three parts: the integrity revision's
+detailed route, ECO stage, finish and sign-off on this machine, which r14
+and r15 had left at global route; the own checks on the hold trial's
+database of r15; and the clock nets' wire capacitance as the global route
+stage estimates it against the routed extraction.
+
+The integrity revision on this machine
+--------------------------------------
+
+``make integrity-final`` ran at e9ba2c1 from 04:35, on the work folder of
+r14 (stages to global route at 1d2234e). Every stage before routing read
+"inputs unchanged"; e9ba2c1 changes no input of any flow stage since
+release 1.0 (06b2ad3), so this is the release's integrity flow.
+
+=========  ===================================================  ==========
+time UTC   step                                                 elapsed
+=========  ===================================================  ==========
+04:35      detailed route started                               0:00
+06:31      detailed route done, 0 violations after 5 passes     1:56
+06:36      ECO stage done (168 swaps, 9 on the clock side,      2:01
+           1 for port skew)
+06:46      fill, final report and GDS done                      2:11
+06:50      ``make views-abstract`` on the integrity revision,   2:15
+           then ``signoff run --record`` (``-j 8``)
+07:35      ``SIGNOFF PASS winkle_dl_integrity`` (30 checks)     3:00
+07:45      ``make integrity-own-checks``: all pass              3:10
+=========  ===================================================  ==========
+
+The router took 1 hour 57 minutes (peak 28.3 GB); its passes left
+20,242, 2,954, 1,906, 47 and 0 violations. The ECO stage read setup
++0.3 ps and hold -9.9 ps before its swaps and +3.5 ps and +2.0 ps after,
+r13's figures. Sign-off passed 30 checks (not applicable: antenna,
+levels, faults, record), and ``--record`` left runs/signoff.csv
+unchanged, so every integrity figure of the release (setup +3.5 ps, hold
++2.0 ps at FF, power 109.54 mW, 71,161 cells, wire length 558,450 um)
+comes out again to the last digit. The survivor of the mutant check is
+the one listed in the README (``dl_rx_crc_lanes``, the abort term).
+
+==========================  ==========================================
+own check                   r16 integrity
+==========================  ==========================================
+floorplan and macros        PASS, the 16 macros at the base's places
+SLVT share                  27.65% (PASS, limit 28%)
+scan shift, 24 chains       PASS (223 s)
+DR1 window, SS              PASS, setup +65.0 ps, hold +75.2 ps
+DR1 window, FF              PASS, setup +434.6 ps, hold +4.0 ps
+four-state reset            PASS, 448 samples, no unknown
+==========================  ==========================================
+
+Its dl_clk port registers spread over 9.9 ps (``pa``) and 18.6 ps
+(``nl``) at FF in the clock report.
 
 Own checks on the hold trial's database
 ---------------------------------------

@@ -24,10 +24,12 @@ afresh.
 All at SS, 0.63 V, 100 C with 5% OCV, hold also at FF. Every figure comes
 from run r13, the release 1.0 rebuild of both levels from a clean checkout
 of commit 06b2ad3 (runs/r13_release.rst, runs/r13_release_base.txt,
-runs/r13_release_integrity.txt). Each equals run r12's, and every base
+runs/r13_release_integrity.txt). Each equals run r12's. Every base
 figure equals run r14's, a rebuild of the base at 1d2234e on another
-machine (runs/r14_rebuild.rst). runs/signoff.csv holds both levels' main
-figures.
+machine (runs/r14_rebuild.rst), and every integrity figure equals run
+r16's, a rebuild of the integrity layout at e9ba2c1 on that machine
+(runs/r16_integrity_rebuild.rst). runs/signoff.csv holds both levels'
+main figures.
 
 | target | limit | base (r13, 06b2ad3) | integrity (r13, 06b2ad3) |
 |---|---|---|---|
@@ -70,9 +72,11 @@ inputs.
 Run r14 rebuilt the base revision at 1d2234e from an empty build folder
 on a new machine with `signoff` 1.6d: `SIGNOFF PASS`, every own check
 passing, and every figure equal to r13's (runs/r14_rebuild.rst,
-runs/r14_signoff.txt). The integrity revision's lock, design, bench,
-coverage and mutant checks pass on that tool too; its layout was not
-rebuilt in r14, so its figures are r13's.
+runs/r14_signoff.txt). Run r16 rebuilt the integrity revision there from
+global route at e9ba2c1, which changes no flow stage's input since
+release 1.0: `SIGNOFF PASS` (30 checks), every own check passing, and
+runs/signoff.csv unchanged, so each integrity figure equals r13's
+(runs/r16_integrity_rebuild.rst).
 
 `signoff` is the project's sign-off and a required tool: only its
 `SIGNOFF PASS` counts as signed off. signoff/pending lists no open item.
@@ -107,24 +111,24 @@ Open items, each with its cause:
 - The hold margin at FF is thin: +1.6 ps in the base (a register-file
   address input, an estimate) and +2.0 ps in the integrity revision (a scan
   chain hop), so the top gets no hold margin from the block there. The
-  global route stage repairs hold to 10 ps, and routing takes up to 27 ps
-  of it from a few dozen endpoints, because the estimate puts the dl_clk
-  registers 28.4 ps later at FF than the extraction and the cfg_clk
-  registers 9.9 ps later (`make hold-estimate`, run r15). `make hold-trial`
-  puts delay cells ahead of the 41 base endpoints under 8 ps (+8.2 ps
-  before routing, setup unchanged) and is not part of the flow. With only
-  the changed nets and their neighbours rerouted, the router stopped on
-  DRT-1231 in three configurations (run r14). With every net rerouted on
-  the global route's guides it routes clean in 1 hour 43 minutes (run
-  r15). Placing the fillers on that database then spun without end: the
-  trial's script had set the placement status of the fillers it had just
-  removed, which broke the instance table (fixed at 667b75c). The whole
-  trial at 667b75c then routed clean, filled and reached GDS, with hold
-  +6.0 ps and setup +13.6 ps in the flow's own routed check (run r15).
-  `signoff` passed on that database (30 checks, hold +6.0 ps at FF,
-  setup +13.6 ps; runs/r15_hold_signoff.txt), without the own checks. The
-  delay cells are not yet in the ECO stage, so release 1.0 holds none of
-  them; taking them in means rebuilding and signing off both levels.
+  global route stage repairs hold to 10 ps on its estimate, and routing
+  takes up to 27 ps of it from a few dozen endpoints: the estimate puts the
+  dl_clk registers 28.4 ps later at FF than the extraction and the cfg_clk
+  registers 9.9 ps later (`make hold-estimate`, run r15), because it counts
+  1.37 times the extracted wire capacitance on the clock nets and 1.71
+  times on the tree's trunk nets, whose non-default double spacing the
+  platform's layer table cannot model (`make wire-rc`, run r16; on signal
+  nets the table is within 4%). `make hold-trial` is the remedy tried so
+  far, outside the flow: after routing, it puts delay cells ahead of the
+  endpoints under 8 ps at FF and reroutes every net on the global route's
+  guides, since rerouting only the changed nets and their neighbours
+  stopped on DRT-1231 in three configurations (run r14). On the base it
+  added 41 cells, routed clean in 1 hour 33 minutes, and `signoff` passed
+  on the result with hold +6.0 ps at FF and setup +13.6 ps
+  (runs/r15_hold_signoff.txt); the SLVT share, scan shift and clock report
+  checks pass on it too (run r16). Its cost is a second detailed route for
+  each level. Release 1.0 holds none of the delay cells; taking them into
+  the ECO stage means rebuilding and signing off both levels.
 - The integrity netlist is 17.3% larger than the base in cells, against the
   requirements' "about 8% more logic" (runs r09 and r12).
 - The integrity placement is not a pure migration. The diffusion spread
