@@ -34,7 +34,9 @@ The router took 1 hour 57 minutes (peak 28.3 GB); its passes left
 20,242, 2,954, 1,906, 47 and 0 violations. The ECO stage read setup
 +0.3 ps and hold -9.9 ps before its swaps and +3.5 ps and +2.0 ps after,
 r13's figures. Sign-off passed 30 checks (not applicable: antenna,
-levels, faults, record), and ``--record`` left runs/signoff.csv
+levels, faults, record; the frozen check of the base's ports, pins, pin
+order and outline among those passed; verdict lines in
+``r16_signoff_integrity.txt``), and ``--record`` left runs/signoff.csv
 unchanged, so every integrity figure of the release (setup +3.5 ps, hold
 +2.0 ps at FF, power 109.54 mW, 71,161 cells, wire length 558,450 um)
 comes out again to the last digit. The survivor of the mutant check is
