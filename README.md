@@ -244,4 +244,7 @@ with one mutant survivor on each level, those listed under Status. On a
 fresh clone of 0c0b258 on the machine of run r14, with `signoff` 1.6d and
 beside a detailed route of 8 threads, it passed in 41 minutes (2,469 s)
 with the same two survivors, and on a fresh clone of 29b8735, beside the
-same kind of route, in 35 minutes (2,099 s), again with those two.
+same kind of route, in 35 minutes (2,099 s), again with those two. On a
+fresh clone of a2a9d25, beside the integrity revision's hold trial route
+and at the lowest scheduling priority, it passed in 37 minutes (2,218 s)
+with the same two survivors.
