@@ -36,4 +36,5 @@ r15  d8d733a (hold)  filler place    +13.5       0          +8.2 (FF, unrouted) 
 r15  820f896 (hold)  routed check    not timed   not timed  not timed            not run   0        see record  ``r15_hold.rst``
 r15  667b75c (hold)  GDS, sign-off   +13.6       0          +6.0 (FF)            0         0        see record  ``r15_hold.rst``
 r16  e9ba2c1 (int.)  GDS, sign-off   +3.5        0          +2.0 (FF)            0         0        see record  ``r16_integrity_rebuild.rst``
+r16  6acc29a (hold)  GDS, flow chk   +3.1        0          +7.4 (FF)            0         0        see record  ``r16_integrity_rebuild.rst``
 ===  ==============  ==============  ==========  =========  ===================  ========  =======  ==========  =======================

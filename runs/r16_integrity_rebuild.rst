@@ -151,3 +151,31 @@ uncertainty from dl_clk to cfg_clk in the global route stage's
 constraints of about the measured 20 ps, which would reach the 15 read
 data endpoints before routing, and the trial's delay cells after routing
 for the rest, at the cost of a second detailed route.
+
+The hold trial on the integrity revision
+----------------------------------------
+
+``make hold-trial HOLD_LEVEL=integrity`` (6acc29a) ran the base's hold
+trial on a copy of the integrity revision's ECO database of this run. The
+first start, at 06:55 beside the sign-off run, was stopped at 07:20 with
+42 of 47 GB in use, so that the sign-off run would not run out of memory.
+It was started again at 07:22 and ran alone, beside CI from 07:42 at the
+lowest priority. Its routed session inserted 31 cells: 27, 3 and 1 in
+its three passes. Before routing they gave setup +3.5 ps and hold
++8.0 ps at FF. The wires of all 76,391 signal and clock nets were then
+taken off, with the guides kept. The router's passes left 20,308, 2,685,
+1,887, 55, 3 and 0 violations. No DRT-1231 came. Fill, the routed check,
+the final report and the GDS followed, and the trial ended with rc 0.
+The routed check, on the flow's own extraction at both corners, read::
+
+    delay cells: routed and extracted, setup WNS 3.1 ps, hold WNS 7.4 ps
+
+This compares with +3.5 ps and +2.0 ps from the ECO stage. The worst hold
+endpoints are now the read data registers ``u_regs/axi_rdata[*]`` in the
+cfg_clk group, at +7.7 ps and above in that report. ``r16_hold_integrity_cells.png``
+shows the placed cells with the 31 delay cells marked. It was generated
+by flow/picture_cells.py from the trial's final database.
+
+No ``signoff`` run and no own check was made on this database: the
+session's time ran out first. The trial stays outside the flow. Its
+setup figure falls by 0.4 ps, and the sign-off tool has not judged it.

@@ -126,8 +126,11 @@ Open items, each with its cause:
   added 41 cells, routed clean in 1 hour 33 minutes, and `signoff` passed
   on the result with hold +6.0 ps at FF and setup +13.6 ps
   (runs/r15_hold_signoff.txt); the SLVT share, scan shift and clock report
-  checks pass on it too (run r16). Its cost is a second detailed route for
-  each level. Release 1.0 holds none of the delay cells; taking them into
+  checks pass on it too (run r16). On the integrity revision it added 31
+  cells and routed clean, and the flow's own routed check read hold +7.4 ps
+  at FF and setup +3.1 ps. Neither `signoff` nor the own checks were run on
+  that database (run r16). Its cost is a second detailed route for each
+  level. Release 1.0 holds none of the delay cells; taking them into
   the ECO stage means rebuilding and signing off both levels.
 - The integrity netlist is 17.3% larger than the base in cells, against the
   requirements' "about 8% more logic" (runs r09 and r12).
