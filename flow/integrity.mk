@@ -11,9 +11,13 @@ INT_STAMPS := $(INT_WORK)/stamps
 INT_PATCHES := eco/integrity_rtl.patch eco/integrity_tb.patch
 INT_FILES = $(addprefix $(INT_ROOT)/,$(shell cat eco/integrity_files.txt))
 
+# Release 1.0's integrity source, which make writes with the base's (see RELEASED SOURCE in flow.mk).
+REL_INT_ROOT := $(REL_ROOT)/integrity
+REL_INT_FILES = $(addprefix $(REL_INT_ROOT)/,$(shell cat eco/integrity_files.txt))
+
 INT_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config_integrity.mk WORK_HOME=$(CURDIR)/$(INT_WORK) FLOW_VARIANT=integrity \
-  NUM_CORES=8
+  INT_SRC=$(CURDIR)/$(REL_INT_ROOT) NUM_CORES=8
 
 # name, input files, config.mk heading that ends the stage's settings, ORFS targets, result,
 # stage before, extra stamp
@@ -47,7 +51,7 @@ integrity-src:
 	mv $(INT_ROOT).new $(INT_ROOT)
 
 # The stage alone, for CI, which writes the copy once and reads it while this runs.
-integrity-synth: integrity-src synth
+integrity-synth: release-src synth
 	$(MAKE) integrity-synth-stage
 
 # SPLICE
@@ -57,10 +61,10 @@ integrity-synth: integrity-src synth
 # and submodules are unchanged therefore takes the base's synthesized gates, and the migration
 # finds them at their base places. Sign-off's equivalence check reads the spliced netlist.
 integrity-synth-stage:
-	$(call integrity_stage,synth,$(SYNTH_INPUTS) eco/integrity_rtl.patch eco/integrity_files.txt flow/splice.py,FLOORPLAN,\
+	$(call integrity_stage,synth,$(SYNTH_INPUTS) $(REL_INT_FILES) eco/integrity_files.txt flow/splice.py,FLOORPLAN,\
 	  $(INT_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE) SDF*' do-yosys-canonicalize do-yosys && \
 	  $(PYTHON) flow/splice.py --base $(FLOW_RESULTS)/1_2_yosys.v --netlist $(INT_RESULTS)/1_2_yosys.v \
-	    --base-rtl rtl --rtl $(INT_ROOT)/rtl --report $(INT_REPORTS)/1_splice.txt && \
+	    --base-rtl $(REL_ROOT)/rtl --rtl $(REL_INT_ROOT)/rtl --report $(INT_REPORTS)/1_splice.txt && \
 	  $(INT_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE) SDF*' do-1_synth,$(INT_RESULTS)/1_synth.odb,,$(FLOW_STAMPS)/synth.sha)
 
 integrity-floorplan: integrity-synth
