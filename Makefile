@@ -26,6 +26,7 @@ signoff-quick:
 include flow/flow.mk
 include flow/integrity.mk
 include flow/views.mk
+include flow/release_1_1.mk
 
 # CLOCK TREE REPORT
 # Like the placement review, these read the database as it stands and never rebuild it. Each

@@ -307,7 +307,7 @@ foreach inst [$block getInsts] {
   dict set touched [$net getName] 1
   incr scan_enable
 }
-# Pins on which an earlier attempt's router stopped without an access point (eco_hold.sh).
+# Pins on which an earlier attempt's router stopped without an access point (flow/eco_retry.sh).
 set access_file $::env(RESULTS_DIR)/5_6_eco_hold_pins.txt
 set access 0
 if {[file exists $access_file]} {

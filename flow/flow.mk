@@ -190,7 +190,7 @@ hold-trial: $(HOLD_ECO)
 	cp $(HOLD_SOURCE)/reports/asap7/winkle_dl/$(HOLD_VARIANT)/5_4_eco.txt $(HOLD_WORK)/reports/asap7/winkle_dl/$(HOLD_VARIANT)/
 	rm -f $(HOLD_RESULTS)/6_*
 	cp $(HOLD_RESULTS)/5_route.odb $(HOLD_RESULTS)/5_5_eco_apply.odb
-	flow/eco_hold.sh $(HOLD_RESULTS) $(HOLD_WORK)/logs/asap7/winkle_dl/$(HOLD_VARIANT)/5_6_eco_hold.log $(HOLD_ORFS) \
+	flow/eco_retry.sh $(HOLD_RESULTS)/5_6_eco_hold_pins.txt $(HOLD_WORK)/logs/asap7/winkle_dl/$(HOLD_VARIANT)/5_6_eco_hold.log $(HOLD_ORFS) \
 	  DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold
 	$(MAKE) hold-trial-finish
 

@@ -59,6 +59,9 @@ def main():
     parser.add_argument("--base-rtl", required=True, help="base RTL folder")
     parser.add_argument("--rtl", required=True, help="integrity RTL folder")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--keep-parents", action="store_true",
+                        help="a module whose own RTL is unchanged keeps its gates when every changed module below it "
+                             "keeps its port list")
     options = parser.parse_args()
 
     base, _, _ = read_modules(options.base)
@@ -94,8 +97,11 @@ def main():
             return False
         if base[name]["header"] != module["header"]:
             return False
-        if not all(unchanged(child) for child in children[name]):
-            return False
+        for child in children[name]:
+            if unchanged(child):
+                continue
+            if not options.keep_parents or child not in base or base[child]["header"] != modules[child]["header"]:
+                return False
         if instantiated(base[name]["text"], set(base)) - names:
             return False
         verdict[name] = True
@@ -119,7 +125,7 @@ def main():
         report.write("Netlist splice\n\n")
         report.write(f"modules                  {len(order)}\n")
         report.write(f"base gates kept          {len(spliced)} modules, {sum(gates(base[n]['text']) for n in spliced)} cells\n")
-        report.write(f"integrity synthesis      {len(kept)} modules, {sum(gates(modules[n]['text']) for n in kept)} cells\n\n")
+        report.write(f"synthesized again        {len(kept)} modules, {sum(gates(modules[n]['text']) for n in kept)} cells\n\n")
         for name in kept:
             report.write(f"synthesized  {name}\n")
     print(f"splice: {len(spliced)} of {len(order)} modules take the base's gates")
