@@ -537,3 +537,85 @@ The stage writes these reports to the reports folder:
 
 The preplaced registers are counted with the matched cells in the final report, because they are
 released before detailed placement.
+
+Release 1.1: one NAC for a lost TC0 SOF
+---------------------------------------
+
+Release 1.0 can send two NACs for one link error. The peer opens TC0 frame
+``n0``, preempts it with TC1 frame ``n1``, and the SOF of ``n0`` is garbled on
+the link. The receiver takes the TC0 payload as stray data (framing error,
+NAC 1, both classes discard), ``n1`` opens on its own and is accepted, so TC1
+stops discarding, and the rest of ``n0`` after the TC1 CRC is a framing error
+of unknown class that finds TC1 not discarding (NAC 2). The message model's
+fault run finds it (protocol model note, section "Second NAC after a garbled
+TC0 SOF"). With the default ``REPLAY_LIMIT`` of 4, one error can then use two
+of the four retries.
+
+The change
+~~~~~~~~~~
+
+The receiver remembers that a TC1 frame opened on stray data. A TC1 SOF that
+follows a framing error, with no other SOF and no frame end in between, can
+only have preempted a TC0 frame whose SOF was lost, because a TC1 frame is
+never preempted and a TC0 frame ends before the next TC0 SOF. From the CRC
+of that TC1 frame up to the next SOF, framing errors are the rest of the TC0
+frame and count for TC0 alone. TC0 is discarding since the first error, so
+they send no NAC. The interface note gives the rule (section Errors and NAC).
+
+It lives in ``dl_rx_decide`` alone. Stage F walks three flags (stray data
+seen, TC1 frame armed, remainder) through the eight lanes from the SOF,
+frame end and framing error lanes that the decision already reads, all of
+them registers. The lanes to charge to TC0 alone are registered into stage
+G, where they are taken out of the TC1 errors before the NAC decision. The
+NAC request leaves stage G in the same cycle as before. The verdict on the
+TC1 frame is not read: a TC1 frame that is not good leaves TC1 discarding,
+and then the class of the remainder changes nothing.
+
+Options weighed
+~~~~~~~~~~~~~~~
+
+The protocol model note sketches a change in the framing state. We compared
+it with the change in the decision alone.
+
+=============================  ======================================  ======================================
+                               framing states (sketch)                 decision only (chosen)
+=============================  ======================================  ======================================
+modules changed                ``dl_rx_framing``, ``dl_rx_deframer``,  ``dl_rx_decide``
+                               ``dl_rx_decide``
+state added                    4 framing states (7 to 11), a flag per  3 flops and 8 registered lanes
+                               lane through stages B to F (40 flops)
+loop through lanes 0 to 3      longer: rows grow from 8 to 12          unchanged
+ports changed                  framing and deframer outputs            none
+second fault: garbled TC1 SOF  NAC at the stray EOF1 of the lost       no NAC until the next TC1 frame's
+right after the TC1 CRC        frame, at most 19 cycles later          sequence error, or the peer's replay
+                                                                       timer (``REPLAY_TIMEOUT``, 1,024
+                                                                       cycles by default)
+=============================  ======================================  ======================================
+
+The case that decides it is the loop from the framing state register
+through lanes 0 to 3 to the pick of lanes 4 to 7. It is the reason for the
+split at four lanes, and the sketch makes it longer on a block that has
+closed at 1.125 GHz with 3.5 ps of setup margin in the integrity revision
+(run r13).
+The decision-only change leaves that loop alone, changes no port, and keeps
+the ECO inside one module.
+
+Its cost is the second fault above. The decision cannot tell a stray EOF1
+from stray TC0 data, because both reach it as framing errors. The lost TC1
+frame is recovered without loss, but later. The window is narrow: TC0 must
+already be in error, and the garbled SOF must be that of a new TC1 frame
+sent between the TC0 remainder and the replay that NAC 1 starts. A garbled
+SOF of a replayed TC1 frame loses only a duplicate.
+
+Other cases, worked through the rule:
+
+* A TC1 frame that ends in the cycle of its SOF walks through the same
+  three flags inside the cycle, lane by lane.
+* A second error inside the TC0 remainder that is an AFC or NAC with a bad
+  CRC is a CRC error of unknown class, not a framing error, and still sends
+  a NAC. A data symbol or an EOF0 there is a framing error and counts for
+  TC0.
+* If NAC 1 reaches the peer while ``n0`` is still being sent, ``n0`` is cut.
+  Its closing EOF0 and inverted CRC are stray symbols of the remainder.
+* ``dl_rst_n``, a link restart, the link going down and an INIT error each
+  clear the three flags.
