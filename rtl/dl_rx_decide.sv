@@ -332,12 +332,12 @@ module dl_rx_decide
   end
 
   // TC0 REMAINDER AFTER A TC1 FRAME
-  // A TC1 frame that opens after a framing error, with no SOF or frame end in between, has
-  // preempted a TC0 frame whose SOF was lost. The framing errors from its CRC to the next SOF are
-  // the rest of that TC0 frame, so they count for TC0 alone. TC0 is discarding by then, so they
-  // send no second NAC. The verdict on the TC1 frame does not matter here: a TC1 frame that is not
-  // good leaves TC1 discarding too.
-  logic             stray;             // framing error since the last SOF or frame end
+  // A TC1 frame that opens on an error of unknown class, or after one with no SOF or frame end in
+  // between, may have preempted a TC0 frame whose SOF was lost. The framing errors from its CRC to
+  // the next SOF are then the rest of that TC0 frame, so they count for TC0 alone. TC0 is
+  // discarding by then, so they send no second NAC. The verdict on the TC1 frame does not matter
+  // here: a TC1 frame that is not good leaves TC1 discarding too.
+  logic             stray;             // error since the last SOF or frame end
   logic             armed;             // TC1 frame open that started after such an error
   logic             remainder;         // armed TC1 frame has ended, no SOF since
   logic [LANES-1:0] remainder_error_g; // framing error counted for TC0 alone
@@ -357,19 +357,15 @@ module dl_rx_decide
     remainder_walk = remainder;
     for (int lane = 0; lane < LANES; lane++) begin
       charged[lane] = remainder_walk & framing_error[lane] & ~sof[0][lane] & ~sof[1][lane];
-      if (init_error[lane]) begin
-        stray_walk = 1'b0;
-        armed_walk = 1'b0;
-        remainder_walk = 1'b0;
-      end else if (sof[0][lane] | sof[1][lane]) begin
-        armed_walk = sof[1][lane] & stray_walk;
+      if (sof[0][lane] | sof[1][lane]) begin
+        armed_walk = sof[1][lane] & (stray_walk | framing_error[lane]);
         stray_walk = 1'b0;
         remainder_walk = 1'b0;
       end else if (ends[lane]) begin
         remainder_walk = armed_walk & tc1_ends[lane];
         stray_walk = 1'b0;
         armed_walk = 1'b0;
-      end else if (framing_error[lane]) begin
+      end else if (framing_error[lane] | control_crc_error[lane] | init_error[lane]) begin
         stray_walk = 1'b1;
         armed_walk = 1'b0;
       end
