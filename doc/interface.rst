@@ -376,14 +376,15 @@ The receiver's handling of framing errors:
   frames are closed, and the AFC or NAC is still applied if its CRC is good.
 * A TC0 EOF while a TC1 frame is open is a framing error.
 
-A TC1 SOF that follows a framing error, with no other SOF and no frame end
-in between, opens a TC1 frame that preempted a TC0 frame whose SOF was lost.
-From the CRC that ends this TC1 frame (good, bad or cut) up to the next SOF
-of either class, framing errors count for TC0 alone, since they are the rest
-of that TC0 frame. TC0 is discarding then, so they send no NAC. An AFC or
-NAC with a bad CRC still counts for both classes. A link restart, an INIT
-error and the link going down end the rule. One lost TC0 SOF therefore owes
-one NAC.
+A TC1 SOF that follows an error of unknown class (a framing error, an AFC or
+NAC with a bad CRC, an INIT error), with no other SOF and no frame end in
+between, or that is itself a framing error, may have preempted a TC0 frame
+whose SOF was lost. From the CRC that ends this TC1 frame (good, bad or
+cut) up to the next SOF of either class, framing errors count for TC0
+alone, since they may be the rest of that TC0 frame. TC0 is discarding
+then, so they send no NAC. AFC and NAC frames with a bad CRC and INIT errors
+still count for both classes. ``dl_rst_n``, a link restart and the link
+going down end the rule. One lost TC0 SOF therefore owes one NAC.
 
 A received NAC with a good CRC starts a replay. So does the expiry of a
 replay timer. A class's replay timer runs while the class has frames sent

@@ -554,22 +554,40 @@ of the four retries.
 The change
 ~~~~~~~~~~
 
-The receiver remembers that a TC1 frame opened on stray data. A TC1 SOF that
-follows a framing error, with no other SOF and no frame end in between, can
-only have preempted a TC0 frame whose SOF was lost, because a TC1 frame is
-never preempted and a TC0 frame ends before the next TC0 SOF. From the CRC
-of that TC1 frame up to the next SOF, framing errors are the rest of the TC0
-frame and count for TC0 alone. TC0 is discarding since the first error, so
-they send no NAC. The interface note gives the rule (section Errors and NAC).
+The receiver remembers that a TC1 frame opened on an error. A TC1 SOF that
+follows an error of unknown class, with no other SOF and no frame end in
+between, or that is itself a framing error, may have preempted a TC0 frame
+whose SOF was lost. From the CRC of that TC1 frame up to the next SOF,
+framing errors count for TC0 alone. The rule is safe whatever the stray
+symbols really were, because the error in front of the TC1 SOF left TC0
+discarding, and only a TC0 frame, which needs a SOF, ends that. So the
+rule takes away no NAC that TC0 needs, and TC1 frames sent later open with
+a SOF, which ends the rule. The interface note gives the rule (section
+Errors and NAC).
 
-It lives in ``dl_rx_decide`` alone. Stage F walks three flags (stray data
-seen, TC1 frame armed, remainder) through the eight lanes from the SOF,
-frame end and framing error lanes that the decision already reads, all of
-them registers. The lanes to charge to TC0 alone are registered into stage
-G, where they are taken out of the TC1 errors before the NAC decision. The
-NAC request leaves stage G in the same cycle as before. The verdict on the
-TC1 frame is not read: a TC1 frame that is not good leaves TC1 discarding,
-and then the class of the remainder changes nothing.
+It lives in ``dl_rx_decide`` alone. Stage F walks three flags through the
+eight lanes, in lane order, from the SOF, frame end and error lanes that the
+decision already reads, all of them registers:
+
+==============================  ===========================================================
+lane holds                      flags after the lane
+==============================  ===========================================================
+a SOF of either class           armed if the SOF is TC1 and stray was set or the SOF is
+                                itself a framing error; stray and remainder clear
+the CRC of a data frame         remainder if armed and the frame is TC1; stray and armed
+                                clear
+a framing error, an AFC or NAC  stray set, armed clear, remainder kept
+with a bad CRC, an INIT error
+anything else                   unchanged
+==============================  ===========================================================
+
+A framing error that is not a SOF counts for TC0 alone when remainder is
+set entering its lane. These lanes are registered into stage G, where they
+are taken out of the TC1 errors before the NAC decision, so the NAC request
+leaves stage G in the same cycle as before. The verdict on the TC1 frame is
+not read: a TC1 frame that is not good leaves TC1 discarding, and then the
+class of the remainder changes nothing. The flags and the registered lanes
+clear at ``dl_rst_n``, while the link is down and at a link restart.
 
 Options weighed
 ~~~~~~~~~~~~~~~
@@ -586,36 +604,41 @@ state added                    4 framing states (7 to 11), a flag per  3 flops a
                                lane through stages B to F (40 flops)
 loop through lanes 0 to 3      longer: rows grow from 8 to 12          unchanged
 ports changed                  framing and deframer outputs            none
-second fault: garbled TC1 SOF  NAC at the stray EOF1 of the lost       no NAC until the next TC1 frame's
-right after the TC1 CRC        frame, at most 19 cycles later          sequence error, or the peer's replay
-                                                                       timer (``REPLAY_TIMEOUT``, 1,024
-                                                                       cycles by default)
+second fault: the replayed     the remainder ends after the stray      no NAC, TC0 waits for the peer's
+TC0 SOF is garbled and a new   EOF0 and its CRC, so the garbled SOF    replay timer (``REPLAY_TIMEOUT``,
+TC1 frame preempts the replay  sends a NAC within a round trip         1,024 cycles by default)
 =============================  ======================================  ======================================
 
 The case that decides it is the loop from the framing state register
 through lanes 0 to 3 to the pick of lanes 4 to 7. It is the reason for the
 split at four lanes, and the sketch makes it longer on a block that has
 closed at 1.125 GHz with 3.5 ps of setup margin in the integrity revision
-(run r13).
-The decision-only change leaves that loop alone, changes no port, and keeps
-the ECO inside one module.
+(run r13). The decision-only change leaves that loop alone, changes no
+port, and keeps the ECO inside one module.
 
-Its cost is the second fault above. The decision cannot tell a stray EOF1
-from stray TC0 data, because both reach it as framing errors. The lost TC1
-frame is recovered without loss, but later. The window is narrow: TC0 must
-already be in error, and the garbled SOF must be that of a new TC1 frame
-sent between the TC0 remainder and the replay that NAC 1 starts. A garbled
-SOF of a replayed TC1 frame loses only a duplicate.
+Its cost is the second fault in the table. The decision cannot tell a stray
+EOF0 from other stray symbols, because all of them reach it as framing
+errors, so the remainder lasts to the next SOF. If NAC 1 reaches the peer
+together with the AFC that acknowledges the TC1 frame, the replay starts
+with the TC0 frame. If its SOF is garbled too and a new TC1 frame preempts
+it, the rest of the replayed frame counts for TC0 alone, and TC0 recovers
+only when the peer's replay timer expires. Release 1.0 sent a NAC there and
+recovered within a round trip. The reference model measured 1,003 cycles
+against 69 for this case (protocol model note). Without the preemption,
+both releases wait for the timer. A new TC1 frame whose SOF is garbled in
+the remainder costs nothing extra, because it was sent before NAC 1 reached
+the peer and the replay that NAC 1 starts sends it again.
 
 Other cases, worked through the rule:
 
 * A TC1 frame that ends in the cycle of its SOF walks through the same
   three flags inside the cycle, lane by lane.
 * A second error inside the TC0 remainder that is an AFC or NAC with a bad
-  CRC is a CRC error of unknown class, not a framing error, and still sends
-  a NAC. A data symbol or an EOF0 there is a framing error and counts for
-  TC0.
+  CRC, or an INIT error, counts for both classes and still sends a NAC. A
+  data symbol, an EOF0 or a misplaced control symbol there is a framing
+  error and counts for TC0.
 * If NAC 1 reaches the peer while ``n0`` is still being sent, ``n0`` is cut.
   Its closing EOF0 and inverted CRC are stray symbols of the remainder.
-* ``dl_rst_n``, a link restart, the link going down and an INIT error each
-  clear the three flags.
+* A TC0 SOF garbled into a TC1 SOF opens a TC1 frame, and the real TC1 SOF
+  is then a framing error that arms the rule. A TC0 SOF garbled into an AFC
+  makes an AFC CRC error, which sets stray like a framing error.

@@ -110,12 +110,15 @@ INT_BASE_MACROS := $(INT_WORK)/base_macros.tsv
 
 .PHONY: integrity-check-floorplan integrity-check-floorplan-bad integrity-own-checks
 
+# Release 1.1's database is checked before filler cells, against the macros of the 1.0 base.
 integrity-check-floorplan:
 	@mkdir -p $(INT_WORK)
 	$(PYTHON) scripts/check_floorplan.py --work $(FLOW_WORK) --odb $(FLOW_RESULTS)/6_final.odb \
 	  --write-macros $(INT_BASE_MACROS)
 	$(PYTHON) scripts/check_floorplan.py --work $(INT_WORK) --variant integrity \
 	  --base-macros $(INT_BASE_MACROS)
+	$(PYTHON) scripts/check_floorplan.py --work $(E11_INT) --variant integrity \
+	  --odb $(E11_INT_RESULTS)/5_2_eco_function.odb --base-macros $(INT_BASE_MACROS)
 
 # The bad case moves one macro by one placement step, and the macro check must catch it.
 integrity-check-floorplan-bad:
@@ -131,10 +134,10 @@ integrity-check-floorplan-bad:
 integrity-own-checks:
 	status=0; \
 	$(MAKE) integrity-check-floorplan || { echo "OWN CHECK FAIL: integrity-check-floorplan"; status=1; }; \
-	$(PYTHON) scripts/check_vt_share.py $(INT_RESULTS)/6_final.v || { echo "OWN CHECK FAIL: integrity vt-share"; status=1; }; \
-	$(MAKE) scan-shift SCAN_DB=$(INT_RESULTS)/6_final.odb SCAN_REPORT=$(INT_REPORTS)/4_scan_chains.tsv \
+	$(PYTHON) scripts/check_vt_share.py $(E11_INT_RESULTS)/6_final.v || { echo "OWN CHECK FAIL: integrity vt-share"; status=1; }; \
+	$(MAKE) scan-shift SCAN_DB=$(E11_INT_RESULTS)/6_final.odb SCAN_REPORT=$(E11_INT)/reports/asap7/winkle_dl/integrity/4_scan_chains.tsv \
 	  SCAN_OUT=build/scan_shift_integrity || { echo "OWN CHECK FAIL: integrity scan-shift"; status=1; }; \
-	$(MAKE) clock-report CLOCK_DB=$(INT_RESULTS)/6_final.odb CLOCK_SPEF=$(INT_RESULTS)/6_final.spef \
+	$(MAKE) clock-report CLOCK_DB=$(E11_INT_RESULTS)/6_final.odb CLOCK_SPEF=$(E11_INT_RESULTS)/6_final.spef \
 	  CLOCK_OUT=build/clock_integrity || { echo "OWN CHECK FAIL: integrity clock-report"; status=1; }; \
 	RESET_XCHECK_OUT=$(CURDIR)/build/reset_xcheck_integrity RESET_XCHECK_MODEL=$(CURDIR)/tb/models/fakeregfile_128x64.sv \
 	  scripts/reset_xcheck.sh $(INT_ROOT) \

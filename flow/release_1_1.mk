@@ -78,7 +78,7 @@ E11_INT_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # work folder, its results, the released work folder and results, the netlist stage's results,
 # ORFS command, variant
 define e11_function
-	rm -rf $(1) && mkdir -p $(1) && cp -a $(3)/results $(3)/objects $(1)/ && \
+	rm -rf $(1) && mkdir -p $(1) && cp -a $(3)/results $(3)/objects $(3)/floorplan $(1)/ && \
 	mkdir -p $(1)/logs/asap7/winkle_dl/$(7) $(1)/reports/asap7/winkle_dl/$(7) && \
 	rm -f $(2)/5_* $(2)/6_* && \
 	cp $(4)/6_final.odb $(2)/5_0_release.odb && cp $(4)/6_final.spef $(2)/5_0_release.spef && \

@@ -6,7 +6,7 @@
 VIEW_NAME ?= winkle_dl
 VIEW_VARIANT ?= base
 VIEW_CONFIG ?= flow/config.mk
-VIEW_WORK ?= $(FLOW_WORK)
+VIEW_WORK ?= $(E11_BASE)
 VIEW_RESULTS ?= $(VIEW_WORK)/results/asap7/winkle_dl/$(VIEW_VARIANT)
 VIEW_SIGNOFF ?= build/signoff/$(VIEW_NAME)
 VIEW_DIR ?= build/views/$(VIEW_NAME)

@@ -3,14 +3,24 @@ design = "design.json"
 # About 70,000 cells after the tree and repair: every tool gets four times its usual time.
 patience = 4
 
-# The flow's work folder; make passes its own with -D work=...
+# Release 1.1's work folder and release 1.0's, whose final database is the frozen start; make passes
+# its own with -D work=... -D release_work=...
 [vars]
-work = "build/flow/base"
+work = "build/flow/base_1_1"
+release_work = "build/flow/base"
 
 [files]
 synth = "$work/results/asap7/winkle_dl/base/1_2_yosys.v"
 odb = "$work/results/asap7/winkle_dl/base/6_final.odb"
 gds = "$work/results/asap7/winkle_dl/base/6_final.gds"
+
+# Release 1.1 is a functional ECO on the routed 1.0 database. Only the gates of the changed module
+# may be removed, and no other cell of 1.0 may move.
+[frozen]
+start = "$release_work/results/asap7/winkle_dl/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["u_rx_deframer/u_decide/*"]
+reason = "release 1.1 replaces the gates of dl_rx_decide in the routed 1.0 database, which the chip has placed, and leaves every other cell where it was"
 
 [[macro]]
 name = "fakeregfile_128x64"
