@@ -86,7 +86,7 @@
       "+test=workload",
       "+test=nac",
       "+test=afc",
-      "+test=preempt",
+      "+test=preempt +then=sof_fault",
       "+test=lanes",
       "+test=window",
       "+test=timers",

@@ -17,7 +17,7 @@
     "+test=workload",
     "+test=nac",
     "+test=afc +then=integrity",
-    "+test=preempt",
+    "+test=preempt +then=sof_fault",
     "+test=lanes",
     "+test=window",
     "+test=timers",

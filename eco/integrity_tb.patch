@@ -197,7 +197,7 @@ diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
    frame_record_t   frame_log [$];
    frame_record_t   sent_frame_log [$];
    control_record_t received_control_log [$];
-@@ -831,6 +839,25 @@
+@@ -841,6 +849,25 @@
      clear_parse();
    endfunction
  
@@ -223,7 +223,7 @@ diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
    // RECEIVING SIDE
    // An error starts its classes discarding, and the frames open in a class that starts are
    // dropped. It is a new error, which sends a NAC, unless all its classes were discarding.
-@@ -901,6 +928,7 @@
+@@ -911,6 +938,7 @@
      record.len = 8'(parse_count[cls]);
      record.preempting = cls && parse_preempting;
      record.discarding = discarding[cls];
@@ -231,7 +231,7 @@ diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
      frame_log.push_back(record);
    endfunction
  
-@@ -944,6 +972,15 @@
+@@ -954,6 +982,15 @@
        empty_closures += parse_count[cls] == 0;
        parse_doomed[cls] = 1'b0;
        log_frame(cls, OUTCOME_CLOSURE);
@@ -247,7 +247,7 @@ diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
        return;
      end
  
-@@ -996,7 +1033,8 @@
+@@ -1006,7 +1043,8 @@
        // A sequence error belongs to the class of its frame.
        sequence_errors++;
        log_frame(cls, OUTCOME_SEQUENCE_ERROR);
@@ -257,7 +257,7 @@ diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
          if (distance == 5'd0) begin
            block_error($sformatf("TC%0d frame %0d sent with no credit left", cls, parse_seq[cls]));
          end else begin
-@@ -1216,6 +1254,17 @@
+@@ -1226,6 +1264,17 @@
        block_error("INIT symbols do not fill all eight lanes alike");
      end
  
@@ -275,7 +275,7 @@ diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
      // The block holds bit 0 clear after going down, and leaves INIT only after two cycles with it set.
      if (all_clear) begin
        block_ready_cycles = 0;
-@@ -1273,6 +1322,9 @@
+@@ -1283,6 +1332,9 @@
          symbol[3] = ~symbol[3];
          rx_fault_request--;
        end
@@ -343,7 +343,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
  
      // The credit timer repeats the AFCs, so the latest ones carry the final state.
      if (afc_credit_exact && peer.link_ups == 1) begin
-@@ -2873,7 +2886,7 @@
+@@ -2994,7 +3007,7 @@
      dl_rst_n = 1'b1;
      wait_link_up(link_ups);
      wait_cycles(100);
@@ -352,7 +352,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
      reg_expect(REG_CONTROL, 32'h0000_0001, "CONTROL after a link reset");
      reg_expect(REG_STATUS, 32'h0000_0001, "STATUS after a link reset");
      reg_expect(REG_IRQ_STATUS, 32'h0000_0001, "IRQ_STATUS after a link reset, the link went up again");
-@@ -3052,12 +3065,12 @@
+@@ -3173,12 +3186,12 @@
      writable = '{REG_CONTROL, REG_IRQ_ENABLE, REG_REPLAY_TIMEOUT, REG_CREDIT_TIMEOUT, REG_AFC_THRESHOLD, REG_REPLAY_LIMIT};
      masks = '{32'h1, 32'h7FF, 32'hFFFF, 32'hFFFF, 32'hF, 32'hF};
      defaults = '{32'h1, 32'h0, 32'h400, 32'h40, 32'h2, 32'h4};
@@ -367,7 +367,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
      foreach (writable[i]) begin
        reg_expect(writable[i], defaults[i], "default");
      end
-@@ -3083,8 +3096,10 @@
+@@ -3204,8 +3217,10 @@
      // READ-ONLY REGISTERS AND UNMAPPED ADDRESSES
      phase("read-only registers and unmapped addresses");
      reg_write(REG_ID, 32'h0);
@@ -380,7 +380,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
      reg_write(REG_AFC_THRESHOLD | 12'h2, 32'h5);
      reg_expect(REG_AFC_THRESHOLD, 32'h5, "AFC_THRESHOLD written with address bit 1 set");
      reg_write(REG_AFC_THRESHOLD, 32'h2);
-@@ -3214,8 +3229,554 @@
+@@ -3335,6 +3350,548 @@
      check_quiet_link();
    endtask
  
@@ -926,31 +926,25 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
 +    check_quiet_link();
 +  endtask
 +
-+  // A run may go on with the integrity cases (+then=integrity), which need no fresh start.
+   // Cases that need no fresh start can follow a test on the same link (+then).
    initial begin
-+    string then_test;
-+    then_test = "";
-     void'($value$plusargs("test=%s", test));
-+    void'($value$plusargs("then=%s", then_test));
-     void'($value$plusargs("seed=%d", seed));
-     random = new(32'h9e37_79b9 ^ (32'(seed) * 32'h85eb_ca6b));
-     peer.random = new(random.next());
-@@ -3236,8 +3797,15 @@
-       "resets": run_resets();
+     string then_test;
+@@ -3362,11 +3919,15 @@
        "axi": run_axi();
        "random": run_random();
+       "sof_fault": run_sof_fault();
 +      "integrity": run_integrity();
        default: error($sformatf("unknown test %s", test));
      endcase
-+    if (then_test == "integrity") begin
+     if (then_test == "sof_fault") begin
+       phase("SOF fault cases after the test");
+       run_sof_fault();
++    end else if (then_test == "integrity") begin
 +      phase("integrity cases after the test");
 +      run_integrity();
-+    end else if (then_test != "") begin
-+      error($sformatf("only the integrity cases can follow a test, not %s", then_test));
-+    end
-     finish_run();
-   end
- 
+     end else if (then_test != "") begin
+       error($sformatf("the cases of %s cannot follow a test", then_test));
+     end
 diff -ruN a/tb/winkle_dl_tb_pkg.sv b/tb/winkle_dl_tb_pkg.sv
 --- a/tb/winkle_dl_tb_pkg.sv
 +++ b/tb/winkle_dl_tb_pkg.sv

@@ -148,6 +148,9 @@ module tb_peer_link
   int          burst_mark_q [$];
   logic        burst_active = 1'b0;
   logic        drop_request = 1'b0;
+  int          garble_lane = -1;  // lane of the next TC0 SOF to garble, -1 for none
+  symbol_t     garble_into;
+  int          garble_cycle = -1;  // cycle of the last garbled symbol at pa_rx
   int          rx_fault_request = 0;
   int          rx_fault_class = -1;  // class of the frame to corrupt, -1 for any
   logic [1:0]  rx_afc_fault = 2'b00;  // the next AFC of the class from the block is taken as corrupted
@@ -262,6 +265,13 @@ module tb_peer_link
 
   function automatic void drop_next_cycle();
     drop_request = 1'b1;
+  endfunction
+
+  // The next TC0 SOF sent in the lane reaches pa_rx as the given symbol. The peer goes on as if
+  // the SOF had arrived, as it would after an error on the wire.
+  function automatic void garble_sof(input int lane, input symbol_t into);
+    garble_lane = lane;
+    garble_into = into;
   endfunction
 
   function automatic void corrupt_received(input int grace, input int cls = -1);
@@ -1353,6 +1363,11 @@ module tb_peer_link
     if (drop_request && sent.frame_symbols) begin
       drop_request = 1'b0;
       sent = '0;
+    end
+    if (garble_lane >= 0 && sent.valid && sent.symbols[17*garble_lane +: 17] == sof_symbol(1'b0)) begin
+      sent.symbols[17*garble_lane +: 17] = garble_into;
+      garble_lane = -1;
+      garble_cycle = cycle + 1 + out_delay;
     end
     out_q.push_back(sent);
     sent = '0;

@@ -2798,6 +2798,127 @@ module winkle_dl_tb;
     check_quiet_link();
   endtask
 
+  // LOST SOF UNDER A PREEMPTION
+  // The TC0 SOF of the peer is garbled on pa_rx in a chosen lane, and a TC1 frame preempts that
+  // TC0 frame after its second payload symbol. The block sees stray TC0 payload, a good TC1 frame
+  // and then the rest of the TC0 frame outside any frame. That is one error on the link, so it
+  // owes one NAC, and both frames must reach nl_rx once, the TC0 frame from the replay.
+  localparam int SOF_FAULT_OUTER = 16;  // TC0 payload symbols
+  localparam int SOF_FAULT_SPLIT = 2;   // TC0 payload symbols ahead of the TC1 frame
+  localparam int SOF_FAULT_SHORT = 1;   // TC1 payload symbols, short case
+  // The SOF (1_1000) arrives with its control flag lost, as the payload symbol 0_1000, or with
+  // bit 15 flipped, as the reserved kind 9 (1_9000). Both are framing errors outside a frame.
+  localparam symbol_t SOF_AS_PAYLOAD = 17'h0_1000;
+  localparam symbol_t SOF_AS_RESERVED = 17'h1_9000;
+
+  int sof_fault_cases = 0;
+  int sof_fault_failures = 0;
+
+  task automatic sof_fault_case(input int lane, input int inner_length, input logic reserved);
+    logic [31:0] crc_errors;
+    logic [31:0] value;
+    int          nacs;
+    int          errors_before;
+    int          from_cycle;
+    int          count [2];
+    string       garble;
+    string       delivered;
+    string       where;
+    garble = reserved ? "reserved kind" : "payload symbol";
+    where = $sformatf("TC0 SOF in lane %0d lost as a %s, TC1 frame of %0d symbols inside", lane, garble,
+                      inner_length + 3);
+    end_discarding(2'b11, where);
+    wait_peer_credit(1'b0, 1, where);
+    wait_peer_credit(1'b1, 1, where);
+    reg_read(REG_STATUS, value);
+    if (value[2]) begin
+      error($sformatf("%s: bench fault, STATUS is %08h with a class discarding before the fault", where, value));
+    end
+    irq_clear();
+    reg_read(REG_CRC_ERRORS, crc_errors);
+    nacs = peer.nacs_received;
+    errors_before = errors + peer.errors + sink.errors;
+    sink.delivery_log.delete();
+    from_cycle = cycle;
+
+    // FAULT
+    repeat (lane) begin
+      peer.burst_symbol(IDLE_SYMBOL, 0);
+    end
+    peer_frame(1'b0, SOF_FAULT_OUTER);
+    peer_frame(1'b1, inner_length);
+    peer.garble_sof(lane, reserved ? SOF_AS_RESERVED : SOF_AS_PAYLOAD);
+    peer.burst_preempted(SOF_FAULT_SPLIT, 1'b0);
+    wait_cycles(40);
+    if (peer.garble_lane >= 0) begin
+      error($sformatf("%s: bench fault, no TC0 SOF was sent in lane %0d", where, lane));
+      peer.garble_lane = -1;
+    end
+    wait_drained(4000, where);
+    wait_cycles(50);
+
+    // ONE NAC
+    if (peer.nacs_received - nacs != 1) begin
+      error($sformatf("%s: the block sent %0d NACs, exactly one expected", where, peer.nacs_received - nacs));
+      $display("  garbled SOF on pa_rx in cycle %0d", peer.garble_cycle);
+      show_sent(from_cycle);
+      show_frames(from_cycle);
+    end
+    reg_read(REG_IRQ_STATUS, value);
+    if (!value[IRQ_NAC_SENT] || !value[IRQ_FRAMING_ERROR] || value[IRQ_CRC_ERROR]) begin
+      error($sformatf("%s: IRQ_STATUS is %08h, NAC_SENT and FRAMING_ERROR expected and CRC_ERROR clear", where, value));
+    end
+    reg_expect(REG_CRC_ERRORS, crc_errors, {"CRC_ERRORS after a ", where});
+
+    // DELIVERY
+    // The sink has judged payload and order within each class. The TC0 frame can only be
+    // accepted from the replay, so it comes after the TC1 frame.
+    count = '{0, 0};
+    delivered = "";
+    foreach (sink.delivery_log[i]) begin
+      count[sink.delivery_log[i].cls]++;
+      delivered = {delivered, $sformatf(" TC%0d/%0d", sink.delivery_log[i].cls, sink.delivery_log[i].len)};
+    end
+    if (sink.delivery_log.size() != 2 || count[0] != 1 || count[1] != 1 || !sink.delivery_log[0].cls
+        || sink.delivery_log[0].len != 8'(inner_length) || sink.delivery_log[1].len != 8'(SOF_FAULT_OUTER)) begin
+      error($sformatf("%s: nl_rx delivered%s, the TC1 frame of %0d and then the TC0 frame of %0d payload symbols expected",
+                      where, delivered == "" ? " nothing" : delivered, inner_length, SOF_FAULT_OUTER));
+    end
+
+    sof_fault_cases++;
+    sof_fault_failures += int'(errors + peer.errors + sink.errors != errors_before);
+    $display("SOF fault: lane %0d, %s, TC1 of %0d symbols: NACs %0d, delivered%s, %s", lane, garble,
+             inner_length + 3, peer.nacs_received - nacs, delivered == "" ? " nothing" : delivered,
+             errors + peer.errors + sink.errors == errors_before ? "pass" : "FAIL");
+    irq_clear();
+  endtask
+
+  task automatic run_sof_fault();
+    if (peer.link_ups == 0) begin
+      start_run();
+    end
+    watchdog_cycles = cycle + 30000;
+    traffic_on = 1'b0;
+    // The middle length ends the TC1 frame in lane 7 of the cycle after the garbled SOF, so the
+    // rest of the TC0 frame starts a cycle of its own.
+    for (int lane = 0; lane < LANES; lane++) begin
+      sof_fault_case(lane, SOF_FAULT_SHORT, 1'b0);
+      sof_fault_case(lane, 2 * LANES - lane - SOF_FAULT_SPLIT - 4, 1'b0);
+      sof_fault_case(lane, PAYLOAD_MAX, 1'b0);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      sof_fault_case(lane, PAYLOAD_MAX, 1'b1);
+    end
+    $display("SOF fault: %0d of %0d cases failed", sof_fault_failures, sof_fault_cases);
+
+    // A class left discarding by a second NAC is ended here, so that only the cases judge it.
+    end_discarding(2'b11, "end of the SOF fault cases");
+    irq_clear();
+    irq_required = 32'h0;
+    irq_allowed = 32'h0;
+    check_quiet_link();
+  endtask
+
   // RESETS
   // dl_rst_n alone in the middle of traffic, at a chosen beat of a frame on nl_tx.
   task automatic link_reset_case(input int at_beat);
@@ -3214,8 +3335,12 @@ module winkle_dl_tb;
     check_quiet_link();
   endtask
 
+  // Cases that need no fresh start can follow a test on the same link (+then).
   initial begin
+    string then_test;
+    then_test = "";
     void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("then=%s", then_test));
     void'($value$plusargs("seed=%d", seed));
     random = new(32'h9e37_79b9 ^ (32'(seed) * 32'h85eb_ca6b));
     peer.random = new(random.next());
@@ -3236,8 +3361,15 @@ module winkle_dl_tb;
       "resets": run_resets();
       "axi": run_axi();
       "random": run_random();
+      "sof_fault": run_sof_fault();
       default: error($sformatf("unknown test %s", test));
     endcase
+    if (then_test == "sof_fault") begin
+      phase("SOF fault cases after the test");
+      run_sof_fault();
+    end else if (then_test != "") begin
+      error($sformatf("the cases of %s cannot follow a test", then_test));
+    end
     finish_run();
   end
 
