@@ -122,9 +122,42 @@ From the base revision's log::
    SOF fault: 24 of 32 cases failed
    BENCH FAIL
 
+With the 1.1 change
+-------------------
+
+The change to ``dl_rx_decide`` (5d30c97) was then merged, and the same two
+commands ran at 62b6ce7, where the pending rows are removed. All 32 cases
+send one NAC and deliver both frames once and in order, on both revisions,
+and both bench checks pass.
+
+==============================  ======================  ======================
+                                release 1.0 (120459a)   1.1 change (62b6ce7)
+==============================  ======================  ======================
+cases with one NAC              8 of 32                 32 of 32
+cases with two NACs             24                      0
+both frames once, in order      32 of 32                32 of 32
+other 11 runs, both revisions   pass                    pass
+bench check, both revisions     open (pending row)      pass
+==============================  ======================  ======================
+
+The eight short cases pass on both, so only the middle and long cases
+tell the two apart.
+
+On the base revision at 62b6ce7 we also ran
+``signoff run signoff/winkle_dl.toml --only coverage,mutants -j 4``. Both
+checks pass. The one survivor is survivor 32 of the earlier sign-off
+runs, in the ``preempting[lane] & tc0_after`` term of ``dl_rx_decide``,
+which the README lists as unreachable.
+
 Not checked
 -----------
 
-Coverage, mutants and the gate-level runs were not run at this commit. The
-mutant check needs every run to pass with no mutant on, so it cannot pass
-while this run fails.
+Coverage, mutants and the gate-level runs were not run at 120459a. The
+mutant check needs every run to pass with no mutant on, so it could not
+pass while this run failed. At 62b6ce7 the integrity revision's coverage
+and mutants and the gate-level runs of both revisions were not run.
+
+The cases cover one lost TC0 SOF only. The other cases of the 1.1 rule (a
+bad or cut TC1 frame opened on stray data, an AFC or NAC with a bad CRC
+inside the TC0 remainder, a TC0 remainder cut by the peer's replay, and a
+garbled TC1 SOF right after the TC1 CRC) have no case in the bench.
