@@ -39,11 +39,9 @@ DR6  high     One cycle ends a data frame (lane 0), an     segmented lane-parall
               (lanes 4-6): a one-frame-a-cycle deframer    class and one NAC decoded in parallel, a
               applies the second AFC at cycle 7 or drops   write queue per receive buffer, a framer
               it; the framer wastes lanes after each AFC   that ends two frames a cycle
-DR7  medium   The integrity revision adds about 800 flops  the chain count of each clock is fixed from  scan report of the base (r02: 20
-              and needs another chain, so new scan pins    the integrity revision's flop count with     chains of 505 flops on dl_clk); the
-                                                                                                        shift simulation and the integrity
-                                                                                                        revision are not run yet
-              after the pin order is handed over           margin, and every scan port is in the RTL
+DR7  medium   The integrity revision adds about 800 flops  the chain count of each clock is fixed from  scan reports of both revisions (24
+              and needs another chain, so new scan pins    the integrity revision's flop count with     chains) and the own scan shift
+              after the pin order is handed over           margin, and every scan port is in the RTL    check, which passed on both in r13
 DR8  high     Eight macros in pairs need 97 to 117 um      regions sized by cell area: west 80 um,      region densities of runs r01 and
               against a third of 74.5 um, and the          macro field 109 um, east 35 um               r02: west 42%, band 34%, east 42%
               PHY-side logic sits at 62 to 86% density
@@ -236,4 +234,53 @@ IR17 low      Clearing all stored CRCs on ``dl_rst_n`` has none: the clause is d
 IR18 low      Values during the halt are not given         stated: ``nl_tx_full``, ``STATUS`` bit 0,    integrity bench halt checks
               (``nl_tx_full``, ``STATUS``, counters,       the counters and ``REPLAYED``
               ``REPLAYED``)
+==== ======== ============================================ ============================================ ===================================
+
+Release 1.1: one NAC for a lost TC0 SOF
+---------------------------------------
+
+The changed plan (the specification's section on release 1.1 and the rule in
+the interface note, section Errors and NAC) was read against the
+requirements by a reviewer who had no part in it, working concrete cases
+symbol by symbol. Cases that passed: a second error in the remainder, a good
+NAC from the peer in the remainder, ``dl_rst_n`` alone in mid-remainder with
+an access and a received frame in the next cycle, and the NAC (11) and AFC
+(6) latency paths, which the change does not touch. The findings and what
+was done:
+
+==== ======== ============================================ ============================================ ===================================
+id   severity failing case                                 fix                                          covered by
+==== ======== ============================================ ============================================ ===================================
+N1   medium   The TC0 SOF is garbled into a TC1 SOF. The   a TC1 SOF that is itself a framing error     reference model, directed case of
+              real TC1 SOF is then a framing error, so it  arms the rule                                a TC0 SOF garbled into a TC1 SOF
+              does not follow one, the rule does not arm
+              and the rest of the TC0 frame sends NAC 2
+N2   medium   The TC0 SOF is garbled into an AFC and the   AFC and NAC CRC errors set stray like a      reference model, directed cases
+              TC1 SOF comes two symbols later: the AFC     framing error                                with the TC1 SOF 1, 2 and 3 symbols
+              fails its CRC, which is no framing error, so                                              after the false AFC
+              the rule does not arm
+N3   medium   The TC0 SOF is garbled into an INIT with bit INIT errors set stray and no longer clear    reference model, INIT error in the
+              0 clear, which cleared the flags             the flags                                    remainder
+N4   low      The interface did not say whether stray      the interface note says so: every stray      message model fault run
+              symbols after a framing error are errors too symbol is a framing error
+N5   low      The plan gave no table of the three flags    the specification has the table              ``prove-decide`` still holds on the
+                                                                                                        changed module; bench
+N6   medium   The plan named the wrong frame for the       the specification gives the right case       reference model: 1,003 cycles
+              cost of a second fault: a new TC1 frame lost (a replayed TC0 SOF garbled under a          against 69 in release 1.0, listed
+              in the remainder is sent again by the        preemption, recovered by the replay timer)   as a weakness in the README
+              replay of NAC 1, while a replayed TC0 SOF    and lists it; ending the remainder at the
+              garbled under a new preemption waits for the stray EOF0 needs the framing change that
+              replay timer                                 was not chosen
+N7   low      A control symbol in the credit or CRC slot   the specification says it is a framing       none beyond the message model
+              of an AFC in the remainder fits both rules   error and counts for TC0; the AFC is
+                                                           repeated by the peer's credit timer
+N8   low      The stated basis ("can only have preempted   the specification states the basis: TC0 is   reference model self-test
+              a TC0 frame") is false for a garbled IDLE    discarding for the whole remainder, so no
+              or a lost SOF without preemption             NAC that TC0 needs is lost
+N9   low      ``dl_rst_n`` was not among the clearing      listed, and the registered lanes are reset   four-state reset check
+              events
+N10  low      The rule was not said to be in the message   both models follow the RTL's rule, and       ``make model``
+              model                                        ``make model`` passes; faults that change a
+                                                           SOF into another kind of symbol stay outside
+                                                           the message model
 ==== ======== ============================================ ============================================ ===================================
