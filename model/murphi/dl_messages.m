@@ -97,6 +97,9 @@ type
     rx : array [class_t] of rx_class_t;
     nac_due : boolean;
     discarding : array [class_t] of boolean;
+    stray : boolean;       -- framing error since the last SOF or frame end
+    armed : boolean;       -- TC1 frame opened after stray data, still open
+    remainder : boolean;   -- armed TC1 frame has ended, no SOF since
   end;
 
 var
@@ -455,6 +458,13 @@ end;
 
 -- RECEIVING END
 
+procedure clear_stray();
+begin
+  b.stray := false;
+  b.armed := false;
+  b.remainder := false;
+end;
+
 procedure receiver_link_down();
 begin
   link_down(b.link);
@@ -467,6 +477,7 @@ begin
   for c : class_t do
     b.discarding[c] := false;
   end;
+  clear_stray();
   mark_in_flight(a_to_b, 1);
   mark_in_flight(b_to_a, 1);
 end;
@@ -474,6 +485,7 @@ end;
 procedure receiver_link_up(peer : incarnation_t);
 begin
   link_up(b.link, peer);
+  clear_stray();
   for c : class_t do
     b.rx[c].expect := 0;
     -- frames still held from before the restart are not credit
@@ -516,6 +528,34 @@ begin
   discard_classes(c, c);
 end;
 
+-- After the CRC of a TC1 frame that opened on stray data, the rest of the
+-- TC0 frame it preempted arrives outside any frame. Such errors are charged
+-- to TC0 alone, which is still discarding, so they send no second NAC.
+procedure framing_error();
+begin
+  if b.remainder then
+    discard_classes(0, 0);
+  else
+    receiver_error();
+  end;
+  b.stray := true;
+  b.armed := false;
+end;
+
+procedure receive_start_of_frame(c : class_t);
+begin
+  b.remainder := false;
+  b.armed := c = 1 & b.stray;
+  b.stray := false;
+end;
+
+procedure frame_ended(c : class_t);
+begin
+  b.remainder := b.armed & c = 1;
+  b.armed := false;
+  b.stray := false;
+end;
+
 function receiver_discarding() : boolean;
 begin
   return b.discarding[0] | b.discarding[1];
@@ -538,39 +578,40 @@ begin
   alias r : b.rx[m.cls] do
     if !r.open | (m.cls = 0 & b.rx[1].open) then
       assert !clean | receiver_discarding() "framing error on a clean link";
-      receiver_error();
-    elsif m.cut then
-      -- an inverted CRC marks a frame cut by a replay, dropped without a NAC
-      r.open := false;
-    elsif !m.crc_good then
-      assert !clean "CRC error on a clean link";
-      r.open := false;
-      receiver_error();
+      framing_error();
     else
+      frame_ended(m.cls);
       r.open := false;
-      distance := (r.expect + SEQ_MOD - m.seq) % SEQ_MOD;
-      if distance = 0 then
-        if r.used = SLOTS then
-          error "receive slot overrun";
-        end;
-        assert m.from_end = b.link.peer_incarnation & m.to_end = b.link.incarnation
-          "frame of a dropped session accepted";
-        assert m.tag = r.next_tag | (r.gap_allowed & m.tag > r.next_tag)
-          "frame lost, repeated or out of order";
-        r.gap_allowed := false;
-        r.next_tag := m.tag + 1;
-        r.used := r.used + 1;
-        r.expect := (r.expect + 1) % SEQ_MOD;
-        r.unreported := true;
-        b.discarding[m.cls] := false;
-        check_replay_arrived(m);
-      elsif distance <= DUP_SPAN then
-        r.unreported := true;
-        b.discarding[m.cls] := false;
-        check_replay_arrived(m);
+      if m.cut then
+        -- an inverted CRC marks a frame cut by a replay, dropped without a NAC
+      elsif !m.crc_good then
+        assert !clean "CRC error on a clean link";
+        receiver_error();
       else
-        assert !clean "sequence error on a clean link";
-        sequence_error(m.cls);
+        distance := (r.expect + SEQ_MOD - m.seq) % SEQ_MOD;
+        if distance = 0 then
+          if r.used = SLOTS then
+            error "receive slot overrun";
+          end;
+          assert m.from_end = b.link.peer_incarnation & m.to_end = b.link.incarnation
+            "frame of a dropped session accepted";
+          assert m.tag = r.next_tag | (r.gap_allowed & m.tag > r.next_tag)
+            "frame lost, repeated or out of order";
+          r.gap_allowed := false;
+          r.next_tag := m.tag + 1;
+          r.used := r.used + 1;
+          r.expect := (r.expect + 1) % SEQ_MOD;
+          r.unreported := true;
+          b.discarding[m.cls] := false;
+          check_replay_arrived(m);
+        elsif distance <= DUP_SPAN then
+          r.unreported := true;
+          b.discarding[m.cls] := false;
+          check_replay_arrived(m);
+        else
+          assert !clean "sequence error on a clean link";
+          sequence_error(m.cls);
+        end;
       end;
     end;
   end;
@@ -627,6 +668,7 @@ begin
   for c : class_t do
     b.discarding[c] := false;
   end;
+  clear_stray();
 
   errors_left := ERRORS;
   resets_left := RESETS;
@@ -869,13 +911,14 @@ begin
         assert !clean | receiver_discarding() "SOF inside an open frame on a clean link";
         receiver_error();
       end;
+      receive_start_of_frame(m.cls);
       b.rx[m.cls].open := true;
     case EOF:
       receive_end_of_frame(m);
     case AFC, NAC:
       if b.rx[0].open | b.rx[1].open then
         assert !clean | receiver_discarding() "control frame inside a data frame on a clean link";
-        receiver_error();
+        framing_error();
       end;
       if !m.crc_good then
         assert !clean "CRC error on a clean link";
@@ -885,7 +928,7 @@ begin
         assert m.seq = SEQ_MOD - 1 "AFC acknowledges a frame never sent";
       end;
     case GARBLE:
-      receiver_error();
+      framing_error();
     end;
   end;
 end;
@@ -987,6 +1030,13 @@ liveness "every frame can still be delivered"
   & forall c : class_t do
       a.tx[c].base_tag = frames(c) & a.tx[c].held = 0 & b.rx[c].used = 0
     end;
+
+-- The TC0-only charge must never be what decides whether a NAC is sent.
+invariant "TC0 discards while stray data is remembered"
+  b.stray | b.armed | b.remainder -> b.discarding[0];
+
+invariant "armed only while its TC1 frame is open"
+  b.armed -> b.rx[1].open & !b.remainder;
 
 invariant "every frame delivered on a clean link"
   clean & a_to_b.count = 0
