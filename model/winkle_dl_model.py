@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import random
 import sys
 from collections import deque
@@ -236,6 +237,7 @@ class LinkEnd:
         self.rx_open = [None, None]
         self.rx_expect = None       # what the next symbol must be after EOF or AFC
         self.rx_symbols = []
+        self.clear_stray()
 
     # NETWORK LAYER
 
@@ -385,6 +387,7 @@ class LinkEnd:
         self.nac_due = False
         self.discarding = [False, False]
         self.rx_expect = None
+        self.clear_stray()
 
     # Two full cycles of INIT are needed to go up or down.
     def receive_init_cycle(self, ready):
@@ -395,6 +398,7 @@ class LinkEnd:
             if ready and self.init_run[1] >= 2 and self.init_sent >= 2:
                 self.link_up = True
                 self.counters["link_up"] += 1
+                self.clear_stray()
                 for tc in (0, 1):
                     self.tx[tc].restart()
                     self.rx[tc].restart()
@@ -411,6 +415,24 @@ class LinkEnd:
         for tc in classes:
             self.discarding[tc] = True
             self.rx_open[tc] = None
+
+    def clear_stray(self):
+        self.stray = False          # framing error since the last SOF or frame end
+        self.armed = False          # TC1 frame opened after stray data, still open
+        self.remainder = False      # armed TC1 frame has ended, no SOF since
+
+    # After the CRC of a TC1 frame that opened on stray data, the rest of the
+    # TC0 frame it preempted arrives outside any frame. Such errors are charged
+    # to TC0 alone, which is still discarding, so they send no second NAC.
+    def framing_error(self):
+        self.error("framing_errors", (0,) if self.remainder else (0, 1))
+        self.stray = True
+        self.armed = False
+
+    def start_of_frame(self, tc):
+        self.remainder = False
+        self.armed = tc == 1 and self.stray
+        self.stray = False
 
     def apply_afc(self, tc, seq, credit):
         tx = self.tx[tc]
@@ -435,6 +457,8 @@ class LinkEnd:
     def end_data_frame(self, frame, crc):
         tc, seq, payload, running = frame
         rx = self.rx[tc]
+        self.remainder = self.armed and tc == 1
+        self.armed = self.stray = False
         # An inverted CRC marks a frame cut by a replay, dropped without a NAC.
         # The length is checked after it, since a cut frame may have no payload.
         if running ^ 0xFFFF == crc:
@@ -462,15 +486,22 @@ class LinkEnd:
         kind = kind_of(symbol)
         if not self.link_up:
             return
+        # An INIT error clears the stray state, so it is charged to both
+        # classes even in a remainder.
         if kind == INIT:
             if not symbol & 1:
                 self.error("framing_errors")
+                self.clear_stray()
             return
         if self.rx_expect is not None:
             what, fields = self.rx_expect
             self.rx_expect = None
-            if is_control(symbol):
+            if kind == SOF:
                 self.error("framing_errors")
+                self.start_of_frame(class_of(symbol))
+                return
+            if is_control(symbol):
+                self.framing_error()
                 return
             if what == "crc":
                 self.end_data_frame(fields, symbol)
@@ -493,7 +524,7 @@ class LinkEnd:
         frame = self.rx_open[inner]
         if kind is None:
             if frame is None:
-                self.error("framing_errors")
+                self.framing_error()
             else:
                 frame[2].append(symbol)
                 frame[3] = crc16([symbol], frame[3])
@@ -503,12 +534,13 @@ class LinkEnd:
             tc = class_of(symbol)
             if self.rx_open[1] is not None or (tc == 0 and frame is not None):
                 self.error("framing_errors")
+            self.start_of_frame(tc)
             self.rx_open[tc] = [tc, None, [], crc16([symbol])]
         elif kind == EOF:
             tc = class_of(symbol)
             frame = self.rx_open[tc]
             if frame is None or (tc == 0 and self.rx_open[1] is not None):
-                self.error("framing_errors")
+                self.framing_error()
                 return
             self.rx_open[tc] = None
             self.rx_expect = ("crc", (tc, seq_of(symbol), frame[2], crc16([symbol], frame[3])))
@@ -518,7 +550,7 @@ class LinkEnd:
             else:
                 self.rx_expect = ("nac_crc", symbol)
         else:
-            self.error("framing_errors")
+            self.framing_error()
 
     def rx_cycle(self, symbols):
         if all(kind_of(symbol) == INIT for symbol in symbols) and len({s & 1 for s in symbols}) == 1:
@@ -722,22 +754,24 @@ class IntegrityLinkEnd(LinkEnd):
         self.rx[tc].buffer[index].corrupt(symbol, bit)
 
 
-# Two link ends joined by wires of a fixed delay, for the integrity cases.
+# Two link ends joined by wires of a fixed delay, for the directed cases.
 class Bench:
-    def __init__(self, seed, delay=20):
+    def __init__(self, seed, delay=20, end_class=None):
+        end_class = end_class or IntegrityLinkEnd
         self.rng = random.Random(seed)
-        self.ends = [IntegrityLinkEnd("a"), IntegrityLinkEnd("b")]
+        self.ends = [end_class("a"), end_class("b")]
         self.wires = [deque([[control(IDLE)] * LANES] * delay) for _ in self.ends]
         self.offered = [[[], []], [[], []]]
         self.sent_lanes = [[], []]
         self.taking = [True, True]
         self.returning = True           # b to a carries symbols
 
-    def payload(self):
-        return [self.rng.randrange(1 << 16) for _ in range(self.rng.randint(1, MAX_PAYLOAD))]
+    def payload(self, length=None):
+        length = length or self.rng.randint(1, MAX_PAYLOAD)
+        return [self.rng.randrange(1 << 16) for _ in range(length)]
 
-    def offer(self, index, tc):
-        payload = self.payload()
+    def offer(self, index, tc, length=None):
+        payload = self.payload(length)
         self.ends[index].send(tc, payload)
         self.offered[index][tc].append(payload)
 
@@ -876,6 +910,174 @@ def integrity_selftest(seed=1):
     return not failures
 
 
+# GARBLED SOF UNDER PREEMPTION
+# End a opens TC0 frame n0 with its SOF in a given lane, a TC1 frame n1
+# preempts it, and the SOF of n0 reaches b as data or as a reserved symbol.
+
+def garble(bench, lane, junk=False):
+    lanes = list(bench.wires[0][-1])
+    lanes[lane] = control(7) if junk else lanes[lane] & 0xFFFF
+    bench.wires[0][-1] = lanes
+
+
+def sent_marks(bench, first, lane=0):
+    sent = [symbol for lanes in bench.sent_lanes[0][first:] for symbol in lanes][lane:]
+    return [(kind_of(symbol), class_of(symbol)) for symbol in sent if kind_of(symbol) in (SOF, EOF)]
+
+
+# The SOF of n0 is in the last cycle sent by a. A filler frame ends in the
+# lane before it, but an own AFC of end a may go first, so the offer is
+# moved until the lane is right.
+def sof_in_lane(lane, delay, seed):
+    start = Bench(seed, delay, end_class=LinkEnd)
+    if not start.link_up():
+        return None
+    for wait in range(100, 100 + 8 * LANES):
+        bench = copy.deepcopy(start)
+        bench.run(wait)
+        bench.offer(0, 0, LANES + lane - 3)
+        bench.offer(0, 0, 40)
+        first = len(bench.sent_lanes[0])
+        bench.run(2)
+        sent = [symbol for lanes in bench.sent_lanes[0][first:] for symbol in lanes]
+        sofs = [index for index, symbol in enumerate(sent) if kind_of(symbol) == SOF]
+        if sofs[1:2] == [LANES + lane]:
+            return bench
+    return None
+
+
+def delivery_failures(name, bench):
+    b = bench.ends[1]
+    return [f"{name}: b delivered {len(b.delivered[tc])} TC{tc} frames of "
+            f"{len(bench.offered[0][tc])}, or not in order"
+            for tc in (0, 1) if b.delivered[tc] != bench.offered[0][tc]]
+
+
+def garbled_sof_case(lane, tc1_length, delay, junk, seed=1):
+    name = f"lane {lane}, TC1 payload {tc1_length:3}, delay {delay:2}, {'junk' if junk else 'data'}"
+    bench = sof_in_lane(lane, delay, seed)
+    if bench is None:
+        return [f"{name}: the SOF of n0 could not be placed"]
+    a, b = bench.ends
+
+    garble(bench, lane, junk)
+    bench.offer(0, 1, tc1_length)
+    first = len(bench.sent_lanes[0]) - 1
+    bench.run(10)
+    for tc in (1, 0, 1, 0):
+        bench.offer(0, tc)
+    bench.run(3000)
+
+    failures = delivery_failures(name, bench)
+    if sent_marks(bench, first, lane)[:2] != [(SOF, 0), (SOF, 1)]:
+        failures.append(f"{name}: n1 did not preempt n0")
+    if b.counters["nac_sent"] != 1:
+        failures.append(f"{name}: b sent {b.counters['nac_sent']} NACs")
+    if a.counters["nac_sent"]:
+        failures.append(f"{name}: a sent {a.counters['nac_sent']} NACs")
+    print(f"{name}: NAC {b.counters['nac_sent']}, framing errors {b.counters['framing_errors']}, "
+          f"replays {a.counters['replays']}, {'PASS' if not failures else 'FAIL'}")
+    return failures
+
+
+# SECOND FAULTS
+# These cases show what the rule costs. They pass when every frame is still
+# delivered once and in order, and print how the link recovered.
+
+# The SOF of a new TC1 frame is garbled while b still charges stray data to
+# TC0. With follow set, another TC1 frame comes right behind it.
+def new_tc1_case(follow, seed=1):
+    name = f"new TC1 SOF garbled in the remainder{', TC1 frame behind it' if follow else ''}"
+    bench = sof_in_lane(2, 20, seed)
+    if bench is None:
+        return [f"{name}: the SOF of n0 could not be placed"]
+    a, b = bench.ends
+
+    garble(bench, 2)
+    bench.offer(0, 1, 1)
+    bench.run(8)
+    bench.offer(0, 1, 20)
+    for _ in range(4):
+        bench.run(1)
+        lanes = bench.wires[0][-1]
+        sofs = [lane for lane, symbol in enumerate(lanes) if kind_of(symbol) == SOF]
+        if sofs:
+            garble(bench, sofs[0])
+            if follow:
+                bench.offer(0, 1, 20)
+            break
+    else:
+        return [f"{name}: the new TC1 frame was not sent"]
+    bench.run(21)
+    in_remainder = b.remainder
+    bench.run(3000)
+
+    failures = delivery_failures(name, bench)
+    if not in_remainder:
+        failures.append(f"{name}: the second fault did not fall in the remainder")
+    print(f"{name}: NAC {b.counters['nac_sent']}, sequence errors {b.counters['sequence_errors']}, "
+          f"replays {a.counters['replays']}, {'PASS' if not failures else 'FAIL'}")
+    return failures
+
+
+# A payload symbol of a TC0 frame is damaged (NAC 1, both classes discard).
+# The SOF of its replay is garbled while both classes still discard, and a
+# new TC1 frame preempts the replay.
+def replayed_sof_case(seed=1):
+    name = "replayed TC0 SOF garbled while both classes discard"
+    bench = Bench(seed, 20, end_class=LinkEnd)
+    if not bench.link_up():
+        return [f"{name}: the link did not come up"]
+    a, b = bench.ends
+    bench.run(100)
+    bench.offer(0, 0, 40)
+
+    stage = "first"
+    for cycle in range(4000):
+        bench.run(1)
+        lanes = bench.wires[0][-1]
+        sofs = [lane for lane, symbol in enumerate(lanes) if kind_of(symbol) == SOF]
+        if stage == "first" and sofs:
+            stage = "payload"
+        elif stage == "payload":
+            bench.wires[0][-1] = [lanes[0] ^ 1] + lanes[1:]
+            stage = "replay"
+        elif stage == "replay" and a.counters["replays"] and sofs:
+            garble(bench, sofs[0])
+            bench.offer(0, 1, 1)
+            first, garbled_lane, garbled_at = len(bench.sent_lanes[0]) - 1, sofs[0], cycle
+            stage = "garbled"
+        elif stage == "garbled" and b.delivered[0]:
+            delivered_at = cycle
+            stage = "delivered"
+    if stage != "delivered":
+        return [f"{name}: stopped at stage {stage}"]
+
+    failures = delivery_failures(name, bench)
+    if sent_marks(bench, first, garbled_lane)[:2] != [(SOF, 0), (SOF, 1)]:
+        failures.append(f"{name}: the TC1 frame did not preempt the replay")
+    print(f"{name}: NAC {b.counters['nac_sent']}, replays {a.counters['replays']}, "
+          f"TC0 frame delivered {delivered_at - garbled_at} cycles after the second fault, "
+          f"{'PASS' if not failures else 'FAIL'}")
+    return failures
+
+
+def garbled_sof_cases(seed=1):
+    failures = []
+    for junk in (False, True):
+        for delay in (2, 20):
+            for tc1_length in (1, MAX_PAYLOAD):
+                for lane in range(LANES):
+                    failures += garbled_sof_case(lane, tc1_length, delay, junk, seed)
+    failures += new_tc1_case(False, seed)
+    failures += new_tc1_case(True, seed)
+    failures += replayed_sof_case(seed)
+    for failure in failures:
+        print("FAIL", failure)
+    print("PASS" if not failures else "FAIL")
+    return not failures
+
+
 # CRC VECTORS
 
 def write_crc_vectors(path, seed=7):
@@ -905,6 +1107,7 @@ def main():
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--crc-vectors", action="store_true")
     parser.add_argument("--integrity", action="store_true", help="the integrity revision")
+    parser.add_argument("--garbled-sof", action="store_true", help="garbled TC0 SOF under preemption")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--output", default=str(Path(__file__).resolve().parents[1]
                                              / "tests" / "cases" / "crc_vectors.txt"))
@@ -914,6 +1117,8 @@ def main():
     if args.selftest:
         passed = integrity_selftest(args.seed) if args.integrity else selftest(args.seed)
         return 0 if passed else 1
+    if args.garbled_sof:
+        return 0 if garbled_sof_cases(args.seed) else 1
     if not (args.crc_vectors or args.selftest):
         parser.print_help()
     return 0
