@@ -61,6 +61,9 @@ A ghost frame number travels with each frame. The model fails on:
 * a message that the receiving state does not expect,
 * a second NAC owed for one injected error before a good copy of the
   damaged frame has arrived,
+* a stray, armed or remainder flag of the receiver while its TC0 is not
+  discarding, or an armed flag without an open TC1 frame (see `Second NAC
+  after a garbled TC0 SOF`_),
 * a state from which the frames given cannot all be delivered (rumur
   liveness).
 
@@ -115,156 +118,240 @@ with rumur (4 threads), compiles with ``gcc -O2 -mcx16``, gives each run
 time-out or missing tool. ``MODEL_OUT`` moves the build folder. The message
 model runs twice, once with one corrupted frame and once with one
 ``dl_rst_n`` of either end at any time, including the start-up exchange.
-Results of the last ``make model`` on the shared machine, 4 threads:
+Results of the last ``make model`` on the shared machine, 4 threads, while a
+placement flow ran beside it:
 
-===================  ==========  ======  =========================================
+===================  ==========  ======  ======
 run                  states      time    result
-===================  ==========  ======  =========================================
-messages_faults      14,061      0 s     fails: second NAC, 25 steps (see below)
-messages_restart     2,103,002   22 s    pass
-frame_choice         5,085,540   101 s   pass
-===================  ==========  ======  =========================================
+===================  ==========  ======  ======
+messages_faults      8,172,134   158 s   pass
+messages_restart     2,103,002   44 s    pass
+frame_choice         5,085,540   170 s   pass
+===================  ==========  ======  ======
 
-The fault run fails on the check that one error owes one NAC. A TC0 SOF is
-garbled while a TC1 frame preempts its frame. The framing error counts for
-both classes and owes the first NAC. The good TC1 frame then ends
-discarding in TC1, and the TC0 EOF that follows, with no TC0 frame open, is
-a second framing error of unknown class that owes another NAC. The second
-replay is harmless, since its frames arrive as duplicates, but it costs a
-replay and a retry count. The same happens with one discard state for the
-receiver, as before the per-class rule. With the check switched off the
-fault run covers 7,368,027 states in 74 s and passes, and a variant that
-counts an EOF with no open frame for its own class only passes the check.
-On the real symbol stream the TC0 payload symbols after the TC1 frame are
-framing errors of unknown class as well, so that variant alone would not
-remove the second NAC. This case stays open (see `Second NAC after a garbled
-TC0 SOF`_).
+The fault run holds the receiver rule of release 1.1 (see `Second NAC after a
+garbled TC0 SOF`_). The frame choice model is unchanged and took 101 s in the
+run before, so its longer time comes from the load on the machine. The fault
+run is the one closest to the limit of 300 s.
 
 We also checked that the checks can fail. Each variant below was built from
-the models in the build folder and is not kept:
+the models in the build folder with the commands of ``run_models.sh`` and is
+not kept:
 
-=================================================  ===========================================
+=================================================  =============================================
 variant                                            result
-=================================================  ===========================================
+=================================================  =============================================
 frame choice with NAC or AFC ahead of the replay   replayed SOF later than cycle 11
 frame choice with a limit of cycle 5               replayed SOF later than cycle 11
 restart run with no INIT hold                      AFC of a dropped session applied, 13 steps
 restart run with a hold that ignores the peer      AFC of a dropped session applied, 15 steps
-=================================================  ===========================================
+fault run with the TC0-only charge switched off    second NAC before the replay of the damaged
+                                                   frame, 25 steps, the case below
+fault run with the remainder set after every TC1   invariant "TC0 discards while stray data is
+frame                                              remembered" fails, 19 steps
+=================================================  =============================================
 
 Second NAC after a garbled TC0 SOF
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The peer opens TC0 frame ``n0`` and preempts it with TC1 frame ``n1``, and
-the SOF of ``n0`` is garbled on the link. The table follows the symbols in
-the order sent, with the framing state of ``dl_rx_framing`` as each symbol
-enters. The rows may fall in one cycle or spread over several.
+Release 1.1 closes this case with a change to the NAC decision of the
+receiver. The peer opens TC0 frame ``n0`` and preempts it with TC1 frame
+``n1``, and the SOF of ``n0`` is garbled on the link. The table follows the
+symbols in the order sent, with the framing state of ``dl_rx_framing`` as each
+symbol enters. The rows may fall in one cycle or spread over several.
 
 ===================  ===============  =================  ==============================================
 symbol sent          seen as          framing state      receiver
 ===================  ===============  =================  ==============================================
-SOF0 of ``n0``       data or junk     no frame open      framing error, both classes discard, NAC 1
+SOF0 of ``n0``       data or junk     no frame open      framing error, both classes discard, NAC 1,
+                                                         stray set
 TC0 payload          data             no frame open      framing error, no NAC (both classes discard)
-SOF1 of ``n1``       SOF1             no frame open      TC1 frame opens on its own, not as a preemption
+SOF1 of ``n1``       SOF1             no frame open      TC1 frame opens on its own, armed
 TC1 payload, EOF1    as sent          TC1 open           TC1 payload
 CRC of ``n1``        as sent          TC1 waiting        good, expected number, accepted, TC1 stops
-                                                         discarding
-TC0 payload          data             no frame open      framing error of both classes, TC1 not
-                                                         discarding, NAC 2
-EOF0, CRC of ``n0``  as sent          no frame open      framing errors, no NAC
+                                                         discarding, remainder set
+TC0 payload          data             no frame open      framing error of TC0 alone, no NAC
+EOF0, CRC of ``n0``  as sent          no frame open      framing errors of TC0 alone, no NAC
 ===================  ===============  =================  ==============================================
 
-What the receiver can know
-^^^^^^^^^^^^^^^^^^^^^^^^^^
+In release 1.0 the TC0 payload after the TC1 CRC was a framing error of
+unknown class. It found TC1 no longer discarding and sent NAC 2, which could
+cost a second replay and a retry count. The framing state cannot tell that
+payload from the payload of a new frame whose SOF was garbled right after the
+TC1 CRC. The only hint is that the TC1 frame opened right after stray data with
+no frame end in between, and the rule keeps that hint in a flag.
 
-When the TC0 payload after the TC1 CRC arrives, the framing state is clear.
-The TC1 SOF opened TC1 from the clear state (state 2), not over an open TC0
-frame (state 4), so the state walk after the CRC leads to no frame open
-instead of to the TC0 frame after its preemption (state 6). The receiver sees
-a data symbol outside any frame. A frame may start in the lane after a CRC,
-so the same symbol is also what the payload of a new frame of either class
-looks like when its SOF was garbled right after the TC1 CRC. The only hint is
-that the TC1 frame opened right after stray data with no frame end in
-between, and the framing state does not keep it. The receiver must therefore
-take the symbol as a framing error of unknown class, as the interface
-specification requires (section Errors and NAC), and that error finds TC1 no
-longer discarding. By our reading of ``dl_rx_decide``, the RTL does the same
-per lane: an error after a good TC1 end in an earlier lane of its cycle, or
-in a later cycle, sends a NAC.
+One NAC is enough, by the replay rules of the interface specification
+(sections Frames and Errors and NAC):
 
-Is one NAC enough
-^^^^^^^^^^^^^^^^^
-
-One NAC is enough. We reasoned it through from the replay rules of the
-interface specification (sections Frames and Errors and NAC):
-
-* ``n0`` was never accepted, so no AFC covers it and it is still in the
-  peer's replay buffer. NAC 1 starts a replay of every frame not yet
-  acknowledged, TC1 first, so ``n0`` comes again. ``n1`` comes again as a
-  duplicate unless an AFC has already acknowledged it.
-* If NAC 1 reaches the peer while ``n0`` is still being sent, ``n0`` is cut
-  with its EOF and the inverse of its CRC. The receiver never saw its SOF, so
-  it cannot recognise the cut, and the closure is one more stray TC0 symbol.
+* ``n0`` was never accepted, so it is still in the peer's replay buffer and
+  NAC 1 brings it again, TC1 first, with ``n1`` as a duplicate unless an AFC
+  has acknowledged it.
+* If NAC 1 reaches the peer while ``n0`` or ``n1`` is still being sent, the
+  frame is cut. The receiver cannot recognise the cut of ``n0``, and its
+  closure is one more stray TC0 symbol.
 * The link never reorders symbols, so every stray TC0 symbol arrives before
-  the replayed frames. TC0 discards from the first error until the replayed
-  ``n0`` is accepted. TC1 frames sent after ``n1`` are accepted as usual,
-  since no TC1 frame was damaged.
+  the first replayed SOF.
 
-NAC 2 therefore tells the peer nothing it needs. The fault run with the
-check switched off passes delivery and liveness, which agrees with this.
+Receiver rule
+^^^^^^^^^^^^^
 
-NAC 2 costs little, but not nothing. ``dl_ack_credit`` holds a NAC request
-until the NAC is chosen for sending, so the two requests merge into one NAC
-frame unless NAC 1 was chosen before the stray TC0 payload arrived. A TC1
-frame may be 147 symbols long, so both cases can happen. At the peer, a NAC that
-arrives while the first replay still waits for its first SOF joins it.
-Arriving later, it starts a second replay, cuts the frame being replayed and
-counts a second retry. With the default ``REPLAY_LIMIT`` of 4, one error then
-uses two of the four retries unless an AFC acknowledges a frame in between.
+The receiver keeps three flags. They are clear at reset, while the link is
+down, at a link restart and at an INIT error counted while the link is up.
 
-What a fix would touch
+=========  ===================================================================
+flag       set while
+=========  ===================================================================
+stray      a framing error has been seen since the last SOF or the last end
+           of an open data frame
+armed      a TC1 SOF opened a frame while stray was set, and that frame is
+           still open
+remainder  the armed TC1 frame has ended at its CRC symbol and no SOF has been
+           received since
+=========  ===================================================================
+
+Each received symbol updates them in this order:
+
+* A framing error that is not a SOF counts for TC0 alone while remainder is
+  set, and for both classes otherwise. It then sets stray and clears armed.
+* A SOF of either class clears remainder, sets armed if it is a TC1 SOF and
+  stray was set, and clears stray. A SOF that is itself a framing error is
+  charged to both classes, as before.
+* The CRC symbol that closes an open data frame of either class sets
+  remainder if armed is set and the frame is TC1, and clears armed and
+  stray. This holds for every CRC, length and sequence verdict and for a cut
+  frame.
+* AFC and NAC frames and IDLE leave the flags as they are. An AFC or NAC
+  with a bad CRC still counts for both classes.
+
+Nothing else in the receiver changes. An error sends a NAC only if one of its
+classes is not discarding, and a discarding class leaves discard only on a
+good frame of its own class. The framing error that sets stray counts for
+TC0, and only a good TC0 frame ends that discard, which needs a SOF. TC0 is
+therefore discarding whenever a flag is set, and a TC0-only error never sends
+a NAC. The fault run checks this as an invariant.
+
+How the models hold it
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The receiver has to remember the stray data in front of the TC1 SOF and
-charge the TC0 symbols after the TC1 CRC to TC0 alone. TC0 is discarding
-then, so they send no NAC. This is a functional change for a later release:
+* In ``dl_messages.m`` an EOF message stands for the EOF and CRC symbols of
+  its frame. The framing errors that set stray are a garbled message, an EOF
+  with no frame of its class open, a TC0 EOF inside a TC1 frame and an AFC or
+  NAC inside a data frame. There is no payload, so the remainder of ``n0`` is
+  its EOF alone. An INIT with bit 0 clear takes the link down there, so the
+  model has no INIT error while the link is up.
+* In ``LinkEnd.receive_symbol`` of the reference model the framing errors
+  that set stray are payload outside a frame, an EOF with no frame, an AFC,
+  NAC or reserved symbol inside a frame, and a control symbol in place of a
+  CRC or of the credit of an AFC. A length error is a verdict at the CRC
+  symbol and is charged to both classes as before.
 
-* ``dl_rx_framing`` needs new states: stray data seen with no frame open, a
-  TC1 frame open after it together with its waiting state, and the TC0
-  remainder that follows its CRC. In the remainder, payload, EOF0 and its CRC
-  are dropped as TC0 errors, and the next SOF, AFC, NAC, INIT or reserved
-  symbol leaves it. Seven states become about eleven. Lanes 4 to 7 are walked
-  from every start state and picked after lane 3, so the rows grow from 8 to
-  about 12 and the loop from the state register through lane 3 to the pick
-  gets longer. That loop is the reason for the split at four lanes.
-* ``dl_rx_deframer`` carries a per-lane flag for a TC0-only error through
-  stages B to F, next to the framing error.
-* ``dl_rx_decide`` adds the flag to the error of class 0 only in the discard
-  state, as it does for a TC0 sequence error, and to the framing error event.
-* In ``dl_messages.m`` the SOF case of the rule ``receiver receives`` sets a
-  flag when a TC1 SOF opens after a GARBLE or framing error with no frame end
-  since, and ``receive_end_of_frame`` charges an EOF0 under that flag to
-  class 0 alone.
-  The message model has no payload, so the reference model must make the
-  same change in ``LinkEnd.receive_symbol``, where the stray payload is seen.
-  The framing rules of the interface specification and the testbench need a
-  matching exception and a directed case.
+Two points of the rule needed a reading:
 
-The fix has two risks. A second fault, a garbled SOF of a new TC1 frame right
-after the TC1 CRC, would be charged to TC0 and send no NAC. That frame is then
-recovered by the sequence error of the next TC1 frame or by the replay timer,
-which is slower but loses nothing. The NAC latency of 11 cycles (limit 12)
-is measured from the peer's NAC, which passes through ``dl_rx_front`` and
-``dl_rx_control`` to ``dl_ack_credit`` and never through framing or the
-decision. It stays at 11 cycles as long as the framing loop still closes in
-one cycle. If it does not and the role stage must be split, the split has to
-stay off the control decode path, since one cycle is the whole margin. Our
-own NAC would then also go out a cycle later, which adds to the round trip
-that the replay window covers.
+* An INIT symbol with bit 0 clear while the link is up is a framing error and
+  also clears the flags. We charge it to both classes and then clear them,
+  so it sends a NAC even in a remainder, as testbench case 12 expects.
+* A SOF in place of an expected CRC symbol or AFC field is a framing error of
+  both classes and opens no frame in the reference model. It still updates
+  the flags as a SOF and can set armed with no frame open. No CRC symbol can
+  close a frame before the next SOF, so this has no effect.
 
-The case stays open, and ``make model`` keeps failing on it. We ran the
-fault run again to read the counterexample. The RTL was not simulated on
-this case, because the testbench has no fault that garbles a SOF.
+Results
+^^^^^^^
+
+All figures are from this machine, with a placement flow running beside.
+The variant of the reference model was built in the build folder and is not
+kept. The fault run with the charge switched off is in the table of variants
+under `Runs`_.
+
+==================================  =========================================  ==========================================
+check                               command                                    result
+==================================  =========================================  ==========================================
+message model, one NAC per error    ``make model``, run messages_faults        pass, 8,172,134 states, 158 s
+message model, one reset            ``make model``, run messages_restart       pass, 2,103,002 states, 44 s
+directed cases, 64                  ``python3 model/winkle_dl_model.py``       one NAC each, every frame delivered once
+                                    ``--garbled-sof``                          and in order, 22 s
+same, TC0-only charge switched off  ``--garbled-sof`` of the variant           48 of the 64 cases send two NACs
+self-test, seeds 1 to 4             ``python3 model/winkle_dl_model.py``       pass, about 10 s each with the four seeds
+                                    ``--selftest --seed N``                    side by side
+integrity self-test                 ``python3 model/winkle_dl_model.py``       pass, 24 s
+                                    ``--selftest --integrity``
+==================================  =========================================  ==========================================
+
+The three flags add about 11 % to the 7,368,027 states that the fault run
+reached before the rule with the two-NAC check switched off. The restart run
+has the same state count as before the rule.
+
+The directed cases place SOF0 of ``n0`` (40 payload symbols) in each lane 0
+to 7 behind a filler frame. ``n1`` has 1 or 144 payload symbols (4 or 147
+symbols), the wires delay 2 or 20 cycles each way, and SOF0 reaches the
+receiver as data or as a reserved control symbol. Two TC0 and two TC1 frames
+follow. Each case expects one NAC from the receiver, none from the peer and
+every frame delivered once and in order. With the TC0-only charge switched
+off, the 16 cases with a delay of 2 cycles and a long ``n1`` still send one
+NAC. NAC 1 reaches the peer while ``n1`` is being sent, so ``n1`` is cut and
+TC1 keeps discarding. The other 48 cases send two NACs.
+
+The self-test flips only field bits and never garbles a SOF. Its counters
+for seeds 1 to 4 are the same as before the rule. A counting wrapper in the
+build folder (not kept) found a TC1 frame armed 1 to 7 times per seed and the
+TC0-only charge never taken, so the self-test alone does not exercise the
+rule.
+
+What remains
+^^^^^^^^^^^^
+
+The rule has a cost when a second fault comes while the flags are set. The
+message model has one corruption per run, so only the reference model
+checks this. ``--garbled-sof`` runs three such cases after the 64 above. They
+pass when every frame is still delivered once and in order, and print how the
+link recovered:
+
+=================================================  ==========================  ==========================
+second fault                                       release 1.1                 TC0-only charge off
+=================================================  ==========================  ==========================
+SOF of a new TC1 frame garbled in the remainder    NAC 1, 1 replay             NAC 2, 2 replays
+same, with another TC1 frame right behind it       NAC 2, 2 replays            NAC 2, 2 replays
+replayed TC0 SOF garbled while both classes        NAC 1, TC0 frame            NAC 2, TC0 frame
+discard, the replay preempted by a new TC1 frame   delivered 1003 cycles       delivered 69 cycles
+                                                   after the second fault      after the second fault
+=================================================  ==========================  ==========================
+
+A garbled SOF of a new TC1 frame right after the TC1 CRC is charged to TC0
+and sends no NAC. That frame is recovered by whichever comes first:
+
+* the replay that NAC 1 has started,
+* the sequence error of the next TC1 frame,
+* the peer's replay timer (``REPLAY_TIMEOUT``, default 1024 ``dl_clk``
+  cycles).
+
+The first SOF of the replay of NAC 1 ends the remainder, so every frame seen
+in the remainder was sent before NAC 1 reached the peer and is part of that
+replay. In the first row this replay alone delivers the frame, and in the
+second row the sequence error sends NAC 2 as well. The timer is needed only
+when NAC 1 is lost or was never sent. The same holds for an AFC or NAC from the
+peer that is damaged in the remainder. Their loss is repaired as in release
+1.0, by the next AFC or the credit timer and by our own replay timer.
+
+The third row is the case where the rule takes away a NAC that an error
+needs. The SOF of a replayed TC0 frame is garbled while both classes still
+discard, so that error sends no NAC, as in release 1.0. A new TC1 frame
+preempts the replay and ends the TC1 discard. In release 1.0 the rest of the
+TC0 frame then sent NAC 2 and the frame came again 69 cycles later. With the
+rule it waits for the replay timer. Without the preemption the same two
+faults wait for the timer in release 1.0 as well.
+
+RTL
+^^^
+
+The flags belong with the framing state of ``dl_rx_framing``. The TC0-only
+error travels per lane through ``dl_rx_deframer`` to ``dl_rx_decide``, which
+adds it to the error of class 0 alone, as it does for a TC0 sequence error.
+The NAC latency of 11 cycles (limit 12) is measured from the peer's NAC,
+which passes through ``dl_rx_front`` and ``dl_rx_control`` and never through
+framing or the decision. It holds as long as the framing loop still closes in
+one cycle. This note covers the models only, and the RTL was not checked
+against the rule here.
 
 What the models leave out
 -------------------------
@@ -277,7 +364,12 @@ The first versions ran past five minutes, so the models were cut down:
   NAC into one with a bad CRC, or any message into a framing error. No symbol
   is corrupted into an INIT, and INIT runs are never lost.
 * One corruption per run, with 3 TC0 frames and 1 TC1 frame. Sequence numbers
-  wrap only in the reset run (5 TC0 frames, no corruption).
+  wrap only in the reset run (5 TC0 frames, no corruption). The cost of the
+  receiver rule under a second fault is therefore checked in the reference
+  model only.
+* The receiver rule sees no stray payload in the message model. Its stray
+  flag is set by the framing errors that the model has, and the TC0
+  remainder is one EOF message.
 * INIT runs are never corrupted, so the rule of two full cycles is not
   exercised, and the hold is the round trip described above, not a count of
   cycles.
@@ -389,7 +481,9 @@ reference model follow them, and the RTL must too.
 * A replay slot whose frame is acknowledged while it is still being read stays
   owned until its last symbol has been read. The intake waits for it.
 * Each class of the receiver discards on its own. An error closes the open
-  frames of the classes it counts for (both, except for a sequence error),
+  frames of the classes it counts for (both, except for a sequence error and
+  for a framing error in a TC0 remainder, see `Second NAC after a garbled TC0
+  SOF`_),
   and it sends nothing when all of them are already discarding, so the rest
   of a discarded frame is dropped silently.
 * A SOF that causes a framing error closes the open frames and starts a new
@@ -455,6 +549,10 @@ case   stimulus                                          expected
 14     New TC1 frames wait in every cycle during a long  TC1 preempts the TC0 frame once. The TC0 frame
        TC0 frame, with an own AFC due.                   then ends before the next TC1 frame, and the AFC
                                                          goes at that boundary.
+15     The peer opens a TC0 frame and preempts it with   One NAC. The stray TC0 symbols after the TC1 CRC
+       a TC1 frame, and the TC0 SOF reaches the block    send none, and every frame is delivered once and
+       as a data symbol. The SOF is placed in each lane  in order after the replay.
+       0 to 7, with TC1 frames of 4 and 147 symbols.
 =====  ================================================  =================================================
 
 Reference model
@@ -470,8 +568,11 @@ each other through a delay line:
   that takes frames half of the time, and a symbol error rate of 2e-4 for
   the first three quarters. It passes when every frame is delivered exactly
   once and in order in each class and at least one replay took place. The
-  last run (seed 1, about 5 s, ``REPLAY_FRAMES`` = 8) sent 61 and 64 NACs
-  at the two ends. Seeds 2 and 3 pass as well.
+  last run (seed 1, ``REPLAY_FRAMES`` = 8) sent 61 and 64 NACs at the two
+  ends. Seeds 2 to 4 pass as well.
+* ``python3 model/winkle_dl_model.py --garbled-sof`` runs the directed cases
+  of a garbled TC0 SOF under preemption and the three second-fault cases
+  (see `Second NAC after a garbled TC0 SOF`_).
 * ``python3 model/winkle_dl_model.py --crc-vectors`` writes
   ``tests/cases/crc_vectors.txt`` with 32 frames (data frames of 1 to 144
   payload symbols, AFC and NAC frames). Each line gives the expected CRC and
@@ -479,7 +580,7 @@ each other through a delay line:
 
 The CRC matches the CRC-16 catalogue entry with the same parameters (check
 value 0xAEE7). The self-test corrupts only field bits, so it never turns a
-symbol into an INIT or changes its kind.
+symbol into an INIT or changes its kind, and it never garbles a SOF.
 
 The reference model follows the same transmit rules as the frame choice
 model: replay first, one preemption, at most two data frame ends and one
