@@ -97,8 +97,8 @@ type
     rx : array [class_t] of rx_class_t;
     nac_due : boolean;
     discarding : array [class_t] of boolean;
-    stray : boolean;       -- framing error since the last SOF or frame end
-    armed : boolean;       -- TC1 frame opened after stray data, still open
+    stray : boolean;       -- error of unknown class since the last SOF or frame end
+    armed : boolean;       -- TC1 frame opened on or after such an error, still open
     remainder : boolean;   -- armed TC1 frame has ended, no SOF since
   end;
 
@@ -528,9 +528,17 @@ begin
   discard_classes(c, c);
 end;
 
--- After the CRC of a TC1 frame that opened on stray data, the rest of the
--- TC0 frame it preempted arrives outside any frame. Such errors are charged
--- to TC0 alone, which is still discarding, so they send no second NAC.
+-- STRAY DATA AND THE TC0 REMAINDER
+procedure stray_error();
+begin
+  b.stray := true;
+  b.armed := false;
+end;
+
+-- After the CRC of a TC1 frame that opened on or after an error of unknown
+-- class, the rest of a TC0 frame it preempted arrives outside any frame.
+-- Framing errors there are charged to TC0 alone, which is still discarding,
+-- so they send no second NAC.
 procedure framing_error();
 begin
   if b.remainder then
@@ -538,14 +546,20 @@ begin
   else
     receiver_error();
   end;
-  b.stray := true;
-  b.armed := false;
+  stray_error();
 end;
 
-procedure receive_start_of_frame(c : class_t);
+-- A damaged AFC or NAC counts for both classes, also in a remainder.
+procedure control_crc_error();
+begin
+  receiver_error();
+  stray_error();
+end;
+
+procedure receive_start_of_frame(c : class_t; sof_error : boolean);
 begin
   b.remainder := false;
-  b.armed := c = 1 & b.stray;
+  b.armed := c = 1 & (b.stray | sof_error);
   b.stray := false;
 end;
 
@@ -883,6 +897,7 @@ rule "receiver receives"
      | b.link.up | !b.link.sent_init_seen | has_room(b_to_a))
 ==>
 var m : message_t;
+    sof_error : boolean;   -- SOF that is itself a framing error
 begin
   m := a_to_b.items[0];
   pop(a_to_b);
@@ -907,11 +922,12 @@ begin
     b.link.peer_up := true;
     switch m.kind
     case SOF:
-      if b.rx[1].open | (m.cls = 0 & b.rx[0].open) then
+      sof_error := b.rx[1].open | (m.cls = 0 & b.rx[0].open);
+      if sof_error then
         assert !clean | receiver_discarding() "SOF inside an open frame on a clean link";
         receiver_error();
       end;
-      receive_start_of_frame(m.cls);
+      receive_start_of_frame(m.cls, sof_error);
       b.rx[m.cls].open := true;
     case EOF:
       receive_end_of_frame(m);
@@ -922,7 +938,7 @@ begin
       end;
       if !m.crc_good then
         assert !clean "CRC error on a clean link";
-        receiver_error();
+        control_crc_error();
       elsif m.kind = AFC then
         -- this end has sent no data, so only the link-up AFC is expected
         assert m.seq = SEQ_MOD - 1 "AFC acknowledges a frame never sent";
@@ -975,6 +991,18 @@ ruleset i : 0..DEPTH-1 do
     a_to_b.items[i].kind := GARBLE;
     a_to_b.items[i].before_down := old;
     a_to_b.items[i].probe := false;
+    errors_left := errors_left - 1;
+    clean := false;
+  end;
+
+  -- A TC0 SOF seen as TC1 opens a TC1 frame, so the real TC1 SOF of a
+  -- preemption is then a framing error.
+  rule "SOF class flipped towards the receiver"
+    errors_left > 0 & i < a_to_b.count & a_to_b.items[i].kind = SOF
+  ==>
+  begin
+    note_damage(a_to_b.items[i]);
+    a_to_b.items[i].cls := 1 - a_to_b.items[i].cls;
     errors_left := errors_left - 1;
     clean := false;
   end;
