@@ -237,6 +237,7 @@ class LinkEnd:
         self.rx_open = [None, None]
         self.rx_expect = None       # what the next symbol must be after EOF or AFC
         self.rx_symbols = []
+        self.lone_init = False      # full INIT cycle with bit 0 clear, not yet paired
         self.clear_stray()
 
     # NETWORK LAYER
@@ -416,23 +417,35 @@ class LinkEnd:
             self.discarding[tc] = True
             self.rx_open[tc] = None
 
+    # STRAY DATA AND THE TC0 REMAINDER
+
     def clear_stray(self):
-        self.stray = False          # framing error since the last SOF or frame end
-        self.armed = False          # TC1 frame opened after stray data, still open
+        self.stray = False          # error of unknown class since the last SOF or frame end
+        self.armed = False          # TC1 frame opened on or after such an error, still open
         self.remainder = False      # armed TC1 frame has ended, no SOF since
 
-    # After the CRC of a TC1 frame that opened on stray data, the rest of the
-    # TC0 frame it preempted arrives outside any frame. Such errors are charged
-    # to TC0 alone, which is still discarding, so they send no second NAC.
-    def framing_error(self):
-        self.error("framing_errors", (0,) if self.remainder else (0, 1))
+    def unknown_error(self, counter, classes=(0, 1)):
+        self.error(counter, classes)
         self.stray = True
         self.armed = False
 
-    def start_of_frame(self, tc):
+    # After the CRC of a TC1 frame that opened on or after an error of unknown
+    # class, the rest of a TC0 frame it preempted arrives outside any frame.
+    # Framing errors there are charged to TC0 alone, which is still
+    # discarding, so they send no second NAC.
+    def framing_error(self):
+        self.unknown_error("framing_errors", (0,) if self.remainder else (0, 1))
+
+    # A SOF that is itself a framing error counts for both classes and still
+    # opens its frame.
+    def start_of_frame(self, symbol, misframed):
+        tc = class_of(symbol)
+        if misframed:
+            self.error("framing_errors")
         self.remainder = False
-        self.armed = tc == 1 and self.stray
+        self.armed = tc == 1 and (self.stray or misframed)
         self.stray = False
+        self.rx_open[tc] = [tc, None, [], crc16([symbol]), False]     # class, seq, payload, CRC, preempted
 
     def apply_afc(self, tc, seq, credit):
         tx = self.tx[tc]
@@ -486,19 +499,17 @@ class LinkEnd:
         kind = kind_of(symbol)
         if not self.link_up:
             return
-        # An INIT error clears the stray state, so it is charged to both
-        # classes even in a remainder.
+        # An INIT with bit 0 set is ignored like IDLE, except in the place of
+        # a CRC or credit symbol.
         if kind == INIT:
-            if not symbol & 1:
-                self.error("framing_errors")
-                self.clear_stray()
+            if not symbol & 1 or self.rx_expect is not None:
+                self.unknown_error("framing_errors")
             return
         if self.rx_expect is not None:
             what, fields = self.rx_expect
             self.rx_expect = None
             if kind == SOF:
-                self.error("framing_errors")
-                self.start_of_frame(class_of(symbol))
+                self.start_of_frame(symbol, True)
                 return
             if is_control(symbol):
                 self.framing_error()
@@ -512,13 +523,13 @@ class LinkEnd:
                 if crc16([head, credit]) == symbol:
                     self.apply_afc(tc, seq, credit & 0xFF)
                 else:
-                    self.error("crc_errors")
+                    self.unknown_error("crc_errors")
             elif what == "nac_crc":
                 if crc16([fields]) == symbol:
                     self.counters["nac_received"] += 1
                     self.start_replay()
                 else:
-                    self.error("crc_errors")
+                    self.unknown_error("crc_errors")
             return
         inner = 1 if self.rx_open[1] is not None else 0
         frame = self.rx_open[inner]
@@ -531,11 +542,13 @@ class LinkEnd:
         elif kind == IDLE:
             pass
         elif kind == SOF:
+            # TC1 may preempt an open TC0 frame once
             tc = class_of(symbol)
-            if self.rx_open[1] is not None or (tc == 0 and frame is not None):
-                self.error("framing_errors")
-            self.start_of_frame(tc)
-            self.rx_open[tc] = [tc, None, [], crc16([symbol])]
+            misframed = frame is not None and (inner == 1 or tc == 0 or frame[4])
+            preempting = tc == 1 and frame is not None and not misframed
+            self.start_of_frame(symbol, misframed)
+            if preempting:
+                self.rx_open[0][4] = True
         elif kind == EOF:
             tc = class_of(symbol)
             frame = self.rx_open[tc]
@@ -552,8 +565,18 @@ class LinkEnd:
         else:
             self.framing_error()
 
+    # A lone full cycle of INIT with bit 0 clear is an INIT error. It is
+    # charged in the next cycle, once that cycle is not the second of a pair.
+    # Full cycles of INIT close every open frame without an error.
     def rx_cycle(self, symbols):
-        if all(kind_of(symbol) == INIT for symbol in symbols) and len({s & 1 for s in symbols}) == 1:
+        full = all(kind_of(symbol) == INIT for symbol in symbols) and len({s & 1 for s in symbols}) == 1
+        restart = full and not symbols[0] & 1
+        if self.lone_init and not restart and self.link_up:
+            self.unknown_error("framing_errors")
+        self.lone_init = restart and not self.lone_init
+        if full:
+            self.rx_open = [None, None]
+            self.rx_expect = None
             self.receive_init_cycle(bool(symbols[0] & 1))
             return
         self.init_run = (None, 0)
