@@ -935,12 +935,53 @@ def integrity_selftest(seed=1):
 
 # GARBLED SOF UNDER PREEMPTION
 # End a opens TC0 frame n0 with its SOF in a given lane, a TC1 frame n1
-# preempts it, and the SOF of n0 reaches b as data or as a reserved symbol.
+# preempts it, and the SOF of n0 reaches b as data, a reserved symbol, a TC1
+# SOF or an AFC.
 
-def garble(bench, lane, junk=False):
+GARBLED = {
+    "data": lambda symbol: symbol & 0xFFFF,
+    "junk": lambda symbol: control(7),
+    "sof1": lambda symbol: control(SOF, class_field(1)),
+    "afc": lambda symbol: control(AFC, symbol & 0xFFF),
+}
+
+
+def garble(bench, lane, into="data"):
     lanes = list(bench.wires[0][-1])
-    lanes[lane] = control(7) if junk else lanes[lane] & 0xFFFF
+    lanes[lane] = GARBLED[into](lanes[lane])
     bench.wires[0][-1] = lanes
+
+
+# Runs until end a sends a symbol that match accepts, and changes the symbol
+# offset places after it on the wire.
+def damage_after(bench, match, offset, change, cycles=400):
+    for _ in range(cycles):
+        bench.run(1)
+        hits = [lane for lane, symbol in enumerate(bench.sent_lanes[0][-1]) if match(symbol)]
+        if hits:
+            target = hits[0] + offset
+            while target >= LANES:
+                bench.run(1)
+                target -= LANES
+            lanes = list(bench.wires[0][-1])
+            lanes[target] = change(lanes[target])
+            bench.wires[0][-1] = lanes
+            return True
+    return False
+
+
+# Every error of the end, with the classes it counts for and the remainder
+# and discard state that it found.
+def watch_errors(end):
+    seen = []
+    count = end.error
+
+    def error(counter, classes=(0, 1)):
+        seen.append((counter, classes, end.remainder, tuple(end.discarding)))
+        count(counter, classes)
+
+    end.error = error
+    return seen
 
 
 def sent_marks(bench, first, lane=0):
@@ -976,14 +1017,14 @@ def delivery_failures(name, bench):
             for tc in (0, 1) if b.delivered[tc] != bench.offered[0][tc]]
 
 
-def garbled_sof_case(lane, tc1_length, delay, junk, seed=1):
-    name = f"lane {lane}, TC1 payload {tc1_length:3}, delay {delay:2}, {'junk' if junk else 'data'}"
+def garbled_sof_case(lane, tc1_length, delay, into, seed=1):
+    name = f"lane {lane}, TC1 payload {tc1_length:3}, delay {delay:2}, {into}"
     bench = sof_in_lane(lane, delay, seed)
     if bench is None:
         return [f"{name}: the SOF of n0 could not be placed"]
     a, b = bench.ends
 
-    garble(bench, lane, junk)
+    garble(bench, lane, into)
     bench.offer(0, 1, tc1_length)
     first = len(bench.sent_lanes[0]) - 1
     bench.run(10)
@@ -994,11 +1035,14 @@ def garbled_sof_case(lane, tc1_length, delay, junk, seed=1):
     failures = delivery_failures(name, bench)
     if sent_marks(bench, first, lane)[:2] != [(SOF, 0), (SOF, 1)]:
         failures.append(f"{name}: n1 did not preempt n0")
+    sent = [symbol for lanes in bench.sent_lanes[0][first:] for symbol in lanes][lane:]
+    gap = [index for index, symbol in enumerate(sent) if kind_of(symbol) == SOF][1]
     if b.counters["nac_sent"] != 1:
         failures.append(f"{name}: b sent {b.counters['nac_sent']} NACs")
     if a.counters["nac_sent"]:
         failures.append(f"{name}: a sent {a.counters['nac_sent']} NACs")
-    print(f"{name}: NAC {b.counters['nac_sent']}, framing errors {b.counters['framing_errors']}, "
+    print(f"{name}: SOF1 at +{gap}, NAC {b.counters['nac_sent']}, "
+          f"framing errors {b.counters['framing_errors']}, crc errors {b.counters['crc_errors']}, "
           f"replays {a.counters['replays']}, {'PASS' if not failures else 'FAIL'}")
     return failures
 
@@ -1039,6 +1083,53 @@ def new_tc1_case(follow, seed=1):
     if not in_remainder:
         failures.append(f"{name}: the second fault did not fall in the remainder")
     print(f"{name}: NAC {b.counters['nac_sent']}, sequence errors {b.counters['sequence_errors']}, "
+          f"replays {a.counters['replays']}, {'PASS' if not failures else 'FAIL'}")
+    return failures
+
+
+# After n1 has ended good, an AFC that end a sends right after n0 arrives
+# with a bad CRC, or an INIT symbol with bit 0 clear takes the place of a
+# payload symbol of n0. The error counts for both classes and finds TC1 no
+# longer discarding, so it owes NAC 2. The rest of n0 after the INIT error
+# must still be charged to TC0 alone.
+def remainder_error_case(kind, seed=1):
+    name = {"afc": "AFC with a bad CRC in the remainder", "init": "INIT error in the remainder"}[kind]
+    bench = sof_in_lane(2, 20, seed)
+    if bench is None:
+        return [f"{name}: the SOF of n0 could not be placed"]
+    a, b = bench.ends
+
+    garble(bench, 2)
+    bench.offer(0, 1, 1)
+    errors = watch_errors(b)
+    if kind == "afc":
+        # the AFC goes out as soon as n0 has ended
+        a.rx[0].afc_due = True
+        placed = damage_after(bench, lambda symbol: kind_of(symbol) == AFC, 2, lambda symbol: symbol ^ 1)
+    else:
+        placed = damage_after(bench, lambda symbol: kind_of(symbol) == EOF and class_of(symbol) == 1, 2,
+                              lambda symbol: control(INIT))
+    if not placed:
+        return [f"{name}: the second fault was not placed"]
+    bench.run(10)
+    for tc in (1, 0, 1, 0):
+        bench.offer(0, tc)
+    bench.run(3000)
+
+    failures = delivery_failures(name, bench)
+    counter = "crc_errors" if kind == "afc" else "framing_errors"
+    both = [index for index, (counted, classes, remainder, _) in enumerate(errors)
+            if counted == counter and classes == (0, 1) and remainder]
+    if len(both) != 1:
+        failures.append(f"{name}: {len(both)} errors of both classes in the remainder")
+    elif errors[both[0]][3][1]:
+        failures.append(f"{name}: TC1 was still discarding")
+    later = sum(error[:3] == ("framing_errors", (0,), True) for error in errors[both[0] + 1:]) if both else 0
+    if kind == "init" and not later:
+        failures.append(f"{name}: no framing error charged to TC0 alone after it")
+    if b.counters["nac_sent"] != 2:
+        failures.append(f"{name}: b sent {b.counters['nac_sent']} NACs")
+    print(f"{name}: NAC {b.counters['nac_sent']}, TC0-only framing errors after it {later}, "
           f"replays {a.counters['replays']}, {'PASS' if not failures else 'FAIL'}")
     return failures
 
@@ -1087,11 +1178,20 @@ def replayed_sof_case(seed=1):
 
 def garbled_sof_cases(seed=1):
     failures = []
-    for junk in (False, True):
+    for into in ("data", "junk", "sof1"):
         for delay in (2, 20):
             for tc1_length in (1, MAX_PAYLOAD):
                 for lane in range(LANES):
-                    failures += garbled_sof_case(lane, tc1_length, delay, junk, seed)
+                    failures += garbled_sof_case(lane, tc1_length, delay, into, seed)
+
+    # the TC1 SOF 1, 2 and 3 symbols after the AFC
+    for delay in (2, 20):
+        for tc1_length in (1, MAX_PAYLOAD):
+            for lane in (7, 6, 5):
+                failures += garbled_sof_case(lane, tc1_length, delay, "afc", seed)
+
+    failures += remainder_error_case("afc", seed)
+    failures += remainder_error_case("init", seed)
     failures += new_tc1_case(False, seed)
     failures += new_tc1_case(True, seed)
     failures += replayed_sof_case(seed)
