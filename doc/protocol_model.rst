@@ -118,21 +118,22 @@ with rumur (4 threads), compiles with ``gcc -O2 -mcx16``, gives each run
 time-out or missing tool. ``MODEL_OUT`` moves the build folder. The message
 model runs twice, once with one corrupted frame and once with one
 ``dl_rst_n`` of either end at any time, including the start-up exchange.
-Results of the last ``make model`` on the shared machine, 4 threads, while a
-placement flow ran beside it:
+Results of the last ``make model`` on this machine, 4 threads, with
+other jobs running beside it:
 
 ===================  ==========  ======  ======
 run                  states      time    result
 ===================  ==========  ======  ======
-messages_faults      8,172,134   158 s   pass
-messages_restart     2,103,002   44 s    pass
-frame_choice         5,085,540   170 s   pass
+messages_faults      8,483,897   169 s   pass
+messages_restart     2,103,002   42 s    pass
+frame_choice         5,085,540   175 s   pass
 ===================  ==========  ======  ======
 
-The fault run holds the receiver rule of release 1.1 (see `Second NAC after a
-garbled TC0 SOF`_). The frame choice model is unchanged and took 101 s in the
-run before, so its longer time comes from the load on the machine. The fault
-run is the one closest to the limit of 300 s.
+The fault run holds the receiver rule of release 1.1 as revised (see `Second
+NAC after a garbled TC0 SOF`_), and one of its faults now flips the class of
+a SOF. The frame choice model is unchanged. The fault run is the one closest
+to the limit of 300 s, and its time follows the load on the machine. The same
+model took 142 s when run alone and 163 s to 169 s in ``make model``.
 
 We also checked that the checks can fail. Each variant below was built from
 the models in the build folder with the commands of ``run_models.sh`` and is
@@ -148,7 +149,10 @@ restart run with a hold that ignores the peer      AFC of a dropped session appl
 fault run with the TC0-only charge switched off    second NAC before the replay of the damaged
                                                    frame, 25 steps, the case below
 fault run with the remainder set after every TC1   invariant "TC0 discards while stray data is
-frame                                              remembered" fails, 19 steps
+frame                                              remembered" fails, 25 steps
+fault run with the first version of the rule,      second NAC before the replay of the damaged
+where a TC1 SOF that is a framing error does not   frame, 25 steps, TC0 SOF seen as TC1 under
+arm                                                preemption
 =================================================  =============================================
 
 Second NAC after a garbled TC0 SOF
@@ -197,119 +201,183 @@ Receiver rule
 ^^^^^^^^^^^^^
 
 The receiver keeps three flags. They are clear at reset, while the link is
-down, at a link restart and at an INIT error counted while the link is up.
+down and at a link restart (a full INIT exchange), and nothing else clears
+them.
 
 =========  ===================================================================
 flag       set while
 =========  ===================================================================
-stray      a framing error has been seen since the last SOF or the last end
-           of an open data frame
-armed      a TC1 SOF opened a frame while stray was set, and that frame is
-           still open
+stray      an error of unknown class has come since the last SOF or the last
+           CRC symbol that closed a data frame
+armed      a TC1 SOF opened a frame while stray was set, or was itself a
+           framing error, and no SOF, frame end or error of unknown class has
+           come since
 remainder  the armed TC1 frame has ended at its CRC symbol and no SOF has been
            received since
 =========  ===================================================================
 
-Each received symbol updates them in this order:
+The errors of unknown class are a framing error, an AFC or NAC with a bad
+CRC, and an INIT error counted while the link is up. ``dl_rx_decide`` walks
+the lanes in symbol order, and each symbol takes the first case that applies:
 
-* A framing error that is not a SOF counts for TC0 alone while remainder is
-  set, and for both classes otherwise. It then sets stray and clears armed.
-* A SOF of either class clears remainder, sets armed if it is a TC1 SOF and
-  stray was set, and clears stray. A SOF that is itself a framing error is
-  charged to both classes, as before.
+* A SOF of either class clears stray and remainder. It sets armed if it is a
+  TC1 SOF and stray was set or the SOF is itself a framing error, and clears
+  armed otherwise.
 * The CRC symbol that closes an open data frame of either class sets
   remainder if armed is set and the frame is TC1, and clears armed and
   stray. This holds for every CRC, length and sequence verdict and for a cut
   frame.
-* AFC and NAC frames and IDLE leave the flags as they are. An AFC or NAC
-  with a bad CRC still counts for both classes.
+* An error of unknown class sets stray and clears armed. Remainder stays as
+  it is.
+
+A framing error that is not a SOF counts for TC0 alone if remainder was set
+when the symbol arrived. Every other error is charged as in release 1.0. A
+SOF that is a framing error, a damaged AFC or NAC and an INIT error count for
+both classes, also in a remainder, so they send a NAC if TC1 is not
+discarding.
 
 Nothing else in the receiver changes. An error sends a NAC only if one of its
 classes is not discarding, and a discarding class leaves discard only on a
-good frame of its own class. The framing error that sets stray counts for
-TC0, and only a good TC0 frame ends that discard, which needs a SOF. TC0 is
-therefore discarding whenever a flag is set, and a TC0-only error never sends
-a NAC. The fault run checks this as an invariant.
+good frame of its own class. Every error that sets stray or arms counts for
+TC0, and only a good TC0 frame ends that discard, which needs a TC0 SOF that
+clears all three flags. TC0 is therefore discarding whenever a flag is set,
+and a TC0-only error never sends a NAC. The fault run checks this as an
+invariant.
+
+The first version of the rule armed only on stray, left the flags alone at a
+damaged AFC or NAC and cleared them at an INIT error. It still sent a second
+NAC in these cases:
+
+* SOF0 of ``n0`` is seen as a TC1 SOF. The TC0 payload fills that TC1 frame,
+  and the real SOF of ``n1`` lands inside it as a framing error while stray
+  is clear.
+* SOF0 is seen as an AFC and the SOF of ``n1`` follows 1 or 2 symbols later.
+  It takes the place of the credit or CRC symbol and is a framing error
+  while stray is clear.
+* SOF0 is seen as an AFC and the SOF of ``n1`` follows 3 symbols later. The
+  AFC ends with a bad CRC, which did not set stray.
+
+An INIT error in a remainder sent its NAC in both versions. It now keeps the
+remainder, so the rest of ``n0`` after it is still charged to TC0 alone.
 
 How the models hold it
 ^^^^^^^^^^^^^^^^^^^^^^
 
 * In ``dl_messages.m`` an EOF message stands for the EOF and CRC symbols of
-  its frame. The framing errors that set stray are a garbled message, an EOF
-  with no frame of its class open, a TC0 EOF inside a TC1 frame and an AFC or
-  NAC inside a data frame. There is no payload, so the remainder of ``n0`` is
-  its EOF alone. An INIT with bit 0 clear takes the link down there, so the
-  model has no INIT error while the link is up.
+  its frame. The framing errors are a garbled message, an EOF with no frame
+  of its class open, a TC0 EOF inside a TC1 frame, an AFC or NAC inside a
+  data frame, a TC0 SOF while a frame is open and a TC1 SOF while a TC1
+  frame is open. The sender preempts once and no fault makes it look
+  otherwise, so the model has no check for a second preemption. An EOF, AFC
+  or NAC message with a bad CRC is the damaged frame. There is no payload,
+  so the remainder of ``n0`` is its EOF alone. An INIT with bit 0 clear
+  takes the link down there, so the model has no INIT error while the link
+  is up. A fault may flip the class of a SOF, and this is how the model
+  reaches a TC1 SOF that is a framing error. The invariant that armed needs
+  an open TC1 frame holds here only. In the RTL a full cycle of INIT closes
+  the frames and leaves armed set, which is harmless, because no CRC symbol
+  can close a frame before the next SOF sets or clears armed.
 * In ``LinkEnd.receive_symbol`` of the reference model the framing errors
-  that set stray are payload outside a frame, an EOF with no frame, an AFC,
-  NAC or reserved symbol inside a frame, and a control symbol in place of a
-  CRC or of the credit of an AFC. A length error is a verdict at the CRC
-  symbol and is charged to both classes as before.
+  are payload outside a frame, an EOF with no frame, a SOF inside a frame
+  that it may not preempt, an AFC, NAC or reserved symbol inside a frame, and
+  a control symbol in place of a CRC symbol or of the credit or CRC of an AFC
+  or NAC. A SOF always opens its frame. The INIT errors are an INIT with bit
+  0 clear, an INIT with bit 0 set in place of a CRC or credit symbol, and a
+  lone full cycle of INIT with bit 0 clear, charged in the next cycle when
+  that cycle is not the second of a pair. Full cycles of INIT close the open
+  frames without an error. A length error is a verdict at the CRC symbol.
 
-Two points of the rule needed a reading:
+The reference model took four changes with the revision, so that each input
+of the rule is the one ``dl_rx_framing`` gives:
 
-* An INIT symbol with bit 0 clear while the link is up is a framing error and
-  also clears the flags. We charge it to both classes and then clear them,
-  so it sends a NAC even in a remainder, as testbench case 12 expects.
-* A SOF in place of an expected CRC symbol or AFC field is a framing error of
-  both classes and opens no frame in the reference model. It still updates
-  the flags as a SOF and can set armed with no frame open. No CRC symbol can
-  close a frame before the next SOF, so this has no effect.
+* a SOF in place of a CRC or credit symbol opens its frame, where before it
+  opened none,
+* a TC1 SOF in a TC0 frame that was already preempted is a framing error,
+* the INIT errors are those above, where before only an INIT with bit 0
+  clear counted,
+* full cycles of INIT close the open frames.
+
+The self-test never changes the kind of a symbol, and the only INIT it sends
+while a link is up are full cycles of the start-up exchange with no frame
+open, so none of these changes alters its counters.
 
 Results
 ^^^^^^^
 
-All figures are from this machine, with a placement flow running beside.
-The variant of the reference model was built in the build folder and is not
+All figures are from this machine, with other jobs running beside. The
+variants of the reference model were built in the build folder and are not
 kept. The fault run with the charge switched off is in the table of variants
 under `Runs`_.
 
 ==================================  =========================================  ==========================================
 check                               command                                    result
 ==================================  =========================================  ==========================================
-message model, one NAC per error    ``make model``, run messages_faults        pass, 8,172,134 states, 158 s
-message model, one reset            ``make model``, run messages_restart       pass, 2,103,002 states, 44 s
-directed cases, 64                  ``python3 model/winkle_dl_model.py``       one NAC each, every frame delivered once
-                                    ``--garbled-sof``                          and in order, 22 s
-same, TC0-only charge switched off  ``--garbled-sof`` of the variant           48 of the 64 cases send two NACs
-self-test, seeds 1 to 4             ``python3 model/winkle_dl_model.py``       pass, about 10 s each with the four seeds
-                                    ``--selftest --seed N``                    side by side
-integrity self-test                 ``python3 model/winkle_dl_model.py``       pass, 24 s
+message model, one fault            ``make model``, run messages_faults        pass, 8,483,897 states, 169 s
+message model, one reset            ``make model``, run messages_restart       pass, 2,103,002 states, 42 s
+directed cases                      ``python3 model/winkle_dl_model.py``       113 cases pass, 51 s
+                                    ``--garbled-sof``
+self-test, seeds 1 to 4             ``python3 model/winkle_dl_model.py``       pass, 11 s to 16 s each with the four
+                                    ``--selftest --seed N``                    seeds side by side
+integrity self-test                 ``python3 model/winkle_dl_model.py``       pass, 27 s
                                     ``--selftest --integrity``
 ==================================  =========================================  ==========================================
 
-The three flags add about 11 % to the 7,368,027 states that the fault run
-reached before the rule with the two-NAC check switched off. The restart run
-has the same state count as before the rule.
+With the revised rule and no class flip, the fault run reaches 8,171,936
+states, so the flip adds 4 %. The restart run has the same state count as
+before the rule.
 
-The directed cases place SOF0 of ``n0`` (40 payload symbols) in each lane 0
-to 7 behind a filler frame. ``n1`` has 1 or 144 payload symbols (4 or 147
-symbols), the wires delay 2 or 20 cycles each way, and SOF0 reaches the
-receiver as data or as a reserved control symbol. Two TC0 and two TC1 frames
-follow. Each case expects one NAC from the receiver, none from the peer and
-every frame delivered once and in order. With the TC0-only charge switched
-off, the 16 cases with a delay of 2 cycles and a long ``n1`` still send one
-NAC. NAC 1 reaches the peer while ``n1`` is being sent, so ``n1`` is cut and
-TC1 keeps discarding. The other 48 cases send two NACs.
+The directed cases place SOF0 of ``n0`` (40 payload symbols) behind a filler
+frame. ``n1`` has 1 or 144 payload symbols (4 or 147 symbols), the wires
+delay 2 or 20 cycles each way, and two TC0 and two TC1 frames follow. The
+SOF of ``n1`` goes out in lane 0 of the next cycle, so SOF0 in lanes 0 to 7
+puts it 8 to 1 symbols later. Each case expects one NAC from the receiver,
+none from the peer and every frame delivered once and in order. All 108 pass
+with one NAC. We ran the same cases on two variants of the reference model,
+the first version of the rule (with the framing of the revised model) and the
+TC0-only charge switched off. The table counts the cases that send two NACs:
+
+==========================================  =====  =======  ==============  ===============
+SOF0 seen as                                cases  revised  first version   TC0-only charge
+                                                                            off
+==========================================  =====  =======  ==============  ===============
+data, lanes 0 to 7                          32     0        0               24
+reserved symbol, lanes 0 to 7               32     0        0               24
+TC1 SOF, lanes 0 to 7                       32     0        8               8
+AFC, SOF of ``n1`` 1 or 2 symbols later     8      0        2               2
+AFC, SOF of ``n1`` 3 symbols later          4      0        3               3
+==========================================  =====  =======  ==============  ===============
+
+Where a variant still sends one NAC, either ``n1`` is cut or the two NAC
+requests merge. With a delay of 2 cycles and a long ``n1``, NAC 1 reaches the
+peer while ``n1`` is being sent, so ``n1`` is cut and TC1 keeps discarding.
+With a short ``n1`` the second error can come before NAC 1 is chosen for
+sending, and the two requests then go out as one NAC frame.
 
 The self-test flips only field bits and never garbles a SOF. Its counters
-for seeds 1 to 4 are the same as before the rule. A counting wrapper in the
-build folder (not kept) found a TC1 frame armed 1 to 7 times per seed and the
-TC0-only charge never taken, so the self-test alone does not exercise the
-rule.
+for seeds 1 to 4 are the same as before the revision. A counting wrapper in
+the build folder (not kept) found a TC1 frame armed 1 to 7 times per seed, 1
+to 3 damaged AFC or NAC frames per seed setting stray, and the TC0-only
+charge never taken, so the self-test alone does not exercise the rule.
 
 What remains
 ^^^^^^^^^^^^
 
 The rule has a cost when a second fault comes while the flags are set. The
-message model has one corruption per run, so only the reference model
-checks this. ``--garbled-sof`` runs three such cases after the 64 above. They
-pass when every frame is still delivered once and in order, and print how the
-link recovered:
+message model has one fault per run, so only the reference model checks
+this. ``--garbled-sof`` runs five such cases after the 108 above, each on the
+case of SOF0 in lane 2 seen as data, a TC1 frame of 4 symbols and a delay of
+20 cycles. They pass when every frame is still delivered once and in order.
+The first two also need exactly one error of both classes in the remainder,
+found with TC1 not discarding, and two NACs:
 
 =================================================  ==========================  ==========================
 second fault                                       release 1.1                 TC0-only charge off
 =================================================  ==========================  ==========================
+AFC that the peer sends right after ``n0``, with   NAC 2, 2 replays            NAC 2, 2 replays
+a bad CRC
+INIT with bit 0 clear in place of the first TC0    NAC 2, 2 replays, no NAC    NAC 2, 2 replays
+payload symbol after the TC1 CRC                   from the 36 TC0 framing
+                                                   errors after it
 SOF of a new TC1 frame garbled in the remainder    NAC 1, 1 replay             NAC 2, 2 replays
 same, with another TC1 frame right behind it       NAC 2, 2 replays            NAC 2, 2 replays
 replayed TC0 SOF garbled while both classes        NAC 1, TC0 frame            NAC 2, TC0 frame
@@ -317,41 +385,51 @@ discard, the replay preempted by a new TC1 frame   delivered 1003 cycles       d
                                                    after the second fault      after the second fault
 =================================================  ==========================  ==========================
 
+The damaged AFC and the INIT error count for both classes, find TC1 no
+longer discarding and send their own NAC, as the rule requires. The first
+version of the rule sent NAC 2 in both cases as well, but it charged the rest
+of ``n0`` after the INIT error to both classes.
+
 A garbled SOF of a new TC1 frame right after the TC1 CRC is charged to TC0
 and sends no NAC. That frame is recovered by whichever comes first:
 
 * the replay that NAC 1 has started,
 * the sequence error of the next TC1 frame,
-* the peer's replay timer (``REPLAY_TIMEOUT``, default 1024 ``dl_clk``
+* the peer's replay timer (``REPLAY_TIMEOUT``, default 1,024 ``dl_clk``
   cycles).
 
 The first SOF of the replay of NAC 1 ends the remainder, so every frame seen
 in the remainder was sent before NAC 1 reached the peer and is part of that
-replay. In the first row this replay alone delivers the frame, and in the
-second row the sequence error sends NAC 2 as well. The timer is needed only
-when NAC 1 is lost or was never sent. The same holds for an AFC or NAC from the
-peer that is damaged in the remainder. Their loss is repaired as in release
-1.0, by the next AFC or the credit timer and by our own replay timer.
+replay. In the third row this replay alone delivers the frame, and in the
+fourth row the sequence error sends NAC 2 as well. The timer is needed only
+when NAC 1 is lost or was never sent.
 
-The third row is the case where the rule takes away a NAC that an error
+The last row is the case where the rule takes away a NAC that an error
 needs. The SOF of a replayed TC0 frame is garbled while both classes still
 discard, so that error sends no NAC, as in release 1.0. A new TC1 frame
 preempts the replay and ends the TC1 discard. In release 1.0 the rest of the
 TC0 frame then sent NAC 2 and the frame came again 69 cycles later. With the
-rule it waits for the replay timer. Without the preemption the same two
-faults wait for the timer in release 1.0 as well.
+rule it waits for the replay timer, 1,024 cycles by default. Without the
+preemption the same two faults wait for the timer in release 1.0 as well.
+
+One fault alone cannot show the rule taking away a NAC. Every flag is clear
+until the first error of a fault, so that error counts for both classes and
+sends NAC 1 unless both classes already discard. Only an error of a second
+fault can fall in a remainder left by the first, and the message model has
+one fault per run. Such losses are therefore covered only by the cases
+written above, and the message model cannot find one we did not write.
 
 RTL
 ^^^
 
-The flags belong with the framing state of ``dl_rx_framing``. The TC0-only
-error travels per lane through ``dl_rx_deframer`` to ``dl_rx_decide``, which
-adds it to the error of class 0 alone, as it does for a TC0 sequence error.
-The NAC latency of 11 cycles (limit 12) is measured from the peer's NAC,
-which passes through ``dl_rx_front`` and ``dl_rx_control`` and never through
-framing or the decision. It holds as long as the framing loop still closes in
-one cycle. This note covers the models only, and the RTL was not checked
-against the rule here.
+The flags sit in ``dl_rx_decide`` beside the discard state, and the TC0-only
+error goes to class 0 alone, as a TC0 sequence error does. We compared the
+flag updates and the charge of both models with the lane walk of the revised
+``dl_rx_decide``, and the framing errors and SOF roles of the reference model
+with ``dl_rx_framing``. The RTL was not simulated on these cases here. The
+NAC latency of 11 cycles (limit 12) is measured from the peer's NAC, which
+passes through ``dl_rx_front`` and ``dl_rx_control`` and never through the
+decision.
 
 What the models leave out
 -------------------------
@@ -361,15 +439,24 @@ The first versions ran past five minutes, so the models were cut down:
 * Data frames flow one way. The reverse direction carries AFC, NAC and INIT
   only, so the sender never receives data and never leaves its discard state.
 * Payload and IDLE symbols are not modelled. A corruption turns an EOF, AFC or
-  NAC into one with a bad CRC, or any message into a framing error. No symbol
-  is corrupted into an INIT, and INIT runs are never lost.
+  NAC into one with a bad CRC, flips the class of a SOF, or turns any message
+  into a framing error. No symbol is corrupted into an INIT, and INIT runs
+  are never lost.
 * One corruption per run, with 3 TC0 frames and 1 TC1 frame. Sequence numbers
   wrap only in the reset run (5 TC0 frames, no corruption). The cost of the
   receiver rule under a second fault is therefore checked in the reference
   model only.
 * The receiver rule sees no stray payload in the message model. Its stray
-  flag is set by the framing errors that the model has, and the TC0
-  remainder is one EOF message.
+  flag is set by the framing errors and damaged AFC or NAC frames that the
+  model has, and the TC0 remainder is one EOF message.
+* Two receive decisions of the reference model differ from the RTL and were
+  left as they are. It drops an AFC or NAC that arrives inside an open data
+  frame and takes its credit and CRC symbols as payload outside a frame,
+  while ``dl_rx_front`` and ``dl_rx_control`` still apply such a frame when
+  its CRC is good, as the decisions below require. A TC1 sequence error that
+  sends a NAC inside an open TC0 frame leaves that frame open, while
+  ``dl_rx_decide`` drops it and counts a TC0 error. Neither comes up in the
+  directed cases, and neither changes the flags of the rule.
 * INIT runs are never corrupted, so the rule of two full cycles is not
   exercised, and the hold is the round trip described above, not a count of
   cycles.
@@ -553,6 +640,14 @@ case   stimulus                                          expected
        a TC1 frame, and the TC0 SOF reaches the block    send none, and every frame is delivered once and
        as a data symbol. The SOF is placed in each lane  in order after the replay.
        0 to 7, with TC1 frames of 4 and 147 symbols.
+16     As case 15, with the TC0 SOF reaching the block   One NAC, and every frame is delivered once and
+       as a TC1 SOF, and as an AFC with the TC1 SOF 1,   in order after the replay.
+       2 and 3 symbols later.
+17     As case 15 with a TC1 frame of 4 symbols. Then    Two NACs, one for each fault. The TC0 symbols
+       an AFC from the peer with a bad CRC right after   after the INIT symbol send none, and every frame
+       the TC0 frame, or an INIT symbol with bit 0       is delivered once and in order.
+       clear in place of the first TC0 payload symbol
+       after the TC1 CRC.
 =====  ================================================  =================================================
 
 Reference model
@@ -570,9 +665,9 @@ each other through a delay line:
   once and in order in each class and at least one replay took place. The
   last run (seed 1, ``REPLAY_FRAMES`` = 8) sent 61 and 64 NACs at the two
   ends. Seeds 2 to 4 pass as well.
-* ``python3 model/winkle_dl_model.py --garbled-sof`` runs the directed cases
-  of a garbled TC0 SOF under preemption and the three second-fault cases
-  (see `Second NAC after a garbled TC0 SOF`_).
+* ``python3 model/winkle_dl_model.py --garbled-sof`` runs the 108 directed
+  cases of a garbled TC0 SOF under preemption and the five second-fault
+  cases (see `Second NAC after a garbled TC0 SOF`_).
 * ``python3 model/winkle_dl_model.py --crc-vectors`` writes
   ``tests/cases/crc_vectors.txt`` with 32 frames (data frames of 1 to 144
   payload symbols, AFC and NAC frames). Each line gives the expected CRC and
