@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import random
 import sys
 from collections import deque
@@ -236,6 +237,8 @@ class LinkEnd:
         self.rx_open = [None, None]
         self.rx_expect = None       # what the next symbol must be after EOF or AFC
         self.rx_symbols = []
+        self.lone_init = False      # full INIT cycle with bit 0 clear, not yet paired
+        self.clear_stray()
 
     # NETWORK LAYER
 
@@ -385,6 +388,7 @@ class LinkEnd:
         self.nac_due = False
         self.discarding = [False, False]
         self.rx_expect = None
+        self.clear_stray()
 
     # Two full cycles of INIT are needed to go up or down.
     def receive_init_cycle(self, ready):
@@ -395,6 +399,7 @@ class LinkEnd:
             if ready and self.init_run[1] >= 2 and self.init_sent >= 2:
                 self.link_up = True
                 self.counters["link_up"] += 1
+                self.clear_stray()
                 for tc in (0, 1):
                     self.tx[tc].restart()
                     self.rx[tc].restart()
@@ -411,6 +416,36 @@ class LinkEnd:
         for tc in classes:
             self.discarding[tc] = True
             self.rx_open[tc] = None
+
+    # STRAY DATA AND THE TC0 REMAINDER
+
+    def clear_stray(self):
+        self.stray = False          # error of unknown class since the last SOF or frame end
+        self.armed = False          # TC1 frame opened on or after such an error, still open
+        self.remainder = False      # armed TC1 frame has ended, no SOF since
+
+    def unknown_error(self, counter, classes=(0, 1)):
+        self.error(counter, classes)
+        self.stray = True
+        self.armed = False
+
+    # After the CRC of a TC1 frame that opened on or after an error of unknown
+    # class, the rest of a TC0 frame it preempted arrives outside any frame.
+    # Framing errors there are charged to TC0 alone, which is still
+    # discarding, so they send no second NAC.
+    def framing_error(self):
+        self.unknown_error("framing_errors", (0,) if self.remainder else (0, 1))
+
+    # A SOF that is itself a framing error counts for both classes and still
+    # opens its frame.
+    def start_of_frame(self, symbol, misframed):
+        tc = class_of(symbol)
+        if misframed:
+            self.error("framing_errors")
+        self.remainder = False
+        self.armed = tc == 1 and (self.stray or misframed)
+        self.stray = False
+        self.rx_open[tc] = [tc, None, [], crc16([symbol]), False]     # class, seq, payload, CRC, preempted
 
     def apply_afc(self, tc, seq, credit):
         tx = self.tx[tc]
@@ -435,6 +470,8 @@ class LinkEnd:
     def end_data_frame(self, frame, crc):
         tc, seq, payload, running = frame
         rx = self.rx[tc]
+        self.remainder = self.armed and tc == 1
+        self.armed = self.stray = False
         # An inverted CRC marks a frame cut by a replay, dropped without a NAC.
         # The length is checked after it, since a cut frame may have no payload.
         if running ^ 0xFFFF == crc:
@@ -462,15 +499,20 @@ class LinkEnd:
         kind = kind_of(symbol)
         if not self.link_up:
             return
+        # An INIT with bit 0 set is ignored like IDLE, except in the place of
+        # a CRC or credit symbol.
         if kind == INIT:
-            if not symbol & 1:
-                self.error("framing_errors")
+            if not symbol & 1 or self.rx_expect is not None:
+                self.unknown_error("framing_errors")
             return
         if self.rx_expect is not None:
             what, fields = self.rx_expect
             self.rx_expect = None
+            if kind == SOF:
+                self.start_of_frame(symbol, True)
+                return
             if is_control(symbol):
-                self.error("framing_errors")
+                self.framing_error()
                 return
             if what == "crc":
                 self.end_data_frame(fields, symbol)
@@ -481,34 +523,37 @@ class LinkEnd:
                 if crc16([head, credit]) == symbol:
                     self.apply_afc(tc, seq, credit & 0xFF)
                 else:
-                    self.error("crc_errors")
+                    self.unknown_error("crc_errors")
             elif what == "nac_crc":
                 if crc16([fields]) == symbol:
                     self.counters["nac_received"] += 1
                     self.start_replay()
                 else:
-                    self.error("crc_errors")
+                    self.unknown_error("crc_errors")
             return
         inner = 1 if self.rx_open[1] is not None else 0
         frame = self.rx_open[inner]
         if kind is None:
             if frame is None:
-                self.error("framing_errors")
+                self.framing_error()
             else:
                 frame[2].append(symbol)
                 frame[3] = crc16([symbol], frame[3])
         elif kind == IDLE:
             pass
         elif kind == SOF:
+            # TC1 may preempt an open TC0 frame once
             tc = class_of(symbol)
-            if self.rx_open[1] is not None or (tc == 0 and frame is not None):
-                self.error("framing_errors")
-            self.rx_open[tc] = [tc, None, [], crc16([symbol])]
+            misframed = frame is not None and (inner == 1 or tc == 0 or frame[4])
+            preempting = tc == 1 and frame is not None and not misframed
+            self.start_of_frame(symbol, misframed)
+            if preempting:
+                self.rx_open[0][4] = True
         elif kind == EOF:
             tc = class_of(symbol)
             frame = self.rx_open[tc]
             if frame is None or (tc == 0 and self.rx_open[1] is not None):
-                self.error("framing_errors")
+                self.framing_error()
                 return
             self.rx_open[tc] = None
             self.rx_expect = ("crc", (tc, seq_of(symbol), frame[2], crc16([symbol], frame[3])))
@@ -518,10 +563,20 @@ class LinkEnd:
             else:
                 self.rx_expect = ("nac_crc", symbol)
         else:
-            self.error("framing_errors")
+            self.framing_error()
 
+    # A lone full cycle of INIT with bit 0 clear is an INIT error. It is
+    # charged in the next cycle, once that cycle is not the second of a pair.
+    # Full cycles of INIT close every open frame without an error.
     def rx_cycle(self, symbols):
-        if all(kind_of(symbol) == INIT for symbol in symbols) and len({s & 1 for s in symbols}) == 1:
+        full = all(kind_of(symbol) == INIT for symbol in symbols) and len({s & 1 for s in symbols}) == 1
+        restart = full and not symbols[0] & 1
+        if self.lone_init and not restart and self.link_up:
+            self.unknown_error("framing_errors")
+        self.lone_init = restart and not self.lone_init
+        if full:
+            self.rx_open = [None, None]
+            self.rx_expect = None
             self.receive_init_cycle(bool(symbols[0] & 1))
             return
         self.init_run = (None, 0)
@@ -722,22 +777,24 @@ class IntegrityLinkEnd(LinkEnd):
         self.rx[tc].buffer[index].corrupt(symbol, bit)
 
 
-# Two link ends joined by wires of a fixed delay, for the integrity cases.
+# Two link ends joined by wires of a fixed delay, for the directed cases.
 class Bench:
-    def __init__(self, seed, delay=20):
+    def __init__(self, seed, delay=20, end_class=None):
+        end_class = end_class or IntegrityLinkEnd
         self.rng = random.Random(seed)
-        self.ends = [IntegrityLinkEnd("a"), IntegrityLinkEnd("b")]
+        self.ends = [end_class("a"), end_class("b")]
         self.wires = [deque([[control(IDLE)] * LANES] * delay) for _ in self.ends]
         self.offered = [[[], []], [[], []]]
         self.sent_lanes = [[], []]
         self.taking = [True, True]
         self.returning = True           # b to a carries symbols
 
-    def payload(self):
-        return [self.rng.randrange(1 << 16) for _ in range(self.rng.randint(1, MAX_PAYLOAD))]
+    def payload(self, length=None):
+        length = length or self.rng.randint(1, MAX_PAYLOAD)
+        return [self.rng.randrange(1 << 16) for _ in range(length)]
 
-    def offer(self, index, tc):
-        payload = self.payload()
+    def offer(self, index, tc, length=None):
+        payload = self.payload(length)
         self.ends[index].send(tc, payload)
         self.offered[index][tc].append(payload)
 
@@ -876,6 +933,274 @@ def integrity_selftest(seed=1):
     return not failures
 
 
+# GARBLED SOF UNDER PREEMPTION
+# End a opens TC0 frame n0 with its SOF in a given lane, a TC1 frame n1
+# preempts it, and the SOF of n0 reaches b as data, a reserved symbol, a TC1
+# SOF or an AFC.
+
+GARBLED = {
+    "data": lambda symbol: symbol & 0xFFFF,
+    "junk": lambda symbol: control(7),
+    "sof1": lambda symbol: control(SOF, class_field(1)),
+    "afc": lambda symbol: control(AFC, symbol & 0xFFF),
+}
+
+
+def garble(bench, lane, into="data"):
+    lanes = list(bench.wires[0][-1])
+    lanes[lane] = GARBLED[into](lanes[lane])
+    bench.wires[0][-1] = lanes
+
+
+# Runs until end a sends a symbol that match accepts, and changes the symbol
+# offset places after it on the wire.
+def damage_after(bench, match, offset, change, cycles=400):
+    for _ in range(cycles):
+        bench.run(1)
+        hits = [lane for lane, symbol in enumerate(bench.sent_lanes[0][-1]) if match(symbol)]
+        if hits:
+            target = hits[0] + offset
+            while target >= LANES:
+                bench.run(1)
+                target -= LANES
+            lanes = list(bench.wires[0][-1])
+            lanes[target] = change(lanes[target])
+            bench.wires[0][-1] = lanes
+            return True
+    return False
+
+
+# Every error of the end, with the classes it counts for and the remainder
+# and discard state that it found.
+def watch_errors(end):
+    seen = []
+    count = end.error
+
+    def error(counter, classes=(0, 1)):
+        seen.append((counter, classes, end.remainder, tuple(end.discarding)))
+        count(counter, classes)
+
+    end.error = error
+    return seen
+
+
+def sent_marks(bench, first, lane=0):
+    sent = [symbol for lanes in bench.sent_lanes[0][first:] for symbol in lanes][lane:]
+    return [(kind_of(symbol), class_of(symbol)) for symbol in sent if kind_of(symbol) in (SOF, EOF)]
+
+
+# The SOF of n0 is in the last cycle sent by a. A filler frame ends in the
+# lane before it, but an own AFC of end a may go first, so the offer is
+# moved until the lane is right.
+def sof_in_lane(lane, delay, seed):
+    start = Bench(seed, delay, end_class=LinkEnd)
+    if not start.link_up():
+        return None
+    for wait in range(100, 100 + 8 * LANES):
+        bench = copy.deepcopy(start)
+        bench.run(wait)
+        bench.offer(0, 0, LANES + lane - 3)
+        bench.offer(0, 0, 40)
+        first = len(bench.sent_lanes[0])
+        bench.run(2)
+        sent = [symbol for lanes in bench.sent_lanes[0][first:] for symbol in lanes]
+        sofs = [index for index, symbol in enumerate(sent) if kind_of(symbol) == SOF]
+        if sofs[1:2] == [LANES + lane]:
+            return bench
+    return None
+
+
+def delivery_failures(name, bench):
+    b = bench.ends[1]
+    return [f"{name}: b delivered {len(b.delivered[tc])} TC{tc} frames of "
+            f"{len(bench.offered[0][tc])}, or not in order"
+            for tc in (0, 1) if b.delivered[tc] != bench.offered[0][tc]]
+
+
+def garbled_sof_case(lane, tc1_length, delay, into, seed=1):
+    name = f"lane {lane}, TC1 payload {tc1_length:3}, delay {delay:2}, {into}"
+    bench = sof_in_lane(lane, delay, seed)
+    if bench is None:
+        return [f"{name}: the SOF of n0 could not be placed"]
+    a, b = bench.ends
+
+    garble(bench, lane, into)
+    bench.offer(0, 1, tc1_length)
+    first = len(bench.sent_lanes[0]) - 1
+    bench.run(10)
+    for tc in (1, 0, 1, 0):
+        bench.offer(0, tc)
+    bench.run(3000)
+
+    failures = delivery_failures(name, bench)
+    if sent_marks(bench, first, lane)[:2] != [(SOF, 0), (SOF, 1)]:
+        failures.append(f"{name}: n1 did not preempt n0")
+    sent = [symbol for lanes in bench.sent_lanes[0][first:] for symbol in lanes][lane:]
+    gap = [index for index, symbol in enumerate(sent) if kind_of(symbol) == SOF][1]
+    if b.counters["nac_sent"] != 1:
+        failures.append(f"{name}: b sent {b.counters['nac_sent']} NACs")
+    if a.counters["nac_sent"]:
+        failures.append(f"{name}: a sent {a.counters['nac_sent']} NACs")
+    print(f"{name}: SOF1 at +{gap}, NAC {b.counters['nac_sent']}, "
+          f"framing errors {b.counters['framing_errors']}, crc errors {b.counters['crc_errors']}, "
+          f"replays {a.counters['replays']}, {'PASS' if not failures else 'FAIL'}")
+    return failures
+
+
+# SECOND FAULTS
+# These cases show what the rule costs. They pass when every frame is still
+# delivered once and in order, and print how the link recovered.
+
+# The SOF of a new TC1 frame is garbled while b still charges stray data to
+# TC0. With follow set, another TC1 frame comes right behind it.
+def new_tc1_case(follow, seed=1):
+    name = f"new TC1 SOF garbled in the remainder{', TC1 frame behind it' if follow else ''}"
+    bench = sof_in_lane(2, 20, seed)
+    if bench is None:
+        return [f"{name}: the SOF of n0 could not be placed"]
+    a, b = bench.ends
+
+    garble(bench, 2)
+    bench.offer(0, 1, 1)
+    bench.run(8)
+    bench.offer(0, 1, 20)
+    for _ in range(4):
+        bench.run(1)
+        lanes = bench.wires[0][-1]
+        sofs = [lane for lane, symbol in enumerate(lanes) if kind_of(symbol) == SOF]
+        if sofs:
+            garble(bench, sofs[0])
+            if follow:
+                bench.offer(0, 1, 20)
+            break
+    else:
+        return [f"{name}: the new TC1 frame was not sent"]
+    bench.run(21)
+    in_remainder = b.remainder
+    bench.run(3000)
+
+    failures = delivery_failures(name, bench)
+    if not in_remainder:
+        failures.append(f"{name}: the second fault did not fall in the remainder")
+    print(f"{name}: NAC {b.counters['nac_sent']}, sequence errors {b.counters['sequence_errors']}, "
+          f"replays {a.counters['replays']}, {'PASS' if not failures else 'FAIL'}")
+    return failures
+
+
+# After n1 has ended good, an AFC that end a sends right after n0 arrives
+# with a bad CRC, or an INIT symbol with bit 0 clear takes the place of a
+# payload symbol of n0. The error counts for both classes and finds TC1 no
+# longer discarding, so it owes NAC 2. The rest of n0 after the INIT error
+# must still be charged to TC0 alone.
+def remainder_error_case(kind, seed=1):
+    name = {"afc": "AFC with a bad CRC in the remainder", "init": "INIT error in the remainder"}[kind]
+    bench = sof_in_lane(2, 20, seed)
+    if bench is None:
+        return [f"{name}: the SOF of n0 could not be placed"]
+    a, b = bench.ends
+
+    garble(bench, 2)
+    bench.offer(0, 1, 1)
+    errors = watch_errors(b)
+    if kind == "afc":
+        # the AFC goes out as soon as n0 has ended
+        a.rx[0].afc_due = True
+        placed = damage_after(bench, lambda symbol: kind_of(symbol) == AFC, 2, lambda symbol: symbol ^ 1)
+    else:
+        placed = damage_after(bench, lambda symbol: kind_of(symbol) == EOF and class_of(symbol) == 1, 2,
+                              lambda symbol: control(INIT))
+    if not placed:
+        return [f"{name}: the second fault was not placed"]
+    bench.run(10)
+    for tc in (1, 0, 1, 0):
+        bench.offer(0, tc)
+    bench.run(3000)
+
+    failures = delivery_failures(name, bench)
+    counter = "crc_errors" if kind == "afc" else "framing_errors"
+    both = [index for index, (counted, classes, remainder, _) in enumerate(errors)
+            if counted == counter and classes == (0, 1) and remainder]
+    if len(both) != 1:
+        failures.append(f"{name}: {len(both)} errors of both classes in the remainder")
+    elif errors[both[0]][3][1]:
+        failures.append(f"{name}: TC1 was still discarding")
+    later = sum(error[:3] == ("framing_errors", (0,), True) for error in errors[both[0] + 1:]) if both else 0
+    if kind == "init" and not later:
+        failures.append(f"{name}: no framing error charged to TC0 alone after it")
+    if b.counters["nac_sent"] != 2:
+        failures.append(f"{name}: b sent {b.counters['nac_sent']} NACs")
+    print(f"{name}: NAC {b.counters['nac_sent']}, TC0-only framing errors after it {later}, "
+          f"replays {a.counters['replays']}, {'PASS' if not failures else 'FAIL'}")
+    return failures
+
+
+# A payload symbol of a TC0 frame is damaged (NAC 1, both classes discard).
+# The SOF of its replay is garbled while both classes still discard, and a
+# new TC1 frame preempts the replay.
+def replayed_sof_case(seed=1):
+    name = "replayed TC0 SOF garbled while both classes discard"
+    bench = Bench(seed, 20, end_class=LinkEnd)
+    if not bench.link_up():
+        return [f"{name}: the link did not come up"]
+    a, b = bench.ends
+    bench.run(100)
+    bench.offer(0, 0, 40)
+
+    stage = "first"
+    for cycle in range(4000):
+        bench.run(1)
+        lanes = bench.wires[0][-1]
+        sofs = [lane for lane, symbol in enumerate(lanes) if kind_of(symbol) == SOF]
+        if stage == "first" and sofs:
+            stage = "payload"
+        elif stage == "payload":
+            bench.wires[0][-1] = [lanes[0] ^ 1] + lanes[1:]
+            stage = "replay"
+        elif stage == "replay" and a.counters["replays"] and sofs:
+            garble(bench, sofs[0])
+            bench.offer(0, 1, 1)
+            first, garbled_lane, garbled_at = len(bench.sent_lanes[0]) - 1, sofs[0], cycle
+            stage = "garbled"
+        elif stage == "garbled" and b.delivered[0]:
+            delivered_at = cycle
+            stage = "delivered"
+    if stage != "delivered":
+        return [f"{name}: stopped at stage {stage}"]
+
+    failures = delivery_failures(name, bench)
+    if sent_marks(bench, first, garbled_lane)[:2] != [(SOF, 0), (SOF, 1)]:
+        failures.append(f"{name}: the TC1 frame did not preempt the replay")
+    print(f"{name}: NAC {b.counters['nac_sent']}, replays {a.counters['replays']}, "
+          f"TC0 frame delivered {delivered_at - garbled_at} cycles after the second fault, "
+          f"{'PASS' if not failures else 'FAIL'}")
+    return failures
+
+
+def garbled_sof_cases(seed=1):
+    failures = []
+    for into in ("data", "junk", "sof1"):
+        for delay in (2, 20):
+            for tc1_length in (1, MAX_PAYLOAD):
+                for lane in range(LANES):
+                    failures += garbled_sof_case(lane, tc1_length, delay, into, seed)
+
+    # the TC1 SOF 1, 2 and 3 symbols after the AFC
+    for delay in (2, 20):
+        for tc1_length in (1, MAX_PAYLOAD):
+            for lane in (7, 6, 5):
+                failures += garbled_sof_case(lane, tc1_length, delay, "afc", seed)
+
+    failures += remainder_error_case("afc", seed)
+    failures += remainder_error_case("init", seed)
+    failures += new_tc1_case(False, seed)
+    failures += new_tc1_case(True, seed)
+    failures += replayed_sof_case(seed)
+    for failure in failures:
+        print("FAIL", failure)
+    print("PASS" if not failures else "FAIL")
+    return not failures
+
+
 # CRC VECTORS
 
 def write_crc_vectors(path, seed=7):
@@ -905,6 +1230,7 @@ def main():
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--crc-vectors", action="store_true")
     parser.add_argument("--integrity", action="store_true", help="the integrity revision")
+    parser.add_argument("--garbled-sof", action="store_true", help="garbled TC0 SOF under preemption")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--output", default=str(Path(__file__).resolve().parents[1]
                                              / "tests" / "cases" / "crc_vectors.txt"))
@@ -914,6 +1240,8 @@ def main():
     if args.selftest:
         passed = integrity_selftest(args.seed) if args.integrity else selftest(args.seed)
         return 0 if passed else 1
+    if args.garbled_sof:
+        return 0 if garbled_sof_cases(args.seed) else 1
     if not (args.crc_vectors or args.selftest):
         parser.print_help()
     return 0

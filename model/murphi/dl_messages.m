@@ -97,6 +97,9 @@ type
     rx : array [class_t] of rx_class_t;
     nac_due : boolean;
     discarding : array [class_t] of boolean;
+    stray : boolean;       -- error of unknown class since the last SOF or frame end
+    armed : boolean;       -- TC1 frame opened on or after such an error, still open
+    remainder : boolean;   -- armed TC1 frame has ended, no SOF since
   end;
 
 var
@@ -455,6 +458,13 @@ end;
 
 -- RECEIVING END
 
+procedure clear_stray();
+begin
+  b.stray := false;
+  b.armed := false;
+  b.remainder := false;
+end;
+
 procedure receiver_link_down();
 begin
   link_down(b.link);
@@ -467,6 +477,7 @@ begin
   for c : class_t do
     b.discarding[c] := false;
   end;
+  clear_stray();
   mark_in_flight(a_to_b, 1);
   mark_in_flight(b_to_a, 1);
 end;
@@ -474,6 +485,7 @@ end;
 procedure receiver_link_up(peer : incarnation_t);
 begin
   link_up(b.link, peer);
+  clear_stray();
   for c : class_t do
     b.rx[c].expect := 0;
     -- frames still held from before the restart are not credit
@@ -516,6 +528,48 @@ begin
   discard_classes(c, c);
 end;
 
+-- STRAY DATA AND THE TC0 REMAINDER
+procedure stray_error();
+begin
+  b.stray := true;
+  b.armed := false;
+end;
+
+-- After the CRC of a TC1 frame that opened on or after an error of unknown
+-- class, the rest of a TC0 frame it preempted arrives outside any frame.
+-- Framing errors there are charged to TC0 alone, which is still discarding,
+-- so they send no second NAC.
+procedure framing_error();
+begin
+  if b.remainder then
+    discard_classes(0, 0);
+  else
+    receiver_error();
+  end;
+  stray_error();
+end;
+
+-- A damaged AFC or NAC counts for both classes, also in a remainder.
+procedure control_crc_error();
+begin
+  receiver_error();
+  stray_error();
+end;
+
+procedure receive_start_of_frame(c : class_t; sof_error : boolean);
+begin
+  b.remainder := false;
+  b.armed := c = 1 & (b.stray | sof_error);
+  b.stray := false;
+end;
+
+procedure frame_ended(c : class_t);
+begin
+  b.remainder := b.armed & c = 1;
+  b.armed := false;
+  b.stray := false;
+end;
+
 function receiver_discarding() : boolean;
 begin
   return b.discarding[0] | b.discarding[1];
@@ -538,39 +592,40 @@ begin
   alias r : b.rx[m.cls] do
     if !r.open | (m.cls = 0 & b.rx[1].open) then
       assert !clean | receiver_discarding() "framing error on a clean link";
-      receiver_error();
-    elsif m.cut then
-      -- an inverted CRC marks a frame cut by a replay, dropped without a NAC
-      r.open := false;
-    elsif !m.crc_good then
-      assert !clean "CRC error on a clean link";
-      r.open := false;
-      receiver_error();
+      framing_error();
     else
+      frame_ended(m.cls);
       r.open := false;
-      distance := (r.expect + SEQ_MOD - m.seq) % SEQ_MOD;
-      if distance = 0 then
-        if r.used = SLOTS then
-          error "receive slot overrun";
-        end;
-        assert m.from_end = b.link.peer_incarnation & m.to_end = b.link.incarnation
-          "frame of a dropped session accepted";
-        assert m.tag = r.next_tag | (r.gap_allowed & m.tag > r.next_tag)
-          "frame lost, repeated or out of order";
-        r.gap_allowed := false;
-        r.next_tag := m.tag + 1;
-        r.used := r.used + 1;
-        r.expect := (r.expect + 1) % SEQ_MOD;
-        r.unreported := true;
-        b.discarding[m.cls] := false;
-        check_replay_arrived(m);
-      elsif distance <= DUP_SPAN then
-        r.unreported := true;
-        b.discarding[m.cls] := false;
-        check_replay_arrived(m);
+      if m.cut then
+        -- an inverted CRC marks a frame cut by a replay, dropped without a NAC
+      elsif !m.crc_good then
+        assert !clean "CRC error on a clean link";
+        receiver_error();
       else
-        assert !clean "sequence error on a clean link";
-        sequence_error(m.cls);
+        distance := (r.expect + SEQ_MOD - m.seq) % SEQ_MOD;
+        if distance = 0 then
+          if r.used = SLOTS then
+            error "receive slot overrun";
+          end;
+          assert m.from_end = b.link.peer_incarnation & m.to_end = b.link.incarnation
+            "frame of a dropped session accepted";
+          assert m.tag = r.next_tag | (r.gap_allowed & m.tag > r.next_tag)
+            "frame lost, repeated or out of order";
+          r.gap_allowed := false;
+          r.next_tag := m.tag + 1;
+          r.used := r.used + 1;
+          r.expect := (r.expect + 1) % SEQ_MOD;
+          r.unreported := true;
+          b.discarding[m.cls] := false;
+          check_replay_arrived(m);
+        elsif distance <= DUP_SPAN then
+          r.unreported := true;
+          b.discarding[m.cls] := false;
+          check_replay_arrived(m);
+        else
+          assert !clean "sequence error on a clean link";
+          sequence_error(m.cls);
+        end;
       end;
     end;
   end;
@@ -627,6 +682,7 @@ begin
   for c : class_t do
     b.discarding[c] := false;
   end;
+  clear_stray();
 
   errors_left := ERRORS;
   resets_left := RESETS;
@@ -841,6 +897,7 @@ rule "receiver receives"
      | b.link.up | !b.link.sent_init_seen | has_room(b_to_a))
 ==>
 var m : message_t;
+    sof_error : boolean;   -- SOF that is itself a framing error
 begin
   m := a_to_b.items[0];
   pop(a_to_b);
@@ -865,27 +922,29 @@ begin
     b.link.peer_up := true;
     switch m.kind
     case SOF:
-      if b.rx[1].open | (m.cls = 0 & b.rx[0].open) then
+      sof_error := b.rx[1].open | (m.cls = 0 & b.rx[0].open);
+      if sof_error then
         assert !clean | receiver_discarding() "SOF inside an open frame on a clean link";
         receiver_error();
       end;
+      receive_start_of_frame(m.cls, sof_error);
       b.rx[m.cls].open := true;
     case EOF:
       receive_end_of_frame(m);
     case AFC, NAC:
       if b.rx[0].open | b.rx[1].open then
         assert !clean | receiver_discarding() "control frame inside a data frame on a clean link";
-        receiver_error();
+        framing_error();
       end;
       if !m.crc_good then
         assert !clean "CRC error on a clean link";
-        receiver_error();
+        control_crc_error();
       elsif m.kind = AFC then
         -- this end has sent no data, so only the link-up AFC is expected
         assert m.seq = SEQ_MOD - 1 "AFC acknowledges a frame never sent";
       end;
     case GARBLE:
-      receiver_error();
+      framing_error();
     end;
   end;
 end;
@@ -932,6 +991,18 @@ ruleset i : 0..DEPTH-1 do
     a_to_b.items[i].kind := GARBLE;
     a_to_b.items[i].before_down := old;
     a_to_b.items[i].probe := false;
+    errors_left := errors_left - 1;
+    clean := false;
+  end;
+
+  -- A TC0 SOF seen as TC1 opens a TC1 frame, so the real TC1 SOF of a
+  -- preemption is then a framing error.
+  rule "SOF class flipped towards the receiver"
+    errors_left > 0 & i < a_to_b.count & a_to_b.items[i].kind = SOF
+  ==>
+  begin
+    note_damage(a_to_b.items[i]);
+    a_to_b.items[i].cls := 1 - a_to_b.items[i].cls;
     errors_left := errors_left - 1;
     clean := false;
   end;
@@ -987,6 +1058,13 @@ liveness "every frame can still be delivered"
   & forall c : class_t do
       a.tx[c].base_tag = frames(c) & a.tx[c].held = 0 & b.rx[c].used = 0
     end;
+
+-- The TC0-only charge must never be what decides whether a NAC is sent.
+invariant "TC0 discards while stray data is remembered"
+  b.stray | b.armed | b.remainder -> b.discarding[0];
+
+invariant "armed only while its TC1 frame is open"
+  b.armed -> b.rx[1].open & !b.remainder;
 
 invariant "every frame delivered on a clean link"
   clean & a_to_b.count = 0
