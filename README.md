@@ -81,11 +81,65 @@ runs/signoff.csv unchanged, so each integrity figure equals r13's
 `signoff` is the project's sign-off and a required tool: only its
 `SIGNOFF PASS` counts as signed off. signoff/pending lists no open item.
 
+### Release 1.1, in progress
+
+Release 1.1 makes one link error owe one NAC: release 1.0 sends two when a
+TC0 SOF is garbled while a TC1 frame preempts that frame (doc/specification.rst,
+Release 1.1). The change is in `dl_rx_decide` alone (eco/nac_rtl.patch) and
+is built as a functional ECO on each level's routed 1.0 database. What has
+landed so far:
+
+- The rule, the options weighed and the case that decides it are in the
+  specification, and the rule is in the interface note (Errors and NAC). The
+  findings of a review of the changed plan are in doc/design_review.rst
+  (N1 to N10), and the rule was revised after three of them.
+- The bench garbles a TC0 SOF on `pa_rx` under a TC1 preemption in 32 cases
+  (run `test=preempt,then=sof_fault`). On the 1.0 RTL, 24 of them send two
+  NACs on both revisions (runs/r18_sof_fault_1_0.rst, the failing reference),
+  and with the change all 32 send one, on both revisions. The other eleven
+  runs pass, and the three figures are unchanged: 139 Gb/s, 11 and 6 cycles.
+- `make model` passes every check, the fault run included, with the rule in
+  the message model and the reference model (doc/protocol_model.rst).
+- `make prove-decide` still holds on the changed module.
+- Synthesis of the changed module alone: 1,223 released cells (111 flops)
+  give way to 1,315 (122 flops) in the base and 1,259 (122 flops) in the
+  integrity revision. Every other module keeps its released gates.
+- The ECO flow (`make eco-function`, `eco-final` and their integrity twins)
+  is written. The release 1.0 databases are being rebuilt for it in run r17.
+
+Release 1.1 is not signed off yet, and no layout of it exists in this
+commit. Release 1.0 (06b2ad3) stays the signed-off release, and the figures
+above are its own.
+
 Open items, each with its cause:
 
-- The message model's check that one error owes one NAC fails on a SOF
-  garbled under preemption, which owes two NACs (doc/protocol_model.rst,
-  which works the case out). A fix is a functional ECO for a later release.
+- Release 1.0 sends two NACs for a TC0 SOF garbled under a TC1 preemption
+  (run r18). The RTL change of release 1.1 fixes it; its layout is not
+  signed off yet.
+- Under two faults, release 1.1 recovers slower than 1.0 in one case: a
+  replayed TC0 SOF garbled while a new TC1 frame preempts the replay waits
+  for the peer's replay timer (1,003 cycles in the reference model against
+  69), because the decision cannot see where the stray TC0 frame ends
+  (doc/specification.rst, Release 1.1, Options weighed).
+- The bench's SOF fault does not test a bad or cut TC1 frame opened on stray
+  data, an AFC or NAC with a bad CRC inside the remainder, or a garbled TC1
+  SOF after the TC1 CRC. Those are worked only in the reference model's
+  directed cases. The peer model never cuts a TC0 remainder at a replay.
+- The soft keep-out held free in the middle band for the integrity logic
+  (1,250 um2, 96.88 x 12.90 um) stays empty in both revisions, because the
+  shared macro placement hook (flow/hooks/macro_place.tcl) creates it in both.
+  The integrity placement therefore went round it and moved base cells.
+  Cells cover 6.9 um2 of it in the base and 11.7 um2 in the integrity
+  revision, which leaves 1,243 and 1,238 um2 unused (`flow/keepout.tcl` on
+  the placed databases of run r17).
+- The integrity revision's clock tree stage was said to need 17 times the
+  base's hold buffers (run r12). The count in the log is misleading: the
+  repair's buffer counter starts again partway through the base's run, so
+  its closing line gives 131 for the last part only. Both runs found about
+  as many hold misses (1,840 and 1,945 endpoints) and grew the area by 1.5%
+  and 1.4%, and the databases hold 1,313 and 1,502 hold buffers (run r17),
+  14% more in the integrity revision, in line with its 17% more cells. Why
+  the counter restarts in one run and not the other was not taken further.
 - One mutant survives sign-off's mutant check on the base, in `dl_rx_decide`
   (`tc0_after` inverted). No input sequence reaches it: `make prove-decide`
   proves by k-induction that the term is never set, and fails on a bad case
@@ -189,6 +243,14 @@ port (4% to 53% of cycles on the r07 workload). The function is unchanged,
 since a port that is not enabled ignores its clock edge; the bench and the
 four-state reset check pass (runs/r08_grid.rst).
 
+Release 1.1 changes `dl_rx_decide` after the freeze. Its reason is the
+message model's fault run, which failed the check that one error owes one
+NAC (doc/protocol_model.rst, Second NAC after a garbled TC0 SOF), and the
+bench cases of run r18, which fail on the 1.0 RTL. The change is kept as
+eco/nac_rtl.patch, which make takes back out of `rtl/` to rebuild release
+1.0 as the start of the ECO. The integrity patch applies on top of it
+unchanged.
+
 
 ## Layout of the repository
 
@@ -214,7 +276,6 @@ four-state reset check pass (runs/r08_grid.rst).
 | `make lint` | Verilator lint of the RTL |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to that stage; each stage runs again only when the content of its inputs changed |
-| `make signoff` | every stage of both revisions to GDS, then `signoff run --record` on each, then the own checks of each; a release follows with `signoff run --release` on each level (run r13) |
 | `make views` | the hand-off views in `build/views/NAME` after sign-off: GDS, LEF, Liberty for SS, TT and FF each from its own session, netlist, the sign-off SPEF, constraints by mode, pin order, and the model timed against the block |
 | `make views-abstract` | the LEF, netlist, GDS and pin order alone; `make signoff` writes them before the run, which compares the LEF and pin order with `views/` |
 | `make own-checks` | floorplan, SLVT share, scan shift, clock tree and DR1 window, four-state reset, the `dl_rx_decide` and `dl_rx_crc_lanes` proofs |
@@ -222,6 +283,9 @@ four-state reset check pass (runs/r08_grid.rst).
 | `make integrity-own-checks` | the own checks on the integrity database, with the 16 macros held to the base's final database |
 | `make scan-shift-bad`, `clock-report-bad`, `prove-decide-bad`, `prove-abort-bad`, `integrity-check-floorplan-bad` | the own checks on inputs that must fail |
 | `make views-pins-equal` | compares the two revisions' pin order files |
+| `make eco-synth`, `integrity-eco-synth` | release 1.1: synthesis of the changed module with the 1.0 settings, every other module with its released gates (`flow/splice.py --keep-parents`), and the list of its gates and port nets for the ECO (`flow/eco_netlist.py`) |
+| `make eco-function`, `eco-final` (and `integrity-eco-function`, `integrity-eco-final`) | release 1.1's physical ECO on the level's 1.0 final database in `build/flow/base_1_1` or `build/flow/integrity_1_1`: the changed module's gates out, the new ones in at the centroid of what they connect to, legalized with every other cell locked, restitched into the scan chains and routed incrementally (`flow/eco_function.tcl`); then the 1.0 ECO and final stages |
+| `make signoff-base`, `signoff-integrity` | one level's release 1.0 build, release 1.1's ECO, `signoff run --record` and the own checks; `make signoff` runs both |
 | `make hold-trial` | the hold margin trial on a copy of the base's ECO database in `build/flow/hold_trial` (with `HOLD_LEVEL=integrity`, the integrity revision's, in `build/flow/hold_trial_integrity`): delay cells, detailed route, fill, routed check, final report, GDS and a picture of the placed cells with the delay cells marked; `make hold-trial-finish` restarts it from its routed database |
 | `make hold-estimate` | hold at FF as the global route stage estimated it against the routed extraction, endpoint by endpoint, each clock's arrival at its registers, and the clock nets' wire capacitance |
 | `make wire-rc` | the platform's layer table on the routed base's wire lengths against the extraction, by kind of net |
