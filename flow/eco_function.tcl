@@ -529,7 +529,7 @@ estimate_parasitics -placement
 say [format "new gates placed: setup WNS %.1f ps, hold WNS %.1f ps (placement parasitics)" \
   [worst_slack max] [worst_slack min]]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -setup
 repair_timing -hold -hold_margin 10
 foreach inst $held_insts {
   $inst setDoNotTouch 0
