@@ -496,9 +496,11 @@ foreach inst $new_insts {
 legalize
 
 # TIMING REPAIR OF THE NEW GATES
-# Released cells and the nets between them are held as they are, so repair sizes the new gates and
-# buffers only the nets that reach them. Placement parasitics stand in for every net here, and the
-# ECO stage repairs again on the routed extraction.
+# Released cells and every net that reaches one are held as they are, so repair sizes the new gates
+# and buffers only the nets between them. A net shared with a held cell can't be buffered: the
+# resizer stopped with RSZ-3009 on a new flop's output that also feeds the next flop of its chain.
+# Placement parasitics stand in for every net here, and the ECO stage repairs again on the routed
+# extraction.
 set held_insts {}
 set held_set [dict create]
 foreach inst [$block getInsts] {
@@ -513,14 +515,14 @@ foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} {
     continue
   }
-  set reaches_new 0
+  set only_new [expr {[$net getBTermCount] == 0}]
   foreach iterm [$net getITerms] {
-    if {[dict exists $new_set [$iterm getInst]]} {
-      set reaches_new 1
+    if {![dict exists $new_set [$iterm getInst]]} {
+      set only_new 0
       break
     }
   }
-  if {!$reaches_new} {
+  if {!$only_new} {
     $net setDoNotTouch 1
     lappend held_nets $net
   }
