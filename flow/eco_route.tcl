@@ -2,6 +2,40 @@
 # Each proc adds net names to the dict named by touched_name and returns how many it added. Clock
 # nets and nets of more than 50 pins keep their wires.
 
+# Boxes sorted into square bins of 5 um, so that a shape or a cell is compared with the boxes near it
+# only. Each entry of the dict is a bin's "column,row" and holds the boxes that reach into it.
+proc eco_bins {boxes} {
+  set size [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set bins [dict create]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    for {set column [expr {$x0 / $size}]} {$column <= $x1 / $size} {incr column} {
+      for {set row [expr {$y0 / $size}]} {$row <= $y1 / $size} {incr row} {
+        dict lappend bins $column,$row $box
+      }
+    }
+  }
+  return [list $size $bins]
+}
+
+proc eco_hits {binned x0 y0 x1 y1} {
+  lassign $binned size bins
+  for {set column [expr {$x0 / $size}]} {$column <= $x1 / $size} {incr column} {
+    for {set row [expr {$y0 / $size}]} {$row <= $y1 / $size} {incr row} {
+      if {![dict exists $bins $column,$row]} {
+        continue
+      }
+      foreach box [dict get $bins $column,$row] {
+        lassign $box bx0 by0 bx1 by1
+        if {$x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 proc eco_skip_net {net touched} {
   return [expr {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $touched [$net getName]]
                 || [$net getITermCount] + [$net getBTermCount] > 50}]
@@ -18,6 +52,7 @@ proc eco_touch_crossing {cells touched_name} {
     lappend boxes [list [expr {[$box xMin] - 2 * $site_width}] [$box yMin] \
       [expr {[$box xMax] + 2 * $site_width}] [$box yMax]]
   }
+  set binned [eco_bins $boxes]
   set added 0
   set itr [odb::dbWirePathItr]
   set path [odb::dbWirePath]
@@ -43,14 +78,8 @@ proc eco_touch_crossing {cells touched_name} {
         if {$layer ni {M1 M2}} {
           continue
         }
-        foreach box $boxes {
-          lassign $box x0 y0 x1 y1
-          if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
-            set hit 1
-            break
-          }
-        }
-        if {$hit} {
+        if {[eco_hits $binned [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+          set hit 1
           break
         }
       }
@@ -81,21 +110,14 @@ proc eco_touch_beside {cells touched_name} {
     lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $row_height}] \
       [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $row_height}]]
   }
+  set binned [eco_bins $windows]
   set added 0
   foreach inst [$block getInsts] {
     if {[dict exists $new $inst] || [[$inst getMaster] getType] ne "CORE"} {
       continue
     }
     set box [$inst getBBox]
-    set near 0
-    foreach window $windows {
-      lassign $window x0 y0 x1 y1
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-        set near 1
-        break
-      }
-    }
-    if {!$near} {
+    if {![eco_hits $binned [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
       continue
     }
     foreach iterm [$inst getITerms] {
