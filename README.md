@@ -105,11 +105,18 @@ landed so far:
   give way to 1,315 (122 flops) in the base and 1,259 (122 flops) in the
   integrity revision. Every other module keeps its released gates.
 - The ECO flow (`make eco-function`, `eco-final` and their integrity twins)
-  is written. The release 1.0 databases are being rebuilt for it in run r17.
+  is written, and run r17 ran its first stage on the base (runs/r17_eco.rst).
+  It starts from the base's rebuilt 1.0 final database, whose ECO stage read
+  as in r13 (setup +13.5 ps, hold +1.4 ps at the flow's check). It removed
+  1,154 released cells and added 1,315 new ones and 11 hold buffers, which
+  moved 4.08 um on average (8.52 um at most) from their centroids while
+  every released cell stayed locked. 38 runs of the scan chains were
+  restitched, and four chains changed length (487 to 512 flops). The
+  incremental detailed route of 2,725 nets ROUTE_SUMMARY
 
-Release 1.1 is not signed off yet, and no layout of it exists in this
-commit. Release 1.0 (06b2ad3) stays the signed-off release, and the figures
-above are its own.
+Release 1.1 is not signed off yet on either level: `signoff` has not run on
+a 1.1 layout, and the integrity revision's ECO has not run. Release 1.0
+(06b2ad3) stays the signed-off release, and the figures above are its own.
 
 Open items, each with its cause:
 
@@ -314,4 +321,7 @@ with the same two survivors, and on a fresh clone of 29b8735, beside the
 same kind of route, in 35 minutes (2,099 s), again with those two. On a
 fresh clone of a2a9d25, beside the integrity revision's hold trial route
 and at the lowest scheduling priority, it passed in 37 minutes (2,218 s)
-with the same two survivors.
+with the same two survivors. On a fresh clone of 6093164, which adds the
+32 lost-SOF cases to the preemption run of both levels, beside the base's
+detailed route and at the lowest scheduling priority, it passed in 38
+minutes (2,300 s) with the same two survivors (run r17).
