@@ -38,6 +38,6 @@ r15  667b75c (hold)  GDS, sign-off   +13.6       0          +6.0 (FF)           
 r16  e9ba2c1 (int.)  GDS, sign-off   +3.5        0          +2.0 (FF)            0         0        see record  ``r16_integrity_rebuild.rst``
 r16  6acc29a (hold)  GDS, flow chk   +3.1        0          +7.4 (FF)            0         0        see record  ``r16_integrity_rebuild.rst``
 r17  f0102fa         ECO stage       +13.5       0          +1.4 (FF, flow chk)  0         0        see record  ``r17_eco.rst``
-r17  6093164 (1.1)   detailed route  not timed   not timed  not timed            not run   stopped  see record  ``r17_eco.rst``
+r17  f8d01d4 (1.1)   detailed route  not timed   not timed  not timed            not run   stopped  see record  ``r17_eco.rst``
 r18  120459a         bench           not run     not run    not run              not run   not run  not run     ``r18_sof_fault_1_0.rst``
 ===  ==============  ==============  ==========  =========  ===================  ========  =======  ==========  =======================

@@ -3,8 +3,8 @@ r17: release 1.0 rebuilt as the start, and release 1.1's ECO on the base
 
 Run r17 rebuilds release 1.0 from the released source that make now writes
 to ``build/release_1_0`` (eco/nac_rtl.patch taken back out of ``rtl/``), and
-then starts release 1.1's functional ECO on the base revision. It ran at 8
-threads a flow, with ``signoff`` 1.6d.
+then starts release 1.1's functional ECO on the base revision, at f8d01d4.
+It ran at 8 threads a flow, with ``signoff`` 1.6d.
 
 Release 1.0 rebuilt
 -------------------
