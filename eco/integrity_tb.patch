@@ -197,7 +197,7 @@ diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
    frame_record_t   frame_log [$];
    frame_record_t   sent_frame_log [$];
    control_record_t received_control_log [$];
-@@ -841,6 +849,25 @@
+@@ -853,6 +861,25 @@
      clear_parse();
    endfunction
  
@@ -223,7 +223,7 @@ diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
    // RECEIVING SIDE
    // An error starts its classes discarding, and the frames open in a class that starts are
    // dropped. It is a new error, which sends a NAC, unless all its classes were discarding.
-@@ -911,6 +938,7 @@
+@@ -923,6 +950,7 @@
      record.len = 8'(parse_count[cls]);
      record.preempting = cls && parse_preempting;
      record.discarding = discarding[cls];
@@ -231,7 +231,7 @@ diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
      frame_log.push_back(record);
    endfunction
  
-@@ -954,6 +982,15 @@
+@@ -966,6 +994,15 @@
        empty_closures += parse_count[cls] == 0;
        parse_doomed[cls] = 1'b0;
        log_frame(cls, OUTCOME_CLOSURE);
@@ -247,7 +247,7 @@ diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
        return;
      end
  
-@@ -1006,7 +1043,8 @@
+@@ -1018,7 +1055,8 @@
        // A sequence error belongs to the class of its frame.
        sequence_errors++;
        log_frame(cls, OUTCOME_SEQUENCE_ERROR);
@@ -257,7 +257,7 @@ diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
          if (distance == 5'd0) begin
            block_error($sformatf("TC%0d frame %0d sent with no credit left", cls, parse_seq[cls]));
          end else begin
-@@ -1226,6 +1264,17 @@
+@@ -1238,6 +1276,17 @@
        block_error("INIT symbols do not fill all eight lanes alike");
      end
  
@@ -275,7 +275,7 @@ diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
      // The block holds bit 0 clear after going down, and leaves INIT only after two cycles with it set.
      if (all_clear) begin
        block_ready_cycles = 0;
-@@ -1283,6 +1332,9 @@
+@@ -1295,6 +1344,9 @@
          symbol[3] = ~symbol[3];
          rx_fault_request--;
        end
@@ -343,7 +343,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
  
      // The credit timer repeats the AFCs, so the latest ones carry the final state.
      if (afc_credit_exact && peer.link_ups == 1) begin
-@@ -2994,7 +3007,7 @@
+@@ -3113,7 +3126,7 @@
      dl_rst_n = 1'b1;
      wait_link_up(link_ups);
      wait_cycles(100);
@@ -352,7 +352,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
      reg_expect(REG_CONTROL, 32'h0000_0001, "CONTROL after a link reset");
      reg_expect(REG_STATUS, 32'h0000_0001, "STATUS after a link reset");
      reg_expect(REG_IRQ_STATUS, 32'h0000_0001, "IRQ_STATUS after a link reset, the link went up again");
-@@ -3173,12 +3186,12 @@
+@@ -3292,12 +3305,12 @@
      writable = '{REG_CONTROL, REG_IRQ_ENABLE, REG_REPLAY_TIMEOUT, REG_CREDIT_TIMEOUT, REG_AFC_THRESHOLD, REG_REPLAY_LIMIT};
      masks = '{32'h1, 32'h7FF, 32'hFFFF, 32'hFFFF, 32'hF, 32'hF};
      defaults = '{32'h1, 32'h0, 32'h400, 32'h40, 32'h2, 32'h4};
@@ -367,7 +367,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
      foreach (writable[i]) begin
        reg_expect(writable[i], defaults[i], "default");
      end
-@@ -3204,8 +3217,10 @@
+@@ -3323,8 +3336,10 @@
      // READ-ONLY REGISTERS AND UNMAPPED ADDRESSES
      phase("read-only registers and unmapped addresses");
      reg_write(REG_ID, 32'h0);
@@ -380,7 +380,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
      reg_write(REG_AFC_THRESHOLD | 12'h2, 32'h5);
      reg_expect(REG_AFC_THRESHOLD, 32'h5, "AFC_THRESHOLD written with address bit 1 set");
      reg_write(REG_AFC_THRESHOLD, 32'h2);
-@@ -3335,6 +3350,548 @@
+@@ -3454,6 +3469,548 @@
      check_quiet_link();
    endtask
  
@@ -929,7 +929,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
    // Cases that need no fresh start can follow a test on the same link (+then).
    initial begin
      string then_test;
-@@ -3362,11 +3919,15 @@
+@@ -3481,11 +4038,15 @@
        "axi": run_axi();
        "random": run_random();
        "sof_fault": run_sof_fault();

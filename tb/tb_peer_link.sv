@@ -151,6 +151,8 @@ module tb_peer_link
   int          garble_lane = -1;  // lane of the next TC0 SOF to garble, -1 for none
   symbol_t     garble_into;
   int          garble_cycle = -1;  // cycle of the last garbled symbol at pa_rx
+  int          garble_tc1_skip = -1;  // TC1 SOFs to pass before garbling one, -1 for none
+  symbol_t     garble_tc1_into;
   int          rx_fault_request = 0;
   int          rx_fault_class = -1;  // class of the frame to corrupt, -1 for any
   logic [1:0]  rx_afc_fault = 2'b00;  // the next AFC of the class from the block is taken as corrupted
@@ -272,6 +274,13 @@ module tb_peer_link
   function automatic void garble_sof(input int lane, input symbol_t into);
     garble_lane = lane;
     garble_into = into;
+  endfunction
+
+  // A later TC1 SOF in any lane reaches pa_rx as the given symbol, after skip TC1 SOFs have
+  // passed whole.
+  function automatic void garble_tc1_sof(input int skip, input symbol_t into);
+    garble_tc1_skip = skip;
+    garble_tc1_into = into;
   endfunction
 
   function automatic void corrupt_received(input int grace, input int cls = -1);
@@ -441,7 +450,8 @@ module tb_peer_link
   endfunction
 
   // An AFC with its own credit and number, or with the given ones.
-  function automatic void burst_afc(input logic cls, input int credit = -1, input int seq = -1);
+  function automatic void burst_afc(input logic cls, input int credit = -1, input int seq = -1,
+                                    input logic bad_crc = 1'b0);
     symbol_t     symbols [3];
     logic [15:0] crc;
     build_afc(cls, symbols);
@@ -452,10 +462,12 @@ module tb_peer_link
       symbols[1] = data_symbol({8'h00, 8'(credit)});
     end
     crc = crc_step(crc_step(16'hFFFF, symbols[0][15:0]), symbols[1][15:0]);
-    symbols[2] = data_symbol(crc);
+    symbols[2] = data_symbol(bad_crc ? crc ^ 16'h0100 : crc);
     burst_symbol(symbols[0], 0);
     burst_symbol(symbols[1], 0);
-    burst_symbol(symbols[2], (cls ? 3 : 2) + 4 * int'(symbols[0][4:0]));
+
+    // An AFC with a bad CRC is not logged as sent, since the block drops it.
+    burst_symbol(symbols[2], bad_crc ? 0 : (cls ? 3 : 2) + 4 * int'(symbols[0][4:0]));
   endfunction
 
   // A NAC with discard clear comes from a clean link, so the receiving side stays strict.
@@ -1368,6 +1380,15 @@ module tb_peer_link
       sent.symbols[17*garble_lane +: 17] = garble_into;
       garble_lane = -1;
       garble_cycle = cycle + 1 + out_delay;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (garble_tc1_skip >= 0 && sent.valid && sent.symbols[17*lane +: 17] == sof_symbol(1'b1)) begin
+        if (garble_tc1_skip == 0) begin
+          sent.symbols[17*lane +: 17] = garble_tc1_into;
+          garble_cycle = cycle + 1 + out_delay;
+        end
+        garble_tc1_skip--;
+      end
     end
     out_q.push_back(sent);
     sent = '0;

@@ -2893,6 +2893,123 @@ module winkle_dl_tb;
     irq_clear();
   endtask
 
+  // SECOND ERROR AFTER THE LOST SOF
+  // Both cases garble the TC0 SOF in one lane under the 147-symbol TC1 frame and add a second
+  // error once the rest of the TC0 frame has arrived, before the next good SOF. The bad AFC is
+  // placed after the TC0 CRC and not inside the rest of the frame, because on the sending side an
+  // AFC inside an open TC0 frame would close that frame. It counts for both classes, and TC1 is
+  // no longer discarding, so it owes a second NAC. The TC1 SOF garbled into a payload symbol
+  // leaves its frame as framing errors that count for TC0 alone, which is discarding, so the NAC
+  // of the lost TC0 SOF stays the only one and the lost TC1 frame comes back from the replay
+  // after that NAC or after the peer's replay timeout.
+  localparam int SOF_FAULT_LANE = 3;
+  localparam int SOF_FAULT_NEXT = 6;      // TC1 payload symbols of the frame after the TC0 frame
+  localparam int SOF_FAULT_MARGIN = 300;  // cycles past the replay timeout
+
+  task automatic sof_fault_second_error(input logic lost_tc1);
+    logic [31:0] crc_errors;
+    logic [31:0] value;
+    int          nacs;
+    int          expected_nacs;
+    int          errors_before;
+    int          from_cycle;
+    int          last_delivery;
+    int          count [2];
+    int          order [$];
+    string       second;
+    string       delivered;
+    string       where;
+    second = lost_tc1 ? "next TC1 SOF lost as a payload symbol" : "bad AFC after the TC0 CRC";
+    where = $sformatf("TC0 SOF in lane %0d lost under a TC1 frame of %0d symbols, then %s", SOF_FAULT_LANE,
+                      PAYLOAD_MAX + 3, second);
+    expected_nacs = lost_tc1 ? 1 : 2;
+    end_discarding(2'b11, where);
+    wait_peer_credit(1'b0, 1, where);
+    wait_peer_credit(1'b1, lost_tc1 ? 2 : 1, where);
+    reg_read(REG_STATUS, value);
+    if (value[2]) begin
+      error($sformatf("%s: bench fault, STATUS is %08h with a class discarding before the fault", where, value));
+    end
+    irq_clear();
+    reg_read(REG_CRC_ERRORS, crc_errors);
+    nacs = peer.nacs_received;
+    errors_before = errors + peer.errors + sink.errors;
+    sink.delivery_log.delete();
+    from_cycle = cycle;
+
+    // FAULT
+    repeat (SOF_FAULT_LANE) begin
+      peer.burst_symbol(IDLE_SYMBOL, 0);
+    end
+    peer_frame(1'b0, SOF_FAULT_OUTER);
+    peer_frame(1'b1, PAYLOAD_MAX);
+    peer.garble_sof(SOF_FAULT_LANE, SOF_AS_PAYLOAD);
+    peer.burst_preempted(SOF_FAULT_SPLIT, 1'b0);
+    if (lost_tc1) begin
+      peer_frame(1'b1, SOF_FAULT_NEXT);
+      peer.garble_tc1_sof(1, sof_symbol(1'b1) & 17'h0_FFFF);
+      peer.burst_frame(1'b1);
+    end else begin
+      peer.burst_afc(1'b1, -1, -1, 1'b1);
+      crc_errors_sent++;
+    end
+    wait_cycles(60);
+    if (peer.garble_lane >= 0 || peer.garble_tc1_skip >= 0) begin
+      error($sformatf("%s: bench fault, a SOF to garble was not sent", where));
+      peer.garble_lane = -1;
+      peer.garble_tc1_skip = -1;
+    end
+    wait_drained(4000, where);
+    wait_cycles(50);
+
+    // NACS
+    if (peer.nacs_received - nacs != expected_nacs) begin
+      error($sformatf("%s: the block sent %0d NACs, %0d expected", where, peer.nacs_received - nacs, expected_nacs));
+      $display("  last garbled SOF on pa_rx in cycle %0d", peer.garble_cycle);
+      show_sent(from_cycle);
+      show_frames(from_cycle);
+    end
+    reg_read(REG_IRQ_STATUS, value);
+    if (!value[IRQ_NAC_SENT] || !value[IRQ_FRAMING_ERROR] || value[IRQ_CRC_ERROR] == lost_tc1) begin
+      error($sformatf("%s: IRQ_STATUS is %08h, NAC_SENT and FRAMING_ERROR expected and CRC_ERROR %s", where, value,
+                      lost_tc1 ? "clear" : "set"));
+    end
+    reg_expect(REG_CRC_ERRORS, crc_errors + (lost_tc1 ? 0 : 1), {"CRC_ERRORS after a ", where});
+
+    // DELIVERY
+    // TC0 is accepted only from a replay. The two TC1 frames must keep their order.
+    count = '{0, 0};
+    delivered = "";
+    last_delivery = from_cycle;
+    foreach (sink.delivery_log[i]) begin
+      count[sink.delivery_log[i].cls]++;
+      if (sink.delivery_log[i].cls) begin
+        order.push_back(int'(sink.delivery_log[i].len));
+      end
+      last_delivery = sink.delivery_log[i].cycle;
+      delivered = {delivered, $sformatf(" TC%0d/%0d", sink.delivery_log[i].cls, sink.delivery_log[i].len)};
+    end
+    if (count[0] != 1 || count[1] != (lost_tc1 ? 2 : 1) || !sink.delivery_log[0].cls
+        || sink.delivery_log[0].len != 8'(PAYLOAD_MAX)
+        || (lost_tc1 && (order.size() != 2 || order[1] != SOF_FAULT_NEXT))
+        || (!lost_tc1 && sink.delivery_log[1].len != 8'(SOF_FAULT_OUTER))) begin
+      error($sformatf("%s: nl_rx delivered%s, each frame once and the TC1 frames in order expected", where,
+                      delivered == "" ? " nothing" : delivered));
+    end
+    if (lost_tc1 && last_delivery - peer.garble_cycle > peer.replay_timeout + SOF_FAULT_MARGIN) begin
+      error($sformatf("%s: the last frame reached nl_rx %0d cycles after the lost TC1 SOF, at most %0d expected",
+                      where, last_delivery - peer.garble_cycle, peer.replay_timeout + SOF_FAULT_MARGIN));
+    end
+
+    sof_fault_cases++;
+    sof_fault_failures += int'(errors + peer.errors + sink.errors != errors_before);
+    $display("SOF fault: lane %0d, TC1 of %0d symbols, %s: NACs %0d, delivered%s, last frame %0d cycles after the fault, %s",
+             SOF_FAULT_LANE, PAYLOAD_MAX + 3, second,
+             peer.nacs_received - nacs, delivered == "" ? " nothing" : delivered, last_delivery - from_cycle,
+             errors + peer.errors + sink.errors == errors_before ? "pass" : "FAIL");
+    irq_clear();
+  endtask
+
   task automatic run_sof_fault();
     if (peer.link_ups == 0) begin
       start_run();
@@ -2909,6 +3026,8 @@ module winkle_dl_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       sof_fault_case(lane, PAYLOAD_MAX, 1'b1);
     end
+    sof_fault_second_error(1'b0);
+    sof_fault_second_error(1'b1);
     $display("SOF fault: %0d of %0d cases failed", sof_fault_failures, sof_fault_cases);
 
     // A class left discarding by a second NAC is ended here, so that only the cases judge it.

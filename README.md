@@ -98,6 +98,14 @@ landed so far:
   NACs on both revisions (runs/r18_sof_fault_1_0.rst, the failing reference),
   and with the change all 32 send one, on both revisions. The other eleven
   runs pass, and the three figures are unchanged: 139 Gb/s, 11 and 6 cycles.
+- Two more cases in the same run add a second error after the rest of the
+  TC0 frame, with the 147-symbol TC1 frame and the SOF in lane 3. An AFC
+  with a bad CRC right after the TC0 CRC sends the second NAC (two in all,
+  CRC_ERRORS up by one). The next TC1 SOF garbled into a payload symbol
+  sends none, and the lost TC1 frame comes back with the replay that the
+  first NAC starts (every frame is in 60 cycles after the fault).
+  Both pass with the change on both revisions and have not been run on the
+  1.0 RTL.
 - `make model` passes every check, the fault run included, with the rule in
   the message model and the reference model (doc/protocol_model.rst).
 - `make prove-decide` still holds on the changed module.
@@ -129,9 +137,10 @@ Open items, each with its cause:
   69), because the decision cannot see where the stray TC0 frame ends
   (doc/specification.rst, Release 1.1, Options weighed).
 - The bench's SOF fault does not test a bad or cut TC1 frame opened on stray
-  data, an AFC or NAC with a bad CRC inside the remainder, or a garbled TC1
-  SOF after the TC1 CRC. Those are worked only in the reference model's
-  directed cases. The peer model never cuts a TC0 remainder at a replay.
+  data, or an AFC or NAC with a bad CRC inside the remainder, which the peer
+  cannot send without closing its own open TC0 frame. Those are worked only
+  in the reference model's directed cases. The peer model never cuts a TC0
+  remainder at a replay.
 - The soft keep-out held free in the middle band for the integrity logic
   (1,250 um2, 96.88 x 12.90 um) stays empty in both revisions, because the
   shared macro placement hook (flow/hooks/macro_place.tcl) creates it in both.
