@@ -123,7 +123,10 @@ We read why before any fallback to a full reroute:
 
 ``flow/eco_retry.sh`` then started the stage again with that net among the
 nets routed afresh, as the trap list of ``signoff help closing`` advises.
-RETRY_STATUS
+The second attempt reached detailed routing again (the edit and its
+placement came out as in the first). It was still in its first passes
+when the session's work was recorded, so its outcome is not part of this
+run.
 
 Not run in r17
 --------------

@@ -120,7 +120,13 @@ landed so far:
   moved 4.08 um on average (8.52 um at most) from their centroids while
   every released cell stayed locked. 38 runs of the scan chains were
   restitched, and four chains changed length (487 to 512 flops). The
-  incremental detailed route of 2,725 nets ROUTE_SUMMARY
+  incremental detailed route of 2,725 nets stopped on DRT-1231 in its third
+  pass, at a scan enable pin 52 um from the change, on a net that no edit
+  touched, as the hold trials of run r14 did. Pin access had found access
+  points for every pin, and where the access point is lost is not known yet
+  (runs/r17_eco.rst). A second attempt with that net routed afresh was
+  still routing when this was written, and the fallback, a full reroute on
+  the released guides, has not been run.
 
 Release 1.1 is not signed off yet on either level: `signoff` has not run on
 a 1.1 layout, and the integrity revision's ECO has not run. Release 1.0
