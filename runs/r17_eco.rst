@@ -123,10 +123,19 @@ We read why before any fallback to a full reroute:
 
 ``flow/eco_retry.sh`` then started the stage again with that net among the
 nets routed afresh, as the trap list of ``signoff help closing`` advises.
-The second attempt reached detailed routing again (the edit and its
-placement came out as in the first). It was still in its first passes
-when the session's work was recorded, so its outcome is not part of this
-run.
+The second attempt came out the same through placement, routed the one
+more net, and stopped in the same pass on two other pins, both data inputs
+of flops that no edit touched (``g_rx_buffer[1]``, ``bank_data[145]``, and
+a packer flop, ``g_slot[2].symbol[5]``)::
+
+    [ERROR DRT-1231] Pin g_rx_buffer\[1\].u_rx_buffer/bank_data\[145\]$_DFF_P_/D does not have access point
+    [ERROR DRT-1231] Pin u_rx_deframer/g_packer\[0\].u_packer/g_entry\[2\].g_slot\[2\].symbol\[5\]$_DFF_P_/D does not have access point
+
+Rerouting each stopping pin's net afresh does not converge here, as in the
+hold trials of run r14, so the third attempt was stopped. The next step is
+the fallback that routed clean in runs r15 and r16: every net loses its
+wires and keeps its guides, which costs a full detailed route (about 1.5 to
+2 hours on this machine).
 
 Not run in r17
 --------------

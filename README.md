@@ -124,9 +124,10 @@ landed so far:
   pass, at a scan enable pin 52 um from the change, on a net that no edit
   touched, as the hold trials of run r14 did. Pin access had found access
   points for every pin, and where the access point is lost is not known yet
-  (runs/r17_eco.rst). A second attempt with that net routed afresh was
-  still routing when this was written, and the fallback, a full reroute on
-  the released guides, has not been run.
+  (runs/r17_eco.rst). A second attempt, with that net routed afresh,
+  stopped in the same pass on two other untouched pins, so rerouting the
+  stopping nets does not converge here, as in run r14. The fallback, a
+  full reroute on the released guides, has not been run.
 
 Release 1.1 is not signed off yet on either level: `signoff` has not run on
 a 1.1 layout, and the integrity revision's ECO has not run. Release 1.0
