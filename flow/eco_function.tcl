@@ -609,8 +609,26 @@ foreach name [dict keys $touched] {
   }
 }
 say "nets rerouted: $touched_by_edit of the edit, $crossing with wires over new cells, $beside of the cells beside them, $access where an earlier attempt stopped; $cleared of them had wires"
-
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_function.rpt
+# With ECO_REROUTE = all, every other signal and clock net loses its wires too and keeps its
+# guides, so that the router starts with no routed net that a later pass could rip up. The local
+# reroute above (ECO_REROUTE = local) stopped on DRT-1231 at pins of untouched nets in two attempts
+# on the base (run r17), as the hold trials did in run r14; the full reroute on the released guides
+# routed clean in runs r15 and r16. The wires come off after the incremental global route, so that
+# it works on the changed nets alone and every other net keeps its released guide.
+if {[env_var_equals ECO_REROUTE all]} {
+  set all_cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr all_cleared
+    }
+  }
+  say "ECO_REROUTE = all: the wires of $all_cleared more nets taken off, their guides kept"
+} elseif {![env_var_equals ECO_REROUTE local]} {
+  utl::error FLW 958 "ECO_REROUTE must be all or local."
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_function_drc.rpt -verbose 1]
 foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
                          VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer

@@ -4,6 +4,7 @@
 # session reads the pins from PINS_FILE. The router keeps routed nets for its first iterations and
 # stops on such a pin when it later rips one of them up; a net that loses its wires before the
 # router starts gets its access computed with the new cells in place.
+# With ECO_REROUTE = all in the environment, every net is already routed afresh, so it does not retry.
 #   usage: eco_retry.sh PINS_FILE LOG_FILE COMMAND...
 pins=$1
 log=$2
@@ -17,6 +18,10 @@ for attempt in 1 2 3 4; do
   found=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' "$log")
   if [ -z "$found" ]; then
     echo "eco_retry.sh: attempt $attempt failed without DRT-1231"
+    exit 1
+  fi
+  if [ "$ECO_REROUTE" = all ]; then
+    echo "eco_retry.sh: DRT-1231 on $found with every net routed afresh; no retry helps"
     exit 1
   fi
   cp "$log" "$log.attempt$attempt"

@@ -63,6 +63,9 @@ integrity-eco-synth: integrity-synth
 # and handed off, with its extracted parasitics. Filler cells come out first and go back in after
 # routing. The stage writes 5_3_fillcell.odb in a work folder of its own, which the ECO and final
 # stages of 1.0 then read as they read the routed database of a full run.
+# ECO_REROUTE = all takes the wires off every net and keeps the released guides (see
+# flow/eco_function.tcl); local reroutes only the changed nets and their neighbours.
+ECO_REROUTE ?= all
 E11_BASE := build/flow/base_1_1
 E11_BASE_RESULTS := $(E11_BASE)/results/asap7/winkle_dl/base
 E11_INT := build/flow/integrity_1_1
@@ -70,10 +73,10 @@ E11_INT_RESULTS := $(E11_INT)/results/asap7/winkle_dl/integrity
 
 E11_BASE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(E11_BASE) FLOW_VARIANT=base \
-  RTL_ROOT=$(CURDIR) RTL_LIST=$(CURDIR)/$(E11_SYNTH)/files.txt NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)'
+  RTL_ROOT=$(CURDIR) RTL_LIST=$(CURDIR)/$(E11_SYNTH)/files.txt NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_REROUTE=$(ECO_REROUTE)
 E11_INT_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config_integrity.mk WORK_HOME=$(CURDIR)/$(E11_INT) FLOW_VARIANT=integrity \
-  INT_SRC=$(CURDIR)/$(INT_ROOT) NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)'
+  INT_SRC=$(CURDIR)/$(INT_ROOT) NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_REROUTE=$(ECO_REROUTE)
 
 # work folder, its results, the released work folder and results, the netlist stage's results,
 # ORFS command, variant
@@ -84,7 +87,7 @@ define e11_function
 	cp $(4)/6_final.odb $(2)/5_0_release.odb && cp $(4)/6_final.spef $(2)/5_0_release.spef && \
 	cp $(4)/5_route.sdc $(2)/5_route.sdc && cp $(5)/eco_netlist.tcl $(2)/5_0_eco_netlist.tcl && \
 	cp $(5)/1_2_yosys.v $(2)/1_2_yosys.v && \
-	flow/eco_retry.sh $(2)/5_2_eco_function_pins.txt $(1)/logs/asap7/winkle_dl/$(7)/5_1_eco_function.log \
+	ECO_REROUTE=$(ECO_REROUTE) flow/eco_retry.sh $(2)/5_2_eco_function_pins.txt $(1)/logs/asap7/winkle_dl/$(7)/5_1_eco_function.log \
 	  $(6) run RUN_SCRIPT=$(CURDIR)/flow/eco_function.tcl RUN_LOG_NAME_STEM=5_1_eco_function && \
 	$(6) run RUN_SCRIPT=$(CURDIR)/flow/eco_function_fill.tcl RUN_LOG_NAME_STEM=5_3_eco_function_fill
 endef

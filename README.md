@@ -307,7 +307,7 @@ unchanged.
 | `make scan-shift-bad`, `clock-report-bad`, `prove-decide-bad`, `prove-abort-bad`, `integrity-check-floorplan-bad` | the own checks on inputs that must fail |
 | `make views-pins-equal` | compares the two revisions' pin order files |
 | `make eco-synth`, `integrity-eco-synth` | release 1.1: synthesis of the changed module with the 1.0 settings, every other module with its released gates (`flow/splice.py --keep-parents`), and the list of its gates and port nets for the ECO (`flow/eco_netlist.py`) |
-| `make eco-function`, `eco-final` (and `integrity-eco-function`, `integrity-eco-final`) | release 1.1's physical ECO on the level's 1.0 final database in `build/flow/base_1_1` or `build/flow/integrity_1_1`: the changed module's gates out, the new ones in at the centroid of what they connect to, legalized with every other cell locked, restitched into the scan chains and routed incrementally (`flow/eco_function.tcl`); then the 1.0 ECO and final stages |
+| `make eco-function`, `eco-final` (and `integrity-eco-function`, `integrity-eco-final`) | release 1.1's physical ECO on the level's 1.0 final database in `build/flow/base_1_1` or `build/flow/integrity_1_1`: the changed module's gates out, the new ones in at the centroid of what they connect to, legalized with every other cell locked, restitched into the scan chains, and routed with every net's wires taken off and the released guides kept for every net that the change leaves alone (`flow/eco_function.tcl`; `ECO_REROUTE=local` reroutes only the changed nets and their neighbours); then the 1.0 ECO and final stages |
 | `make signoff-base`, `signoff-integrity` | one level's release 1.0 build, release 1.1's ECO, `signoff run --record` and the own checks; `make signoff` runs both |
 | `make hold-trial` | the hold margin trial on a copy of the base's ECO database in `build/flow/hold_trial` (with `HOLD_LEVEL=integrity`, the integrity revision's, in `build/flow/hold_trial_integrity`): delay cells, detailed route, fill, routed check, final report, GDS and a picture of the placed cells with the delay cells marked; `make hold-trial-finish` restarts it from its routed database |
 | `make hold-estimate` | hold at FF as the global route stage estimated it against the routed extraction, endpoint by endpoint, each clock's arrival at its registers, and the clock nets' wire capacitance |
