@@ -63,6 +63,34 @@ software must:
 Frames taken from the network layer and not yet sent are lost, and frames
 still waiting in the receive buffers are not delivered.
 
+Release 1.1
+-----------
+
+Release 1.1 is not signed off yet; release 1.0 stays the one to integrate.
+It changes one rule of the receiver: a TC0 SOF that is garbled
+while a TC1 frame preempts the TC0 frame owes one NAC, where release 1.0
+sent two (the interface note, Errors and NAC; the specification, Release
+1.1). The change is confined to the NAC decision (``dl_rx_decide``) and is
+made in both revisions. For the chip:
+
+* The ports, the pins, the pin order, the outline and the 16 macros stay
+  as in release 1.0, and so does every register, with its offset, access,
+  reset value and fields. ``ID`` reads 0x574B_0100 (base) and 0x574B_0101
+  (integrity) in both releases, so software cannot tell release 1.0 from
+  1.1 by a register.
+* In the case above, the block sends one NAC where it sent two, so
+  ``NAC_SENT`` and ``IRQ_STATUS.NAC_SENT`` count one NAC, the peer starts
+  one replay, and one link error uses one of the ``REPLAY_LIMIT`` retries.
+  ``IRQ_STATUS.FRAMING_ERROR`` is still set by the framing errors of the
+  rest of the TC0 frame, and ``CRC_ERRORS`` counts as in release 1.0.
+* Under two faults one case recovers more slowly: a replayed TC0 SOF
+  garbled while a new TC1 frame preempts the replay waits for the peer's
+  replay timer (the specification, Release 1.1, Options weighed).
+* The layout is release 1.0's, with the gates of ``dl_rx_decide`` replaced
+  and every other cell where it was. All nets were routed again on the
+  released global route, so the wiring, the extraction and the timing
+  views are new. The timing views of release 1.1 replace those of 1.0.
+
 Pins
 ----
 

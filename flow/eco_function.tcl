@@ -499,58 +499,107 @@ legalize
 # Released cells and every net that reaches one are held as they are, so repair sizes the new gates
 # and buffers only the nets between them. A net shared with a held cell can't be buffered: the
 # resizer stopped with RSZ-3009 on a new flop's output that also feeds the next flop of its chain.
-# Placement parasitics stand in for every net here, and the ECO stage repairs again on the routed
-# extraction.
-set held_insts {}
-set held_set [dict create]
-foreach inst [$block getInsts] {
-  if {![dict exists $new_set $inst]} {
-    $inst setDoNotTouch 1
-    lappend held_insts $inst
-    dict set held_set $inst 1
-  }
-}
-set held_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} {
-    continue
-  }
-  set only_new [expr {[$net getBTermCount] == 0}]
-  foreach iterm [$net getITerms] {
-    if {![dict exists $new_set [$iterm getInst]]} {
-      set only_new 0
-      break
+# The repair runs twice: on placement parasitics here, and on the global route of the changed nets
+# below. Placement parasitics alone read the new gates' paths at +6.6 ps, where the routed
+# extraction of the same placement read -110.7 ps (run r19): the new nets, routed round the
+# released wiring, came out with two to three times the wire capacitance of the estimate.
+proc repair_new_gates {label margin} {
+  set block [ord::get_db_block]
+  set held_insts {}
+  set held_set [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $::new_set $inst]} {
+      $inst setDoNotTouch 1
+      lappend held_insts $inst
+      dict set held_set $inst 1
     }
   }
-  if {!$only_new} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set only_new [expr {[$net getBTermCount] == 0}]
+    foreach iterm [$net getITerms] {
+      if {![dict exists $::new_set [$iterm getInst]]} {
+        set only_new 0
+        break
+      }
+    }
+    if {!$only_new} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
   }
+  say [format "new gates before repair: setup WNS %.1f ps, hold WNS %.1f ps (%s)" \
+    [worst_slack max] [worst_slack min] $label]
+  repair_design -slew_margin 10 -cap_margin 10
+  # Pin swaps, gate clones and buffer removal disconnect pins of held nets, which stops the session
+  # (ODB-0372 with a margin of 50 ps, run r19); sizes, threshold voltages and new buffers do not.
+  repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  repair_timing -hold -hold_margin 10
+  foreach inst $held_insts {
+    $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $::new_set $inst] && ![dict exists $held_set $inst]} {
+      dict set ::new_set $inst 1
+      dict set ::start $inst [center $inst]
+      lappend ::new_insts $inst
+      incr added
+    }
+  }
+  legalize
+  say [format "repair of the new gates: %d cells added, setup WNS %.1f ps, hold WNS %.1f ps (%s)" \
+    $added [worst_slack max] [worst_slack min] $label]
 }
 estimate_parasitics -placement
-say [format "new gates placed: setup WNS %.1f ps, hold WNS %.1f ps (placement parasitics)" \
-  [worst_slack max] [worst_slack min]]
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup
-repair_timing -hold -hold_margin 10
-foreach inst $held_insts {
-  $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
-set added_by_repair 0
-foreach inst [$block getInsts] {
-  if {![dict exists $new_set $inst] && ![dict exists $held_set $inst]} {
-    dict set new_set $inst 1
-    dict set start $inst [center $inst]
-    lappend new_insts $inst
-    incr added_by_repair
+repair_new_gates "placement parasitics" 0
+
+# NETS TO ROUTE
+# Every net of a new cell, the nets whose wires cross a new cell on M1 or M2, and the nets of the
+# cells beside the new ones lose their wires (see flow/eco_route.tcl).
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      touch $net
+    }
   }
 }
-legalize
-say [format "repair of the new gates: %d cells added, setup WNS %.1f ps, hold WNS %.1f ps (placement parasitics)" \
-  $added_by_repair [worst_slack max] [worst_slack min]]
+set touched_by_edit [dict size $touched]
+set crossing [eco_touch_crossing $new_insts touched]
+set beside [eco_touch_beside $new_insts touched]
+set access [eco_touch_access $::env(RESULTS_DIR)/5_2_eco_function_pins.txt touched]
+set cleared 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+say "nets rerouted: $touched_by_edit of the edit, $crossing with wires over new cells, $beside of the cells beside them, $access where an earlier attempt stopped; $cleared of them had wires"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_function.rpt
+
+# The global route of the changed nets, repair on its parasitics, and the global route of what
+# that repair changed. On the placement of run r19 the global route read the worst new path at
+# -63.5 ps and the routed extraction at -110.7 ps, so the repair here holds the new paths
+# ECO_SETUP_MARGIN ps above zero (50 from flow/release_1_1.mk), for a gap of 47 ps.
+if {![env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
+  utl::error FLW 959 "ECO_SETUP_MARGIN is not set."
+}
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_new_gates "global route parasitics" $::env(ECO_SETUP_MARGIN)
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_function_repair.rpt
+estimate_parasitics -global_routing
+say [format "new gates after the global route of the repair: setup WNS %.1f ps, hold WNS %.1f ps (global route parasitics)" \
+  [worst_slack max] [worst_slack min]]
 
 # DISPLACEMENT
 set moved 0
@@ -585,31 +634,13 @@ puts $out "chain\tclock\tflops\tpolarity\tfirst\tlast"
 puts $out [join $lines \n]
 close $out
 
-# NETS TO ROUTE
-# Every net of a new cell, the nets whose wires cross a new cell on M1 or M2, and the nets of the
-# cells beside the new ones lose their wires (see flow/eco_route.tcl).
-foreach inst $new_insts {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      touch $net
-    }
-  }
+if {[env_var_equals ECO_STOP global_route]} {
+  # ECO_STOP = global_route judges the ECO at global route, without the detailed route.
+  orfs_write_db $::env(RESULTS_DIR)/5_1_eco_function_grt.odb
+  close $report
+  exit
 }
-set touched_by_edit [dict size $touched]
-set crossing [eco_touch_crossing $new_insts touched]
-set beside [eco_touch_beside $new_insts touched]
-set access [eco_touch_access $::env(RESULTS_DIR)/5_2_eco_function_pins.txt touched]
-set cleared 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-}
-say "nets rerouted: $touched_by_edit of the edit, $crossing with wires over new cells, $beside of the cells beside them, $access where an earlier attempt stopped; $cleared of them had wires"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_function.rpt
+
 # With ECO_REROUTE = all, every other signal and clock net loses its wires too and keeps its
 # guides, so that the router starts with no routed net that a later pass could rip up. The local
 # reroute above (ECO_REROUTE = local) stopped on DRT-1231 at pins of untouched nets in two attempts

@@ -66,6 +66,9 @@ integrity-eco-synth: integrity-synth
 # ECO_REROUTE = all takes the wires off every net and keeps the released guides (see
 # flow/eco_function.tcl); local reroutes only the changed nets and their neighbours.
 ECO_REROUTE ?= all
+# The new gates' repair on global route parasitics holds their paths this many ps above zero, for
+# the gap between the global route and the routed extraction on the new nets (run r19: 47 ps).
+ECO_SETUP_MARGIN ?= 50
 E11_BASE := build/flow/base_1_1
 E11_BASE_RESULTS := $(E11_BASE)/results/asap7/winkle_dl/base
 E11_INT := build/flow/integrity_1_1
@@ -73,10 +76,10 @@ E11_INT_RESULTS := $(E11_INT)/results/asap7/winkle_dl/integrity
 
 E11_BASE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(E11_BASE) FLOW_VARIANT=base \
-  RTL_ROOT=$(CURDIR) RTL_LIST=$(CURDIR)/$(E11_SYNTH)/files.txt NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_REROUTE=$(ECO_REROUTE)
+  RTL_ROOT=$(CURDIR) RTL_LIST=$(CURDIR)/$(E11_SYNTH)/files.txt NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_REROUTE=$(ECO_REROUTE) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 E11_INT_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config_integrity.mk WORK_HOME=$(CURDIR)/$(E11_INT) FLOW_VARIANT=integrity \
-  INT_SRC=$(CURDIR)/$(INT_ROOT) NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_REROUTE=$(ECO_REROUTE)
+  INT_SRC=$(CURDIR)/$(INT_ROOT) NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_REROUTE=$(ECO_REROUTE) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 
 # work folder, its results, the released work folder and results, the netlist stage's results,
 # ORFS command, variant

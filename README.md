@@ -113,21 +113,40 @@ landed so far:
   give way to 1,315 (122 flops) in the base and 1,259 (122 flops) in the
   integrity revision. Every other module keeps its released gates.
 - The ECO flow (`make eco-function`, `eco-final` and their integrity twins)
-  is written, and run r17 ran its first stage on the base (runs/r17_eco.rst).
-  It starts from the base's rebuilt 1.0 final database, whose ECO stage read
-  as in r13 (setup +13.5 ps, hold +1.4 ps at the flow's check). It removed
-  1,154 released cells and added 1,315 new ones and 11 hold buffers, which
-  moved 4.08 um on average (8.52 um at most) from their centroids while
-  every released cell stayed locked. 38 runs of the scan chains were
-  restitched, and four chains changed length (487 to 512 flops). The
-  incremental detailed route of 2,725 nets stopped on DRT-1231 in its third
-  pass, at a scan enable pin 52 um from the change, on a net that no edit
-  touched, as the hold trials of run r14 did. Pin access had found access
-  points for every pin, and where the access point is lost is not known yet
-  (runs/r17_eco.rst). A second attempt, with that net routed afresh,
-  stopped in the same pass on two other untouched pins, so rerouting the
-  stopping nets does not converge here, as in run r14. The fallback, a
-  full reroute on the released guides, has not been run.
+  is written. Run r17 ran its first stage on the base (runs/r17_eco.rst),
+  from the base's rebuilt 1.0 final database, whose ECO stage read as in
+  r13 (setup +13.5 ps, hold +1.4 ps at the flow's check). It removed 1,154
+  released cells and added 1,315 new ones and 11 hold buffers, which moved
+  4.08 um on average (8.52 um at most) from their centroids while every
+  released cell stayed locked. 38 runs of the scan chains were restitched,
+  and four chains changed length (487 to 512 flops). Rerouting only the
+  2,725 changed and neighbouring nets stopped on DRT-1231 at pins of
+  untouched nets, twice, so the retry did not converge (as in run r14).
+- Run r19 (4aaedbb, runs/r19_eco_route.rst) took the fallback: every net
+  loses its wires after the incremental global route and keeps its released
+  guide (`ECO_REROUTE = all`). The detailed route ended clean in 1 hour 27
+  minutes with no DRT-1231 (wiring +3.3%). The ECO stage then read setup at
+  -110.7 ps before its threshold voltage swaps and -25.5 ps after them, on
+  paths through the new gates of `dl_rx_decide`, and stopped (FLW-0940).
+  The ECO's repair had timed the new gates on placement parasitics, which
+  read those paths at +6.6 ps: the new nets, routed round the released
+  wiring, came out with two to three times the estimated capacitance. The
+  stage now repairs the new gates a second time on the global route of the
+  changed nets, with a setup margin of 50 ps for the 47 ps by which that
+  global route read the worst path better than the routed extraction, and
+  without the moves that reconnect pins of held nets. A trial stopped at
+  global route (`ECO_STOP=global_route`) took the block from -63.5 ps to
+  +53.8 ps there with 4 more cells. The ECO route after that repair has not
+  been run, so whether setup closes after routing is open.
+
+The tag v1.0 (06b2ad3) still builds: in run r19 its test command, `make
+ci`, passed from a checkout of the tag with an empty build folder, in 48
+minutes at low priority beside a detailed route. The lock check was not
+applicable in that folder; the other checks passed. One mutant survived on
+the base, the abort term of `dl_rx_crc_lanes` that `make prove-abort`
+proves unreachable, and two on the integrity revision: that term and the
+`dl_integrity_mark` term that the bench catches from bc02b83 on (both
+listed below).
 
 Release 1.1 is not signed off yet on either level: `signoff` has not run on
 a 1.1 layout, and the integrity revision's ECO has not run. Release 1.0
@@ -307,7 +326,7 @@ unchanged.
 | `make scan-shift-bad`, `clock-report-bad`, `prove-decide-bad`, `prove-abort-bad`, `integrity-check-floorplan-bad` | the own checks on inputs that must fail |
 | `make views-pins-equal` | compares the two revisions' pin order files |
 | `make eco-synth`, `integrity-eco-synth` | release 1.1: synthesis of the changed module with the 1.0 settings, every other module with its released gates (`flow/splice.py --keep-parents`), and the list of its gates and port nets for the ECO (`flow/eco_netlist.py`) |
-| `make eco-function`, `eco-final` (and `integrity-eco-function`, `integrity-eco-final`) | release 1.1's physical ECO on the level's 1.0 final database in `build/flow/base_1_1` or `build/flow/integrity_1_1`: the changed module's gates out, the new ones in at the centroid of what they connect to, legalized with every other cell locked, restitched into the scan chains, and routed with every net's wires taken off and the released guides kept for every net that the change leaves alone (`flow/eco_function.tcl`; `ECO_REROUTE=local` reroutes only the changed nets and their neighbours); then the 1.0 ECO and final stages |
+| `make eco-function`, `eco-final` (and `integrity-eco-function`, `integrity-eco-final`) | release 1.1's physical ECO on the level's 1.0 final database in `build/flow/base_1_1` or `build/flow/integrity_1_1`: the changed module's gates out, the new ones in at the centroid of what they connect to, legalized with every other cell locked, restitched into the scan chains, and routed with every net's wires taken off and the released guides kept for every net that the change leaves alone (`flow/eco_function.tcl`; `ECO_REROUTE=local` reroutes only the changed nets and their neighbours, and `ECO_STOP=global_route` stops after the global route); then the 1.0 ECO and final stages |
 | `make signoff-base`, `signoff-integrity` | one level's release 1.0 build, release 1.1's ECO, `signoff run --record` and the own checks; `make signoff` runs both |
 | `make hold-trial` | the hold margin trial on a copy of the base's ECO database in `build/flow/hold_trial` (with `HOLD_LEVEL=integrity`, the integrity revision's, in `build/flow/hold_trial_integrity`): delay cells, detailed route, fill, routed check, final report, GDS and a picture of the placed cells with the delay cells marked; `make hold-trial-finish` restarts it from its routed database |
 | `make hold-estimate` | hold at FF as the global route stage estimated it against the routed extraction, endpoint by endpoint, each clock's arrival at its registers, and the clock nets' wire capacitance |
