@@ -63,6 +63,18 @@ proc worst_slack {delay} {
 }
 say [format "released: setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack max] [worst_slack min]]
 
+# Buffers with no load in the released database, such as the clock tree's dummy loads.
+set unloaded_before [dict create]
+foreach inst [$block getInsts] {
+  if {[repair_buffer $inst]} {
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL" || ([$out getBTermCount] == 0 && [$out getITermCount] <= 1)} {
+      dict set unloaded_before [$inst getName] 1
+    }
+  }
+}
+say "buffers without loads in the released database, kept: [dict size $unloaded_before]"
+
 remove_fillers
 global_route -start_incremental
 
@@ -447,12 +459,15 @@ foreach path $eco_modules {
 }
 
 # UNLOADED REPAIR BUFFERS
+# Only buffers that the removal of released gates left without loads go. Buffers that had no load
+# in the released database stay: the clock tree's dummy loads (clkload*) are such buffers, and ten
+# of them were removed with the three hold buffers in run r19.
 set removed_buffers 0
 set again 1
 while {$again} {
   set again 0
   foreach inst [$block getInsts] {
-    if {![repair_buffer $inst]} {
+    if {![repair_buffer $inst] || [dict exists $unloaded_before [$inst getName]]} {
       continue
     }
     set out [[$inst findITerm Y] getNet]

@@ -41,4 +41,5 @@ r17  f0102fa         ECO stage       +13.5       0          +1.4 (FF, flow chk) 
 r17  f8d01d4 (1.1)   detailed route  not timed   not timed  not timed            not run   stopped  see record  ``r17_eco.rst``
 r18  120459a         bench           not run     not run    not run              not run   not run  not run     ``r18_sof_fault_1_0.rst``
 r19  4aaedbb (1.1)   ECO stage       -25.5       not read   +0.1 (FF, flow chk)  not read  0 (drt)  see record  ``r19_eco_route.rst``
+r19  fb4500e (int.)  ECO stage       +3.5        0          +2.0 (FF, flow chk)  not read  0 (drt)  see record  ``r19_eco_route.rst``
 ===  ==============  ==============  ==========  =========  ===================  ========  =======  ==========  =======================

@@ -19,8 +19,8 @@ gds = "$work/results/asap7/winkle_dl/base/6_final.gds"
 [frozen]
 start = "$release_work/results/asap7/winkle_dl/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["u_rx_deframer/u_decide/*"]
-reason = "release 1.1 replaces the gates of dl_rx_decide in the routed 1.0 database, which the chip has placed, and leaves every other cell where it was"
+except = ["u_rx_deframer/u_decide/*", "hold9788", "hold10080", "hold10269"]
+reason = "release 1.1 replaces the gates of dl_rx_decide in the routed 1.0 database, which the chip has placed, and leaves every other cell where it was; the three hold buffers drove only gates of dl_rx_decide, directly or through one another, and go with them (flow/eco_function.tcl, unloaded repair buffers)"
 
 [[macro]]
 name = "fakeregfile_128x64"

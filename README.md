@@ -138,6 +138,18 @@ landed so far:
   global route (`ECO_STOP=global_route`) took the block from -63.5 ps to
   +53.8 ps there with 4 more cells. The ECO route after that repair has not
   been run, so whether setup closes after routing is open.
+- The stage had also removed ten of the clock tree's dummy loads
+  (`clkload*`) as buffers without loads, with the three hold buffers that
+  the change left without loads. It now keeps every buffer that had no load
+  in the released database (a trial kept the ten and removed the three),
+  and the base's [frozen] table lists the three hold buffers.
+- The new cells of r19 sit in one solid diamond at the centroid of the
+  released module's cluster (runs/r19_eco_cells.png against
+  runs/r19_released_decide.png), denser than the released gates, which is a
+  likely cause of the detours. Spreading them over the sites that the
+  released gates left has not been tried.
+- Run r19 also rebuilt the integrity revision's 1.0 database from its
+  floorplan. Its ECO stage read setup +3.5 ps and hold +2.0 ps, as in r13.
 
 The tag v1.0 (06b2ad3) still builds: in run r19 its test command, `make
 ci`, passed from a checkout of the tag with an empty build folder, in 48
@@ -149,7 +161,8 @@ proves unreachable, and two on the integrity revision: that term and the
 listed below).
 
 Release 1.1 is not signed off yet on either level: `signoff` has not run on
-a 1.1 layout, and the integrity revision's ECO has not run. Release 1.0
+a 1.1 layout, the base's ECO route after the repair on the global route has
+not run, and the integrity revision's ECO has not run. Release 1.0
 (06b2ad3) stays the signed-off release, and the figures above are its own.
 
 Open items, each with its cause:
