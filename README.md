@@ -160,6 +160,12 @@ proves unreachable, and two on the integrity revision: that term and the
 `dl_integrity_mark` term that the bench catches from bc02b83 on (both
 listed below).
 
+`make lint`, which is not part of the test command, failed at v1.0 and
+up to 9947f66 on eight SYNCASYNCNET warnings: the clock gate's model in
+tests/cases latches the registered enable with the enable in its
+sensitivity list. The warning is now waived inside that model, with the
+reason beside it, and `make lint` passes on the RTL.
+
 Release 1.1 is not signed off yet on either level: `signoff` has not run on
 a 1.1 layout, the base's ECO route after the repair on the global route has
 not run, and the integrity revision's ECO has not run. Release 1.0
