@@ -163,6 +163,10 @@ passes. Its ECO stage read as in run r13::
     before   setup WNS     0.3 ps  TNS       0.0 ps  hold WNS    -9.9 ps  TNS    -181.0 ps
     after    setup WNS     3.5 ps  hold WNS     2.0 ps  (168 swaps, 9 on the clock side, 1 for port skew)
 
+Fill, the final report and the GDS followed (08:05), so the integrity
+revision's 1.0 final database, the start of its ECO, is built. ``signoff``
+was not run on it in this run.
+
 Not run in r19
 --------------
 

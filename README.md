@@ -149,7 +149,8 @@ landed so far:
   likely cause of the detours. Spreading them over the sites that the
   released gates left has not been tried.
 - Run r19 also rebuilt the integrity revision's 1.0 database from its
-  floorplan. Its ECO stage read setup +3.5 ps and hold +2.0 ps, as in r13.
+  floorplan through its final database and GDS, the start of its ECO. Its
+  ECO stage read setup +3.5 ps and hold +2.0 ps, as in r13.
 
 The tag v1.0 (06b2ad3) still builds: in run r19 its test command, `make
 ci`, passed from a checkout of the tag with an empty build folder, in 48
