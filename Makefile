@@ -26,7 +26,6 @@ signoff-quick:
 include flow/flow.mk
 include flow/integrity.mk
 include flow/views.mk
-include flow/release_1_1.mk
 
 # CLOCK TREE REPORT
 # Like the placement review, these read the database as it stands and never rebuild it. Each
@@ -78,45 +77,40 @@ scan-shift-bad:
 	echo "scan-shift-bad: the wrong length of chain 1 was caught"
 
 # SIGN-OFF
-# Each level is built to GDS first, release 1.0 and then the 1.1 ECO, and signed off on its own,
-# since a clean build of both takes longer than one session. The own checks run even when the
-# command finds a miss, and the target fails when any of them failed. The floorplan checks read the
-# ECO's routed database before filler cells, which would cover the channels.
+# Each level is built to GDS and signed off by a target of its own, so that one level's release run
+# fits a session. The integrity level starts from the base's placement and is held to the base's
+# final database. The own checks run even when the command finds a miss, and the target fails when
+# any of them failed.
 SIGNOFF_CORES := 8
 
 .PHONY: signoff signoff-base signoff-integrity
 
 signoff: signoff-base signoff-integrity
 
-signoff-base: eco-final
+signoff-base: final
 	$(MAKE) views-abstract
 	status=0; \
-	signoff run signoff/winkle_dl.toml -D work=$(E11_BASE) -D release_work=$(FLOW_WORK) -j $(SIGNOFF_CORES) --record \
-	  --out build/signoff/winkle_dl || status=1; \
+	signoff run signoff/winkle_dl.toml -D work=$(FLOW_WORK) -j $(SIGNOFF_CORES) --record --out build/signoff/winkle_dl || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-signoff-integrity: integrity-eco-final
-	$(MAKE) views-abstract VIEW_NAME=winkle_dl_integrity VIEW_WORK=$(E11_INT) VIEW_VARIANT=integrity \
+signoff-integrity: final integrity-final
+	$(MAKE) views-abstract VIEW_NAME=winkle_dl_integrity VIEW_WORK=$(INT_WORK) VIEW_VARIANT=integrity \
 	  VIEW_CONFIG=flow/config_integrity.mk
 	status=0; \
-	signoff run signoff/winkle_dl_integrity.toml -D work=$(E11_INT) -D release_work=$(INT_WORK) -j $(SIGNOFF_CORES) \
-	  --record --out build/signoff/winkle_dl_integrity || status=1; \
+	signoff run signoff/winkle_dl_integrity.toml -D work=$(INT_WORK) -D base_work=$(FLOW_WORK) -j $(SIGNOFF_CORES) --record \
+	  --out build/signoff/winkle_dl_integrity || status=1; \
 	$(MAKE) integrity-own-checks || status=1; \
 	exit $$status
 
-BASE_MACROS := $(E11_BASE)/base_macros.tsv
-
 own-checks:
 	status=0; \
-	$(PYTHON) scripts/check_floorplan.py --work $(FLOW_WORK) --odb $(FLOW_RESULTS)/6_final.odb \
-	  --write-macros $(BASE_MACROS) && \
-	$(PYTHON) scripts/check_floorplan.py --work $(E11_BASE) --odb $(E11_BASE_RESULTS)/5_2_eco_function.odb \
-	  --base-macros $(BASE_MACROS) || { echo "OWN CHECK FAIL: check-floorplan"; status=1; }; \
-	$(PYTHON) scripts/check_vt_share.py $(E11_BASE_RESULTS)/6_final.v || { echo "OWN CHECK FAIL: vt-share"; status=1; }; \
-	$(MAKE) scan-shift SCAN_DB=$(E11_BASE_RESULTS)/6_final.odb \
-	  SCAN_REPORT=$(E11_BASE)/reports/asap7/winkle_dl/base/4_scan_chains.tsv || { echo "OWN CHECK FAIL: scan-shift"; status=1; }; \
-	$(MAKE) clock-report CLOCK_DB=$(E11_BASE_RESULTS)/6_final.odb CLOCK_SPEF=$(E11_BASE_RESULTS)/6_final.spef \
+	for target in check-floorplan vt-share; do \
+	  $(MAKE) $$target || { echo "OWN CHECK FAIL: $$target"; status=1; }; \
+	done; \
+	$(MAKE) scan-shift SCAN_DB=$(FLOW_RESULTS)/6_final.odb \
+	  SCAN_REPORT=$(FLOW_WORK)/reports/asap7/winkle_dl/base/4_scan_chains.tsv || { echo "OWN CHECK FAIL: scan-shift"; status=1; }; \
+	$(MAKE) clock-report CLOCK_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	  || { echo "OWN CHECK FAIL: clock-report"; status=1; }; \
 	scripts/reset_xcheck.sh || { echo "OWN CHECK FAIL: reset_xcheck"; status=1; }; \
 	$(MAKE) prove-decide || { echo "OWN CHECK FAIL: prove-decide"; status=1; }; \
@@ -179,6 +173,7 @@ ci:
 	cat build/ci/function.log
 	test "$$(cat build/ci/function.status)" = 0
 	$(MAKE) scan-shift-bad
+	$(MAKE) views-sdc-bad
 	$(MAKE) prove-decide
 	$(MAKE) prove-decide-bad
 	$(MAKE) prove-abort

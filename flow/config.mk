@@ -5,11 +5,7 @@ export DESIGN_NICKNAME = winkle_dl
 export PLATFORM = asap7
 
 # SOURCES
-# make builds release 1.0 from its own copy of the released source (RTL_ROOT), whose file list is
-# RTL_LIST, and passes both on the command line.
-export RTL_ROOT ?= $(WINKLE_ROOT)
-export RTL_LIST ?= $(WINKLE_ROOT)/eco/release_1_0_files.txt
-export VERILOG_FILES = $(addprefix $(RTL_ROOT)/,$(shell cat $(RTL_LIST)))
+export VERILOG_FILES = $(addprefix $(WINKLE_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(WINKLE_ROOT)/design.json'))['files']))"))
 export SDC_FILE = $(WINKLE_ROOT)/flow/constraints/flow.sdc
 
 # MACROS

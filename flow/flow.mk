@@ -7,18 +7,9 @@ FLOW_STAMPS := $(FLOW_WORK)/stamps
 # to size them up.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
-# RELEASED SOURCE
-# The stages from synthesis to the ECO stage build release 1.0, whose routed database is the start
-# of the 1.1 functional ECO. make writes the released source to build/release_1_0 by taking
-# eco/nac_rtl.patch, the RTL change of 1.1, back out of copies of rtl/ and of the integrity
-# revision's patched copy. The copy fails when the change does not come out cleanly. The stages
-# hash the content of the copy, so a checkout of 1.1 rebuilds the 1.0 databases as they were.
-REL_ROOT := build/release_1_0
-REL_RTL_FILES := $(addprefix $(REL_ROOT)/,$(shell cat eco/release_1_0_files.txt))
-
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=base \
-  RTL_ROOT=$(CURDIR)/$(REL_ROOT) RTL_LIST=$(CURDIR)/eco/release_1_0_files.txt NUM_CORES=8
+  NUM_CORES=8
 
 # From the clock tree on, every repair_design aims 10% under the slew limit: at the limit itself,
 # one routed net of 104 loads came out at 0.3205 ns against 0.32 at the fast corner (r07). Placement
@@ -31,7 +22,7 @@ LATE_REPAIR := SLEW_MARGIN=10 SKIP_BUFFER_REMOVAL=1
 # A stage runs again when the content of its inputs changes. Each stage hashes its own files,
 # the part of config.mk up to its own section, its ORFS command line and the stamp of the stage
 # before it.
-SYNTH_INPUTS := eco/release_1_0_files.txt $(REL_RTL_FILES) flow/constraints/func.sdc flow/constraints/flow.sdc
+SYNTH_INPUTS := design.json $(RTL_FILES) flow/constraints/func.sdc flow/constraints/flow.sdc
 FLOORPLAN_INPUTS := flow/floorplan.py flow/pdn.tcl flow/scan_insert.tcl \
   flow/hooks/pre_floorplan.tcl flow/hooks/post_floorplan.tcl flow/hooks/macro_place.tcl
 PLACE_INPUTS := flow/hooks/preplace.tcl flow/hooks/post_global_place.tcl flow/hooks/channels.tcl \
@@ -57,21 +48,9 @@ define flow_stage
 	fi
 endef
 
-.PHONY: release-src synth floorplan place place-report check-floorplan early
+.PHONY: synth floorplan place place-report check-floorplan early
 
-release-src: integrity-src
-	rm -rf $(REL_ROOT).new
-	mkdir -p $(REL_ROOT).new/integrity
-	cp -r rtl tb $(REL_ROOT).new/
-	cp -r $(INT_ROOT)/rtl $(INT_ROOT)/tb $(REL_ROOT).new/integrity/
-	if [ -s eco/nac_rtl.patch ]; then \
-	  patch -R -p1 -s -d $(REL_ROOT).new < eco/nac_rtl.patch && \
-	  patch -R -p1 -s -d $(REL_ROOT).new/integrity < eco/nac_rtl.patch || exit 1; \
-	fi
-	rm -rf $(REL_ROOT)
-	mv $(REL_ROOT).new $(REL_ROOT)
-
-synth: release-src
+synth:
 	$(call flow_stage,synth,$(SYNTH_INPUTS),FLOORPLAN,DONT_USE_CELLS='$(FLOW_DONT_USE) SDF*' do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_RESULTS)/1_synth.odb,)
 
 floorplan: synth

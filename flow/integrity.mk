@@ -11,13 +11,9 @@ INT_STAMPS := $(INT_WORK)/stamps
 INT_PATCHES := eco/integrity_rtl.patch eco/integrity_tb.patch
 INT_FILES = $(addprefix $(INT_ROOT)/,$(shell cat eco/integrity_files.txt))
 
-# Release 1.0's integrity source, which make writes with the base's (see RELEASED SOURCE in flow.mk).
-REL_INT_ROOT := $(REL_ROOT)/integrity
-REL_INT_FILES = $(addprefix $(REL_INT_ROOT)/,$(shell cat eco/integrity_files.txt))
-
 INT_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config_integrity.mk WORK_HOME=$(CURDIR)/$(INT_WORK) FLOW_VARIANT=integrity \
-  INT_SRC=$(CURDIR)/$(REL_INT_ROOT) NUM_CORES=8
+  NUM_CORES=8
 
 # name, input files, config.mk heading that ends the stage's settings, ORFS targets, result,
 # stage before, extra stamp
@@ -51,7 +47,7 @@ integrity-src:
 	mv $(INT_ROOT).new $(INT_ROOT)
 
 # The stage alone, for CI, which writes the copy once and reads it while this runs.
-integrity-synth: release-src synth
+integrity-synth: integrity-src synth
 	$(MAKE) integrity-synth-stage
 
 # SPLICE
@@ -61,10 +57,10 @@ integrity-synth: release-src synth
 # and submodules are unchanged therefore takes the base's synthesized gates, and the migration
 # finds them at their base places. Sign-off's equivalence check reads the spliced netlist.
 integrity-synth-stage:
-	$(call integrity_stage,synth,$(SYNTH_INPUTS) $(REL_INT_FILES) eco/integrity_files.txt flow/splice.py,FLOORPLAN,\
+	$(call integrity_stage,synth,$(SYNTH_INPUTS) $(INT_FILES) eco/integrity_files.txt flow/splice.py,FLOORPLAN,\
 	  $(INT_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE) SDF*' do-yosys-canonicalize do-yosys && \
 	  $(PYTHON) flow/splice.py --base $(FLOW_RESULTS)/1_2_yosys.v --netlist $(INT_RESULTS)/1_2_yosys.v \
-	    --base-rtl $(REL_ROOT)/rtl --rtl $(REL_INT_ROOT)/rtl --report $(INT_REPORTS)/1_splice.txt && \
+	    --base-rtl rtl --rtl $(INT_ROOT)/rtl --report $(INT_REPORTS)/1_splice.txt && \
 	  $(INT_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE) SDF*' do-1_synth,$(INT_RESULTS)/1_synth.odb,,$(FLOW_STAMPS)/synth.sha)
 
 integrity-floorplan: integrity-synth
@@ -110,15 +106,12 @@ INT_BASE_MACROS := $(INT_WORK)/base_macros.tsv
 
 .PHONY: integrity-check-floorplan integrity-check-floorplan-bad integrity-own-checks
 
-# Release 1.1's database is checked before filler cells, against the macros of the 1.0 base.
 integrity-check-floorplan:
 	@mkdir -p $(INT_WORK)
 	$(PYTHON) scripts/check_floorplan.py --work $(FLOW_WORK) --odb $(FLOW_RESULTS)/6_final.odb \
 	  --write-macros $(INT_BASE_MACROS)
 	$(PYTHON) scripts/check_floorplan.py --work $(INT_WORK) --variant integrity \
 	  --base-macros $(INT_BASE_MACROS)
-	$(PYTHON) scripts/check_floorplan.py --work $(E11_INT) --variant integrity \
-	  --odb $(E11_INT_RESULTS)/5_2_eco_function.odb --base-macros $(INT_BASE_MACROS)
 
 # The bad case moves one macro by one placement step, and the macro check must catch it.
 integrity-check-floorplan-bad:
@@ -134,10 +127,10 @@ integrity-check-floorplan-bad:
 integrity-own-checks:
 	status=0; \
 	$(MAKE) integrity-check-floorplan || { echo "OWN CHECK FAIL: integrity-check-floorplan"; status=1; }; \
-	$(PYTHON) scripts/check_vt_share.py $(E11_INT_RESULTS)/6_final.v || { echo "OWN CHECK FAIL: integrity vt-share"; status=1; }; \
-	$(MAKE) scan-shift SCAN_DB=$(E11_INT_RESULTS)/6_final.odb SCAN_REPORT=$(E11_INT)/reports/asap7/winkle_dl/integrity/4_scan_chains.tsv \
+	$(PYTHON) scripts/check_vt_share.py $(INT_RESULTS)/6_final.v || { echo "OWN CHECK FAIL: integrity vt-share"; status=1; }; \
+	$(MAKE) scan-shift SCAN_DB=$(INT_RESULTS)/6_final.odb SCAN_REPORT=$(INT_REPORTS)/4_scan_chains.tsv \
 	  SCAN_OUT=build/scan_shift_integrity || { echo "OWN CHECK FAIL: integrity scan-shift"; status=1; }; \
-	$(MAKE) clock-report CLOCK_DB=$(E11_INT_RESULTS)/6_final.odb CLOCK_SPEF=$(E11_INT_RESULTS)/6_final.spef \
+	$(MAKE) clock-report CLOCK_DB=$(INT_RESULTS)/6_final.odb CLOCK_SPEF=$(INT_RESULTS)/6_final.spef \
 	  CLOCK_OUT=build/clock_integrity || { echo "OWN CHECK FAIL: integrity clock-report"; status=1; }; \
 	RESET_XCHECK_OUT=$(CURDIR)/build/reset_xcheck_integrity RESET_XCHECK_MODEL=$(CURDIR)/tb/models/fakeregfile_128x64.sv \
 	  scripts/reset_xcheck.sh $(INT_ROOT) \

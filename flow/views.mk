@@ -6,7 +6,7 @@
 VIEW_NAME ?= winkle_dl
 VIEW_VARIANT ?= base
 VIEW_CONFIG ?= flow/config.mk
-VIEW_WORK ?= $(E11_BASE)
+VIEW_WORK ?= $(FLOW_WORK)
 VIEW_RESULTS ?= $(VIEW_WORK)/results/asap7/winkle_dl/$(VIEW_VARIANT)
 VIEW_SIGNOFF ?= build/signoff/$(VIEW_NAME)
 VIEW_DIR ?= build/views/$(VIEW_NAME)
@@ -19,7 +19,7 @@ VIEW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(VIEW_CONFIG)) WORK_HOME=$(abspath $(VIEW_WORK)) FLOW_VARIANT=$(VIEW_VARIANT) \
   NUM_CORES=4 VIEW_NAME=$(VIEW_NAME) VIEW_RESULTS=$(abspath $(VIEW_RESULTS))
 
-.PHONY: views views-abstract views-compare views-repeat views-pins-equal
+.PHONY: views views-abstract views-compare views-repeat views-pins-equal views-sdc-bad
 
 # CORNER-FREE VIEWS
 # The LEF, the netlist, the GDS and the pin order need no parasitics, so they are written before
@@ -43,9 +43,12 @@ views: views-abstract
 	done
 	for corner in $(VIEW_CORNERS); do \
 	  $(VIEW_ORFS) VIEW_DIR=$(abspath $(VIEW_DIR)) LOG_DIR=$(abspath $(VIEW_DIR))/logs VIEW_CORNER=$$corner \
-	    run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	    VIEW_MODE=func run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	  $(VIEW_ORFS) VIEW_DIR=$(abspath $(VIEW_DIR)) LOG_DIR=$(abspath $(VIEW_DIR))/logs VIEW_CORNER=$$corner \
+	    VIEW_MODE=shift run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$${corner}_shift || exit 1; \
 	done
 	@! grep -H -m1 STA-1648 $(VIEW_DIR)/logs/views_*.log || { echo "views: the SPEF names nets the database lacks"; exit 1; }
+	scripts/check_handoff_sdc.sh $(VIEW_DIR) $(VIEW_NAME)
 	$(view_compare)
 	ls -l $(VIEW_DIR)
 
@@ -76,7 +79,7 @@ views-repeat:
 	$(VIEW_ORFS) VIEW_DIR=$(abspath $(VIEW_DIR))/repeat LOG_DIR=$(abspath $(VIEW_DIR))/repeat/logs \
 	  VIEW_CORNER=abstract run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_abstract
 	$(VIEW_ORFS) VIEW_DIR=$(abspath $(VIEW_DIR))/repeat LOG_DIR=$(abspath $(VIEW_DIR))/repeat/logs \
-	  VIEW_CORNER=SS run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_SS
+	  VIEW_CORNER=SS VIEW_MODE=func run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_SS
 	status=0; \
 	for file in $(VIEW_NAME).lef $(VIEW_NAME)_pins.csv $(VIEW_NAME).v $(VIEW_NAME)_SS.lib; do \
 	  if cmp $(VIEW_DIR)/$$file $(VIEW_DIR)/repeat/$$file; then echo "equal: $$file"; \
@@ -94,3 +97,15 @@ views-pins-equal:
 	  { echo "views-pins-equal: $(PINS_OTHER) differs from $(PINS_BASE):"; \
 	    diff -u $(PINS_BASE) $(PINS_OTHER) | sed -n '3,$$p' | grep '^[-+]' | head -20; exit 1; }
 	@echo "views-pins-equal: $(PINS_OTHER) has the pin order of $(PINS_BASE)"
+
+# HAND-OFF SDC BAD CASE
+# The flow's own shift constraints source the budget helper of the sign-off installation, which
+# the top-level owner does not have, and the check must refuse them.
+views-sdc-bad:
+	@scripts/check_handoff_sdc.sh $(VIEW_DIR) $(VIEW_NAME) flow/constraints/shift.sdc > build/views_sdc_bad.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL  flow/constraints/shift.sdc: needs more than SDC commands' build/views_sdc_bad.log; then \
+	  echo "views-sdc-bad: the shift constraints as written for the flow were refused"; \
+	else \
+	  cat build/views_sdc_bad.log; echo "views-sdc-bad: exit $$status where the check must refuse them"; exit 1; \
+	fi

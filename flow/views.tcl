@@ -10,9 +10,14 @@ file mkdir $out
 # The abstract session writes the corner-free views and needs none.
 if {$corner ne "abstract"} {
   set cell_libs [dict get {SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES} $corner]
-  foreach lib [concat $::env($cell_libs) $::env(ADDITIONAL_LIBS)] {
+  set libs [concat $::env($cell_libs) $::env(ADDITIONAL_LIBS)]
+  foreach lib $libs {
     read_liberty $lib
   }
+  file mkdir $out/logs
+  set sink [open $out/logs/libs_$corner.txt w]
+  puts $sink [join $libs \n]
+  close $sink
 }
 read_db $results/6_final.odb
 
@@ -34,27 +39,32 @@ read_spef $spef
 sta::set_path_divider /
 
 # CONSTRAINTS
-# Each mode's SDC loses the driving cell of its clock ports only. write_timing_model would
-# count it into every arc, while the data ports keep the BUFx2 of the specification.
-foreach mode {func shift} {
-  set source [open $::env(WINKLE_ROOT)/flow/constraints/$mode.sdc]
-  set text [read $source]
-  close $source
-  set count [regsub -all -line {^(set_driving_cell .*)\[all_inputs\]$} $text {\1[all_inputs -no_clocks]} text]
-  if {$count != 1 || [regexp -all -line {^set_driving_cell } $text] != 1} {
-    error "$mode.sdc: expected one set_driving_cell line on \[all_inputs\], found $count"
-  }
-  set sink [open $out/${name}_$mode.sdc w]
-  puts -nonewline $sink $text
-  close $sink
+# One mode per session. The mode's SDC loses the driving cell of its clock ports only, since
+# write_timing_model would count it into every arc, while the data ports keep the BUFx2 of the
+# specification. Its port budgets are resolved on this layout and written out as plain
+# set_input_delay and set_output_delay lines, which is the SDC handed off.
+set mode $::env(VIEW_MODE)
+set source [open $::env(WINKLE_ROOT)/flow/constraints/$mode.sdc]
+set text [read $source]
+close $source
+set count [regsub -all -line {^(set_driving_cell .*)\[all_inputs\]$} $text {\1[all_inputs -no_clocks]} text]
+if {$count != 1 || [regexp -all -line {^set_driving_cell } $text] != 1} {
+  error "$mode.sdc: expected one set_driving_cell line on \[all_inputs\], found $count"
 }
+file mkdir $out/logs
+set sink [open $out/logs/${name}_${mode}_source.sdc w]
+puts -nonewline $sink $text
+close $sink
 
 set ::clock_tree_built 1
-read_sdc $out/${name}_func.sdc
+read_sdc $out/logs/${name}_${mode}_source.sdc
 set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $out/${name}_${mode}_$corner.sdc
+if {$mode ne "func"} {
+  exit
+}
 
 # TIMING MODEL
 write_timing_model -library_name ${name}_$corner -cell_name $::env(DESIGN_NAME) $out/${name}_$corner.lib
-write_sdc -no_timestamp $out/${name}_func_$corner.resolved.sdc
 report_checks -path_delay min_max -format end -group_path_count 3 > $out/${name}_${corner}_checks.txt
 

@@ -68,12 +68,12 @@ if {$side eq "block"} {
   sta::set_path_divider /
 
   set ::clock_tree_built 0
-  read_sdc $out/${name}_func.sdc
+  read_sdc $out/logs/${name}_func_source.sdc
   set_propagated_clock [all_clocks]
   set at_pin [measure]
 
   set ::clock_tree_built 1
-  read_sdc $out/${name}_func.sdc
+  read_sdc $out/logs/${name}_func_source.sdc
   set_propagated_clock [all_clocks]
   set at_mean [measure]
 
@@ -115,7 +115,7 @@ read_verilog $wrapper
 link_design ${design}_wrapper
 
 set ::clock_tree_built 0
-read_sdc $out/${name}_func.sdc
+read_sdc $out/logs/${name}_func_source.sdc
 set_propagated_clock [all_clocks]
 set model [measure]
 

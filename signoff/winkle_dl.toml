@@ -3,24 +3,14 @@ design = "design.json"
 # About 70,000 cells after the tree and repair: every tool gets four times its usual time.
 patience = 4
 
-# Release 1.1's work folder and release 1.0's, whose final database is the frozen start; make passes
-# its own with -D work=... -D release_work=...
+# The flow's work folder; make passes its own with -D work=...
 [vars]
-work = "build/flow/base_1_1"
-release_work = "build/flow/base"
+work = "build/flow/base"
 
 [files]
 synth = "$work/results/asap7/winkle_dl/base/1_2_yosys.v"
 odb = "$work/results/asap7/winkle_dl/base/6_final.odb"
 gds = "$work/results/asap7/winkle_dl/base/6_final.gds"
-
-# Release 1.1 is a functional ECO on the routed 1.0 database. Only the gates of the changed module
-# may be removed, and no other cell of 1.0 may move.
-[frozen]
-start = "$release_work/results/asap7/winkle_dl/base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["u_rx_deframer/u_decide/*", "hold9788", "hold10080", "hold10269"]
-reason = "release 1.1 replaces the gates of dl_rx_decide in the routed 1.0 database, which the chip has placed, and leaves every other cell where it was; the three hold buffers drove only gates of dl_rx_decide, directly or through one another, and go with them (flow/eco_function.tcl, unloaded repair buffers)"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -3,25 +3,22 @@ design = "build/integrity/winkle_dl_integrity.json"
 # About 75,000 cells after the tree and repair: every tool gets four times its usual time.
 patience = 4
 
-# Release 1.1's work folder of the integrity revision and release 1.0's, whose final database is the
-# frozen start; make passes its own with -D work=... -D release_work=...
+# The integrity revision's work folder and the base's, whose final database is the frozen
+# start; make passes its own with -D work=... -D base_work=...
 [vars]
-work = "build/flow/integrity_1_1"
-release_work = "build/flow/integrity"
+work = "build/flow/integrity"
+base_work = "build/flow/base"
 
 [files]
 synth = "$work/results/asap7/winkle_dl/integrity/1_2_yosys.v"
 odb = "$work/results/asap7/winkle_dl/integrity/6_final.odb"
 gds = "$work/results/asap7/winkle_dl/integrity/6_final.gds"
 
-# Release 1.1 is a functional ECO on the routed 1.0 database of the integrity revision, which kept
-# the base's outline, pins and pin order. Only the gates of the changed module may be removed, and
-# no other cell of 1.0 may move.
+# The integrity revision is an ECO on the routed base: the chip has placed the base's pins.
 [frozen]
-start = "$release_work/results/asap7/winkle_dl/integrity/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["u_rx_deframer/u_decide/*"]
-reason = "release 1.1 replaces the gates of dl_rx_decide in the routed 1.0 database, which replaces the base in the same outline with the same pins and pin order, and leaves every other cell where it was"
+start = "$base_work/results/asap7/winkle_dl/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the integrity revision replaces the base in the same outline, with the same pins and pin order"
 
 [[macro]]
 name = "fakeregfile_128x64"
