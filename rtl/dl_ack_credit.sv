@@ -217,8 +217,9 @@ module dl_ack_credit
   assign start_now = replay_trigger & ~replay_waiting & |in_flight;
 
   // The same start, seen before the acknowledgements of this cycle. With no
-  // frame in flight the head equals the next new frame, so the difference
-  // does not matter.
+  // frame in flight before them it starts nothing. Where an AFC in this
+  // cycle acknowledges every frame in flight, the one-hot copy below is a
+  // cycle late.
   logic replay_opening;
 
   assign replay_opening = replay_trigger & ~replay_waiting;
@@ -242,6 +243,9 @@ module dl_ack_credit
   window_t [1:0] window;
   window_t [1:0] window_next;
   logic    [1:0] acknowledged;
+  logic          flight_idle;    // no frame in flight before this cycle's acknowledgements
+
+  assign flight_idle = (window[0].outstanding == 4'd0) & (window[1].outstanding == 4'd0);
 
   // An AFC credit 1 to 128 below the credit held is stale
   function automatic logic stale(input logic [7:0] held, input logic [7:0] credit);
@@ -438,6 +442,7 @@ module dl_ack_credit
     logic [15:0] select_head_acked;
     logic [15:0] select_idle;
     logic [15:0] select_take;
+    logic        head_taken;
 
     assign select_send = one_hot(w.send);
     assign select_send_taken = one_hot(slot_add(w.send, 4'd1));
@@ -445,10 +450,11 @@ module dl_ack_credit
     assign select_replay_taken = one_hot(slot_add(w.replay, 4'd1));
     assign select_head = one_hot(w.head);
     assign select_head_acked = one_hot_add(select_head, count[3:0]);
+    assign head_taken = replay_opening & (replaying | ~flight_idle);
     assign select_idle = replay_opening ? select_head_acked
                        : ~replaying ? select_send
                        : rx_afc_valid[c] ? select_head : select_replay;
-    assign select_take = replay_opening ? select_head_acked
+    assign select_take = head_taken ? select_head_acked
                        : ~replaying ? select_send_taken
                        : rx_afc_valid[c] ? select_head
                        : (w.replay_left == 4'd1) ? select_send : select_replay_taken;
@@ -475,12 +481,15 @@ module dl_ack_credit
   end
 
   // An AFC during a replay already under way may leave next_select a cycle
-  // late
-  logic [1:0] select_late;
+  // late, and so may a NAC or an expiry that starts no replay because an
+  // AFC in the same cycle acknowledges every frame in flight.
+  logic [2:0] select_late;
 
   for (genvar c = 0; c < 2; c++) begin : g_select_late
     assign select_late[c] = rx_afc_valid[c] & ~replay_opening & (window[c].replay_left != 4'd0);
   end
+
+  assign select_late[2] = replay_opening & ~flight_idle & ~|in_flight;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -1273,6 +1273,8 @@ module winkle_dl_tb;
     for (int offset = 0; offset < 3; offset++) begin
       nac_inside_preemption(offset);
     end
+    phase("frame chosen as a NAC arrives with nothing to replay");
+    nac_take_lengths();
 
     peer.afc_threshold = 2;
     peer.credit_timeout = 64;
@@ -3412,6 +3414,93 @@ module winkle_dl_tb;
     irq_required = 32'h0;
     irq_allowed = 32'h0000_0104;
     check_quiet_link();
+  endtask
+
+  // FRAME CHOSEN AS A NAC ARRIVES
+  // A NAC with no frame in flight starts no replay, nor does one that comes with an AFC for the
+  // last frame in flight. A new frame chosen in the cycle the NAC takes effect must not lend its
+  // length to the next frame of its class, which the peer would accept with a matching CRC. The
+  // NAC moves a cycle at a time across the choice of the first of two short frames, from lead
+  // cycles ahead of them (behind for a negative lead).
+  localparam int NAC_TAKE_LEAD = 6;
+
+  task automatic nac_take_case(input logic cls, input logic with_afc, input int lead, output int sof_after);
+    int         lengths [2];
+    logic [4:0] first_seq;
+    int         start;
+    int         nac_cycle;
+    string      where;
+    where = $sformatf("TC%0d frame chosen as a NAC%s arrives, lead %0d", cls,
+                      with_afc ? string'(" and an AFC") : string'(""), lead);
+    lengths = cls ? '{9, 14} : '{12, 6};
+    sof_after = -1000;
+    peer.frame_log.delete();
+    peer.sent_control_log.delete();
+    peer.afc_enable = 1'b0;
+    if (with_afc) begin
+      first_seq = peer.rx_expected[cls];
+      block_frame(cls, 3);
+      start = cycle;
+      while (peer.rx_expected[cls] == first_seq && cycle - start < 200) begin
+        @(negedge dl_clk);
+      end
+      wait_cycles(4);
+    end
+    first_seq = peer.rx_expected[cls];
+    for (int step = -NAC_TAKE_LEAD; step <= NAC_TAKE_LEAD; step++) begin
+      if (step == -lead) begin
+        if (with_afc) begin
+          peer.burst_afc(cls);
+        end
+        peer.burst_nac(1'b0);
+      end
+      if (step == 0) begin
+        block_frame(cls, lengths[0]);
+        block_frame(cls, lengths[1]);
+      end
+      if (step < NAC_TAKE_LEAD) begin
+        @(negedge dl_clk);
+      end
+    end
+    start = cycle;
+    while (last_nac_cycle() < 0 && cycle - start < 20) begin
+      @(negedge dl_clk);
+    end
+    nac_cycle = last_nac_cycle();
+    wait_cycles(60);
+    foreach (peer.frame_log[i]) begin
+      if (sof_after == -1000 && peer.frame_log[i].cls == cls && peer.frame_log[i].seq == first_seq) begin
+        sof_after = peer.frame_log[i].sof_cycle - nac_cycle;
+      end
+    end
+    peer.afc_enable = 1'b1;
+    peer.force_afc(1'b0);
+    peer.force_afc(1'b1);
+    wait_drained(2000, where);
+    wait_cycles(40);
+  endtask
+
+  // A NAC acts on the choice 6 cycles after it at the latest, where a replay chooses its first
+  // frame. The first of the two frames must therefore be chosen in every cycle from the NAC's
+  // end to the one before, with its SOF 5 to 10 cycles after the NAC, and once after.
+  task automatic nac_take_lengths();
+    int sof_after;
+    int seen;
+    for (int c = 0; c < 2; c++) begin
+      for (int with_afc = 0; with_afc < 2; with_afc++) begin
+        seen = 0;
+        for (int lead = -NAC_TAKE_LEAD; lead <= 1; lead++) begin
+          nac_take_case(c[0], with_afc[0], lead, sof_after);
+          if (sof_after >= 5) begin
+            seen |= 1 << (sof_after > 10 ? 11 : sof_after);
+          end
+        end
+        if (seen[11:5] != 7'h7F) begin
+          error($sformatf("bench fault: TC%0d frames chosen as a NAC%s arrives started 5 to 10 and over 10 cycles after it: %b",
+                          c, with_afc ? string'(" and an AFC") : string'(""), seen[11:5]));
+        end
+      end
+    end
   endtask
 
   // RANDOM MIX
