@@ -343,7 +343,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
  
      // The credit timer repeats the AFCs, so the latest ones carry the final state.
      if (afc_credit_exact && peer.link_ups == 1) begin
-@@ -3115,7 +3128,7 @@
+@@ -3122,7 +3135,7 @@
      dl_rst_n = 1'b1;
      wait_link_up(link_ups);
      wait_cycles(100);
@@ -352,7 +352,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
      reg_expect(REG_CONTROL, 32'h0000_0001, "CONTROL after a link reset");
      reg_expect(REG_STATUS, 32'h0000_0001, "STATUS after a link reset");
      reg_expect(REG_IRQ_STATUS, 32'h0000_0001, "IRQ_STATUS after a link reset, the link went up again");
-@@ -3294,12 +3307,12 @@
+@@ -3301,12 +3314,12 @@
      writable = '{REG_CONTROL, REG_IRQ_ENABLE, REG_REPLAY_TIMEOUT, REG_CREDIT_TIMEOUT, REG_AFC_THRESHOLD, REG_REPLAY_LIMIT};
      masks = '{32'h1, 32'h7FF, 32'hFFFF, 32'hFFFF, 32'hF, 32'hF};
      defaults = '{32'h1, 32'h0, 32'h400, 32'h40, 32'h2, 32'h4};
@@ -367,7 +367,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
      foreach (writable[i]) begin
        reg_expect(writable[i], defaults[i], "default");
      end
-@@ -3325,8 +3338,10 @@
+@@ -3332,8 +3345,10 @@
      // READ-ONLY REGISTERS AND UNMAPPED ADDRESSES
      phase("read-only registers and unmapped addresses");
      reg_write(REG_ID, 32'h0);
@@ -380,7 +380,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
      reg_write(REG_AFC_THRESHOLD | 12'h2, 32'h5);
      reg_expect(REG_AFC_THRESHOLD, 32'h5, "AFC_THRESHOLD written with address bit 1 set");
      reg_write(REG_AFC_THRESHOLD, 32'h2);
-@@ -3543,6 +3558,548 @@
+@@ -3613,6 +3628,548 @@
      check_quiet_link();
    endtask
  
@@ -929,7 +929,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
    // Cases that need no fresh start can follow a test on the same link (+then).
    initial begin
      string then_test;
-@@ -3570,11 +4127,15 @@
+@@ -3640,11 +4197,15 @@
        "axi": run_axi();
        "random": run_random();
        "sof_fault": run_sof_fault();

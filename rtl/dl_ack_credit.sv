@@ -243,6 +243,7 @@ module dl_ack_credit
   window_t [1:0] window;
   window_t [1:0] window_next;
   logic    [1:0] acknowledged;
+  logic    [1:0] replay_fresh;   // replay under way with no frame sent again yet
   logic          flight_idle;    // no frame in flight before this cycle's acknowledgements
 
   assign flight_idle = (window[0].outstanding == 4'd0) & (window[1].outstanding == 4'd0);
@@ -432,29 +433,56 @@ module dl_ack_credit
     assign new_ready[c] = new_ready_q;
 
     // The one-hot copy is formed from the pointer registers and the AFC
-    // count alone. Where an AFC moves a replay already under way, it takes
-    // the old head, and the frame choice waits a cycle for the right one.
+    // count alone. A replay that has sent nothing again yet goes on from the
+    // acknowledged head, as a replay starting now does. Where an AFC moves a
+    // replay further on, the copy takes the old head, and the frame choice
+    // waits a cycle for the right one.
     logic [15:0] select_send;
     logic [15:0] select_send_taken;
     logic [15:0] select_replay;
     logic [15:0] select_replay_taken;
     logic [15:0] select_head;
+    logic [15:0] select_head_moved;
     logic [15:0] select_head_acked;
+    logic [15:0] select_head_taken;
     logic [15:0] select_idle;
     logic [15:0] select_take;
     logic        head_taken;
+    logic        fresh_taken;
+
+    assign replay_fresh[c] = replaying & (w.replay_left == w.outstanding);
 
     assign select_send = one_hot(w.send);
     assign select_send_taken = one_hot(slot_add(w.send, 4'd1));
     assign select_replay = one_hot(w.replay);
     assign select_replay_taken = one_hot(slot_add(w.replay, 4'd1));
     assign select_head = one_hot(w.head);
-    assign select_head_acked = one_hot_add(select_head, count[3:0]);
+
+    // The head moves by count bits 3:1 first and by bit 0 last. A replay
+    // that has sent nothing again yet and sends its frame now must move one
+    // slot past a head that the AFC leaves in place. That case is decided
+    // per slot in the last stage from the head alone, so that it waits for
+    // no test of the count.
     assign head_taken = replay_opening & (replaying | ~flight_idle);
-    assign select_idle = replay_opening ? select_head_acked
+    assign fresh_taken = replay_fresh[c] & ~head_taken;
+    assign select_head_moved = one_hot_add(select_head, {count[3:1], 1'b0});
+    assign select_head_acked = one_hot_add(select_head_moved, {3'd0, count[0]});
+
+    always_comb begin
+      select_head_taken = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (count[0] | (fresh_taken & select_head[slot])) begin
+          select_head_taken[(slot + 1) % SLOTS] = select_head_taken[(slot + 1) % SLOTS] | select_head_moved[slot];
+        end else begin
+          select_head_taken[slot] = select_head_taken[slot] | select_head_moved[slot];
+        end
+      end
+    end
+
+    assign select_idle = (replay_opening | replay_fresh[c]) ? select_head_acked
                        : ~replaying ? select_send
                        : rx_afc_valid[c] ? select_head : select_replay;
-    assign select_take = head_taken ? select_head_acked
+    assign select_take = (head_taken | replay_fresh[c]) ? select_head_taken
                        : ~replaying ? select_send_taken
                        : rx_afc_valid[c] ? select_head
                        : (w.replay_left == 4'd1) ? select_send : select_replay_taken;
@@ -480,13 +508,14 @@ module dl_ack_credit
     assign next_seq[c] = next_seq_q;
   end
 
-  // An AFC during a replay already under way may leave next_select a cycle
-  // late, and so may a NAC or an expiry that starts no replay because an
-  // AFC in the same cycle acknowledges every frame in flight.
+  // An AFC during a replay that has sent a frame again may leave
+  // next_select a cycle late, and so may a NAC or an expiry that starts no
+  // replay because an AFC in the same cycle acknowledges every frame in
+  // flight.
   logic [2:0] select_late;
 
   for (genvar c = 0; c < 2; c++) begin : g_select_late
-    assign select_late[c] = rx_afc_valid[c] & ~replay_opening & (window[c].replay_left != 4'd0);
+    assign select_late[c] = rx_afc_valid[c] & ~replay_opening & (window[c].replay_left != 4'd0) & ~replay_fresh[c];
   end
 
   assign select_late[2] = replay_opening & ~flight_idle & ~|in_flight;

@@ -1275,6 +1275,13 @@ module winkle_dl_tb;
     end
     phase("frame chosen as a NAC arrives with nothing to replay");
     nac_take_lengths();
+    phase("NAC and then an AFC with two frames to cut");
+    for (int offset = 0; offset < 3; offset++) begin
+      nac_afc_two_cuts(offset, 1, 1'b1);
+      nac_afc_two_cuts(offset, 1, 1'b0);
+      nac_afc_two_cuts(offset, 20, 1'b1);
+      nac_afc_two_cuts(offset, 20, 1'b0);
+    end
 
     peer.afc_threshold = 2;
     peer.credit_timeout = 64;
@@ -3501,6 +3508,69 @@ module winkle_dl_tb;
         end
       end
     end
+  endtask
+
+  // NAC AND AFC AROUND TWO CUTS
+  // The NAC arrives while a TC1 frame preempts a TC0 frame, and an AFC one cycle later
+  // acknowledges the oldest TC1 frame in flight or none. Both open frames are cut in one cycle.
+  // With one payload symbol the oldest frame cannot follow the cuts in that cycle, and the first
+  // replayed frame must still start within 12 cycles. A longer one follows them at once, and the
+  // next replayed frame must still be sent with its own length. The AFC applies to a choice 6
+  // cycles after it, as its credit does, and the choice is 5 cycles ahead of the SOF.
+  task automatic nac_afc_two_cuts(input int offset, input int first_length, input logic ack_first);
+    logic [4:0] first_seq;
+    logic       skipped;
+    int         start;
+    int         nac_cycle;
+    int         first;
+    string      where;
+    where = $sformatf("NAC and a TC1 AFC for %s a cycle later around two cuts, oldest frame %0d symbols, offset %0d",
+                      ack_first ? string'("the oldest frame") : string'("no frame"), first_length, offset);
+    peer.frame_log.delete();
+    peer.received_control_log.delete();
+    peer.sent_control_log.delete();
+    peer.afc_enable = 1'b0;
+    first_seq = peer.rx_expected[1];
+    block_frame(1'b1, first_length);
+    start = cycle;
+    while (peer.rx_expected[1] == first_seq && cycle - start < 200) begin
+      @(negedge dl_clk);
+    end
+    block_frame(1'b0, PAYLOAD_MAX);
+    wait_cycles(1);
+    block_frame(1'b1, INNER_LENGTH);
+    start = cycle;
+    while (peer.parse_open != 2'b11 && cycle - start < 400) begin
+      @(negedge dl_clk);
+    end
+    if (peer.parse_open != 2'b11) begin
+      error($sformatf("%s: the TC1 frame did not preempt the TC0 frame on pa_tx", where));
+    end else begin
+      wait_cycles(offset);
+      peer.burst_nac(1'b0);
+      repeat (LANES - 2) begin
+        peer.burst_symbol(IDLE_SYMBOL, 0);
+      end
+      peer.burst_afc(1'b1, -1, int'(ack_first ? first_seq : first_seq - 5'd1));
+      start = cycle;
+      while (last_nac_cycle() < 0 && cycle - start < 20) begin
+        @(negedge dl_clk);
+      end
+      nac_cycle = last_nac_cycle();
+      wait_cycles(60);
+      if (afc_end_cycle(1'b1) != nac_cycle + 1) begin
+        error($sformatf("%s: bench fault, the NAC ends in cycle %0d and the AFC in cycle %0d", where, nac_cycle,
+                        afc_end_cycle(1'b1)));
+      end
+      first = first_sent_after(nac_cycle);
+      skipped = ack_first && first >= 0 && peer.frame_log[first].sof_cycle - 5 >= afc_end_cycle(1'b1) + 6;
+      check_replay(where, nac_cycle, 1'b1, first_seq + 5'(skipped), 1'b1, 1'b0);
+    end
+    peer.afc_enable = 1'b1;
+    peer.force_afc(1'b0);
+    peer.force_afc(1'b1);
+    wait_drained(2000, where);
+    wait_cycles(40);
   endtask
 
   // RANDOM MIX
