@@ -168,7 +168,7 @@ diff -ruN a/tb/tb_nl_source.sv b/tb/tb_nl_source.sv
 diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
 --- a/tb/tb_peer_link.sv
 +++ b/tb/tb_peer_link.sv
-@@ -27,6 +27,9 @@
+@@ -28,6 +28,9 @@
    int          out_delay = 0;
    int          in_delay = 0;
    logic        listen = 1'b0;  // set once the block is out of its first reset
@@ -178,7 +178,7 @@ diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
    tb_random    random = new(32'h2545_f491);
  
    typedef struct packed {
-@@ -48,6 +51,7 @@
+@@ -49,6 +52,7 @@
      logic [7:0] len;
      logic       preempting;
      logic       discarding;
@@ -186,7 +186,7 @@ diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
    } frame_record_t;
  
    typedef struct packed {
-@@ -108,6 +112,10 @@
+@@ -109,6 +113,10 @@
    int              replays = 0;
    int              replay_timeouts = 0;
    int              lost_frames = 0;
@@ -197,7 +197,7 @@ diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
    frame_record_t   frame_log [$];
    frame_record_t   sent_frame_log [$];
    control_record_t received_control_log [$];
-@@ -853,6 +861,25 @@
+@@ -857,6 +865,25 @@
      clear_parse();
    endfunction
  
@@ -223,7 +223,7 @@ diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
    // RECEIVING SIDE
    // An error starts its classes discarding, and the frames open in a class that starts are
    // dropped. It is a new error, which sends a NAC, unless all its classes were discarding.
-@@ -923,6 +950,7 @@
+@@ -927,6 +954,7 @@
      record.len = 8'(parse_count[cls]);
      record.preempting = cls && parse_preempting;
      record.discarding = discarding[cls];
@@ -231,7 +231,7 @@ diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
      frame_log.push_back(record);
    endfunction
  
-@@ -966,6 +994,15 @@
+@@ -970,6 +998,15 @@
        empty_closures += parse_count[cls] == 0;
        parse_doomed[cls] = 1'b0;
        log_frame(cls, OUTCOME_CLOSURE);
@@ -247,7 +247,7 @@ diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
        return;
      end
  
-@@ -1018,7 +1055,8 @@
+@@ -1022,7 +1059,8 @@
        // A sequence error belongs to the class of its frame.
        sequence_errors++;
        log_frame(cls, OUTCOME_SEQUENCE_ERROR);
@@ -257,7 +257,7 @@ diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
          if (distance == 5'd0) begin
            block_error($sformatf("TC%0d frame %0d sent with no credit left", cls, parse_seq[cls]));
          end else begin
-@@ -1238,6 +1276,17 @@
+@@ -1242,6 +1280,17 @@
        block_error("INIT symbols do not fill all eight lanes alike");
      end
  
@@ -275,7 +275,7 @@ diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
      // The block holds bit 0 clear after going down, and leaves INIT only after two cycles with it set.
      if (all_clear) begin
        block_ready_cycles = 0;
-@@ -1295,6 +1344,9 @@
+@@ -1299,6 +1348,9 @@
          symbol[3] = ~symbol[3];
          rx_fault_request--;
        end
@@ -343,7 +343,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
  
      // The credit timer repeats the AFCs, so the latest ones carry the final state.
      if (afc_credit_exact && peer.link_ups == 1) begin
-@@ -3122,7 +3135,7 @@
+@@ -3123,7 +3136,7 @@
      dl_rst_n = 1'b1;
      wait_link_up(link_ups);
      wait_cycles(100);
@@ -352,7 +352,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
      reg_expect(REG_CONTROL, 32'h0000_0001, "CONTROL after a link reset");
      reg_expect(REG_STATUS, 32'h0000_0001, "STATUS after a link reset");
      reg_expect(REG_IRQ_STATUS, 32'h0000_0001, "IRQ_STATUS after a link reset, the link went up again");
-@@ -3301,12 +3314,12 @@
+@@ -3303,12 +3316,12 @@
      writable = '{REG_CONTROL, REG_IRQ_ENABLE, REG_REPLAY_TIMEOUT, REG_CREDIT_TIMEOUT, REG_AFC_THRESHOLD, REG_REPLAY_LIMIT};
      masks = '{32'h1, 32'h7FF, 32'hFFFF, 32'hFFFF, 32'hF, 32'hF};
      defaults = '{32'h1, 32'h0, 32'h400, 32'h40, 32'h2, 32'h4};
@@ -367,7 +367,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
      foreach (writable[i]) begin
        reg_expect(writable[i], defaults[i], "default");
      end
-@@ -3332,8 +3345,10 @@
+@@ -3334,8 +3347,10 @@
      // READ-ONLY REGISTERS AND UNMAPPED ADDRESSES
      phase("read-only registers and unmapped addresses");
      reg_write(REG_ID, 32'h0);
@@ -380,7 +380,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
      reg_write(REG_AFC_THRESHOLD | 12'h2, 32'h5);
      reg_expect(REG_AFC_THRESHOLD, 32'h5, "AFC_THRESHOLD written with address bit 1 set");
      reg_write(REG_AFC_THRESHOLD, 32'h2);
-@@ -3613,6 +3628,548 @@
+@@ -3657,6 +3672,548 @@
      check_quiet_link();
    endtask
  
@@ -929,7 +929,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
    // Cases that need no fresh start can follow a test on the same link (+then).
    initial begin
      string then_test;
-@@ -3640,11 +4197,15 @@
+@@ -3684,11 +4241,15 @@
        "axi": run_axi();
        "random": run_random();
        "sof_fault": run_sof_fault();

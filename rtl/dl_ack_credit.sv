@@ -15,6 +15,7 @@ module dl_ack_credit
   input  logic [3:0]          cfg_replay_limit,
 
   // RECEIVE SIDE
+  input  logic                rx_lane_valid,   // symbols received, two cycles ahead of rx_init_valid
   input  logic                rx_init_valid,
   input  logic                rx_init_seen,
   input  logic [1:0]          rx_afc_valid,
@@ -129,12 +130,13 @@ module dl_ack_credit
 
   // LINK START-UP
   // Two INIT cycles with the same bit 0 are needed to go up or down, and
-  // a cycle with the other value starts the count again. Bit 0 stays clear
+  // any other cycle with symbols starts the count again. Bit 0 stays clear
   // for 512 cycles after the link goes down, longer than any round trip, so
   // that old INIT symbols of the peer cannot bring the link up again.
   localparam int INIT_HOLD = 512;
 
   logic       link_down_pulse;
+  logic [1:0] rx_valid_late;   // rx_lane_valid in step with rx_init_valid
   logic [9:0] init_hold;
   logic       init_received;
   logic [1:0] init_set_count;
@@ -147,6 +149,14 @@ module dl_ack_credit
                   & (init_set_count != 2'd0) & (sent_count == 2'd2);
   assign going_down = link_up & (~link_enable
                                | (rx_init_valid & ~rx_init_seen & (init_clear_count != 2'd0)));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rx_valid_late <= 2'b00;
+    end else begin
+      rx_valid_late <= {rx_valid_late[0], rx_lane_valid};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -186,6 +196,9 @@ module dl_ack_credit
       if (rx_init_valid) begin
         init_set_count <= rx_init_seen ? ((init_set_count == 2'd2) ? 2'd2 : init_set_count + 2'd1) : 2'd0;
         init_clear_count <= ~rx_init_seen ? ((init_clear_count == 2'd2) ? 2'd2 : init_clear_count + 2'd1) : 2'd0;
+      end else if (rx_valid_late[1]) begin
+        init_set_count <= 2'd0;
+        init_clear_count <= 2'd0;
       end
 
       if (link_up | ~init_seen) begin

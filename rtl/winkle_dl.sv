@@ -416,6 +416,7 @@ module winkle_dl
     .cfg_credit_timeout (cfg_credit_timeout),
     .cfg_afc_threshold  (cfg_afc_threshold),
     .cfg_replay_limit   (cfg_replay_limit),
+    .rx_lane_valid      (rx_lane_valid),
     .rx_init_valid      (rx_init_valid),
     .rx_init_seen       (rx_init_seen),
     .rx_afc_valid       (rx_afc_valid),

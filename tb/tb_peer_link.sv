@@ -24,6 +24,7 @@ module tb_peer_link
   int          idle_inside_percent = 0;
   int          idle_between_percent = 0;
   int          valid_gap_percent = 0;
+  logic        init_broken = 1'b0;  // every second INIT cycle has IDLE in lane 7
   int          out_delay = 0;
   int          in_delay = 0;
   logic        listen = 1'b0;  // set once the block is out of its first reset
@@ -784,6 +785,9 @@ module tb_peer_link
       symbol = init_symbol(init_received && link_enable && init_hold > INIT_HOLD);
       for (int lane = 0; lane < LANES; lane++) begin
         sent.symbols[17*lane +: 17] = symbol;
+      end
+      if (init_broken && init_hold % 2 == 0) begin
+        sent.symbols[17*(LANES-1) +: 17] = IDLE_SYMBOL;
       end
       return sent;
     end

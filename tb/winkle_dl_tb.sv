@@ -2692,6 +2692,7 @@ module winkle_dl_tb;
     for (int kind = RAW_DATA_OUTSIDE; kind <= RAW_SECOND_PREEMPTION; kind++) begin
       raw_case(kind);
     end
+    init_clear_apart();
 
     // FRAMING ERRORS AT EVERY LANE
     phase("framing errors at every lane");
@@ -3279,6 +3280,7 @@ module winkle_dl_tb;
     wait_cycles(300);
     traffic_on = 1'b0;
     wait_drained(4000, "LINK_ENABLE");
+    init_set_apart();
     irq_required = 32'h0000_0003;
     irq_allowed = 32'h0000_0003;
     check_quiet_link();
@@ -3571,6 +3573,48 @@ module winkle_dl_tb;
     peer.force_afc(1'b1);
     wait_drained(2000, where);
     wait_cycles(40);
+  endtask
+
+  // INIT ERRORS FAR APART
+  // Two single cycles of INIT with bit 0 clear with ordinary traffic between them are two INIT
+  // errors, each with its NAC, and the link stays up.
+  task automatic init_clear_apart();
+    int link_downs;
+    int block_downs;
+    link_downs = peer.link_downs;
+    block_downs = peer.block_downs;
+    raw_case(RAW_INIT_ONCE);
+    repeat (3) begin
+      block_frame(1'b0, 40);
+      block_frame(1'b1, 40);
+      peer_frame(1'b0, 40);
+      peer_frame(1'b1, 40);
+    end
+    wait_drained(3000, "traffic between two INIT errors");
+    raw_case(RAW_INIT_ONCE);
+    if (peer.block_downs != block_downs || peer.link_downs != link_downs) begin
+      error("a single cycle of INIT with bit 0 clear took the link down, long after another one");
+    end
+  endtask
+
+  // INIT WITH BIT 0 SET, NEVER TWICE IN A ROW
+  // While the link is down the peer sends IDLE in lane 7 of every second INIT cycle, so no two
+  // valid cycles of INIT with bit 0 set are consecutive and the link must stay down.
+  task automatic init_set_apart();
+    int link_ups;
+    reg_write(REG_CONTROL, 32'h0);
+    peer.init_broken = 1'b1;
+    // The peer goes down, ends its own hold and sends INIT with bit 0 set.
+    wait_cycles(700);
+    reg_write(REG_CONTROL, 32'h1);
+    wait_cycles(300);
+    if (!peer.block_in_init) begin
+      error("the link went up on cycles of INIT with bit 0 set that never came two in a row");
+    end
+    link_ups = peer.link_ups;
+    peer.init_broken = 1'b0;
+    peer.restart();
+    wait_link_up(link_ups);
   endtask
 
   // RANDOM MIX
