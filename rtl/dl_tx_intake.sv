@@ -79,6 +79,7 @@ module dl_tx_intake
   // one more beat in case a slot count changes under a beat in flight.
   beat_t       held [2];
   logic [1:0]  held_count;
+  logic [1:0]  held_count_next;
   beat_t       head;
   logic        head_valid;
   logic        head_from_port;
@@ -110,19 +111,22 @@ module dl_tx_intake
     end
   end
 
+  assign held_count_next = held_count + 2'(push) - 2'(pop);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       held_count <= 2'd0;
     end else begin
-      held_count <= held_count + 2'(push) - 2'(pop);
+      held_count <= held_count_next;
     end
   end
 
   // READY
   // nl_tx_ready must fall in the cycle after a sof beat of a class with no
-  // free slot is taken, so its register alone also sees the sof, class and
-  // valid ports, through two gates. Every other use of the ports goes
-  // through the port registers.
+  // free slot is taken, so its register also sees the sof, class and valid
+  // ports, through two gates. nl_tx_full sees the eof beat the same way (see
+  // NEXT COMMIT). Every other use of the ports goes through the port
+  // registers.
   logic [1:0] slots_full_next;
   logic       full_sof_taken;
 
@@ -191,6 +195,26 @@ module dl_tx_intake
     end
   end
 
+  // NEXT COMMIT
+  // An eof beat taken now commits its frame in the next cycle unless beats
+  // wait in the skid queue. nl_tx_full rises with the eof beat that takes
+  // the last free slot, since a sof beat may follow it in the next cycle.
+  logic       open_after;   // frame state once this cycle's beat is consumed
+  logic       class_after;
+  logic       room_after;
+  logic       eof_taken;
+  logic [1:0] eof_commits;
+
+  assign open_after = start ? ~head.eof : frame_open & ~(extend & head.eof) & ~too_long;
+  assign class_after = start ? head.frame_class : frame_class;
+  assign room_after = start | (extend ? (beat_index != 5'(SLOT_WORDS - 1)) : (beat_index != 5'(SLOT_WORDS)));
+  assign eof_taken = nl_tx_valid & nl_tx_ready & nl_tx_eof & (held_count_next == 2'd0);
+
+  for (genvar c = 0; c < 2; c++) begin : g_eof
+    assign eof_commits[c] = eof_taken & (nl_tx_sof ? (nl_tx_class == 1'(c))
+                                                   : (open_after & room_after & (class_after == 1'(c))));
+  end
+
   // SLOT ACCOUNTING
   for (genvar c = 0; c < 2; c++) begin : g_class
     logic [3:0] write_slot_q;
@@ -221,7 +245,7 @@ module dl_tx_intake
         full_q <= 1'b0;
       end else begin
         used_q <= slots_used_next[c];
-        full_q <= slots_full_next[c];
+        full_q <= slots_full_next[c] | (eof_commits[c] & (slots_used_next[c] == 4'(SLOTS - 1)));
       end
     end
 

@@ -1885,6 +1885,7 @@ module winkle_dl_tb;
     traffic_on = 1'b0;
     wait_drained(3000, "window");
     window_full();
+    full_at_last_eof();
     peer.afc_threshold = 2;
     check_quiet_link();
   endtask
@@ -3615,6 +3616,51 @@ module winkle_dl_tb;
     peer.init_broken = 1'b0;
     peer.restart();
     wait_link_up(link_ups);
+  endtask
+
+  // NL_TX_FULL AT THE LAST SLOT
+  // With no acknowledgement, the eof beat of the frame that takes the last free TC0 slot must
+  // raise nl_tx_full[0] for the next cycle, in which a sof beat may already follow. Beats are
+  // judged at the rising edge, from the outputs sampled at the falling edge before it.
+  task automatic full_at_last_eof();
+    int eofs;
+    int filled;
+    int start;
+    peer.force_afc(1'b0);
+    wait_cycles(peer.out_delay + peer.in_delay + 50);
+    peer.afc_enable = 1'b0;
+    repeat (REPLAY_FRAMES + 1) begin
+      block_frame(1'b0, 8);
+    end
+    eofs = 0;
+    filled = -1;
+    start = cycle;
+    while (filled < 0 && cycle - start < 500) begin
+      @(posedge dl_clk);
+      if (seen_nl_tx_full[0]) begin
+        error($sformatf("nl_tx_full[0] is high with %0d of %0d TC0 slots taken", eofs, REPLAY_FRAMES + 1));
+      end
+      if (nl_tx_valid && seen_nl_tx_ready && nl_tx_eof) begin
+        eofs++;
+        if (eofs == REPLAY_FRAMES + 1) begin
+          filled = cycle;
+        end
+      end
+    end
+    @(posedge dl_clk);
+    if (filled < 0) begin
+      error("the TC0 frames that fill the replay buffer were not taken on nl_tx");
+    end else if (!seen_nl_tx_full[0]) begin
+      error($sformatf("nl_tx_full[0] is low in the cycle after the eof beat that took the last free TC0 slot in cycle %0d",
+                      filled));
+    end
+    peer.afc_enable = 1'b1;
+    peer.force_afc(1'b0);
+    wait_drained(3000, "last free TC0 slot");
+    wait_cycles(peer.out_delay + peer.in_delay + 50);
+    if (seen_nl_tx_full != 2'b00) begin
+      error("nl_tx_full is still set with every frame acknowledged");
+    end
   endtask
 
   // RANDOM MIX
