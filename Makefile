@@ -22,6 +22,25 @@ model:
 signoff-quick:
 	signoff run signoff/winkle_dl.toml --only lock,design,bench --out build/signoff-quick
 
+# The sign-off bench builds the default of 8 replay frames, so this bench builds the top with 13
+# for the AFC_THRESHOLD values above 8.
+AFC_THRESHOLD_OUT ?= build/afc_threshold
+AFC_THRESHOLD_BENCH := tb/winkle_dl_tb_pkg.sv tb/tb_peer_link.sv tb/tb_nl_source.sv tb/tb_nl_sink.sv \
+  tb/tb_axi_master.sv tests/cases/afc_threshold_tb.sv
+
+.PHONY: bench-afc-threshold
+
+bench-afc-threshold:
+	rm -rf $(AFC_THRESHOLD_OUT)
+	mkdir -p $(AFC_THRESHOLD_OUT)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(AFC_THRESHOLD_OUT) -o afc_threshold \
+	  --top-module afc_threshold_tb tb/models/fakeregfile_128x64.sv tests/cases/ICGx1_ASAP7_75t_L.v \
+	  $(RTL_FILES) $(AFC_THRESHOLD_BENCH) > $(AFC_THRESHOLD_OUT)/build.log 2>&1 || { tail -n 20 $(AFC_THRESHOLD_OUT)/build.log; exit 1; }
+	$(AFC_THRESHOLD_OUT)/afc_threshold | tee $(AFC_THRESHOLD_OUT)/run.log
+	grep -q '^AFC THRESHOLD PASS' $(AFC_THRESHOLD_OUT)/run.log
+
 # PHYSICAL FLOW
 include flow/flow.mk
 include flow/integrity.mk

@@ -665,8 +665,7 @@ module dl_ack_credit
   // RECEIVER ACKNOWLEDGEMENT AND CREDIT
   logic [3:0] threshold;
 
-  assign threshold = (afc_threshold == 4'd0) ? 4'd1
-                   : (afc_threshold > 4'(REPLAY_FRAMES)) ? 4'(REPLAY_FRAMES) : afc_threshold;
+  assign threshold = (afc_threshold == 4'd0) ? 4'd1 : afc_threshold;
 
   logic [15:0] credit_load;
 

@@ -57,7 +57,7 @@ module dl_regs (
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
-  localparam logic [3:0] AFC_THRESHOLD_MAX = 4'd12;   // frames in flight at most
+  localparam logic [3:0] AFC_THRESHOLD_MAX = 4'd8;   // frames a peer has in flight at most
 
   localparam int IRQ_FATAL = 8;
   localparam int IRQ_INTEGRITY = 9;
@@ -230,7 +230,7 @@ module dl_regs (
   // VALUES GIVEN TO THE LINK
   // The registers read back what was written. The link is given the value
   // that acts, so a 0 in any of these fields becomes 1 and an AFC_THRESHOLD
-  // above 12 becomes 12, and the link side needs no check of its own.
+  // above 8 becomes 8, and the link side needs no check of its own.
   assign replay_timeout = {replay_timeout_value[15:1], replay_timeout_value[0] | (replay_timeout_value[15:1] == 15'd0)};
   assign credit_timeout = {credit_timeout_value[15:1], credit_timeout_value[0] | (credit_timeout_value[15:1] == 15'd0)};
   assign replay_limit = {replay_limit_value[3:1], replay_limit_value[0] | (replay_limit_value[3:1] == 3'd0)};
