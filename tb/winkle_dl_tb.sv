@@ -1273,6 +1273,15 @@ module winkle_dl_tb;
     for (int offset = 0; offset < 3; offset++) begin
       nac_inside_preemption(offset);
     end
+    phase("frame chosen as a NAC arrives with nothing to replay");
+    nac_take_lengths();
+    phase("NAC and then an AFC with two frames to cut");
+    for (int offset = 0; offset < 3; offset++) begin
+      nac_afc_two_cuts(offset, 1, 1'b1);
+      nac_afc_two_cuts(offset, 1, 1'b0);
+      nac_afc_two_cuts(offset, 20, 1'b1);
+      nac_afc_two_cuts(offset, 20, 1'b0);
+    end
 
     peer.afc_threshold = 2;
     peer.credit_timeout = 64;
@@ -1876,6 +1885,7 @@ module winkle_dl_tb;
     traffic_on = 1'b0;
     wait_drained(3000, "window");
     window_full();
+    full_at_last_eof();
     peer.afc_threshold = 2;
     check_quiet_link();
   endtask
@@ -2683,6 +2693,7 @@ module winkle_dl_tb;
     for (int kind = RAW_DATA_OUTSIDE; kind <= RAW_SECOND_PREEMPTION; kind++) begin
       raw_case(kind);
     end
+    init_clear_apart();
 
     // FRAMING ERRORS AT EVERY LANE
     phase("framing errors at every lane");
@@ -3270,6 +3281,7 @@ module winkle_dl_tb;
     wait_cycles(300);
     traffic_on = 1'b0;
     wait_drained(4000, "LINK_ENABLE");
+    init_set_apart();
     irq_required = 32'h0000_0003;
     irq_allowed = 32'h0000_0003;
     check_quiet_link();
@@ -3412,6 +3424,243 @@ module winkle_dl_tb;
     irq_required = 32'h0;
     irq_allowed = 32'h0000_0104;
     check_quiet_link();
+  endtask
+
+  // FRAME CHOSEN AS A NAC ARRIVES
+  // A NAC with no frame in flight starts no replay, nor does one that comes with an AFC for the
+  // last frame in flight. A new frame chosen in the cycle the NAC takes effect must not lend its
+  // length to the next frame of its class, which the peer would accept with a matching CRC. The
+  // NAC moves a cycle at a time across the choice of the first of two short frames, from lead
+  // cycles ahead of them (behind for a negative lead).
+  localparam int NAC_TAKE_LEAD = 6;
+
+  task automatic nac_take_case(input logic cls, input logic with_afc, input int lead, output int sof_after);
+    int         lengths [2];
+    logic [4:0] first_seq;
+    int         start;
+    int         nac_cycle;
+    string      where;
+    where = $sformatf("TC%0d frame chosen as a NAC%s arrives, lead %0d", cls,
+                      with_afc ? string'(" and an AFC") : string'(""), lead);
+    lengths = cls ? '{9, 14} : '{12, 6};
+    sof_after = -1000;
+    peer.frame_log.delete();
+    peer.sent_control_log.delete();
+    peer.afc_enable = 1'b0;
+    if (with_afc) begin
+      first_seq = peer.rx_expected[cls];
+      block_frame(cls, 3);
+      start = cycle;
+      while (peer.rx_expected[cls] == first_seq && cycle - start < 200) begin
+        @(negedge dl_clk);
+      end
+      wait_cycles(4);
+    end
+    first_seq = peer.rx_expected[cls];
+    for (int step = -NAC_TAKE_LEAD; step <= NAC_TAKE_LEAD; step++) begin
+      if (step == -lead) begin
+        if (with_afc) begin
+          peer.burst_afc(cls);
+        end
+        peer.burst_nac(1'b0);
+      end
+      if (step == 0) begin
+        block_frame(cls, lengths[0]);
+        block_frame(cls, lengths[1]);
+      end
+      if (step < NAC_TAKE_LEAD) begin
+        @(negedge dl_clk);
+      end
+    end
+    start = cycle;
+    while (last_nac_cycle() < 0 && cycle - start < 20) begin
+      @(negedge dl_clk);
+    end
+    nac_cycle = last_nac_cycle();
+    wait_cycles(60);
+    foreach (peer.frame_log[i]) begin
+      if (sof_after == -1000 && peer.frame_log[i].cls == cls && peer.frame_log[i].seq == first_seq) begin
+        sof_after = peer.frame_log[i].sof_cycle - nac_cycle;
+      end
+    end
+    peer.afc_enable = 1'b1;
+    peer.force_afc(1'b0);
+    peer.force_afc(1'b1);
+    wait_drained(2000, where);
+    wait_cycles(40);
+  endtask
+
+  // A NAC acts on the choice 6 cycles after it at the latest, where a replay chooses its first
+  // frame. The first of the two frames must therefore be chosen in every cycle from the NAC's
+  // end to the one before, with its SOF 5 to 10 cycles after the NAC, and once after.
+  task automatic nac_take_lengths();
+    int sof_after;
+    int seen;
+    for (int c = 0; c < 2; c++) begin
+      for (int with_afc = 0; with_afc < 2; with_afc++) begin
+        seen = 0;
+        for (int lead = -NAC_TAKE_LEAD; lead <= 1; lead++) begin
+          nac_take_case(c[0], with_afc[0], lead, sof_after);
+          if (sof_after >= 5) begin
+            seen |= 1 << (sof_after > 10 ? 11 : sof_after);
+          end
+        end
+        if (seen[11:5] != 7'h7F) begin
+          error($sformatf("bench fault: TC%0d frames chosen as a NAC%s arrives started 5 to 10 and over 10 cycles after it: %b",
+                          c, with_afc ? string'(" and an AFC") : string'(""), seen[11:5]));
+        end
+      end
+    end
+  endtask
+
+  // NAC AND AFC AROUND TWO CUTS
+  // The NAC arrives while a TC1 frame preempts a TC0 frame, and an AFC one cycle later
+  // acknowledges the oldest TC1 frame in flight or none. Both open frames are cut in one cycle.
+  // With one payload symbol the oldest frame cannot follow the cuts in that cycle, and the first
+  // replayed frame must still start within 12 cycles. A longer one follows them at once, and the
+  // next replayed frame must still be sent with its own length. The AFC applies to a choice 6
+  // cycles after it, as its credit does, and the choice is 5 cycles ahead of the SOF.
+  task automatic nac_afc_two_cuts(input int offset, input int first_length, input logic ack_first);
+    logic [4:0] first_seq;
+    logic       skipped;
+    int         start;
+    int         nac_cycle;
+    int         first;
+    string      where;
+    where = $sformatf("NAC and a TC1 AFC for %s a cycle later around two cuts, oldest frame %0d symbols, offset %0d",
+                      ack_first ? string'("the oldest frame") : string'("no frame"), first_length, offset);
+    peer.frame_log.delete();
+    peer.received_control_log.delete();
+    peer.sent_control_log.delete();
+    peer.afc_enable = 1'b0;
+    first_seq = peer.rx_expected[1];
+    block_frame(1'b1, first_length);
+    start = cycle;
+    while (peer.rx_expected[1] == first_seq && cycle - start < 200) begin
+      @(negedge dl_clk);
+    end
+    block_frame(1'b0, PAYLOAD_MAX);
+    wait_cycles(1);
+    block_frame(1'b1, INNER_LENGTH);
+    start = cycle;
+    while (peer.parse_open != 2'b11 && cycle - start < 400) begin
+      @(negedge dl_clk);
+    end
+    if (peer.parse_open != 2'b11) begin
+      error($sformatf("%s: the TC1 frame did not preempt the TC0 frame on pa_tx", where));
+    end else begin
+      wait_cycles(offset);
+      peer.burst_nac(1'b0);
+      repeat (LANES - 2) begin
+        peer.burst_symbol(IDLE_SYMBOL, 0);
+      end
+      peer.burst_afc(1'b1, -1, int'(ack_first ? first_seq : first_seq - 5'd1));
+      start = cycle;
+      while (last_nac_cycle() < 0 && cycle - start < 20) begin
+        @(negedge dl_clk);
+      end
+      nac_cycle = last_nac_cycle();
+      wait_cycles(60);
+      if (afc_end_cycle(1'b1) != nac_cycle + 1) begin
+        error($sformatf("%s: bench fault, the NAC ends in cycle %0d and the AFC in cycle %0d", where, nac_cycle,
+                        afc_end_cycle(1'b1)));
+      end
+      first = first_sent_after(nac_cycle);
+      skipped = ack_first && first >= 0 && peer.frame_log[first].sof_cycle - 5 >= afc_end_cycle(1'b1) + 6;
+      check_replay(where, nac_cycle, 1'b1, first_seq + 5'(skipped), 1'b1, 1'b0);
+    end
+    peer.afc_enable = 1'b1;
+    peer.force_afc(1'b0);
+    peer.force_afc(1'b1);
+    wait_drained(2000, where);
+    wait_cycles(40);
+  endtask
+
+  // INIT ERRORS FAR APART
+  // Two single cycles of INIT with bit 0 clear with ordinary traffic between them are two INIT
+  // errors, each with its NAC, and the link stays up.
+  task automatic init_clear_apart();
+    int link_downs;
+    int block_downs;
+    link_downs = peer.link_downs;
+    block_downs = peer.block_downs;
+    raw_case(RAW_INIT_ONCE);
+    repeat (3) begin
+      block_frame(1'b0, 40);
+      block_frame(1'b1, 40);
+      peer_frame(1'b0, 40);
+      peer_frame(1'b1, 40);
+    end
+    wait_drained(3000, "traffic between two INIT errors");
+    raw_case(RAW_INIT_ONCE);
+    if (peer.block_downs != block_downs || peer.link_downs != link_downs) begin
+      error("a single cycle of INIT with bit 0 clear took the link down, long after another one");
+    end
+  endtask
+
+  // INIT WITH BIT 0 SET, NEVER TWICE IN A ROW
+  // While the link is down the peer sends IDLE in lane 7 of every second INIT cycle, so no two
+  // valid cycles of INIT with bit 0 set are consecutive and the link must stay down.
+  task automatic init_set_apart();
+    int link_ups;
+    reg_write(REG_CONTROL, 32'h0);
+    peer.init_broken = 1'b1;
+    // The peer goes down, ends its own hold and sends INIT with bit 0 set.
+    wait_cycles(700);
+    reg_write(REG_CONTROL, 32'h1);
+    wait_cycles(300);
+    if (!peer.block_in_init) begin
+      error("the link went up on cycles of INIT with bit 0 set that never came two in a row");
+    end
+    link_ups = peer.link_ups;
+    peer.init_broken = 1'b0;
+    peer.restart();
+    wait_link_up(link_ups);
+  endtask
+
+  // NL_TX_FULL AT THE LAST SLOT
+  // With no acknowledgement, the eof beat of the frame that takes the last free TC0 slot must
+  // raise nl_tx_full[0] for the next cycle, in which a sof beat may already follow. Beats are
+  // judged at the rising edge, from the outputs sampled at the falling edge before it.
+  task automatic full_at_last_eof();
+    int eofs;
+    int filled;
+    int start;
+    peer.force_afc(1'b0);
+    wait_cycles(peer.out_delay + peer.in_delay + 50);
+    peer.afc_enable = 1'b0;
+    repeat (REPLAY_FRAMES + 1) begin
+      block_frame(1'b0, 8);
+    end
+    eofs = 0;
+    filled = -1;
+    start = cycle;
+    while (filled < 0 && cycle - start < 500) begin
+      @(posedge dl_clk);
+      if (seen_nl_tx_full[0]) begin
+        error($sformatf("nl_tx_full[0] is high with %0d of %0d TC0 slots taken", eofs, REPLAY_FRAMES + 1));
+      end
+      if (nl_tx_valid && seen_nl_tx_ready && nl_tx_eof) begin
+        eofs++;
+        if (eofs == REPLAY_FRAMES + 1) begin
+          filled = cycle;
+        end
+      end
+    end
+    @(posedge dl_clk);
+    if (filled < 0) begin
+      error("the TC0 frames that fill the replay buffer were not taken on nl_tx");
+    end else if (!seen_nl_tx_full[0]) begin
+      error($sformatf("nl_tx_full[0] is low in the cycle after the eof beat that took the last free TC0 slot in cycle %0d",
+                      filled));
+    end
+    peer.afc_enable = 1'b1;
+    peer.force_afc(1'b0);
+    wait_drained(3000, "last free TC0 slot");
+    wait_cycles(peer.out_delay + peer.in_delay + 50);
+    if (seen_nl_tx_full != 2'b00) begin
+      error("nl_tx_full is still set with every frame acknowledged");
+    end
   endtask
 
   // RANDOM MIX
