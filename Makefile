@@ -193,6 +193,7 @@ ci:
 	test "$$(cat build/ci/function.status)" = 0
 	$(MAKE) scan-shift-bad
 	$(MAKE) views-sdc-bad
+	$(MAKE) bench-afc-threshold
 	$(MAKE) prove-decide
 	$(MAKE) prove-decide-bad
 	$(MAKE) prove-abort
