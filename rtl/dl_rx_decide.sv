@@ -243,10 +243,10 @@ module dl_rx_decide
       end
     end
 
-    // The TC0 frame around a TC1 frame that ends in error is dropped when
-    // that error sends a NAC, as is a TC0 frame open at an earlier such error.
-    inner_error = link_up & ((~(&discarding_now) & (crc_bad[1][0] | length_bad[1][0]))
-                             | (~discarding_now[1] & tc1_verdict.wrong[0]));
+    // The TC0 frame around a TC1 frame with a bad CRC or length is dropped
+    // when that error sends a NAC, as is a TC0 frame open at an earlier such
+    // error. A TC1 sequence error leaves the TC0 frame open.
+    inner_error = link_up & ~(&discarding_now) & (crc_bad[1][0] | length_bad[1][0]);
     drop[0] = (first_carried[0] & doomed_now) | (inner[0] & inner_error);
     drop[1] = inner[1] & inner_error;
     tc0_way = {drop[1] & ~drop[0], drop[0], ~(|drop)};
@@ -388,7 +388,7 @@ module dl_rx_decide
   logic [LANES-1:0]      static_error_g;
   logic [1:0][LANES-1:0] good_g;
   logic [1:0][LANES-1:0] wrong_g;
-  logic [LANES-1:0] doom_lane_g;     // TC1 end with a TC0 frame open over it to the end of the cycle
+  logic [LANES-1:0] doom_lane_g;     // TC1 end in error of unknown class, TC0 open over it to the end of the cycle
   logic             tc0_sof_g;
   logic             link_up_g;
   logic [1:0][1:0]  accept_g;
@@ -430,7 +430,7 @@ module dl_rx_decide
       static_error_g <= lane_static_error;
       good_g <= lane_good;
       wrong_g <= lane_wrong;
-      doom_lane_g <= (end_first[1] | end_second[1]) & tc0_open & ~tc0_sof_on;
+      doom_lane_g <= (end_first[1] | end_second[1]) & tc0_open & ~tc0_sof_on & lane_static_error;
       tc0_sof_g <= |sof[0];
       link_up_g <= link_up;
       accept_g <= accept;
@@ -445,11 +445,12 @@ module dl_rx_decide
   // Each class discards on its own, and a good frame ends discarding in its own class only.
   // Frames of the damaged class that are still in flight when the NAC goes out then raise no
   // further NAC after a good frame of the other class. One NAC goes out for each error that
-  // finds one of its classes not discarding. A TC1 error that sends a NAC inside an open TC0
-  // frame drops that frame, so it starts discarding in TC0 as well; TC1 is judged first. In a class, lane i is discarding if an error came
-  // after the last good frame before it, or if none came and the cycle started discarding with
-  // no good frame since. Only a TC1 end can leave a frame open at such an error, since every
-  // other error closes the frames or comes with none open.
+  // finds one of its classes not discarding. A TC1 frame with a bad CRC or length that sends a
+  // NAC inside an open TC0 frame drops that frame, so TC1 is judged first. A TC1 sequence error
+  // leaves the TC0 frame open, since it belongs to TC1 alone. In a class, lane i is discarding
+  // if an error came after the last good frame before it, or if none came and the cycle started
+  // discarding with no good frame since. Only a TC1 end can leave a frame open at such an error,
+  // since every other error closes the frames or comes with none open.
   logic [1:0]            discard_state;
   logic                  doomed;
   logic [1:0][LANES-1:0] lane_error;

@@ -2702,6 +2702,9 @@ module winkle_dl_tb;
     for (int lane = 0; lane <= 4; lane++) begin
       inner_crc_error(lane);
     end
+    inner_sequence_error(6, 7);
+    inner_sequence_error(1, 3);
+    inner_sequence_error(1, 11);
 
     // LOST CYCLE
     phase("lost cycle");
@@ -3452,6 +3455,83 @@ module winkle_dl_tb;
     irq_required = 32'h0;
     irq_allowed = 32'h0000_04FF;
     check_quiet_link();
+  endtask
+
+  // RECEIVE PATH CASES
+  // A TC1 frame of one symbol with a number 3 ahead, under a good CRC, preempts a TC0 frame
+  // after split payload symbols, and the TC0 frame ends good under the expected number. The
+  // sequence error belongs to TC1, so the TC0 frame is accepted at once and reaches nl_rx ahead
+  // of any replayed copy of it on pa_rx.
+  task automatic inner_sequence_error(input int split, input int outer_length);
+    frame_t      outer;
+    frame_t      inner;
+    logic [4:0]  outer_seq;
+    logic [4:0]  inner_seq;
+    logic [15:0] outer_crc;
+    logic [15:0] inner_crc;
+    symbol_t     symbol;
+    int          nacs;
+    int          from_cycle;
+    int          replay_cycle;
+    int          delivery_cycle;
+    string       where;
+    where = $sformatf("TC1 sequence error after %0d symbols of a TC0 frame of %0d", split, outer_length);
+    end_discarding(2'b11, where);
+    wait_peer_credit(1'b0, 1, where);
+    wait_peer_credit(1'b1, 1, where);
+    nacs = peer.nacs_received;
+    from_cycle = cycle;
+    sink.delivery_log.delete();
+    outer = make_frame(1'b1, 1'b0, outer_length);
+    inner = make_frame(1'b1, 1'b1, 1);
+    outer_seq = peer.take_new(outer);
+    inner_seq = peer.take_new(inner);
+
+    symbol = sof_symbol(1'b0);
+    outer_crc = crc_step(16'hFFFF, symbol[15:0]);
+    peer.burst_symbol(symbol, 0);
+    for (int i = 0; i < outer_length; i++) begin
+      if (i == split) begin
+        symbol = sof_symbol(1'b1);
+        inner_crc = crc_step(16'hFFFF, symbol[15:0]);
+        peer.burst_symbol(symbol, 0);
+        inner_crc = crc_step(inner_crc, payload_symbol(inner, 0));
+        peer.burst_symbol(data_symbol(payload_symbol(inner, 0)), 0);
+        symbol = eof_symbol(1'b1, inner_seq + 5'd3);
+        inner_crc = crc_step(inner_crc, symbol[15:0]);
+        peer.burst_symbol(symbol, 0);
+        peer.burst_symbol(data_symbol(inner_crc), 0);
+      end
+      outer_crc = crc_step(outer_crc, payload_symbol(outer, i));
+      peer.burst_symbol(data_symbol(payload_symbol(outer, i)), 0);
+    end
+    symbol = eof_symbol(1'b0, outer_seq);
+    outer_crc = crc_step(outer_crc, symbol[15:0]);
+    peer.burst_symbol(symbol, 0);
+    peer.burst_symbol(data_symbol(outer_crc), 0);
+    expect_one_nac(where, nacs, IRQ_SEQUENCE_ERROR);
+
+    // Bursts stay out of the log of sent frames, so its TC0 frame of this length is the replay.
+    replay_cycle = -1;
+    foreach (peer.sent_frame_log[i]) begin
+      if (replay_cycle < 0 && !peer.sent_frame_log[i].cls && int'(peer.sent_frame_log[i].len) == outer_length
+          && peer.sent_frame_log[i].sof_cycle > from_cycle) begin
+        replay_cycle = peer.sent_frame_log[i].sof_cycle;
+      end
+    end
+    delivery_cycle = -1;
+    foreach (sink.delivery_log[i]) begin
+      if (delivery_cycle < 0 && !sink.delivery_log[i].cls && int'(sink.delivery_log[i].len) == outer_length) begin
+        delivery_cycle = sink.delivery_log[i].cycle;
+      end
+    end
+    if (delivery_cycle < 0) begin
+      error($sformatf("%s: the TC0 frame never reached nl_rx", where));
+    end else if (replay_cycle >= 0 && delivery_cycle > replay_cycle) begin
+      error($sformatf("%s: the TC0 frame reached nl_rx in cycle %0d, after its replay reached pa_rx in cycle %0d",
+                      where, delivery_cycle, replay_cycle));
+      show_frames(from_cycle);
+    end
   endtask
 
   // Cases that need no fresh start can follow a test on the same link (+then).
