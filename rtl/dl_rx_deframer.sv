@@ -329,6 +329,21 @@ module dl_rx_deframer
     );
   end
 
+  // LINK STATE AT ARRIVAL
+  // link_up moves at the fourth edge after the one that takes in the INIT
+  // cycle that moves it, so taken beside stage 2 of the lane pipeline it is
+  // the state in which those symbols arrived. The decision judges each cycle
+  // by that state, not by the later one.
+  logic [STAGES-1:2] arrived_up;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arrived_up <= '0;
+    end else begin
+      arrived_up <= {arrived_up[STAGES-2:2], link_up};
+    end
+  end
+
   // DECISION (stage F)
   logic [1:0]            space_ok;
   logic [1:0][1:0]       accept;
@@ -354,7 +369,7 @@ module dl_rx_deframer
     .space_ok             (space_ok),
     .slot_freed           (slot_freed),
     .accept               (accept),
-    .link_up              (link_up),
+    .link_up              (arrived_up[STAGES-1]),
     .link_restart         (link_restart),
     .frame_accepted       (frame_accepted),
     .frame_duplicate      (frame_duplicate),

@@ -154,7 +154,8 @@ module dl_rx_framing
   logic [LANES-1:0]      next_error;
   logic [LANES-1:0]      next_init_error;
   logic                  init_restart;   // full cycle of INIT with bit 0 clear
-  logic                  lone_init;      // last valid cycle was such a cycle, not yet paired
+  logic                  restart_last;   // the last valid cycle was such a cycle
+  logic                  restart_before; // and so was the valid cycle before it
 
   assign init_restart = lane_init_full & lane_init_clear[0];
 
@@ -205,19 +206,22 @@ module dl_rx_framing
       next_init_error[lane] = lane_init[lane] & ~lane_init_full & (error | lane_init_clear[lane]);
     end
 
-    // A lone full cycle of INIT with bit 0 clear is charged to lane 0 of the
-    // next valid cycle, once that cycle shows it is not the first of a
-    // restart pair. The INIT cycle closed every frame, so lane 0 still comes
-    // before any frame the error could touch.
-    next_init_error[0] = next_init_error[0] | (lone_init & lane_valid & ~init_restart);
+    // A full cycle of INIT with bit 0 clear is an error only when neither
+    // valid cycle beside it is another one. It is charged to lane 0 of the
+    // next valid cycle, once that cycle shows it. The INIT cycle closed every
+    // frame, so lane 0 still comes before any frame the error could touch.
+    next_init_error[0] = next_init_error[0]
+                       | (restart_last & ~restart_before & lane_valid & ~init_restart);
   end
 
   // LONE INIT CYCLE
   always_ff @(posedge clk) begin
     if (rst) begin
-      lone_init <= 1'b0;
+      restart_last <= 1'b0;
+      restart_before <= 1'b0;
     end else if (lane_valid) begin
-      lone_init <= init_restart & ~lone_init;
+      restart_last <= init_restart;
+      restart_before <= restart_last;
     end
   end
 

@@ -3273,6 +3273,7 @@ module winkle_dl_tb;
     wait_cycles(300);
     traffic_on = 1'b0;
     wait_drained(4000, "LINK_ENABLE");
+    restart_init_runs();
     irq_required = 32'h0000_0003;
     irq_allowed = 32'h0000_0003;
     check_quiet_link();
@@ -3458,6 +3459,70 @@ module winkle_dl_tb;
   endtask
 
   // RECEIVE PATH CASES
+  // INIT RUNS ON PA_RX
+  // Length of the last run of valid pa_rx cycles of eight INIT symbols with bit 0 clear.
+  int rx_clear_run = 0;
+  int rx_clear_last = 0;
+
+  always @(posedge dl_clk) begin
+    logic all_clear;
+    if (pa_rx_valid) begin
+      all_clear = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        all_clear = all_clear && pa_rx_symbols[17*lane +: 17] == init_symbol(1'b0);
+      end
+      if (all_clear) begin
+        rx_clear_run++;
+      end else if (rx_clear_run != 0) begin
+        rx_clear_last = rx_clear_run;
+        rx_clear_run = 0;
+      end
+    end
+  end
+
+  // The peer restarts and holds INIT with bit 0 clear for hold_cycles, well past the hold of
+  // the block, which then waits with bit 0 set. The block goes up on the second cycle of INIT
+  // with bit 0 set from the peer, right after the run of INIT with bit 0 clear. That run was
+  // received while the link was down, so neither its length nor its end is an error.
+  task automatic restart_after_init_run(input int hold_cycles, output int run);
+    int          link_ups;
+    int          nacs;
+    int          replays;
+    logic [31:0] value;
+    link_ups = peer.link_ups;
+    nacs = peer.nacs_received;
+    replays = peer.replays;
+    irq_clear();
+    peer.link_enable = 1'b0;
+    peer.restart();
+    wait_cycles(hold_cycles);
+    peer.link_enable = 1'b1;
+    wait_link_up(link_ups);
+    run = rx_clear_last;
+    wait_cycles(100);
+    if (peer.nacs_received != nacs || peer.replays != replays) begin
+      error($sformatf("link up after %0d cycles of INIT with bit 0 clear: the block sent %0d NACs and the peer replayed %0d times",
+                      run, peer.nacs_received - nacs, peer.replays - replays));
+    end
+    reg_read(REG_IRQ_STATUS, value);
+    if (value != 32'h0000_0003) begin
+      error($sformatf("link up after %0d cycles of INIT with bit 0 clear: IRQ_STATUS is %08h, LINK_DOWN and LINK_UP alone expected",
+                      run, value));
+    end
+  endtask
+
+  // Runs of both lengths, odd and even.
+  task automatic restart_init_runs();
+    int runs [2];
+    phase("peer restart with INIT runs of odd and even length");
+    for (int i = 0; i < 2; i++) begin
+      restart_after_init_run(600 + i, runs[i]);
+    end
+    if ((runs[0] + runs[1]) % 2 == 0) begin
+      error($sformatf("bench fault, INIT runs of %0d and %0d cycles, one odd expected", runs[0], runs[1]));
+    end
+  endtask
+
   // A TC1 frame of one symbol with a number 3 ahead, under a good CRC, preempts a TC0 frame
   // after split payload symbols, and the TC0 frame ends good under the expected number. The
   // sequence error belongs to TC1, so the TC0 frame is accepted at once and reaches nl_rx ahead
