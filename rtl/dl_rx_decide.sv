@@ -437,7 +437,7 @@ module dl_rx_decide
       repeated_g <= {|repeated[1], |repeated[0]};
       wrong_any_g <= |wrong;
       crc_errors_g <= crc_errors;
-      framing_g <= (|framing_error) | (|length_bad) | (link_up & (|init_error));
+      framing_g <= (|framing_error) | (|length_bad) | (|init_error);
     end
   end
 
@@ -515,7 +515,8 @@ module dl_rx_decide
 
   // EVENTS
   // Counters take one event a cycle, so accepted frames and CRC errors that
-  // come two in a cycle are spread over the following cycles.
+  // come two in a cycle are spread over the following cycles. Errors in
+  // symbols that arrived while the link was down set no event.
   logic [1:0][2:0] accepted_pending;
   logic [3:0]      crc_pending;
 
@@ -543,7 +544,7 @@ module dl_rx_decide
         end
       end
       frame_duplicate <= repeated_g;
-      crc_total = {1'b0, crc_pending} + {1'b0, crc_errors_g};
+      crc_total = {1'b0, crc_pending} + {1'b0, crc_errors_g & {4{link_up_g}}};
       crc_error_event <= crc_total != 5'd0;
       if (crc_total > 5'd16) begin
         crc_pending <= 4'd15;
@@ -551,7 +552,7 @@ module dl_rx_decide
         crc_pending <= 4'(crc_total - 5'd1);
       end
       sequence_error_event <= wrong_any_g;
-      framing_error_event <= framing_g;
+      framing_error_event <= framing_g & link_up_g;
       nac_request <= |nac_lane;
     end
   end

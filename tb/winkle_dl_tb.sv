@@ -3100,6 +3100,8 @@ module winkle_dl_tb;
     link_reset_case(0);
     link_reset_case(9);
     link_reset_case(BEATS_MAX - 1);
+    down_link_symbols(4, 1'b0);
+    down_link_symbols(20, 1'b0);
 
     // REGISTERS KEEP THEIR VALUES OVER A LINK RESET
     phase("registers keep their values over a link reset");
@@ -3273,6 +3275,7 @@ module winkle_dl_tb;
     wait_cycles(300);
     traffic_on = 1'b0;
     wait_drained(4000, "LINK_ENABLE");
+    down_link_symbols(20, 1'b1);
     restart_init_runs();
     irq_required = 32'h0000_0003;
     irq_allowed = 32'h0000_0003;
@@ -3518,9 +3521,45 @@ module winkle_dl_tb;
     for (int i = 0; i < 2; i++) begin
       restart_after_init_run(600 + i, runs[i]);
     end
+    $display("peer restarts with runs of %0d and %0d cycles of INIT with bit 0 clear", runs[0], runs[1]);
     if ((runs[0] + runs[1]) % 2 == 0) begin
       error($sformatf("bench fault, INIT runs of %0d and %0d cycles, one odd expected", runs[0], runs[1]));
     end
+  endtask
+
+  // Traffic runs both ways while dl_rst_n is low for low_cycles, or CONTROL.LINK_ENABLE is 0,
+  // and the peer sends data frames until it sees INIT from the block. The symbols received while
+  // the link is down set no event and no count.
+  task automatic down_link_symbols(input int low_cycles, input logic by_enable);
+    int          link_ups;
+    logic [31:0] crc_errors;
+    logic [31:0] expected;
+    string       where;
+    where = by_enable ? $sformatf("CONTROL.LINK_ENABLE 0 for %0d cycles in traffic", low_cycles)
+                      : $sformatf("dl_rst_n low for %0d cycles in traffic", low_cycles);
+    phase(where);
+    link_ups = peer.link_ups;
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    irq_clear();
+    reg_read(REG_CRC_ERRORS, crc_errors);
+    if (by_enable) begin
+      reg_write(REG_CONTROL, 32'h0);
+      wait_cycles(low_cycles);
+      reg_write(REG_CONTROL, 32'h1);
+    end else begin
+      dl_rst_n = 1'b0;
+      wait_cycles(low_cycles);
+      dl_rst_n = 1'b1;
+      crc_errors = 32'h0;
+    end
+    wait_link_up(link_ups);
+    wait_cycles(300);
+    traffic_on = 1'b0;
+    wait_drained(4000, where);
+    expected = by_enable ? 32'h0000_0003 : 32'h0000_0001;
+    reg_expect(REG_IRQ_STATUS, expected, {"IRQ_STATUS after ", where});
+    reg_expect(REG_CRC_ERRORS, crc_errors, {"CRC_ERRORS after ", where});
   endtask
 
   // A TC1 frame of one symbol with a number 3 ahead, under a good CRC, preempts a TC0 frame
