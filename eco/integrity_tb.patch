@@ -343,7 +343,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
  
      // The credit timer repeats the AFCs, so the latest ones carry the final state.
      if (afc_credit_exact && peer.link_ups == 1) begin
-@@ -3118,7 +3131,7 @@
+@@ -3121,7 +3134,7 @@
      dl_rst_n = 1'b1;
      wait_link_up(link_ups);
      wait_cycles(100);
@@ -352,7 +352,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
      reg_expect(REG_CONTROL, 32'h0000_0001, "CONTROL after a link reset");
      reg_expect(REG_STATUS, 32'h0000_0001, "STATUS after a link reset");
      reg_expect(REG_IRQ_STATUS, 32'h0000_0001, "IRQ_STATUS after a link reset, the link went up again");
-@@ -3299,12 +3312,12 @@
+@@ -3302,12 +3315,12 @@
      writable = '{REG_CONTROL, REG_IRQ_ENABLE, REG_REPLAY_TIMEOUT, REG_CREDIT_TIMEOUT, REG_AFC_THRESHOLD, REG_REPLAY_LIMIT};
      masks = '{32'h1, 32'h7FF, 32'hFFFF, 32'hFFFF, 32'hF, 32'hF};
      defaults = '{32'h1, 32'h0, 32'h400, 32'h40, 32'h2, 32'h4};
@@ -367,7 +367,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
      foreach (writable[i]) begin
        reg_expect(writable[i], defaults[i], "default");
      end
-@@ -3330,8 +3343,10 @@
+@@ -3333,8 +3346,10 @@
      // READ-ONLY REGISTERS AND UNMAPPED ADDRESSES
      phase("read-only registers and unmapped addresses");
      reg_write(REG_ID, 32'h0);
@@ -380,7 +380,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
      reg_write(REG_AFC_THRESHOLD | 12'h2, 32'h5);
      reg_expect(REG_AFC_THRESHOLD, 32'h5, "AFC_THRESHOLD written with address bit 1 set");
      reg_write(REG_AFC_THRESHOLD, 32'h2);
-@@ -3638,6 +3653,548 @@
+@@ -3695,6 +3710,548 @@
      end
    endtask
  
@@ -929,7 +929,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
    // Cases that need no fresh start can follow a test on the same link (+then).
    initial begin
      string then_test;
-@@ -3665,11 +4222,15 @@
+@@ -3722,11 +4279,15 @@
        "axi": run_axi();
        "random": run_random();
        "sof_fault": run_sof_fault();

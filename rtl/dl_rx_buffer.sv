@@ -22,6 +22,7 @@ module dl_rx_buffer
   output logic [4:0]                frame_last_word,
   output logic [2:0]                frame_last_symbol,
   input  logic                      frame_start,
+  input  logic [2:0]                frame_withdraw,  // frames started and not delivered, to give again
   input  logic                      read_enable,
   input  logic                      read_bank,
   input  logic [6:0]                read_row,
@@ -45,6 +46,10 @@ module dl_rx_buffer
 
   function automatic logic [6:0] next_row_of(input logic [6:0] row);
     return (row == 7'(SLOT_ROW_LAST)) ? 7'd0 : row + 7'(SLOT_ROWS);
+  endfunction
+
+  function automatic logic [3:0] slot_back(input logic [3:0] slot, input logic [2:0] count);
+    return (slot >= {1'b0, count}) ? slot - {1'b0, count} : slot + 4'(RX_SLOTS) - {1'b0, count};
   endfunction
 
   // SLOT COUNTS
@@ -187,8 +192,13 @@ module dl_rx_buffer
   end
 
   // DELIVERY SIDE
+  // Frames withdrawn by delivery are the last ones started, so the next
+  // frame moves back over them. No frame starts in the same cycle.
   logic [3:0] next_slot;
   logic [6:0] next_row;
+  logic [3:0] back_slot;
+
+  assign back_slot = slot_back(next_slot, frame_withdraw);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -199,10 +209,14 @@ module dl_rx_buffer
       slot_freed <= 1'b0;
     end else begin
       stored <= stored + {3'd0, commit_pending[0]} + {3'd0, commit_pending[1]} - {3'd0, frame_done};
-      waiting <= waiting + {3'd0, commit_pending[0]} + {3'd0, commit_pending[1]} - {3'd0, frame_start};
+      waiting <= waiting + {3'd0, commit_pending[0]} + {3'd0, commit_pending[1]} - {3'd0, frame_start}
+               + {1'b0, frame_withdraw};
       if (frame_start) begin
         next_slot <= next_slot_of(next_slot);
         next_row <= next_row_of(next_row);
+      end else if (frame_withdraw != 3'd0) begin
+        next_slot <= back_slot;
+        next_row <= 7'(back_slot) * 7'(SLOT_ROWS);
       end
       slot_freed <= frame_done;
     end

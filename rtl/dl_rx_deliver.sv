@@ -13,6 +13,7 @@ module dl_rx_deliver
   input  logic [1:0][4:0]           frame_last_word,
   input  logic [1:0][2:0]           frame_last_symbol,
   output logic [1:0]                frame_start,
+  output logic [2:0]                frame_withdraw,  // TC0 frames started and not offered, to read again
   output logic [1:0]                read_enable,
   output logic                      read_bank,
   output logic [6:0]                read_row,
@@ -67,6 +68,16 @@ module dl_rx_deliver
   logic [SKID-1:0][WORD_BITS-1:0] skid_data;
   beat_tag_t [SKID-1:0]           skid_tag;
 
+  // WITHDRAWAL
+  logic       want;               // a TC1 frame is ready behind a TC0 frame held before nl_rx
+  logic       withdraw;
+  logic       next_tentative;     // for the beat the output register takes next
+  logic       data_tentative;
+  logic       macro_tentative;
+  logic       request_tentative;
+  logic       data_kept;
+  logic [2:0] count_kept;
+
   // ISSUE
   // Every beat in flight has a place waiting in the skid queue or the
   // output register, so a read is issued only while one is free.
@@ -98,7 +109,7 @@ module dl_rx_deliver
       issue_row = frame_row[start_class];
       issue_bank = frame_bank[start_class];
     end
-    issue = (active | start)
+    issue = (active | start) & ~want
           & (({1'b0, in_flight} + {3'd0, nl_rx_valid} + {1'b0, count_now}) < 4'(SKID + 1));
   end
 
@@ -111,12 +122,14 @@ module dl_rx_deliver
       macro_valid <= 1'b0;
       data_valid <= 1'b0;
     end else begin
-      if (issue) begin
+      if (withdraw) begin
+        active <= 1'b0;
+      end else if (issue) begin
         active <= issue_word != issue_last_word;
       end
       request_valid <= issue;
-      macro_valid <= request_valid;
-      data_valid <= macro_valid;
+      macro_valid <= request_valid & ~(withdraw & request_tentative);
+      data_valid <= macro_valid & ~(withdraw & macro_tentative);
     end
   end
 
@@ -179,7 +192,56 @@ module dl_rx_deliver
   assign popped = (ready_seen | ~taken_valid) & offered;
   assign head_now = skid_head + {1'b0, popped};
   assign count_now = skid_count - {2'd0, popped};
-  assign offer = (count_now != 3'd0) | data_valid;
+  assign offer = ((count_now != 3'd0) | data_valid) & ~(withdraw & next_tentative);
+
+  // WITHDRAWAL
+  // The next frame is chosen at its first read, which runs ahead of the
+  // stream into the skid queue. While the network layer holds the stream,
+  // a TC0 frame whose sof beat has not been offered is withdrawn when a TC1
+  // frame is ready, so that the TC1 frame goes first. Every beat from the
+  // first such sof beat on is dropped, and the TC0 buffer gives those frames
+  // again. While the stream moves, such a frame is offered within the read
+  // latency and keeps its place. In offer order the beats are the queue
+  // from its head, then the data, macro and request stages, and a TC1 frame
+  // never follows a TC0 frame that is not offered.
+  always_comb begin
+    beat_tag_t  entry_tag;
+    logic       queue_tentative;
+    logic [2:0] stage_tc0_sof;    // data, macro and request stage
+    logic [2:0] pending;
+
+    queue_tentative = 1'b0;
+    next_tentative = 1'b0;
+    count_kept = 3'd0;
+    pending = 3'd0;
+    for (int entry = 0; entry < SKID; entry++) begin
+      entry_tag = skid_tag[2'(head_now + 2'(entry))];
+      if (3'(entry) < count_now) begin
+        if (entry_tag.sof & ~entry_tag.frame_class) begin
+          next_tentative = next_tentative | (entry == 0);
+          queue_tentative = 1'b1;
+          pending = pending + 3'd1;
+        end
+        count_kept = count_kept + {2'd0, ~queue_tentative};
+      end
+    end
+    stage_tc0_sof[0] = data_valid & data_tag.sof & ~data_tag.frame_class;
+    stage_tc0_sof[1] = macro_valid & macro_tag.sof & ~macro_tag.frame_class;
+    stage_tc0_sof[2] = request_valid & request_tag.sof & ~request_tag.frame_class;
+    next_tentative = next_tentative | ((count_now == 3'd0) & stage_tc0_sof[0]);
+    data_tentative = queue_tentative | stage_tc0_sof[0];
+    macro_tentative = data_tentative | stage_tc0_sof[1];
+    request_tentative = macro_tentative | stage_tc0_sof[2];
+    pending = pending + {2'd0, stage_tc0_sof[0]} + {2'd0, stage_tc0_sof[1]} + {2'd0, stage_tc0_sof[2]};
+
+    want = frame_ready[1] & request_tentative & taken_valid & ~ready_seen;
+    withdraw = want;
+    if (~withdraw) begin
+      count_kept = count_now;
+    end
+    data_kept = data_valid & ~(withdraw & data_tentative);
+    frame_withdraw = withdraw ? pending : 3'd0;
+  end
 
   dl_clock_gate u_output_gate (
     .clk         (clk),
@@ -229,9 +291,9 @@ module dl_rx_deliver
       ready_seen <= 1'b0;
       taken_valid <= 1'b0;
     end else begin
-      skid_count <= count_now + {2'd0, data_valid};
+      skid_count <= count_kept + {2'd0, data_kept};
       skid_head <= head_now;
-      skid_tail <= skid_tail + {1'b0, data_valid};
+      skid_tail <= withdraw ? head_now + 2'(count_kept) + {1'b0, data_kept} : skid_tail + {1'b0, data_valid};
       offered <= offer;
       ready_seen <= nl_rx_ready;
       taken_valid <= nl_rx_valid;

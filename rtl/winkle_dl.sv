@@ -170,6 +170,7 @@ module winkle_dl
   logic [1:0][4:0]                rx_frame_last_word;
   logic [1:0][2:0]                rx_frame_last_symbol;
   logic [1:0]                     rx_frame_start;
+  logic [1:0][2:0]                rx_frame_withdraw;
   logic [1:0]                     rx_read_enable;
   logic                           rx_read_bank;
   logic [6:0]                     rx_read_row;
@@ -257,6 +258,7 @@ module winkle_dl
       .frame_last_word   (rx_frame_last_word[class_index]),
       .frame_last_symbol (rx_frame_last_symbol[class_index]),
       .frame_start       (rx_frame_start[class_index]),
+      .frame_withdraw    (rx_frame_withdraw[class_index]),
       .read_enable       (rx_read_enable[class_index]),
       .read_bank         (rx_read_bank),
       .read_row          (rx_read_row),
@@ -265,6 +267,9 @@ module winkle_dl
       .slot_freed        (rx_slot_freed[class_index])
     );
   end
+
+  // Delivery withdraws TC0 frames alone.
+  assign rx_frame_withdraw[1] = 3'd0;
 
   dl_rx_deliver u_rx_deliver (
     .clk               (dl_clk),
@@ -276,6 +281,7 @@ module winkle_dl
     .frame_last_word   (rx_frame_last_word),
     .frame_last_symbol (rx_frame_last_symbol),
     .frame_start       (rx_frame_start),
+    .frame_withdraw    (rx_frame_withdraw[0]),
     .read_enable       (rx_read_enable),
     .read_bank         (rx_read_bank),
     .read_row          (rx_read_row),

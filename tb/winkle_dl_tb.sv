@@ -1575,6 +1575,9 @@ module winkle_dl_tb;
     if (order.size() != 3 || (order[0] == 0 && order[1] != 1)) begin
       error("the TC1 frame complete in the receive buffer was not delivered before the waiting TC0 frame");
     end
+    held_order(80, 1'b0);
+    held_order(200, 1'b0);
+    held_order(120, 1'b1);
     peer.preempt_enable = 1'b1;
     check_quiet_link();
   endtask
@@ -3455,6 +3458,8 @@ module winkle_dl_tb;
     end
     traffic_on = 1'b0;
     wait_drained(6000, "random");
+    // A fault near the end can leave a class discarding with no frame of its own after it.
+    end_discarding(2'b11, "random, after the traffic");
     crc_errors_extra = 1 << 20;
     irq_required = 32'h0;
     irq_allowed = 32'h0000_04FF;
@@ -3635,6 +3640,58 @@ module winkle_dl_tb;
       error($sformatf("%s: the TC0 frame reached nl_rx in cycle %0d, after its replay reached pa_rx in cycle %0d",
                       where, delivery_cycle, replay_cycle));
       show_frames(from_cycle);
+    end
+  endtask
+
+  // TC1 frame A is on nl_rx while nl_rx_ready is low, and TC0 frame B and then TC1 frame C come
+  // complete during the stall. No beat of B has been offered when nl_rx_ready rises, so C goes
+  // ahead of B. With late_stall, nl_rx_ready falls only once the sof beat of A is offered, and B
+  // is complete before that.
+  task automatic held_order(input int stall_cycles, input logic late_stall);
+    int    start;
+    int    found [3];
+    int    lengths [3];
+    logic  classes [3];
+    string where;
+    where = $sformatf("TC1 frame complete during a stall of %0d cycles%s", stall_cycles,
+                      late_stall ? string'(" that starts after a TC0 frame is complete") : string'(""));
+    phase(where);
+    lengths = '{late_stall ? 24 : 8, 16, 40};
+    classes = '{1'b1, 1'b0, 1'b1};
+    wait_drained(2000, where);
+    sink.delivery_log.delete();
+    sink.stall = !late_stall;
+    peer_frame(1'b1, lengths[0]);
+    if (late_stall) begin
+      peer_frame(1'b0, lengths[1]);
+    end
+    start = cycle;
+    while (!(nl_rx_valid && nl_rx_sof && nl_rx_class) && cycle - start < 200) begin
+      @(negedge dl_clk);
+    end
+    sink.stall = 1'b1;
+    start = cycle;
+    if (!late_stall) begin
+      peer_frame(1'b0, lengths[1]);
+      wait_cycles(30);
+    end
+    peer_frame(1'b1, lengths[2]);
+    wait_cycles(stall_cycles - (cycle - start));
+    sink.stall = 1'b0;
+    wait_drained(2000, where);
+    found = '{-1, -1, -1};
+    foreach (sink.delivery_log[i]) begin
+      for (int k = 0; k < 3; k++) begin
+        if (found[k] < 0 && sink.delivery_log[i].cls == classes[k] && int'(sink.delivery_log[i].len) == lengths[k]) begin
+          found[k] = i;
+        end
+      end
+    end
+    if (found[0] < 0 || found[1] < 0 || found[2] < 0) begin
+      error($sformatf("%s: the three frames did not all reach nl_rx", where));
+    end else if (found[1] < found[2]) begin
+      error($sformatf("%s: the TC0 frame was offered in cycle %0d, ahead of the TC1 frame complete since the stall, offered in cycle %0d",
+                      where, sink.delivery_log[found[1]].cycle, sink.delivery_log[found[2]].cycle));
     end
   endtask
 
