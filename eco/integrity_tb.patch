@@ -71,10 +71,11 @@ diff -ruN a/tb/tb_nl_sink.sv b/tb/tb_nl_sink.sv
  
    // STATUS
    int          cycle = 0;
-@@ -49,6 +53,11 @@
+@@ -49,6 +53,12 @@
    int          sof_cycle;
    logic [15:0] data [PAYLOAD_MAX];
    beat_t       held;
++  int          offered_cycle = 0;   // when the beat now on nl_rx was first offered
 +  int          bad_frames = 0;
 +  int          bad_cycle = -1;
 +  logic        bad_class;
@@ -83,7 +84,7 @@ diff -ruN a/tb/tb_nl_sink.sv b/tb/tb_nl_sink.sv
  
    initial begin
      nl_rx_ready = 1'b0;
-@@ -135,9 +144,31 @@
+@@ -135,9 +145,31 @@
      open = 1'b0;
    endfunction
  
@@ -109,13 +110,13 @@ diff -ruN a/tb/tb_nl_sink.sv b/tb/tb_nl_sink.sv
    function automatic void take_beat();
      int          symbols;
      logic [15:0] value;
-+    if (nl_rx_sof && closed_after >= 0 && cycle > closed_after) begin
++    if (nl_rx_sof && closed_after >= 0 && offered_cycle > closed_after) begin
 +      error($sformatf("frame started on nl_rx after the link halted in cycle %0d", closed_after));
 +    end
      if (nl_rx_sof) begin
        if (open) begin
          error("sof beat inside a frame");
-@@ -153,8 +184,8 @@
+@@ -153,8 +185,8 @@
      if (nl_rx_class != open_class) begin
        error("nl_rx_class changed inside a frame");
      end
@@ -126,7 +127,7 @@ diff -ruN a/tb/tb_nl_sink.sv b/tb/tb_nl_sink.sv
      end
      symbols = nl_rx_eof ? int'(nl_rx_last) + 1 : 8;
      for (int k = 0; k < 8; k++) begin
-@@ -170,7 +201,9 @@
+@@ -170,7 +202,9 @@
          count++;
        end
      end
@@ -137,14 +138,18 @@ diff -ruN a/tb/tb_nl_sink.sv b/tb/tb_nl_sink.sv
        finish_frame();
      end
    endfunction
-@@ -187,6 +220,7 @@
+@@ -187,7 +221,11 @@
      now.eof = nl_rx_eof;
      now.cls = nl_rx_class;
      now.last = nl_rx_last;
 +    now.bad = nl_rx_bad;
  
++    if (!held.valid) begin
++      offered_cycle = cycle;
++    end
      if (checking && !in_reset) begin
        if (held.valid && now != held) begin
+         error("outputs changed while nl_rx_valid was high and nl_rx_ready low");
 diff -ruN a/tb/tb_nl_source.sv b/tb/tb_nl_source.sv
 --- a/tb/tb_nl_source.sv
 +++ b/tb/tb_nl_source.sv
@@ -380,7 +385,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
      reg_write(REG_AFC_THRESHOLD | 12'h2, 32'h5);
      reg_expect(REG_AFC_THRESHOLD, 32'h5, "AFC_THRESHOLD written with address bit 1 set");
      reg_write(REG_AFC_THRESHOLD, 32'h2);
-@@ -3695,6 +3710,548 @@
+@@ -3695,6 +3710,596 @@
      end
    endtask
  
@@ -397,6 +402,8 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
 +  localparam int CORRUPT_LATE = 7;     // TC0 frame damaged, a TC1 frame inside it near its end
 +  localparam int CORRUPT_DOWN = 8;     // delivery after the link went down
 +  localparam int CORRUPT_LAST_WORD = 9; // TC0 frame damaged, a TC1 frame inside its last word
++  localparam int CORRUPT_FOLLOWED_RX = 10; // delivery, the next frame of the class right behind
++  localparam int CORRUPT_HELD_RX = 11;  // first transmission, with frames held for nl_rx
 +
 +  // How IRQ_STATUS.INTEGRITY is cleared
 +  localparam int CLEAR_WRITE = 0;      // write of 1 during the halt
@@ -431,6 +438,12 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
 +  int last_word_delay = LAST_WORD_DELAY;
 +  int last_word_hits = 0;                 // TC1 SOF inside the last TC0 word
 +
++  // FRAME BEHIND A DAMAGED ONE ON NL_RX
++  // The peer sends a frame of follower_length right behind the damaged one, so that it comes
++  // complete in the receive buffer around the last read of the damaged frame. Over the lengths of
++  // the run its first read falls in each of the first cycles after that last read.
++  int follower_length = FOLLOWER_LENGTH;
++
 +  function automatic string corrupt_name(input int kind);
 +    case (kind)
 +      CORRUPT_FIRST: return "first transmission";
@@ -442,6 +455,8 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
 +      CORRUPT_LATE: return "TC0 frame preempted near its end";
 +      CORRUPT_DOWN: return "delivery with the link down";
 +      CORRUPT_LAST_WORD: return "TC0 frame preempted inside its last word";
++      CORRUPT_FOLLOWED_RX: return "delivery with the next frame right behind";
++      CORRUPT_HELD_RX: return "first transmission with frames held for nl_rx";
 +      default: return "TC1 frame preempting a TC0 frame";
 +    endcase
 +  endfunction
@@ -513,7 +528,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
 +    phase(where);
 +    marker = 16'hC600 + 16'(marker_count);
 +    marker_count++;
-+    receive = kind inside {CORRUPT_DELIVERY, CORRUPT_DOWN};
++    receive = kind inside {CORRUPT_DELIVERY, CORRUPT_DOWN, CORRUPT_FOLLOWED_RX};
 +    bad_class = kind inside {CORRUPT_OUTER, CORRUPT_LATE, CORRUPT_LAST_WORD} ? 1'b0
 +              : kind inside {CORRUPT_INNER, CORRUPT_FOLLOWED} ? 1'b1 : cls;
 +    bad_length = kind inside {CORRUPT_OUTER, CORRUPT_LATE} ? PAYLOAD_MAX : kind == CORRUPT_INNER ? INNER_LENGTH
@@ -637,6 +652,38 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
 +        source.send_frame(marker_frame(1'b0, 1'b0, PAYLOAD_MAX, marker));
 +        wait_cycles(LATE_DELAY);
 +        source.send_frame(make_frame(1'b0, 1'b1, LATE_LENGTH));
++      end
++      CORRUPT_FOLLOWED_RX: begin
++        sink.bad_allowed = 1;
++        wait_peer_credit(cls, 2, where);
++        arm_corruption(marker);
++        peer.send_frame(marker_frame(1'b1, cls, MARKER_LENGTH, marker));
++        peer_frame(cls, follower_length);
++      end
++      CORRUPT_HELD_RX: begin
++        // A TC1 frame is offered and held on nl_rx, and a TC0 frame is read behind it. The TC0
++        // frame must not start after the halt, and the stall ends once the link has halted.
++        sink.stall = 1'b1;
++        peer_frame(1'b1, 8);
++        peer_frame(1'b0, 8);
++        start = cycle;
++        while (!(peer.source_q[0].size() == 0 && peer.source_q[1].size() == 0 && peer.unacked_q[0].size() == 0
++                 && peer.unacked_q[1].size() == 0) && cycle - start < 1000) begin
++          @(negedge dl_clk);
++        end
++        wait_cycles(20);
++        peer.halt_watch = 1'b1;
++        arm_corruption(marker);
++        source.send_frame(marker_frame(1'b0, cls, MARKER_LENGTH, marker));
++        fork
++          begin
++            while (!peer.halted) begin
++              @(negedge dl_clk);
++            end
++            wait_cycles(10);
++            sink.stall = 1'b0;
++          end
++        join_none
 +      end
 +      CORRUPT_LAST_WORD: begin
 +        peer.halt_watch = 1'b1;
@@ -894,6 +941,12 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
 +    integrity_case(CORRUPT_FOLLOWED, 1'b1, CLEAR_WRITE);
 +    integrity_case(CORRUPT_LATE, 1'b0, CLEAR_WRITE);
 +    integrity_case(CORRUPT_DOWN, 1'b0, CLEAR_WRITE);
++    for (int length = 60; length <= 76; length += 4) begin
++      follower_length = length;
++      integrity_case(CORRUPT_FOLLOWED_RX, 1'b0, CLEAR_WRITE);
++    end
++    integrity_case(CORRUPT_HELD_RX, 1'b0, CLEAR_WRITE);
++    integrity_case(CORRUPT_HELD_RX, 1'b1, CLEAR_WRITE);
 +
 +    // LAST WORD PREEMPTION
 +    // A waiting AFC fits only up to lane 5 and would hold back the TC0 frame at lane 6, so the
@@ -929,7 +982,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
    // Cases that need no fresh start can follow a test on the same link (+then).
    initial begin
      string then_test;
-@@ -3722,11 +4279,15 @@
+@@ -3722,11 +4327,15 @@
        "axi": run_axi();
        "random": run_random();
        "sof_fault": run_sof_fault();
