@@ -30,7 +30,7 @@ module dl_rx_decide
   output logic [1:0][1:0]       accept,           // first and second frame end of each class
 
   // LINK
-  input  logic                  link_up,          // when the stage F symbols arrived
+  input  logic                  link_up,          // state when the stage F symbols arrived
   input  logic                  link_restart,
 
   // EVENTS (stage G)

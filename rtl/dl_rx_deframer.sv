@@ -330,10 +330,10 @@ module dl_rx_deframer
   end
 
   // LINK STATE AT ARRIVAL
-  // link_up moves at the fourth edge after the one that takes in the INIT
-  // cycle that moves it, so taken beside stage 2 of the lane pipeline it is
-  // the state in which those symbols arrived. The decision judges each cycle
-  // by that state, not by the later one.
+  // An INIT cycle that takes the link up or down moves link_up four edges
+  // after pa_rx. Sampled beside stage 2 of the lane pipeline, link_up is
+  // therefore the state in which the symbols of that stage arrived, and the
+  // decision judges each cycle by it.
   logic [STAGES-1:2] arrived_up;
 
   always_ff @(posedge clk) begin

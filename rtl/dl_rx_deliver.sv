@@ -69,14 +69,15 @@ module dl_rx_deliver
   beat_tag_t [SKID-1:0]           skid_tag;
 
   // WITHDRAWAL
-  logic       want;               // a TC1 frame is ready behind a TC0 frame held before nl_rx
+  // A beat is tentative from the first TC0 sof beat not yet offered on.
+  logic       want;               // a TC1 frame is ready behind tentative beats, nl_rx held
   logic       withdraw;
-  logic       next_tentative;     // for the beat the output register takes next
-  logic       data_tentative;
+  logic       next_tentative;     // the beat that the output register takes next
+  logic       data_tentative;     // the beat in each read stage
   logic       macro_tentative;
   logic       request_tentative;
-  logic       data_kept;
-  logic [2:0] count_kept;
+  logic       data_kept;          // the read data beat enters the queue
+  logic [2:0] count_kept;         // queue entries that stay
 
   // ISSUE
   // Every beat in flight has a place waiting in the skid queue or the
