@@ -329,6 +329,21 @@ module dl_rx_deframer
     );
   end
 
+  // LINK STATE AT ARRIVAL
+  // An INIT cycle that takes the link up or down moves link_up four edges
+  // after pa_rx. Sampled beside stage 2 of the lane pipeline, link_up is
+  // therefore the state in which the symbols of that stage arrived, and the
+  // decision judges each cycle by it.
+  logic [STAGES-1:2] arrived_up;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arrived_up <= '0;
+    end else begin
+      arrived_up <= {arrived_up[STAGES-2:2], link_up};
+    end
+  end
+
   // DECISION (stage F)
   logic [1:0]            space_ok;
   logic [1:0][1:0]       accept;
@@ -354,7 +369,7 @@ module dl_rx_deframer
     .space_ok             (space_ok),
     .slot_freed           (slot_freed),
     .accept               (accept),
-    .link_up              (link_up),
+    .link_up              (arrived_up[STAGES-1]),
     .link_restart         (link_restart),
     .frame_accepted       (frame_accepted),
     .frame_duplicate      (frame_duplicate),

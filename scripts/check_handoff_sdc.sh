@@ -46,14 +46,16 @@ for sdc in "${sdcs[@]}"; do
     while read -r lib; do echo "read_liberty $lib"; done < "$libs"
     echo "read_verilog $dir/$name.v"
     echo "link_design winkle_dl"
+    echo "puts \"HANDOFF SDC START\""
     echo "read_sdc $sdc"
     echo "report_checks -path_delay max -group_path_count 1 -format end"
     echo "puts \"HANDOFF SDC READ [llength [all_clocks]] clocks\""
   } > "$log.tcl"
   sta -no_init -exit "$log.tcl" > "$log" 2>&1
-  if grep -q -E '^(Error|Warning)' "$log" || ! grep -q '^HANDOFF SDC READ [1-9]' "$log"; then
+  # The kit's Liberty warns before the marker; nothing may after it
+  if sed -n '/^HANDOFF SDC START/,$p' "$log" | grep -q -E '^(Error|Warning)' || ! grep -q '^HANDOFF SDC READ [1-9]' "$log"; then
     echo "FAIL  $sdc: see $log"
-    grep -m3 -E '^(Error|Warning)' "$log"
+    sed -n '/^HANDOFF SDC START/,$p' "$log" | grep -m3 -E '^(Error|Warning)'
     status=1
   else
     echo "PASS  $sdc"

@@ -1584,6 +1584,9 @@ module winkle_dl_tb;
     if (order.size() != 3 || (order[0] == 0 && order[1] != 1)) begin
       error("the TC1 frame complete in the receive buffer was not delivered before the waiting TC0 frame");
     end
+    held_order(80, 1'b0);
+    held_order(200, 1'b0);
+    held_order(120, 1'b1);
     peer.preempt_enable = 1'b1;
     check_quiet_link();
   endtask
@@ -2713,6 +2716,9 @@ module winkle_dl_tb;
     for (int lane = 0; lane <= 4; lane++) begin
       inner_crc_error(lane);
     end
+    inner_sequence_error(6, 7);
+    inner_sequence_error(1, 3);
+    inner_sequence_error(1, 11);
 
     // LOST CYCLE
     phase("lost cycle");
@@ -3108,6 +3114,8 @@ module winkle_dl_tb;
     link_reset_case(0);
     link_reset_case(9);
     link_reset_case(BEATS_MAX - 1);
+    down_link_symbols(4, 1'b0);
+    down_link_symbols(20, 1'b0);
 
     // REGISTERS KEEP THEIR VALUES OVER A LINK RESET
     phase("registers keep their values over a link reset");
@@ -3282,6 +3290,8 @@ module winkle_dl_tb;
     traffic_on = 1'b0;
     wait_drained(4000, "LINK_ENABLE");
     init_set_apart();
+    down_link_symbols(20, 1'b1);
+    restart_init_runs();
     irq_required = 32'h0000_0003;
     irq_allowed = 32'h0000_0003;
     check_quiet_link();
@@ -3697,10 +3707,241 @@ module winkle_dl_tb;
     end
     traffic_on = 1'b0;
     wait_drained(6000, "random");
+    // A fault near the end can leave a class discarding with no frame of its own after it.
+    end_discarding(2'b11, "random, after the traffic");
     crc_errors_extra = 1 << 20;
     irq_required = 32'h0;
     irq_allowed = 32'h0000_04FF;
     check_quiet_link();
+  endtask
+
+  // RECEIVE PATH CASES
+  // INIT RUNS ON PA_RX
+  // Length of the last run of valid pa_rx cycles of eight INIT symbols with bit 0 clear.
+  int rx_clear_run = 0;
+  int rx_clear_last = 0;
+
+  always @(posedge dl_clk) begin
+    logic all_clear;
+    if (pa_rx_valid) begin
+      all_clear = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        all_clear = all_clear && pa_rx_symbols[17*lane +: 17] == init_symbol(1'b0);
+      end
+      if (all_clear) begin
+        rx_clear_run++;
+      end else if (rx_clear_run != 0) begin
+        rx_clear_last = rx_clear_run;
+        rx_clear_run = 0;
+      end
+    end
+  end
+
+  // The peer restarts and holds INIT with bit 0 clear for hold_cycles, well past the hold of
+  // the block, which then waits with bit 0 set. The block goes up on the second cycle of INIT
+  // with bit 0 set from the peer, right after the run of INIT with bit 0 clear. That run was
+  // received while the link was down, so neither its length nor its end is an error.
+  task automatic restart_after_init_run(input int hold_cycles, output int run);
+    int          link_ups;
+    int          nacs;
+    int          replays;
+    logic [31:0] value;
+    link_ups = peer.link_ups;
+    nacs = peer.nacs_received;
+    replays = peer.replays;
+    irq_clear();
+    peer.link_enable = 1'b0;
+    peer.restart();
+    wait_cycles(hold_cycles);
+    peer.link_enable = 1'b1;
+    wait_link_up(link_ups);
+    run = rx_clear_last;
+    wait_cycles(100);
+    if (peer.nacs_received != nacs || peer.replays != replays) begin
+      error($sformatf("link up after %0d cycles of INIT with bit 0 clear: the block sent %0d NACs and the peer replayed %0d times",
+                      run, peer.nacs_received - nacs, peer.replays - replays));
+    end
+    reg_read(REG_IRQ_STATUS, value);
+    if (value != 32'h0000_0003) begin
+      error($sformatf("link up after %0d cycles of INIT with bit 0 clear: IRQ_STATUS is %08h, LINK_DOWN and LINK_UP alone expected",
+                      run, value));
+    end
+  endtask
+
+  // Runs of both lengths, odd and even.
+  task automatic restart_init_runs();
+    int runs [2];
+    phase("peer restart with INIT runs of odd and even length");
+    for (int i = 0; i < 2; i++) begin
+      restart_after_init_run(600 + i, runs[i]);
+    end
+    $display("peer restarts with runs of %0d and %0d cycles of INIT with bit 0 clear", runs[0], runs[1]);
+    if ((runs[0] + runs[1]) % 2 == 0) begin
+      error($sformatf("bench fault, INIT runs of %0d and %0d cycles, one odd expected", runs[0], runs[1]));
+    end
+  endtask
+
+  // Traffic runs both ways while dl_rst_n is low for low_cycles, or CONTROL.LINK_ENABLE is 0,
+  // and the peer sends data frames until it sees INIT from the block. The symbols received while
+  // the link is down set no event and no count.
+  task automatic down_link_symbols(input int low_cycles, input logic by_enable);
+    int          link_ups;
+    logic [31:0] crc_errors;
+    logic [31:0] expected;
+    string       where;
+    where = by_enable ? $sformatf("CONTROL.LINK_ENABLE 0 for %0d cycles in traffic", low_cycles)
+                      : $sformatf("dl_rst_n low for %0d cycles in traffic", low_cycles);
+    phase(where);
+    link_ups = peer.link_ups;
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    irq_clear();
+    reg_read(REG_CRC_ERRORS, crc_errors);
+    if (by_enable) begin
+      reg_write(REG_CONTROL, 32'h0);
+      wait_cycles(low_cycles);
+      reg_write(REG_CONTROL, 32'h1);
+    end else begin
+      dl_rst_n = 1'b0;
+      wait_cycles(low_cycles);
+      dl_rst_n = 1'b1;
+      crc_errors = 32'h0;
+    end
+    wait_link_up(link_ups);
+    wait_cycles(300);
+    traffic_on = 1'b0;
+    wait_drained(4000, where);
+    expected = by_enable ? 32'h0000_0003 : 32'h0000_0001;
+    reg_expect(REG_IRQ_STATUS, expected, {"IRQ_STATUS after ", where});
+    reg_expect(REG_CRC_ERRORS, crc_errors, {"CRC_ERRORS after ", where});
+  endtask
+
+  // A TC1 frame of one symbol with a number 3 ahead, under a good CRC, preempts a TC0 frame
+  // after split payload symbols, and the TC0 frame ends good under the expected number. The
+  // sequence error belongs to TC1, so the TC0 frame is accepted at once and reaches nl_rx ahead
+  // of any replayed copy of it on pa_rx.
+  task automatic inner_sequence_error(input int split, input int outer_length);
+    frame_t      outer;
+    frame_t      inner;
+    logic [4:0]  outer_seq;
+    logic [4:0]  inner_seq;
+    logic [15:0] outer_crc;
+    logic [15:0] inner_crc;
+    symbol_t     symbol;
+    int          nacs;
+    int          from_cycle;
+    int          replay_cycle;
+    int          delivery_cycle;
+    string       where;
+    where = $sformatf("TC1 sequence error after %0d symbols of a TC0 frame of %0d", split, outer_length);
+    end_discarding(2'b11, where);
+    wait_peer_credit(1'b0, 1, where);
+    wait_peer_credit(1'b1, 1, where);
+    nacs = peer.nacs_received;
+    from_cycle = cycle;
+    sink.delivery_log.delete();
+    outer = make_frame(1'b1, 1'b0, outer_length);
+    inner = make_frame(1'b1, 1'b1, 1);
+    outer_seq = peer.take_new(outer);
+    inner_seq = peer.take_new(inner);
+
+    symbol = sof_symbol(1'b0);
+    outer_crc = crc_step(16'hFFFF, symbol[15:0]);
+    peer.burst_symbol(symbol, 0);
+    for (int i = 0; i < outer_length; i++) begin
+      if (i == split) begin
+        symbol = sof_symbol(1'b1);
+        inner_crc = crc_step(16'hFFFF, symbol[15:0]);
+        peer.burst_symbol(symbol, 0);
+        inner_crc = crc_step(inner_crc, payload_symbol(inner, 0));
+        peer.burst_symbol(data_symbol(payload_symbol(inner, 0)), 0);
+        symbol = eof_symbol(1'b1, inner_seq + 5'd3);
+        inner_crc = crc_step(inner_crc, symbol[15:0]);
+        peer.burst_symbol(symbol, 0);
+        peer.burst_symbol(data_symbol(inner_crc), 0);
+      end
+      outer_crc = crc_step(outer_crc, payload_symbol(outer, i));
+      peer.burst_symbol(data_symbol(payload_symbol(outer, i)), 0);
+    end
+    symbol = eof_symbol(1'b0, outer_seq);
+    outer_crc = crc_step(outer_crc, symbol[15:0]);
+    peer.burst_symbol(symbol, 0);
+    peer.burst_symbol(data_symbol(outer_crc), 0);
+    expect_one_nac(where, nacs, IRQ_SEQUENCE_ERROR);
+
+    // Bursts stay out of the log of sent frames, so its TC0 frame of this length is the replay.
+    replay_cycle = -1;
+    foreach (peer.sent_frame_log[i]) begin
+      if (replay_cycle < 0 && !peer.sent_frame_log[i].cls && int'(peer.sent_frame_log[i].len) == outer_length
+          && peer.sent_frame_log[i].sof_cycle > from_cycle) begin
+        replay_cycle = peer.sent_frame_log[i].sof_cycle;
+      end
+    end
+    delivery_cycle = -1;
+    foreach (sink.delivery_log[i]) begin
+      if (delivery_cycle < 0 && !sink.delivery_log[i].cls && int'(sink.delivery_log[i].len) == outer_length) begin
+        delivery_cycle = sink.delivery_log[i].cycle;
+      end
+    end
+    if (delivery_cycle < 0) begin
+      error($sformatf("%s: the TC0 frame never reached nl_rx", where));
+    end else if (replay_cycle >= 0 && delivery_cycle > replay_cycle) begin
+      error($sformatf("%s: the TC0 frame reached nl_rx in cycle %0d, after its replay reached pa_rx in cycle %0d",
+                      where, delivery_cycle, replay_cycle));
+      show_frames(from_cycle);
+    end
+  endtask
+
+  // TC1 frame A is on nl_rx while nl_rx_ready is low, and TC0 frame B and then TC1 frame C come
+  // complete during the stall. No beat of B has been offered when nl_rx_ready rises, so C goes
+  // ahead of B. With late_stall, nl_rx_ready falls only once the sof beat of A is offered, and B
+  // is complete before that.
+  task automatic held_order(input int stall_cycles, input logic late_stall);
+    int    start;
+    int    found [3];
+    int    lengths [3];
+    logic  classes [3];
+    string where;
+    where = $sformatf("TC1 frame complete during a stall of %0d cycles%s", stall_cycles,
+                      late_stall ? string'(" that starts after a TC0 frame is complete") : string'(""));
+    phase(where);
+    lengths = '{late_stall ? 24 : 8, 16, 40};
+    classes = '{1'b1, 1'b0, 1'b1};
+    wait_drained(2000, where);
+    sink.delivery_log.delete();
+    sink.stall = !late_stall;
+    peer_frame(1'b1, lengths[0]);
+    if (late_stall) begin
+      peer_frame(1'b0, lengths[1]);
+    end
+    start = cycle;
+    while (!(nl_rx_valid && nl_rx_sof && nl_rx_class) && cycle - start < 200) begin
+      @(negedge dl_clk);
+    end
+    sink.stall = 1'b1;
+    start = cycle;
+    if (!late_stall) begin
+      peer_frame(1'b0, lengths[1]);
+      wait_cycles(30);
+    end
+    peer_frame(1'b1, lengths[2]);
+    wait_cycles(stall_cycles - (cycle - start));
+    sink.stall = 1'b0;
+    wait_drained(2000, where);
+    found = '{-1, -1, -1};
+    foreach (sink.delivery_log[i]) begin
+      for (int k = 0; k < 3; k++) begin
+        if (found[k] < 0 && sink.delivery_log[i].cls == classes[k] && int'(sink.delivery_log[i].len) == lengths[k]) begin
+          found[k] = i;
+        end
+      end
+    end
+    if (found[0] < 0 || found[1] < 0 || found[2] < 0) begin
+      error($sformatf("%s: the three frames did not all reach nl_rx", where));
+    end else if (found[1] < found[2]) begin
+      error($sformatf("%s: the TC0 frame was offered in cycle %0d, ahead of the TC1 frame complete since the stall, offered in cycle %0d",
+                      where, sink.delivery_log[found[1]].cycle, sink.delivery_log[found[2]].cycle));
+    end
   endtask
 
   // Cases that need no fresh start can follow a test on the same link (+then).
