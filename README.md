@@ -305,13 +305,35 @@ port (4% to 53% of cycles on the r07 workload). The function is unchanged,
 since a port that is not enabled ignores its clock edge; the bench and the
 four-state reset check pass (runs/r08_grid.rst).
 
-Release 1.1 changes `dl_rx_decide` after the freeze. Its reason is the
-message model's fault run, which failed the check that one error owes one
-NAC (doc/protocol_model.rst, Second NAC after a garbled TC0 SOF), and the
-bench cases of run r18, which fail on the 1.0 RTL. The change is kept as
-eco/nac_rtl.patch, which make takes back out of `rtl/` to rebuild release
-1.0 as the start of the ECO. The integrity patch applies on top of it
-unchanged.
+Release 1.1 changes the RTL after the freeze, each change with a failing
+test as its reason:
+
+- `dl_rx_decide` owes one NAC for one error. Its reason is the message
+  model's fault run, which failed the check that one error owes one NAC
+  (doc/protocol_model.rst, Second NAC after a garbled TC0 SOF), and the
+  bench cases of run r18, which fail on the 1.0 RTL.
+- Ten defects seen at the ports with legal input are mended, each with a
+  bench case that fails on the RTL before its mend and passes after it
+  (run r21, runs/r21_release_1_1.rst): a frame sent with the previous
+  frame's length (`dl_ack_credit`), INIT counts that ran across other
+  symbols (`dl_ack_credit`), a NAC and FRAMING_ERROR after link-up from a
+  lone INIT cycle (`dl_rx_framing`, `dl_rx_deframer`), events from symbols
+  received while the link was down (`dl_rx_decide`), `nl_tx_full` a cycle
+  late (`dl_tx_intake`), 13 cycles from a NAC to the first replayed SOF
+  (`dl_ack_credit`), a TC1 frame held behind a TC0 frame not yet offered
+  on `nl_rx` (`dl_rx_deliver`, `dl_rx_buffer`), a TC0 frame dropped for a
+  TC1 sequence error inside it (`dl_rx_decide`), an AFC threshold clamped
+  at 12 (`dl_regs`, `dl_ack_credit`), and a `sof` beat after an integrity
+  halt (the integrity patch of `dl_rx_deliver`).
+
+The changes reach many modules of both paths, so release 1.1 is a new
+layout of both levels from `rtl/`, in the frozen outline with the same
+pins, pin order and macro places, and not a functional ECO on the 1.0
+databases. The ECO scripts written for the one-module change
+(`flow/release_1_1.mk`, `flow/eco_function.tcl`, `flow/eco_route.tcl`,
+`flow/eco_function_fill.tcl`, `flow/eco_retry.sh`, `flow/eco_netlist.py`,
+`eco/nac_rtl.patch` and `eco/release_1_0_files.txt`) stay in the tree
+outside the build and CI. They run at commit f494ca8 (runs/r19_eco_route.rst).
 
 
 ## Layout of the repository
@@ -338,16 +360,15 @@ unchanged.
 | `make lint` | Verilator lint of the RTL |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to that stage; each stage runs again only when the content of its inputs changed |
-| `make views` | the hand-off views in `build/views/NAME` after sign-off: GDS, LEF, Liberty for SS, TT and FF each from its own session, netlist, the sign-off SPEF, constraints by mode, pin order, and the model timed against the block |
+| `make views` | the hand-off views in `build/views/NAME` after sign-off: GDS, LEF, Liberty for SS, TT and FF each from its own session, netlist, the sign-off SPEF, one resolved SDC for each mode and corner (`NAME_func_SS.sdc` to `NAME_shift_FF.sdc`, port budgets as plain delays, read back in a plain OpenSTA session by `scripts/check_handoff_sdc.sh`), pin order, and the model timed against the block |
 | `make views-abstract` | the LEF, netlist, GDS and pin order alone; `make signoff` writes them before the run, which compares the LEF and pin order with `views/` |
 | `make own-checks` | floorplan, SLVT share, scan shift, clock tree and DR1 window, four-state reset, the `dl_rx_decide` and `dl_rx_crc_lanes` proofs |
 | `make integrity-final` | the integrity revision: `rtl/` and `tb/` copied to `build/integrity` with the patches of `eco/`, then synthesis with the base's gates for unchanged modules, floorplan, placement migration from the base's placed database followed by global placement, and the base's later stages |
 | `make integrity-own-checks` | the own checks on the integrity database, with the 16 macros held to the base's final database |
-| `make scan-shift-bad`, `clock-report-bad`, `prove-decide-bad`, `prove-abort-bad`, `integrity-check-floorplan-bad` | the own checks on inputs that must fail |
+| `make bench-afc-threshold` | a bench of the top built with `REPLAY_FRAMES` = 13, for the AFC threshold's clamp at 8 (the sign-off bench builds the default of 8) |
+| `make scan-shift-bad`, `clock-report-bad`, `prove-decide-bad`, `prove-abort-bad`, `integrity-check-floorplan-bad`, `views-sdc-bad` | the own checks on inputs that must fail |
 | `make views-pins-equal` | compares the two revisions' pin order files |
-| `make eco-synth`, `integrity-eco-synth` | release 1.1: synthesis of the changed module with the 1.0 settings, every other module with its released gates (`flow/splice.py --keep-parents`), and the list of its gates and port nets for the ECO (`flow/eco_netlist.py`) |
-| `make eco-function`, `eco-final` (and `integrity-eco-function`, `integrity-eco-final`) | release 1.1's physical ECO on the level's 1.0 final database in `build/flow/base_1_1` or `build/flow/integrity_1_1`: the changed module's gates out, the new ones in at the centroid of what they connect to, legalized with every other cell locked, restitched into the scan chains, and routed with every net's wires taken off and the released guides kept for every net that the change leaves alone (`flow/eco_function.tcl`; `ECO_REROUTE=local` reroutes only the changed nets and their neighbours, and `ECO_STOP=global_route` stops after the global route); then the 1.0 ECO and final stages |
-| `make signoff-base`, `signoff-integrity` | one level's release 1.0 build, release 1.1's ECO, `signoff run --record` and the own checks; `make signoff` runs both |
+| `make signoff-base`, `signoff-integrity` | one level's build to GDS, `signoff run --record` and the own checks (the integrity level needs the base's placement and final database); `make signoff` runs both |
 | `make hold-trial` | the hold margin trial on a copy of the base's ECO database in `build/flow/hold_trial` (with `HOLD_LEVEL=integrity`, the integrity revision's, in `build/flow/hold_trial_integrity`): delay cells, detailed route, fill, routed check, final report, GDS and a picture of the placed cells with the delay cells marked; `make hold-trial-finish` restarts it from its routed database |
 | `make hold-estimate` | hold at FF as the global route stage estimated it against the routed extraction, endpoint by endpoint, each clock's arrival at its registers, and the clock nets' wire capacitance |
 | `make wire-rc` | the platform's layer table on the routed base's wire lengths against the extraction, by kind of net |
