@@ -1535,6 +1535,9 @@ module winkle_dl_tb;
       error($sformatf("only %0d of 16 TC1 frames taken during a TC0 frame preempted it on pa_tx", preempted));
     end
 
+    phase("TC1 frame preempting a TC0 frame whose SOF is in lane 7");
+    preempt_late_sof();
+
     // ONE PREEMPTION, THEN THE OWN AFC
     phase("TC1 frames waiting through a TC0 frame with an AFC due");
     reg_write(REG_AFC_THRESHOLD, 32'd1);
@@ -1589,6 +1592,56 @@ module winkle_dl_tb;
     held_order(120, 1'b1);
     peer.preempt_enable = 1'b1;
     check_quiet_link();
+  endtask
+
+  // A TC0 frame of 140 symbols leaves lane 7 free in its last cycle, and the TC0 frame queued
+  // behind it places its SOF there and no payload. It can be preempted from its second cycle on.
+  // The TC1 frame is queued once the peer sees that SOF, to keep it out of the first frame.
+  // nl_tx stores the second frame more slowly than pa_tx sends the first, and 136 symbols is the
+  // longest that still follows in lane 7. At 120 symbols two beats are in hand, and the TC1 frame
+  // of 8 symbols preempts 11 cycles after the SOF, four cycles before the TC0 frame's last.
+  localparam int LATE_SOF_FIRST = 140;
+  localparam int LATE_SOF_SECOND = 120;
+  localparam int LATE_SOF_INNER = 8;
+
+  task automatic preempt_late_sof();
+    int outer;
+    int inner;
+    int start;
+    peer.frame_log.delete();
+    block_frame(1'b0, LATE_SOF_FIRST);
+    block_frame(1'b0, LATE_SOF_SECOND);
+    start = cycle;
+    while (!(peer.frame_log.size() > 0 && peer.parse_open[0]) && cycle - start < 400) begin
+      @(negedge dl_clk);
+    end
+    block_frame(1'b1, LATE_SOF_INNER);
+    wait_drained(1000, "preemption of a TC0 frame with its SOF in lane 7");
+
+    outer = -1;
+    inner = -1;
+    foreach (peer.frame_log[i]) begin
+      if (!peer.frame_log[i].cls && peer.frame_log[i].len == LATE_SOF_SECOND) begin
+        outer = i;
+      end else if (peer.frame_log[i].cls) begin
+        inner = i;
+      end
+    end
+    if (outer < 0 || inner < 0) begin
+      error("SOF in lane 7: frames missing on pa_tx");
+      show_frames(start);
+    end else if (peer.frame_log[outer].sof_lane != 3'd7) begin
+      error($sformatf("SOF in lane 7: bench fault, the second TC0 frame started in lane %0d",
+                      peer.frame_log[outer].sof_lane));
+      show_frames(start);
+    end else if (!peer.frame_log[inner].preempting) begin
+      error($sformatf("the TC1 frame did not preempt the TC0 frame with its SOF in cycle %0d lane 7, and was sent in cycle %0d",
+                      peer.frame_log[outer].sof_cycle, peer.frame_log[inner].sof_cycle));
+      show_frames(start);
+    end else begin
+      $display("SOF in lane 7: TC0 SOF in cycle %0d, preempted by TC1 in cycle %0d, TC0 CRC in cycle %0d",
+               peer.frame_log[outer].sof_cycle, peer.frame_log[inner].sof_cycle, peer.frame_log[outer].end_cycle);
+    end
   endtask
 
   // New TC1 frames wait in every cycle during a long TC0 frame while the block owes an AFC.
