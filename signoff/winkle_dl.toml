@@ -58,8 +58,9 @@ modes = ["func"]
 input_ns = [0.0, 0.4444]
 output_ns = [0.0, 0.4444]
 
-# Each reset port is asynchronous in functional mode. In shift mode the tester drives it as a
-# synchronous input of its own clock, with scan_mode bypassing the synchronizer.
+# Each reset port is asynchronous in functional mode. In shift mode the tester holds every reset
+# port at 1 and drives the resets only in capture cycles, so the shift constraints time no path
+# from a reset port.
 [[crossing]]
 scheme = "reset"
 from = ["dl_rst_n", "cfg_rst_n", "fab_rst_n"]
