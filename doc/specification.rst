@@ -96,9 +96,10 @@ an open TC0 frame and the one TC1 frame that may preempt it, and that wait
 is part of the round trip.
 
 A lost AFC is repeated by the credit timer, which restarts whenever an AFC
-of the class is sent. For an idle class that costs one 3-symbol AFC every 64
-cycles (0.6% of the link), and under full traffic the threshold sends AFCs
-well before the timer expires.
+of the class is sent. Its expiry and the AFC request are each registered, so
+an idle class sends one 3-symbol AFC every ``CREDIT_TIMEOUT`` + 2 cycles, 66
+with the default (3 of 528 symbols, 0.57% of the link). Under full traffic
+the threshold sends AFCs well before the timer expires.
 
 Latency
 ~~~~~~~
@@ -122,7 +123,11 @@ limit                                                          12    6
 =============================================================  ====  ====
 
 A NAC that cuts a data frame adds no cycle, because the closing EOF and the
-inverted CRC are placed while the replay's first word is read.
+inverted CRC are placed while the replay's first word is read. A cycle ends
+at most two data frames, so when the cut cycle already ends a TC1 frame and
+the TC0 frame it preempted, a first replayed frame that would also end there
+goes in the next cycle, and its SOF reaches ``pa_tx`` in cycle 12 (interface
+note, Latency).
 
 Clocks and resets
 -----------------
