@@ -80,11 +80,19 @@ the order taken.
 ``nl_tx_ready`` is a register output. It is low while the link domain is in
 reset. A ``sof`` beat of a class whose replay buffer has no free slot is
 still taken, and ``nl_tx_ready`` is then low from the next cycle until a slot
-of that class is free. Otherwise it is high. A slot becomes free when the
-peer acknowledges the frame in it. ``nl_tx_full[c]`` is a register output
-that is high while class ``c`` has no free replay slot. The network layer
-should offer a ``sof`` beat only for a class whose ``nl_tx_full`` bit is low,
-so that one class never holds up the other at the intake.
+of that class is free. Otherwise it is high. ``nl_tx_full[c]`` is a register
+output that is high while class ``c`` has no free replay slot. The network
+layer should offer a ``sof`` beat only for a class whose ``nl_tx_full`` bit
+is low, so that one class never holds up the other at the intake.
+
+A frame takes its slot when its ``eof`` beat is taken, and ``nl_tx_full[c]``
+is high from the cycle after the ``eof`` beat that fills the last free slot
+of class ``c``. Slots are freed in the order they were filled: a slot is
+freed once its frame and every older frame of the class have been
+acknowledged and none of them is still being read for the link. When an AFC
+arrives during a replay, slots that it acknowledges therefore wait behind an
+older acknowledged frame that is still being read, and ``nl_tx_full`` and
+``nl_tx_ready`` stay as they are until that read ends.
 
 Network layer, receive stream (``dl_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -105,14 +113,14 @@ port               dir  width  function
 Only frames received with a good CRC and the expected sequence number are
 delivered, each exactly once, in sequence order within a class. A TC1 frame
 that is complete in the receive buffer is delivered before a waiting TC0
-frame, but a frame that has started on the stream is finished first. Symbols
-after ``nl_rx_last`` in the ``eof`` beat are zero. The outputs hold while
-``nl_rx_valid`` is high and ``nl_rx_ready`` is low. ``nl_rx_valid`` is low
-while the link domain is in reset. A ``dl_rst_n`` during a frame ends the
-stream without an ``eof`` beat, and the next beat after the reset is a
-``sof`` beat. Frames follow each other with no idle cycle while the network
-layer is ready: the ``sof`` beat of the next frame can follow an ``eof`` beat
-in the next cycle.
+frame whose ``sof`` beat has not been offered, and a frame whose ``sof`` beat
+has been offered is finished first. Symbols after ``nl_rx_last`` in the
+``eof`` beat are zero. The outputs hold while ``nl_rx_valid`` is high and
+``nl_rx_ready`` is low. ``nl_rx_valid`` is low while the link domain is in
+reset. A ``dl_rst_n`` during a frame ends the stream without an ``eof`` beat,
+and the next beat after the reset is a ``sof`` beat. Frames follow each other
+with no idle cycle while the network layer is ready: the ``sof`` beat of the
+next frame can follow an ``eof`` beat in the next cycle.
 
 ``nl_rx_bad`` is held low in the base revision, which has no buffer integrity
 check, and is driven in the integrity revision (see `Buffer integrity
@@ -274,6 +282,11 @@ a reserved kind.
 After a framing error the receiver closes every open frame and looks for the
 next SOF, AFC or NAC.
 
+A data frame with no payload or more than 144 payload symbols is found at
+its CRC symbol, and its NAC follows as for any error. It is a framing error
+whatever its CRC and is not counted in ``CRC_ERRORS``, unless it is a cut
+frame.
+
 Link protocol
 -------------
 
@@ -297,8 +310,13 @@ up, it sends its first frames or IDLE symbols, and the symbols it receives
 from that cycle on are received as by a link that is up. A link that is up
 ignores INIT symbols with bit 0 set (the peer may still be sending them),
 and goes down after two consecutive valid cycles of eight INIT symbols with
-bit 0 clear (the peer has restarted). Asking for two full cycles keeps a
-single symbol error from taking the link down or up.
+bit 0 clear (the peer has restarted). A valid cycle of other symbols between
+them starts the count again. Asking for two full cycles keeps a single
+symbol error from taking the link down or up.
+
+The receiver judges each symbol by the link state of the cycle in which it
+arrives. Symbols received while the link is down set no error event and no
+count.
 
 When the link goes up, both directions start again: sequence numbers of both
 classes start at 0 on both sides, the transmitter's credit of both classes is
@@ -319,7 +337,10 @@ class. A data frame with a good CRC is:
 * accepted, if its number is the expected one and the receive buffer of the
   class has a free slot. The expected number then increments.
 * a duplicate, if its number is 1 to 16 below the expected one (modulo 32).
-  It is discarded, and an AFC of its class is sent soon.
+  It is discarded, and an AFC of its class follows (see `Latency`_).
+  Duplicates that arrive before that AFC is chosen share it: a duplicate
+  whose CRC symbol is on ``pa_rx`` at least 15 cycles before the first
+  symbol of an AFC of its class on ``pa_tx`` gets no AFC of its own.
 * a sequence error otherwise. A frame with the expected number and no free
   slot is also a sequence error, since the peer has overrun its credit.
 
@@ -332,8 +353,10 @@ The receiver sends an AFC for a class when at least ``AFC_THRESHOLD`` frames
 have been accepted since the last AFC of the class, when a duplicate has been
 received, or when the credit timer of the class expires. The credit timer of
 a class runs while the link is up, restarts whenever an AFC of the class is
-chosen for sending, and expires after ``CREDIT_TIMEOUT`` cycles, so an AFC
-lost on the link is repeated within that time. The AFC carries the last
+chosen for sending, and expires after ``CREDIT_TIMEOUT`` cycles. The expiry
+and the AFC request are each registered, so an idle class chooses an AFC
+every ``CREDIT_TIMEOUT`` + 2 cycles (66 with the default), and an AFC lost
+on the link is repeated within that time. The AFC carries the last
 sequence number accepted (the expected number minus 1) and the credit, both
 as they are in the cycle in which the AFC is chosen for sending.
 
@@ -359,7 +382,10 @@ receiver send one NAC, and starts discarding. Each class discards on its
 own. A sequence error belongs to the class of its frame. A CRC or length
 error leaves the class of the frame unknown, so it counts for both classes,
 as do framing errors and errors in AFC or NAC frames. An error sends a NAC
-only if one of its classes is not discarding. A discarding class drops,
+only if one of its classes is not discarding. A NAC waiting to be sent
+answers every error decided before it is chosen: an error whose symbol (see
+`Latency`_) is on ``pa_rx`` at least 15 cycles before the first symbol of a
+NAC on ``pa_tx`` sends no NAC of its own. A discarding class drops,
 without another NAC, every open frame of the class and every frame of the
 class that ends with an error, until the class receives a data frame with a
 good CRC that is accepted or a duplicate. A good frame of the other class
@@ -375,6 +401,13 @@ The receiver's handling of framing errors:
 * An AFC or NAC inside an open data frame is a framing error. The open
   frames are closed, and the AFC or NAC is still applied if its CRC is good.
 * A TC0 EOF while a TC1 frame is open is a framing error.
+
+A TC1 frame that ends with a bad CRC or length inside an open TC0 frame
+leaves the TC0 frame open. If that error sent a NAC, the TC0 frame is
+dropped at its end. Otherwise the TC0 frame is judged at its end like any
+frame, so the rest of it sets no ``FRAMING_ERROR``. A TC1 sequence error
+counts for TC1 alone and also leaves an open TC0 frame to be judged at its
+end.
 
 A TC1 SOF that follows an error of unknown class (a framing error, an AFC or
 NAC with a bad CRC, an INIT error), with no other SOF and no frame end in
@@ -396,19 +429,31 @@ A replay sends every frame not yet acknowledged again, oldest first, all of
 TC1 before any of TC0, and then continues with new frames. The expiry of
 either replay timer replays both classes. A frame takes its sequence number
 and its credit when its SOF is chosen for the first time, so a first
-transmission that is cut keeps its number and is replayed with no credit. A
-NAC that arrives while an earlier replay is still waiting for its first SOF
-joins that replay. If a data frame
-is open on the transmit side when the replay starts, it is ended first as a
-cut frame, with its EOF and the inverse of its CRC. If a TC1 frame preempts
-an open TC0 frame, both are cut, TC1 first. An AFC or NAC being sent is
-always finished. When an AFC and a NAC are received in the same cycle, the
-AFC is applied first, and the replay starts from the first frame still
-unacknowledged. A replay skips every frame acknowledged before its SOF is
-chosen. A frame acknowledged while it is being sent is sent to its end, and
-its slot is freed only then.
+transmission that is cut keeps its number and is replayed with no credit.
 
-Each replay start counts as a retry. The retry count is kept for the link,
+A replay starts only while a frame is in flight (sent and not
+acknowledged). It then cuts every open data frame, acknowledged or not, with
+its EOF and the inverse of its CRC, ahead of the first replayed frame. A
+frame whose EOF is in lane 7 of the cycle before the cut is not cut and ends
+with its own CRC. If a TC1 frame preempts an open TC0 frame, both are cut,
+TC1 first. An AFC or NAC being sent is always finished. A NAC or expiry that
+finds every frame acknowledged starts no replay, so the frame being sent
+runs to its end. Outside a cut, a frame acknowledged while it is being sent
+is sent to its end, and its slot is freed in ring order once the read ends
+(see the transmit stream under `Ports`_).
+
+A NAC whose last symbol is on ``pa_rx`` at least 10 cycles before the first
+replayed SOF of a replay is on ``pa_tx`` joins that replay, and a later NAC
+starts a new replay. The decoded NAC reaches the replay state 5 cycles
+after its last symbol, and the first replayed frame is chosen 5 cycles
+before its SOF is on ``pa_tx``. When an AFC and a NAC are received in the same cycle, the AFC is
+applied first, and the replay starts from the first frame still
+unacknowledged. A replay skips every frame acknowledged before its SOF is
+chosen.
+
+Each replay start counts as a retry. A NAC or expiry that joins a waiting
+replay or finds every frame acknowledged starts no replay. It counts in
+``REPLAYS`` but not as a retry. The retry count is kept for the link,
 not for each class, and clears when an AFC of either class acknowledges a
 frame. When the retry count reaches ``REPLAY_LIMIT``, ``IRQ_STATUS.FATAL``
 is set. The link stays up and keeps replaying.
@@ -427,16 +472,27 @@ Latency
 -------
 
 Latency is counted in ``dl_clk`` cycles from cycle 0, the cycle in which the
-last symbol of a received control frame is on ``pa_rx_symbols`` with
-``pa_rx_valid`` high.
+symbol named first in a row is on ``pa_rx_symbols`` with ``pa_rx_valid``
+high. For a received control frame this is its last symbol. The symbol of an
+error is the one at which the error is found: the CRC symbol for a CRC,
+length or sequence error and for a bad AFC or NAC, and the symbol at fault
+for a framing error. A figure that ends at a NAC or AFC on ``pa_tx`` counts
+to the cycle of its first symbol and holds with the transmitter idle. A
+threshold-reaching frame is the one that brings the frames accepted since
+the last AFC of its class to ``AFC_THRESHOLD``. The ``nl_rx`` figure holds
+with ``nl_rx`` idle and ``nl_rx_ready`` high.
 
-=========================================================  =====  =====
-figure                                                     value  limit
-=========================================================  =====  =====
-NAC in cycle 0 to the first replayed SOF on ``pa_tx``      11     12
-AFC in cycle 0 to its credit being usable                  6      6
-frame choice to its SOF on ``pa_tx``                       5
-=========================================================  =====  =====
+==============================================================  ========  =====
+figure                                                          value     limit
+==============================================================  ========  =====
+NAC in cycle 0 to the first replayed SOF on ``pa_tx``           11 or 12  12
+AFC in cycle 0 to its credit being usable                       6         6
+error symbol to the NAC on ``pa_tx``                            16
+duplicate's CRC symbol to its AFC on ``pa_tx``                  17
+threshold-reaching frame's CRC symbol to its AFC on ``pa_tx``   15
+accepted frame's CRC symbol to its ``sof`` beat on ``nl_rx``    14
+frame choice to its SOF on ``pa_tx``                            5
+==============================================================  ========  =====
 
 Credit is usable in cycle 6 when a frame chosen in cycle 6 can use it. With
 the transmitter idle and a frame waiting for credit, that frame's SOF is on
@@ -446,6 +502,14 @@ credits usable in cycle 6. A NAC that arrives while a data frame is being
 sent gives the same 11 cycles, because the closure of that frame overlaps
 the replay read, and a waiting NAC or AFC of this end goes after the first
 replayed frame (see `Transmit priority`_).
+
+A cycle ends at most two data frames, so the first replayed frame goes one
+cycle later, with its SOF on ``pa_tx`` in cycle 12, when it would be a third
+frame end in the cycle of the cut. This happens when a TC1 frame that
+preempts a TC0 frame and the TC0 frame are both cut and the first frame to
+replay has one payload symbol. It also happens when the TC1 frame ends with
+its own CRC in lane 0 of that cycle and the first frame to replay has one or
+two payload symbols. No case takes more than 12 cycles.
 
 Buffer integrity check (integrity revision)
 -------------------------------------------
@@ -528,9 +592,11 @@ first offered on ``nl_rx`` for a receive buffer. Call it cycle E.
   delivered to its end and checked as usual. No ``sof`` beat is offered
   after cycle E. Frames still waiting in the receive buffers are not
   delivered.
-* ``nl_tx``: ``nl_tx_ready`` is low from cycle E + 4 on, and ``nl_tx_full``
-  keeps its value. Frames taken from the network layer and not yet sent are
-  lost, as after ``dl_rst_n``.
+* ``nl_tx``: ``nl_tx_ready`` is low from cycle E + 4 on. An AFC received up
+  to cycle E may still free a slot and a frame taken up to cycle E + 3 may
+  still fill one, so ``nl_tx_full`` can change up to cycle E + 9 and keeps
+  its value from cycle E + 10 on. Frames taken from the network layer and
+  not yet sent are lost, as after ``dl_rst_n``.
 * The replay and credit timers stop, the retry count does not move, and no
   event other than ``INTEGRITY`` is set from cycle E + 1 on. Whether an
   event caused in the 16 cycles up to E is set is free. ``STATUS`` keeps
@@ -606,9 +672,9 @@ Checks that meet other events
   frame has been sent to its end (a failing TC1 frame) or once the TC0
   frame has (a failing TC0 frame), with the other frame closed as above.
 * A frame acknowledged while it is being read is read and checked to its
-  end, and its slot is freed only then, so a slot is never rewritten under
-  a check. A replay that skips an acknowledged frame does not read or check
-  it.
+  end unless a replay cuts it, and its slot is freed only once the read
+  ends, so a slot is never rewritten under a check. A replay that skips an
+  acknowledged frame does not read or check it.
 * A receive slot is freed once its frame has been delivered, after its
   check.
 * ``dl_rst_n`` in the middle of a read drops that check with no result.
@@ -664,7 +730,8 @@ offset   name                  access  reset          fields
 0x008    ``STATUS``            RO      0              0: link up, 1: replay active,
                                                       2: a class of the receiver is discarding after a NAC
 0x00C    ``IRQ_STATUS``        W1C     0              event bits, see below
-0x010    ``IRQ_ENABLE``        RW      0              one enable for each event bit
+0x010    ``IRQ_ENABLE``        RW      0              one enable for each event bit, bit 9
+                                                      writable in both revisions
 0x014    ``REPLAY_TIMEOUT``    RW      0x0000_0400    15:0: replay timer in ``dl_clk`` cycles
 0x018    ``CREDIT_TIMEOUT``    RW      0x0000_0040    15:0: credit timer in ``dl_clk`` cycles
 0x01C    ``AFC_THRESHOLD``     RW      0x0000_0002    3:0: frames accepted before an AFC, 1 - 8
@@ -677,7 +744,8 @@ offset   name                  access  reset          fields
 0x050    ``NAC_RECEIVED``      RO      0              NAC frames received with a good CRC
 0x054    ``NAC_SENT``          RO      0              NAC frames sent
 0x058    ``CRC_ERRORS``        RO      0              frames received with a bad CRC
-0x05C    ``REPLAYS``           RO      0              replays started
+0x05C    ``REPLAYS``           RO      0              replays started, and NACs and expiries
+                                                      that start none (see `Errors and NAC`_)
 =======  ====================  ======  =============  ==========================================
 
 ``IRQ_STATUS`` bits, each set by its event and cleared by writing 1:
