@@ -427,7 +427,8 @@ error goes to class 0 alone, as a TC0 sequence error does. We compared the
 flag updates and the charge of both models with the lane walk of the revised
 ``dl_rx_decide``, and the framing errors and SOF roles of the reference model
 with ``dl_rx_framing``. The RTL was not simulated on these cases here. The
-NAC latency of 11 cycles (limit 12) is measured from the peer's NAC, which
+NAC latency of 11 cycles (12 with two frames cut ahead of a short first
+frame, limit 12) is measured from the peer's NAC, which
 passes through ``dl_rx_front`` and ``dl_rx_control`` and never through the
 decision.
 
@@ -453,10 +454,12 @@ The first versions ran past five minutes, so the models were cut down:
   left as they are. It drops an AFC or NAC that arrives inside an open data
   frame and takes its credit and CRC symbols as payload outside a frame,
   while ``dl_rx_front`` and ``dl_rx_control`` still apply such a frame when
-  its CRC is good, as the decisions below require. A TC1 sequence error that
-  sends a NAC inside an open TC0 frame leaves that frame open, while
-  ``dl_rx_decide`` drops it and counts a TC0 error. Neither comes up in the
-  directed cases, and neither changes the flags of the rule.
+  its CRC is good, as the decisions below require. This does not come up in
+  the directed cases and does not change the flags of the rule. It also
+  closes an open TC0 frame at the bad CRC or length of a TC1 frame inside it
+  and takes the rest of the TC0 frame as framing errors, where
+  ``dl_rx_decide`` leaves the TC0 frame open (see the decisions below).
+  Whether this changes a result of the reference model was not checked.
 * INIT runs are never corrupted, so the rule of two full cycles is not
   exercised, and the hold is the round trip described above, not a count of
   cycles.
@@ -532,9 +535,14 @@ interface specification follows findings 1 to 7.
    closures and the first replayed frame go ahead of a waiting NAC or AFC,
    which follow at the next frame boundary. The closures take at most four
    symbols and a control frame left over from the last cycle at most two, so
-   the replayed SOF is always chosen in cycle 6 (port cycle 11) with two data
-   frame ends per cycle. The frame choice run checks this with own requests
-   allowed at any time. With the old order it fails.
+   the replayed SOF is chosen in cycle 6 (port cycle 11) with two data frame
+   ends per cycle. The frame choice run checks this with own requests allowed
+   at any time. With the old order it fails. The model's frames never end in
+   the cycle in which they open. In the RTL a short first replayed frame can
+   be a third frame end in a cycle that ends a TC1 frame and the TC0 frame it
+   preempted (one payload symbol when both are cut, two when the TC1 frame
+   ends with its own CRC), so it goes in the next cycle and its SOF is on the
+   port in cycle 12, within the limit (interface specification, Latency).
 
 7. **Own AFCs can hold the replay back (closed).** AFCs ranked above replays,
    so a new AFC request every cycle or two (``AFC_THRESHOLD`` 1 and short
@@ -566,13 +574,19 @@ reference model follow them, and the RTL must too.
   the first time. A cut first transmission keeps its number and is replayed
   without credit.
 * A replay slot whose frame is acknowledged while it is still being read stays
-  owned until its last symbol has been read. The intake waits for it.
+  owned until its last symbol has been read. The intake waits for it, and for
+  the acknowledged slots after it, since slots are freed in ring order.
 * Each class of the receiver discards on its own. An error closes the open
   frames of the classes it counts for (both, except for a sequence error and
   for a framing error in a TC0 remainder, see `Second NAC after a garbled TC0
-  SOF`_),
-  and it sends nothing when all of them are already discarding, so the rest
-  of a discarded frame is dropped silently.
+  SOF`_), and it sends nothing when all of them are already discarding, so
+  the rest of a discarded frame is dropped silently.
+* A TC1 frame that ends with a bad CRC or length inside an open TC0 frame
+  leaves the TC0 frame open. If the error sent a NAC, the TC0 frame is
+  dropped at its end. Otherwise it is judged at its end like any frame, so
+  the rest of it is no framing error. A TC1 sequence error leaves the TC0
+  frame open too. The reference model differs here (see `What the models
+  leave out`_).
 * A SOF that causes a framing error closes the open frames and starts a new
   frame.
 * An AFC or NAC inside an open data frame is a framing error. The open frames
@@ -587,8 +601,11 @@ reference model follow them, and the RTL must too.
 * A control frame begun in the last cycle is finished before the closures of
   a new replay.
 * An expiry of either replay timer replays both classes, TC1 first.
-* A NAC decoded while an earlier replay is still waiting for its first SOF
-  keeps the earlier deadline.
+* A NAC whose last symbol is on ``pa_rx`` at least 10 cycles before the first
+  replayed SOF of a replay is on ``pa_tx`` joins that replay and keeps its
+  deadline, and a later NAC starts a new replay. The decoded NAC reaches the
+  replay state in cycle 5, and the first replayed frame is chosen 5 cycles
+  before its SOF is on the port.
 
 Testbench cases
 ---------------
