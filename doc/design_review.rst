@@ -106,8 +106,8 @@ R13  medium   One idle cycle between frames at a network   both streams carry fr
               port gives 136.4 Gb/s                        and delivery reads the next frame ahead
 R14  low      3 + 33.6 + 33.6 + 3 = 73.2, not 77           the 3.8 um is the macro halo towards the     CI floorplan check
                                                            band, 1.9 um a row
-R15  low      An AFC_THRESHOLD of 13 to 15 is never        values above ``REPLAY_FRAMES`` (8) act as 8  bench ``test=timers``
-              reached, since 12 frames are in flight
+R15  low      An AFC_THRESHOLD of 13 to 15 is never        values above 8 act as 8 for every            bench ``test=timers``
+              reached, since 12 frames are in flight       ``REPLAY_FRAMES``
 ==== ======== ============================================ ============================================ ===================================
 
 Thirteen ambiguities were settled in the same change: the replay timer
@@ -244,8 +244,8 @@ the interface note, section Errors and NAC) was read against the
 requirements by a reviewer who had no part in it, working concrete cases
 symbol by symbol. Cases that passed: a second error in the remainder, a good
 NAC from the peer in the remainder, ``dl_rst_n`` alone in mid-remainder with
-an access and a received frame in the next cycle, and the NAC (11) and AFC
-(6) latency paths, which the change does not touch. The findings and what
+an access and a received frame in the next cycle, and the NAC (at most 12)
+and AFC (6) latency paths, which the change does not touch. The findings and what
 was done:
 
 ==== ======== ============================================ ============================================ ===================================
