@@ -40,7 +40,7 @@ main figures.
 | shift mode | 100 MHz | met, hold +1.6 ps at FF | met, hold +2.0 ps at FF |
 | port registers | within 5% of the period of the mean arrival | met (sign-off clocks check) | met; dl_clk worst 36.7 ps against 44.4 ps, after one clock buffer swap in the ECO stage |
 | payload throughput | at least 137 Gb/s | 139 Gb/s | 139 Gb/s |
-| NAC to first replayed symbol | at most 12 cycles | 11, or 12 when the replay cuts two frames ahead of a first frame of one or two payload symbols (interface note, Latency) | 11, or 12 as in the base |
+| NAC to first replayed symbol | at most 12 cycles | 11, or 12 when the cut cycle already ends two frames and the first frame to replay has one or two payload symbols (interface note, Latency) | 11, or 12 as in the base |
 | AFC to usable credit | at most 6 cycles | 6 | 6 |
 | SLVT share | at most 28% of cells | 24.1% of the final netlist | 27.65% of the final netlist |
 | utilization | near 44% (base), near 48% (integrity) of the core, synthesized netlist | 44% (frozen outline) | 48.8% of the frozen core (synthesized netlist) |
