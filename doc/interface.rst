@@ -86,13 +86,17 @@ layer should offer a ``sof`` beat only for a class whose ``nl_tx_full`` bit
 is low, so that one class never holds up the other at the intake.
 
 A frame takes its slot when its ``eof`` beat is taken, and ``nl_tx_full[c]``
-is high from the cycle after the ``eof`` beat that fills the last free slot
-of class ``c``. Slots are freed in the order they were filled: a slot is
-freed once its frame and every older frame of the class have been
-acknowledged and none of them is still being read for the link. When an AFC
-arrives during a replay, slots that it acknowledges therefore wait behind an
-older acknowledged frame that is still being read, and ``nl_tx_full`` and
-``nl_tx_ready`` stay as they are until that read ends.
+is high from the cycle after the ``eof`` beat that takes the last free slot
+of class ``c``. This holds while no beat waits in the intake's skid queue,
+which is the case for a network layer that heeds ``nl_tx_full``. One that
+offers a ``sof`` beat of a full class leaves beats waiting there, and until
+they have drained, ``nl_tx_full`` rises a cycle later. Slots are freed in
+the order they were filled: a slot is freed once its frame and every older
+frame of the class have been acknowledged and none of them is still being
+read for the link. When an AFC arrives during a replay, slots that it
+acknowledges therefore wait behind an older acknowledged frame that is still
+being read, and ``nl_tx_full`` and ``nl_tx_ready`` stay as they are until
+that read ends.
 
 Network layer, receive stream (``dl_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -113,14 +117,17 @@ port               dir  width  function
 Only frames received with a good CRC and the expected sequence number are
 delivered, each exactly once, in sequence order within a class. A TC1 frame
 that is complete in the receive buffer is delivered before a waiting TC0
-frame whose ``sof`` beat has not been offered, and a frame whose ``sof`` beat
-has been offered is finished first. Symbols after ``nl_rx_last`` in the
-``eof`` beat are zero. The outputs hold while ``nl_rx_valid`` is high and
-``nl_rx_ready`` is low. ``nl_rx_valid`` is low while the link domain is in
-reset. A ``dl_rst_n`` during a frame ends the stream without an ``eof`` beat,
-and the next beat after the reset is a ``sof`` beat. Frames follow each other
-with no idle cycle while the network layer is ready: the ``sof`` beat of the
-next frame can follow an ``eof`` beat in the next cycle.
+frame whose ``sof`` beat has not been offered, and a frame whose ``sof``
+beat has been offered is finished first. A TC0 frame whose read began before
+the TC1 frame was complete still goes first while the network layer takes
+every beat, and its ``sof`` beat is then offered at most four cycles after
+the TC1 frame is complete. Symbols after ``nl_rx_last`` in the ``eof`` beat
+are zero. The outputs hold while ``nl_rx_valid`` is high and ``nl_rx_ready``
+is low. ``nl_rx_valid`` is low while the link domain is in reset. A
+``dl_rst_n`` during a frame ends the stream without an ``eof`` beat, and the
+next beat after the reset is a ``sof`` beat. Frames follow each other with
+no idle cycle while the network layer is ready: the ``sof`` beat of the next
+frame can follow an ``eof`` beat in the next cycle.
 
 ``nl_rx_bad`` is held low in the base revision, which has no buffer integrity
 check, and is driven in the integrity revision (see `Buffer integrity
@@ -277,8 +284,9 @@ open, a SOF of TC1 while a TC1 frame is open or while a TC0 frame that has
 already been preempted is open, an AFC or NAC while a data frame is open, a
 data frame with no payload or more than 144 payload symbols, any symbol but
 a data symbol in the place of a CRC or credit symbol, an INIT with bit 0
-clear while the link is up other than the two cycles that take it down, and
-a reserved kind.
+clear while the link is up, and a reserved kind. A full cycle of eight INIT
+symbols with bit 0 clear is a framing error only when it is lone, that is
+when neither valid cycle beside it is another such cycle.
 After a framing error the receiver closes every open frame and looks for the
 next SOF, AFC or NAC.
 
@@ -310,13 +318,14 @@ up, it sends its first frames or IDLE symbols, and the symbols it receives
 from that cycle on are received as by a link that is up. A link that is up
 ignores INIT symbols with bit 0 set (the peer may still be sending them),
 and goes down after two consecutive valid cycles of eight INIT symbols with
-bit 0 clear (the peer has restarted). A valid cycle of other symbols between
-them starts the count again. Asking for two full cycles keeps a single
+bit 0 clear (the peer has restarted). For either pair, a valid cycle of
+other symbols between the two starts the count again, and cycles with
+``pa_rx_valid`` low do not. Asking for two full cycles keeps a single
 symbol error from taking the link down or up.
 
 The receiver judges each symbol by the link state of the cycle in which it
-arrives. Symbols received while the link is down set no error event and no
-count.
+arrived. Symbols received while the link is down set no error event and no
+count (``FRAMING_ERROR``, ``CRC_ERRORS``).
 
 When the link goes up, both directions start again: sequence numbers of both
 classes start at 0 on both sides, the transmitter's credit of both classes is
@@ -448,8 +457,10 @@ starts a new replay. The decoded NAC reaches the replay state 5 cycles
 after its last symbol, and the first replayed frame is chosen 5 cycles
 before its SOF is on ``pa_tx``. When an AFC and a NAC are received in the same cycle, the AFC is
 applied first, and the replay starts from the first frame still
-unacknowledged. A replay skips every frame acknowledged before its SOF is
-chosen.
+unacknowledged. A replay skips every frame acknowledged by an AFC whose last
+symbol was on ``pa_rx`` 6 or more cycles before the frame's SOF is chosen
+(11 or more before that SOF would be on ``pa_tx``), as for the credit
+latency.
 
 Each replay start counts as a retry. A NAC or expiry that joins a waiting
 replay or finds every frame acknowledged starts no replay. It counts in
@@ -503,13 +514,10 @@ sent gives the same 11 cycles, because the closure of that frame overlaps
 the replay read, and a waiting NAC or AFC of this end goes after the first
 replayed frame (see `Transmit priority`_).
 
-A cycle ends at most two data frames, so the first replayed frame goes one
-cycle later, with its SOF on ``pa_tx`` in cycle 12, when it would be a third
-frame end in the cycle of the cut. This happens when a TC1 frame that
-preempts a TC0 frame and the TC0 frame are both cut and the first frame to
-replay has one payload symbol. It also happens when the TC1 frame ends with
-its own CRC in lane 0 of that cycle and the first frame to replay has one or
-two payload symbols. No case takes more than 12 cycles.
+The NAC figure is 12 when a TC1 frame and the TC0 frame it preempts both
+end in the cycle of the cut (both cut, or the TC1 frame with its own CRC in
+lane 0) and the first replayed frame would end in that cycle too, so it
+starts in the next cycle, since at most two data frames end in one cycle.
 
 Buffer integrity check (integrity revision)
 -------------------------------------------
@@ -590,8 +598,9 @@ first offered on ``nl_rx`` for a receive buffer. Call it cycle E.
   NAC or error from the peer is applied or counted.
 * ``nl_rx``: a frame whose ``sof`` beat was offered before cycle E + 1 is
   delivered to its end and checked as usual. No ``sof`` beat is offered
-  after cycle E. Frames still waiting in the receive buffers are not
-  delivered.
+  after cycle E, whichever buffer failed, also for a frame whose read
+  began a cycle after the failing word. Frames still waiting in the
+  receive buffers are not delivered.
 * ``nl_tx``: ``nl_tx_ready`` is low from cycle E + 4 on. An AFC received up
   to cycle E may still free a slot and a frame taken up to cycle E + 3 may
   still fill one, so ``nl_tx_full`` can change up to cycle E + 9 and keeps
@@ -780,8 +789,8 @@ Requests that meet
 * A write of ``REPLAY_TIMEOUT`` or ``CREDIT_TIMEOUT`` applies to the next
   start of the timer, and a value of 0 acts as 1. A write of
   ``AFC_THRESHOLD`` applies to the next accepted frame. A value of 0 acts as
-  1, and values above 8 act as 8, since a peer built like this block has at
-  most 8 frames in flight.
+  1, and values above 8 act as 8 for every ``REPLAY_FRAMES``, so the
+  threshold is reached with a peer that has 8 frames in flight.
   A ``REPLAY_LIMIT`` of 0 acts as 1.
 * A write of 0 to ``CONTROL.LINK_ENABLE`` takes the link down at once,
   with the effects of a link going down.
