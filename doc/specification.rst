@@ -592,7 +592,8 @@ are taken out of the TC1 errors before the NAC decision, so the NAC request
 leaves stage G in the same cycle as before. The verdict on the TC1 frame is
 not read: a TC1 frame that is not good leaves TC1 discarding, and then the
 class of the remainder changes nothing. The flags and the registered lanes
-clear at ``dl_rst_n``, while the link is down and at a link restart.
+clear at ``dl_rst_n``, at a link restart and for symbols that arrive while
+the link is down.
 
 Options weighed
 ~~~~~~~~~~~~~~~
@@ -618,8 +619,11 @@ The case that decides it is the loop from the framing state register
 through lanes 0 to 3 to the pick of lanes 4 to 7. It is the reason for the
 split at four lanes, and the sketch makes it longer on a block that has
 closed at 1.125 GHz with 3.5 ps of setup margin in the integrity revision
-(run r13). The decision-only change leaves that loop alone, changes no
-port, and keeps the ECO inside one module.
+(run r13). The decision-only change leaves that loop alone and changes no
+port. Release 1.1 is nevertheless built as a new layout of both levels, in
+the same outline with the same pins, pin order and macro places, because
+its other mends change receive and transmit modules beyond
+``dl_rx_decide``.
 
 Its cost is the second fault in the table. The decision cannot tell a stray
 EOF0 from other stray symbols, because all of them reach it as framing
