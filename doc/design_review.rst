@@ -106,8 +106,9 @@ R13  medium   One idle cycle between frames at a network   both streams carry fr
               port gives 136.4 Gb/s                        and delivery reads the next frame ahead
 R14  low      3 + 33.6 + 33.6 + 3 = 73.2, not 77           the 3.8 um is the macro halo towards the     CI floorplan check
                                                            band, 1.9 um a row
-R15  low      An AFC_THRESHOLD of 13 to 15 is never        values above 8 act as 8 for every            bench ``test=timers``
-              reached, since 12 frames are in flight       ``REPLAY_FRAMES``
+R15  low      An AFC_THRESHOLD of 13 to 15 is never        values above 8 act as 8 for any              bench ``test=timers``;
+              reached, since 12 frames are in flight       ``REPLAY_FRAMES`` (8 to 13)                  ``make bench-afc-threshold``
+                                                                                                        (``REPLAY_FRAMES`` = 13)
 ==== ======== ============================================ ============================================ ===================================
 
 Thirteen ambiguities were settled in the same change: the replay timer

@@ -427,9 +427,8 @@ error goes to class 0 alone, as a TC0 sequence error does. We compared the
 flag updates and the charge of both models with the lane walk of the revised
 ``dl_rx_decide``, and the framing errors and SOF roles of the reference model
 with ``dl_rx_framing``. The RTL was not simulated on these cases here. The
-NAC latency of 11 cycles (12 with two frames cut ahead of a short first
-frame, limit 12) is measured from the peer's NAC, which
-passes through ``dl_rx_front`` and ``dl_rx_control`` and never through the
+NAC latency of at most 12 cycles (limit 12) is measured from the peer's NAC,
+which passes through ``dl_rx_front`` and ``dl_rx_control`` and never through the
 decision.
 
 What the models leave out
@@ -535,14 +534,12 @@ interface specification follows findings 1 to 7.
    closures and the first replayed frame go ahead of a waiting NAC or AFC,
    which follow at the next frame boundary. The closures take at most four
    symbols and a control frame left over from the last cycle at most two, so
-   the replayed SOF is chosen in cycle 6 (port cycle 11) with two data frame
-   ends per cycle. The frame choice run checks this with own requests allowed
-   at any time. With the old order it fails. The model's frames never end in
-   the cycle in which they open. In the RTL a short first replayed frame can
-   be a third frame end in a cycle that ends a TC1 frame and the TC0 frame it
-   preempted (one payload symbol when both are cut, two when the TC1 frame
-   ends with its own CRC), so it goes in the next cycle and its SOF is on the
-   port in cycle 12, within the limit (interface specification, Latency).
+   with two data frame ends per cycle the replayed SOF is chosen in cycle 6
+   (port cycle 11), or in cycle 7 (port cycle 12) when the two frame ends
+   of the cut cycle and a first replayed frame short enough to end in that
+   cycle would make three. The frame choice run checks cycle 6 with own requests
+   allowed at any time, and with the old order it fails. The model's frames
+   never end in the cycle in which they open, so it cannot show cycle 7.
 
 7. **Own AFCs can hold the replay back (closed).** AFCs ranked above replays,
    so a new AFC request every cycle or two (``AFC_THRESHOLD`` 1 and short
@@ -577,9 +574,9 @@ reference model follow them, and the RTL must too.
   owned until its last symbol has been read. The intake waits for it, and for
   the acknowledged slots after it, since slots are freed in ring order.
 * Each class of the receiver discards on its own. An error closes the open
-  frames of the classes it counts for (both, except for a sequence error and
-  for a framing error in a TC0 remainder, see `Second NAC after a garbled TC0
-  SOF`_), and it sends nothing when all of them are already discarding, so
+  frames of the classes it counts for (both, except for a sequence error, for
+  the TC1 frame inside an open TC0 frame below and for a framing error in a
+  TC0 remainder, see `Second NAC after a garbled TC0 SOF`_), and it sends nothing when all of them are already discarding, so
   the rest of a discarded frame is dropped silently.
 * A TC1 frame that ends with a bad CRC or length inside an open TC0 frame
   leaves the TC0 frame open. If the error sent a NAC, the TC0 frame is
