@@ -66,30 +66,42 @@ still waiting in the receive buffers are not delivered.
 Release 1.1
 -----------
 
-Release 1.1 is not signed off yet; release 1.0 stays the one to integrate.
-It changes one rule of the receiver: a TC0 SOF that is garbled
-while a TC1 frame preempts the TC0 frame owes one NAC, where release 1.0
-sent two (the interface note, Errors and NAC; the specification, Release
-1.1). The change is confined to the NAC decision (``dl_rx_decide``) and is
-made in both revisions. For the chip:
+Release 1.1 is not signed off yet, and release 1.0 stays the one to
+integrate. It is a new layout of each revision from the mended RTL, in the
+same outline with the same pins, pin order, LEF and macro places, so the
+chip takes it as it takes release 1.0. Every register keeps its offset,
+access, reset value and fields, and ``ID`` reads as in release 1.0, so
+software cannot tell the releases apart by a register. The behaviour at
+the ports and registers changes as follows (the interface note gives each
+rule):
 
-* The ports, the pins, the pin order, the outline and the 16 macros stay
-  as in release 1.0, and so does every register, with its offset, access,
-  reset value and fields. ``ID`` reads 0x574B_0100 (base) and 0x574B_0101
-  (integrity) in both releases, so software cannot tell release 1.0 from
-  1.1 by a register.
-* In the case above, the block sends one NAC where it sent two, so
-  ``NAC_SENT`` and ``IRQ_STATUS.NAC_SENT`` count one NAC, the peer starts
-  one replay, and one link error uses one of the ``REPLAY_LIMIT`` retries.
-  ``IRQ_STATUS.FRAMING_ERROR`` is still set by the framing errors of the
-  rest of the TC0 frame, and ``CRC_ERRORS`` counts as in release 1.0.
-* Under two faults one case recovers more slowly: a replayed TC0 SOF
-  garbled while a new TC1 frame preempts the replay waits for the peer's
-  replay timer (the specification, Release 1.1, Options weighed).
-* The layout is release 1.0's, with the gates of ``dl_rx_decide`` replaced
-  and every other cell where it was. All nets were routed again on the
-  released global route, so the wiring, the extraction and the timing
-  views are new. The timing views of release 1.1 replace those of 1.0.
+* One link error owes one NAC. A TC0 SOF garbled while a TC1 frame
+  preempts the TC0 frame sent two in release 1.0 (``dl_rx_decide``, the
+  specification, Release 1.1). ``NAC_SENT`` and the peer's retries count
+  one, and ``CRC_ERRORS`` counts as before.
+* Symbols received while the link is down set no event and no count.
+* A TC1 sequence error inside an open TC0 frame keeps that frame.
+* While ``nl_rx_ready`` is low, a TC1 frame that completes goes ahead of a
+  TC0 frame not yet offered on ``nl_rx``.
+* ``nl_tx_full`` rises a cycle earlier, in the cycle after the ``eof`` beat
+  that takes the last free slot.
+* ``AFC_THRESHOLD`` values above 8 act as 8 whatever ``REPLAY_FRAMES``.
+* The INIT pairs that take the link up or down count consecutive valid
+  cycles.
+* The NAC latency is up to 12 cycles.
+* In the integrity revision, no ``sof`` beat is offered on ``nl_rx`` after
+  the cycle of a fatal error.
+
+Under two faults one case recovers more slowly: a replayed TC0 SOF garbled
+while a new TC1 frame preempts the replay waits for the peer's replay
+timer (the specification, Release 1.1, Options weighed).
+
+The hand-off constraints are one resolved SDC for each mode and corner,
+``NAME_func_SS.sdc`` to ``NAME_shift_FF.sdc``, where ``NAME`` is the
+cell's name. A plain STA session reads each one with no helper script.
+
+The figures in these notes are release 1.0's. Release 1.1's figures are
+given in the README until its sign-off run is recorded.
 
 Pins
 ----
@@ -264,13 +276,15 @@ Ports with logic ahead of the register
 --------------------------------------
 
 The timing budget of the specification has every port registered at the
-edge with no logic in between. Three ports depart from this, each because
-a handshake must act in the cycle it is seen:
+edge with no logic in between. The ports below depart from this, each
+because a handshake must act in the cycle it is seen:
 
-* The register behind ``nl_tx_ready`` also sees ``nl_tx_valid``,
-  ``nl_tx_sof`` and ``nl_tx_class`` through two gates, because
-  ``nl_tx_ready`` must fall in the cycle after a ``sof`` beat of a full
-  class is taken. ``nl_tx_ready`` itself comes straight from that register.
+* The registers behind ``nl_tx_ready`` and ``nl_tx_full`` also see
+  ``nl_tx_valid``, ``nl_tx_sof`` and ``nl_tx_class``, and ``nl_tx_full``
+  also ``nl_tx_eof``, through a few gates, because ``nl_tx_ready`` must
+  fall in the cycle after a ``sof`` beat of a full class is taken and
+  ``nl_tx_full`` must rise in the cycle after the ``eof`` beat that takes
+  the last free slot. Both outputs come straight from their registers.
 * ``nl_rx_ready`` drives the enable of the clock gate of the ``nl_rx``
   output register (``u_rx_deliver/u_output_gate``) through one gate. The
   enable is checked against the clock at the gate, which comes earlier
@@ -279,7 +293,9 @@ a handshake must act in the cycle it is seen:
   through one gate, since valid must fall at the edge that takes the
   response.
 
-Each meets its budget in r08 sign-off:
+Each meets its budget in r08 sign-off, release 1.0's. The path from
+``nl_tx_eof`` to the register behind ``nl_tx_full`` is new in release 1.1,
+and its figures come with that release's sign-off run (see `Release 1.1`_).
 
 ===============================================  ========================================  ======  =========  =========
 port                                             path end                                  budget  setup, SS  hold, FF
