@@ -200,9 +200,9 @@ One NAC is enough, by the replay rules of the interface specification
 Receiver rule
 ^^^^^^^^^^^^^
 
-The receiver keeps three flags. They are clear at reset, while the link is
-down and at a link restart (a full INIT exchange), and nothing else clears
-them.
+The receiver keeps three flags. They are clear at reset, at a link restart
+(a full INIT exchange) and for symbols that arrive while the link is down,
+and nothing else clears them.
 
 =========  ===================================================================
 flag       set while
