@@ -187,13 +187,19 @@ proc scan_stitch {report} {
     for {set chain 0} {$chain < $count} {incr chain} {
       set length [expr {$total / $count + ($chain < $total % $count ? 1 : 0)}]
       set end [expr {$start + $length - 1}]
-      while {$end < $total - 1 && [dict exists $::scan_entry [lindex $order $end]]
-             && [dict get $::scan_entry [lindex $order $end]]} {
+      # The cut moves on past every flop fed from a port or another clock, since two of them can
+      # stand together. The last chain moves its last plain flop to its end instead.
+      while {$end < $total - 1 && [dict exists $::scan_entry [lindex $order $end]]} {
         incr end
       }
       set flops [lrange $order $start $end]
-      if {[dict exists $::scan_entry [lindex $flops end]] && [llength $flops] > 1} {
-        set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
+      for {set index [expr {[llength $flops] - 1}]} {$index > 0} {incr index -1} {
+        if {![dict exists $::scan_entry [lindex $flops $index]]} {
+          break
+        }
+      }
+      if {$index < [llength $flops] - 1} {
+        set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
       }
       scan_wire [expr {$first + $chain}] $flops
       lappend lines [list [expr {$first + $chain}] $clock [llength $flops] \

@@ -1,20 +1,20 @@
 name,figure,value
 winkle_dl,bench_afc_credit_cycles,6
-winkle_dl,bench_nac_replay_cycles,11
+winkle_dl,bench_nac_replay_cycles,12
 winkle_dl,bench_payload_gbps,139
-winkle_dl,cell_area_um2,9631.48
+winkle_dl,cell_area_um2,9700.19
 winkle_dl,core_area_um2,28742.4
 winkle_dl,die_area_um2,30314.7
 winkle_dl,excepted_endpoints,12
 winkle_dl,exceptions,11
-winkle_dl,hold_slack_ns,0.001611
+winkle_dl,hold_slack_ns,-0.003766
 winkle_dl,max_delays_ns,3.66667
 winkle_dl,period_ns,0.888889
-winkle_dl,power_mw,105.606
-winkle_dl,setup_slack_ns,0.013548
-winkle_dl,synth_cells,60655
-winkle_dl,timed_endpoints,46963
-winkle_dl,wire_length_um,491590
+winkle_dl,power_mw,105.369
+winkle_dl,setup_slack_ns,0.003887
+winkle_dl,synth_cells,61130
+winkle_dl,timed_endpoints,47031
+winkle_dl,wire_length_um,498533
 winkle_dl_integrity,bench_afc_credit_cycles,6
 winkle_dl_integrity,bench_nac_replay_cycles,11
 winkle_dl_integrity,bench_payload_gbps,139
