@@ -188,7 +188,7 @@ foreach clock_name {dl_clk cfg_clk fab_clk} {
 }
 puts $report "port skew: $skew_swaps clock buffers swapped"
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco_apply.odb
 
 # CHECK
 set setup [worst_slack max]

@@ -1,4 +1,4 @@
-# The routed check of the hold margin trial, on the filled database of flow/eco_hold_fill.tcl, read
+# The routed check of the hold stage, on the filled database of flow/eco_hold_fill.tcl, read
 # as the flow's stages read theirs: extraction, then setup and hold at both corners.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc

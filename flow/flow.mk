@@ -33,6 +33,7 @@ CTS_INPUTS := flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/hooks/channels
 GRT_INPUTS := flow/hooks/pre_global_route.tcl
 ROUTE_INPUTS := /dev/null
 ECO_INPUTS := flow/eco.tcl flow/eco_apply.tcl flow/eco_cells.tcl
+HOLD_INPUTS := flow/eco_hold.tcl flow/eco_hold_fill.tcl flow/eco_hold_check.tcl flow/eco_cells.tcl
 FINAL_INPUTS := flow/hooks/pre_final_report.tcl
 
 # name, input files, config.mk heading that ends the stage's settings, ORFS targets, result,
@@ -67,8 +68,11 @@ cts: place
 # ROUTING AND FINISH
 # Global routing is its own stage, so that congestion and timing are judged before the detailed
 # router starts. The ECO stage reads the routed database with extracted parasitics and repairs
-# what is left, writing 5_route.odb over the flow's copy.
-.PHONY: grt route eco final
+# what is left by threshold voltage swaps (5_5_eco_apply.odb). The hold stage then puts a delay
+# cell ahead of each endpoint under 8 ps of hold at FF and routes every net again on the global
+# route's guides (5_route.odb): routing takes up to 27 ps of hold from the global route's
+# estimate at a few endpoints, and rerouting only the changed nets stopped on DRT-1231 (r14).
+.PHONY: grt route eco hold final
 
 grt: cts
 	$(call flow_stage,grt,$(GRT_INPUTS),FINISH,DONT_USE_CELLS='$(FLOW_DONT_USE)' $(LATE_REPAIR) do-5_1_grt,$(FLOW_RESULTS)/5_1_grt.odb,cts)
@@ -77,10 +81,13 @@ route: grt
 	$(call flow_stage,route,$(ROUTE_INPUTS),FINISH,DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_RESULTS)/5_3_fillcell.odb,grt)
 
 eco: route
-	$(call flow_stage,eco,$(ECO_INPUTS),FINISH,DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply,$(FLOW_RESULTS)/5_route.odb,route)
+	$(call flow_stage,eco,$(ECO_INPUTS),FINISH,DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply,$(FLOW_RESULTS)/5_5_eco_apply.odb,route)
 
-final: eco
-	$(call flow_stage,final,$(FINAL_INPUTS),,DONT_USE_CELLS='$(FLOW_DONT_USE)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(FLOW_RESULTS)/6_final.gds,eco)
+hold: eco
+	$(call flow_stage,hold,$(HOLD_INPUTS),FINISH,DONT_USE_CELLS='$(FLOW_DONT_USE)' HOLD_REROUTE=all run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold && $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_fill.tcl RUN_LOG_NAME_STEM=5_7_eco_hold_fill && $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_check.tcl RUN_LOG_NAME_STEM=5_8_eco_hold_check,$(FLOW_RESULTS)/5_6_eco_hold.odb,eco)
+
+final: hold
+	$(call flow_stage,final,$(FINAL_INPUTS),,DONT_USE_CELLS='$(FLOW_DONT_USE)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(FLOW_RESULTS)/6_final.gds,hold)
 
 # PLACEMENT REVIEW
 # These read the placed database as it stands and never rebuild it, since an RTL edit in the
@@ -127,58 +134,3 @@ wire-rc:
 	  openroad -no_init -exit flow/wire_rc.tcl > $(HOLD_ESTIMATE)/wire_rc.log 2>&1
 	$(PYTHON) flow/wire_rc.py $(FLOW_RESULTS)/5_4_eco.spef $(HOLD_ESTIMATE)/wire_lengths.txt \
 	  $(FLOW_HOME)/platforms/asap7/setRC.tcl | tee $(HOLD_ESTIMATE)/wire_rc.txt
-
-# HOLD MARGIN TRIAL
-# eco_hold.tcl puts a buffer or delay cell ahead of each endpoint with less than 8 ps of hold at
-# the fast corner, on the ECO stage's database, and routes the changed nets and their neighbours
-# again. It is not a stage of the flow until a run of it has passed sign-off: with only the changed
-# nets and their neighbours rerouted (HOLD_REROUTE = local), its incremental detailed route stopped
-# on DRT-1231 in three configurations (run r14). HOLD_REROUTE = all reroutes every net on the
-# global route's guides. make hold-trial runs it on a copy of the base's work folder in
-# build/flow/hold_trial, then fill, the final report and the GDS, so that the flow's own results
-# stay those of the ECO stage.
-# HOLD_LEVEL = integrity runs the same trial on the integrity revision's ECO database.
-HOLD_LEVEL ?= base
-ifeq ($(HOLD_LEVEL),integrity)
-HOLD_SOURCE = build/flow/integrity
-HOLD_VARIANT = integrity
-HOLD_CONFIG = flow/config_integrity.mk
-HOLD_WORK = build/flow/hold_trial_integrity
-HOLD_ECO = integrity-eco
-else ifeq ($(HOLD_LEVEL),base)
-HOLD_SOURCE = $(FLOW_WORK)
-HOLD_VARIANT = base
-HOLD_CONFIG = flow/config.mk
-HOLD_WORK = build/flow/hold_trial
-HOLD_ECO = eco
-else
-$(error HOLD_LEVEL must be base or integrity)
-endif
-HOLD_RESULTS = $(HOLD_WORK)/results/asap7/winkle_dl/$(HOLD_VARIANT)
-HOLD_REROUTE ?= all
-HOLD_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/$(HOLD_CONFIG) WORK_HOME=$(CURDIR)/$(HOLD_WORK) FLOW_VARIANT=$(HOLD_VARIANT) \
-  NUM_CORES=8 HOLD_REROUTE=$(HOLD_REROUTE)
-.PHONY: hold-trial hold-trial-finish
-
-hold-trial: $(HOLD_ECO)
-	rm -rf $(HOLD_WORK)
-	mkdir -p $(HOLD_WORK)
-	cp -a $(HOLD_SOURCE)/results $(HOLD_SOURCE)/objects $(HOLD_WORK)/
-	mkdir -p $(HOLD_WORK)/logs/asap7/winkle_dl/$(HOLD_VARIANT) $(HOLD_WORK)/reports/asap7/winkle_dl/$(HOLD_VARIANT)
-	cp $(HOLD_SOURCE)/reports/asap7/winkle_dl/$(HOLD_VARIANT)/5_4_eco.txt $(HOLD_WORK)/reports/asap7/winkle_dl/$(HOLD_VARIANT)/
-	rm -f $(HOLD_RESULTS)/6_*
-	cp $(HOLD_RESULTS)/5_route.odb $(HOLD_RESULTS)/5_5_eco_apply.odb
-	flow/eco_retry.sh $(HOLD_RESULTS)/5_6_eco_hold_pins.txt $(HOLD_WORK)/logs/asap7/winkle_dl/$(HOLD_VARIANT)/5_6_eco_hold.log $(HOLD_ORFS) \
-	  DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold
-	$(MAKE) hold-trial-finish
-
-# From the trial's routed database (5_6_eco_hold.odb) on, without routing again.
-hold-trial-finish:
-	$(HOLD_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_fill.tcl \
-	  RUN_LOG_NAME_STEM=5_7_eco_hold_fill
-	$(HOLD_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_check.tcl \
-	  RUN_LOG_NAME_STEM=5_8_eco_hold_check
-	$(HOLD_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-	$(PYTHON) flow/picture_cells.py $(HOLD_RESULTS)/6_final.odb $(HOLD_WORK)_cells.png --mark-prefix eco_hold_ \
-	  --mark-pixels 7

@@ -30,7 +30,7 @@ define integrity_stage
 endef
 
 .PHONY: integrity-src integrity-synth integrity-synth-stage integrity-floorplan integrity-place integrity-cts integrity-grt \
-  integrity-route integrity-eco integrity-final
+  integrity-route integrity-eco integrity-hold integrity-final
 
 # PATCHED COPY
 # Written afresh each time; the stages below hash the content of the files, not their dates.
@@ -93,10 +93,13 @@ integrity-route: integrity-grt
 	$(call integrity_stage,route,$(ROUTE_INPUTS),FINISH,$(INT_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(INT_RESULTS)/5_3_fillcell.odb,grt)
 
 integrity-eco: integrity-route
-	$(call integrity_stage,eco,$(ECO_INPUTS),FINISH,$(INT_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && $(INT_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply,$(INT_RESULTS)/5_route.odb,route)
+	$(call integrity_stage,eco,$(ECO_INPUTS),FINISH,$(INT_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && $(INT_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply,$(INT_RESULTS)/5_5_eco_apply.odb,route)
 
-integrity-final: integrity-eco
-	$(call integrity_stage,final,$(FINAL_INPUTS),,$(INT_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(INT_RESULTS)/6_final.gds,eco)
+integrity-hold: integrity-eco
+	$(call integrity_stage,hold,$(HOLD_INPUTS),FINISH,$(INT_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' HOLD_REROUTE=all run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold && $(INT_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_fill.tcl RUN_LOG_NAME_STEM=5_7_eco_hold_fill && $(INT_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_check.tcl RUN_LOG_NAME_STEM=5_8_eco_hold_check,$(INT_RESULTS)/5_6_eco_hold.odb,eco)
+
+integrity-final: integrity-hold
+	$(call integrity_stage,final,$(FINAL_INPUTS),,$(INT_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(INT_RESULTS)/6_final.gds,hold)
 
 # OWN CHECKS
 # The same scripts as the base, on the integrity database. The floorplan check reads the placed
