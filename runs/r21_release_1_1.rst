@@ -8,7 +8,8 @@ machine of run r20 with 8 threads a flow. The base ran from 00:12 to
 its detailed route after the base's, since two routes do not fit in 47 GB
 together. Neither level is signed off. The base missed hold by 3.8 ps at
 one endpoint, and one of its scan chains ends on a flop fed from another
-clock.
+clock. The integrity level passed ``signoff``, but its SLVT share is
+28.05% against the limit of 28%.
 
 RTL mends and their bench cases
 -------------------------------
@@ -85,4 +86,51 @@ floorplan and the integrity level from its floorplan.
 Integrity revision
 ------------------
 
-INTEGRITY_PLACEHOLDER
+The integrity level's placement migrated from the base's placed database
+of this run. It read setup WNS -0.7 ps at global route (the reset's
+``set_max_delay`` to a table register), with no overflow, and its
+detailed route took 53 minutes (peak 28.7 GB) beside the base's sign-off
+and the base's rebuild up to its global route. The ECO stage
+read::
+
+    before   setup WNS     1.6 ps  TNS       0.0 ps  hold WNS    -2.8 ps  TNS      -5.5 ps
+    after    setup WNS     2.4 ps  hold WNS     1.4 ps  (32 swaps, 0 on the clock side, 0 for port skew)
+
+``signoff run`` on its final database gave SIGNOFF PASS with 30 checks:
+setup +2.4 ps at SS, hold +1.4 ps at FF in both modes, port skew 18.4 ps,
+IR drop 2.09%, DRC and LVS clean, 77,933 cells and 109.5 mW, with the
+base's ports, pins, pin order and outline ([frozen]). One mutant survives,
+the abort term of ``dl_rx_crc_lanes`` that ``make prove-abort`` proves
+unreachable. The own checks passed but one::
+
+    cells 77933  LVT 22147  RVT 33927  SLVT 21859  SRAM-VT 0
+    VT SHARE FAIL: SLVT is 28.05% of cells, limit 28.0%
+
+Release 1.0 had 27.65%. The flow has no step that gives SLVT cells back
+where setup slack allows, so the integrity level, with the least setup
+margin, went 39 cells over.
+
+Hold stage on the base
+----------------------
+
+The hold stage was run on a copy of the base's routed database of this
+run, as a probe of the stage before the rebuild. It put 66 delay cells
+ahead of the endpoints under 8 ps at FF (``scan_in[3]``'s chain input got
+an HB3xp67, for 12.2 ps estimated), which left the estimate at::
+
+    delay cells: after, setup WNS 3.9 ps, hold WNS 8.0 ps (new nets without wires)
+
+and took the wires off all 65,473 signal and clock nets, keeping their
+guides. Its detailed route had not ended when this work stopped, so its
+routed figures are not known.
+
+Not run
+-------
+
+* The base rebuild with both fixes (at 08c6340) has reached its global
+  route. Its detailed route, ECO and hold stages, sign-off and own checks
+  have not run, and neither has the integrity level's rebuild.
+* ``make views`` was not run on either level of this run.
+* ``signoff run --release`` and a clean-checkout run were not run, since
+  no level is signed off.
+

@@ -11,45 +11,44 @@ the base revision and the integrity revision, which keeps a CRC of every
 frame held in either buffer, checks it on every read and halts the link on
 the first failure.
 
-![routed layout of the integrity revision, run r13](runs/r13_final.png)
+![routed layout of the base revision, run r21](runs/r21_final_base.png)
 
-The picture is the routed integrity revision of run r13: PHY-side logic in
-the west, the replay macros along the north edge and the receive macros
+The picture is the routed base revision of run r21, which is not signed
+off, and runs/r13_final.png shows the signed-off integrity revision of
+release 1.0. In both, the PHY-side logic is in the west, the replay macros along the north edge and the receive macros
 along the south edge, with the intake, delivery and registers in the east.
 runs/r12_new_cells.png marks the cells that the integrity revision places
 afresh.
 
 ## Targets
 
-All at SS, 0.63 V, 100 C with 5% OCV, hold also at FF. Every figure comes
-from run r13, the release 1.0 rebuild of both levels from a clean checkout
-of commit 06b2ad3 (runs/r13_release.rst, runs/r13_release_base.txt,
-runs/r13_release_integrity.txt). Each equals run r12's. Every base
-figure equals run r14's, a rebuild of the base at 1d2234e on another
-machine (runs/r14_rebuild.rst), and every integrity figure equals run
-r16's, a rebuild of the integrity layout at e9ba2c1 on that machine
-(runs/r16_integrity_rebuild.rst). runs/signoff.csv holds both levels'
-main figures.
+All at SS, 0.63 V, 100 C with 5% OCV, hold also at FF. Release 1.0's
+figures come from run r13, the rebuild of both levels from a clean
+checkout of commit 06b2ad3 (runs/r13_release.rst), equal to those of runs
+r12, r14 and r16. Release 1.1's come from run r21, the first layout of both
+levels with the link-layer mends, at 7e1a0e8 (runs/r21_release_1_1.rst).
+Neither level of r21 is signed off. runs/signoff.csv holds both levels'
+figures of r21.
 
-| target | limit | base (r13, 06b2ad3) | integrity (r13, 06b2ad3) |
-|---|---|---|---|
-| dl_clk setup | 888.889 ps | +13.5 ps at SS (sign-off, extracted) | +3.5 ps at SS (sign-off, extracted) |
-| hold | 0 at SS, TT and FF, 8 ps uncertainty | +1.6 ps at FF, func and shift | +2.0 ps at FF, func and shift |
-| cfg_clk | 1777.778 ps, synchronous to dl_clk, 50 ps pin window | met; own DR1 check: hold +65.4 ps at SS, +4.7 ps at FF | met; own DR1 check: hold +75.2 ps at SS, +4.0 ps at FF |
-| fab_clk | 1000 ps, asynchronous | met | met |
-| shift mode | 100 MHz | met, hold +1.6 ps at FF | met, hold +2.0 ps at FF |
-| port registers | within 5% of the period of the mean arrival | met (sign-off clocks check) | met; dl_clk worst 36.7 ps against 44.4 ps, after one clock buffer swap in the ECO stage |
-| payload throughput | at least 137 Gb/s | 139 Gb/s | 139 Gb/s |
-| NAC to first replayed symbol | at most 12 cycles | 11, or 12 when the cut cycle already ends two frames and the first frame to replay has one or two payload symbols (interface note, Latency) | 11, or 12 as in the base |
-| AFC to usable credit | at most 6 cycles | 6 | 6 |
-| SLVT share | at most 28% of cells | 24.1% of the final netlist | 27.65% of the final netlist |
-| utilization | near 44% (base), near 48% (integrity) of the core, synthesized netlist | 44% (frozen outline) | 48.8% of the frozen core (synthesized netlist) |
-| die area | at most 30,315 um2 | 30,315 um2 (244.08 x 124.20 um) | 30,315 um2, the base's outline |
-| static IR drop | at most 3% per rail, 3 mW per macro | VDD 1.43%, VSS 1.84% | VDD 1.54%, VSS 2.45% |
-| signal layers | M1 to M7 | M2 to M7, M8 and M9 power only | M2 to M7, M8 and M9 power only |
-| DRC, LVS | no class beyond a stock block's | clean | clean |
-| power | none set | 105.6 mW on the workload at SS, 71.1 mW in the macros (estimate) | 109.5 mW on the workload at SS (estimate) |
-| cells | planned 48,000 (base), 52,000 (integrity) | 60,655 (sign-off count) | 71,161 (sign-off count) |
+| target | limit | 1.0 base (r13) | 1.0 integrity (r13) | 1.1 base (r21, not signed off) | 1.1 integrity (r21, not signed off) |
+|---|---|---|---|---|---|
+| dl_clk setup | 888.889 ps | +13.5 ps | +3.5 ps | +3.9 ps | +2.4 ps |
+| hold | 0 at SS, TT and FF, 8 ps uncertainty | +1.6 ps at FF, func and shift | +2.0 ps at FF, func and shift | **-3.8 ps** at FF, func and shift (one chain input) | +1.4 ps at FF, func and shift |
+| cfg_clk | 1777.778 ps, synchronous to dl_clk, 50 ps pin window | met; own DR1 check: hold +65.4 ps at SS, +4.7 ps at FF | met; own DR1 check: hold +75.2 ps at SS, +4.0 ps at FF | met; own DR1 check: hold +76.5 ps at SS, +3.1 ps at FF | met; own DR1 check: hold +64.8 ps at SS, +4.0 ps at FF |
+| fab_clk | 1000 ps, asynchronous | met | met | met | met |
+| shift mode | 100 MHz | met, hold +1.6 ps at FF | met, hold +2.0 ps at FF | hold -3.8 ps at FF | met, hold +1.4 ps at FF |
+| port registers | within 5% of the period of the mean arrival | met | met; dl_clk worst 36.7 ps against 44.4 ps | met, worst 29.7 ps | met, worst 18.4 ps |
+| payload throughput | at least 137 Gb/s | 139 Gb/s | 139 Gb/s | 139 Gb/s | 139 Gb/s (bench) |
+| NAC to first replayed symbol | at most 12 cycles | 11 | 11 | 12 | 12 (bench) |
+| AFC to usable credit | at most 6 cycles | 6 | 6 | 6 | 6 (bench) |
+| SLVT share | at most 28% of cells | 24.1% | 27.65% | 23.37% | **28.05%**, over the limit |
+| utilization | near 44% (base), near 48% (integrity) of the core, synthesized netlist | 44% (frozen outline) | 48.8% | frozen outline | frozen outline |
+| die area | at most 30,315 um2 | 30,315 um2 (244.08 x 124.20 um) | 30,315 um2 | 30,315 um2 | 30,315 um2 |
+| static IR drop | at most 3% per rail, 3 mW per macro | VDD 1.43%, VSS 1.84% | VDD 1.54%, VSS 2.45% | 1.98% worst rail | 2.09% worst rail |
+| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| DRC, LVS | no class beyond a stock block's | clean | clean | clean | clean |
+| power | none set | 105.6 mW (estimate) | 109.5 mW (estimate) | 105.4 mW (estimate) | 109.5 mW (estimate) |
+| cells | planned 48,000 (base), 52,000 (integrity) | 60,655 | 71,161 | 66,180 placed, 61,130 synthesized | 77,933 placed, 71,857 synthesized |
 
 The macro power, the IR drop and every timing figure through a macro pin
 rest on the register file's typical-only Liberty view, so they are
@@ -57,212 +56,131 @@ estimates (doc/integration.rst, Estimates).
 
 ## Status
 
-Both revisions are signed off, and release 1.0 is commit 06b2ad3. In run
-r13 both levels were rebuilt from a clean checkout of that commit with an
-empty build folder. `make signoff` ended with `SIGNOFF PASS` on the base
-revision (`winkle_dl`) and on the integrity revision
-(`winkle_dl_integrity`), and with every own check passing on each, and
-`signoff run --release` then passed on each level (runs/r13_release.rst,
-runs/r13_make_signoff.txt, runs/r13_release_base.txt,
-runs/r13_release_integrity.txt). The rebuild took 4 hours 7 minutes of
-wall time. Later commits change the integrity bench, the CI target and
-the records, and add the hold trial below, and none of the flow's stage
-inputs.
+Release 1.0 (commit 06b2ad3) is the signed-off release: in run r13 both
+levels were rebuilt from a clean checkout with an empty build folder, and
+`make signoff` and `signoff run --release` ended with `SIGNOFF PASS` on
+the base revision (`winkle_dl`) and the integrity revision
+(`winkle_dl_integrity`), with every own check passing on each
+(runs/r13_release.rst). Runs r14 and r16 rebuilt both on another machine
+with the same figures.
 
-Run r14 rebuilt the base revision at 1d2234e from an empty build folder
-on a new machine with `signoff` 1.6d: `SIGNOFF PASS`, every own check
-passing, and every figure equal to r13's (runs/r14_rebuild.rst,
-runs/r14_signoff.txt). Run r16 rebuilt the integrity revision there from
-global route at e9ba2c1, which changes no flow stage's input since
-release 1.0: `SIGNOFF PASS` (30 checks), every own check passing, and
-runs/signoff.csv unchanged, so each integrity figure equals r13's
-(runs/r16_integrity_rebuild.rst).
+Release 1.1 is not signed off. Its RTL is complete: the one-NAC rule of
+`dl_rx_decide` and the ten link-layer mends, each with a bench case that
+fails on the RTL before it (runs/r21_release_1_1.rst). Both levels pass
+the bench, coverage and mutants, with the three bench figures within
+their goals (139 Gb/s, 12 and 6 cycles). The hand-off constraints are now
+one SDC for each mode and corner with the port budgets resolved to plain
+delays, which a plain OpenSTA session reads (`make views`, shown on the
+database of run r20).
+
+Run r21 laid out both levels afresh from that RTL. The base missed
+sign-off on one check, hold at FF, by 3.8 ps at the input of scan chain 3,
+and the own floorplan check failed because chain 12 ends on a register fed
+from `cfg_clk`. The integrity revision passed `signoff` (`SIGNOFF PASS`, 30
+checks, setup +2.4 ps, hold +1.4 ps at FF) and every own check but one:
+its SLVT share is 28.05% of cells against the limit of 28% (21,859 of
+77,933), 39 cells too many, where release 1.0 had 27.65%. So neither
+level of release 1.1 is signed off. Two fixes follow: the flow now has a hold stage after the ECO stage (delay cells ahead
+of every endpoint under 8 ps at FF, then every net routed again on its
+global route guide, the method that took the base of 1.0 to hold +6.0 ps
+at sign-off in run r15), and the scan stitching no longer ends a chain on
+a flop fed from a port or another clock. Both restart each level from its
+floorplan. A base rebuild with them has reached its global route, at
+08c6340, where the own floorplan check passes on its placement with every
+chain ending on a plain flop (chain 12 now holds 501 flops). Its detailed
+route and hold stage have not run. The hold stage was also started on a
+copy of r21's routed base, and its route had not ended when this work
+stopped. The SLVT share has no fix yet. signoff/pending lists the three
+misses.
 
 `signoff` is the project's sign-off and a required tool: only its
-`SIGNOFF PASS` counts as signed off. signoff/pending lists no open item.
-
-### Release 1.1, in progress
-
-Release 1.1 makes one link error owe one NAC: release 1.0 sends two when a
-TC0 SOF is garbled while a TC1 frame preempts that frame (doc/specification.rst,
-Release 1.1). The change is in `dl_rx_decide` alone (eco/nac_rtl.patch) and
-is built as a functional ECO on each level's routed 1.0 database. What has
-landed so far:
-
-- The rule, the options weighed and the case that decides it are in the
-  specification, and the rule is in the interface note (Errors and NAC). The
-  findings of a review of the changed plan are in doc/design_review.rst
-  (N1 to N10), and the rule was revised after three of them.
-- The bench garbles a TC0 SOF on `pa_rx` under a TC1 preemption in 32 cases
-  (run `test=preempt,then=sof_fault`). On the 1.0 RTL, 24 of them send two
-  NACs on both revisions (runs/r18_sof_fault_1_0.rst, the failing reference),
-  and with the change all 32 send one, on both revisions. The other eleven
-  runs pass, and the three figures are unchanged: 139 Gb/s, 11 and 6 cycles.
-- Two more cases in the same run add a second error after the rest of the
-  TC0 frame, with the 147-symbol TC1 frame and the SOF in lane 3. An AFC
-  with a bad CRC right after the TC0 CRC sends the second NAC (two in all,
-  CRC_ERRORS up by one). The next TC1 SOF garbled into a payload symbol
-  sends none, and the lost TC1 frame comes back with the replay that the
-  first NAC starts (every frame is in 60 cycles after the fault).
-  Both pass with the change on both revisions and have not been run on the
-  1.0 RTL.
-- `make model` passes every check, the fault run included, with the rule in
-  the message model and the reference model (doc/protocol_model.rst).
-- `make prove-decide` still holds on the changed module.
-- Synthesis of the changed module alone: 1,223 released cells (111 flops)
-  give way to 1,315 (122 flops) in the base and 1,259 (122 flops) in the
-  integrity revision. Every other module keeps its released gates.
-- The ECO flow (`make eco-function`, `eco-final` and their integrity twins)
-  is written. Run r17 ran its first stage on the base (runs/r17_eco.rst),
-  from the base's rebuilt 1.0 final database, whose ECO stage read as in
-  r13 (setup +13.5 ps, hold +1.4 ps at the flow's check). It removed 1,154
-  released cells and added 1,315 new ones and 11 hold buffers, which moved
-  4.08 um on average (8.52 um at most) from their centroids while every
-  released cell stayed locked. 38 runs of the scan chains were restitched,
-  and four chains changed length (487 to 512 flops). Rerouting only the
-  2,725 changed and neighbouring nets stopped on DRT-1231 at pins of
-  untouched nets, twice, so the retry did not converge (as in run r14).
-- Run r19 (4aaedbb, runs/r19_eco_route.rst) took the fallback: every net
-  loses its wires after the incremental global route and keeps its released
-  guide (`ECO_REROUTE = all`). The detailed route ended clean in 1 hour 27
-  minutes with no DRT-1231 (wiring +3.3%). The ECO stage then read setup at
-  -110.7 ps before its threshold voltage swaps and -25.5 ps after them, on
-  paths through the new gates of `dl_rx_decide`, and stopped (FLW-0940).
-  The ECO's repair had timed the new gates on placement parasitics, which
-  read those paths at +6.6 ps: the new nets, routed round the released
-  wiring, came out with two to three times the estimated capacitance. The
-  stage now repairs the new gates a second time on the global route of the
-  changed nets, with a setup margin of 50 ps for the 47 ps by which that
-  global route read the worst path better than the routed extraction, and
-  without the moves that reconnect pins of held nets. A trial stopped at
-  global route (`ECO_STOP=global_route`) took the block from -63.5 ps to
-  +53.8 ps there with 4 more cells. The ECO route after that repair has not
-  been run, so whether setup closes after routing is open.
-- The stage had also removed ten of the clock tree's dummy loads
-  (`clkload*`) as buffers without loads, with the three hold buffers that
-  the change left without loads. It now keeps every buffer that had no load
-  in the released database (a trial kept the ten and removed the three),
-  and the base's [frozen] table lists the three hold buffers.
-- The new cells of r19 sit in one solid diamond at the centroid of the
-  released module's cluster (runs/r19_eco_cells.png against
-  runs/r19_released_decide.png), denser than the released gates, which is a
-  likely cause of the detours. Spreading them over the sites that the
-  released gates left has not been tried.
-- Run r19 also rebuilt the integrity revision's 1.0 database from its
-  floorplan through its final database and GDS, the start of its ECO. Its
-  ECO stage read setup +3.5 ps and hold +2.0 ps, as in r13.
-
-The tag v1.0 (06b2ad3) still builds: in run r19 its test command, `make
-ci`, passed from a checkout of the tag with an empty build folder, in 48
-minutes at low priority beside a detailed route. The lock check was not
-applicable in that folder; the other checks passed. One mutant survived on
-the base, the abort term of `dl_rx_crc_lanes` that `make prove-abort`
-proves unreachable, and two on the integrity revision: that term and the
-`dl_integrity_mark` term that the bench catches from bc02b83 on (both
-listed below).
-
-`make lint`, which is not part of the test command, failed at v1.0 and
-up to 9947f66 on eight SYNCASYNCNET warnings: the clock gate's model in
-tests/cases latches the registered enable with the enable in its
-sensitivity list. The warning is now waived inside that model, with the
-reason beside it, and `make lint` passes on the RTL.
-
-Release 1.1 is not signed off yet on either level: `signoff` has not run on
-a 1.1 layout, the base's ECO route after the repair on the global route has
-not run, and the integrity revision's ECO has not run. Release 1.0
-(06b2ad3) stays the signed-off release, and the figures above are its own.
+`SIGNOFF PASS` counts as signed off.
 
 Open items, each with its cause:
 
-- Release 1.0 sends two NACs for a TC0 SOF garbled under a TC1 preemption
-  (run r18). The RTL change of release 1.1 fixes it; its layout is not
-  signed off yet.
+- Release 1.1's layout: the hold miss and the chain end above, on the
+  base, and the integrity revision's SLVT share of 28.05% (limit 28%). No stage
+  of the flow swaps SLVT cells back to a slower twin where setup slack
+  allows, which is the next remedy (`repair_timing -recover_power`, or
+  swaps by slack in the ECO stage). The integrity revision restarts from its
+  floorplan anyway, for the chain fix.
+- The hold margin at FF is thin on every layout so far (+1.6 and +2.0 ps
+  in 1.0, -3.8 ps on the base of r21): the global route stage repairs hold
+  to 10 ps on its estimate, and routing takes up to 27 ps of it from a few
+  dozen endpoints. The estimate puts the dl_clk registers 28.4 ps later at
+  FF than the extraction (`make hold-estimate`, run r15), because it counts
+  1.37 times the extracted wire capacitance on the clock nets and 1.71
+  times on the tree's trunk nets, whose double spacing the platform's layer
+  table cannot model (`make wire-rc`, run r16). The hold stage is the
+  remedy, at the cost of a second detailed route for each level.
+- Setup margin on the base of r21 is +3.9 ps, on the intake path from
+  `held_count` through two buffers of 40 and 66 loads to `held[0][142]`.
+  Whether the hold stage's reroute keeps it positive is not known yet; its
+  routed check stops the flow if it does not (FLW-0942).
+- The NAC latency is 12 cycles in one case (two cuts ahead of a one-symbol
+  frame), at the limit of 12, with no margin.
 - Under two faults, release 1.1 recovers slower than 1.0 in one case: a
   replayed TC0 SOF garbled while a new TC1 frame preempts the replay waits
   for the peer's replay timer (1,003 cycles in the reference model against
   69), because the decision cannot see where the stray TC0 frame ends
   (doc/specification.rst, Release 1.1, Options weighed).
-- The bench's SOF fault does not test a bad or cut TC1 frame opened on stray
-  data, or an AFC or NAC with a bad CRC inside the remainder, which the peer
-  cannot send without closing its own open TC0 frame. Those are worked only
-  in the reference model's directed cases. The peer model never cuts a TC0
-  remainder at a replay.
+- Cases the bench does not reach:
+  - a bad or cut TC1 frame opened on stray data, or an AFC or NAC with a
+    bad CRC inside a TC0 remainder, which the peer cannot send without
+    closing its own open TC0 frame (worked only in the reference model's
+    directed cases), and a peer that cuts a TC0 remainder at a replay;
+  - the replay timer variant of the frame-length defect, which shares its
+    mend with the NAC variant that the bench tests;
+  - `nl_tx_full` rising early while beats wait in the intake's skid queue
+    (it then rises with the commit, a cycle later), and a network layer
+    held up by it, which the bench's source cannot show;
+  - a lone INIT(0) cycle is judged by the link state of the next valid
+    cycle, so one followed by `CONTROL.LINK_ENABLE` cleared is not counted;
+    the `LINK_ENABLE` case of the down-link events passed on the RTL before
+    its mend too, so it guards against regression only;
+  - the AFC threshold bench builds only `REPLAY_FRAMES` = 13 and sends TC0;
+  - the integrity bench's follower of a damaged frame hits the one-cycle gap
+    at lengths 68 and 72 only as the receive timing stands; followers of 80
+    to 88 symbols were left out, because the bench flags an AFC on `pa_tx`
+    from E + 5 where the interface allows E + 6.
+- Random runs with seeds 8 and 9, which are not among the bench's runs, end
+  with STATUS bit 2 (receiver discarding) set. A NAC-inside fault at the end
+  of the traffic leaves the class discarding until its next frame, which
+  the interface allows; `run_random` sends one good frame a class before its
+  last check.
+- The reference model still takes INIT(0) cycles two by two and still
+  closes an open TC0 frame at a TC1 CRC or length error (doc/protocol_model.rst,
+  What the models leave out).
 - The soft keep-out held free in the middle band for the integrity logic
   (1,250 um2, 96.88 x 12.90 um) stays empty in both revisions, because the
-  shared macro placement hook (flow/hooks/macro_place.tcl) creates it in both.
-  The integrity placement therefore went round it and moved base cells.
-  Cells cover 6.9 um2 of it in the base and 11.7 um2 in the integrity
-  revision, which leaves 1,243 and 1,238 um2 unused (`flow/keepout.tcl` on
-  the placed databases of run r17).
+  shared macro placement hook creates it in both. Cells cover 5.6 um2 of it
+  in the base and 12.6 um2 in the integrity revision of r21, which leaves
+  1,244 and 1,237 um2 unused (`flow/keepout.tcl` on the placed databases).
 - The integrity revision's clock tree stage was said to need 17 times the
-  base's hold buffers (run r12). The count in the log is misleading: the
-  repair's buffer counter starts again partway through the base's run, so
-  its closing line gives 131 for the last part only. Both runs found about
-  as many hold misses (1,840 and 1,945 endpoints) and grew the area by 1.5%
-  and 1.4%, and the databases hold 1,313 and 1,502 hold buffers (run r17),
-  14% more in the integrity revision, in line with its 17% more cells. Why
-  the counter restarts in one run and not the other was not taken further.
-- One mutant survives sign-off's mutant check on the base, in `dl_rx_decide`
-  (`tc0_after` inverted). No input sequence reaches it: `make prove-decide`
-  proves by k-induction that the term is never set, and fails on a bad case
-  (`make prove-decide-bad`). Sign-off's own proof runs out of time, so it
-  stays a survivor there.
-- Two mutants survive on the integrity revision in the release run, within
-  the check's bar, and one from bc02b83 on. The abort term of the receive CRC walk (`dl_rx_crc_lanes`, stuck at 1) is
-  unreachable: `make prove-abort` proves it by k-induction and fails on a
-  bad case (`make prove-abort-bad`). A second survivor of run r12, the TC0
-  marker term of `dl_integrity_mark` (`first_end[2]` stuck at 1 in
-  `take_held`), is caught by the bench from bc02b83 on, after the release
-  commit. Its new case damages a TC0 frame that starts in lane 6 and lets a
-  TC1 frame preempt it inside its last payload word, after the whole frame
-  was read, so that the TC0 check result waits over the TC1 frame for the
-  TC0 CRC. These six cases run with the credit timeout at its largest value,
-  since an AFC waiting at the end of the lead frame would hold the TC0 frame
-  back from lane 6. The check that a halt stops the credit timer is
-  therefore weaker in them; the other integrity cases keep it.
+  base's hold buffers (run r12). The repair's buffer counter restarts
+  partway through the base's run; the databases of run r17 hold 1,313 and
+  1,502 hold buffers, 14% more in the integrity revision with its 17% more
+  cells. Why the counter restarts in one run and not the other was not
+  taken further.
+- One mutant survives on the base, in `dl_rx_decide` (`tc0_after`
+  inverted), and one on the integrity revision, the abort term of
+  `dl_rx_crc_lanes`. No input reaches either: `make prove-decide` and
+  `make prove-abort` prove them by k-induction, and each fails on a bad
+  case. Sign-off's own proof runs out of time, so they stay survivors there.
 - Three ports have one or two gates ahead of their register, against the
-  rule that every port is registered directly: `nl_tx_ready`, `nl_rx_ready`
-  (a clock-gate enable) and `axi_bready`/`axi_rready`, each within its
-  budget (doc/integration.rst).
-- The hold margin at FF is thin: +1.6 ps in the base (a register-file
-  address input, an estimate) and +2.0 ps in the integrity revision (a scan
-  chain hop), so the top gets no hold margin from the block there. The
-  global route stage repairs hold to 10 ps on its estimate, and routing
-  takes up to 27 ps of it from a few dozen endpoints: the estimate puts the
-  dl_clk registers 28.4 ps later at FF than the extraction and the cfg_clk
-  registers 9.9 ps later (`make hold-estimate`, run r15), because it counts
-  1.37 times the extracted wire capacitance on the clock nets and 1.71
-  times on the tree's trunk nets, whose non-default double spacing the
-  platform's layer table cannot model (`make wire-rc`, run r16; on signal
-  nets the table is within 4%). `make hold-trial` is the remedy tried so
-  far, outside the flow: after routing, it puts delay cells ahead of the
-  endpoints under 8 ps at FF and reroutes every net on the global route's
-  guides, since rerouting only the changed nets and their neighbours
-  stopped on DRT-1231 in three configurations (run r14). On the base it
-  added 41 cells, routed clean in 1 hour 33 minutes, and `signoff` passed
-  on the result with hold +6.0 ps at FF and setup +13.6 ps
-  (runs/r15_hold_signoff.txt); the SLVT share, scan shift and clock report
-  checks pass on it too (run r16). On the integrity revision it added 31
-  cells and routed clean, and the flow's own routed check read hold +7.4 ps
-  at FF and setup +3.1 ps. Neither `signoff` nor the own checks were run on
-  that database (run r16). Its cost is a second detailed route for each
-  level. Release 1.0 holds none of the delay cells; taking them into
-  the ECO stage means rebuilding and signing off both levels.
+  rule that every port is registered directly: `nl_tx_ready` and
+  `nl_tx_full`, `nl_rx_ready` (a clock-gate enable) and
+  `axi_bready`/`axi_rready`, each within its budget (doc/integration.rst).
 - The integrity netlist is 17.3% larger than the base in cells, against the
   requirements' "about 8% more logic" (runs r09 and r12).
-- The integrity placement is not a pure migration. The diffusion spread
-  missed setup by 1,126 ps and 753 ps (runs r10 and r11), so the base's
-  global placement continues from the migrated locations, and the base
-  cells move by 14.3 um on average (51.1 um at the 99th percentile).
+- The integrity placement is not a pure migration: the base's global
+  placement continues from the migrated locations, since the diffusion
+  spread alone missed setup by 1,126 ps and 753 ps (runs r10 and r11).
 
 
 ## Integrity revision
 
-The integrity revision is an ECO on the frozen base. The base RTL stays as
-it is, so `make final` rebuilds the base database exactly (run r12 gave
-r08's figures). One base flow script changed in r12, the ECO stage's, for
-a crash on the integrity database and a port skew miss, and the base's
-routed database came out byte-equal after it. `make integrity-final` copies `rtl/`
+The integrity revision is built on the base. `make integrity-final` copies `rtl/`
 and `tb/` to `build/integrity`, applies `eco/integrity_rtl.patch` and
 `eco/integrity_tb.patch`, and synthesizes the copy with the base's settings.
 Every module whose RTL is unchanged then takes the base's synthesized gates
@@ -273,7 +191,7 @@ their neighbours, and the diffusion method of "Diffusion-Based Placement
 Migration" (Sections 4.1 to 4.3) spreads them. The migration alone missed
 setup by 1,126 ps and 753 ps at placement (runs r10 and r11), so the base's
 global placement continues from the migrated locations before detailed
-placement. The clock tree, routing, the ECO stage, fill and GDS are the
+placement. The clock tree, routing, the ECO and hold stages, fill and GDS are the
 base's own. The sign-off configuration freezes the base's ports, pins, pin
 order and outline, and the own checks hold the 16 macros to the base.
 
@@ -359,7 +277,7 @@ outside the build and CI. They run at commit f494ca8 (runs/r19_eco_route.rst).
 | `make ci` | the test command below |
 | `make lint` | Verilator lint of the RTL |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to that stage; each stage runs again only when the content of its inputs changed |
+| `make place`, `cts`, `grt`, `route`, `eco`, `hold`, `final` | the flow up to that stage; each stage runs again only when the content of its inputs changed |
 | `make views` | the hand-off views in `build/views/NAME` after sign-off: GDS, LEF, Liberty for SS, TT and FF each from its own session, netlist, the sign-off SPEF, one resolved SDC for each mode and corner (`NAME_func_SS.sdc` to `NAME_shift_FF.sdc`, port budgets as plain delays, read back in a plain OpenSTA session by `scripts/check_handoff_sdc.sh`), pin order, and the model timed against the block |
 | `make views-abstract` | the LEF, netlist, GDS and pin order alone; `make signoff` writes them before the run, which compares the LEF and pin order with `views/` |
 | `make own-checks` | floorplan, SLVT share, scan shift, clock tree and DR1 window, four-state reset, the `dl_rx_decide` and `dl_rx_crc_lanes` proofs |
@@ -369,7 +287,6 @@ outside the build and CI. They run at commit f494ca8 (runs/r19_eco_route.rst).
 | `make scan-shift-bad`, `clock-report-bad`, `prove-decide-bad`, `prove-abort-bad`, `integrity-check-floorplan-bad`, `views-sdc-bad` | the own checks on inputs that must fail |
 | `make views-pins-equal` | compares the two revisions' pin order files |
 | `make signoff-base`, `signoff-integrity` | one level's build to GDS, `signoff run --record` and the own checks (the integrity level needs the base's placement and final database); `make signoff` runs both |
-| `make hold-trial` | the hold margin trial on a copy of the base's ECO database in `build/flow/hold_trial` (with `HOLD_LEVEL=integrity`, the integrity revision's, in `build/flow/hold_trial_integrity`): delay cells, detailed route, fill, routed check, final report, GDS and a picture of the placed cells with the delay cells marked; `make hold-trial-finish` restarts it from its routed database |
 | `make hold-estimate` | hold at FF as the global route stage estimated it against the routed extraction, endpoint by endpoint, each clock's arrival at its registers, and the clock nets' wire capacitance |
 | `make wire-rc` | the platform's layer table on the routed base's wire lengths against the extraction, by kind of net |
 
@@ -386,7 +303,8 @@ Icarus Verilog, and rumur for `make model`.
 
 `.ci/run` installs what it uses and runs this command. It runs the lock,
 design, bench, coverage and mutant checks of both levels, the own checks
-that need no routed database, the base's flow through placement with
+that need no routed database (with the AFC threshold bench and the
+hand-off SDC check's bad case), the base's flow through placement with
 `signoff run --early` on it, and `signoff run --early` on the integrity
 revision's synthesized netlist. On a fresh clone of 930da4b, with an
 empty build folder and an empty HOME, it passed in 17 minutes (1,007 s),
