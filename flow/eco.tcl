@@ -184,6 +184,95 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   }
 }
 
+# SLVT SHARE
+# The timing repairs of the earlier stages take SLVT wherever it helps, and the specification
+# allows SLVT for at most 28% of the cells (the integrity revision had 28.05% in r21). Above
+# 27.5%, combinational SLVT cells take their LVT twin, those with the most setup slack through
+# them first, and a swap stands only if setup slack through the cell keeps the guard. Fill, decap
+# and tap cells do not count. Registers and every cell that passes a clock are left alone, since
+# a swap there moves clock arrivals. Swapping to a slower twin only adds hold slack. The hold
+# stage after this one adds delay cells of other thresholds, so the share only falls from here.
+set vt_target 27.5
+set vt_guard 25.0
+
+proc vt_counts {} {
+  set slvt 0
+  set total 0
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {_ASAP7_75t_(R|L|SL|SRAM)$} $master -> vt] || [regexp -nocase {^(TAPCELL|FILLER|DECAP)} $master]} {
+      continue
+    }
+    incr total
+    if {$vt eq "SL"} {
+      incr slvt
+    }
+  }
+  return [list $slvt $total]
+}
+
+lassign [vt_counts] slvt total
+set excess [expr {int(ceil($slvt - $vt_target / 100.0 * $total))}]
+say [format "SLVT share before give-back: %d of %d cells, %.2f%%" $slvt $total [expr {100.0 * $slvt / $total}]]
+set vt_swaps 0
+if {$excess > 0} {
+  set candidates {}
+  foreach inst [get_cells *] {
+    set master [get_property $inst ref_name]
+    if {![string match *_ASAP7_75t_SL $master] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master]
+        || [regexp -nocase {^(TAPCELL|FILLER|DECAP)} $master]} {
+      continue
+    }
+    set clocked 0
+    foreach pin [get_pins -of_objects $inst] {
+      if {[get_property $pin clocks] ne ""} {
+        set clocked 1
+        break
+      }
+    }
+    if {$clocked} {
+      continue
+    }
+    set slack [worst_through $inst slack_max]
+    if {$slack >= $vt_guard} {
+      lappend candidates [list [get_full_name $inst] $slack]
+    }
+  }
+  say "SLVT give-back: $excess cells over $vt_target%, [llength $candidates] combinational SLVT cells with $vt_guard ps of setup slack or more"
+  foreach item [lsort -real -decreasing -index 1 $candidates] {
+    if {$vt_swaps >= $excess} {
+      break
+    }
+    set name [lindex $item 0]
+    set inst [get_cells $name]
+    set master [get_property $inst ref_name]
+    if {![string match *_ASAP7_75t_SL $master] || [worst_through $inst slack_max] < $vt_guard} {
+      continue
+    }
+    set slower [slower_master $master]
+    replace_cell $inst $slower
+    if {[worst_through [get_cells $name] slack_max] < $vt_guard} {
+      replace_cell [get_cells $name] $master
+    } else {
+      incr vt_swaps
+      dict set swapped $name $slower
+    }
+  }
+  lassign [vt_counts] slvt total
+}
+say [format "SLVT give-back: %d cells to LVT; SLVT share %d of %d cells, %.2f%%" $vt_swaps $slvt $total [expr {100.0 * $slvt / $total}]]
+# The worst slacks from a path search, since sta::worst_slack_cmd read -277 ps of setup here after
+# the give-back on r21's integrity database, where the path search and a new session with the
+# same swaps both read +2.4.
+proc worst_slack {delay} {
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+say [format "after    setup WNS %7.1f ps  hold WNS %7.1f ps" [worst_slack max] [worst_slack min]]
+
 # A database written after extraction loses the router's patches, so this session only records
 # the swaps. eco_apply.tcl makes them on a fresh copy of the routed database.
 set out [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
