@@ -205,6 +205,7 @@ ci:
 	tail -n 20 build/ci/place.log
 	test "$$(cat build/ci/place.status)" = 0
 	$(MAKE) check-floorplan
+	$(MAKE) clock-pins-bad
 	$(MAKE) scan-shift
 	signoff run signoff/winkle_dl.toml --early $(FLOW_RESULTS)/3_place.odb --out build/ci/early
 	while [ ! -f build/ci/integrity_synth.status ]; do sleep 10; done

@@ -28,7 +28,7 @@ FLOORPLAN_INPUTS := flow/floorplan.py flow/pdn.tcl flow/scan_insert.tcl \
 PLACE_INPUTS := flow/hooks/preplace.tcl flow/hooks/post_global_place.tcl flow/hooks/channels.tcl \
   flow/hooks/pre_resize.tcl flow/hooks/post_resize.tcl \
   flow/hooks/pre_detail_place.tcl flow/hooks/post_detail_place.tcl
-CTS_INPUTS := flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/hooks/channels.tcl \
+CTS_INPUTS := flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/hooks/channels.tcl flow/hooks/clock_pins.tcl \
   flow/constraints/func.sdc flow/constraints/flow.sdc
 GRT_INPUTS := flow/hooks/pre_global_route.tcl
 ROUTE_INPUTS := /dev/null
@@ -88,6 +88,23 @@ hold: eco
 
 final: hold
 	$(call flow_stage,final,$(FINAL_INPUTS),,DONT_USE_CELLS='$(FLOW_DONT_USE)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(FLOW_RESULTS)/6_final.gds,hold)
+
+# CLOCK PIN CHECK, BAD CASE
+# The check of the clock tree stage, on the placed base with one clock gate's clock pin taken off:
+# it must stop, and the rehang must mend the pin. It reads the placed database as it stands.
+.PHONY: clock-pins-bad
+
+clock-pins-bad:
+	@test -f $(FLOW_RESULTS)/3_place.odb || { echo "clock-pins-bad: no $(FLOW_RESULTS)/3_place.odb"; exit 1; }
+	@mkdir -p build/clock_pins
+	@WINKLE_ROOT=$(CURDIR) CLOCK_PINS_ODB=$(FLOW_RESULTS)/3_place.odb openroad -no_init -exit flow/clock_pins_bad.tcl \
+	  > build/clock_pins/bad.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^caught: FLW-0964' build/clock_pins/bad.log \
+	    && grep -q '^CLOCK PINS BAD: the pin taken off was caught' build/clock_pins/bad.log; then \
+	  echo "clock-pins-bad: the clock pin taken off was caught and hung again"; \
+	else \
+	  cat build/clock_pins/bad.log; echo "clock-pins-bad: exit $$status, the check did not catch the pin taken off"; exit 1; \
+	fi
 
 # PLACEMENT REVIEW
 # These read the placed database as it stands and never rebuild it, since an RTL edit in the

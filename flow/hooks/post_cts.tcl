@@ -32,6 +32,12 @@ proc clock_leaf_nets {root} {
   return $leaves
 }
 
+# CLOCK PINS LEFT OFF BY THE TREE
+# See clock_pins.tcl. The register-file pins that pre_cts.tcl took off are not recorded, and come
+# back below.
+source $::env(WINKLE_ROOT)/flow/hooks/clock_pins.tcl
+utl::info FLW 963 "[rehang_clock_pins] clock pins left on no net by the tree were hung again."
+
 # REGISTER-FILE CLOCK PINS
 # Each macro port's clock gate joins a net of its own clock three buffer stages above the register
 # leaves, the one whose driver stands nearest to it. Hung on a leaf, a register file was clocked up
@@ -272,3 +278,6 @@ detailed_placement
 check_placement -verbose
 unfence_channels
 estimate_parasitics -placement
+
+# CLOCK PIN CHECK
+utl::info FLW 965 "[check_clock_pins] clock pins recorded before the tree are on a net."

@@ -71,3 +71,8 @@ proc fence_channel_cells {} {
 }
 
 utl::info FLW 921 "Fenced [fence_channel_cells] cells in the macro channels."
+
+# CLOCK PINS BEFORE THE TREE
+# Recorded after the register-file pins are taken off, for the rehang and check after the tree.
+source $::env(WINKLE_ROOT)/flow/hooks/clock_pins.tcl
+utl::info FLW 960 "Recorded [record_clock_pins] clock pins of registers, clock gates and latches."
