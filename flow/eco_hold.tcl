@@ -150,8 +150,79 @@ set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 say [format "delay cells: after, setup WNS %.1f ps, hold WNS %.1f ps (new nets without wires)" \
   [worst_slack max] [worst_slack min]]
 
+# SLEW BY DRIVE STRENGTH
+# The ECO stage mends a net over 300 ps of slew by its driver's faster twin, which an SLVT driver
+# does not have. Every net is routed again below, and in run r22 the integrity level's wire from
+# an AO21x1 in SLVT to two loads came out at 335 ps against the 320 ps limit after it. The driver of
+# each net still over 300 ps here takes the next drive strength of its cell, in its own threshold
+# voltage, while hold through it keeps the guard; it may move in the legalization below, and its
+# nets lose their wires with the new cells' nets.
+set slew_guard 12.0
+set_max_transition 300 [current_design]
+set drive_steps {x1 x2 x3 x4 x5 x6 x8 x10 x12 x16}
+set resized [dict create]
+set slew_report $::env(REPORTS_DIR)/5_6_eco_hold_slew.txt
+report_check_types -max_slew -violators > $slew_report
+set drivers {}
+set source [open $slew_report]
+foreach line [split [read $source] \n] {
+  if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  if {[get_property $pin direction] ne "output"} {
+    set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  }
+  foreach driver $pin {
+    lappend drivers [get_full_name [get_cells -of_objects $driver]]
+  }
+}
+close $source
+foreach name [lsort -unique $drivers] {
+  set inst [get_cells $name]
+  set master [get_property $inst ref_name]
+  if {![regexp {^(.*)(x[0-9]+)(_ASAP7_75t_.*)$} $master -> stem drive suffix]} {
+    say "slew: $name ($master) has no drive strength in its name, left"
+    continue
+  }
+  set index [lsearch -exact $drive_steps $drive]
+  set kept ""
+  foreach step [lrange $drive_steps [expr {$index + 1}] end] {
+    set bigger $stem$step$suffix
+    if {$index < 0 || [[ord::get_db] findMaster $bigger] eq "NULL"} {
+      continue
+    }
+    replace_cell [get_cells $name] $bigger
+    if {[worst_through [get_cells $name] slack_min] < $slew_guard} {
+      replace_cell [get_cells $name] $master
+      continue
+    }
+    set kept $bigger
+    break
+  }
+  if {$kept eq ""} {
+    say "slew: $name ($master) has no stronger cell that keeps hold, left"
+    continue
+  }
+  # Keyed by the database's name, which the legalization below reads.
+  set db_inst [sta::sta_to_db_inst [get_cells $name]]
+  dict set resized [$db_inst getName] $kept
+  foreach iterm [$db_inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] 1
+    }
+  }
+  say "slew: $name $master to $kept"
+}
+say "slew: [llength [lsort -unique $drivers]] drivers of nets over 300 ps, [dict size $resized] resized"
+
 # LEGALIZE
-# Only the new cells move: every cell placed before stays locked while the placer runs. The fillers
+# Only the new and resized cells move: every other cell placed before stays locked while the
+# placer runs. The fillers
 # go only now, since the placer keeps the cells that it read when it first ran. The list of cells
 # to lock is taken again after they are gone: locking the removed fillers through the list taken
 # before wrote into freed entries of the instance table, and every later filler placement on the
@@ -159,7 +230,8 @@ say [format "delay cells: after, setup WNS %.1f ps, hold WNS %.1f ps (new nets w
 remove_fillers
 set placed {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]]
+      && ![dict exists $resized [$inst getName]]} {
     lappend placed $inst
   }
 }

@@ -30,7 +30,18 @@ set hold [worst_slack min]
 say [format "delay cells: routed and extracted, setup WNS %.1f ps, hold WNS %.1f ps" $setup $hold]
 report_checks -path_delay min -group_path_count 20 -format end > $::env(REPORTS_DIR)/5_6_eco_hold_hold.txt
 report_checks -path_delay max -group_path_count 20 -format end > $::env(REPORTS_DIR)/5_6_eco_hold_setup.txt
+# Slew against the design's own limits: every net is routed again in this stage, and no later
+# stage repairs slew.
+set slew_report $::env(REPORTS_DIR)/5_6_eco_hold_slew_after.txt
+report_check_types -max_slew -violators > $slew_report
+set source [open $slew_report]
+set slew_misses [regexp -all -line {\(VIOLATED\)} [read $source]]
+close $source
+say "delay cells: routed and extracted, $slew_misses pins over their slew limit"
 close $report
 if {$setup < 0 || $hold < 0} {
   utl::error FLW 942 "After the hold ECO, setup is at $setup ps and hold at $hold ps."
+}
+if {$slew_misses > 0} {
+  utl::error FLW 966 "After the hold ECO, $slew_misses pins are over their slew limit ($slew_report)."
 }
