@@ -2,32 +2,31 @@ name,figure,value
 winkle_dl,bench_afc_credit_cycles,6
 winkle_dl,bench_nac_replay_cycles,12
 winkle_dl,bench_payload_gbps,139
-winkle_dl,cell_area_um2,9700.19
+winkle_dl,cell_area_um2,9708.6
 winkle_dl,core_area_um2,28742.4
 winkle_dl,die_area_um2,30314.7
 winkle_dl,excepted_endpoints,12
 winkle_dl,exceptions,11
-winkle_dl,hold_slack_ns,-0.003766
+winkle_dl,hold_slack_ns,0.002626
 winkle_dl,max_delays_ns,3.66667
 winkle_dl,period_ns,0.888889
-winkle_dl,power_mw,105.369
-winkle_dl,setup_slack_ns,0.003887
+winkle_dl,setup_slack_ns,0.023982
 winkle_dl,synth_cells,61130
-winkle_dl,timed_endpoints,47031
-winkle_dl,wire_length_um,498533
+winkle_dl,timed_endpoints,46971
+winkle_dl,wire_length_um,497891
 winkle_dl_integrity,bench_afc_credit_cycles,6
 winkle_dl_integrity,bench_nac_replay_cycles,12
 winkle_dl_integrity,bench_payload_gbps,139
-winkle_dl_integrity,cell_area_um2,11405.1
+winkle_dl_integrity,cell_area_um2,11387
 winkle_dl_integrity,core_area_um2,28742.4
 winkle_dl_integrity,die_area_um2,30314.7
 winkle_dl_integrity,excepted_endpoints,12
 winkle_dl_integrity,exceptions,11
-winkle_dl_integrity,hold_slack_ns,0.001428
+winkle_dl_integrity,hold_slack_ns,0.007868
 winkle_dl_integrity,max_delays_ns,3.66667
 winkle_dl_integrity,period_ns,0.888889
-winkle_dl_integrity,power_mw,109.479
-winkle_dl_integrity,setup_slack_ns,0.00243
+winkle_dl_integrity,power_mw,109.546
+winkle_dl_integrity,setup_slack_ns,0.005378
 winkle_dl_integrity,synth_cells,71857
 winkle_dl_integrity,timed_endpoints,51055
-winkle_dl_integrity,wire_length_um,562386
+winkle_dl_integrity,wire_length_um,565475

@@ -11,44 +11,46 @@ the base revision and the integrity revision, which keeps a CRC of every
 frame held in either buffer, checks it on every read and halts the link on
 the first failure.
 
-![routed layout of the base revision, run r21](runs/r21_final_base.png)
+![routed layout of the integrity revision, run r22](runs/r22_final_integrity.png)
 
-The picture is the routed base revision of run r21, which is not signed
-off, and runs/r13_final.png shows the signed-off integrity revision of
-release 1.0. In both, the PHY-side logic is in the west, the replay macros along the north edge and the receive macros
-along the south edge, with the intake, delivery and registers in the east.
-runs/r12_new_cells.png marks the cells that the integrity revision places
-afresh.
+The picture is the routed integrity revision of run r22, which is not
+signed off, and runs/r13_final.png shows the signed-off integrity revision
+of release 1.0. In both, the PHY-side logic is in the west, the replay
+macros along the north edge and the receive macros along the south edge,
+with the intake, delivery and registers in the east. runs/r12_new_cells.png
+marks the cells that the integrity revision places afresh.
 
 ## Targets
 
 All at SS, 0.63 V, 100 C with 5% OCV, hold also at FF. Release 1.0's
 figures come from run r13, the rebuild of both levels from a clean
 checkout of commit 06b2ad3 (runs/r13_release.rst), equal to those of runs
-r12, r14 and r16. Release 1.1's come from run r21, the first layout of both
-levels with the link-layer mends, at 7e1a0e8 (runs/r21_release_1_1.rst).
-Neither level of r21 is signed off. runs/signoff.csv holds both levels'
-figures of r21.
+r12, r14 and r16. Release 1.1's come from run r22, with the flow of
+53c455b (runs/r22_release_1_1.rst): the base of r22 (r22a) lost one clock
+gate's clock pin in its tree, so the checks that follow from it have no
+figure, and the integrity level missed one slew limit. Neither is signed
+off. runs/signoff.csv holds both levels' figures of r22.
 
-| target | limit | 1.0 base (r13) | 1.0 integrity (r13) | 1.1 base (r21, not signed off) | 1.1 integrity (r21, not signed off) |
+| target | limit | 1.0 base (r13) | 1.0 integrity (r13) | 1.1 base (r22a, not signed off) | 1.1 integrity (r22, not signed off) |
 |---|---|---|---|---|---|
-| dl_clk setup | 888.889 ps | +13.5 ps | +3.5 ps | +3.9 ps | +2.4 ps |
-| hold | 0 at SS, TT and FF, 8 ps uncertainty | +1.6 ps at FF, func and shift | +2.0 ps at FF, func and shift | **-3.8 ps** at FF, func and shift (one chain input) | +1.4 ps at FF, func and shift |
-| cfg_clk | 1777.778 ps, synchronous to dl_clk, 50 ps pin window | met; own DR1 check: hold +65.4 ps at SS, +4.7 ps at FF | met; own DR1 check: hold +75.2 ps at SS, +4.0 ps at FF | met; own DR1 check: hold +76.5 ps at SS, +3.1 ps at FF | met; own DR1 check: hold +64.8 ps at SS, +4.0 ps at FF |
+| dl_clk setup | 888.889 ps | +13.5 ps | +3.5 ps | +24.0 ps | +5.4 ps |
+| hold | 0 at SS, TT and FF, 8 ps uncertainty | +1.6 ps at FF, func and shift | +2.0 ps at FF, func and shift | +2.6 ps at FF, func and shift (13 registers unclocked) | +7.9 ps at FF, func and shift |
+| cfg_clk | 1777.778 ps, synchronous to dl_clk, 50 ps pin window | met; own DR1 check: hold +65.4 ps at SS, +4.7 ps at FF | met; own DR1 check: hold +75.2 ps at SS, +4.0 ps at FF | met; own DR1 check: hold +57.4 ps at SS, +7.9 ps at FF | met; own DR1 check: hold +63.2 ps at SS, +8.0 ps at FF |
 | fab_clk | 1000 ps, asynchronous | met | met | met | met |
-| shift mode | 100 MHz | met, hold +1.6 ps at FF | met, hold +2.0 ps at FF | hold -3.8 ps at FF | met, hold +1.4 ps at FF |
-| port registers | within 5% of the period of the mean arrival | met | met; dl_clk worst 36.7 ps against 44.4 ps | met, worst 29.7 ps | met, worst 18.4 ps |
-| payload throughput | at least 137 Gb/s | 139 Gb/s | 139 Gb/s | 139 Gb/s | 139 Gb/s (bench) |
-| NAC to first replayed symbol | at most 12 cycles | 11 | 11 | 12 | 12 (bench) |
-| AFC to usable credit | at most 6 cycles | 6 | 6 | 6 | 6 (bench) |
-| SLVT share | at most 28% of cells | 24.1% | 27.65% | 23.37% | **28.05%**, over the limit |
+| shift mode | 100 MHz | met, hold +1.6 ps at FF | met, hold +2.0 ps at FF | hold +2.6 ps at FF; chains 14 and 15 do not shift (unclocked registers) | met, hold +7.9 ps at FF |
+| port registers | within 5% of the period of the mean arrival | met | met; dl_clk worst 36.7 ps against 44.4 ps | met, worst 25.8 ps | met, worst 31.0 ps |
+| payload throughput | at least 137 Gb/s | 139 Gb/s | 139 Gb/s | 139 Gb/s (bench); the gate-level runs fail | 139 Gb/s |
+| NAC to first replayed symbol | at most 12 cycles | 11 | 11 | 12 (bench) | 12 |
+| AFC to usable credit | at most 6 cycles | 6 | 6 | 6 (bench) | 6 |
+| SLVT share | at most 28% of cells | 24.1% | 27.65% | 23.35% | 27.48% |
+| slew | 320 ps | met | met | met | **335 ps** on one net at SS |
 | utilization | near 44% (base), near 48% (integrity) of the core, synthesized netlist | 44% (frozen outline) | 48.8% | frozen outline | frozen outline |
 | die area | at most 30,315 um2 | 30,315 um2 (244.08 x 124.20 um) | 30,315 um2 | 30,315 um2 | 30,315 um2 |
-| static IR drop | at most 3% per rail, 3 mW per macro | VDD 1.43%, VSS 1.84% | VDD 1.54%, VSS 2.45% | 1.98% worst rail | 2.09% worst rail |
+| static IR drop | at most 3% per rail, 3 mW per macro | VDD 1.43%, VSS 1.84% | VDD 1.54%, VSS 2.45% | not measured (the workload fails on the netlist) | 1.82% worst rail |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
 | DRC, LVS | no class beyond a stock block's | clean | clean | clean | clean |
-| power | none set | 105.6 mW (estimate) | 109.5 mW (estimate) | 105.4 mW (estimate) | 109.5 mW (estimate) |
-| cells | planned 48,000 (base), 52,000 (integrity) | 60,655 | 71,161 | 66,180 placed, 61,130 synthesized | 77,933 placed, 71,857 synthesized |
+| power | none set | 105.6 mW (estimate) | 109.5 mW (estimate) | not measured | 109.5 mW (estimate) |
+| cells | planned 48,000 (base), 52,000 (integrity) | 60,655 | 71,161 | 66,302 placed, 61,130 synthesized | 77,778 placed, 71,857 synthesized |
 
 The macro power, the IR drop and every timing figure through a macro pin
 rest on the register file's typical-only Liberty view, so they are
@@ -68,55 +70,62 @@ Release 1.1 is not signed off. Its RTL is complete: the one-NAC rule of
 `dl_rx_decide` and the ten link-layer mends, each with a bench case that
 fails on the RTL before it (runs/r21_release_1_1.rst). Both levels pass
 the bench, coverage and mutants, with the three bench figures within
-their goals (139 Gb/s, 12 and 6 cycles). The hand-off constraints are now
+their goals (139 Gb/s, 12 and 6 cycles). The hand-off constraints are
 one SDC for each mode and corner with the port budgets resolved to plain
 delays, which a plain OpenSTA session reads (`make views`, shown on the
 database of run r20).
 
-Run r21 laid out both levels afresh from that RTL. The base missed
-sign-off on one check, hold at FF, by 3.8 ps at the input of scan chain 3,
-and the own floorplan check failed because chain 12 ends on a register fed
-from `cfg_clk`. The integrity revision passed `signoff` (`SIGNOFF PASS`, 30
-checks, setup +2.4 ps, hold +1.4 ps at FF) and every own check but one:
-its SLVT share is 28.05% of cells against the limit of 28% (21,859 of
-77,933), 39 cells too many, where release 1.0 had 27.65%. So neither
-level of release 1.1 is signed off. Two fixes follow: the flow now has a hold stage after the ECO stage (delay cells ahead
-of every endpoint under 8 ps at FF, then every net routed again on its
-global route guide, the method that took the base of 1.0 to hold +6.0 ps
-at sign-off in run r15), and the scan stitching no longer ends a chain on
-a flop fed from a port or another clock. Both restart each level from its
-floorplan. A base rebuild with them has reached its global route, at
-08c6340, where the own floorplan check passes on its placement with every
-chain ending on a plain flop (chain 12 now holds 501 flops). Its detailed
-route and hold stage have not run. The hold stage was also started on a
-copy of r21's routed base, and its route had not ended when this work
-stopped. The SLVT share has no fix yet. signoff/pending lists the three
-misses.
+Run r22 laid out both levels with the flow's hold stage (delay cells, then
+every net routed again on its global route guide), the scan stitching that
+ends no chain on a flop fed from a port or another clock, and the ECO
+stage's SLVT give-back. It mended the three misses of run r21: hold is
++2.6 ps (base) and +7.9 ps (integrity) at FF, every chain ends on a plain
+flop, and the integrity level's SLVT share is 27.48%. Each level then
+missed sign-off for a new reason:
+
+- Base: the tree builder left the clock pin of one clock gate of the
+  replay buffer on no net, so 13 registers have no clock. Sign-off failed
+  every check that reads them (structure, crossings, constrained, equiv,
+  rtl, gatesim, and power and IR drop, whose workload fails on the
+  netlist), and the own scan shift check failed on two chains. Setup
+  (+24.0 ps), hold, DRC and LVS passed.
+- Integrity: `SIGNOFF FAIL` on one check of 30, slew: one net of an SLVT
+  AO21x1 driver reached 335 ps against 320 ps after the hold stage's
+  reroute. Every own check passed.
+
+Both causes are mended in the flow. The clock tree stage now records every
+clock pin before the tree, hangs any pin that the tree leaves on no net
+beside its nearest sibling, and stops if one is still off (d87fe72, with
+`make clock-pins-bad`). The hold stage now gives the driver of a net over
+300 ps the next drive strength of its cell, and its routed check stops on
+any pin over its slew limit (d8f6b15). On copies of r22's databases the
+first hung the lost pin on its sibling's leaf net, and the second took
+the AO21x1 to AO21x2 with no net left over 300 ps; the routed check stops
+on r22's integrity database. Both levels are being built again with them
+(the base from its tree, the integrity level from its tree), and their
+sign-off is open. signoff/pending lists what r22 left open.
 
 `signoff` is the project's sign-off and a required tool: only its
 `SIGNOFF PASS` counts as signed off.
 
 Open items, each with its cause:
 
-- Release 1.1's layout: the hold miss and the chain end above, on the
-  base, and the integrity revision's SLVT share of 28.05% (limit 28%). No stage
-  of the flow swaps SLVT cells back to a slower twin where setup slack
-  allows, which is the next remedy (`repair_timing -recover_power`, or
-  swaps by slack in the ECO stage). The integrity revision restarts from its
-  floorplan anyway, for the chain fix.
-- The hold margin at FF is thin on every layout so far (+1.6 and +2.0 ps
-  in 1.0, -3.8 ps on the base of r21): the global route stage repairs hold
-  to 10 ps on its estimate, and routing takes up to 27 ps of it from a few
-  dozen endpoints. The estimate puts the dl_clk registers 28.4 ps later at
-  FF than the extraction (`make hold-estimate`, run r15), because it counts
-  1.37 times the extracted wire capacitance on the clock nets and 1.71
-  times on the tree's trunk nets, whose double spacing the platform's layer
-  table cannot model (`make wire-rc`, run r16). The hold stage is the
-  remedy, at the cost of a second detailed route for each level.
-- Setup margin on the base of r21 is +3.9 ps, on the intake path from
-  `held_count` through two buffers of 40 and 66 loads to `held[0][142]`.
-  Whether the hold stage's reroute keeps it positive is not known yet; its
-  routed check stops the flow if it does not (FLW-0942).
+- Release 1.1's layout: the base's lost clock pin and the integrity
+  level's slew miss of run r22, both mended in the flow and not yet laid
+  out. Why the tree builder dropped the pin was not found; it happened on
+  one of 115 clock gates in one of the four trees built so far with this
+  RTL, and the clock tree stage now catches and mends it.
+- The hold margin at FF is thin: +2.6 ps on the base of r22, where the
+  hold stage's own check read +3.8 ps, and +7.9 ps on the integrity level.
+  The global route stage repairs hold to 10 ps on its estimate, and routing
+  takes up to 27 ps of it from a few dozen endpoints. The estimate puts
+  the dl_clk registers 28.4 ps later at FF than the extraction (`make
+  hold-estimate`, run r15), because it counts 1.37 times the extracted
+  wire capacitance on the clock nets and 1.71 times on the tree's trunk
+  nets, whose double spacing the platform's layer table cannot model
+  (`make wire-rc`, run r16). The hold stage, which aims at 8 ps, costs a
+  second detailed route for each level.
+- Setup margin on the integrity level of r22 is +5.4 ps.
 - The NAC latency is 12 cycles in one case (two cuts ahead of a one-symbol
   frame), at the limit of 12, with no margin.
 - Under two faults, release 1.1 recovers slower than 1.0 in one case: a
@@ -284,7 +293,7 @@ outside the build and CI. They run at commit f494ca8 (runs/r19_eco_route.rst).
 | `make integrity-final` | the integrity revision: `rtl/` and `tb/` copied to `build/integrity` with the patches of `eco/`, then synthesis with the base's gates for unchanged modules, floorplan, placement migration from the base's placed database followed by global placement, and the base's later stages |
 | `make integrity-own-checks` | the own checks on the integrity database, with the 16 macros held to the base's final database |
 | `make bench-afc-threshold` | a bench of the top built with `REPLAY_FRAMES` = 13, for the AFC threshold's clamp at 8 (the sign-off bench builds the default of 8) |
-| `make scan-shift-bad`, `clock-report-bad`, `prove-decide-bad`, `prove-abort-bad`, `integrity-check-floorplan-bad`, `views-sdc-bad` | the own checks on inputs that must fail |
+| `make scan-shift-bad`, `clock-report-bad`, `prove-decide-bad`, `prove-abort-bad`, `integrity-check-floorplan-bad`, `views-sdc-bad`, `clock-pins-bad` | the own checks on inputs that must fail (`clock-pins-bad`: the clock tree stage's clock pin check on the placed base with one clock gate's pin taken off) |
 | `make views-pins-equal` | compares the two revisions' pin order files |
 | `make signoff-base`, `signoff-integrity` | one level's build to GDS, `signoff run --record` and the own checks (the integrity level needs the base's placement and final database); `make signoff` runs both |
 | `make hold-estimate` | hold at FF as the global route stage estimated it against the routed extraction, endpoint by endpoint, each clock's arrival at its registers, and the clock nets' wire capacitance |
@@ -305,8 +314,8 @@ Icarus Verilog, and rumur for `make model`.
 design, bench, coverage and mutant checks of both levels, the own checks
 that need no routed database (with the AFC threshold bench and the
 hand-off SDC check's bad case), the base's flow through placement with
-`signoff run --early` on it, and `signoff run --early` on the integrity
-revision's synthesized netlist. On a fresh clone of 930da4b, with an
+the clock pin check's bad case and `signoff run --early` on it, and
+`signoff run --early` on the integrity revision's synthesized netlist. On a fresh clone of 930da4b, with an
 empty build folder and an empty HOME, it passed in 17 minutes (1,007 s),
 with one mutant survivor on each level, those listed under Status. On a
 fresh clone of 0c0b258 on the machine of run r14, with `signoff` 1.6d and
