@@ -46,5 +46,6 @@ r20  4bd5ffb         GDS, sign-off   +22.6       0          +2.8 (FF)           
 r21  7e1a0e8         GDS, sign-off   +3.9        0          -3.8 (FF)            0         0        see record  ``r21_release_1_1.rst``
 r21  7e1a0e8 (int.)  GDS, sign-off   +2.4        0          +1.4 (FF)            0         0        see record  ``r21_release_1_1.rst``
 r22  53c455b         GDS, sign-off   +24.0       0          +2.6 (FF)            0         0        see record  ``r22_release_1_1.rst``
+r22  d8f6b15 (b)     GDS, sign-off   +19.7       0          +3.7 (FF)            0         0        see record  ``r22_release_1_1.rst``
 r22  53c455b (int.)  GDS, sign-off   +5.4        0          +7.9 (FF)            0         0        see record  ``r22_release_1_1.rst``
 ===  ==============  ==============  ==========  =========  ===================  ========  =======  ==========  =======================

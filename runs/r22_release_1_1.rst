@@ -10,7 +10,8 @@ floorplan, at 8 threads a flow on a machine of 15
 cores and 47 GB, with one detailed route at a time. The base's sign-off
 failed: the tree builder had left the clock pin of one clock gate on no
 net. The clock tree stage now rehangs and checks such pins (d87fe72), and
-the base is being built again from its tree (run r22b, under Not run).
+the base was built again from its tree (run r22b), and passed
+sign-off.
 
 Base revision (r22a, flow of 53c455b)
 -------------------------------------
@@ -69,6 +70,39 @@ clock gate's pin off the placed base: the check stops on it, and the
 rehang mends it. The same command with the check's error turned into a
 print exits 1.
 
+Base revision (r22b, flow of d8f6b15)
+-------------------------------------
+
+The base was built again from its tree with both mends. The clock tree
+stage hung the same clock gate's pin on ``clknet_leaf_7_dl_clk``
+(FLW-0962) and found all 10,884 recorded clock pins on a net at its end
+(FLW-0965). Global route: no overflow, setup WNS +0.6 ps and hold WNS
++10.0 ps on the estimate. The detailed route took 49 minutes (peak 25.6
+GB). The ECO stage read::
+
+    before   setup WNS    20.5 ps  TNS       0.0 ps  hold WNS    -0.6 ps  TNS      -0.6 ps
+    after    setup WNS    20.5 ps  hold WNS     0.5 ps  (15 swaps, 0 on the clock side, 0 for port skew)
+
+The hold stage added 41 delay cells, took an AO21x1 in SLVT to AO21x2 for
+the one net over 300 ps (``g_tx_replay[0].u_tx_replay/_1127_``), routed
+every net again, and read::
+
+    delay cells: routed and extracted, setup WNS 19.7 ps, hold WNS 3.7 ps
+    delay cells: routed and extracted, 0 pins over their slew limit
+
+``make signoff-base`` then failed only on the pending rows written for
+r22a, under which nothing failed any more, and every own check passed
+(floorplan, SLVT share 23.37%, scan shift, clock report with DR1 hold
++65.7 ps at SS and +9.4 ps at FF, four-state reset, both proofs). With
+those rows removed, ``signoff run`` (the command of ``make signoff-base``)
+gave::
+
+    SIGNOFF PASS winkle_dl: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Setup +19.7 ps at SS, hold +3.7 ps at FF in both modes, port skew 26.1 ps,
+IR drop 2.04%, DRC and LVS clean, 66,314 cells and 105.3 mW, bench 139
+Gb/s, 12 and 6 cycles. runs/r22b_final_base.png is its layout.
+
 Integrity revision (r22, flow of 53c455b)
 -----------------------------------------
 
@@ -124,21 +158,23 @@ with the swaps applied. ``sta::worst_slack_cmd`` read -277 ps of setup in
 the session after the swaps, so the ECO stage now reports the path
 search.
 
+Continuous integration
+----------------------
+
+CI ran on a fresh clone of 57b9788, with an empty build folder and an
+empty HOME, beside the base's hold stage route and at a lower scheduling
+priority. It passed in 22 minutes (1,348 s), with ``make clock-pins-bad``
+among its steps and the two survivors listed in the README.
+
 Not run
 -------
 
-* Run r22b, the base from its tree with both mends (d87fe72 and
-  d8f6b15), had passed its tree stage and global route when this record
-  was written: the clock tree stage hung the same pin on
-  ``clknet_leaf_7_dl_clk`` (FLW-0962) and found every one of the 10,884
-  recorded clock pins on a net at its end (FLW-0965); global route had no
-  overflow, setup WNS +0.6 ps and hold WNS +10.0 ps on the estimate. Its
-  detailed route, ECO and hold stages, sign-off and own checks had not
-  ended.
 * The integrity level's rebuild from its tree with both mends had
-  started; its detailed routes wait for the base's.
-* ``make views`` was not run on either level of this run.
+  passed its tree stage (no pin left on no net, 11,912 recorded) and its
+  global route, and its detailed route was under way; its hold stage,
+  sign-off and own checks have not run.
+* ``make views`` was not run on either level of this run; the base's
+  views wait for the integrity level, so that both are written together
+  and their pin orders compared.
 * ``signoff run --release`` and a clean-checkout run were not run, since
-  no level is signed off.
-* CI was not run on a fresh clone of this commit here; ``make
-  clock-pins-bad``, its one new step, was run in this checkout.
+  the integrity level is not signed off.

@@ -11,11 +11,12 @@ the base revision and the integrity revision, which keeps a CRC of every
 frame held in either buffer, checks it on every read and halts the link on
 the first failure.
 
-![routed layout of the integrity revision, run r22](runs/r22_final_integrity.png)
+![routed layout of the base revision, run r22b](runs/r22b_final_base.png)
 
-The picture is the routed integrity revision of run r22, which is not
-signed off, and runs/r13_final.png shows the signed-off integrity revision
-of release 1.0. In both, the PHY-side logic is in the west, the replay
+The picture is the routed base revision of release 1.1 (run r22b, signed
+off), runs/r22_final_integrity.png the integrity revision of run r22, which
+is not, and runs/r13_final.png the signed-off integrity revision of
+release 1.0. In both, the PHY-side logic is in the west, the replay
 macros along the north edge and the receive macros along the south edge,
 with the intake, delivery and registers in the east. runs/r12_new_cells.png
 marks the cells that the integrity revision places afresh.
@@ -25,32 +26,31 @@ marks the cells that the integrity revision places afresh.
 All at SS, 0.63 V, 100 C with 5% OCV, hold also at FF. Release 1.0's
 figures come from run r13, the rebuild of both levels from a clean
 checkout of commit 06b2ad3 (runs/r13_release.rst), equal to those of runs
-r12, r14 and r16. Release 1.1's come from run r22, with the flow of
-53c455b (runs/r22_release_1_1.rst): the base of r22 (r22a) lost one clock
-gate's clock pin in its tree, so the checks that follow from it have no
-figure, and the integrity level missed one slew limit. Neither is signed
-off. runs/signoff.csv holds both levels' figures of r22.
+r12, r14 and r16. Release 1.1's come from run r22 (runs/r22_release_1_1.rst):
+the base of r22b, with the flow of d8f6b15, is signed off; the integrity
+level of r22, with the flow of 53c455b, missed one slew limit and is not.
+runs/signoff.csv holds both levels' figures of r22 (the base's of r22b).
 
-| target | limit | 1.0 base (r13) | 1.0 integrity (r13) | 1.1 base (r22a, not signed off) | 1.1 integrity (r22, not signed off) |
+| target | limit | 1.0 base (r13) | 1.0 integrity (r13) | 1.1 base (r22b, signed off) | 1.1 integrity (r22, not signed off) |
 |---|---|---|---|---|---|
-| dl_clk setup | 888.889 ps | +13.5 ps | +3.5 ps | +24.0 ps | +5.4 ps |
-| hold | 0 at SS, TT and FF, 8 ps uncertainty | +1.6 ps at FF, func and shift | +2.0 ps at FF, func and shift | +2.6 ps at FF, func and shift (13 registers unclocked) | +7.9 ps at FF, func and shift |
-| cfg_clk | 1777.778 ps, synchronous to dl_clk, 50 ps pin window | met; own DR1 check: hold +65.4 ps at SS, +4.7 ps at FF | met; own DR1 check: hold +75.2 ps at SS, +4.0 ps at FF | met; own DR1 check: hold +57.4 ps at SS, +7.9 ps at FF | met; own DR1 check: hold +63.2 ps at SS, +8.0 ps at FF |
+| dl_clk setup | 888.889 ps | +13.5 ps | +3.5 ps | +19.7 ps | +5.4 ps |
+| hold | 0 at SS, TT and FF, 8 ps uncertainty | +1.6 ps at FF, func and shift | +2.0 ps at FF, func and shift | +3.7 ps at FF, func and shift | +7.9 ps at FF, func and shift |
+| cfg_clk | 1777.778 ps, synchronous to dl_clk, 50 ps pin window | met; own DR1 check: hold +65.4 ps at SS, +4.7 ps at FF | met; own DR1 check: hold +75.2 ps at SS, +4.0 ps at FF | met; own DR1 check: hold +65.7 ps at SS, +9.4 ps at FF | met; own DR1 check: hold +63.2 ps at SS, +8.0 ps at FF |
 | fab_clk | 1000 ps, asynchronous | met | met | met | met |
-| shift mode | 100 MHz | met, hold +1.6 ps at FF | met, hold +2.0 ps at FF | hold +2.6 ps at FF; chains 14 and 15 do not shift (unclocked registers) | met, hold +7.9 ps at FF |
-| port registers | within 5% of the period of the mean arrival | met | met; dl_clk worst 36.7 ps against 44.4 ps | met, worst 25.8 ps | met, worst 31.0 ps |
-| payload throughput | at least 137 Gb/s | 139 Gb/s | 139 Gb/s | 139 Gb/s (bench); the gate-level runs fail | 139 Gb/s |
-| NAC to first replayed symbol | at most 12 cycles | 11 | 11 | 12 (bench) | 12 |
-| AFC to usable credit | at most 6 cycles | 6 | 6 | 6 (bench) | 6 |
-| SLVT share | at most 28% of cells | 24.1% | 27.65% | 23.35% | 27.48% |
+| shift mode | 100 MHz | met, hold +1.6 ps at FF | met, hold +2.0 ps at FF | met, hold +3.7 ps at FF | met, hold +7.9 ps at FF |
+| port registers | within 5% of the period of the mean arrival | met | met; dl_clk worst 36.7 ps against 44.4 ps | met, worst 26.1 ps | met, worst 31.0 ps |
+| payload throughput | at least 137 Gb/s | 139 Gb/s | 139 Gb/s | 139 Gb/s | 139 Gb/s |
+| NAC to first replayed symbol | at most 12 cycles | 11 | 11 | 12 | 12 |
+| AFC to usable credit | at most 6 cycles | 6 | 6 | 6 | 6 |
+| SLVT share | at most 28% of cells | 24.1% | 27.65% | 23.37% | 27.48% |
 | slew | 320 ps | met | met | met | **335 ps** on one net at SS |
 | utilization | near 44% (base), near 48% (integrity) of the core, synthesized netlist | 44% (frozen outline) | 48.8% | frozen outline | frozen outline |
 | die area | at most 30,315 um2 | 30,315 um2 (244.08 x 124.20 um) | 30,315 um2 | 30,315 um2 | 30,315 um2 |
-| static IR drop | at most 3% per rail, 3 mW per macro | VDD 1.43%, VSS 1.84% | VDD 1.54%, VSS 2.45% | not measured (the workload fails on the netlist) | 1.82% worst rail |
+| static IR drop | at most 3% per rail, 3 mW per macro | VDD 1.43%, VSS 1.84% | VDD 1.54%, VSS 2.45% | 2.04% worst rail | 1.82% worst rail |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
 | DRC, LVS | no class beyond a stock block's | clean | clean | clean | clean |
-| power | none set | 105.6 mW (estimate) | 109.5 mW (estimate) | not measured | 109.5 mW (estimate) |
-| cells | planned 48,000 (base), 52,000 (integrity) | 60,655 | 71,161 | 66,302 placed, 61,130 synthesized | 77,778 placed, 71,857 synthesized |
+| power | none set | 105.6 mW (estimate) | 109.5 mW (estimate) | 105.3 mW (estimate) | 109.5 mW (estimate) |
+| cells | planned 48,000 (base), 52,000 (integrity) | 60,655 | 71,161 | 66,314 placed, 61,130 synthesized | 77,778 placed, 71,857 synthesized |
 
 The macro power, the IR drop and every timing figure through a macro pin
 rest on the register file's typical-only Liberty view, so they are
@@ -66,7 +66,8 @@ the base revision (`winkle_dl`) and the integrity revision
 (runs/r13_release.rst). Runs r14 and r16 rebuilt both on another machine
 with the same figures.
 
-Release 1.1 is not signed off. Its RTL is complete: the one-NAC rule of
+Release 1.1 is signed off on the base revision (run r22b) and not yet on
+the integrity revision. Its RTL is complete: the one-NAC rule of
 `dl_rx_decide` and the ten link-layer mends, each with a bench case that
 fails on the RTL before it (runs/r21_release_1_1.rst). Both levels pass
 the bench, coverage and mutants, with the three bench figures within
@@ -79,11 +80,11 @@ Run r22 laid out both levels with the flow's hold stage (delay cells, then
 every net routed again on its global route guide), the scan stitching that
 ends no chain on a flop fed from a port or another clock, and the ECO
 stage's SLVT give-back. It mended the three misses of run r21: hold is
-+2.6 ps (base) and +7.9 ps (integrity) at FF, every chain ends on a plain
++2.6 ps (base, r22a) and +7.9 ps (integrity) at FF, every chain ends on a plain
 flop, and the integrity level's SLVT share is 27.48%. Each level then
 missed sign-off for a new reason:
 
-- Base: the tree builder left the clock pin of one clock gate of the
+- Base (r22a): the tree builder left the clock pin of one clock gate of the
   replay buffer on no net, so 13 registers have no clock. Sign-off failed
   every check that reads them (structure, crossings, constrained, equiv,
   rtl, gatesim, and power and IR drop, whose workload fails on the
@@ -98,25 +99,31 @@ clock pin before the tree, hangs any pin that the tree leaves on no net
 beside its nearest sibling, and stops if one is still off (d87fe72, with
 `make clock-pins-bad`). The hold stage now gives the driver of a net over
 300 ps the next drive strength of its cell, and its routed check stops on
-any pin over its slew limit (d8f6b15). On copies of r22's databases the
-first hung the lost pin on its sibling's leaf net, and the second took
-the AO21x1 to AO21x2 with no net left over 300 ps; the routed check stops
-on r22's integrity database. Both levels are being built again with them
-(the base from its tree, the integrity level from its tree), and their
-sign-off is open. signoff/pending lists what r22 left open.
+any pin over its slew limit (d8f6b15); that check stops on r22's
+integrity database.
+
+The base, built again from its tree with both mends (run r22b), passed
+sign-off: `SIGNOFF PASS` with 29 checks, setup +19.7 ps, hold +3.7 ps at
+FF, and every own check passing, in the working checkout and not yet
+from a clean one. The clock tree stage hung the same lost pin again, and
+the hold stage resized one SLVT driver for slew. The integrity revision
+is being built again from its tree with both mends; its tree stage lost
+no pin, and its sign-off is open. signoff/pending lists its slew miss. `make views`, `signoff run --release` and the v1.1
+tag wait for it.
 
 `signoff` is the project's sign-off and a required tool: only its
 `SIGNOFF PASS` counts as signed off.
 
 Open items, each with its cause:
 
-- Release 1.1's layout: the base's lost clock pin and the integrity
-  level's slew miss of run r22, both mended in the flow and not yet laid
-  out. Why the tree builder dropped the pin was not found; it happened on
-  one of 115 clock gates in one of the four trees built so far with this
-  RTL, and the clock tree stage now catches and mends it.
-- The hold margin at FF is thin: +2.6 ps on the base of r22, where the
-  hold stage's own check read +3.8 ps, and +7.9 ps on the integrity level.
+- Release 1.1's integrity revision: its slew miss of run r22, mended in
+  the flow and not yet laid out on that level.
+- Why the tree builder dropped a clock gate's pin on the base was not
+  found. It happened in both base trees of this RTL built with the same
+  placement (runs r22a and r22b), on one of 115 clock gates, and in no
+  integrity tree; the clock tree stage now catches and mends it.
+- The hold margin at FF is thin: +3.7 ps on the base of r22b, as the hold
+  stage's own check read, and +7.9 ps on the integrity level of r22.
   The global route stage repairs hold to 10 ps on its estimate, and routing
   takes up to 27 ps of it from a few dozen endpoints. The estimate puts
   the dl_clk registers 28.4 ps later at FF than the extraction (`make
