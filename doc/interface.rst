@@ -90,7 +90,9 @@ is high from the cycle after the ``eof`` beat that takes the last free slot
 of class ``c``. This holds while no beat waits in the intake's skid queue,
 which is the case for a network layer that heeds ``nl_tx_full``. One that
 offers a ``sof`` beat of a full class leaves beats waiting there, and until
-they have drained, ``nl_tx_full`` rises a cycle later. Slots are freed in
+they have drained, ``nl_tx_full`` rises a cycle later. At most two beats
+wait, and one of them leaves the queue in each cycle in which no beat is
+taken. Slots are freed in
 the order they were filled: a slot is freed once its frame and every older
 frame of the class have been acknowledged and none of them is still being
 read for the link. When an AFC arrives during a replay, slots that it
@@ -127,7 +129,11 @@ is low. ``nl_rx_valid`` is low while the link domain is in reset. A
 ``dl_rst_n`` during a frame ends the stream without an ``eof`` beat, and the
 next beat after the reset is a ``sof`` beat. Frames follow each other with
 no idle cycle while the network layer is ready: the ``sof`` beat of the next
-frame can follow an ``eof`` beat in the next cycle.
+frame can follow an ``eof`` beat in the next cycle. The one exception is the
+end of a hold in which a TC1 frame was put ahead of a TC0 frame already read
+for the stream. The TC1 frame is read only then, so up to four cycles without
+a beat can follow the first cycle with ``nl_rx_ready`` high. A network layer
+that takes every beat never sees such a gap.
 
 ``nl_rx_bad`` is held low in the base revision, which has no buffer integrity
 check, and is driven in the integrity revision (see `Buffer integrity
@@ -311,17 +317,27 @@ symbols with bit 0 set that the peer sent before a restart have all arrived
 before this end can go up again. While ``LINK_ENABLE`` is 0, bit 0 stays clear and the link
 stays down.
 
-A link that is down goes up after it has received two consecutive valid
-cycles of eight INIT symbols with bit 0 set, provided it has sent at least
-two cycles of INIT with bit 0 set. In the cycle after the one that brings it
-up, it sends its first frames or IDLE symbols, and the symbols it receives
-from that cycle on are received as by a link that is up. A link that is up
-ignores INIT symbols with bit 0 set (the peer may still be sending them),
-and goes down after two consecutive valid cycles of eight INIT symbols with
-bit 0 clear (the peer has restarted). For either pair, a valid cycle of
-other symbols between the two starts the count again, and cycles with
-``pa_rx_valid`` low do not. Asking for two full cycles keeps a single
-symbol error from taking the link down or up.
+A link that is down goes up on two consecutive valid cycles of eight INIT
+symbols with bit 0 set once it is sending INIT with bit 0 set itself. At the
+ports, the second cycle of the pair must arrive no earlier than two cycles
+before the first cycle of INIT with bit 0 set on ``pa_tx``, and the block
+sends two such cycles in any case. The cycle after the pair is the first
+that is received as by a link that is up. The first frames of the link go
+out on ``pa_tx`` 11 cycles after the pair (pair ending in cycle 532, first
+AFC symbols in cycle 543). A link that is up ignores INIT symbols with bit
+0 set (the peer may still be sending them), and goes down after two
+consecutive valid cycles of eight INIT symbols with bit 0 clear (the peer
+has restarted). For either pair, a valid cycle of other symbols between the
+two starts the count again, and cycles with ``pa_rx_valid`` low do not.
+Asking for two full cycles keeps a single symbol error from taking the link
+down or up.
+
+Symbol errors can still hide every clean pair of the peer's INIT cycles
+with bit 0 set, while the peer takes this end's pair and goes up. A link
+that is down and sends INIT with bit 0 set therefore starts again, as if it
+had gone down, after two consecutive valid cycles that hold no INIT symbol
+(the peer is up). Its INIT symbols with bit 0 clear then take the peer down
+as well, and both ends run the start-up again.
 
 The receiver judges each symbol by the link state of the cycle in which it
 arrived. Symbols received while the link is down set no error event and no

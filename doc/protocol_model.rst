@@ -695,6 +695,8 @@ The reference model follows the same transmit rules as the frame choice
 model: replay first, one preemption, at most two data frame ends and one
 control frame of each kind per cycle, and the slot of a frame acknowledged
 while it is sent kept to its end. It runs the start-up with the full hold of
-512 cycles and two full cycles of INIT to go up or down. The self-test brings
+512 cycles and two full cycles of INIT to go up or down, and a down end that
+sends INIT with bit 0 set starts again after two cycles with no INIT symbol.
+The self-test brings
 the link up once and has no reset, so the hold after a restart and the way
 down are not exercised there.

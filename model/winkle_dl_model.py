@@ -228,6 +228,7 @@ class LinkEnd:
         self.init_sent = 0          # cycles of INIT with bit 0 set sent since going down
         self.hold = INIT_HOLD
         self.init_run = (None, 0)   # bit 0 and length of the run of full INIT cycles
+        self.no_init_run = 0        # cycles in a row with no INIT symbol
         self.out = deque()          # (symbol, kind of frame it ends) ready to go
         self.open = [None, None]
         self.replay_first = False
@@ -574,12 +575,21 @@ class LinkEnd:
         if self.lone_init and not restart and self.link_up:
             self.unknown_error("framing_errors")
         self.lone_init = restart and not self.lone_init
+        no_init = all(kind_of(symbol) != INIT for symbol in symbols)
+        self.no_init_run = self.no_init_run + 1 if no_init else 0
         if full:
             self.rx_open = [None, None]
             self.rx_expect = None
             self.receive_init_cycle(bool(symbols[0] & 1))
             return
         self.init_run = (None, 0)
+        # The peer is up and this end missed its INIT pair, so start again.
+        if not self.link_up and self.init_seen and self.hold == 0 and self.no_init_run >= 2:
+            self.init_seen = False
+            self.init_sent = 0
+            self.hold = INIT_HOLD
+            self.no_init_run = 0
+            return
         for symbol in symbols:
             self.receive_symbol(symbol)
 

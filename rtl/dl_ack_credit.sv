@@ -16,6 +16,7 @@ module dl_ack_credit
 
   // RECEIVE SIDE
   input  logic                rx_lane_valid,   // symbols received, two cycles ahead of rx_init_valid
+  input  logic                rx_lane_no_init, // no lane holds INIT, with rx_lane_valid
   input  logic                rx_init_valid,
   input  logic                rx_init_seen,
   input  logic [1:0]          rx_afc_valid,
@@ -133,10 +134,17 @@ module dl_ack_credit
   // any other cycle with symbols starts the count again. Bit 0 stays clear
   // for 512 cycles after the link goes down, longer than any round trip, so
   // that old INIT symbols of the peer cannot bring the link up again.
+  // A down link that sends INIT(1) and receives two cycles with no INIT
+  // symbol has missed the peer's last INIT(1) pair, since the peer is up.
+  // It starts again as if it had gone down, and its INIT(0) cycles then
+  // take the peer down too.
   localparam int INIT_HOLD = 512;
 
   logic       link_down_pulse;
   logic [1:0] rx_valid_late;   // rx_lane_valid in step with rx_init_valid
+  logic [1:0] rx_no_init_late;
+  logic       no_init_count;
+  logic       starting_again;
   logic [9:0] init_hold;
   logic       init_received;
   logic [1:0] init_set_count;
@@ -149,19 +157,22 @@ module dl_ack_credit
                   & (init_set_count != 2'd0) & (sent_count == 2'd2);
   assign going_down = link_up & (~link_enable
                                | (rx_init_valid & ~rx_init_seen & (init_clear_count != 2'd0)));
+  assign starting_again = init_seen & rx_no_init_late[1] & no_init_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rx_valid_late <= 2'b00;
+      rx_no_init_late <= 2'b00;
     end else begin
       rx_valid_late <= {rx_valid_late[0], rx_lane_valid};
+      rx_no_init_late <= {rx_no_init_late[0], rx_lane_valid & rx_lane_no_init};
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       init_hold <= 10'(INIT_HOLD);
-    end else if (going_down) begin
+    end else if (going_down | starting_again) begin
       init_hold <= 10'(INIT_HOLD);
     end else if (~link_up & (init_hold != 10'd0)) begin
       init_hold <= init_hold - 10'd1;
@@ -176,6 +187,7 @@ module dl_ack_credit
       init_received <= 1'b0;
       init_set_count <= 2'd0;
       init_clear_count <= 2'd0;
+      no_init_count <= 1'b0;
       sent_count <= 2'd0;
     end else begin
       link_restart <= going_up;
@@ -187,7 +199,7 @@ module dl_ack_credit
       end
 
       // The INIT that takes the link down counts as received.
-      if (~link_enable) begin
+      if (~link_enable | starting_again) begin
         init_received <= 1'b0;
       end else if (rx_init_valid & (~link_up | going_down)) begin
         init_received <= 1'b1;
@@ -199,6 +211,10 @@ module dl_ack_credit
       end else if (rx_valid_late[1]) begin
         init_set_count <= 2'd0;
         init_clear_count <= 2'd0;
+      end
+
+      if (rx_valid_late[1]) begin
+        no_init_count <= rx_no_init_late[1] & ~starting_again;
       end
 
       if (link_up | ~init_seen) begin

@@ -13,7 +13,7 @@ module dl_rx_deliver
   input  logic [1:0][4:0]           frame_last_word,
   input  logic [1:0][2:0]           frame_last_symbol,
   output logic [1:0]                frame_start,
-  output logic [2:0]                frame_withdraw,  // TC0 frames started and not offered, to read again
+  output logic [1:0][2:0]           frame_withdraw,  // frames started and not offered, to read again
   output logic [1:0]                read_enable,
   output logic                      read_bank,
   output logic [6:0]                read_row,
@@ -70,7 +70,7 @@ module dl_rx_deliver
 
   // WITHDRAWAL
   // A beat is tentative from the first TC0 sof beat not yet offered on.
-  logic       want;               // a TC1 frame is ready behind tentative beats, nl_rx held
+  logic       want;               // a TC1 frame waits behind tentative beats, nl_rx held
   logic       withdraw;
   logic       next_tentative;     // the beat that the output register takes next
   logic       data_tentative;     // the beat in each read stage
@@ -199,49 +199,60 @@ module dl_rx_deliver
   // The next frame is chosen at its first read, which runs ahead of the
   // stream into the skid queue. While the network layer holds the stream,
   // a TC0 frame whose sof beat has not been offered is withdrawn when a TC1
-  // frame is ready, so that the TC1 frame goes first. Every beat from the
-  // first such sof beat on is dropped, and the TC0 buffer gives those frames
-  // again. While the stream moves, such a frame is offered within the read
-  // latency and keeps its place. In offer order the beats are the queue
-  // from its head, then the data, macro and request stages, and a TC1 frame
-  // never follows a TC0 frame that is not offered.
+  // frame waits, in its buffer or read behind it, so that the TC1 frame goes
+  // first. Every beat from the first such sof beat on is dropped, and each
+  // buffer gives its frames among them again. While the stream moves, such a
+  // frame is offered within the read latency and keeps its place. In offer
+  // order the beats are the queue from its head, then the data, macro and
+  // request stages.
   always_comb begin
-    beat_tag_t  entry_tag;
-    logic       queue_tentative;
-    logic [2:0] stage_tc0_sof;    // data, macro and request stage
-    logic [2:0] pending;
+    beat_tag_t        entry_tag;
+    logic             queue_tentative;
+    logic [2:0]       stage_sof;          // data, macro and request stage
+    logic [2:0]       stage_class;
+    logic [1:0][2:0]  pending;
 
     queue_tentative = 1'b0;
     next_tentative = 1'b0;
     count_kept = 3'd0;
-    pending = 3'd0;
+    pending = '0;
     for (int entry = 0; entry < SKID; entry++) begin
       entry_tag = skid_tag[2'(head_now + 2'(entry))];
       if (3'(entry) < count_now) begin
         if (entry_tag.sof & ~entry_tag.frame_class) begin
           next_tentative = next_tentative | (entry == 0);
           queue_tentative = 1'b1;
-          pending = pending + 3'd1;
+        end
+        if (entry_tag.sof & queue_tentative) begin
+          pending[entry_tag.frame_class] = pending[entry_tag.frame_class] + 3'd1;
         end
         count_kept = count_kept + {2'd0, ~queue_tentative};
       end
     end
-    stage_tc0_sof[0] = data_valid & data_tag.sof & ~data_tag.frame_class;
-    stage_tc0_sof[1] = macro_valid & macro_tag.sof & ~macro_tag.frame_class;
-    stage_tc0_sof[2] = request_valid & request_tag.sof & ~request_tag.frame_class;
-    next_tentative = next_tentative | ((count_now == 3'd0) & stage_tc0_sof[0]);
-    data_tentative = queue_tentative | stage_tc0_sof[0];
-    macro_tentative = data_tentative | stage_tc0_sof[1];
-    request_tentative = macro_tentative | stage_tc0_sof[2];
-    pending = pending + {2'd0, stage_tc0_sof[0]} + {2'd0, stage_tc0_sof[1]} + {2'd0, stage_tc0_sof[2]};
 
-    want = frame_ready[1] & request_tentative & taken_valid & ~ready_seen;
+    stage_sof = {request_valid & request_tag.sof, macro_valid & macro_tag.sof, data_valid & data_tag.sof};
+    stage_class = {request_tag.frame_class, macro_tag.frame_class, data_tag.frame_class};
+    next_tentative = next_tentative | ((count_now == 3'd0) & stage_sof[0] & ~stage_class[0]);
+    data_tentative = queue_tentative | (stage_sof[0] & ~stage_class[0]);
+    macro_tentative = data_tentative | (stage_sof[1] & ~stage_class[1]);
+    request_tentative = macro_tentative | (stage_sof[2] & ~stage_class[2]);
+    if (stage_sof[0] & data_tentative) begin
+      pending[stage_class[0]] = pending[stage_class[0]] + 3'd1;
+    end
+    if (stage_sof[1] & macro_tentative) begin
+      pending[stage_class[1]] = pending[stage_class[1]] + 3'd1;
+    end
+    if (stage_sof[2] & request_tentative) begin
+      pending[stage_class[2]] = pending[stage_class[2]] + 3'd1;
+    end
+
+    want = (frame_ready[1] | (pending[1] != 3'd0)) & request_tentative & taken_valid & ~ready_seen;
     withdraw = want;
     if (~withdraw) begin
       count_kept = count_now;
     end
     data_kept = data_valid & ~(withdraw & data_tentative);
-    frame_withdraw = withdraw ? pending : 3'd0;
+    frame_withdraw = withdraw ? pending : '0;
   end
 
   dl_clock_gate u_output_gate (

@@ -268,9 +268,6 @@ module winkle_dl
     );
   end
 
-  // Delivery withdraws TC0 frames alone.
-  assign rx_frame_withdraw[1] = 3'd0;
-
   dl_rx_deliver u_rx_deliver (
     .clk               (dl_clk),
     .rst               (dl_rst),
@@ -281,7 +278,7 @@ module winkle_dl
     .frame_last_word   (rx_frame_last_word),
     .frame_last_symbol (rx_frame_last_symbol),
     .frame_start       (rx_frame_start),
-    .frame_withdraw    (rx_frame_withdraw[0]),
+    .frame_withdraw    (rx_frame_withdraw),
     .read_enable       (rx_read_enable),
     .read_bank         (rx_read_bank),
     .read_row          (rx_read_row),
@@ -423,6 +420,7 @@ module winkle_dl
     .cfg_afc_threshold  (cfg_afc_threshold),
     .cfg_replay_limit   (cfg_replay_limit),
     .rx_lane_valid      (rx_lane_valid),
+    .rx_lane_no_init    (~|rx_lane_init),
     .rx_init_valid      (rx_init_valid),
     .rx_init_seen       (rx_init_seen),
     .rx_afc_valid       (rx_afc_valid),
