@@ -25,6 +25,8 @@ module tb_peer_link
   int          idle_between_percent = 0;
   int          valid_gap_percent = 0;
   logic        init_broken = 1'b0;  // every second INIT cycle has IDLE in lane 7
+  logic        init_damage = 1'b0;  // every second INIT cycle with bit 0 set loses a symbol, until up
+  int          init_blank = 0;      // INIT cycles still to be sent as IDLE in all lanes
   int          out_delay = 0;
   int          in_delay = 0;
   logic        listen = 1'b0;  // set once the block is out of its first reset
@@ -163,6 +165,10 @@ module tb_peer_link
   int          init_ready_sent = 0;
   int          init_ready_run = 0;
   int          init_clear_run = 0;
+  int          init_quiet_run = 0;
+  int          init_restarts = 0;
+  int          init_damage_cycles = 0;  // INIT cycles with bit 0 set sent under init_damage
+  int          init_damage_first = -1;
   int          block_ready_cycles = 0;
   int          block_clear_cycles = 0;
   int          block_second_ready = 0;
@@ -789,6 +795,7 @@ module tb_peer_link
       if (init_broken && init_hold % 2 == 0) begin
         sent.symbols[17*(LANES-1) +: 17] = IDLE_SYMBOL;
       end
+      damage_init(sent);
       return sent;
     end
     cycle_controls = 3'b000;
@@ -841,6 +848,7 @@ module tb_peer_link
     link_up = 1'b1;
     link_ups++;
     frames_since_up = 0;
+    init_damage = 1'b0;
     for (int c = 0; c < 2; c++) begin
       tx_next_seq[c] = '0;
       tx_sent[c] = '0;
@@ -1268,6 +1276,9 @@ module tb_peer_link
     if (!link_up) begin
       init_received = init_received | (init_lanes == LANES && link_enable);
       init_ready_run = all_ready ? init_ready_run + 1 : 0;
+      if (init_restart_due(init_lanes)) begin
+        return;
+      end
       if (init_ready_run >= 2 && init_ready_sent >= 2 && link_enable) begin
         link_come_up();
       end
@@ -1305,6 +1316,48 @@ module tb_peer_link
       block_error($sformatf("one cycle ends %0d data frames, %0d NACs and %0d and %0d AFCs", data_ends, nac_ends,
                             afc_ends[0], afc_ends[1]));
     end
+  endfunction
+
+  // DAMAGED START-UP
+  function automatic logic init_ready_now();
+    return init_received && link_enable && init_hold > INIT_HOLD;
+  endfunction
+
+  // Every second INIT cycle with bit 0 set loses one symbol, to INIT with bit 0 clear or to
+  // IDLE, in a lane that moves on each time. The far end then never receives two clean cycles in
+  // a row, while this end can still go up on its INIT cycles.
+  function automatic void damage_init(inout wire_cycle_t sent);
+    int lane;
+    if (init_blank > 0) begin
+      init_blank--;
+      sent.symbols = {LANES{IDLE_SYMBOL}};
+      return;
+    end
+    if (!init_damage || !init_ready_now()) begin
+      return;
+    end
+    init_damage_cycles++;
+    if (init_damage_cycles % 2 == 0) begin
+      return;
+    end
+    lane = (init_damage_cycles / 2) % LANES;
+    sent.symbols[17*lane +: 17] = (init_damage_cycles / 2) % 2 == 0 ? init_symbol(1'b0) : IDLE_SYMBOL;
+    if (init_damage_first < 0) begin
+      init_damage_first = cycle + 1 + out_delay;
+    end
+  endfunction
+
+  // A link that is down and sends INIT with bit 0 set starts again after two valid cycles in a
+  // row with no INIT symbol, since the far end is then up and sends no more INIT.
+  function automatic logic init_restart_due(input int init_lanes);
+    init_quiet_run = init_lanes == 0 && init_ready_now() ? init_quiet_run + 1 : 0;
+    if (init_quiet_run < 2) begin
+      return 1'b0;
+    end
+    init_quiet_run = 0;
+    init_restarts++;
+    link_down();
+    return 1'b1;
   endfunction
 
   // TIMERS AND DELIVERY TO THE OWN NETWORK LAYER
