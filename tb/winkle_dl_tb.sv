@@ -3768,6 +3768,384 @@ module winkle_dl_tb;
     check_quiet_link();
   endtask
 
+  // RECEIVE STREAM UNDER HOLDS
+  // A frame is owed on nl_rx from CRC_TO_SOF cycles after its CRC symbol was on pa_rx, the
+  // latency of its sof beat with nl_rx idle and ready.
+  localparam int CRC_TO_SOF = 14;
+  localparam int REACH_MAX = 32;
+
+  logic       hold_watch = 1'b0;
+  int         idle_bound = 4;
+  int         hold_reach = 6;          // an idle run that starts this soon after a hold follows it
+  int         hold_cycle = 0;
+  frame_t     hold_frames [2][$];
+  int         hold_crc_cycles [2][$];
+  int         hold_delivered [2] = '{0, 0};
+  logic [4:0] hold_next_seq [2] = '{5'd0, 5'd0};
+  int         hold_log_read = 0;
+  logic       hold_open_class = 1'b0;
+  int         hold_lost = 0;
+  int         hold_last = -1000;       // last cycle with nl_rx_valid high and nl_rx_ready low
+  int         hold_sof_latency = -1;   // sof beat of the first frame, counted from its CRC symbol
+  int         idle_first = -1;         // first idle cycle of the current run, -1 outside one
+  int         idle_count = 0;
+  logic       idle_after_hold = 1'b0;
+  int         idle_after_hold_max = 0;
+  int         idle_after_hold_runs = 0;
+  int         idle_runs_tc1_ahead = 0; // runs after a hold that end in a TC1 sof beat, with TC0 waiting
+  int         idle_free_cycles = 0;    // idle cycles with no hold before them
+  int         idle_free_first = -1;
+  int         idle_reach_max = 0;      // latest start of an idle run after its hold
+  int         reach_runs [REACH_MAX+1];
+  int         reach_longest [REACH_MAX+1];
+
+  // Replayed copies are skipped, so each class lists its frames once and in sequence order.
+  function automatic void read_sent_log();
+    logic cls;
+    while (hold_log_read < peer.sent_frame_log.size() && peer.sent_frame_log[hold_log_read].end_cycle <= hold_cycle) begin
+      cls = peer.sent_frame_log[hold_log_read].cls;
+      if (peer.sent_frame_log[hold_log_read].outcome == OUTCOME_ACCEPTED
+          && peer.sent_frame_log[hold_log_read].seq == hold_next_seq[cls]) begin
+        hold_crc_cycles[cls].push_back(peer.sent_frame_log[hold_log_read].end_cycle);
+        hold_next_seq[cls]++;
+      end
+      hold_log_read++;
+    end
+  endfunction
+
+  function automatic logic beat_starts(input frame_t frame);
+    int symbols;
+    symbols = int'(frame.len) < LANES ? int'(frame.len) : LANES;
+    if (seen_nl_rx_eof != (int'(frame.len) <= LANES)) begin
+      return 1'b0;
+    end
+    for (int k = 0; k < symbols; k++) begin
+      if (seen_nl_rx_data[16*k +: 16] != payload_symbol(frame, k)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // The sink reports a skipped frame only as a payload mismatch, so frames are named here.
+  function automatic void take_hold_beat();
+    int   next;
+    int   found;
+    logic cls;
+    if (seen_nl_rx_sof) begin
+      cls = seen_nl_rx_class;
+      hold_open_class = cls;
+      next = hold_delivered[cls];
+      found = -1;
+      for (int i = next; i < hold_frames[cls].size() && found < 0; i++) begin
+        if (beat_starts(hold_frames[cls][i])) begin
+          found = i;
+        end
+      end
+      if (found < 0) begin
+        error($sformatf("rx_hold: TC%0d sof beat on nl_rx starts no frame of the peer at or after seq %0d", cls,
+                        next % 32));
+      end else begin
+        for (int i = next; i < found; i++) begin
+          error($sformatf("rx_hold: TC%0d frame seq %0d (%0d symbols, CRC on pa_rx in cycle %0d) never reached nl_rx, seq %0d follows it",
+                          cls, i % 32, hold_frames[cls][i].len,
+                          i < hold_crc_cycles[cls].size() ? hold_crc_cycles[cls][i] : -1, found % 32));
+          hold_lost++;
+        end
+        hold_delivered[cls] = found;
+        if (hold_sof_latency < 0 && found == 0 && hold_crc_cycles[cls].size() > 0) begin
+          hold_sof_latency = hold_cycle - hold_crc_cycles[cls][0];
+        end
+      end
+    end
+    if (seen_nl_rx_eof) begin
+      hold_delivered[hold_open_class]++;
+    end
+  endfunction
+
+  // CRC cycle of the oldest frame owed, or -1
+  function automatic int oldest_owed();
+    int oldest;
+    int crc_cycle;
+    oldest = -1;
+    for (int c = 0; c < 2; c++) begin
+      if (hold_delivered[c] < hold_crc_cycles[c].size()) begin
+        crc_cycle = hold_crc_cycles[c][hold_delivered[c]];
+        if (hold_cycle - crc_cycle >= CRC_TO_SOF && (oldest < 0 || crc_cycle < oldest)) begin
+          oldest = crc_cycle;
+        end
+      end
+    end
+    return oldest;
+  endfunction
+
+  function automatic void end_idle_run();
+    int   reach;
+    logic tc1_ahead;
+    reach = idle_first - hold_last < REACH_MAX ? idle_first - hold_last : REACH_MAX;
+    reach_runs[reach]++;
+    reach_longest[reach] = idle_count > reach_longest[reach] ? idle_count : reach_longest[reach];
+    if (idle_after_hold) begin
+      idle_after_hold_runs++;
+      tc1_ahead = seen_nl_rx_sof && seen_nl_rx_class && hold_delivered[0] < hold_crc_cycles[0].size();
+      idle_runs_tc1_ahead += tc1_ahead;
+      idle_after_hold_max = idle_count > idle_after_hold_max ? idle_count : idle_after_hold_max;
+      if (idle_count > idle_bound) begin
+        error($sformatf("rx_hold: %0d idle cycles on nl_rx from cycle %0d, %0d after a hold, with a frame complete, %0d at most",
+                        idle_count, idle_first, idle_first - hold_last, idle_bound));
+      end else if (!tc1_ahead) begin
+        error($sformatf("rx_hold: %0d idle cycles on nl_rx from cycle %0d after a hold that put no TC1 frame ahead of a TC0 frame",
+                        idle_count, idle_first));
+      end
+    end
+    idle_first = -1;
+  endfunction
+
+  // IDLE RUNS
+  // Beats are judged at the rising edge from the outputs sampled at the falling edge before it.
+  always @(posedge dl_clk) begin
+    int oldest;
+    hold_cycle++;
+    if (hold_watch) begin
+      read_sent_log();
+      if (seen_nl_rx_valid && sink.nl_rx_ready) begin
+        take_hold_beat();
+      end
+      oldest = oldest_owed();
+      if (!seen_nl_rx_valid && oldest >= 0) begin
+        if (sink.nl_rx_ready) begin
+          if (idle_first < 0) begin
+            idle_first = hold_cycle;
+            idle_count = 0;
+            idle_after_hold = hold_cycle - hold_last <= hold_reach;
+            if (idle_after_hold && hold_cycle - hold_last > idle_reach_max) begin
+              idle_reach_max = hold_cycle - hold_last;
+            end
+          end
+          idle_count++;
+          if (!idle_after_hold) begin
+            idle_free_cycles++;
+            if (idle_free_first < 0) begin
+              idle_free_first = hold_cycle;
+              error($sformatf("rx_hold: nl_rx idle and ready in cycle %0d with no hold before it, a frame complete since its CRC symbol in cycle %0d",
+                              hold_cycle, oldest));
+            end
+          end
+        end
+      end else if (idle_first >= 0) begin
+        end_idle_run();
+      end
+      if (seen_nl_rx_valid && !sink.nl_rx_ready) begin
+        hold_last = hold_cycle;
+      end
+    end
+  end
+
+  // Four frames queued at the peer keep pa_rx busy.
+  task automatic hold_traffic(input int frames);
+    logic cls;
+    int   length;
+    int   queued;
+    queued = 0;
+    while (queued < frames) begin
+      @(negedge dl_clk);
+      cls = random.percent(50);
+      length = random.range(1, 24);
+      if (peer.source_q[0].size() + peer.source_q[1].size() < 4) begin
+        hold_frames[cls].push_back(make_frame(1'b1, cls, length));
+        peer.send_frame(hold_frames[cls][$]);
+        queued++;
+      end
+    end
+  endtask
+
+  // Short frames of both classes, back to back and with no preemption, meet a network layer that
+  // is ready in about half the cycles, so read-ahead beats are often withdrawn.
+  task automatic run_rx_hold();
+    int frames;
+    int parts;
+    int link_downs;
+    watchdog_cycles = 400000;
+    frames = 1500;
+    parts = 4;
+    void'($value$plusargs("frames=%d", frames));
+    void'($value$plusargs("hold_reach=%d", hold_reach));
+    reach_runs = '{default: 0};
+    reach_longest = '{default: 0};
+    peer.preempt_enable = 1'b0;
+    start_run();
+    link_downs = peer.link_downs + peer.block_downs;
+    hold_log_read = peer.sent_frame_log.size();
+    hold_watch = 1'b1;
+
+    // LATENCY WITH NL_RX IDLE
+    phase("one frame with nl_rx idle and ready");
+    hold_traffic(1);
+    wait_drained(500, "one frame");
+    $display("sof beat of the first frame %0d cycles after its CRC symbol", hold_sof_latency);
+    if (hold_sof_latency != CRC_TO_SOF) begin
+      error($sformatf("rx_hold: sof beat %0d cycles after the CRC symbol with nl_rx idle and ready, %0d expected",
+                      hold_sof_latency, CRC_TO_SOF));
+    end
+
+    // HOLDS, ONE SEED PER PART
+    for (int part = 0; part < parts; part++) begin
+      phase($sformatf("%0d frames with nl_rx_ready high in half the cycles, part %0d", frames, part));
+      sink.random = new(32'(seed * 97 + part) ^ 32'h510e_527f);
+      sink.ready_percent = 50;
+      hold_traffic(frames);
+      wait_drained(4000, $sformatf("rx_hold part %0d", part));
+      sink.ready_percent = 100;
+    end
+    hold_watch = 1'b0;
+
+    $display("rx_hold: TC0/TC1 frames sent %0d/%0d, lost %0d, idle runs after a hold %0d, longest %0d cycles (bound %0d), %0d putting a TC1 frame ahead, latest start %0d cycles after the hold (reach %0d), idle cycles with no hold before them %0d",
+             hold_frames[0].size(), hold_frames[1].size(), hold_lost, idle_after_hold_runs, idle_after_hold_max,
+             idle_bound, idle_runs_tc1_ahead, idle_reach_max, hold_reach, idle_free_cycles);
+    for (int reach = 1; reach <= REACH_MAX; reach++) begin
+      if (reach_runs[reach] != 0) begin
+        $display("  idle runs starting %0d%s cycles after a hold: %0d, longest %0d cycles", reach,
+                 reach == REACH_MAX ? " or more" : "", reach_runs[reach], reach_longest[reach]);
+      end
+    end
+    if (peer.link_downs + peer.block_downs != link_downs || sink.lost_frames != 0 || peer.lost_frames != 0) begin
+      error("rx_hold: the link went down during the run, so frames in flight were not held to delivery");
+    end
+    if (peer.replays != 0) begin
+      error($sformatf("rx_hold: bench fault, the peer replayed %0d times on a clean link", peer.replays));
+    end
+    peer.preempt_enable = 1'b1;
+    check_quiet_link();
+  endtask
+
+  // START-UP WITH DAMAGED INIT
+  // After the first damaged cycle the peer goes up within a round trip, and the block starts
+  // again within another. Both ends then hold INIT with bit 0 clear at nearly the same time. The
+  // bound allows a second hold in case they run one after the other. INIT_TRIP is a round trip
+  // through both ends with margin.
+  localparam int INIT_HOLD = 512;
+  localparam int INIT_TRIP = 64;
+  localparam int STARTUP_BOUND = 2 * INIT_HOLD + 4 * INIT_TRIP;
+
+  int   tx_init_restarts = 0;  // cycles of INIT with bit 0 clear right after one with it set
+  logic tx_init_ready = 1'b0;
+
+  always @(posedge dl_clk) begin
+    if (seen_pa_tx_valid === 1'b1) begin
+      tx_init_restarts += tx_init_ready && seen_pa_tx_symbols == {LANES{init_symbol(1'b0)}};
+      tx_init_ready = seen_pa_tx_symbols == {LANES{init_symbol(1'b1)}};
+    end
+  end
+
+  function automatic logic both_up();
+    return peer.link_up && !peer.block_in_init && peer.frames_since_up >= 2;
+  endfunction
+
+  task automatic startup_traffic(input string where);
+    for (int c = 0; c < 2; c++) begin
+      repeat (3) begin
+        block_frame(c[0], 30);
+        peer_frame(c[0], 30);
+      end
+    end
+    wait_drained(3000, where);
+  endtask
+
+  // The block never receives two clean INIT cycles in a row from the peer, while the peer goes up
+  // on the block's. The block must then start again on the peer's frames.
+  task automatic damaged_startup(input logic by_reset);
+    int    start;
+    int    first;
+    int    restarts;
+    int    link_ups;
+    string where;
+    where = by_reset ? "start-up after reset, every second INIT cycle with bit 0 set from the peer damaged"
+                     : "start-up after a peer restart, every second INIT cycle with bit 0 set from the peer damaged";
+    phase(where);
+    restarts = tx_init_restarts;
+    link_ups = peer.link_ups;
+    peer.init_damage = 1'b1;
+    peer.init_damage_cycles = 0;
+    peer.init_damage_first = -1;
+    if (by_reset) begin
+      fab_rst_n = 1'b0;
+      wait_cycles(20);
+      dl_rst_n = 1'b1;
+      cfg_rst_n = 1'b1;
+      @(negedge fab_clk);
+      fab_rst_n = 1'b1;
+    end else begin
+      peer.restart();
+    end
+
+    start = cycle;
+    while (peer.init_damage_first < 0 && cycle - start < 2 * INIT_HOLD) begin
+      @(negedge dl_clk);
+    end
+    if (peer.init_damage_first < 0) begin
+      error($sformatf("%s: bench fault, the peer sent no INIT with bit 0 set", where));
+      return;
+    end
+    first = peer.init_damage_first;
+    while (!(peer.link_ups > link_ups && both_up()) && cycle - first < STARTUP_BOUND) begin
+      @(negedge dl_clk);
+    end
+    $display("%s: first damaged cycle %0d, %0d cycles sent under damage, peer up %0d times, block started again %0d times",
+             where, first, peer.init_damage_cycles, peer.link_ups - link_ups, tx_init_restarts - restarts);
+    if (!both_up()) begin
+      error($sformatf("%s: link not up %0d cycles after the first damaged INIT cycle: the peer is %s, the block sends %s",
+                      where, STARTUP_BOUND, peer.link_up ? string'("up") : string'("down"),
+                      tx_init_ready ? string'("INIT with bit 0 set") : peer.block_in_init ? string'("INIT")
+                                                                                          : string'("frames")));
+      peer.init_damage = 1'b0;
+      link_ups = peer.link_ups;
+      peer.restart();
+      wait_link_up(link_ups);
+    end else if (tx_init_restarts == restarts) begin
+      error($sformatf("%s: the block went up with no two clean INIT cycles in a row and without starting again", where));
+    end
+    startup_traffic(where);
+  endtask
+
+  // The peer holds bit 0 clear with its link disabled, so the block waits with bit 0 set.
+  task automatic quiet_init_cycles();
+    int    restarts;
+    int    link_ups;
+    string where;
+    where = "valid cycles with no INIT symbol while the block waits with bit 0 set";
+    phase(where);
+    link_ups = peer.link_ups;
+    peer.link_enable = 1'b0;
+    peer.restart();
+    wait_cycles(INIT_HOLD + 2 * INIT_TRIP);
+    if (!tx_init_ready) begin
+      error($sformatf("%s: bench fault, the block does not send INIT with bit 0 set", where));
+    end
+    restarts = tx_init_restarts;
+    peer.init_blank = 1;
+    wait_cycles(INIT_TRIP);
+    if (tx_init_restarts != restarts || !tx_init_ready) begin
+      error($sformatf("%s: one cycle of IDLE from the peer started the block again", where));
+    end
+    peer.init_blank = 2;
+    wait_cycles(INIT_TRIP);
+    if (tx_init_restarts == restarts) begin
+      error($sformatf("%s: two cycles of IDLE from the peer in a row did not start the block again, it still sends %s",
+                      where, tx_init_ready ? string'("INIT with bit 0 set") : string'("other symbols")));
+    end
+    peer.link_enable = 1'b1;
+    wait_link_up(link_ups);
+    startup_traffic(where);
+  endtask
+
+  task automatic run_startup();
+    damaged_startup(1'b1);
+    damaged_startup(1'b0);
+    quiet_init_cycles();
+    irq_allowed = 32'h0000_0003;
+    check_quiet_link();
+  endtask
+
   // RECEIVE PATH CASES
   // INIT RUNS ON PA_RX
   // Length of the last run of valid pa_rx cycles of eight INIT symbols with bit 0 clear.
@@ -4021,6 +4399,8 @@ module winkle_dl_tb;
       "timers": run_timers();
       "errors": run_errors();
       "resets": run_resets();
+      "rx_hold": run_rx_hold();
+      "startup": run_startup();
       "axi": run_axi();
       "random": run_random();
       "sof_fault": run_sof_fault();
