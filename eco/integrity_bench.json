@@ -25,6 +25,8 @@
     "+test=resets",
     "+test=axi",
     "+test=random +seed=1",
-    "+test=random +seed=2"
+    "+test=random +seed=2",
+    "+test=rx_hold +seed=1",
+    "+test=startup"
   ]
 }

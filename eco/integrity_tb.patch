@@ -173,7 +173,7 @@ diff -ruN a/tb/tb_nl_source.sv b/tb/tb_nl_source.sv
 diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
 --- a/tb/tb_peer_link.sv
 +++ b/tb/tb_peer_link.sv
-@@ -28,6 +28,9 @@
+@@ -30,6 +30,9 @@
    int          out_delay = 0;
    int          in_delay = 0;
    logic        listen = 1'b0;  // set once the block is out of its first reset
@@ -183,7 +183,7 @@ diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
    tb_random    random = new(32'h2545_f491);
  
    typedef struct packed {
-@@ -49,6 +52,7 @@
+@@ -51,6 +54,7 @@
      logic [7:0] len;
      logic       preempting;
      logic       discarding;
@@ -191,7 +191,7 @@ diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
    } frame_record_t;
  
    typedef struct packed {
-@@ -109,6 +113,10 @@
+@@ -111,6 +115,10 @@
    int              replays = 0;
    int              replay_timeouts = 0;
    int              lost_frames = 0;
@@ -202,7 +202,7 @@ diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
    frame_record_t   frame_log [$];
    frame_record_t   sent_frame_log [$];
    control_record_t received_control_log [$];
-@@ -857,6 +865,25 @@
+@@ -865,6 +873,25 @@
      clear_parse();
    endfunction
  
@@ -228,7 +228,7 @@ diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
    // RECEIVING SIDE
    // An error starts its classes discarding, and the frames open in a class that starts are
    // dropped. It is a new error, which sends a NAC, unless all its classes were discarding.
-@@ -927,6 +954,7 @@
+@@ -935,6 +962,7 @@
      record.len = 8'(parse_count[cls]);
      record.preempting = cls && parse_preempting;
      record.discarding = discarding[cls];
@@ -236,7 +236,7 @@ diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
      frame_log.push_back(record);
    endfunction
  
-@@ -970,6 +998,15 @@
+@@ -978,6 +1006,15 @@
        empty_closures += parse_count[cls] == 0;
        parse_doomed[cls] = 1'b0;
        log_frame(cls, OUTCOME_CLOSURE);
@@ -252,7 +252,7 @@ diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
        return;
      end
  
-@@ -1022,7 +1059,8 @@
+@@ -1030,7 +1067,8 @@
        // A sequence error belongs to the class of its frame.
        sequence_errors++;
        log_frame(cls, OUTCOME_SEQUENCE_ERROR);
@@ -262,7 +262,7 @@ diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
          if (distance == 5'd0) begin
            block_error($sformatf("TC%0d frame %0d sent with no credit left", cls, parse_seq[cls]));
          end else begin
-@@ -1242,6 +1280,17 @@
+@@ -1250,6 +1288,17 @@
        block_error("INIT symbols do not fill all eight lanes alike");
      end
  
@@ -280,7 +280,7 @@ diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
      // The block holds bit 0 clear after going down, and leaves INIT only after two cycles with it set.
      if (all_clear) begin
        block_ready_cycles = 0;
-@@ -1299,6 +1348,9 @@
+@@ -1310,6 +1359,9 @@
          symbol[3] = ~symbol[3];
          rx_fault_request--;
        end
@@ -348,7 +348,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
  
      // The credit timer repeats the AFCs, so the latest ones carry the final state.
      if (afc_credit_exact && peer.link_ups == 1) begin
-@@ -3132,7 +3145,7 @@
+@@ -3185,7 +3198,7 @@
      dl_rst_n = 1'b1;
      wait_link_up(link_ups);
      wait_cycles(100);
@@ -357,7 +357,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
      reg_expect(REG_CONTROL, 32'h0000_0001, "CONTROL after a link reset");
      reg_expect(REG_STATUS, 32'h0000_0001, "STATUS after a link reset");
      reg_expect(REG_IRQ_STATUS, 32'h0000_0001, "IRQ_STATUS after a link reset, the link went up again");
-@@ -3314,12 +3327,12 @@
+@@ -3367,12 +3380,12 @@
      writable = '{REG_CONTROL, REG_IRQ_ENABLE, REG_REPLAY_TIMEOUT, REG_CREDIT_TIMEOUT, REG_AFC_THRESHOLD, REG_REPLAY_LIMIT};
      masks = '{32'h1, 32'h7FF, 32'hFFFF, 32'hFFFF, 32'hF, 32'hF};
      defaults = '{32'h1, 32'h0, 32'h400, 32'h40, 32'h2, 32'h4};
@@ -372,7 +372,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
      foreach (writable[i]) begin
        reg_expect(writable[i], defaults[i], "default");
      end
-@@ -3345,8 +3358,10 @@
+@@ -3398,8 +3411,10 @@
      // READ-ONLY REGISTERS AND UNMAPPED ADDRESSES
      phase("read-only registers and unmapped addresses");
      reg_write(REG_ID, 32'h0);
@@ -385,7 +385,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
      reg_write(REG_AFC_THRESHOLD | 12'h2, 32'h5);
      reg_expect(REG_AFC_THRESHOLD, 32'h5, "AFC_THRESHOLD written with address bit 1 set");
      reg_write(REG_AFC_THRESHOLD, 32'h2);
-@@ -3944,6 +3959,596 @@
+@@ -4375,6 +4390,596 @@
      end
    endtask
  
@@ -982,7 +982,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
    // Cases that need no fresh start can follow a test on the same link (+then).
    initial begin
      string then_test;
-@@ -3971,11 +4576,15 @@
+@@ -4404,11 +5009,15 @@
        "axi": run_axi();
        "random": run_random();
        "sof_fault": run_sof_fault();
