@@ -22,11 +22,9 @@
     "+test=window",
     "+test=timers",
     "+test=errors",
-    "+test=resets",
+    "+test=startup +then=resets",
     "+test=axi",
     "+test=random +seed=1",
-    "+test=random +seed=2",
-    "+test=rx_hold +seed=1",
-    "+test=startup"
+    "+test=random +seed=2 +then=rx_hold"
   ]
 }

@@ -293,7 +293,7 @@ diff -ruN a/tb/tb_peer_link.sv b/tb/tb_peer_link.sv
 diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
 --- a/tb/winkle_dl_tb.sv
 +++ b/tb/winkle_dl_tb.sv
-@@ -213,7 +213,7 @@
+@@ -214,7 +214,7 @@
      end
    endfunction
  
@@ -302,7 +302,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
  
    function automatic void report_once(input int check, input logic failed, input string what);
      if (failed && !failing[check]) begin
-@@ -297,6 +297,14 @@
+@@ -298,6 +298,14 @@
      end
    end
  
@@ -317,7 +317,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
    // Flags for the next edge are set at the falling edge, so that no unit reads them in a race.
    always @(negedge dl_clk) begin
      if (dl_flops_reset && !source.in_reset && dl_checking) begin
-@@ -459,7 +467,7 @@
+@@ -460,7 +468,7 @@
    function automatic logic mapped(input logic [11:0] address);
      return {address[11:2], 2'b00} inside {REG_ID, REG_CONTROL, REG_STATUS, REG_IRQ_STATUS, REG_IRQ_ENABLE,
                                            REG_REPLAY_TIMEOUT, REG_CREDIT_TIMEOUT, REG_AFC_THRESHOLD,
@@ -326,7 +326,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
                                            REG_RX_FRAMES_TC0, REG_RX_FRAMES_TC1, REG_NAC_RECEIVED, REG_NAC_SENT,
                                            REG_CRC_ERRORS, REG_REPLAYS};
    endfunction
-@@ -488,8 +496,9 @@
+@@ -489,8 +497,9 @@
      end
    endtask
  
@@ -337,7 +337,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
    endtask
  
    // START AND END OF A RUN
-@@ -542,6 +551,10 @@
+@@ -543,6 +552,10 @@
      if ((value & irq_required) != irq_required || (value & ~irq_allowed) != 0) begin
        error($sformatf("IRQ_STATUS is %08h, bits %08h must be set and only %08h may be", value, irq_required, irq_allowed));
      end
@@ -348,7 +348,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
  
      // The credit timer repeats the AFCs, so the latest ones carry the final state.
      if (afc_credit_exact && peer.link_ups == 1) begin
-@@ -3185,7 +3198,7 @@
+@@ -3186,7 +3199,7 @@
      dl_rst_n = 1'b1;
      wait_link_up(link_ups);
      wait_cycles(100);
@@ -357,7 +357,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
      reg_expect(REG_CONTROL, 32'h0000_0001, "CONTROL after a link reset");
      reg_expect(REG_STATUS, 32'h0000_0001, "STATUS after a link reset");
      reg_expect(REG_IRQ_STATUS, 32'h0000_0001, "IRQ_STATUS after a link reset, the link went up again");
-@@ -3367,12 +3380,12 @@
+@@ -3368,12 +3381,12 @@
      writable = '{REG_CONTROL, REG_IRQ_ENABLE, REG_REPLAY_TIMEOUT, REG_CREDIT_TIMEOUT, REG_AFC_THRESHOLD, REG_REPLAY_LIMIT};
      masks = '{32'h1, 32'h7FF, 32'hFFFF, 32'hFFFF, 32'hF, 32'hF};
      defaults = '{32'h1, 32'h0, 32'h400, 32'h40, 32'h2, 32'h4};
@@ -372,7 +372,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
      foreach (writable[i]) begin
        reg_expect(writable[i], defaults[i], "default");
      end
-@@ -3398,8 +3411,10 @@
+@@ -3399,8 +3412,10 @@
      // READ-ONLY REGISTERS AND UNMAPPED ADDRESSES
      phase("read-only registers and unmapped addresses");
      reg_write(REG_ID, 32'h0);
@@ -385,7 +385,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
      reg_write(REG_AFC_THRESHOLD | 12'h2, 32'h5);
      reg_expect(REG_AFC_THRESHOLD, 32'h5, "AFC_THRESHOLD written with address bit 1 set");
      reg_write(REG_AFC_THRESHOLD, 32'h2);
-@@ -4375,6 +4390,596 @@
+@@ -4391,6 +4406,596 @@
      end
    endtask
  
@@ -982,16 +982,18 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
    // Cases that need no fresh start can follow a test on the same link (+then).
    initial begin
      string then_test;
-@@ -4404,11 +5009,15 @@
+@@ -4420,6 +5025,7 @@
        "axi": run_axi();
        "random": run_random();
        "sof_fault": run_sof_fault();
 +      "integrity": run_integrity();
        default: error($sformatf("unknown test %s", test));
      endcase
-     if (then_test == "sof_fault") begin
-       phase("SOF fault cases after the test");
-       run_sof_fault();
+     watchdog_start = cycle;
+@@ -4430,6 +5036,9 @@
+       run_rx_hold();
+     end else if (then_test == "resets") begin
+       run_resets();
 +    end else if (then_test == "integrity") begin
 +      phase("integrity cases after the test");
 +      run_integrity();

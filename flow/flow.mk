@@ -22,7 +22,8 @@ LATE_REPAIR := SLEW_MARGIN=10 SKIP_BUFFER_REMOVAL=1
 # A stage runs again when the content of its inputs changes. Each stage hashes its own files,
 # the part of config.mk up to its own section, its ORFS command line and the stamp of the stage
 # before it.
-SYNTH_INPUTS := design.json $(RTL_FILES) flow/constraints/func.sdc flow/constraints/flow.sdc
+SYNTH_INPUTS := <($(PYTHON) flow/synth_design.py) flow/synth_design.py $(RTL_FILES) flow/constraints/func.sdc \
+  flow/constraints/flow.sdc
 FLOORPLAN_INPUTS := flow/floorplan.py flow/pdn.tcl flow/scan_insert.tcl \
   flow/hooks/pre_floorplan.tcl flow/hooks/post_floorplan.tcl flow/hooks/macro_place.tcl
 PLACE_INPUTS := flow/hooks/preplace.tcl flow/hooks/post_global_place.tcl flow/hooks/channels.tcl \
@@ -38,12 +39,17 @@ FINAL_INPUTS := flow/hooks/pre_final_report.tcl
 
 # name, input files, config.mk heading that ends the stage's settings, ORFS targets, result,
 # stage before
+# RESTAMP=1 stamps a stage whose result exists without running it. It serves only after a
+# change of the hash itself or of an input that cannot reach the result, such as the bench runs
+# of design.json before they left the synthesis hash.
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
 	@hash=$$( { cat $(2); sed -n '1,/^# $(3)$$/p' flow/config.mk; echo "$(ORFS) $(4)"; \
 	            $(if $(6),cat $(FLOW_STAMPS)/$(6).sha;) } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(5) ] && [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1).sha 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged"; \
+	elif [ -n "$(RESTAMP)" ] && [ -f $(5) ]; then \
+	  echo "$(1): stamped" && echo $$hash > $(FLOW_STAMPS)/$(1).sha; \
 	else \
 	  rm -f $(FLOW_STAMPS)/$(1).sha && $(ORFS) $(4) && echo $$hash > $(FLOW_STAMPS)/$(1).sha; \
 	fi

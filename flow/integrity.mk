@@ -24,6 +24,8 @@ define integrity_stage
 	          | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(5) ] && [ "$$hash" = "$$(cat $(INT_STAMPS)/$(1).sha 2>/dev/null)" ]; then \
 	  echo "integrity $(1): inputs unchanged"; \
+	elif [ -n "$(RESTAMP)" ] && [ -f $(5) ]; then \
+	  echo "integrity $(1): stamped" && echo $$hash > $(INT_STAMPS)/$(1).sha; \
 	else \
 	  rm -f $(INT_STAMPS)/$(1).sha && $(4) && echo $$hash > $(INT_STAMPS)/$(1).sha; \
 	fi

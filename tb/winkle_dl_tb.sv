@@ -191,6 +191,7 @@ module winkle_dl_tb;
   int          cycle = 0;
   int          errors = 0;
   int          watchdog_cycles = 20000;
+  int          watchdog_start = 0;     // cycle at which the test that follows (+then) began
   int          next_id [2][2] = '{'{0, 0}, '{0, 0}};
   int          nac_worst = -1000;
   int          afc_worst = -1000;
@@ -258,7 +259,7 @@ module winkle_dl_tb;
   always @(posedge dl_clk) begin
     logic was_reset;
     cycle++;
-    if (cycle > watchdog_cycles) begin
+    if (cycle - watchdog_start > watchdog_cycles) begin
       error($sformatf("watchdog: test %s still running after %0d cycles", test, watchdog_cycles));
       finish_run();
     end
@@ -3965,6 +3966,8 @@ module winkle_dl_tb;
     int frames;
     int parts;
     int link_downs;
+    int lost;
+    int replays;
     watchdog_cycles = 400000;
     frames = 1500;
     parts = 4;
@@ -3974,8 +3977,21 @@ module winkle_dl_tb;
     reach_longest = '{default: 0};
     peer.preempt_enable = 1'b0;
     start_run();
+
+    // A test before this one (+then) may have shaped the link
+    traffic_on = 1'b0;
+    peer.idle_inside_percent = 0;
+    peer.idle_between_percent = 0;
+    peer.valid_gap_percent = 0;
+    sink.ready_percent = 100;
+    sink.stall = 1'b0;
+    source.gap_percent = 0;
+    wait_drained(4000, "rx_hold start");
     link_downs = peer.link_downs + peer.block_downs;
+    lost = sink.lost_frames + peer.lost_frames;
+    replays = peer.replays;
     hold_log_read = peer.sent_frame_log.size();
+    hold_next_seq = '{peer.tx_next_seq[0], peer.tx_next_seq[1]};
     hold_watch = 1'b1;
 
     // LATENCY WITH NL_RX IDLE
@@ -4008,11 +4024,11 @@ module winkle_dl_tb;
                  reach == REACH_MAX ? " or more" : "", reach_runs[reach], reach_longest[reach]);
       end
     end
-    if (peer.link_downs + peer.block_downs != link_downs || sink.lost_frames != 0 || peer.lost_frames != 0) begin
+    if (peer.link_downs + peer.block_downs != link_downs || sink.lost_frames + peer.lost_frames != lost) begin
       error("rx_hold: the link went down during the run, so frames in flight were not held to delivery");
     end
-    if (peer.replays != 0) begin
-      error($sformatf("rx_hold: bench fault, the peer replayed %0d times on a clean link", peer.replays));
+    if (peer.replays != replays) begin
+      error($sformatf("rx_hold: bench fault, the peer replayed %0d times on a clean link", peer.replays - replays));
     end
     peer.preempt_enable = 1'b1;
     check_quiet_link();
@@ -4406,9 +4422,14 @@ module winkle_dl_tb;
       "sof_fault": run_sof_fault();
       default: error($sformatf("unknown test %s", test));
     endcase
+    watchdog_start = cycle;
     if (then_test == "sof_fault") begin
       phase("SOF fault cases after the test");
       run_sof_fault();
+    end else if (then_test == "rx_hold") begin
+      run_rx_hold();
+    end else if (then_test == "resets") begin
+      run_resets();
     end else if (then_test != "") begin
       error($sformatf("the cases of %s cannot follow a test", then_test));
     end
