@@ -66,12 +66,17 @@ the base revision (`winkle_dl`) and the integrity revision
 (runs/r13_release.rst). Runs r14 and r16 rebuilt both on another machine
 with the same figures.
 
-Release 1.1 is signed off on the base revision (run r22b) and not yet on
-the integrity revision. Its RTL is complete: the one-NAC rule of
-`dl_rx_decide` and the ten link-layer mends, each with a bench case that
-fails on the RTL before it (runs/r21_release_1_1.rst). Both levels pass
-the bench, coverage and mutants, with the three bench figures within
-their goals (139 Gb/s, 12 and 6 cycles). The hand-off constraints are
+Release 1.1 is not signed off yet. Its RTL now holds the one-NAC rule of
+`dl_rx_decide`, the ten link-layer mends (runs/r21_release_1_1.rst), and
+two more from commit 2e99317: a TC1 frame read behind a TC0 frame that a
+withdrawal on `nl_rx` gives back is given back as well, where it was lost,
+and a down link that misses the peer's INIT(1) pair to symbol errors
+starts again, where it stayed down. Each mend has a bench case that fails
+on the RTL before it (for the last two: `startup` and `rx_hold`, commit
+eb7d567). Both levels pass the bench with the three bench figures within
+their goals (139 Gb/s, 12 and 6 cycles). Run r23 lays out both levels
+again from this RTL; the layouts of runs r22 and r22b below are of the
+RTL before these two mends and are not the release. The hand-off constraints are
 one SDC for each mode and corner with the port budgets resolved to plain
 delays, which a plain OpenSTA session reads (`make views`, shown on the
 database of run r20).
@@ -106,18 +111,29 @@ The base, built again from its tree with both mends (run r22b), passed
 sign-off: `SIGNOFF PASS` with 29 checks, setup +19.7 ps, hold +3.7 ps at
 FF, and every own check passing, in the working checkout and not yet
 from a clean one. The clock tree stage hung the same lost pin again, and
-the hold stage resized one SLVT driver for slew. The integrity revision
-is being built again from its tree with both mends; its tree stage lost
-no pin, and its sign-off is open. signoff/pending lists its slew miss. `make views`, `signoff run --release` and the v1.1
-tag wait for it.
+the hold stage resized one SLVT driver for slew. Its RTL has since
+changed, so run r23 builds both levels from synthesis with the same flow
+(commit eb7d567). signoff/pending lists the integrity level's slew miss
+of r22, mended in the flow and not yet laid out. `make views`,
+`signoff run --release` and the v1.1 tag wait for run r23.
 
 `signoff` is the project's sign-off and a required tool: only its
 `SIGNOFF PASS` counts as signed off.
 
 Open items, each with its cause:
 
-- Release 1.1's integrity revision: its slew miss of run r22, mended in
-  the flow and not yet laid out on that level.
+- Release 1.1: run r23, both levels from synthesis with the RTL of
+  eb7d567, then sign-off, `make views` and the release run. The
+  integrity level's slew miss of run r22 is mended in the flow and not yet
+  laid out on that level.
+- A withdrawal on `nl_rx` drops the beats read ahead, and the TC1 frame
+  that goes first is read only then, so up to four cycles without a beat
+  can follow the end of such a hold while frames wait (interface note,
+  Network layer, receive stream). A network layer that takes every beat
+  never meets it. No gap would need a read-ahead queue for each class.
+  The bench's `rx_hold` case checks the bound of four and saw four on both
+  revisions; the same check passes on the RTL before the mend, which had
+  the same gap and lost frames besides.
 - Why the tree builder dropped a clock gate's pin on the base was not
   found. It happened in both base trees of this RTL built with the same
   placement (runs r22a and r22b), on one of 115 clock gates, and in no
@@ -155,6 +171,9 @@ Open items, each with its cause:
     the `LINK_ENABLE` case of the down-link events passed on the RTL before
     its mend too, so it guards against regression only;
   - the AFC threshold bench builds only `REPLAY_FRAMES` = 13 and sends TC0;
+  - the bench's peer follows the start-up restart rule too, but no case
+    damages the block's INIT cycles on their way to it, so the peer's own
+    restart is never exercised;
   - the integrity bench's follower of a damaged frame hits the one-cycle gap
     at lengths 68 and 72 only as the receive timing stands; followers of 80
     to 88 symbols were left out, because the bench flags an AFC on `pa_tx`
@@ -259,6 +278,11 @@ test as its reason:
   TC1 sequence error inside it (`dl_rx_decide`), an AFC threshold clamped
   at 12 (`dl_regs`, `dl_ack_credit`), and a `sof` beat after an integrity
   halt (the integrity patch of `dl_rx_deliver`).
+- Two more (commit 2e99317, bench cases of eb7d567): a TC1 frame lost
+  when a TC0 frame ahead of it on `nl_rx` was withdrawn (`dl_rx_deliver`,
+  both buffers now give frames back), and a link that stayed down after
+  missing the peer's INIT(1) pair (`dl_ack_credit`, start-up again on two
+  cycles with no INIT symbol).
 
 The changes reach many modules of both paths, so release 1.1 is a new
 layout of both levels from `rtl/`, in the frozen outline with the same
@@ -293,7 +317,7 @@ outside the build and CI. They run at commit f494ca8 (runs/r19_eco_route.rst).
 | `make ci` | the test command below |
 | `make lint` | Verilator lint of the RTL |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make place`, `cts`, `grt`, `route`, `eco`, `hold`, `final` | the flow up to that stage; each stage runs again only when the content of its inputs changed |
+| `make place`, `cts`, `grt`, `route`, `eco`, `hold`, `final` | the flow up to that stage; each stage runs again only when the content of its inputs changed (synthesis hashes `design.json` without its bench runs); `RESTAMP=1` stamps a stage whose result exists without running it, only for a change of the hash or of an input that cannot reach the result |
 | `make views` | the hand-off views in `build/views/NAME` after sign-off: GDS, LEF, Liberty for SS, TT and FF each from its own session, netlist, the sign-off SPEF, one resolved SDC for each mode and corner (`NAME_func_SS.sdc` to `NAME_shift_FF.sdc`, port budgets as plain delays, read back in a plain OpenSTA session by `scripts/check_handoff_sdc.sh`), pin order, and the model timed against the block |
 | `make views-abstract` | the LEF, netlist, GDS and pin order alone; `make signoff` writes them before the run, which compares the LEF and pin order with `views/` |
 | `make own-checks` | floorplan, SLVT share, scan shift, clock tree and DR1 window, four-state reset, the `dl_rx_decide` and `dl_rx_crc_lanes` proofs |
