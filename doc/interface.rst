@@ -131,9 +131,10 @@ next beat after the reset is a ``sof`` beat. Frames follow each other with
 no idle cycle while the network layer is ready: the ``sof`` beat of the next
 frame can follow an ``eof`` beat in the next cycle. The one exception is the
 end of a hold in which a TC1 frame was put ahead of a TC0 frame already read
-for the stream. The TC1 frame is read only then, so up to four cycles without
-a beat can follow the first cycle with ``nl_rx_ready`` high. A network layer
-that takes every beat never sees such a gap.
+for the stream. The TC1 frame is read only then, so once ``nl_rx_ready``
+rises, up to four cycles without a beat can come before its ``sof`` beat,
+all within six cycles of the rise. A network layer that takes every beat
+never sees such a gap.
 
 ``nl_rx_bad`` is held low in the base revision, which has no buffer integrity
 check, and is driven in the integrity revision (see `Buffer integrity
