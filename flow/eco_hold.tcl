@@ -220,6 +220,106 @@ foreach name [lsort -unique $drivers] {
 }
 say "slew: [llength [lsort -unique $drivers]] drivers of nets over 300 ps, [dict size $resized] resized"
 
+# SLEW BY LOAD SPLIT
+# A long wire to many loads stays slow whatever drives it. In run r23 a BUFx10 in SLVT with 119
+# loads in u_stats read 341 ps here, and 330 ps at x12 after the full reroute. A net still over
+# 300 ps after the drive step hands the half of its loads farther from its driver to a new BUFx12f
+# at their centroid, so that each half has less load on a shorter wire. The buffer
+# stands only while hold through it keeps the guard and setup at those loads keeps the setup
+# guard or what it had, if less.
+proc split_net {name master driver loads} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect [$driver getNet]
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  $inst setPlacementStatus PLACED
+}
+
+set split_report $::env(REPORTS_DIR)/5_6_eco_hold_slew_split.txt
+report_check_types -max_slew -violators > $split_report
+set split_nets [dict create]
+set source [open $split_report]
+foreach line [split [read $source] \n] {
+  if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    dict set split_nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+}
+close $source
+set split_count 0
+foreach net_name [dict keys $split_nets] {
+  set db_net [sta::sta_to_db_net [get_nets $net_name]]
+  set driver ""
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set loads [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == input"]
+  if {$driver eq "" || [llength $loads] < 4 || [$db_net getBTermCount] > 0 || [$db_net getSigType] ne "SIGNAL"} {
+    say "slew: net $net_name has no driver cell or under 4 loads, left"
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set distances {}
+  foreach pin $loads {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    lappend distances [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $pin]
+  }
+  set far {}
+  foreach item [lrange [lsort -integer -decreasing -index 0 $distances] 0 [expr {[llength $loads] / 2 - 1}]] {
+    lappend far [lindex $item 1]
+  }
+  set setup_floor 1e30
+  foreach pin $far {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} {
+      set setup_floor [expr {min($setup_floor, $slack)}]
+    }
+  }
+  set setup_floor [expr {min($setup_guard, $setup_floor)}]
+  regexp {(_ASAP7_75t_.*)$} [[[$driver getInst] getMaster] getName] -> suffix
+  set name eco_hold_split_$split_count
+  set far_iterms {}
+  foreach pin $far {
+    lappend far_iterms [sta::sta_to_db_pin $pin]
+  }
+  split_net $name BUFx12f$suffix $driver $far_iterms
+  set setup_after 1e30
+  foreach pin $far {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} {
+      set setup_after [expr {min($setup_after, $slack)}]
+    }
+  }
+  if {$setup_after < $setup_floor || [worst_through [get_cells $name] slack_min] < $slew_guard} {
+    undo_buffer $name
+    say [format "slew: net %s left, a split would leave setup %.1f ps against %.1f" $net_name $setup_after \
+      $setup_floor]
+    continue
+  }
+  dict set touched [$db_net getName] 1
+  dict set touched ${name}_net 1
+  incr split_count
+  say [format "slew: net %s split, %d of %d loads behind %s (BUFx12f%s), setup at them %.1f ps" $net_name \
+    [llength $far] [llength $loads] $name $suffix $setup_after]
+}
+say "slew: [dict size $split_nets] nets still over 300 ps after the drive step, $split_count split"
+
 # LEGALIZE
 # Only the new and resized cells move: every other cell placed before stays locked while the
 # placer runs. The fillers

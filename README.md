@@ -197,9 +197,9 @@ Open items, each with its cause:
   1,502 hold buffers, 14% more in the integrity revision with its 17% more
   cells. Why the counter restarts in one run and not the other was not
   taken further.
-- One mutant survives on the base, in `dl_rx_decide` (`tc0_after`
-  inverted), and one on the integrity revision, the abort term of
-  `dl_rx_crc_lanes`. No input reaches either: `make prove-decide` and
+- Two mutants have survived: on the base, in `dl_rx_decide` (`tc0_after`
+  inverted; the two draws on the RTL of eb7d567 left no base survivor), and on the integrity revision, the
+  abort term of `dl_rx_crc_lanes`. No input reaches either: `make prove-decide` and
   `make prove-abort` prove them by k-induction, and each fails on a bad
   case. Sign-off's own proof runs out of time, so they stay survivors there.
 - Three ports have one or two gates ahead of their register, against the
@@ -358,4 +358,7 @@ and at the lowest scheduling priority, it passed in 37 minutes (2,218 s)
 with the same two survivors. On a fresh clone of 6093164, which adds the
 32 lost-SOF cases to the preemption run of both levels, beside the base's
 detailed route and at the lowest scheduling priority, it passed in 38
-minutes (2,300 s) with the same two survivors (run r17).
+minutes (2,300 s) with the same two survivors (run r17). On a fresh clone of 494e55f, with the
+`rx_hold` and `startup` cases and beside the base's hold stage route, it
+passed in 22 minutes (1,291 s). Its draw of mutants left the integrity
+level's survivor in `dl_rx_crc_lanes` and none on the base.
