@@ -1,0 +1,59 @@
+r23: release 1.1 with the withdrawal and start-up mends
+=======================================================
+
+Run r23 builds both levels of release 1.1 from synthesis on the RTL of
+2e99317 (the TC1 give-back on a withdrawal and the start-up restart), with
+the flow of eb7d567, at 8 threads a flow on a machine of 15 cores and
+47 GB, with one detailed route at a time. The bench list changed after
+the stages had begun, so the stages up to the ECO stage (base) and global
+route (integrity) were stamped with ``RESTAMP=1`` under the new synthesis
+hash, which leaves the bench runs out. No stage was run twice for it.
+
+Base revision
+-------------
+
+Global route: no overflow, setup WNS +0.5 ps on the estimate after
+repair. The clock tree stage recorded 10,887 clock pins and found every
+one on a net. The detailed route took 54 minutes (peak 26.7 GB). The ECO
+stage read::
+
+    before   setup WNS     5.4 ps  TNS       0.0 ps  hold WNS    -5.3 ps  TNS     -12.1 ps
+    SLVT share before give-back: 15335 of 66513 cells, 23.06%
+    after    setup WNS    16.7 ps  hold WNS     0.4 ps  (19 swaps, 0 on the clock side, 0 for port skew)
+
+The hold stage put 17 delay cells ahead of endpoints under 8 ps, took the
+buffer ``u_stats/place6132`` (BUFx10 in SLVT) to x12 for slew, routed
+every net again and then stopped in its routed check::
+
+    delay cells: routed and extracted, setup WNS 15.6 ps, hold WNS 7.3 ps
+    delay cells: routed and extracted, 18 pins over their slew limit
+    [ERROR FLW-0966] After the hold ECO, 18 pins are over their slew limit
+
+The net of that buffer has 119 loads in ``u_stats``. It read 341.9 ps
+before the drive step and up to 330.7 ps at x12 after the reroute,
+against 320 ps at SS, so no driver alone mends it. The hold stage now
+hands the farther half of the loads of such a net to a new BUFx12f
+(975ece3). On the ECO database, stopped before its route in a scratch
+folder, it split the net 59 of 119 with setup at the moved loads at
++329.5 ps. The base's hold stage runs again with it.
+
+Integrity revision
+------------------
+
+Global route: no overflow, setup WNS 0.0 ps on the estimate after
+repair; 11,915 clock pins recorded and all on a net after the tree. The
+detailed route took 62 minutes (peak 28.7 GB). The ECO stage read::
+
+    before   setup WNS     4.0 ps  TNS       0.0 ps  hold WNS   -15.7 ps  TNS    -200.1 ps
+    SLVT give-back: 39 cells to LVT; SLVT share 21479 of 78107 cells, 27.50%
+    after    setup WNS     4.0 ps  hold WNS     1.2 ps  (148 swaps, 13 on the clock side, 0 for port skew)
+
+Its hold stage was stopped at its start, so that the base's hold stage
+could have the one detailed route that fits in memory, and runs after it
+with the load split in place.
+
+Not yet run
+-----------
+
+Both levels' final stages, sign-off, the own checks on the routed
+databases, ``make views`` and the release run.

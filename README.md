@@ -113,7 +113,10 @@ FF, and every own check passing, in the working checkout and not yet
 from a clean one. The clock tree stage hung the same lost pin again, and
 the hold stage resized one SLVT driver for slew. Its RTL has since
 changed, so run r23 builds both levels from synthesis with the same flow
-(commit eb7d567). signoff/pending lists the integrity level's slew miss
+(commit eb7d567, runs/r23_release_1_1.rst). The base's hold stage
+stopped on one net of 119 loads at 330.7 ps of slew after its reroute; the
+stage now splits such a net's loads (975ece3) and runs again. The
+integrity level has passed its ECO stage (setup +4.0 ps, SLVT 27.50%). signoff/pending lists the integrity level's slew miss
 of r22, mended in the flow and not yet laid out. `make views`,
 `signoff run --release` and the v1.1 tag wait for run r23.
 
