@@ -48,6 +48,6 @@ r21  7e1a0e8 (int.)  GDS, sign-off   +2.4        0          +1.4 (FF)           
 r22  53c455b         GDS, sign-off   +24.0       0          +2.6 (FF)            0         0        see record  ``r22_release_1_1.rst``
 r22  d8f6b15 (b)     GDS, sign-off   +19.7       0          +3.7 (FF)            0         0        see record  ``r22_release_1_1.rst``
 r22  53c455b (int.)  GDS, sign-off   +5.4        0          +7.9 (FF)            0         0        see record  ``r22_release_1_1.rst``
-r23  eb7d567         hold stage      +15.6       0          +7.3 (FF, flow chk)  0         not run  see record  ``r23_release_1_1.rst``
+r23  975ece3         GDS, sign-off   +17.5       0          +6.6 (FF)            0         0        see record  ``r23_release_1_1.rst``
 r23  eb7d567 (int.)  ECO stage       +4.0        0          +1.2 (FF, flow chk)  0         not run  see record  ``r23_release_1_1.rst``
 ===  ==============  ==============  ==========  =========  ===================  ========  =======  ==========  =======================

@@ -35,7 +35,38 @@ against 320 ps at SS, so no driver alone mends it. The hold stage now
 hands the farther half of the loads of such a net to a new BUFx12f
 (975ece3). On the ECO database, stopped before its route in a scratch
 folder, it split the net 59 of 119 with setup at the moved loads at
-+329.5 ps. The base's hold stage runs again with it.
++329.5 ps.
+
+The hold stage ran again from the same ECO database with the split. It
+put the same 17 delay cells in, split the net as in the trial, routed
+every net again in 62 minutes and read::
+
+    slew: net u_stats/net6131 split, 59 of 119 loads behind eco_hold_split_0 (BUFx12f_ASAP7_75t_SL), setup at them 329.5 ps
+    delay cells: routed and extracted, setup WNS 17.5 ps, hold WNS 6.6 ps
+    delay cells: routed and extracted, 0 pins over their slew limit
+
+``make signoff-base`` then passed::
+
+    SIGNOFF PASS winkle_dl: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+with every own check passing:
+
+======================  ==================  ==================
+figure                  r22b (old RTL)      r23
+======================  ==================  ==================
+setup WNS at SS         +19.7 ps            +17.5 ps
+hold WNS at FF          +3.7 ps             +6.6 ps
+port skew               26.1 ps             23.8 ps
+static IR drop          2.04%               2.48%
+SLVT share              23.37%              23.05%
+DR1 hold, SS / FF       +65.7 / +9.4 ps     +84.1 / +11.3 ps
+cells, placed           66,314              66,531
+cells, synthesized      61,130              61,261
+power (estimate)        105.3 mW            105.4 mW
+======================  ==================  ==================
+
+The sign-off ran in the working checkout at 975ece3, not from a clean
+one. The layout picture is ``r23_final_base.png``.
 
 Integrity revision
 ------------------
@@ -49,11 +80,11 @@ detailed route took 62 minutes (peak 28.7 GB). The ECO stage read::
     after    setup WNS     4.0 ps  hold WNS     1.2 ps  (148 swaps, 13 on the clock side, 0 for port skew)
 
 Its hold stage was stopped at its start, so that the base's hold stage
-could have the one detailed route that fits in memory, and runs after it
-with the load split in place.
+could have the one detailed route that fits in memory, and ran after it
+with the load split in place, beside the base's sign-off.
 
 Not yet run
 -----------
 
-Both levels' final stages, sign-off, the own checks on the routed
-databases, ``make views`` and the release run.
+The integrity level's hold and final stages, its sign-off and own checks,
+``make views`` for both levels and the release run.
