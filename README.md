@@ -125,8 +125,8 @@ every own check passing (SLVT 23.05%, DR1 hold +84.1 ps at SS and +11.3 ps
 at FF, scan shift, four-state reset, both proofs), in the working
 checkout at 975ece3. The integrity level has passed its ECO stage (setup
 +4.0 ps, SLVT 27.50%) and is in its hold stage, with its sign-off next.
-signoff/pending lists the integrity level's slew miss of r22, mended in
-the flow and not yet laid out. `make views`, `signoff run --release` and
+The integrity level's slew miss of r22 is mended in the flow, and its row
+left signoff/pending ahead of r23's sign-off of that level. `make views`, `signoff run --release` and
 the v1.1 tag wait for the integrity level of run r23.
 
 `signoff` is the project's sign-off and a required tool: only its
@@ -134,10 +134,10 @@ the v1.1 tag wait for the integrity level of run r23.
 
 Open items, each with its cause:
 
-- Release 1.1: run r23, both levels from synthesis with the RTL of
-  eb7d567, then sign-off, `make views` and the release run. The
-  integrity level's slew miss of run r22 is mended in the flow and not yet
-  laid out on that level.
+- Release 1.1: run r23's integrity level (hold stage, final stage,
+  sign-off and own checks), then `make views` for both levels, the release
+  run from a clean checkout and the v1.1 tag. The base of r23 is signed
+  off in the working checkout.
 - A withdrawal on `nl_rx` drops the beats read ahead, and the TC1 frame
   that goes first is read only then, so up to four cycles without a beat
   can follow the end of such a hold while frames wait (interface note,
