@@ -83,8 +83,37 @@ Its hold stage was stopped at its start, so that the base's hold stage
 could have the one detailed route that fits in memory, and ran after it
 with the load split in place, beside the base's sign-off.
 
+The hold stage put 44 delay cells ahead of endpoints under 8 ps, took one
+SLVT AO21x1 in ``g_tx_replay[0].u_tx_replay`` to x2 for slew (the kind of
+driver that missed in r22), found no net for the load split, routed every
+net again in 62 minutes and read::
+
+    delay cells: routed and extracted, setup WNS 6.1 ps, hold WNS 5.6 ps
+    delay cells: routed and extracted, 0 pins over their slew limit
+
+``make signoff-integrity`` then passed::
+
+    SIGNOFF PASS winkle_dl_integrity: 30 passed; not applicable: antenna, levels, faults, record
+
+======================  ==================  ==================
+figure                  r22 (old RTL)       r23
+======================  ==================  ==================
+setup WNS at SS         +5.4 ps             +6.1 ps
+hold WNS at FF          +7.9 ps             +5.6 ps
+slew                    335 ps (miss)       met
+port skew               31.0 ps             22.9 ps
+static IR drop          1.82%               1.95%
+cells, placed           77,778              78,151
+cells, synthesized      71,857              71,818
+power (estimate)        109.5 mW            109.5 mW
+======================  ==================  ==================
+
+The layout picture is ``r23_final_integrity.png``. ``make views`` wrote
+the base's hand-off views, whose abstract LEF and pin order equal the
+committed ones.
+
 Not yet run
 -----------
 
-The integrity level's hold and final stages, its sign-off and own checks,
-``make views`` for both levels and the release run.
+``make views`` for the integrity level and the release run from a clean
+checkout.

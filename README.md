@@ -14,8 +14,7 @@ the first failure.
 ![routed layout of the base revision, run r23](runs/r23_final_base.png)
 
 The picture is the routed base revision of release 1.1 (run r23, signed
-off), runs/r22_final_integrity.png the integrity revision of run r22, which
-is not, and runs/r13_final.png the signed-off integrity revision of
+off), runs/r23_final_integrity.png the integrity revision of the same run, and runs/r13_final.png the signed-off integrity revision of
 release 1.0. In both, the PHY-side logic is in the west, the replay
 macros along the north edge and the receive macros along the south edge,
 with the intake, delivery and registers in the east. runs/r12_new_cells.png
@@ -28,32 +27,29 @@ figures come from run r13, the rebuild of both levels from a clean
 checkout of commit 06b2ad3 (runs/r13_release.rst), equal to those of runs
 r12, r14 and r16. Release 1.1's base column comes from run r23
 (runs/r23_release_1_1.rst), on the RTL of 2e99317 and the flow of 975ece3,
-signed off in the working checkout. Its integrity column is still that of
-run r22 (runs/r22_release_1_1.rst), on the RTL before the last two mends,
-which missed one slew limit; run r23's integrity level is in its hold
-stage. runs/signoff.csv holds the base's figures of r23 and the integrity
-level's of r22.
+signed off in the working checkout, and so does its integrity column.
+runs/signoff.csv holds both levels' figures of r23.
 
-| target | limit | 1.0 base (r13) | 1.0 integrity (r13) | 1.1 base (r23, signed off) | 1.1 integrity (r22, not signed off) |
+| target | limit | 1.0 base (r13) | 1.0 integrity (r13) | 1.1 base (r23, signed off) | 1.1 integrity (r23, signed off) |
 |---|---|---|---|---|---|
-| dl_clk setup | 888.889 ps | +13.5 ps | +3.5 ps | +17.5 ps | +5.4 ps |
-| hold | 0 at SS, TT and FF, 8 ps uncertainty | +1.6 ps at FF, func and shift | +2.0 ps at FF, func and shift | +6.6 ps at FF, func and shift | +7.9 ps at FF, func and shift |
-| cfg_clk | 1777.778 ps, synchronous to dl_clk, 50 ps pin window | met; own DR1 check: hold +65.4 ps at SS, +4.7 ps at FF | met; own DR1 check: hold +75.2 ps at SS, +4.0 ps at FF | met; own DR1 check: hold +84.1 ps at SS, +11.3 ps at FF | met; own DR1 check: hold +63.2 ps at SS, +8.0 ps at FF |
+| dl_clk setup | 888.889 ps | +13.5 ps | +3.5 ps | +17.5 ps | +6.1 ps |
+| hold | 0 at SS, TT and FF, 8 ps uncertainty | +1.6 ps at FF, func and shift | +2.0 ps at FF, func and shift | +6.6 ps at FF, func and shift | +5.6 ps at FF, func and shift |
+| cfg_clk | 1777.778 ps, synchronous to dl_clk, 50 ps pin window | met; own DR1 check: hold +65.4 ps at SS, +4.7 ps at FF | met; own DR1 check: hold +75.2 ps at SS, +4.0 ps at FF | met; own DR1 check: hold +84.1 ps at SS, +11.3 ps at FF | met; own DR1 check: see Status |
 | fab_clk | 1000 ps, asynchronous | met | met | met | met |
-| shift mode | 100 MHz | met, hold +1.6 ps at FF | met, hold +2.0 ps at FF | met, hold +6.6 ps at FF | met, hold +7.9 ps at FF |
-| port registers | within 5% of the period of the mean arrival | met | met; dl_clk worst 36.7 ps against 44.4 ps | met, worst 23.8 ps | met, worst 31.0 ps |
+| shift mode | 100 MHz | met, hold +1.6 ps at FF | met, hold +2.0 ps at FF | met, hold +6.6 ps at FF | met, hold +5.6 ps at FF |
+| port registers | within 5% of the period of the mean arrival | met | met; dl_clk worst 36.7 ps against 44.4 ps | met, worst 23.8 ps | met, worst 22.9 ps |
 | payload throughput | at least 137 Gb/s | 139 Gb/s | 139 Gb/s | 139 Gb/s | 139 Gb/s |
 | NAC to first replayed symbol | at most 12 cycles | 11 | 11 | 12 | 12 |
 | AFC to usable credit | at most 6 cycles | 6 | 6 | 6 | 6 |
-| SLVT share | at most 28% of cells | 24.1% | 27.65% | 23.05% | 27.48% |
-| slew | 320 ps | met | met | met | **335 ps** on one net at SS |
+| SLVT share | at most 28% of cells | 24.1% | 27.65% | 23.05% | 27.50% (ECO stage) |
+| slew | 320 ps | met | met | met | met |
 | utilization | near 44% (base), near 48% (integrity) of the core, synthesized netlist | 44% (frozen outline) | 48.8% | frozen outline | frozen outline |
 | die area | at most 30,315 um2 | 30,315 um2 (244.08 x 124.20 um) | 30,315 um2 | 30,315 um2 | 30,315 um2 |
-| static IR drop | at most 3% per rail, 3 mW per macro | VDD 1.43%, VSS 1.84% | VDD 1.54%, VSS 2.45% | 2.48% worst rail | 1.82% worst rail |
+| static IR drop | at most 3% per rail, 3 mW per macro | VDD 1.43%, VSS 1.84% | VDD 1.54%, VSS 2.45% | 2.48% worst rail | 1.95% worst rail |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
 | DRC, LVS | no class beyond a stock block's | clean | clean | clean | clean |
 | power | none set | 105.6 mW (estimate) | 109.5 mW (estimate) | 105.4 mW (estimate) | 109.5 mW (estimate) |
-| cells | planned 48,000 (base), 52,000 (integrity) | 60,655 | 71,161 | 66,531 placed, 61,261 synthesized | 77,778 placed, 71,857 synthesized |
+| cells | planned 48,000 (base), 52,000 (integrity) | 60,655 | 71,161 | 66,531 placed, 61,261 synthesized | 78,151 placed, 71,818 synthesized |
 
 The macro power, the IR drop and every timing figure through a macro pin
 rest on the register file's typical-only Liberty view, so they are
@@ -123,21 +119,24 @@ base of run r23 passed sign-off: `SIGNOFF PASS` with 29 checks, setup
 +17.5 ps at SS, hold +6.6 ps at FF, port skew 23.8 ps, IR drop 2.48%, and
 every own check passing (SLVT 23.05%, DR1 hold +84.1 ps at SS and +11.3 ps
 at FF, scan shift, four-state reset, both proofs), in the working
-checkout at 975ece3. The integrity level has passed its ECO stage (setup
-+4.0 ps, SLVT 27.50%) and is in its hold stage, with its sign-off next.
-The integrity level's slew miss of r22 is mended in the flow, and its row
-left signoff/pending ahead of r23's sign-off of that level. `make views`, `signoff run --release` and
-the v1.1 tag wait for the integrity level of run r23.
+checkout at 975ece3, and `make views` wrote its hand-off views. The
+integrity level of r23 passed sign-off too: `SIGNOFF PASS` with 30 checks,
+setup +6.1 ps at SS, hold +5.6 ps at FF, port skew 22.9 ps, IR drop 1.95%,
+no slew miss (its hold stage resized one SLVT AO21x1, as in r22). Its own
+checks had not finished at this commit, so the integrity level does not
+yet meet "every own check passing".
+signoff/pending is empty. `make views` for the integrity level,
+`signoff run --release` from a clean checkout and the v1.1 tag are not
+done yet.
 
 `signoff` is the project's sign-off and a required tool: only its
 `SIGNOFF PASS` counts as signed off.
 
 Open items, each with its cause:
 
-- Release 1.1: run r23's integrity level (hold stage, final stage,
-  sign-off and own checks), then `make views` for both levels, the release
-  run from a clean checkout and the v1.1 tag. The base of r23 is signed
-  off in the working checkout.
+- Release 1.1: `make views` for the integrity level of run r23, the
+  release run from a clean checkout and the v1.1 tag. Both levels of r23
+  are signed off in the working checkout.
 - A withdrawal on `nl_rx` drops the beats read ahead, and the TC1 frame
   that goes first is read only then, so up to four cycles without a beat
   can follow the end of such a hold while frames wait (interface note,
