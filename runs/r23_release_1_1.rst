@@ -108,6 +108,9 @@ cells, synthesized      71,857              71,818
 power (estimate)        109.5 mW            109.5 mW
 ======================  ==================  ==================
 
+Every own check passed: SLVT 27.49% of cells, DR1 window hold +91.0 ps
+at SS and +13.6 ps at FF, the floorplan check with the 16 macros held to
+the base's final database, scan shift and the four-state reset check.
 The layout picture is ``r23_final_integrity.png``. ``make views`` wrote
 the base's hand-off views, whose abstract LEF and pin order equal the
 committed ones.

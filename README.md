@@ -34,14 +34,14 @@ runs/signoff.csv holds both levels' figures of r23.
 |---|---|---|---|---|---|
 | dl_clk setup | 888.889 ps | +13.5 ps | +3.5 ps | +17.5 ps | +6.1 ps |
 | hold | 0 at SS, TT and FF, 8 ps uncertainty | +1.6 ps at FF, func and shift | +2.0 ps at FF, func and shift | +6.6 ps at FF, func and shift | +5.6 ps at FF, func and shift |
-| cfg_clk | 1777.778 ps, synchronous to dl_clk, 50 ps pin window | met; own DR1 check: hold +65.4 ps at SS, +4.7 ps at FF | met; own DR1 check: hold +75.2 ps at SS, +4.0 ps at FF | met; own DR1 check: hold +84.1 ps at SS, +11.3 ps at FF | met; own DR1 check: see Status |
+| cfg_clk | 1777.778 ps, synchronous to dl_clk, 50 ps pin window | met; own DR1 check: hold +65.4 ps at SS, +4.7 ps at FF | met; own DR1 check: hold +75.2 ps at SS, +4.0 ps at FF | met; own DR1 check: hold +84.1 ps at SS, +11.3 ps at FF | met; own DR1 check: hold +91.0 ps at SS, +13.6 ps at FF |
 | fab_clk | 1000 ps, asynchronous | met | met | met | met |
 | shift mode | 100 MHz | met, hold +1.6 ps at FF | met, hold +2.0 ps at FF | met, hold +6.6 ps at FF | met, hold +5.6 ps at FF |
 | port registers | within 5% of the period of the mean arrival | met | met; dl_clk worst 36.7 ps against 44.4 ps | met, worst 23.8 ps | met, worst 22.9 ps |
 | payload throughput | at least 137 Gb/s | 139 Gb/s | 139 Gb/s | 139 Gb/s | 139 Gb/s |
 | NAC to first replayed symbol | at most 12 cycles | 11 | 11 | 12 | 12 |
 | AFC to usable credit | at most 6 cycles | 6 | 6 | 6 | 6 |
-| SLVT share | at most 28% of cells | 24.1% | 27.65% | 23.05% | 27.50% (ECO stage) |
+| SLVT share | at most 28% of cells | 24.1% | 27.65% | 23.05% | 27.49% |
 | slew | 320 ps | met | met | met | met |
 | utilization | near 44% (base), near 48% (integrity) of the core, synthesized netlist | 44% (frozen outline) | 48.8% | frozen outline | frozen outline |
 | die area | at most 30,315 um2 | 30,315 um2 (244.08 x 124.20 um) | 30,315 um2 | 30,315 um2 | 30,315 um2 |
@@ -122,9 +122,10 @@ at FF, scan shift, four-state reset, both proofs), in the working
 checkout at 975ece3, and `make views` wrote its hand-off views. The
 integrity level of r23 passed sign-off too: `SIGNOFF PASS` with 30 checks,
 setup +6.1 ps at SS, hold +5.6 ps at FF, port skew 22.9 ps, IR drop 1.95%,
-no slew miss (its hold stage resized one SLVT AO21x1, as in r22). Its own
-checks had not finished at this commit, so the integrity level does not
-yet meet "every own check passing".
+no slew miss (its hold stage resized one SLVT AO21x1, as in r22), and
+every own check passing (SLVT 27.49%, DR1 hold +91.0 ps at SS and +13.6 ps
+at FF, floorplan with the macros held to the base, scan shift, four-state
+reset).
 signoff/pending is empty. `make views` for the integrity level,
 `signoff run --release` from a clean checkout and the v1.1 tag are not
 done yet.
