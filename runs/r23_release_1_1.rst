@@ -113,10 +113,11 @@ at SS and +13.6 ps at FF, the floorplan check with the 16 macros held to
 the base's final database, scan shift and the four-state reset check.
 The layout picture is ``r23_final_integrity.png``. ``make views`` wrote
 the base's hand-off views, whose abstract LEF and pin order equal the
-committed ones.
+committed ones. It then wrote the integrity level's views, and
+``make views-pins-equal`` found the same pin order in both.
 
 Not yet run
 -----------
 
-``make views`` for the integrity level and the release run from a clean
-checkout.
+The release run from a clean checkout (``signoff run --release``) and the
+v1.1 tag.

@@ -126,18 +126,19 @@ no slew miss (its hold stage resized one SLVT AO21x1, as in r22), and
 every own check passing (SLVT 27.49%, DR1 hold +91.0 ps at SS and +13.6 ps
 at FF, floorplan with the macros held to the base, scan shift, four-state
 reset).
-signoff/pending is empty. `make views` for the integrity level,
-`signoff run --release` from a clean checkout and the v1.1 tag are not
-done yet.
+signoff/pending is empty. `make views` wrote the hand-off views of
+both levels, and `make views-pins-equal` finds the same pin order in
+both. `signoff run --release` from a clean checkout and the v1.1 tag are
+not done yet.
 
 `signoff` is the project's sign-off and a required tool: only its
 `SIGNOFF PASS` counts as signed off.
 
 Open items, each with its cause:
 
-- Release 1.1: `make views` for the integrity level of run r23, the
-  release run from a clean checkout and the v1.1 tag. Both levels of r23
-  are signed off in the working checkout.
+- Release 1.1: the release run from a clean checkout and the v1.1 tag.
+  Both levels of r23 are signed off in the working checkout, with their
+  hand-off views written.
 - A withdrawal on `nl_rx` drops the beats read ahead, and the TC1 frame
   that goes first is read only then, so up to four cycles without a beat
   can follow the end of such a hold while frames wait (interface note,
