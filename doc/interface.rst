@@ -120,10 +120,12 @@ Only frames received with a good CRC and the expected sequence number are
 delivered, each exactly once, in sequence order within a class. A TC1 frame
 that is complete in the receive buffer is delivered before a waiting TC0
 frame whose ``sof`` beat has not been offered, and a frame whose ``sof``
-beat has been offered is finished first. A TC0 frame whose read began before
-the TC1 frame was complete still goes first while the network layer takes
-every beat, and its ``sof`` beat is then offered at most four cycles after
-the TC1 frame is complete. Symbols after ``nl_rx_last`` in the ``eof`` beat
+beat has been offered is finished first. A frame is complete in the
+receive buffer 10 cycles after its CRC symbol is on ``pa_rx``, four cycles
+before its ``sof`` beat on an idle stream (see `Latency`_). A TC0 frame
+whose read began before the TC1 frame was complete still goes first while
+the network layer takes every beat, and its ``sof`` beat is then offered at
+most four cycles after the TC1 frame is complete. Symbols after ``nl_rx_last`` in the ``eof`` beat
 are zero. The outputs hold while ``nl_rx_valid`` is high and ``nl_rx_ready``
 is low. ``nl_rx_valid`` is low while the link domain is in reset. A
 ``dl_rst_n`` during a frame ends the stream without an ``eof`` beat, and the

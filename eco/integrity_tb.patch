@@ -385,7 +385,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
      reg_write(REG_AFC_THRESHOLD | 12'h2, 32'h5);
      reg_expect(REG_AFC_THRESHOLD, 32'h5, "AFC_THRESHOLD written with address bit 1 set");
      reg_write(REG_AFC_THRESHOLD, 32'h2);
-@@ -4391,6 +4406,596 @@
+@@ -4430,6 +4445,596 @@
      end
    endtask
  
@@ -982,7 +982,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
    // Cases that need no fresh start can follow a test on the same link (+then).
    initial begin
      string then_test;
-@@ -4420,6 +5025,7 @@
+@@ -4459,6 +5064,7 @@
        "axi": run_axi();
        "random": run_random();
        "sof_fault": run_sof_fault();
@@ -990,7 +990,7 @@ diff -ruN a/tb/winkle_dl_tb.sv b/tb/winkle_dl_tb.sv
        default: error($sformatf("unknown test %s", test));
      endcase
      watchdog_start = cycle;
-@@ -4430,6 +5036,9 @@
+@@ -4469,6 +5075,9 @@
        run_rx_hold();
      end else if (then_test == "resets") begin
        run_resets();

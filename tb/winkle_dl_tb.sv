@@ -3773,6 +3773,9 @@ module winkle_dl_tb;
   // A frame is owed on nl_rx from CRC_TO_SOF cycles after its CRC symbol was on pa_rx, the
   // latency of its sof beat with nl_rx idle and ready.
   localparam int CRC_TO_SOF = 14;
+  // A frame is complete in the receive buffer this many cycles after its CRC symbol, the
+  // read latency (four cycles) before its sof beat on an idle stream.
+  localparam int CRC_TO_COMPLETE = CRC_TO_SOF - 4;
   localparam int REACH_MAX = 32;
 
   logic       hold_watch = 1'b0;
@@ -3799,6 +3802,9 @@ module winkle_dl_tb;
   int         idle_reach_max = 0;      // latest start of an idle run after its hold
   int         reach_runs [REACH_MAX+1];
   int         reach_longest [REACH_MAX+1];
+  logic       hold_held = 1'b0;        // the beat shown last cycle was not taken
+  int         tc0_sof_checked = 0;     // TC0 sof beats first offered while a TC1 frame was complete
+  int         tc1_first_misses = 0;
 
   // Replayed copies are skipped, so each class lists its frames once and in sequence order.
   function automatic void read_sent_log();
@@ -3902,6 +3908,33 @@ module winkle_dl_tb;
     idle_first = -1;
   endfunction
 
+  // TC1 FIRST
+  // A TC0 sof beat offered for the first time while the next TC1 frame is complete: the TC0
+  // frame may go first only if its sof beat comes at most four cycles after the TC1 frame was
+  // complete, with no hold since then.
+  function automatic void check_tc0_sof();
+    int complete;
+    int seq;
+    if (hold_delivered[1] >= hold_crc_cycles[1].size()) begin
+      return;
+    end
+    complete = hold_crc_cycles[1][hold_delivered[1]] + CRC_TO_COMPLETE;
+    if (hold_cycle < complete) begin
+      return;
+    end
+    tc0_sof_checked++;
+    seq = (int'(hold_next_seq[1]) - (hold_crc_cycles[1].size() - hold_delivered[1]) + 64) % 32;
+    if (hold_cycle > complete + 4) begin
+      tc1_first_misses++;
+      error($sformatf("rx_hold: TC0 sof beat first offered in cycle %0d, while TC1 frame seq %0d has been complete since cycle %0d (CRC symbol in cycle %0d), 4 cycles at most",
+                      hold_cycle, seq, complete, complete - CRC_TO_COMPLETE));
+    end else if (hold_last >= complete) begin
+      tc1_first_misses++;
+      error($sformatf("rx_hold: TC0 sof beat first offered in cycle %0d after a hold in cycle %0d, while TC1 frame seq %0d has been complete since cycle %0d",
+                      hold_cycle, hold_last, seq, complete));
+    end
+  endfunction
+
   // IDLE RUNS
   // Beats are judged at the rising edge from the outputs sampled at the falling edge before it.
   always @(posedge dl_clk) begin
@@ -3909,6 +3942,10 @@ module winkle_dl_tb;
     hold_cycle++;
     if (hold_watch) begin
       read_sent_log();
+      if (seen_nl_rx_valid && seen_nl_rx_sof && !seen_nl_rx_class && !hold_held) begin
+        check_tc0_sof();
+      end
+      hold_held = seen_nl_rx_valid && !sink.nl_rx_ready;
       if (seen_nl_rx_valid && sink.nl_rx_ready) begin
         take_hold_beat();
       end
@@ -4018,6 +4055,8 @@ module winkle_dl_tb;
     $display("rx_hold: TC0/TC1 frames sent %0d/%0d, lost %0d, idle runs after a hold %0d, longest %0d cycles (bound %0d), %0d putting a TC1 frame ahead, latest start %0d cycles after the hold (reach %0d), idle cycles with no hold before them %0d",
              hold_frames[0].size(), hold_frames[1].size(), hold_lost, idle_after_hold_runs, idle_after_hold_max,
              idle_bound, idle_runs_tc1_ahead, idle_reach_max, hold_reach, idle_free_cycles);
+    $display("rx_hold: TC0 sof beats offered while a TC1 frame was complete %0d, of them after a hold or more than 4 cycles late %0d",
+             tc0_sof_checked, tc1_first_misses);
     for (int reach = 1; reach <= REACH_MAX; reach++) begin
       if (reach_runs[reach] != 0) begin
         $display("  idle runs starting %0d%s cycles after a hold: %0d, longest %0d cycles", reach,
