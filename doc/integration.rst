@@ -138,7 +138,7 @@ carry 50 ps of uncertainty on top of each clock's own (58 ps for hold,
 window can fail hold inside the block, and no report at the top will show
 it.
 
-We also check the window directly. The own clock tree check
+The window is also checked directly. The own clock tree check
 (``make own-checks``) moves the source latency of ``cfg_clk`` by 50 ps
 either way, keeps only each clock's own uncertainty and times every path
 between the two clocks. On r08:

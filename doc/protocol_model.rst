@@ -1,8 +1,8 @@
 Protocol model check
 ====================
 
-We check the link protocol of the Winkle-DL interface specification (sections
-Link protocol and Latency) with two small Murphi models before the RTL of
+The link protocol of the Winkle-DL interface specification (sections
+Link protocol and Latency) is checked with two small Murphi models before the RTL of
 ``dl_tx_framer`` and ``dl_ack_credit`` is written. The message model exchanges
 frames between two link ends over a channel that may corrupt a frame but never
 reorders. The frame choice model steps the transmit choice of one end cycle by
@@ -135,7 +135,7 @@ a SOF. The frame choice model is unchanged. The fault run is the one closest
 to the limit of 300 s, and its time follows the load on the machine. The same
 model took 142 s when run alone and 163 s to 169 s in ``make model``.
 
-We also checked that the checks can fail. Each variant below was built from
+The checks were also seen to fail. Each variant below was built from
 the models in the build folder with the commands of ``run_models.sh`` and is
 not kept:
 
@@ -332,7 +332,7 @@ delay 2 or 20 cycles each way, and two TC0 and two TC1 frames follow. The
 SOF of ``n1`` goes out in lane 0 of the next cycle, so SOF0 in lanes 0 to 7
 puts it 8 to 1 symbols later. Each case expects one NAC from the receiver,
 none from the peer and every frame delivered once and in order. All 108 pass
-with one NAC. We ran the same cases on two variants of the reference model,
+with one NAC. The same cases ran on two variants of the reference model,
 the first version of the rule (with the framing of the revised model) and the
 TC0-only charge switched off. The table counts the cases that send two NACs:
 
@@ -417,7 +417,7 @@ until the first error of a fault, so that error counts for both classes and
 sends NAC 1 unless both classes already discard. Only an error of a second
 fault can fall in a remainder left by the first, and the message model has
 one fault per run. Such losses are therefore covered only by the cases
-written above, and the message model cannot find one we did not write.
+written above, and the message model cannot find one that is not written there.
 
 RTL
 ^^^

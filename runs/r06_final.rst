@@ -81,10 +81,10 @@ The drop sits over the macro field. Standard cells in the west region see
 is a receive macro at 43.5 mV. The command gives each macro its Liberty
 power and adds the 3 mW of the specification's limit, 9.2 mW a macro in
 all (147.1 mW for the 16), where the requirements assume 3 mW per macro.
-We list that in the pending file.
+It is listed in the pending file.
 
-Either way the grid over the macros is thin, and we tried stronger macro
-grids on the r06 database in OpenROAD's own drop analysis, with the kit's
+Either way the grid over the macros is thin, and stronger macro
+grids were tried on the r06 database in OpenROAD's own drop analysis, with the kit's
 layer resistances and the sign-off run's power of each instance, fed over
 the M9 straps. The absolute figures sit below sign-off's (3.41% and 5.19%
 for the grid as built, against 4.59% and 6.91%), so they rank the grids

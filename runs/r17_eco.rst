@@ -105,7 +105,7 @@ stopped::
 
     [ERROR DRT-1231] Pin u_rx_deframer/g_packer\[0\].u_packer/g_entry\[2\].g_slot\[4\].symbol\[7\]$_DFF_P_/SE does not have access point
 
-We read why before any fallback to a full reroute:
+The cause was read before any fallback to a full reroute:
 
 * The pin is the scan enable of a packer flop, on a buffered scan enable
   branch of 14 pins (``net8051``) that serves packer and receive buffer

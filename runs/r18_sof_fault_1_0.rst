@@ -12,7 +12,7 @@ reach ``nl_rx`` once and in order, the TC0 frame from the replay. Release
 How it ran
 ----------
 
-We ran the bench at commit 120459a, whose ``rtl/`` is release 1.0's, with
+The bench ran at commit 120459a, whose ``rtl/`` is release 1.0's, with
 ``signoff`` 1.6d and Verilator 5.046, for both revisions:
 
 .. code-block:: sh
@@ -143,7 +143,7 @@ bench check, both revisions     open (pending row)      pass
 The eight short cases pass on both, so only the middle and long cases
 tell the two apart.
 
-On the base revision at 62b6ce7 we also ran
+On the base revision at 62b6ce7 the run was also
 ``signoff run signoff/winkle_dl.toml --only coverage,mutants -j 4``. Both
 checks pass. The one survivor is survivor 32 of the earlier sign-off
 runs, in the ``preempting[lane] & tc0_after`` term of ``dl_rx_decide``,
