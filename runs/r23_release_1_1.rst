@@ -9,6 +9,26 @@ the stages had begun, so the stages up to the ECO stage (base) and global
 route (integrity) were stamped with ``RESTAMP=1`` under the new synthesis
 hash, which leaves the bench runs out. No stage was run twice for it.
 
+RTL changes
+-----------
+
+The RTL of 2e99317 adds two mends to that of runs r22 and r22b, each with
+a bench case that fails on the RTL before it and passes after it (commit
+eb7d567, both levels):
+
+- ``dl_rx_deliver``: a withdrawal on ``nl_rx`` gives back the frames it
+  drops in each class, so a TC1 frame read behind a TC0 frame that is
+  withdrawn is read again, where it was lost. Case ``rx_hold``, in the
+  bench run ``+test=random +seed=2 +then=rx_hold``.
+- ``dl_ack_credit``: a down link that sends INIT(1) and receives two
+  consecutive valid cycles with no INIT symbol starts again, where it
+  stayed down. Case ``startup``, in the bench run
+  ``+test=startup +then=resets``.
+
+The integrity revision of this run still held a withdrawal back while the
+last word of a tentative frame was in a read stage; run r24 lays out that
+level again with the mend (runs/r24_integrity_1_1.rst).
+
 Base revision
 -------------
 
