@@ -50,4 +50,5 @@ r22  d8f6b15 (b)     GDS, sign-off   +19.7       0          +3.7 (FF)           
 r22  53c455b (int.)  GDS, sign-off   +5.4        0          +7.9 (FF)            0         0        see record  ``r22_release_1_1.rst``
 r23  975ece3         GDS, sign-off   +17.5       0          +6.6 (FF)            0         0        see record  ``r23_release_1_1.rst``
 r23  975ece3 (int.)  GDS, sign-off   +6.1        0          +5.6 (FF)            0         0        see record  ``r23_release_1_1.rst``
+r24  bad93a5 (int.)  GDS, sign-off   +4.9        0          +7.4 (FF)            0         0        see record  ``r24_integrity_1_1.rst``
 ===  ==============  ==============  ==========  =========  ===================  ========  =======  ==========  =======================

@@ -18,16 +18,16 @@ winkle_dl,wire_length_um,499145
 winkle_dl_integrity,bench_afc_credit_cycles,6
 winkle_dl_integrity,bench_nac_replay_cycles,12
 winkle_dl_integrity,bench_payload_gbps,139
-winkle_dl_integrity,cell_area_um2,11412.7
+winkle_dl_integrity,cell_area_um2,11403.7
 winkle_dl_integrity,core_area_um2,28742.4
 winkle_dl_integrity,die_area_um2,30314.7
 winkle_dl_integrity,excepted_endpoints,12
 winkle_dl_integrity,exceptions,11
-winkle_dl_integrity,hold_slack_ns,0.005559
+winkle_dl_integrity,hold_slack_ns,0.007389
 winkle_dl_integrity,max_delays_ns,3.66667
 winkle_dl_integrity,period_ns,0.888889
-winkle_dl_integrity,power_mw,109.455
-winkle_dl_integrity,setup_slack_ns,0.006078
-winkle_dl_integrity,synth_cells,71818
+winkle_dl_integrity,power_mw,109.476
+winkle_dl_integrity,setup_slack_ns,0.004942
+winkle_dl_integrity,synth_cells,71826
 winkle_dl_integrity,timed_endpoints,51067
-winkle_dl_integrity,wire_length_um,564134
+winkle_dl_integrity,wire_length_um,564472

@@ -13,9 +13,10 @@ the first failure.
 
 ![routed layout of the base revision, run r23](runs/r23_final_base.png)
 
-The picture is the routed base revision of release 1.1 (run r23, signed
-off), runs/r23_final_integrity.png the integrity revision of the same run, and runs/r13_final.png the signed-off integrity revision of
-release 1.0. In both, the PHY-side logic is in the west, the replay
+The picture is the routed base revision of release 1.1 (run r23);
+runs/r24_final_integrity.png is the routed integrity revision of release
+1.1 (run r24), and runs/r13_final.png the integrity revision of release
+1.0. In each, the PHY-side logic is in the west, the replay
 macros along the north edge and the receive macros along the south edge,
 with the intake, delivery and registers in the east. runs/r12_new_cells.png
 marks the cells that the integrity revision places afresh.
@@ -24,32 +25,32 @@ marks the cells that the integrity revision places afresh.
 
 All at SS, 0.63 V, 100 C with 5% OCV, hold also at FF. Release 1.0's
 figures come from run r13, the rebuild of both levels from a clean
-checkout of commit 06b2ad3 (runs/r13_release.rst), equal to those of runs
-r12, r14 and r16. Release 1.1's base column comes from run r23
-(runs/r23_release_1_1.rst), on the RTL of 2e99317 and the flow of 975ece3,
-signed off in the working checkout, and so does its integrity column.
-runs/signoff.csv holds both levels' figures of r23.
+checkout of commit 06b2ad3 (runs/r13_release.rst). Release 1.1's come
+from run r23 for the base revision (runs/r23_release_1_1.rst) and run r24
+for the integrity revision (runs/r24_integrity_1_1.rst), both signed off
+in the working checkout; runs/signoff.csv holds the figures of the last
+sign-off of each level.
 
-| target | limit | 1.0 base (r13) | 1.0 integrity (r13) | 1.1 base (r23, signed off) | 1.1 integrity (r23, signed off) |
+| target | limit | 1.0 base (r13) | 1.0 integrity (r13) | 1.1 base (r23) | 1.1 integrity (r24) |
 |---|---|---|---|---|---|
-| dl_clk setup | 888.889 ps | +13.5 ps | +3.5 ps | +17.5 ps | +6.1 ps |
-| hold | 0 at SS, TT and FF, 8 ps uncertainty | +1.6 ps at FF, func and shift | +2.0 ps at FF, func and shift | +6.6 ps at FF, func and shift | +5.6 ps at FF, func and shift |
-| cfg_clk | 1777.778 ps, synchronous to dl_clk, 50 ps pin window | met; own DR1 check: hold +65.4 ps at SS, +4.7 ps at FF | met; own DR1 check: hold +75.2 ps at SS, +4.0 ps at FF | met; own DR1 check: hold +84.1 ps at SS, +11.3 ps at FF | met; own DR1 check: hold +91.0 ps at SS, +13.6 ps at FF |
+| dl_clk setup | 888.889 ps | +13.5 ps | +3.5 ps | +17.5 ps | +4.9 ps |
+| hold | 0 at SS, TT and FF, 8 ps uncertainty | +1.6 ps at FF, func and shift | +2.0 ps at FF, func and shift | +6.6 ps at FF, func and shift | +7.4 ps at FF, func and shift |
+| cfg_clk | 1777.778 ps, synchronous to dl_clk, 50 ps pin window | met; own DR1 check: hold +65.4 ps at SS, +4.7 ps at FF | met; own DR1 check: hold +75.2 ps at SS, +4.0 ps at FF | met; own DR1 check: hold +84.1 ps at SS, +11.3 ps at FF | met; own DR1 check: hold +83.4 ps at SS, +14.3 ps at FF |
 | fab_clk | 1000 ps, asynchronous | met | met | met | met |
-| shift mode | 100 MHz | met, hold +1.6 ps at FF | met, hold +2.0 ps at FF | met, hold +6.6 ps at FF | met, hold +5.6 ps at FF |
-| port registers | within 5% of the period of the mean arrival | met | met; dl_clk worst 36.7 ps against 44.4 ps | met, worst 23.8 ps | met, worst 22.9 ps |
+| shift mode | 100 MHz | met, hold +1.6 ps at FF | met, hold +2.0 ps at FF | met, hold +6.6 ps at FF | met, hold +7.4 ps at FF |
+| port registers | within 5% of the period of the mean arrival | met | met; dl_clk worst 36.7 ps against 44.4 ps | met, worst 23.8 ps | met, worst 17.7 ps |
 | payload throughput | at least 137 Gb/s | 139 Gb/s | 139 Gb/s | 139 Gb/s | 139 Gb/s |
 | NAC to first replayed symbol | at most 12 cycles | 11 | 11 | 12 | 12 |
 | AFC to usable credit | at most 6 cycles | 6 | 6 | 6 | 6 |
-| SLVT share | at most 28% of cells | 24.1% | 27.65% | 23.05% | 27.49% |
+| SLVT share | at most 28% of cells | 24.1% | 27.65% | 23.05% | 27.35% |
 | slew | 320 ps | met | met | met | met |
 | utilization | near 44% (base), near 48% (integrity) of the core, synthesized netlist | 44% (frozen outline) | 48.8% | frozen outline | frozen outline |
 | die area | at most 30,315 um2 | 30,315 um2 (244.08 x 124.20 um) | 30,315 um2 | 30,315 um2 | 30,315 um2 |
-| static IR drop | at most 3% per rail, 3 mW per macro | VDD 1.43%, VSS 1.84% | VDD 1.54%, VSS 2.45% | 2.48% worst rail | 1.95% worst rail |
+| static IR drop | at most 3% per rail, 3 mW per macro | VDD 1.43%, VSS 1.84% | VDD 1.54%, VSS 2.45% | 2.48% worst rail | 2.20% worst rail |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
 | DRC, LVS | no class beyond a stock block's | clean | clean | clean | clean |
 | power | none set | 105.6 mW (estimate) | 109.5 mW (estimate) | 105.4 mW (estimate) | 109.5 mW (estimate) |
-| cells | planned 48,000 (base), 52,000 (integrity) | 60,655 | 71,161 | 66,531 placed, 61,261 synthesized | 78,151 placed, 71,818 synthesized |
+| cells | planned 48,000 (base), 52,000 (integrity) | 60,655 | 71,161 | 66,531 placed, 61,261 synthesized | 78,083 placed, 71,826 synthesized |
 
 The macro power, the IR drop and every timing figure through a macro pin
 rest on the register file's typical-only Liberty view, so they are
@@ -57,111 +58,59 @@ estimates (doc/integration.rst, Estimates).
 
 ## Status
 
-Release 1.0 (commit 06b2ad3) is the signed-off release: in run r13 both
-levels were rebuilt from a clean checkout with an empty build folder, and
-`make signoff` and `signoff run --release` ended with `SIGNOFF PASS` on
-the base revision (`winkle_dl`) and the integrity revision
-(`winkle_dl_integrity`), with every own check passing on each
-(runs/r13_release.rst). Runs r14 and r16 rebuilt both on another machine
-with the same figures.
+Release 1.0 (commit 06b2ad3, tag v1.0) is signed off: run r13 rebuilt both
+levels from a clean checkout with an empty build folder, and `make signoff`
+and `signoff run --release` ended with `SIGNOFF PASS` on the base revision
+(`winkle_dl`) and the integrity revision (`winkle_dl_integrity`), with every
+own check passing on each (runs/r13_release.rst).
 
-Release 1.1 is not signed off yet. Its RTL now holds the one-NAC rule of
-`dl_rx_decide`, the ten link-layer mends (runs/r21_release_1_1.rst), and
-two more from commit 2e99317: a TC1 frame read behind a TC0 frame that a
-withdrawal on `nl_rx` gives back is given back as well, where it was lost,
-and a down link that misses the peer's INIT(1) pair to symbol errors
-starts again, where it stayed down. Each mend has a bench case that fails
-on the RTL before it (for the last two: `startup` and `rx_hold`, commit
-eb7d567). Both levels pass the bench with the three bench figures within
-their goals (139 Gb/s, 12 and 6 cycles). Run r23 lays out both levels
-again from this RTL; the layouts of runs r22 and r22b below are of the
-RTL before these two mends and are not the release. The hand-off constraints are
-one SDC for each mode and corner with the port budgets resolved to plain
-delays, which a plain OpenSTA session reads (`make views`, shown on the
-database of run r20).
+Release 1.1 is the RTL of this branch. Its layouts are:
 
-Run r22 laid out both levels with the flow's hold stage (delay cells, then
-every net routed again on its global route guide), the scan stitching that
-ends no chain on a flop fed from a port or another clock, and the ECO
-stage's SLVT give-back. It mended the three misses of run r21: hold is
-+2.6 ps (base, r22a) and +7.9 ps (integrity) at FF, every chain ends on a plain
-flop, and the integrity level's SLVT share is 27.48%. Each level then
-missed sign-off for a new reason:
+- base revision: run r23, on the base RTL, which is unchanged since commit
+  2e99317, and the flow of 975ece3 (runs/r23_release_1_1.rst);
+- integrity revision: run r24, on the integrity patch of commit 9a628e1
+  and the same flow (runs/r24_integrity_1_1.rst).
 
-- Base (r22a): the tree builder left the clock pin of one clock gate of the
-  replay buffer on no net, so 13 registers have no clock. Sign-off failed
-  every check that reads them (structure, crossings, constrained, equiv,
-  rtl, gatesim, and power and IR drop, whose workload fails on the
-  netlist), and the own scan shift check failed on two chains. Setup
-  (+24.0 ps), hold, DRC and LVS passed.
-- Integrity: `SIGNOFF FAIL` on one check of 30, slew: one net of an SLVT
-  AO21x1 driver reached 335 ps against 320 ps after the hold stage's
-  reroute. Every own check passed.
-
-Both causes are mended in the flow. The clock tree stage now records every
-clock pin before the tree, hangs any pin that the tree leaves on no net
-beside its nearest sibling, and stops if one is still off (d87fe72, with
-`make clock-pins-bad`). The hold stage now gives the driver of a net over
-300 ps the next drive strength of its cell, and its routed check stops on
-any pin over its slew limit (d8f6b15); that check stops on r22's
-integrity database.
-
-The base, built again from its tree with both mends (run r22b), passed
-sign-off: `SIGNOFF PASS` with 29 checks, setup +19.7 ps, hold +3.7 ps at
-FF, and every own check passing, in the working checkout and not yet
-from a clean one. The clock tree stage hung the same lost pin again, and
-the hold stage resized one SLVT driver for slew. Its RTL has since
-changed, so run r23 builds both levels from synthesis with the same flow
-(commit eb7d567, runs/r23_release_1_1.rst). The base's hold stage
-stopped on one net of 119 loads at 330.7 ps of slew after its reroute; the
-stage now splits such a net's loads (975ece3). With the split, the
-base of run r23 passed sign-off: `SIGNOFF PASS` with 29 checks, setup
-+17.5 ps at SS, hold +6.6 ps at FF, port skew 23.8 ps, IR drop 2.48%, and
-every own check passing (SLVT 23.05%, DR1 hold +84.1 ps at SS and +11.3 ps
-at FF, scan shift, four-state reset, both proofs), in the working
-checkout at 975ece3, and `make views` wrote its hand-off views. The
-integrity level of r23 passed sign-off too: `SIGNOFF PASS` with 30 checks,
-setup +6.1 ps at SS, hold +5.6 ps at FF, port skew 22.9 ps, IR drop 1.95%,
-no slew miss (its hold stage resized one SLVT AO21x1, as in r22), and
-every own check passing (SLVT 27.49%, DR1 hold +91.0 ps at SS and +13.6 ps
-at FF, floorplan with the macros held to the base, scan shift, four-state
-reset).
-signoff/pending is empty. `make views` wrote the hand-off views of
-both levels, and `make views-pins-equal` finds the same pin order in
-both. `signoff run --release` from a clean checkout and the v1.1 tag are
-not done yet.
+Both ended `make signoff` with `SIGNOFF PASS` (29 checks on the base, 30 on
+the integrity revision) and every own check passing, in the working
+checkout. `make views` wrote both levels' hand-off views, and
+`make views-pins-equal` finds the same pin order in both. The hand-off
+constraints are one SDC for each mode and corner with the port budgets
+resolved to plain delays, which a plain OpenSTA session reads. Both levels
+pass the bench with the three bench figures within their goals (139 Gb/s,
+12 and 6 cycles). The base's sign-off in r23 ran its bench before the
+`rx_hold` case gained its TC1-first check (commit 9a628e1); the base passes
+all 12 bench runs with it (`make signoff-quick` at 9a628e1). The release run from a clean checkout (`make signoff`
+and `signoff run --release` on an empty build folder) has not been done
+for release 1.1, and there is no v1.1 tag.
 
 `signoff` is the project's sign-off and a required tool: only its
-`SIGNOFF PASS` counts as signed off.
+`SIGNOFF PASS` counts as signed off. signoff/pending is empty.
 
 Open items, each with its cause:
 
-- Release 1.1: the release run from a clean checkout and the v1.1 tag.
-  Both levels of r23 are signed off in the working checkout, with their
-  hand-off views written.
+- Release 1.1: the release run from a clean checkout and the v1.1 tag. A
+  rebuild of both levels from an empty build folder takes about four hours
+  on this machine (run r13), with one detailed route at a time.
 - A withdrawal on `nl_rx` drops the beats read ahead, and the TC1 frame
   that goes first is read only then, so up to four cycles without a beat
   can follow the end of such a hold while frames wait (interface note,
   Network layer, receive stream). A network layer that takes every beat
   never meets it. No gap would need a read-ahead queue for each class.
-  The bench's `rx_hold` case checks the bound of four and saw four on both
-  revisions; the same check passes on the RTL before the mend, which had
-  the same gap and lost frames besides.
+  The bench's `rx_hold` case checks the bound of four; it also passes on
+  the RTL of d6989ce, which had the same gap and lost frames besides.
 - Why the tree builder dropped a clock gate's pin on the base was not
-  found. It happened in both base trees of this RTL built with the same
-  placement (runs r22a and r22b), on one of 115 clock gates, and in no
-  integrity tree; the clock tree stage now catches and mends it.
-- The hold margin at FF is thin: +3.7 ps on the base of r22b, as the hold
-  stage's own check read, and +7.9 ps on the integrity level of r22.
-  The global route stage repairs hold to 10 ps on its estimate, and routing
-  takes up to 27 ps of it from a few dozen endpoints. The estimate puts
-  the dl_clk registers 28.4 ps later at FF than the extraction (`make
-  hold-estimate`, run r15), because it counts 1.37 times the extracted
-  wire capacitance on the clock nets and 1.71 times on the tree's trunk
-  nets, whose double spacing the platform's layer table cannot model
-  (`make wire-rc`, run r16). The hold stage, which aims at 8 ps, costs a
-  second detailed route for each level.
-- Setup margin on the integrity level of r22 is +5.4 ps.
+  found. It happened in both base trees of one placement (runs r22a and
+  r22b), on one of 115 clock gates, and in no integrity tree; the clock
+  tree stage now catches and mends it.
+- The hold margin at FF is thin: +6.6 ps on the base (r23) and
+  +7.4 ps on the integrity revision (r24). The global route stage
+  repairs hold to 10 ps on its estimate, which puts the dl_clk registers
+  28.4 ps later at FF than the extraction (`make hold-estimate`, run r15)
+  because the platform's layer table cannot model the tree's double
+  spacing (`make wire-rc`, run r16); the hold stage, which aims at 8 ps,
+  costs a second detailed route for each level.
+- Setup margin on the integrity revision is +4.9 ps (r24).
 - The NAC latency is 12 cycles in one case (two cuts ahead of a one-symbol
   frame), at the limit of 12, with no margin.
 - Under two faults, release 1.1 recovers slower than 1.0 in one case: a
@@ -169,6 +118,19 @@ Open items, each with its cause:
   for the peer's replay timer (1,003 cycles in the reference model against
   69), because the decision cannot see where the stray TC0 frame ends
   (doc/specification.rst, Release 1.1, Options weighed).
+- Integrity revision, found by reasoning and not mended: a receive buffer's
+  check judges a frame when its last word is read, and the link halts from
+  that verdict, not from the frame's `eof` beat on `nl_rx` (cycle E). A
+  frame of one or two beats can be read whole into the delivery's skid
+  queue while the network layer holds the stream, so a hold that lasts
+  more than about 16 cycles after that read puts the halt more than 16
+  cycles before E, where the
+  interface note has `pa_rx` still applied and events still set. In the
+  same case, a TC1 frame that is complete behind a failing TC0 frame read
+  ahead is not put ahead of it, since a failed check ends withdrawal; it
+  stays in its buffer at the halt. The bench's integrity cases release
+  their holds soon after the damaged frame is complete and do not reach
+  either.
 - Cases the bench does not reach:
   - a bad or cut TC1 frame opened on stray data, or an AFC or NAC with a
     bad CRC inside a TC0 remainder, which the peer cannot send without
@@ -202,18 +164,16 @@ Open items, each with its cause:
 - The soft keep-out held free in the middle band for the integrity logic
   (1,250 um2, 96.88 x 12.90 um) stays empty in both revisions, because the
   shared macro placement hook creates it in both. Cells cover 5.6 um2 of it
-  in the base and 12.6 um2 in the integrity revision of r21, which leaves
-  1,244 and 1,237 um2 unused (`flow/keepout.tcl` on the placed databases).
-- The integrity revision's clock tree stage was said to need 17 times the
-  base's hold buffers (run r12). The repair's buffer counter restarts
-  partway through the base's run; the databases of run r17 hold 1,313 and
-  1,502 hold buffers, 14% more in the integrity revision with its 17% more
-  cells. Why the counter restarts in one run and not the other was not
-  taken further.
-- Two mutants have survived: on the base, in `dl_rx_decide` (`tc0_after`
-  inverted; the two draws on the RTL of eb7d567 left no base survivor), and on the integrity revision, the
-  abort term of `dl_rx_crc_lanes`. No input reaches either: `make prove-decide` and
-  `make prove-abort` prove them by k-induction, and each fails on a bad
+  in the base of r21 (`flow/keepout.tcl` on the placed database) and 8.1 um2
+  in the integrity revision of r24 (its floorplan check).
+- The clock tree stage's hold repair counts its buffers from zero again
+  partway through the base's run and not the integrity revision's, so its
+  log overstates the integrity revision's share; the databases of run r17
+  hold 1,313 and 1,502 hold buffers. The cause was not taken further.
+- Two mutants survive when a draw picks them: on the base, `tc0_after`
+  inverted in `dl_rx_decide`, and on the integrity revision, the abort
+  term of `dl_rx_crc_lanes`. No input reaches either: `make prove-decide`
+  and `make prove-abort` prove them by k-induction, and each fails on a bad
   case. Sign-off's own proof runs out of time, so they stay survivors there.
 - Three ports have one or two gates ahead of their register, against the
   rule that every port is registered directly: `nl_tx_ready` and
@@ -271,36 +231,16 @@ port (4% to 53% of cycles on the r07 workload). The function is unchanged,
 since a port that is not enabled ignores its clock edge; the bench and the
 four-state reset check pass (runs/r08_grid.rst).
 
-Release 1.1 changes the RTL after the freeze, each change with a failing
-test as its reason:
-
-- `dl_rx_decide` owes one NAC for one error. Its reason is the message
-  model's fault run, which failed the check that one error owes one NAC
-  (doc/protocol_model.rst, Second NAC after a garbled TC0 SOF), and the
-  bench cases of run r18, which fail on the 1.0 RTL.
-- Ten defects seen at the ports with legal input are mended, each with a
-  bench case that fails on the RTL before its mend and passes after it
-  (run r21, runs/r21_release_1_1.rst): a frame sent with the previous
-  frame's length (`dl_ack_credit`), INIT counts that ran across other
-  symbols (`dl_ack_credit`), a NAC and FRAMING_ERROR after link-up from a
-  lone INIT cycle (`dl_rx_framing`, `dl_rx_deframer`), events from symbols
-  received while the link was down (`dl_rx_decide`), `nl_tx_full` a cycle
-  late (`dl_tx_intake`), 13 cycles from a NAC to the first replayed SOF
-  (`dl_ack_credit`), a TC1 frame held behind a TC0 frame not yet offered
-  on `nl_rx` (`dl_rx_deliver`, `dl_rx_buffer`), a TC0 frame dropped for a
-  TC1 sequence error inside it (`dl_rx_decide`), an AFC threshold clamped
-  at 12 (`dl_regs`, `dl_ack_credit`), and a `sof` beat after an integrity
-  halt (the integrity patch of `dl_rx_deliver`).
-- Two more (commit 2e99317, bench cases of eb7d567): a TC1 frame lost
-  when a TC0 frame ahead of it on `nl_rx` was withdrawn (`dl_rx_deliver`,
-  both buffers now give frames back), and a link that stayed down after
-  missing the peer's INIT(1) pair (`dl_ack_credit`, start-up again on two
-  cycles with no INIT symbol).
+Release 1.1 changes the RTL after the freeze. Each change has a failing
+check as its reason, a bench case or a model check that fails on the RTL
+before it and passes after it; the changes, their cases and the runs that
+showed them are listed in runs/r21_release_1_1.rst, runs/r23_release_1_1.rst
+and runs/r24_integrity_1_1.rst.
 
 The changes reach many modules of both paths, so release 1.1 is a new
-layout of both levels from `rtl/`, in the frozen outline with the same
-pins, pin order and macro places, and not a functional ECO on the 1.0
-databases. The ECO scripts written for the one-module change
+layout of both levels from `rtl/` and `eco/`, in the frozen outline with
+the same pins, pin order and macro places, and not a functional ECO on the
+1.0 databases. The ECO scripts written for the one-module change
 (`flow/release_1_1.mk`, `flow/eco_function.tcl`, `flow/eco_route.tcl`,
 `flow/eco_function_fill.tcl`, `flow/eco_retry.sh`, `flow/eco_netlist.py`,
 `eco/nac_rtl.patch` and `eco/release_1_0_files.txt`) stay in the tree
@@ -359,19 +299,10 @@ design, bench, coverage and mutant checks of both levels, the own checks
 that need no routed database (with the AFC threshold bench and the
 hand-off SDC check's bad case), the base's flow through placement with
 the clock pin check's bad case and `signoff run --early` on it, and
-`signoff run --early` on the integrity revision's synthesized netlist. On a fresh clone of 930da4b, with an
-empty build folder and an empty HOME, it passed in 17 minutes (1,007 s),
-with one mutant survivor on each level, those listed under Status. On a
-fresh clone of 0c0b258 on the machine of run r14, with `signoff` 1.6d and
-beside a detailed route of 8 threads, it passed in 41 minutes (2,469 s)
-with the same two survivors, and on a fresh clone of 29b8735, beside the
-same kind of route, in 35 minutes (2,099 s), again with those two. On a
-fresh clone of a2a9d25, beside the integrity revision's hold trial route
-and at the lowest scheduling priority, it passed in 37 minutes (2,218 s)
-with the same two survivors. On a fresh clone of 6093164, which adds the
-32 lost-SOF cases to the preemption run of both levels, beside the base's
-detailed route and at the lowest scheduling priority, it passed in 38
-minutes (2,300 s) with the same two survivors (run r17). On a fresh clone of 494e55f, with the
-`rx_hold` and `startup` cases and beside the base's hold stage route, it
-passed in 22 minutes (1,291 s). Its draw of mutants left the integrity
-level's survivor in `dl_rx_crc_lanes` and none on the base.
+`signoff run --early` on the integrity revision's synthesized netlist.
+On a fresh clone of 22d2fbb, with an empty build folder and an empty
+HOME, beside the integrity revision's detailed route and at a lower
+scheduling priority, it passed in 24 minutes (1,455 s). Its draw of
+mutants left the integrity level's survivor in `dl_rx_crc_lanes` (listed
+under Status) and none on the base. Earlier CI runs and their times are
+listed in runs/r24_integrity_1_1.rst.
