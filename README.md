@@ -234,8 +234,9 @@ four-state reset check pass (runs/r08_grid.rst).
 Release 1.1 changes the RTL after the freeze. Each change has a failing
 check as its reason, a bench case or a model check that fails on the RTL
 before it and passes after it; the changes, their cases and the runs that
-showed them are listed in runs/r21_release_1_1.rst, runs/r23_release_1_1.rst
-and runs/r24_integrity_1_1.rst.
+showed them are listed in runs/r18_sof_fault_1_0.rst,
+runs/r21_release_1_1.rst, runs/r23_release_1_1.rst and
+runs/r24_integrity_1_1.rst.
 
 The changes reach many modules of both paths, so release 1.1 is a new
 layout of both levels from `rtl/` and `eco/`, in the frozen outline with
