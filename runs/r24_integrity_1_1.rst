@@ -142,8 +142,25 @@ a2a9d25     the integrity hold trial route, lowest          2,218 s      the sam
             and ``startup``)                                             ``dl_rx_crc_lanes``
 ==========  ==============================================  ===========  ===========================
 
+Release bars in the working checkout
+------------------------------------
+
+``signoff run --release`` ran on both levels side by side at 7 cores each,
+in the working checkout at c7b298e, on the base databases of r23 and the
+integrity databases of this run, with the bench as it stands (the base's
+sign-off in r23 ran its bench before ``rx_hold`` gained its TC1-first
+check)::
+
+    SIGNOFF PASS winkle_dl: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS winkle_dl_integrity: 31 passed; not applicable: antenna, levels, faults
+
+Each took about 36 minutes. Each draw of mutants left one survivor, the
+abort term of ``dl_rx_crc_lanes``, on the base too. Their verdict lines
+and figures are in ``r24_release_base.txt`` and
+``r24_release_integrity.txt``.
+
 Not run
 -------
 
-The release run from a clean checkout (``signoff run --release`` on both
-levels) and the v1.1 tag.
+The release run from a clean checkout, which rebuilds both levels from an
+empty build folder, and the v1.1 tag.

@@ -78,11 +78,13 @@ checkout. `make views` wrote both levels' hand-off views, and
 constraints are one SDC for each mode and corner with the port budgets
 resolved to plain delays, which a plain OpenSTA session reads. Both levels
 pass the bench with the three bench figures within their goals (139 Gb/s,
-12 and 6 cycles). The base's sign-off in r23 ran its bench before the
-`rx_hold` case gained its TC1-first check (commit 9a628e1); the base passes
-all 12 bench runs with it (`make signoff-quick` at 9a628e1). The release run from a clean checkout (`make signoff`
-and `signoff run --release` on an empty build folder) has not been done
-for release 1.1, and there is no v1.1 tag.
+12 and 6 cycles). `signoff run --release` then passed on both levels on
+these databases, in the working checkout at c7b298e with the bench as it
+stands (`SIGNOFF PASS`, 30 checks on the base, 31 on the integrity
+revision; runs/r24_release_base.txt and runs/r24_release_integrity.txt).
+The release run from a clean checkout, which rebuilds both levels from an
+empty build folder before `make signoff` and `signoff run --release`, has
+not been done for release 1.1, and there is no v1.1 tag.
 
 `signoff` is the project's sign-off and a required tool: only its
 `SIGNOFF PASS` counts as signed off. signoff/pending is empty.
@@ -170,9 +172,10 @@ Open items, each with its cause:
   partway through the base's run and not the integrity revision's, so its
   log overstates the integrity revision's share; the databases of run r17
   hold 1,313 and 1,502 hold buffers. The cause was not taken further.
-- Two mutants survive when a draw picks them: on the base, `tc0_after`
-  inverted in `dl_rx_decide`, and on the integrity revision, the abort
-  term of `dl_rx_crc_lanes`. No input reaches either: `make prove-decide`
+- Two mutants survive when a draw picks them: `tc0_after` inverted in
+  `dl_rx_decide` (seen on the base), and the abort term of
+  `dl_rx_crc_lanes` (seen on both levels, on the base in the release run
+  of r24). No input reaches either: `make prove-decide`
   and `make prove-abort` prove them by k-induction, and each fails on a bad
   case. Sign-off's own proof runs out of time, so they stay survivors there.
 - Three ports have one or two gates ahead of their register, against the
